@@ -40,7 +40,7 @@ STAGE_ENV := --env NUM_THREADS DONT_USE MACRO_OVERRIDE PDN_POST_TCL
 
 PAIR := env LEVEL=pair_dsp OUT_DIR=$(PAIR_DIR) SDC=$(PAIR_SDC) PLACE_DENSITY=$(PAIR_DENSITY) GPL_TIMING_DRIVEN=1 GRT_REPAIR=1 \
 	SCAN_ENABLE_PORT=scan_en SCAN_CHAINS=4 SCAN_HEADS=scan_in SCAN_TAILS=scan_out
-CHIP := env LEVEL=partinico_phy OUT_DIR=$(CHIP_DIR) SDC=$(CHIP_SDC) PLACE_DENSITY=$(CHIP_DENSITY) GPL_TIMING_DRIVEN=0 GRT_REPAIR=0 \
+CHIP := env LEVEL=partinico_phy OUT_DIR=$(CHIP_DIR) SDC=$(CHIP_SDC) PLACE_DENSITY=$(CHIP_DENSITY) GPL_TIMING_DRIVEN=0 GPL_WEST_CHANNEL=1 GRT_REPAIR=0 \
 	SCAN_ENABLE_PORT=scan_en_i SCAN_CHAINS=2 SCAN_HEADS=chip_scan_in SCAN_TAILS=u_chip_scan_tie PARTITION_DIR=$(PAIR_DIR)
 
 .PHONY: synth pair_dsp-synth chip-synth pair_dsp-floorplan pair_dsp-scan pair_dsp-pdn pair_dsp-gpl \
@@ -152,7 +152,7 @@ chip-pdn: chip-scan
 
 chip-gpl: chip-pdn
 	$(STAGE) --stamp $(CHIP_DIR)/5_gpl.stamp --outputs $(CHIP_DIR)/5_gpl.odb \
-	  --inputs $(CHIP_DIR)/4_pdn.stamp flow/gpl.tcl flow/guards.tcl $(CHIP_SDC) $(OPENROAD_COMMON) \
+	  --inputs $(CHIP_DIR)/4_pdn.stamp flow/gpl.tcl flow/gpl_west.tcl flow/guards.tcl $(CHIP_SDC) $(OPENROAD_COMMON) \
 	  $(STAGE_ENV) -- $(CHIP) $(RUN_TCL) flow/gpl.tcl
 
 chip-stitch: chip-gpl

@@ -17,6 +17,10 @@ check_supplies
 # RequiredCmp::requiredsSave), so the chip is placed by wire length and repaired afterwards.
 set mode [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
 global_placement {*}$mode -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+if {[info exists ::env(GPL_WEST_CHANNEL)] && $::env(GPL_WEST_CHANNEL)} {
+  source flow/gpl_west.tcl
+  place_west_channel {*}$mode -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+}
 # Soft blockages steer global placement only. They go before repair and legalization, which
 # would otherwise keep buffers out of them too.
 foreach blockage [[ord::get_db_block] getBlockages] {

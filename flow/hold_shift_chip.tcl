@@ -9,12 +9,18 @@ set_dont_use $dont_use_cells
 # In shift the pads' inputs are timed from the pin edge with no hold budget, against a tree of
 # about 3 ns, and the tree stage repairs hold under the functional constraints only. Hold from
 # the input ports is repaired here under the shift ones, and into the SPI shift register, which
-# takes read_word across from sysclk in shift. Other paths from registers are left out of this
-# session alone, because with both corners loaded their shift hold reads far worse than at
-# sign-off and their buffers land on functional paths.
+# takes read_word across from sysclk in shift, and into the register file's toggle synchronizer,
+# which takes the SPI slave's request toggle across in shift (-0.070 ns at fast in the release
+# run). Other paths from registers are left out of this session alone, because with both corners
+# loaded their shift hold reads far worse than at sign-off and their buffers land on functional
+# paths.
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
-set_false_path -hold -from [all_registers] -to [get_cells [all_registers] -filter "full_name !~ u_spi_slave.shift*"]
+set repaired "full_name =~ u_spi_slave.shift* || full_name =~ u_regfile.u_toggle_sync.*"
+if {[llength [get_cells [all_registers] -filter $repaired]] == 0} {
+  error "hold_shift_chip: no SPI shift register or toggle synchronizer found"
+}
+set_false_path -hold -from [all_registers] -to [get_cells [all_registers] -filter "!($repaired)"]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
 
