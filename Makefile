@@ -338,7 +338,7 @@ early: pair_dsp-gpl chip-gpl
 # The model tests and the bench run beside the flow, each on its own cores.
 .PHONY: ci ci-model ci-function ci-layout
 ci:
-	$(MAKE) -k -j3 --no-print-directory ci-model ci-function ci-layout
+	$(MAKE) -k -j3 --no-print-directory ci-model ci-function ci-layout eco-check-cases
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
@@ -594,13 +594,20 @@ eco-function: eco-rtl
 	$(SIGNOFF) run signoff/partinico_phy_eco.toml --only design,bench,coverage,mutants -j $(NUM_THREADS) \
 	  --out build/signoff/partinico_phy_eco.function
 
-# A patch whose context no longer matches the frozen sources must stop eco-rtl.
+# A patch whose context no longer matches the frozen sources must stop eco-rtl, and the layout
+# stage's reuse proof must refuse a frozen gate that differs from the change's net.
 eco-check-cases:
 	@if $(MAKE) --no-print-directory eco-rtl ECO_DIR=build/eco_case \
 	    ECO_PATCHES="$(ECO_PATCHES) tests/cases/eco_stale_context.patch" > build/eco_case.log 2>&1; then \
 	  echo "FAIL eco_stale_context: eco-rtl applied a stale patch"; exit 1; fi
 	@grep -q 'does not apply' build/eco_case.log || { echo "FAIL eco_stale_context: no verdict"; exit 1; }
 	@echo "PASS eco_stale_context: $$(grep 'does not apply' build/eco_case.log | tail -1)"
+	mkdir -p $(CASES_DIR)
+	$(call expect_fail,$(PYTHON) tests/cases/eco_reuse_unequal.py $(CASES_DIR)/eco_reuse,eco_reuse_unequal)
+	$(call expect_reason,eco_reuse_unequal,refused c_rare = f_out)
+	$(call expect_reason,eco_reuse_unequal,refused c_plain = f_out)
+	@! grep -q 'was accepted\|was refused' $(CASES_DIR)/eco_reuse_unequal.log || \
+	  { echo "FAIL eco_reuse_unequal: $$(grep 'was accepted\|was refused' $(CASES_DIR)/eco_reuse_unequal.log)"; exit 1; }
 
 # LATE CHANGE ON THE SIGNED-OFF CHIP
 # The change's synthesized netlist (eco-synth) is laid onto a copy of the chip's final database,

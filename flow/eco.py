@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.dirname(__file__))
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "scripts"))
 from session import tcl  # noqa: E402
 import netlist  # noqa: E402
+import eco_reuse  # noqa: E402
 
 out_dir = os.environ["OUT_DIR"]
 start = os.environ["ECO_START"]
@@ -491,12 +492,16 @@ def realize(net, place):
         result = tie_net(0 if signature == 0 else 1, place)
         realized[net] = result
         return result
-    # Only a register, pad, partition pin or port is taken from the database. A gate's output is
-    # built even where a frozen net has its signature, since the two may differ in a case that no
-    # pattern met.
+    # A register, pad, partition pin or port is taken from the database, and a gate's output only
+    # where its equality with a frozen gate was proved (REUSE below). Every other gate is built
+    # from the change's netlist.
     boxed = driver is None or changed.cells[driver[0]][0] not in functions
     if boxed and signature in exact and not changed.fresh(net, frozen.keys):
         result = nearest_branch(exact[signature], place)
+        realized[net] = result
+        return result
+    if net in proven:
+        result = nearest_branch(proven[net], place)
         realized[net] = result
         return result
     if driver is None:
@@ -638,6 +643,42 @@ for name, pins in sorted(endpoints.items()):
     report.append(f"  {name}: {text}")
 
 
+# REUSE
+# A net of the change that equals the output of a frozen gate, proved by SAT over the shared
+# registers and ports (flow/eco_reuse.py), is taken from that gate in the database. The first
+# layout of the change, which reused nothing, copied whole cones: 915 new cells, among them the
+# register file's read multiplexer and the timing loop's block adder, whose inputs mostly did
+# not change.
+def frozen_gate_net(net):
+    name, pin, bit = frozen.driver[net]
+    inst = find_inst(name)
+    if inst is None:
+        return None
+    term = iterm(inst, frozen.cells[name][0], pin, bit)
+    return None if term is None else term.getNet()
+
+
+starts = []
+for name, pins in endpoints.items():
+    cell, changed_pins = changed.cells[name]
+    for pin, bits in changed_pins.items():
+        for bit, net in enumerate(bits):
+            if pins is None and direction(cell, pin, bit) != "OUTPUT" or pins is not None and (pin, bit) in pins:
+                starts.append(net)
+                driver = changed.driver.get(net)
+                if driver is not None and is_clock_gate(changed.cells[driver[0]][0]):
+                    starts.append(changed.cells[driver[0]][1]["GATE"][0])
+try:
+    reused, proofs = eco_reuse.reusable(frozen, changed, functions, starts,
+                                        lambda net: changed.fresh(net, frozen.keys),
+                                        lambda net: frozen_gate_net(net) is not None,
+                                        os.path.join(out_dir, "reuse"))
+except RuntimeError as error:
+    fail(str(error))
+proven = {net: frozen_gate_net(other) for net, other in reused.items()}
+report.append(f"{len(proven)} nets of the change proved equal to frozen gate outputs in {proofs} proofs")
+
+
 def center(box):
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
@@ -698,9 +739,12 @@ for layer, adjustment in (("Metal2", 0.65), ("Metal3", 0.5), ("Metal4", 0.15), (
     tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
 tcl("global_route -start_incremental")
 
+built = {}
 for name, pins in sorted(endpoints.items(), key=lambda item: item[1] is not None):
+    before = len(new_cells) + len(used)
     if pins is None:
         box(name)
+        built[name] = len(new_cells) + len(used) - before
         continue
     cell, new_pins = changed.cells[name]
     inst = box(name)
@@ -711,6 +755,7 @@ for name, pins in sorted(endpoints.items(), key=lambda item: item[1] is not None
     for pin, bit in pins:
         term = iterm(inst, master, pin, bit)
         connect(term, realize(new_pins[pin][bit], center(term.getBBox())))
+    built[name] = len(new_cells) + len(used) - before
 
 # DEAD LOGIC
 # Cells whose loads all went stay in place with their outputs open, like spares. Their nets keep
@@ -731,6 +776,10 @@ for group in sorted(centres):
     kinds = sorted({kind for used_group, kind, _ in used if used_group == group})
     counts = ", ".join(f"{sum(1 for g, k, _ in used if g == group and k == kind)} {kind}" for kind in kinds)
     report.append(f"  spares of {group}: {counts or 'none'}")
+report.append("cells built for each box of the change, in the order built (a cone shared with an "
+              "earlier box counts there)")
+for name, count in built.items():
+    report.append(f"  {name}: {count}")
 for name in new_cells:
     report.append(f"  new cell {name}")
 print("\n".join(f"eco: {line}" for line in report))
