@@ -96,7 +96,10 @@ global_route -congestion_report_file $::env(OUT_DIR)/9_repair_congestion.rpt
 # DETAILED ROUTE
 set drc $::env(OUT_DIR)/9_repair_drc.rpt
 detailed_route -output_drc $drc -verbose 1
-for {set round 0} {$round < 2} {incr round} {
+# Each round reruns the router on the nets near its diodes. Two rounds left one net on a pad
+# input with ratio 449 (of 200) on the chip with its logic out of the west channel, so up to
+# four rounds run; they stop as soon as the check is clean.
+for {set round 0} {$round < 4} {incr round} {
   if {![check_antennas -report_file $::env(OUT_DIR)/9_repair_antennas.rpt]} break
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
   global_connect
