@@ -235,7 +235,7 @@ HANDOFF_partinico_phy_eco := build/partinico_phy_eco partinico_phy constraints/p
 HANDOFF_LEVELS := pair_dsp partinico_phy partinico_phy_eco
 
 .PHONY: handoff handoff-eco $(addprefix handoff-,$(HANDOFF_LEVELS))
-handoff: handoff-pair_dsp handoff-partinico_phy
+handoff: handoff-pair_dsp handoff-partinico_phy handoff-partinico_phy_eco
 handoff-eco: handoff-partinico_phy_eco
 
 level_build = $(word 1,$(HANDOFF_$*))
@@ -368,17 +368,25 @@ SIGNOFF_JOBS ?= $(NUM_THREADS)
 # of their own (make release).
 SIGNOFF_FLAGS ?= --record
 
+# The chip's sign-off reads the partition's record, so the partition goes first; the chip and
+# its change are then judged side by side, and the project's checks and the hand-off views are
+# made three at a time.
+signoff_level = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) \
+	> $(SIGNOFF_DIR)/$(1).log 2>&1
+
 signoff:
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
 	$(MAKE) --no-print-directory gds eco pair_dsp-abstract check-floorplan pictures-routed || status=1; \
+	$(call signoff_level,pair_dsp); \
+	$(call signoff_level,partinico_phy) & chip=$$!; \
+	$(call signoff_level,partinico_phy_eco) & eco=$$!; \
+	wait $$chip; wait $$eco; \
 	for level in pair_dsp partinico_phy partinico_phy_eco; do \
-	  log=$(SIGNOFF_DIR)/$$level.log; \
-	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$level > $$log 2>&1 || status=1; \
-	  tail -1 $$log; \
-	  tail -1 $$log | grep -q '^SIGNOFF PASS' || status=1; \
+	  tail -1 $(SIGNOFF_DIR)/$$level.log; \
+	  tail -1 $(SIGNOFF_DIR)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(MAKE) --no-print-directory check-pair-model checks handoff || status=1; \
+	$(MAKE) --no-print-directory -j3 check-pair-model checks checks-eco handoff || status=1; \
 	exit $$status
 
 # Pictures of both routed levels, drawn without their fill cells
@@ -391,14 +399,16 @@ pictures-routed: chip-final
 	  --lef $(PAIR_DIR)/pair_dsp.lef --partition pair_dsp=$(PAIR_DIR)/6_final_cells.def
 
 # The release bars on every level, each in a folder of its own
+# The levels run side by side; each reads the records that make signoff wrote.
 release:
 	mkdir -p $(SIGNOFF_DIR)
-	status=0; \
+	status=0; pids=; \
 	for level in $(RELEASE_LEVELS); do \
-	  log=$(SIGNOFF_DIR)/$$level.release.log; \
-	  $(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$level.release > $$log 2>&1 || status=1; \
-	  tail -1 $$log; \
+	  $(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$level.release \
+	    > $(SIGNOFF_DIR)/$$level.release.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(RELEASE_LEVELS); do tail -1 $(SIGNOFF_DIR)/$$level.release.log; done; \
 	exit $$status
 RELEASE_LEVELS ?= pair_dsp partinico_phy partinico_phy_eco
 
@@ -626,7 +636,7 @@ eco-place: chip-final eco-synth
 	  $(ECO_CHIP) ECO_START=$(CHIP_DIR)/6_final.odb FROZEN_NETLIST=$(CHIP_DIR)/1_synth.v \
 	  ECO_NETLIST=$(ECO_CHIP_DIR)/1_synth.v $(RUN_PY) flow/eco.py
 
-ECO_ROUTE_PASSES ?= 8
+ECO_ROUTE_PASSES ?= 40
 export ECO_ROUTE_PASSES
 
 eco-route: eco-place
@@ -649,3 +659,13 @@ eco-gds: eco-final pair_dsp-gds
 	    --work $(ECO_LAYOUT_DIR)/finish --threads $(NUM_THREADS)'
 
 eco: eco-gds
+
+# The project's own checks on the change's final netlist, beside the frozen partition, in a
+# folder of their own. The change's synthesized netlist and the chip's scan chains, which the
+# change leaves as they are, go beside its database so that the checks find them there.
+.PHONY: checks-eco
+checks-eco: eco-final
+	cp $(ECO_CHIP_DIR)/1_synth.v $(ECO_LAYOUT_DIR)/1_synth.v
+	cp $(CHIP_DIR)/scan_chains.json $(ECO_LAYOUT_DIR)/scan_chains.json
+	$(MAKE) --no-print-directory -o synth -o pair_dsp-synth -o chip-synth -o pair_dsp-stitch -o chip-stitch \
+	  -o pair_dsp-final -o chip-final CHIP_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(CHECKS_DIR)/eco checks

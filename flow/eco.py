@@ -399,6 +399,63 @@ def beside(place):
     return centres[groups[0]] if groups else place
 
 
+# ROOM FOR NEW CELLS
+# Legalized at the spare groups' centres themselves, the first layout of the change packed the
+# east column's 30 um bins beside the groups to 85 to 93% and its first detailed-route pass
+# stood at 10,885 violations. A new cell therefore goes to the nearest 20 um bin, from the spare
+# group, whose cells (with those already put there) stay within new_cell_utilization of the
+# bin's free rows; the legalizer then finds its site inside that bin. At 60% the route still
+# stood at 28,702 violations after its first pass; at 40% most new cells go to the south end
+# of the east column and the central channel, where there is room.
+bin_size = round(20 * microns)
+new_cell_utilization = 0.4
+bins = {}
+
+
+def build_bins():
+    core = block.getCoreArea()
+    blocked = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    columns = (core.xMax() - core.xMin()) // bin_size
+    rows = (core.yMax() - core.yMin()) // bin_size
+    for column in range(columns):
+        for row in range(rows):
+            x, y = core.xMin() + column * bin_size, core.yMin() + row * bin_size
+            room = bin_size * bin_size
+            for box in blocked:
+                width = min(x + bin_size, box.xMax()) - max(x, box.xMin())
+                height = min(y + bin_size, box.yMax()) - max(y, box.yMin())
+                if width > 0 and height > 0:
+                    room -= width * height
+            bins[(column, row)] = [room, 0]
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() != "CORE" or not inst.isPlaced():
+            continue
+        x, y = location(inst)
+        key = ((x - core.xMin()) // bin_size, (y - core.yMin()) // bin_size)
+        if key in bins:
+            bins[key][1] += master.getWidth() * master.getHeight()
+
+
+def room_near(place, master):
+    """The centre of the nearest bin with room for the cell, which is counted in."""
+    if not bins:
+        build_bins()
+    core = block.getCoreArea()
+    area = master.getWidth() * master.getHeight()
+    column, row = (place[0] - core.xMin()) // bin_size, (place[1] - core.yMin()) // bin_size
+    for radius in range(0, 200):
+        ring = [(column + dx, row + dy) for dx in range(-radius, radius + 1) for dy in range(-radius, radius + 1)
+                if max(abs(dx), abs(dy)) == radius]
+        ring = [key for key in ring if key in bins and bins[key][0] > 0
+                and bins[key][1] + area <= new_cell_utilization * bins[key][0]]
+        if ring:
+            key = min(ring, key=lambda key: (abs(key[0] - column) + abs(key[1] - row), key))
+            bins[key][1] += area
+            return (core.xMin() + key[0] * bin_size + bin_size // 2, core.yMin() + key[1] * bin_size + bin_size // 2)
+    fail("no room for a new cell within 4 mm")
+
+
 # PATCH
 touched = set()
 new_cells = []
@@ -445,7 +502,7 @@ def allocate(cell, place, stem):
             return inst
     master = db.findMaster("sg13g2_sdfrbpq_1" if kind == "sdfrbpq" else cell)
     inst = odb.dbInst_create(block, master, f"eco_{kind}_{len(new_cells)}_{stem}")
-    inst.setLocation(*beside(place))
+    inst.setLocation(*room_near(beside(place), master))
     inst.setPlacementStatus("PLACED")
     new_cells.append(inst.getName())
     if kind == "sdfrbpq":
@@ -466,7 +523,7 @@ def tie_net(value, place):
     if (value, where) not in tie_nets:
         cell = "sg13g2_tiehi" if value else "sg13g2_tielo"
         tie = odb.dbInst_create(block, db.findMaster(cell), f"eco_tie_{len(new_cells)}")
-        tie.setLocation(*beside(place))
+        tie.setLocation(*room_near(beside(place), tie.getMaster()))
         tie.setPlacementStatus("PLACED")
         new_cells.append(tie.getName())
         tie_nets[(value, where)] = new_net(f"tie_{value}")
@@ -552,7 +609,36 @@ def clock_net(net, place):
     return nearest_branch(exact[signature], place, clock=True), None
 
 
-def register_inputs(inst, pins, changed_pins):
+def patch_input(name, pin, bit, term, place):
+    """The net for an input of a changed box: a Shannon patch around the frozen net where one
+    was proved, else the change's cone."""
+    tree = shannon_trees.get((name, pin, bit))
+    if tree is None:
+        return realize(changed.cells[name][1][pin][bit], place)
+    frozen_net = term.getNet()
+    if frozen_net is None:
+        fail(f"{name} {pin}[{bit}] has no frozen net for its patch")
+
+    def build(node):
+        if node == "frozen":
+            return frozen_net
+        if node in (0, 1):
+            return tie_net(node, place)
+        _, select, low, high = node
+        low, high = build(low), build(high)
+        if low.getId() == high.getId():
+            return low
+        mux = allocate("sg13g2_mux2_1", place, "patch")
+        output = new_net("patch")
+        connect(mux.findITerm("X"), output)
+        connect(mux.findITerm("A0"), low)
+        connect(mux.findITerm("A1"), high)
+        connect(mux.findITerm("S"), realize(select, place))
+        return output
+    return build(tree)
+
+
+def register_inputs(inst, pins, changed_pins, name=None):
     """Clock, reset and data of a register of the change on its database instance."""
     place = location(inst)
     enable = None
@@ -563,7 +649,7 @@ def register_inputs(inst, pins, changed_pins):
         connect(inst.findITerm("RESET_B"), realize(pins["RESET_B"][0], place))
     if "D" not in changed_pins and enable is None:
         return
-    data = realize(pins["D"][0], place)
+    data = patch_input(name, "D", 0, inst.findITerm("D"), place) if name else realize(pins["D"][0], place)
     # A register behind a clock gate that the frozen design lacks takes its enable as a
     # multiplexer around the flop, because a new gate would need its own tree.
     if enable is not None:
@@ -678,6 +764,24 @@ except RuntimeError as error:
 proven = {net: frozen_gate_net(other) for net, other in reused.items()}
 report.append(f"{len(proven)} nets of the change proved equal to frozen gate outputs in {proofs} proofs")
 
+jobs = []
+for name, pins in endpoints.items():
+    if pins is None:
+        continue
+    frozen_name = frozen.keys[changed.key(name)]
+    for pin, bit in pins:
+        jobs.append(((name, pin, bit), changed.cells[name][1][pin][bit], frozen.cells[frozen_name][1][pin][bit]))
+try:
+    shannon_trees = eco_reuse.shannon(frozen, changed, functions, jobs,
+                                      lambda name: changed.key(name) not in frozen.keys,
+                                      os.path.join(out_dir, "reuse"), evaluate, MASK)
+except RuntimeError as error:
+    fail(str(error))
+shannon_trees = {key: tree for key, tree in shannon_trees.items() if tree is not None}
+report.append(f"{len(shannon_trees)} of {len(jobs)} changed register inputs patched around their frozen nets")
+for (name, pin, bit), tree in sorted(shannon_trees.items()):
+    report.append(f"  {name} {pin}[{bit}]: {tree}")
+
 
 def center(box):
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
@@ -735,8 +839,28 @@ def box_place(name):
 # GLOBAL ROUTE STATE
 # The router follows the edits from here, so that only the touched nets are routed again.
 tcl("remove_fillers")
-for layer, adjustment in (("Metal2", 0.65), ("Metal3", 0.5), ("Metal4", 0.15), ("Metal5", 0.15)):
+# The layers keep the chip's own adjustments (flow/grt.tcl). With Metal2 at 0.65, as in the
+# partition, the incremental route sent eight of the change's nets around the east column
+# through the pad ring, and 1,136 of the 1,322 violations left after four detailed passes were
+# their shorts with the pads and the I/O supply rings.
+for layer, adjustment in (("Metal2", 0.4), ("Metal3", 0.5), ("Metal4", 0.15), ("Metal5", 0.15)):
     tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+# With those, two of the change's nets still ran through the east pads, the last 137 shorts of
+# forty detailed passes, because the router's grid counts tracks over the pads. The pad cells
+# beyond their core-side pins get no tracks here, so the change's nets stay inside the ring.
+pads = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getType().startswith("PAD")]
+die, core = block.getDieArea(), block.getCoreArea()
+if not pads:
+    fail("no pad cells in the database")
+pin_depth = round(20 * microns)
+bands = [(die.xMin(), die.yMin(), min(box.xMax() for box in pads if box.xMax() < core.xMin()) - pin_depth, die.yMax()),
+         (max(box.xMin() for box in pads if box.xMin() > core.xMax()) + pin_depth, die.yMin(), die.xMax(), die.yMax()),
+         (die.xMin(), die.yMin(), die.xMax(), min(box.yMax() for box in pads if box.yMax() < core.yMin()) - pin_depth),
+         (die.xMin(), max(box.yMin() for box in pads if box.yMin() > core.yMax()) + pin_depth, die.xMax(), die.yMax())]
+for band in bands:
+    box = " ".join(f"{value / microns:.3f}" for value in band)
+    for layer in ("Metal2", "Metal3", "Metal4", "Metal5"):
+        tcl(f"set_global_routing_region_adjustment {{{box}}} -layer {layer} -adjustment 1.0")
 tcl("global_route -start_incremental")
 
 built = {}
@@ -750,11 +874,11 @@ for name, pins in sorted(endpoints.items(), key=lambda item: item[1] is not None
     inst = box(name)
     master = inst.getMaster().getName()
     if kind_of(master) == "sdfrbpq":
-        register_inputs(inst, new_pins, {pin for pin, _ in pins})
+        register_inputs(inst, new_pins, {pin for pin, _ in pins}, name)
         pins = [(pin, bit) for pin, bit in pins if pin not in ("D", "CLK", "RESET_B")]
     for pin, bit in pins:
         term = iterm(inst, master, pin, bit)
-        connect(term, realize(new_pins[pin][bit], center(term.getBBox())))
+        connect(term, patch_input(name, pin, bit, term, center(term.getBBox())))
     built[name] = len(new_cells) + len(used) - before
 
 # DEAD LOGIC
@@ -794,6 +918,56 @@ for inst in block.getInsts():
         inst.setPlacementStatus("LOCKED")
 tcl("set_placement_padding -global -left 1 -right 1")
 tcl("detailed_placement")
+
+# DRIVE OF THE CHANGE'S CELLS
+# Spares and new gates are of the least drive, and some drive wires across the column (the first
+# layout of the change had 171 pins over their capacitance limit). Design repair stopped
+# (RSZ-3006) on a net whose loads were frozen cells held untouchable, so the new cells are sized:
+# a cell whose output net spans more than strong_span takes the strongest drive of its kind,
+# and one over medium_span the next drive up. The sized cells are legalized again.
+strong_span, medium_span = round(150 * microns), round(60 * microns)
+dont_use = [re.compile(pattern.replace("*", ".*") + "$") for pattern in os.environ.get("DONT_USE", "").split()]
+drives = {}
+for library in db.getLibs():
+    for master in library.getMasters():
+        match = re.fullmatch(r"(sg13g2_\w+?)_(\d+)", master.getName())
+        if match and not any(pattern.match(master.getName()) for pattern in dont_use):
+            drives.setdefault(match.group(1), []).append((int(match.group(2)), master))
+for kind in drives:
+    drives[kind].sort(key=lambda item: item[0])
+
+
+def span(net):
+    points = [location(term.getInst()) for term in net.getITerms()]
+    points += [center(term.getBBox()) for term in net.getBTerms() if term.getBBox() is not None]
+    if len(points) < 2:
+        return 0
+    return max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points) - min(y for _, y in points)
+
+
+# Spares keep their masters, since sign-off holds every frozen cell, spares too, as placed.
+sized = []
+for name in sorted(new_cells):
+    inst = block.findInst(name)
+    match = re.fullmatch(r"(sg13g2_\w+?)_(\d+)", inst.getMaster().getName())
+    if match is None or match.group(1) not in drives or "df" in match.group(1):
+        continue
+    outputs = [term.getNet() for term in inst.getITerms() if term.isOutputSignal() and term.getNet() is not None]
+    reach = max((span(net) for net in outputs), default=0)
+    options = drives[match.group(1)]
+    current = int(match.group(2))
+    if reach > strong_span:
+        target = options[-1][1]
+    elif reach > medium_span:
+        target = next((master for size, master in options if size > current), options[-1][1])
+    else:
+        continue
+    if target.getName() != inst.getMaster().getName():
+        inst.swapMaster(target)
+        sized.append(name)
+report.append(f"{len(sized)} of the change's cells sized up for their wires")
+if sized:
+    tcl("detailed_placement")
 for name, value in status.items():
     block.findInst(name).setPlacementStatus(value)
 tcl("global_connect")

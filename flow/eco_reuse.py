@@ -33,7 +33,9 @@ class Miter:
         self.wires = {}       # (side, net) to wire name
         self.lines = []
 
-    def wire(self, design, side, net):
+    def wire(self, design, side, net, fixed=None):
+        """The wire of a net; fixed maps the signatures of some sources to constants, and each
+        such cofactor needs a side of its own."""
         key = (side, net)
         if key in self.wires:
             return self.wires[key]
@@ -45,6 +47,8 @@ class Miter:
         cell = None if driver is None else design.cells[driver[0]][0]
         if cell not in self.functions:
             signature = design.signature(net)
+            if fixed and signature in fixed:
+                return "1'b1" if fixed[signature] else "1'b0"
             index = self.inputs.setdefault(signature, len(self.inputs))
             self.wires[key] = f"v[{index}]"
             return self.wires[key]
@@ -53,7 +57,7 @@ class Miter:
         # The name is taken before the inputs, so a loop through gates would end here.
         wire = f"{side}_{len(self.wires)}"
         self.wires[key] = wire
-        operands = {input_pin: self.wire(design, side, bits[0]) for input_pin, bits in pins.items()
+        operands = {input_pin: self.wire(design, side, bits[0], fixed) for input_pin, bits in pins.items()
                     if input_pin not in self.functions[cell]}
         self.lines.append(f"  wire {wire} = {expression(self.functions[cell][pin], operands)};")
         return wire
@@ -62,8 +66,8 @@ class Miter:
         width = max(len(self.inputs), 1)
         ports = ", ".join(f"d_{index}" for index in range(len(outputs)))
         lines = [f"module miter(input [{width - 1}:0] v, output {ports});"] + self.lines
-        for index, (left, right) in enumerate(outputs):
-            lines.append(f"  assign d_{index} = {left} ^ {right};")
+        for index, expression_text in enumerate(outputs):
+            lines.append(f"  assign d_{index} = {expression_text};")
         lines.append("endmodule")
         return "\n".join(lines) + "\n"
 
@@ -72,14 +76,21 @@ def prove(frozen, changed, functions, pairs, work, timeout=20):
     """The pairs (changed net, frozen net) that yosys proves equal for every input."""
     if not pairs:
         return set()
-    os.makedirs(work, exist_ok=True)
     miter = Miter(functions)
-    outputs = [(miter.wire(changed, "c", ours), miter.wire(frozen, "f", theirs)) for ours, theirs in pairs]
+    outputs = [f"{miter.wire(changed, 'c', ours)} ^ {miter.wire(frozen, 'f', theirs)}" for ours, theirs in pairs]
+    return {pairs[index] for index in prove_zero(miter, outputs, work, timeout)}
+
+
+def prove_zero(miter, outputs, work, timeout=20):
+    """The indices of the miter's outputs that yosys proves 0 for every input."""
+    if not outputs:
+        return set()
+    os.makedirs(work, exist_ok=True)
     verilog = os.path.join(work, "reuse_miter.v")
     with open(verilog, "w") as handle:
         handle.write(miter.text(outputs))
     script = [f"read_verilog {verilog}", "hierarchy -top miter", "proc"]
-    for index in range(len(pairs)):
+    for index in range(len(outputs)):
         script.append(f"log REUSE_PROOF {index}")
         script.append(f"sat -timeout {timeout} -prove d_{index} 0")
     script_path = os.path.join(work, "reuse_proof.ys")
@@ -102,9 +113,9 @@ def prove(frozen, changed, functions, pairs, work, timeout=20):
                 verdicts[current] = True
             elif current is not None and ("model found: FAIL" in line or "timed out" in line.lower()):
                 verdicts.setdefault(current, False)
-    if len(verdicts) != len(pairs):
-        raise RuntimeError(f"the reuse proof gave {len(verdicts)} verdicts for {len(pairs)} candidates, see {log_path}")
-    return {pairs[index] for index, proved in verdicts.items() if proved}
+    if len(verdicts) != len(outputs):
+        raise RuntimeError(f"the reuse proof gave {len(verdicts)} verdicts for {len(outputs)} outputs, see {log_path}")
+    return {index for index, proved in verdicts.items() if proved}
 
 
 def reusable(frozen, changed, functions, starts, fresh, usable, work):
@@ -150,3 +161,168 @@ def reusable(frozen, changed, functions, starts, fresh, usable, work):
             cell, pins = changed.cells[name]
             queue += [bits[0] for pin, bits in pins.items() if pin not in functions[cell]]
     return found, proofs
+
+
+# SHANNON PATCHES
+# A changed register input that reads new registers often keeps its frozen function while
+# those registers hold some value: the register file's read word, for example, is the frozen
+# word OR the new register's bit when its select is set. Such an input is split on the new
+# registers' outputs, one at a time, until every cofactor is proved to be the frozen input's
+# own net or a constant; the patch is then a few multiplexers around the frozen net, in place of
+# the input's whole cone.
+def fresh_sources(design, net, is_fresh, functions, found=None, seen=None):
+    """The outputs of new registers in the net's cone, by net name."""
+    found = set() if found is None else found
+    seen = set() if seen is None else seen
+    if net in seen:
+        return found
+    seen.add(net)
+    driver = design.driver.get(net)
+    if driver is None:
+        return found
+    cell, pins = design.cells[driver[0]]
+    if cell not in functions:
+        if is_fresh(driver[0]):
+            found.add(net)
+        return found
+    for pin, bits in pins.items():
+        if pin not in functions[cell]:
+            fresh_sources(design, bits[0], is_fresh, functions, found, seen)
+    return found
+
+
+def box_sources(design, net, functions, found=None, seen=None):
+    """The outputs of registers, pins and ports in the net's cone, by net name."""
+    found = set() if found is None else found
+    seen = set() if seen is None else seen
+    if net in seen:
+        return found
+    seen.add(net)
+    driver = design.driver.get(net)
+    if driver is None:
+        if not net.startswith("1'b"):
+            found.add(net)
+        return found
+    cell, pins = design.cells[driver[0]]
+    if cell not in functions:
+        found.add(net)
+        return found
+    for pin, bits in pins.items():
+        if pin not in functions[cell]:
+            box_sources(design, bits[0], functions, found, seen)
+    return found
+
+
+class Cofactor:
+    """Random signatures of nets with some sources held at 0 or 1."""
+
+    def __init__(self, functions, evaluate, mask):
+        self.functions, self.evaluate, self.mask = functions, evaluate, mask
+        self.cache = {}
+
+    def signature(self, design, net, fixed):
+        key = (id(design), net, fixed)
+        if key in self.cache:
+            return self.cache[key]
+        driver = design.driver.get(net)
+        cell = None if driver is None else design.cells[driver[0]][0]
+        if cell not in self.functions:
+            value = design.signature(net)
+            held = dict(fixed)
+            if value in held:
+                value = self.mask if held[value] else 0
+        else:
+            name, pin, _ = driver
+            pins = design.cells[name][1]
+            values = {input_pin: self.signature(design, bits[0], fixed) for input_pin, bits in pins.items()
+                      if input_pin not in self.functions[cell]}
+            value = self.evaluate(self.functions[cell][pin], values)
+        self.cache[key] = value
+        return value
+
+
+def shannon(frozen, changed, functions, jobs, is_fresh, work, evaluate, mask, max_fresh=3, max_depth=5,
+            timeout=20):
+    """For each job (key, changed net, frozen net), a tree of ("mux", net, low, high) nodes whose
+    leaves are "frozen", 0 or 1, equal to the changed net by proof; None where the split does
+    not end within max_depth register outputs.
+
+    The split takes the new registers' outputs first. Once they are all held, it takes a
+    register of the frozen design on which the remaining difference between the two nets
+    depends, found by random simulation of both cofactors; the register file's read word, for
+    example, differs from its frozen net only while a register read is pending. Each leaf is
+    proved by SAT against the frozen net held the same way, since a frozen register's value
+    holds in both."""
+    variables = {key: sorted(fresh_sources(changed, ours, is_fresh, functions)) for key, ours, _ in jobs}
+    # An input that reads more new register outputs than max_fresh is built from its cone.
+    wanted = [key for key, _, _ in jobs if 0 < len(variables[key]) <= max_fresh]
+    nets = {key: (ours, theirs) for key, ours, theirs in jobs}
+    sources = {key: sorted(box_sources(changed, nets[key][0], functions)) for key in wanted}
+    cofactor = Cofactor(functions, evaluate, mask)
+    nodes = [(key, ()) for key in wanted]
+    result = {}
+    level = 0
+
+    def fixed_of(path):
+        return tuple(sorted((changed.signature(net), value) for net, value in path))
+
+    def guided(key, path):
+        """A frozen register whose one value leaves the two nets equal on every pattern."""
+        ours, theirs = nets[key]
+        fixed = fixed_of(path)
+        difference = cofactor.signature(changed, ours, fixed) ^ cofactor.signature(frozen, theirs, fixed)
+        held = {net for net, _ in path}
+        for net in sources[key]:
+            if net in held or net in variables[key]:
+                continue
+            value = changed.signature(net)
+            for level_value in (0, 1):
+                # The difference must lie where the register holds the other value.
+                if difference & (value if level_value else ~value & mask):
+                    continue
+                trial = fixed_of(path + ((net, level_value),))
+                if cofactor.signature(changed, ours, trial) == cofactor.signature(frozen, theirs, trial):
+                    return net
+        return None
+
+    while nodes:
+        miter = Miter(functions)
+        outputs = []
+        for index, (key, path) in enumerate(nodes):
+            ours, theirs = nets[key]
+            fixed = {changed.signature(net): value for net, value in path}
+            side = f"n{level}_{index}"
+            wire = miter.wire(changed, side, ours, fixed)
+            frozen_wire = miter.wire(frozen, f"f{level}_{index}", theirs, fixed)
+            outputs += [f"{wire} ^ {frozen_wire}", wire, f"~({wire})"]
+        proved = prove_zero(miter, outputs, os.path.join(work, f"shannon{level}"), timeout)
+        following = []
+        for index, (key, path) in enumerate(nodes):
+            verdict = next((leaf for offset, leaf in enumerate(("frozen", 0, 1)) if 3 * index + offset in proved), None)
+            if verdict is not None:
+                result[(key, path)] = verdict
+                continue
+            left = [net for net in variables[key] if net not in {net for net, _ in path}]
+            split = left[0] if left else guided(key, path) if len(path) < max_depth else None
+            if split is None:
+                result[(key, path)] = None
+                continue
+            result[(key, path)] = ("split", split)
+            following += [(key, path + ((split, 0),)), (key, path + ((split, 1),))]
+        nodes = following
+        level += 1
+
+    def tree(key, path):
+        verdict = result.get((key, path))
+        if verdict is None or verdict in ("frozen", 0, 1):
+            return verdict
+        net = verdict[1]
+        low, high = tree(key, path + ((net, 0),)), tree(key, path + ((net, 1),))
+        return None if low is None or high is None else ("mux", net, low, high)
+
+    trees = {}
+    for key, _, _ in jobs:
+        trees[key] = tree(key, ()) if key in wanted else None
+        if trees[key] == "frozen":
+            trees[key] = None
+    return trees
