@@ -858,9 +858,9 @@ bands = [(die.xMin(), die.yMin(), min(box.xMax() for box in pads if box.xMax() <
          (die.xMin(), die.yMin(), die.xMax(), min(box.yMax() for box in pads if box.yMax() < core.yMin()) - pin_depth),
          (die.xMin(), max(box.yMin() for box in pads if box.yMin() > core.yMax()) + pin_depth, die.xMax(), die.yMax())]
 for band in bands:
-    box = " ".join(f"{value / microns:.3f}" for value in band)
+    corners = " ".join(f"{value / microns:.3f}" for value in band)
     for layer in ("Metal2", "Metal3", "Metal4", "Metal5"):
-        tcl(f"set_global_routing_region_adjustment {{{box}}} -layer {layer} -adjustment 1.0")
+        tcl(f"set_global_routing_region_adjustment {{{corners}}} -layer {layer} -adjustment 1.0")
 tcl("global_route -start_incremental")
 
 built = {}
