@@ -594,11 +594,15 @@ Sizes follow from the placed cell area at RTL freeze, with ``ECHO_TAPS`` at 24:
   face the logic. No RAM is turned by 90 degrees, so their upright Metal4
   supply pins meet horizontal Metal5 stripes. RAMs are placed by script with
   40 um gaps, and hard placement blockages cover their keep-outs.
-* A west channel of about 40 um holds the ADC and DAC registers, energy detect
-  and the burst source beside the converter pads. An east column of
-  138 um holds PCS, MII and the elastic buffer beside the MII pads, the SPI
-  registers to the north, and the clock generator and timing recovery to the
-  south beside ``sysclk_i`` and ``vcxo_steer_o``.
+* A west channel of about 40 um holds only the converter interface: the ADC
+  sample and DAC registers beside the converter pads and the drivers of the
+  partitions' sample pins. Every other cell of the chip, energy detect and the
+  burst source included, sits in the east column of 138 um, so a path crosses
+  the partitions at most once, from or to a register (run record Chip logic
+  out of the west channel). The east column holds PCS, MII and the elastic
+  buffer beside the MII pads, the register file and sequencer, the SPI
+  registers to the north, and the timing recovery to the south beside
+  ``vcxo_steer_o``.
 * Each level is held to its own utilization as well as the flat one.
 * Spare cells for later changes are placed at the chip level in four groups:
   in the central channel beside each partition's ``hist_capture`` pin, among
