@@ -377,7 +377,7 @@ signoff_level = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_J
 signoff:
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
-	$(MAKE) --no-print-directory gds eco pair_dsp-abstract check-floorplan pictures-routed || status=1; \
+	$(MAKE) --no-print-directory gds pair_dsp-abstract check-floorplan pictures-routed eco || status=1; \
 	$(call signoff_level,pair_dsp); \
 	$(call signoff_level,partinico_phy) & chip=$$!; \
 	$(call signoff_level,partinico_phy_eco) & eco=$$!; \

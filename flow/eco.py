@@ -409,6 +409,10 @@ def beside(place):
 # of the east column and the central channel, where there is room.
 bin_size = round(20 * microns)
 new_cell_utilization = 0.4
+# Cells whose place is fixed by timing, a patch at a register's input or a buffer beside a
+# frozen driver, take the nearest bin that is not quite full. At 40% they landed up to a few
+# hundred microns away, and the frozen block sum then reached its patch over 0.3 pF (-4.1 ns).
+local_utilization = 0.85
 bins = {}
 
 
@@ -437,8 +441,9 @@ def build_bins():
             bins[key][1] += master.getWidth() * master.getHeight()
 
 
-def room_near(place, master):
+def room_near(place, master, limit=None):
     """The centre of the nearest bin with room for the cell, which is counted in."""
+    limit = new_cell_utilization if limit is None else limit
     if not bins:
         build_bins()
     core = block.getCoreArea()
@@ -448,7 +453,7 @@ def room_near(place, master):
         ring = [(column + dx, row + dy) for dx in range(-radius, radius + 1) for dy in range(-radius, radius + 1)
                 if max(abs(dx), abs(dy)) == radius]
         ring = [key for key in ring if key in bins and bins[key][0] > 0
-                and bins[key][1] + area <= new_cell_utilization * bins[key][0]]
+                and bins[key][1] + area <= limit * bins[key][0]]
         if ring:
             key = min(ring, key=lambda key: (abs(key[0] - column) + abs(key[1] - row), key))
             bins[key][1] += area
@@ -490,10 +495,11 @@ def kind_of(cell):
     return "sdfrbpq" if kind in ("dfrbpq", "sdfrbpq") else kind
 
 
-def allocate(cell, place, stem):
-    """A spare of the cell's kind from the nearest group that has one, else a new cell."""
+def allocate(cell, place, stem, local=False):
+    """A spare of the cell's kind from the nearest group that has one, else a new cell. A local
+    cell (a patch at a register's input) is a new cell in the nearest bin with room."""
     kind = kind_of(cell)
-    for group in nearest_groups(place):
+    for group in [] if local else nearest_groups(place):
         members = spares[group].get(kind, [])
         if members and distance(centres[group], place) <= spare_reach:
             inst = members.pop(0)
@@ -502,7 +508,7 @@ def allocate(cell, place, stem):
             return inst
     master = db.findMaster("sg13g2_sdfrbpq_1" if kind == "sdfrbpq" else cell)
     inst = odb.dbInst_create(block, master, f"eco_{kind}_{len(new_cells)}_{stem}")
-    inst.setLocation(*room_near(beside(place), master))
+    inst.setLocation(*(room_near(place, master, local_utilization) if local else room_near(beside(place), master)))
     inst.setPlacementStatus("PLACED")
     new_cells.append(inst.getName())
     if kind == "sdfrbpq":
@@ -619,23 +625,84 @@ def patch_input(name, pin, bit, term, place):
     if frozen_net is None:
         fail(f"{name} {pin}[{bit}] has no frozen net for its patch")
 
+    # The patch is one multiplexer beside the register, between the frozen net and the rest of
+    # the tree, selected by the condition under which the tree gives the frozen net. The frozen
+    # path, often the register's slowest, so gains one multiplexer and a short wire, and the
+    # select and other leaves, which read the change's early registers and compares, take the
+    # tree. A first form with the frozen net at the tree's leaves put up to five multiplexers,
+    # spread over the column, behind the timing loop's block sum (-5.2 ns at placement).
+    def select_tree(node):
+        """The tree with frozen leaves as 1 and every other leaf as 0."""
+        if isinstance(node, tuple) and node[0] == "mux":
+            return simplify(("mux", node[1], select_tree(node[2]), select_tree(node[3])))
+        return 1 if node == "frozen" else 0
+
+    def other_tree(node):
+        """The tree with frozen leaves as don't-cares, taken as the other branch's value."""
+        if isinstance(node, tuple) and node[0] == "mux":
+            low, high = node[2], node[3]
+            if low == "frozen":
+                return other_tree(high)
+            if high == "frozen":
+                return other_tree(low)
+            return simplify(("mux", node[1], other_tree(low), other_tree(high)))
+        return 0 if node == "frozen" else node
+
+    def simplify(node):
+        if isinstance(node, tuple) and node[0] == "mux" and node[2] == node[3]:
+            return node[2]
+        return node
+
     def build(node):
-        if node == "frozen":
-            return frozen_net
         if node in (0, 1):
             return tie_net(node, place)
+        if node[0] == "net":
+            return nearest_branch(frozen_db_net(node[1]), place)
+        if node[0] == "changed":
+            return realize(node[1], place)
+        if node[0] == "and":
+            inputs = []
+            for net, inverted in node[1:]:
+                value = realize(net, place)
+                if inverted:
+                    value = invert(value)
+                inputs.append(value)
+            gate = allocate(f"sg13g2_and{len(inputs)}_1", place, "patch", local=True)
+            output = new_net("patch")
+            connect(gate.findITerm("X"), output)
+            for pin, value in zip("ABC", inputs):
+                connect(gate.findITerm(pin), value)
+            return output
         _, select, low, high = node
-        low, high = build(low), build(high)
-        if low.getId() == high.getId():
-            return low
-        mux = allocate("sg13g2_mux2_1", place, "patch")
+        if (low, high) == (0, 1):
+            return realize(select, place)
+        if (low, high) == (1, 0):
+            return invert(realize(select, place))
+        return mux(realize(select, place), build(low), build(high))
+
+    def invert(value):
+        inverter = allocate("sg13g2_inv_1", place, "patch", local=True)
         output = new_net("patch")
-        connect(mux.findITerm("X"), output)
-        connect(mux.findITerm("A0"), low)
-        connect(mux.findITerm("A1"), high)
-        connect(mux.findITerm("S"), realize(select, place))
+        connect(inverter.findITerm("Y"), output)
+        connect(inverter.findITerm("A"), value)
         return output
-    return build(tree)
+
+    def mux(select, low, high):
+        cell = allocate("sg13g2_mux2_1", place, "patch", local=True)
+        output = new_net("patch")
+        connect(cell.findITerm("X"), output)
+        connect(cell.findITerm("A0"), low)
+        connect(cell.findITerm("A1"), high)
+        connect(cell.findITerm("S"), select)
+        return output
+
+    condition = select_tree(tree)
+    if condition == 1:
+        return frozen_net
+    rest = build(other_tree(tree))
+    if condition == 0:
+        return rest
+    return mux(build(condition), rest, frozen_net)
 
 
 def register_inputs(inst, pins, changed_pins, name=None):
@@ -778,6 +845,31 @@ try:
 except RuntimeError as error:
     fail(str(error))
 shannon_trees = {key: tree for key, tree in shannon_trees.items() if tree is not None}
+
+
+def frozen_db_net(net):
+    """The database net of a frozen gate's or register's output."""
+    name, pin, bit = frozen.driver[net]
+    inst = find_inst(name)
+    term = None if inst is None else iterm(inst, frozen.cells[name][0], pin, bit)
+    return None if term is None else term.getNet()
+
+
+leaf_nets = {}
+for net, (name, pin, bit) in sorted(frozen.driver.items()):
+    cell = frozen.cells[name][0]
+    if cell.startswith("sg13g2_buf_") or is_clock_gate(cell) or frozen_db_net(net) is None:
+        continue
+    leaf_nets.setdefault(frozen.signature(net), []).append(net)
+try:
+    cuts = eco_reuse.cut_patches(frozen, changed, functions, [job for job in jobs if job[0] not in shannon_trees],
+                                 lambda name: changed.key(name) not in frozen.keys,
+                                 os.path.join(out_dir, "reuse"), evaluate, MASK,
+                                 lambda signature: leaf_nets.get(signature, []))
+except RuntimeError as error:
+    fail(str(error))
+report.append(f"{len(cuts)} more changed register inputs patched at a cut in the change's logic")
+shannon_trees.update(cuts)
 report.append(f"{len(shannon_trees)} of {len(jobs)} changed register inputs patched around their frozen nets")
 for (name, pin, bit), tree in sorted(shannon_trees.items()):
     report.append(f"  {name} {pin}[{bit}]: {tree}")
@@ -966,7 +1058,51 @@ for name in sorted(new_cells):
         inst.swapMaster(target)
         sized.append(name)
 report.append(f"{len(sized)} of the change's cells sized up for their wires")
-if sized:
+
+# BUFFERS FOR THE CHANGE'S LOADS
+# A frozen net that the change reads gains loads of the change, up to a millimetre from its
+# driver, and a frozen fan-out buffer then drove 23 pins (of 8) and 441 fF (of 300) in a trial.
+# The change's loads on such a net therefore move to buffers of their own beside the driver, at
+# most max_fanout to a buffer, so the frozen driver gains one short load per buffer. A net that
+# the change drives gets the same treatment only where it has more than max_fanout loads.
+# Clock nets are left to the tree's leaves.
+max_fanout = 7
+far = round(100 * microns)
+own = set(new_cells) | {name for _, _, name in used}
+buffered = []
+for name in sorted(touched):
+    net = block.findNet(name)
+    if net is None or net.isSpecial() or net.getSigType() in ("CLOCK", "POWER", "GROUND"):
+        continue
+    drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+    loads = [term for term in net.getITerms() if term.isInputSignal()]
+    if len(drivers) != 1 or net.getBTerms() or any(term.getMTerm().getName() == "CLK" for term in loads):
+        continue
+    origin = location(drivers[0].getInst())
+    movable = [term for term in loads if term.getInst().getName() in own]
+    frozen_driver = drivers[0].getInst().getName() not in own
+    if frozen_driver:
+        if not movable or (len(loads) <= max_fanout + 1
+                           and all(distance(location(term.getInst()), origin) <= far for term in movable)):
+            continue
+    elif len(loads) <= max_fanout + 1:
+        continue
+    movable.sort(key=lambda term: (location(term.getInst())[1], location(term.getInst())[0]))
+    for start in range(0, len(movable), max_fanout):
+        group = movable[start:start + max_fanout]
+        master = db.findMaster("sg13g2_buf_8")
+        buffer = odb.dbInst_create(block, master, f"eco_buf_{len(new_cells)}")
+        buffer.setLocation(*room_near(origin, master, local_utilization))
+        buffer.setPlacementStatus("PLACED")
+        new_cells.append(buffer.getName())
+        buffered.append(buffer.getName())
+        output = new_net("buffered")
+        connect(buffer.findITerm("A"), net)
+        connect(buffer.findITerm("X"), output)
+        for term in group:
+            connect(term, output)
+report.append(f"{len(buffered)} buffers for the change's loads on nets it shares or drives")
+if sized or buffered:
     tcl("detailed_placement")
 for name, value in status.items():
     block.findInst(name).setPlacementStatus(value)

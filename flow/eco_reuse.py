@@ -39,6 +39,8 @@ class Miter:
         key = (side, net)
         if key in self.wires:
             return self.wires[key]
+        if fixed and ("net", net) in fixed:
+            return "1'b1" if fixed[("net", net)] else "1'b0"
         if net in ("1'b0", "1'bx", "1'bz"):
             return "1'b0"
         if net == "1'b1":
@@ -224,6 +226,10 @@ class Cofactor:
         key = (id(design), net, fixed)
         if key in self.cache:
             return self.cache[key]
+        held = dict(fixed)
+        if ("net", net) in held:
+            self.cache[key] = self.mask if held[("net", net)] else 0
+            return self.cache[key]
         driver = design.driver.get(net)
         cell = None if driver is None else design.cells[driver[0]][0]
         if cell not in self.functions:
@@ -326,3 +332,196 @@ def shannon(frozen, changed, functions, jobs, is_fresh, work, evaluate, mask, ma
         if trees[key] == "frozen":
             trees[key] = None
     return trees
+
+
+# CUT PATCHES
+# An input that reads many new register bits, like the timing loop's block sum, which reads the
+# 12-bit skip threshold, is split on one net of the change's own logic instead: a net whose one
+# value leaves the input equal to its frozen net and whose other value leaves it equal to a
+# frozen net or a constant. For the block sum that net is the skip decision, and the patch is a
+# multiplexer at each register input between the frozen adder's sum and the held sum, driven by
+# the change's compare, in place of a second adder. Candidates are found by random simulation,
+# nearest the new registers first, and the two cofactors are proved by SAT.
+def cut_patches(frozen, changed, functions, jobs, is_fresh, work, evaluate, mask, frozen_nets,
+                candidates_per_job=200, max_cut_depth=5, timeout=20):
+    """For each job (key, changed net, frozen net), ("mux", net, low, high) with leaves "frozen",
+    0, 1, ("net", frozen net), ("changed", net of the change) or ("and", (net, inverted),
+    (net, inverted)) over nets of the change, proved equal to the changed net; absent where no
+    cut serves. frozen_nets(signature) lists the frozen nets that can stand for a leaf."""
+    cofactor = Cofactor(functions, evaluate, mask)
+    freshness, sizes = {}, {}
+
+    def reads_fresh(net, seen):
+        if net in freshness:
+            return freshness[net]
+        if net in seen:
+            return False
+        seen.add(net)
+        driver = changed.driver.get(net)
+        value = False
+        if driver is not None:
+            cell, pins = changed.cells[driver[0]]
+            if cell not in functions:
+                value = is_fresh(driver[0])
+            else:
+                value = any(reads_fresh(bits[0], seen) for pin, bits in pins.items() if pin not in functions[cell])
+        freshness[net] = value
+        return value
+
+    def cone(net, seen):
+        driver = changed.driver.get(net)
+        if net in seen or driver is None or changed.cells[driver[0]][0] not in functions:
+            return
+        seen.add(net)
+        cell, pins = changed.cells[driver[0]]
+        for pin, bits in pins.items():
+            if pin not in functions[cell]:
+                cone(bits[0], seen)
+
+    def size(net):
+        if net not in sizes:
+            seen = set()
+            cone(net, seen)
+            sizes[net] = len(seen)
+        return sizes[net]
+
+    def sources_of(net, found_sources, seen):
+        if net in seen:
+            return
+        seen.add(net)
+        driver = changed.driver.get(net)
+        if driver is None or changed.cells[driver[0]][0] not in functions:
+            if not net.startswith("1'b"):
+                found_sources.add(net)
+            return
+        cell, pins = changed.cells[driver[0]]
+        for pin, bits in pins.items():
+            if pin not in functions[cell]:
+                sources_of(bits[0], found_sources, seen)
+
+    leaf_memo = {}
+
+    def leaf_for(other, pool):
+        key = (other, id(pool))
+        if key not in leaf_memo:
+            leaf_memo[key] = find_leaf(other, pool)
+        return leaf_memo[key]
+
+    def find_leaf(other, pool):
+        """A leaf for the signature: a constant, a frozen net, a net of the change that reads no
+        new register, or the AND of two or three such nets, each maybe inverted."""
+        if other == 0:
+            return 0
+        if other == mask:
+            return 1
+        nets = frozen_nets(other)
+        if nets:
+            return ("net", nets[0])
+        for net, value in pool:
+            if value == other:
+                return ("changed", net)
+        # The tightest covers are the likeliest factors, and only the first 40 are paired.
+        covering = sorted(((net, value, inverted) for net, value in pool for inverted in (False, True)
+                           if ((~value & mask) if inverted else value) & other == other),
+                          key=lambda item: (((~item[1] & mask) if item[2] else item[1]).bit_count(), item[0]))[:40]
+        values = [((~value & mask) if inverted else value) for _, value, inverted in covering]
+        for index, left in enumerate(values):
+            for second in range(index + 1, len(values)):
+                if covering[second][0] != covering[index][0] and left & values[second] == other:
+                    return ("and",) + tuple((covering[k][0], covering[k][2]) for k in (index, second))
+        # Three factors, among the 24 tightest covers
+        for index in range(min(len(values), 24)):
+            for second in range(index + 1, min(len(values), 24)):
+                pair = values[index] & values[second]
+                if pair == values[index] or pair == values[second]:
+                    continue
+                for third in range(second + 1, min(len(values), 24)):
+                    if pair & values[third] == other and \
+                            len({covering[k][0] for k in (index, second, third)}) == 3:
+                        return ("and",) + tuple((covering[k][0], covering[k][2]) for k in (index, second, third))
+        return None
+
+    patches = {}
+    by_key = {key: (ours, theirs) for key, ours, theirs in jobs}
+    for key, ours, theirs in jobs:
+        members = set()
+        cone(ours, members)
+        support = set()
+        sources_of(ours, support, set())
+        pool = sorted((net, changed.signature(net)) for net in (members | support)
+                      if net != ours and not reads_fresh(net, set()))
+        fresh_support = sorted(net for net in support if reads_fresh(net, set()))
+        inner = sorted((net for net in members if net != ours and reads_fresh(net, set())),
+                       key=lambda net: (size(net), net))[:candidates_per_job]
+        target = cofactor.signature(frozen, theirs, ())
+
+        def fixed_key(net):
+            return changed.signature(net) if net in support and net not in members else ("net", net)
+
+        def signature(path):
+            return cofactor.signature(changed, ours, tuple(sorted(
+                ((fixed_key(net), value) for net, value in path),
+                key=lambda item: (1, item[0][1], 0) if isinstance(item[0], tuple) else (0, "", item[0]))))
+
+        def search(path, depth):
+            here = signature(path)
+            if here == target:
+                return "frozen"
+            leaf = leaf_for(here, pool)
+            if leaf is not None:
+                return leaf
+            if depth >= max_cut_depth:
+                return None
+            held = {net for net, _ in path}
+            # A split resolves one side at once, to the frozen net by preference and else to
+            # another leaf; the first three such splits of each kind are followed.
+            for wanted_frozen in (True, False):
+                tried = 0
+                for net in fresh_support + inner:
+                    if net in held or tried >= 3:
+                        continue
+                    for value in (0, 1):
+                        sub = signature(path + ((net, value),))
+                        if wanted_frozen and sub != target:
+                            continue
+                        resolved = "frozen" if sub == target else leaf_for(sub, pool)
+                        if resolved is None:
+                            continue
+                        tried += 1
+                        rest = search(path + ((net, 1 - value),), depth + 1)
+                        if rest is not None:
+                            return ("mux", net, resolved, rest) if value == 0 else ("mux", net, rest, resolved)
+                        break
+            return None
+
+        tree = search((), 0)
+        if tree is None or tree == "frozen" or tree[0] != "mux":
+            continue
+
+        # Every leaf is proved by SAT under its path.
+        miter = Miter(functions)
+        outputs = []
+
+        def leaves(node, path):
+            if isinstance(node, tuple) and node[0] == "mux":
+                leaves(node[2], path + ((node[1], 0),))
+                leaves(node[3], path + ((node[1], 1),))
+                return
+            fixed = {fixed_key(net): value for net, value in path}
+            wire = miter.wire(changed, f"p{len(outputs)}", ours, fixed)
+            if node == "frozen":
+                outputs.append(f"{wire} ^ {miter.wire(frozen, 'f', theirs)}")
+            elif node in (0, 1):
+                outputs.append(wire if node == 0 else f"~({wire})")
+            elif node[0] == "net":
+                outputs.append(f"{wire} ^ {miter.wire(frozen, 'f', node[1])}")
+            elif node[0] == "changed":
+                outputs.append(f"{wire} ^ {miter.wire(changed, 'c', node[1])}")
+            else:
+                terms = [("~" if inverted else "") + miter.wire(changed, "c", net) for net, inverted in node[1:]]
+                outputs.append(f"{wire} ^ ({' & '.join(terms)})")
+        leaves(tree, ())
+        proved = prove_zero(miter, outputs, os.path.join(work, "cut", str(len(patches))), timeout)
+        if len(proved) == len(outputs):
+            patches[key] = tree
+    return patches
