@@ -607,6 +607,7 @@ eco-function: eco-rtl
 # A patch whose context no longer matches the frozen sources must stop eco-rtl, and the layout
 # stage's reuse proof must refuse a frozen gate that differs from the change's net.
 eco-check-cases:
+	@mkdir -p build
 	@if $(MAKE) --no-print-directory eco-rtl ECO_DIR=build/eco_case \
 	    ECO_PATCHES="$(ECO_PATCHES) tests/cases/eco_stale_context.patch" > build/eco_case.log 2>&1; then \
 	  echo "FAIL eco_stale_context: eco-rtl applied a stale patch"; exit 1; fi

@@ -10,7 +10,7 @@ Method
 ------
 
 ``flow/eco.py`` compares the change's synthesized netlist (``make eco-synth``)
-with the frozen chip's synthesized netlist:
+with the frozen chip's synthesized netlist.
 
 * Registers, pads, the partitions and ports are matched by name, an inferred
   clock gate by its clock and enable. Every net carries a signature from
@@ -18,218 +18,109 @@ with the frozen chip's synthesized netlist:
   one shared value, and evaluated with the cells' Liberty functions. An input
   of a matched register or partition pin is changed where its signature
   differs or where it reads a new register.
-* The fan-in cone of every changed input and every new register is built
-  from the change's netlist, back to the registers, pads, partition pins and
-  ports that the database already has. Each gate takes a spare of its kind
-  from the nearest group within 700 um, or else a new cell (``eco_*``) beside
-  that group. A new register that drives a partition pin goes to that pin's
-  group, and its output net takes the register's name, which equivalence
-  matches by.
-* A register behind a clock gate that the frozen design lacks takes the enable
-  as a MUX2 around the flop, since a new gate would need a tree of its own.
+* Reuse (``flow/eco_reuse.py``). A net of the change whose signature equals a
+  frozen gate's output is a candidate only. yosys proves each candidate by
+  SAT on a miter of the two cones over the shared registers and ports; only
+  proved candidates are taken from the database. A failed, timed-out or
+  unparsed proof leaves the net to be built. The case
+  ``eco_reuse_unequal`` (``make eco-check-cases``, in ``make ci``) shows the
+  proof refusing a pair that differs in one input pattern of 2^24.
+* Shannon patches. A changed register input is split on the new registers'
+  outputs, then on frozen registers that the remaining difference depends on
+  (found by simulating both cofactors), until every cofactor is proved to be
+  the frozen input's own net or a constant. The 14 read-back bits become four
+  or five multiplexers each around their frozen nets, gated by the new
+  register's select, the pending read and the write flag; the two
+  ``hist_capture`` pins become one multiplexer each.
+* Cut patches. An input that reads more than three new register bits (the
+  timing loop's block sum reads the 12-bit threshold) is split on nets of the
+  change's own logic, nearest the new registers first, until each cofactor is
+  the frozen net, a constant, a net of the change that reads no new register,
+  or the AND of two or three such nets. For the block sum the cuts are the
+  skip compare and the held flag, and the patch keeps the frozen adder.
+* Every other cone is built from the change's netlist. Each gate takes a spare
+  of its kind from the nearest group within 700 um, or else a new cell
+  (``eco_*``) in the nearest 20 um bin, from that group, whose cells stay
+  below 40% of its free rows. New cells on wires of more than 60 um are sized
+  up, and loads of the change on a frozen net move to ``sg13g2_buf_8``
+  buffers beside its driver, seven to a buffer.
+* Every frozen cell is locked while the new cells are legalized. The
+  incremental global route follows the edits with the chip's own layer
+  adjustments and no tracks over the pads, the touched nets lose their wires,
+  and the detailed route keeps every untouched wire. Antennas are repaired
+  with diodes in up to three rounds, and the final stage, fill, extraction
+  and GDS follow in the change's own folder.
 
-Every other cell is locked while the new cells are legalized, so no frozen
-cell moves. The router's incremental global route follows the edits, the
-touched nets lose their wires, and the detailed route, fill, extraction and
-GDS follow in the ECO's own folder.
+Trials
+------
 
-Reuse of frozen gates
----------------------
-
-Earlier versions reused frozen gates wherever a net of the change had the same
-signature, moved frozen gate inputs to nets of the change, and merged new
-read-back terms into frozen register inputs. They needed 148 new cells, but
-sign-off's equivalence disproved them. With 2,048 uniform patterns 27 to 28
-registers differed. With the mixed patterns 4 still differed, among them
-``lock_lost``. Its input was first tied low, because its condition (the lock
-counter full while locked and the error high) never came up in the patterns,
-and then built on a frozen gate of the lock detector that agrees with it in
-every pattern but not while the lock is clear. So only registers, pins and
-ports are reused now, and the change's cones are copied whole. Equivalence then passes:
-
-.. code-block:: text
-
-   PASS  equiv        6 of 6 items passed, 3 s
-           note: compared only with scan_en_i = 0, test_mode_i = 0
-
-Mapping the change onto the spare kinds alone (NAND2, NOR2, MUX2, XOR2,
-inverters and buffers) used no more spares, because the groups run out of
-NAND2 and NOR2 either way, and it needed about 1,400 new cells against 835 with
-the plain synthesis, so the plain synthesis is used.
-
-What was run
-------------
-
-The chip was built with its spare cells through ``make chip-final`` (run
-record Spare cells for the late change, with the earlier group sizes of 74
-cells in the timing recovery and register file groups), on the frozen
-partition and at four threads. ``make eco`` then ran on it with the RTL patch
-alone (``ECO_PATCHES=eco/01-rtl.patch``), which is all the layout needs, and
-with the chip's and partition's stages taken as built (``make -o chip-final
--o pair_dsp-gds``).
-
-The change
-----------
-
-Against the frozen synthesis the change has 19 new registers, and 35 inputs
-of frozen registers and partition pins differ: the 14 read-back bits, the 19
-bits of the timing recovery's block sum (synthesis names the top one
-``integral_step[25]``) and the two ``hist_capture`` pins.
+Each trial ran ``flow/eco.py`` and the route stage by hand, four threads, on a
+working build of the chip rebuilt with its logic out of the west channel (run
+record Chip logic out of the west channel), with the release run's synthesis
+of the change.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - Spare cells used
-     - 165 of 202, 17 of the 20 flops among them
-   * - New cells
-     - 835: 180 NAND2, 138 INV, 82 O21AI, 65 NOR2, 60 A21OI and 310 of 18 other
-       kinds, among them 2 flops
-   * - Nets touched
-     - 1,491
-   * - Placement, half-perimeter wire length
-     - +7% after legalization
+   * - Trial
+     - New cells, spares, nets touched
+     - Detailed route
+   * - Release database (1bb354c), cones copied whole
+     - 915, 85, 1,469
+     - 50,966 violations after the first pass (13 minutes); stopped
+   * - Proved reuse, new cells beside the groups
+     - 489, 60, 1,010
+     - not routed
+   * - Proved reuse, bins below 60%
+     - 494, 57, 1,014
+     - 28,702 after the first pass
+   * - Shannon patches, bins below 40%
+     - 300, 57, 529
+     - 4,989, 2,688, 2,424, 1,322 after four passes; 1,136 of the last were
+       shorts of eight nets through the pad ring (Metal2 at 0.65)
+   * - Metal2 at 0.4, new cells sized
+     - 300, 57, 529
+     - 3,929 after the first pass, 137 to 267 after 36 passes, all shorts of
+       two nets through the east pads
+   * - No tracks over the pads, antenna repair
+     - 300, 57, 529
+     - 3,997, 1,034, 953, 23, 0 in five passes; antenna rounds 25 and 1
+       nets, then clean
 
-.. list-table:: Spares used per group
-   :header-rows: 1
+Sign-off of the last trial (``signoff run`` on a preview configuration with
+the working builds' paths) passed equivalence, the frozen table, placement,
+routing, antenna and the rest, and failed slack and electrical:
 
-   * - Group
-     - Used
-   * - ``hist_a``
-     - 5 INV, 5 NAND2, 4 NOR2, 2 flops
-   * - ``hist_b``
-     - 5 INV, 5 NAND2, 4 NOR2, 1 flop
-   * - ``timing``
-     - 11 INV, 3 MUX2, 24 NAND2, 20 NOR2, 4 flops, 9 XOR2
-   * - ``regfile``
-     - 15 INV, 8 MUX2, 24 NAND2, 4 NOR2, 10 flops, 2 XOR2
+.. code-block:: text
 
-The timing recovery and register file groups ran out of NAND2 and NOR2, and
-most new cells are copies of frozen logic inside the changed cones (the block
-sum's adder, the error and lock compares, the read-back multiplexer).
+   FAIL  slack        33 of 36 items passed
+     fail setup/func/slow_1p08V_125C: -21.508 ns, u_timing_recovery.error_now[11]$_DFFE_PN0P_/Q
+          to u_timing_recovery.integral_step[25]$_DFFE_PN0P_/D; 151 of 2180 endpoints miss
+   FAIL  electrical   5 of 19 items passed
+     fail slew/func/slow_1p08V_125C: 99 pins over; worst eco_and2_14__7779_/A 3.882 ns
+     fail capacitance/func/slow_1p08V_125C: 10 pins over; worst spare_regfile_sdfrbpq_1/Q 489.5 fF
+     fail fanout/func/slow_1p08V_125C: 17 pins over; worst fanout281/X 23 (at most 8)
 
-Routing
+The setup miss was a second block-sum adder, built from spares and new cells
+spread over the column behind the skip compare, 30 gates on wires of up to
+0.4 pF. The electrical misses were frozen buffers that gained the change's
+loads and spares on long wires. The cut patches, the buffers beside frozen
+drivers and the sizing came from these two readings.
+
+Clean run
+---------
+
+See the run record Sign-off at closure for the change's layout and sign-off
+in the clean run.
+
+History
 -------
 
-The earlier patch of 148 new cells was routed three ways:
-
-* The incremental global route with its rounds against congestion tore up
-  about 1,100 untouched nets besides the 726 touched ones. The detailed route
-  then stood at 8,181 violations two thirds through its first pass, after 8.5
-  minutes, and was stopped.
-* With every signal wire removed, the whole chip was routed again from a new
-  global route. The east column could not take it: 4,621 overflows and
-  1,730,426 um of wire (10,827 overflows with a patch of 290 new cells). The
-  unchanged chip, routed again in the same way but with five rounds against
-  congestion, ended at 96 overflows and 1,179,511 um.
-* The incremental global route without rounds against congestion keeps every
-  untouched net's wires. The detailed route then fell from 8,127 violations
-  after its first pass to 4,783 after its fifth, each pass taking about three
-  and a half minutes.
-
-The exact patch of 835 new cells uses the third way. Its incremental global
-route took 13 minutes. The detailed route's first pass took 18 minutes and
-ended at 59,624 violations, and the second at 35,876 after another 12. The
-router's passes are therefore capped (``ECO_ROUTE_PASSES``, 8 by default), and
-this run stopped after two passes so that the change's database, GDS and
-sign-off could be written in the time at hand. The final stage and the GDS
-were then run by hand on the routed database, because the route stage failed
-its stamp after writing it (its script was edited while it ran).
-
-Sign-off
---------
-
-On the placed change with the router's global route
-(``build/partinico_phy_eco/8_grt.odb`` in place of ``6_final.odb``):
-
-.. code-block:: text
-
-   PASS  placement    3 of 3 items passed, 5 s
-   PASS  structure    7 of 7 items passed, 6 s
-   PASS  equiv        6 of 6 items passed, 10 s
-   PASS  frozen       5 of 5 items passed, 14 s
-   PASS  grid         11 of 11 items passed, 14 s
-
-On the final database after two detailed-route passes, ``signoff run
-signoff/partinico_phy_eco.toml --only frozen,placement,routing,timing -j 4
---out build/so_eco``:
-
-.. code-block:: text
-
-   PASS  placement    3 of 3 items passed, 7 s
-   PASS  frozen       5 of 5 items passed, 25 s
-   FAIL  electrical   1 of 19 items passed, 55 s
-           fail capacitance/func/slow_1p08V_125C: 171 pins over; worst spare_timing_nor2_4/Y 1860 fF (at most 300)
-   FAIL  slack        23 of 36 items passed, 55 s
-           fail setup/func/slow_1p08V_125C: -157.29 ns (at least 0), u_timing_recovery.error_last[1]$_DFFE_PN0P_/Q to u_timing_recovery.integral_step[25]$_DFFE_PN0P_/D
-   FAIL  clocks       10 of 13 items passed, 74 s
-           fail slew/func/typ_1p20V_25C: 825.19 ps (at most 150), spare_regfile_sdfrbpq_3/CLK; 45 of 994 pins over
-   FAIL  routing      4 of 18 items passed, 76 s
-   SIGNOFF FAIL partinico_phy-eco (not signed off): 7 passed; failed: routing, slack, clocks, electrical
-
-Parasitics, corners, constraints, exceptions and the SDC pass.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - cells_added
-     - 835
-   * - cells_removed, cells_moved
-     - 0, 0
-   * - nets_rerouted
-     - 1,491
-   * - router_violations
-     - 10,926
-   * - wire_length_um
-     - 2,157,512
-   * - cell_area_um2
-     - 154,699
-   * - setup, hold at func/slow (ns)
-     - -157.29, -0.279
-
-The timing and electrical misses follow from the unfinished route (shorts and
-detours) and from new gates and spares that drive wires across the column
-without a buffer. The frozen chip's own misses (recovery from ``rst_n_i``,
-hold into the PCS history) stand as before.
-
-On the release database
------------------------
-
-``make eco`` ran at 1bb354c in the release build (Sign-off at release), on the
-chip's final database with the smaller spare groups (four of each gate in the
-timing recovery and register file groups):
-
-.. code-block:: text
-
-   eco: 85 spare cells used, 915 new cells, 1469 nets touched, 47 nets left without loads
-   eco:   spares of regfile: 4 inv, 4 mux2, 4 nand2, 4 nor2, 10 sdfrbpq, 4 xor2
-   eco:   spares of timing: 4 inv, 4 mux2, 4 nand2, 4 nor2, 4 sdfrbpq, 4 xor2
-   [WARNING GRT-0115] Global routing finished with congestion.
-       Completing 100% with 43018 violations.
-       elapsed time = 00:12:49
-   [INFO DRT-0199]   Number of violations = 50966.
-
-The incremental global route took 12.6 minutes and ended with congestion, and
-the first detailed-route pass ended at 50,966 violations after about 13
-minutes. At the pace of the earlier build (about 12 minutes a pass, a third of
-the violations mended in the second) the eight passes would not have ended in
-the session, so the route was stopped there. The change's sign-off was not run
-on this database. The change's rows in the pending list carry the
-figures of the earlier build.
-
-Open
-----
-
-* The change does not route clean in the east column. The spare groups there
-  ran out, and the change's cones are copied whole, so 835 cells land in the
-  region that was already the chip's routing limit.
-* The ECO repairs neither slew nor timing on its new nets, and places no
-  buffers on wires that cross the column.
-* Fewer new cells need frozen gates reused, which only a proof can make safe.
-  Reuse by signature alone failed equivalence, as above.
-* The bench, coverage and mutant checks of the change are run by
-  ``make eco-function`` and were not run here, nor were DRC, LVS, antenna,
-  power and IR drop on the change.
+Earlier versions reused frozen gates wherever a net of the change had the same
+signature. Sign-off's equivalence disproved them: with the mixed patterns 4
+registers still differed, among them ``lock_lost``, whose input was built on a
+frozen gate of the lock detector that agrees with it in every pattern but not
+while the lock is clear. Reuse without proof was then dropped, and the
+change's cones were copied whole (835 new cells on an earlier build, 915 on
+the release database), which the east column could not route. The SAT proof
+above is what makes reuse safe again.
