@@ -332,17 +332,29 @@ def branches(net):
 
 
 def nearest_branch(net, place, clock=False):
-    """The branch whose driver or loads lie nearest; a clock takes only leaves with registers."""
+    """The branch whose driver or loads lie nearest. A clock takes only the tree's leaves, nets
+    whose every load is a register's clock pin, and of those the ones below the fan-out limit
+    first: a trial that took any branch with registers clocked the threshold's new registers
+    from the root buffer, 2.4 ns before the register file that reads them back, and that read
+    missed hold by 0.94 ns."""
     best, best_distance = net, None
     for branch in branches(net):
-        points = [location(term.getInst()) for term in branch.getITerms()
-                  if not clock or (term.isInputSignal() and term.getMTerm().getName() == "CLK"
-                                   and not is_buffer(term.getInst()))]
+        loads = [term for term in branch.getITerms() if term.isInputSignal()]
+        if clock:
+            if not loads or any(term.getMTerm().getName() != "CLK" or is_buffer(term.getInst()) for term in loads):
+                continue
+            points = [location(term.getInst()) for term in loads]
+        else:
+            points = [location(term.getInst()) for term in branch.getITerms()]
         if not points:
             continue
         here = min(distance(point, place) for point in points)
+        if clock:
+            here = (len(loads) >= 8, here)
         if best_distance is None or here < best_distance:
             best, best_distance = branch, here
+    if clock and best_distance is None:
+        fail(f"clock {net.getName()} has no leaf for a new register")
     return best
 
 
@@ -390,12 +402,16 @@ def nearest_groups(place):
 
 
 # A spare serves a cell within this reach. Beyond it, or without spares, a new cell goes beside
-# the nearest group, or where it is needed on a database without spares.
-spare_reach = round(700 * microns)
+# the nearest group, or where it is needed where no group is that near. At a reach of 700 um the
+# skip compare, whose timing group had four spare registers and too few gates, took eight of
+# the threshold's registers and an XOR2 and a NAND2 from the register file's group, 540 um
+# away; the least-drive spares then drove 0.17 pF each (1.67 and 1.90 ns) and the phase sum
+# missed setup by 1.23 ns at global route.
+spare_reach = round(200 * microns)
 
 
 def beside(place):
-    groups = nearest_groups(place)
+    groups = [group for group in nearest_groups(place) if distance(centres[group], place) <= spare_reach]
     return centres[groups[0]] if groups else place
 
 
@@ -895,6 +911,7 @@ def box_place(name):
         return placed_boxes[name]
     cell, pins = changed.cells[name]
     reached = []
+    loads_reached = []
     pins_reached = []
     for start_net, forward in [(pins["Q"][0], True)] + [(bits[0], False) for pin, bits in pins.items()
                                                            if pin in ("D", "GATE")]:
@@ -918,10 +935,15 @@ def box_place(name):
                     term = iterm(inst, inst.getMaster().getName(), current_pin, current_bit)
                     if forward and term is not None and inst.getMaster().isBlock():
                         pins_reached.append(center(term.getBBox()))
-                    reached.append(location(inst))
+                    (loads_reached if forward else reached).append(location(inst))
     # A register that drives a partition pin goes beside it, as the spares wait beside those pins.
+    # Any other goes amid the boxes that it drives where there are some: the threshold's
+    # registers, placed amid the register write that feeds them and the timing loop that they
+    # feed, stood 300 um from both, and the compare on the timing loop's path followed them.
     if pins_reached:
         reached = pins_reached
+    elif loads_reached:
+        reached = loads_reached
     if not reached:
         reached = [center(block.getDieArea())]
     placed_boxes[name] = (sum(x for x, _ in reached) // len(reached), sum(y for _, y in reached) // len(reached))
@@ -1064,12 +1086,21 @@ report.append(f"{len(sized)} of the change's cells sized up for their wires")
 # driver, and a frozen fan-out buffer then drove 23 pins (of 8) and 441 fF (of 300) in a trial.
 # The change's loads on such a net therefore move to buffers of their own beside the driver, at
 # most max_fanout to a buffer, so the frozen driver gains one short load per buffer. A net that
-# the change drives gets the same treatment only where it has more than max_fanout loads.
+# the change drives gets the same treatment where it has more than max_fanout loads, or where
+# its driver keeps the least drive (a spare, which keeps its master, or a register) and the net
+# spans more than strong_span: the threshold's and the freeze's spare registers drove wires of
+# up to a millimetre at 3.3 to 3.6 ns of slew in a trial.
+# A frozen net already at the fan-out limit still gained one load, the buffer, and 12 pins stood
+# at 9 to 11 loads of 8 in that trial. Where the frozen driver is itself a buffer (of repair or
+# of the tree's leaves) and its input net has room, the change's buffers hang on that net
+# instead; otherwise the frozen loads farthest from the driver move onto the change's last
+# buffer until the frozen driver is within the limit, which changes no function.
 # Clock nets are left to the tree's leaves.
 max_fanout = 7
 far = round(100 * microns)
 own = set(new_cells) | {name for _, _, name in used}
 buffered = []
+moved_frozen = []
 for name in sorted(touched):
     net = block.findNet(name)
     if net is None or net.isSpecial() or net.getSigType() in ("CLOCK", "POWER", "GROUND"):
@@ -1078,18 +1109,42 @@ for name in sorted(touched):
     loads = [term for term in net.getITerms() if term.isInputSignal()]
     if len(drivers) != 1 or net.getBTerms() or any(term.getMTerm().getName() == "CLK" for term in loads):
         continue
-    origin = location(drivers[0].getInst())
+    driver = drivers[0].getInst()
+    # Ties drive the inputs of the change's and the spares' cells at no speed.
+    if "tie" in driver.getMaster().getName():
+        continue
+    origin = location(driver)
     movable = [term for term in loads if term.getInst().getName() in own]
-    frozen_driver = drivers[0].getInst().getName() not in own
+    frozen_driver = driver.getName() not in own
+    weak = driver.getName() in {name for _, _, name in used} or "dfrbpq" in driver.getMaster().getName()
     if frozen_driver:
         if not movable or (len(loads) <= max_fanout + 1
                            and all(distance(location(term.getInst()), origin) <= far for term in movable)):
             continue
-    elif len(loads) <= max_fanout + 1:
+    elif len(loads) <= max_fanout + 1 and not (weak and span(net) > strong_span):
         continue
     movable.sort(key=lambda term: (location(term.getInst())[1], location(term.getInst())[0]))
-    for start in range(0, len(movable), max_fanout):
-        group = movable[start:start + max_fanout]
+    groups = [movable[start:start + max_fanout] for start in range(0, len(movable), max_fanout)]
+    moving = {(term.getInst().getName(), term.getMTerm().getName()) for term in movable}
+    staying = [term for term in loads if (term.getInst().getName(), term.getMTerm().getName()) not in moving]
+    source = net
+    if frozen_driver and is_buffer(driver):
+        upstream = driver.findITerm("A").getNet()
+        if (upstream is not None and upstream.getSigType() not in ("CLOCK", "POWER", "GROUND")
+                and sum(1 for term in upstream.getITerms() if term.isInputSignal()) + len(groups)
+                <= max_fanout + 1):
+            source = upstream
+    extra = len(staying) + len(groups) - (max_fanout + 1)
+    if frozen_driver and source is net and extra > 0:
+        candidates = sorted((term for term in staying if not term.getInst().isDoNotTouch()),
+                            key=lambda term: distance(location(term.getInst()), origin))
+        moved = candidates[max(0, len(candidates) - extra):]
+        moved_frozen.extend(term.getInst().getName() for term in moved)
+        groups[-1] = groups[-1] + moved
+        while len(groups[-1]) > max_fanout + 1:
+            groups.append(groups[-1][max_fanout:])
+            groups[-2] = groups[-2][:max_fanout]
+    for group in groups:
         master = db.findMaster("sg13g2_buf_8")
         buffer = odb.dbInst_create(block, master, f"eco_buf_{len(new_cells)}")
         buffer.setLocation(*room_near(origin, master, local_utilization))
@@ -1097,11 +1152,12 @@ for name in sorted(touched):
         new_cells.append(buffer.getName())
         buffered.append(buffer.getName())
         output = new_net("buffered")
-        connect(buffer.findITerm("A"), net)
+        connect(buffer.findITerm("A"), source)
         connect(buffer.findITerm("X"), output)
         for term in group:
             connect(term, output)
 report.append(f"{len(buffered)} buffers for the change's loads on nets it shares or drives")
+report.append(f"{len(moved_frozen)} frozen loads moved onto those buffers to keep their drivers within the fan-out limit")
 if sized or buffered:
     tcl("detailed_placement")
 for name, value in status.items():
