@@ -377,7 +377,7 @@ signoff_level = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_J
 signoff:
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
-	$(MAKE) --no-print-directory gds pair_dsp-abstract check-floorplan pictures-routed eco || status=1; \
+	$(MAKE) -k --no-print-directory gds pair_dsp-abstract check-floorplan pictures-routed eco || status=1; \
 	$(call signoff_level,pair_dsp); \
 	$(call signoff_level,partinico_phy) & chip=$$!; \
 	$(call signoff_level,partinico_phy_eco) & eco=$$!; \
@@ -386,7 +386,7 @@ signoff:
 	  tail -1 $(SIGNOFF_DIR)/$$level.log; \
 	  tail -1 $(SIGNOFF_DIR)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -j3 check-pair-model checks checks-eco handoff || status=1; \
+	$(MAKE) -k --no-print-directory -j3 check-pair-model checks checks-eco handoff || status=1; \
 	exit $$status
 
 # Pictures of both routed levels, drawn without their fill cells

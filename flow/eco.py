@@ -703,6 +703,28 @@ def patch_input(name, pin, bit, term, place):
         connect(inverter.findITerm("A"), value)
         return output
 
+    # The frozen net reaches the register through two NAND2, frozen where the select is 1 and
+    # the rest where it is 0: NAND2(NAND2(frozen, select), NAND2B(select, rest)). As a MUX2 the
+    # patch cost the phase sum's frozen path 0.29 ns of the 0.70 ns that it lost in the change's
+    # first sign-off.
+    def select_frozen(select, rest, frozen):
+        near = allocate("sg13g2_nand2_1", place, "patch", local=True)
+        near_net = new_net("patch")
+        connect(near.findITerm("Y"), near_net)
+        connect(near.findITerm("A"), frozen)
+        connect(near.findITerm("B"), select)
+        other = allocate("sg13g2_nand2b_1", place, "patch", local=True)
+        other_net = new_net("patch")
+        connect(other.findITerm("Y"), other_net)
+        connect(other.findITerm("A_N"), select)
+        connect(other.findITerm("B"), rest)
+        last = allocate("sg13g2_nand2_1", place, "patch", local=True)
+        output = new_net("patch")
+        connect(last.findITerm("Y"), output)
+        connect(last.findITerm("A"), near_net)
+        connect(last.findITerm("B"), other_net)
+        return output
+
     def mux(select, low, high):
         cell = allocate("sg13g2_mux2_1", place, "patch", local=True)
         output = new_net("patch")
@@ -718,7 +740,7 @@ def patch_input(name, pin, bit, term, place):
     rest = build(other_tree(tree))
     if condition == 0:
         return rest
-    return mux(build(condition), rest, frozen_net)
+    return select_frozen(build(condition), rest, frozen_net)
 
 
 def register_inputs(inst, pins, changed_pins, name=None):
@@ -1095,6 +1117,16 @@ report.append(f"{len(sized)} of the change's cells sized up for their wires")
 # of the tree's leaves) and its input net has room, the change's buffers hang on that net
 # instead; otherwise the frozen loads farthest from the driver move onto the change's last
 # buffer until the frozen driver is within the limit, which changes no function.
+# The change's first sign-off missed setup by 0.366 ns on the frozen paths from the sequencer's
+# state through its decode into the phase sum and the proportional term: the change had tapped
+# that decode at an inverter and a NOR2 of the least drive and at the state register, and with
+# the multiplexer of the phase sum's patch those paths lost 0.70 ns, 0.33 ns of it on the three
+# tapped nets. A frozen driver of drive 1 or 2 that keeps frozen loads therefore hands its change
+# loads to a buffer beside it as well, even where they are near (a driver whose only load is now
+# a patch keeps it: a buffer there cost the phase sum 0.25 ns in a trial), and the buffers on
+# frozen nets are of small input
+# capacitance, BUF2 (2.5 fF) beside near loads and BUF4 (3.5 fF) for loads beyond strong_span,
+# where BUF8 (8 fF) had added more load than the taps themselves.
 # Clock nets are left to the tree's leaves.
 max_fanout = 7
 far = round(100 * microns)
@@ -1117,8 +1149,11 @@ for name in sorted(touched):
     movable = [term for term in loads if term.getInst().getName() in own]
     frozen_driver = driver.getName() not in own
     weak = driver.getName() in {name for _, _, name in used} or "dfrbpq" in driver.getMaster().getName()
+    drive = re.search(r"_(\d+)$", driver.getMaster().getName())
+    shared = len(movable) < len(loads)
     if frozen_driver:
         if not movable or (len(loads) <= max_fanout + 1
+                           and (drive is None or int(drive.group(1)) > 2 or not shared)
                            and all(distance(location(term.getInst()), origin) <= far for term in movable)):
             continue
     elif len(loads) <= max_fanout + 1 and not (weak and span(net) > strong_span):
@@ -1145,7 +1180,9 @@ for name in sorted(touched):
             groups.append(groups[-1][max_fanout:])
             groups[-2] = groups[-2][:max_fanout]
     for group in groups:
-        master = db.findMaster("sg13g2_buf_8")
+        reach = max(distance(location(term.getInst()), origin) for term in group)
+        master = db.findMaster("sg13g2_buf_8" if not frozen_driver else
+                               "sg13g2_buf_4" if reach > strong_span else "sg13g2_buf_2")
         buffer = odb.dbInst_create(block, master, f"eco_buf_{len(new_cells)}")
         buffer.setLocation(*room_near(origin, master, local_utilization))
         buffer.setPlacementStatus("PLACED")
@@ -1160,6 +1197,116 @@ report.append(f"{len(buffered)} buffers for the change's loads on nets it shares
 report.append(f"{len(moved_frozen)} frozen loads moved onto those buffers to keep their drivers within the fan-out limit")
 if sized or buffered:
     tcl("detailed_placement")
+
+# CELLS ON THE PATHS THAT THE CHANGE SLOWED
+# The change's first sign-off missed setup by 0.366 ns on frozen paths from the sequencer's state
+# into the phase sum and the proportional term, which had passed by 0.27 to 0.67 ns in the frozen
+# chip: the change's taps on the decode, the patch at the phase sum and the new wires of every
+# touched net, which the router lays among the frozen ones, added 0.70 ns there, and this
+# session's placement parasitics saw only about a third of it (0.51 ns of slack at placement on
+# the path that missed by 0.366 ns). The paths within resize_margin of their required time at
+# placement are therefore read here, and their cells of drive 1 or 2 take the next drive up: a
+# frozen cell only where the row to its right is free for the wider master, so that it keeps its
+# place, and a cell of the change anywhere, since it is legalized again. The wider master's pins
+# lie elsewhere, so the nets of a resized frozen cell are routed again like the touched ones. A
+# round that makes the worst of those paths worse is taken back.
+resize_margin = 0.7
+tcl("set_propagated_clock [all_clocks]")
+tcl("""proc eco_path_cells {margin} {
+  set found {}
+  foreach path [find_timing_paths -path_delay max -path_group sysclk -group_path_count 2000 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend found [get_full_name [$pin instance]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}""")
+tcl("""proc eco_sysclk_worst {} {
+  set path [lindex [find_timing_paths -path_delay max -path_group sysclk -group_path_count 1] 0]
+  return [get_property $path slack]
+}""")
+
+
+def worst_sysclk():
+    tcl("estimate_parasitics -placement")
+    return float(tcl("eco_sysclk_worst"))
+
+
+rows = {}
+for inst in block.getInsts():
+    if inst.getMaster().getType() == "CORE" or inst.getMaster().getType().startswith("CORE_"):
+        box = inst.getBBox()
+        rows.setdefault(box.yMin(), []).append([box.xMin(), box.xMax(), inst.getName()])
+row_ends = {row.getBBox().yMin(): (row.getBBox().xMin(), row.getBBox().xMax()) for row in block.getRows()}
+
+
+def room_right(inst, extra):
+    box = inst.getBBox()
+    low, high = box.xMax(), box.xMax() + extra
+    ends = row_ends.get(box.yMin())
+    if ends is None or high > ends[1]:
+        return False
+    return not any(x_min < high and x_max > low and name != inst.getName()
+                   for x_min, x_max, name in rows.get(box.yMin(), []))
+
+
+resized = []
+placed_new = set(new_cells)
+before = worst_sysclk()
+for round_number in range(3):
+    swaps = []
+    for name in tcl(f"eco_path_cells {resize_margin}").split():
+        inst = block.findInst(name)
+        if inst is None or inst.isDoNotTouch() or inst.getMaster().getType() != "CORE":
+            continue
+        match = re.fullmatch(r"(sg13g2_\w+?)_(\d+)", inst.getMaster().getName())
+        if match is None or "df" in match.group(1) or "dll" in match.group(1) or match.group(1) not in drives:
+            continue
+        if any(term.getNet() is not None and term.getNet().getSigType() == "CLOCK" for term in inst.getITerms()):
+            continue
+        if name.startswith(("clkbuf", "clkdelay", "clkload")):
+            continue
+        larger = [master for size, master in drives[match.group(1)] if size > int(match.group(2))]
+        if not larger or int(match.group(2)) > 2:
+            continue
+        target = larger[0]
+        old = inst.getMaster()
+        extra = target.getWidth() - old.getWidth()
+        own_cell = name in placed_new
+        if not own_cell and extra > 0 and not room_right(inst, extra):
+            continue
+        inst.swapMaster(target)
+        swaps.append((name, old))
+        if not own_cell:
+            box = inst.getBBox()
+            for entry in rows.get(box.yMin(), []):
+                if entry[2] == name:
+                    entry[1] = box.xMax()
+    if not swaps:
+        break
+    if any(name in placed_new for name, _ in swaps):
+        tcl("detailed_placement")
+    after = worst_sysclk()
+    report.append(f"resize round {round_number}: {len(swaps)} cells, worst sysclk slack at placement "
+                  f"{before:.3f} to {after:.3f} ns")
+    if after < before:
+        for name, old in swaps:
+            block.findInst(name).swapMaster(old)
+        report.append(f"  round {round_number} taken back")
+        break
+    resized += [name for name, _ in swaps]
+    for name, _ in swaps:
+        for term in block.findInst(name).getITerms():
+            net = term.getNet()
+            if net is not None and not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
+                touch(net)
+    before = after
+report.append(f"{len(resized)} cells on the paths that the change slowed took the next drive up, "
+              f"{sum(1 for name in resized if name not in placed_new)} of them frozen cells in place")
 for name, value in status.items():
     block.findInst(name).setPlacementStatus(value)
 tcl("global_connect")
