@@ -110,10 +110,11 @@ one I/O supply pad of each, so the die has eight ``VDD``, eight ``VSS``, four
 by abutment. The core ring lies on TopMetal1 and TopMetal2 inside the pad
 ring.
 
-At the sign-off run of commit fa0026f (Sign-off at release) the static drop on
+At the sign-off run of commit 03868cd (Sign-off at closure) the static drop on
 the core rails is 0.197% from the pads, within the 1.5% that the specification
-gives to this level. The standard cells of both levels draw 115.4 mW on the
-testbench's workload and 5.21 mW in energy-detect idle, at the typical corner. These
+gives to this level. The standard cells of both levels draw 115.0 mW on the
+testbench's workload and 4.90 mW in energy-detect idle, at the typical corner
+(``make check-idle-power`` in the same run). These
 figures leave out the SRAMs and the pads.
 
 Clocks and board timing
@@ -134,14 +135,14 @@ runs at up to 20 MHz, asynchronous to ``sysclk_i``.
      - Delay, slow
      - Delay, fast
    * - ``conv_clk_o``
-     - 8.43
-     - 3.60
+     - 7.54
+     - 3.14
    * - ``mii_rx_clk_o``
-     - 8.01
-     - 3.42
+     - 7.99
+     - 3.39
    * - ``mii_tx_clk_o``
-     - 7.81
-     - 3.36
+     - 7.53
+     - 3.23
 
 .. end forwarded-clocks
 
@@ -174,30 +175,30 @@ lets the change begin before the rise.
    * - ``adc_a_i[7:0]``, ``adc_b_i[7:0]``
      - rise of ``conv_clk_o``
      - 18.0
-     - 19.10
-     - 26.48
+     - 20.34
+     - 27.04
      - 0.0
-     - -16.85
-     - -11.75
-     - -11.75 to 19.10
+     - -16.25
+     - -11.47
+     - -11.47 to 20.34
    * - ``mii_tx_en_i``, ``mii_tx_er_i``, ``mii_txd_i[3:0]``
      - rise of ``mii_tx_clk_o``
      - 18.0
-     - 19.80
-     - 26.77
+     - 20.49
+     - 27.01
      - 0.0
-     - -16.86
-     - -11.71
-     - -11.71 to 19.80
+     - -16.56
+     - -11.62
+     - -11.62 to 20.49
    * - ``spi_cs_n_i``, ``spi_mosi_i``
      - rise of ``spi_sck_i``
      - 20.0
-     - 46.60
-     - 48.46
+     - 45.81
+     - 48.16
      - 0.0
-     - -1.31
-     - -0.54
-     - -0.54 to 46.60
+     - -2.16
+     - -0.87
+     - -0.87 to 45.81
 
 .. end board-inputs
 
@@ -221,44 +222,44 @@ board samples it until "held after" ns past that rise.
    * - ``dac_a_o[2:0]``, ``dac_b_o[2:0]``
      - rise of ``conv_clk_o``
      - 16.0
-     - 30.92
-     - 31.43
+     - 28.19
+     - 30.21
      - 0.0
-     - 6.73
-     - 7.23
-     - -30.92 to 6.73
+     - 8.67
+     - 8.03
+     - -28.19 to 8.03
    * - ``vcxo_steer_o``
      - rise of ``conv_clk_o``
      - 20.0
-     - 31.24
-     - 31.49
+     - 30.37
+     - 31.15
      - 0.0
-     - 6.62
-     - 7.22
-     - -31.24 to 6.62
+     - 7.42
+     - 7.57
+     - -30.37 to 7.42
    * - ``mii_col_o``, ``mii_crs_o``, ``mii_rx_dv_o``, ``mii_rx_er_o``, ``mii_rxd_o[3:0]``
      - rise of ``mii_rx_clk_o``
      - 20.0
-     - 22.51
-     - 23.16
+     - 22.98
+     - 23.40
      - 10.0
-     - 14.54
+     - 14.61
      - 15.18
-     - -22.51 to 14.54
+     - -22.98 to 14.61
    * - ``spi_miso_o``
      - rise of ``spi_sck_i``
      - 25.0
-     - 41.22
-     - 46.17
+     - 41.15
+     - 46.10
      - 0.0
-     - 7.38
-     - 2.85
-     - -41.22 to 2.85
+     - 7.41
+     - 2.90
+     - -41.15 to 2.90
 
 .. end board-outputs
 
-The figures come from sign-off's timing reports of the chip at commit fa0026f
-(Sign-off at release). The chip was not signed off in that run, but every
+The figures come from sign-off's timing reports of the chip at commit 03868cd
+(Sign-off at closure), in which the chip signed off, so every
 interface pin in these tables met its budget at both corners. Paths into scan
 data pins are left out in the functional mode, because ``scan_en_i`` is held
 low there. The LED outputs change once per symbol period at most and have no
@@ -309,8 +310,8 @@ Chain          Scan in        Scan out         Flops Lockup latches
 ``u_pair_b`` 1 ``adc_b_i[1]`` ``dac_b_o[1]``   820   0
 ``u_pair_b`` 2 ``adc_b_i[2]`` ``dac_b_o[2]``   821   14
 ``u_pair_b`` 3 ``adc_b_i[3]`` ``mii_rxd_o[1]`` 820   16
-chip 0         ``adc_a_i[4]`` ``mii_rxd_o[2]`` 467   14
-chip 1         ``adc_b_i[4]`` ``mii_rxd_o[3]`` 466   25
+chip 0         ``adc_a_i[4]`` ``mii_rxd_o[2]`` 467   20
+chip 1         ``adc_b_i[4]`` ``mii_rxd_o[3]`` 466   19
 ============== ============== ================ ===== ==============
 
 .. end scan-chains
@@ -335,12 +336,12 @@ pin, in the same form as the board timing above.
    * - ``adc_a_i[4:0]``, ``adc_b_i[4:0]``
      - rise of ``sysclk_i``
      - 18.0
-     - 35.06
-     - 37.88
+     - 35.24
+     - 38.02
      - 0.0
-     - -0.60
-     - -0.16
-     - -0.16 to 35.06
+     - -0.73
+     - -0.23
+     - -0.23 to 35.24
 
 .. end scan-inputs
 
@@ -361,21 +362,21 @@ pin, in the same form as the board timing above.
    * - ``dac_a_o[2:0]``, ``dac_b_o[2:0]``
      - rise of ``sysclk_i``
      - 16.0
-     - 29.35
-     - 35.42
+     - 29.52
+     - 35.51
      - 0.0
-     - 7.90
-     - 3.12
-     - -29.35 to 3.12
+     - 7.78
+     - 3.06
+     - -29.52 to 3.06
    * - ``mii_rxd_o[3:0]``
      - rise of ``sysclk_i``
      - 20.0
-     - 28.50
-     - 35.09
+     - 28.62
+     - 35.16
      - 0.0
-     - 7.43
-     - 2.96
-     - -28.50 to 2.96
+     - 7.61
+     - 2.99
+     - -28.62 to 2.99
 
 .. end scan-outputs
 
@@ -434,25 +435,22 @@ capacitance in pF. The partition's budgets are given against the register
 nearest the mean clock arrival at the slow corner, which sign-off picks again
 at each corner.
 
-We read the views of commit 83cdb1a back into ``sta`` alone, with the kit's
+The views of commit 83cdb1a were read back into ``sta`` alone, with the kit's
 slow Liberty and, for the chip, the partition's abstract. The netlist, slow
 SPEF and ``func`` SDC of each level gave sign-off's own worst slacks at the
 slow corner: setup -0.265 ns and hold +0.128 ns for ``pair_dsp``, setup
--2.842 ns and hold -0.318 ns for the chip. The views of the release run were
+-2.842 ns and hold -0.318 ns for the chip. The views of the closure run were
 built by the same steps and not read back.
 
 What stays open
 ---------------
 
-* The chip is not signed off. Setup at slow misses by 0.916 ns inside the die,
-  on the enable of one clock gate and the idle burst's counter, and hold misses
-  by 0.070 ns on one path that exists only in shift. No interface pin is among
-  the misses (Sign-off at release).
+* The late change's layout and its sign-off verdict are recorded in the run
+  record Sign-off at closure; its views come from ``make handoff`` with the
+  others.
 * In the chip's timing models, the three forwarded clock outputs carry arcs
   from themselves instead of from ``sysclk_i``, because their clocks are
   defined on those pins. The models therefore hold no delay from ``sysclk_i``
   to them. That delay stands in the table of forwarded clocks, and the board
   timing above is the reference for the interfaces.
-* The ECO's views are built once its database exists, and its register joins
-  the section above.
 * No test patterns are delivered.

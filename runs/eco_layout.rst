@@ -87,7 +87,7 @@ of the change.
      - 3,997, 1,034, 953, 23, 0 in five passes; antenna rounds 25 and 1
        nets, then clean
 
-Sign-off of the last trial (``signoff run`` on a preview configuration with
+Sign-off of that trial (``signoff run`` on a preview configuration with
 the working builds' paths) passed equivalence, the frozen table, placement,
 routing, antenna and the rest, and failed slack and electrical:
 
@@ -106,6 +106,97 @@ spread over the column behind the skip compare, 30 gates on wires of up to
 0.4 pF. The electrical misses were frozen buffers that gained the change's
 loads and spares on long wires. The cut patches, the buffers beside frozen
 drivers and the sizing came from these two readings.
+
+Two more versions ran on the clean run's chip database (run record Sign-off at
+closure), with ``make eco-place`` and ``make eco`` in a working build folder
+holding copies of that run's partition, chip and change synthesis. The timing
+below is the flow's own ``sta`` on the placed change with the chip's SDC, both
+corners, propagated clocks and placement parasitics, read before routing;
+sign-off's figures follow in that record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Cells and nets
+     - Timing at placement, electrical
+     - Detailed route
+   * - Cut patches, one multiplexer per patched input, local placement of
+       patches and buffers (03868cd)
+     - 53 spares, 281 new cells, 114 buffers, 475 nets
+     - sysclk setup -1.23 ns (global-route parasitics) at the phase sum:
+       the skip compare ran through an XOR2 and a NAND2 of the register
+       file's spare group, 540 um away, at 1.67 and 1.90 ns each, because
+       eight of the threshold's twelve registers had been taken from that
+       group; slew over the limit at 12 pins (spare registers on wires of up
+       to a millimetre), fan-out 9 to 11 at 12 frozen drivers
+     - 3,188, 1,051, 1,016 after three passes; stopped
+   * - Spares within 200 um, new registers amid the logic they feed, clock
+       leaves only, buffers behind weak drivers, frozen loads moved off full
+       drivers (b060446)
+     - 24 spares, 310 new cells, 108 buffers, 470 nets; 8 frozen loads
+       moved onto the change's buffers
+     - sysclk setup +0.23 ns and hold +0.04 ns; no slew, capacitance or
+       fan-out violator but the pads' own
+     - 3,206, 904, 893, 48, 0 in five passes; antenna rounds 13 and 1 nets,
+       then clean
+
+An intermediate build of the second version, before the clock leaves were
+restricted, read hold -0.94 ns into ``read_word[9]``: the threshold's new
+registers had been clocked from the root buffer's net, which also drives a few
+registers, 2.4 ns before the register file's leaf.
+
+The second version's preview sign-off (the change's configuration on the
+working build) passed every check but slack, among them frozen, equivalence,
+electrical, routing, DRC, bench and gate-level simulation:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+     fail setup/func/slow_1p08V_125C: -0.3661 ns (at least 0), seq_state[2]$_DFF_PN0_/Q
+          to u_timing_recovery.phase_sum[8]$_DFFE_PN0P_/D; 26 of 2180 endpoints miss,
+          by 3.952 ns in all
+
+The failing paths run from the sequencer's state register through its decode
+and a chain of five BUF1 fan-out buffers into the phase sum, the proportional
+term and one clock-gate enable. In the frozen chip they passed by 0.27 to
+0.67 ns; the phase sum's path went from +0.600 to -0.366 ns, 0.97 ns. Read
+stage by stage with the flow's placement parasitics against the frozen chip,
+0.70 ns of it shows there: taps of the change on the state register, an INV1
+and a NOR2 of the decode (0.33 ns, with the slower edges that follow), the
+patch's multiplexer (0.29 ns) and the longer wire to it. The rest came with
+the routed wires of the touched nets, laid among the frozen ones. The
+integral's paths from ``timing_ki``, without a cell of the change, lost about
+0.06 ns and missed by up to 0.020 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Cells and nets
+     - Timing at global route (flow's ``sta``), endpoints of the failing paths
+     - Detailed route
+   * - Second version (b060446), as signed off above
+     - 24 spares, 310 new cells, 108 buffers, 470 nets
+     - ``phase_sum[8]`` -0.014 ns, ``proportional[14]`` +0.015 ns,
+       ``integral[19]`` -0.519 ns
+     - clean after five passes
+   * - Taps on weak frozen drivers through BUF2 or BUF4, two-NAND patches,
+       no buffer where the patch is the only load
+     - 24 spares, 380 new cells, 126 buffers, 540 nets
+     - +0.068, +0.210, -0.517 ns
+     - 3,591, 1,267, 1,316, 92, 0 in five passes; stopped in the antenna
+       rounds for the next version
+   * - And cells of drive 1 or 2 on the paths within 0.7 ns at placement
+       sized up (e4b9803)
+     - as above, and 124 cells sized up, 114 of them frozen cells in place
+     - +1.456, +1.758, +0.100 ns
+     - see the run record Sign-off at closure
+
+The flow's global-route figures are the flow's own estimate and differ from
+sign-off by up to half a nanosecond either way on these paths (-0.014 ns
+against sign-off's -0.366 ns for the phase sum, -0.519 ns against -0.020 ns
+for the integral); they are used here only to compare versions.
 
 Clean run
 ---------

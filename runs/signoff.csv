@@ -15,17 +15,17 @@ pair_dsp,timed_endpoints,20278
 pair_dsp,wire_length_um,1.34096e+06
 partinico_phy,bench_mii_mbps,100
 partinico_phy,bench_symbol_cycles,5
-partinico_phy,cell_area_um2,147180
+partinico_phy,cell_area_um2,132578
 partinico_phy,core_area_um2,2.21476e+06
 partinico_phy,die_area_um2,5.0625e+06
-partinico_phy,excepted_endpoints,326
+partinico_phy,excepted_endpoints,330
 partinico_phy,exceptions,23
-partinico_phy,hold_slack_ns,-0.070272
+partinico_phy,hold_slack_ns,0.040605
 partinico_phy,max_delays_ns,8
 partinico_phy,multicycles,16
 partinico_phy,period_ns,8
-partinico_phy,power_mw,62.0137
-partinico_phy,setup_slack_ns,-0.916299
+partinico_phy,power_mw,61.6111
+partinico_phy,setup_slack_ns,0.043194
 partinico_phy,synth_cells,5025
-partinico_phy,timed_endpoints,5311
-partinico_phy,wire_length_um,927741
+partinico_phy,timed_endpoints,5289
+partinico_phy,wire_length_um,686890
