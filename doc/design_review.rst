@@ -146,7 +146,9 @@ All twelve bench runs pass, on the RTL and on both netlists of the freeze
 build. With the checks added since (pin reset release, LOCK write latency,
 carrier sense), all twelve pass again on the RTL and on both netlists. The
 release run at fa0026f (Sign-off at release) passed them again on both
-netlists of its own build.
+netlists of its own build, and so did the closure run at 03868cd (Sign-off at
+closure), in which both levels signed off: the recovery from ``rst_n_i`` and
+the chip's hold in both modes, open at RTL freeze, are met there.
 
 The late change (the ``SKIP`` register and the history freeze) changes the
 chip's timing recovery, register file and capture path. It has not had a
@@ -168,9 +170,9 @@ table above.
        corner. The recovery from ``rst_n_i`` to the SPI registers misses by
        2.842 ns at the slow corner, through hold delay cells on the pin. The
        pin may rise only while chip select is high, which every bench run now
-       asserts.
-     - Bench, Sign-off, Reset
-     - fixed; recovery open
+       asserts. The recovery is met from the release run on, and at closure.
+     - Bench, Sign-off, Reset, Sign-off at closure
+     - fixed
    * - DR-2
      - The loop-latency check counts 12 cycles from the ADC capture register
        to the steer register on the synthesized and final netlists.
@@ -192,10 +194,11 @@ table above.
    * - DR-5
      - ``signoff run --early`` passes ``sdc``, ``constrained`` and
        ``exceptions`` in both modes at both levels. Shift-mode setup is met at
-       both levels, ``pair_dsp`` meets shift hold, and the chip misses it by
-       0.318 ns on the same internal paths as in func.
-     - Sign-off
-     - fixed in the constraints; chip hold open
+       both levels, ``pair_dsp`` meets shift hold, and the chip missed it by
+       0.318 ns at RTL freeze on the same internal paths as in func. At
+       closure the chip meets hold in both modes (+0.041 ns).
+     - Sign-off, Sign-off at closure
+     - fixed
    * - DR-6
      - ``test=idle_wake`` reaches its first link, and after the pull the die
        stays idle until the partner's activity wakes it. The cut frame ends in

@@ -705,8 +705,8 @@ def patch_input(name, pin, bit, term, place):
 
     # The frozen net reaches the register through two NAND2, frozen where the select is 1 and
     # the rest where it is 0: NAND2(NAND2(frozen, select), NAND2B(select, rest)). As a MUX2 the
-    # patch cost the phase sum's frozen path 0.29 ns of the 0.70 ns that it lost in the change's
-    # first sign-off.
+    # patch cost the phase sum's frozen path 0.29 ns of the 0.97 ns that it lost in the change's
+    # first sign-off (0.70 ns of them seen at placement parasitics).
     def select_frozen(select, rest, frozen):
         near = allocate("sg13g2_nand2_1", place, "patch", local=True)
         near_net = new_net("patch")
@@ -1120,8 +1120,8 @@ report.append(f"{len(sized)} of the change's cells sized up for their wires")
 # The change's first sign-off missed setup by 0.366 ns on the frozen paths from the sequencer's
 # state through its decode into the phase sum and the proportional term: the change had tapped
 # that decode at an inverter and a NOR2 of the least drive and at the state register, and with
-# the multiplexer of the phase sum's patch those paths lost 0.70 ns, 0.33 ns of it on the three
-# tapped nets. A frozen driver of drive 1 or 2 that keeps frozen loads therefore hands its change
+# the multiplexer of the phase sum's patch those paths lost 0.70 ns at placement parasitics,
+# 0.33 ns of it on the three tapped nets. A frozen driver of drive 1 or 2 that keeps frozen loads therefore hands its change
 # loads to a buffer beside it as well, even where they are near (a driver whose only load is now
 # a patch keeps it: a buffer there cost the phase sum 0.25 ns in a trial), and the buffers on
 # frozen nets are of small input
@@ -1202,8 +1202,8 @@ if sized or buffered:
 # The change's first sign-off missed setup by 0.366 ns on frozen paths from the sequencer's state
 # into the phase sum and the proportional term, which had passed by 0.27 to 0.67 ns in the frozen
 # chip: the change's taps on the decode, the patch at the phase sum and the new wires of every
-# touched net, which the router lays among the frozen ones, added 0.70 ns there, and this
-# session's placement parasitics saw only about a third of it (0.51 ns of slack at placement on
+# touched net, which the router lays among the frozen ones, cost the phase sum's path 0.97 ns,
+# and this session's placement parasitics saw 0.70 ns of it (+0.42 ns of slack at placement on
 # the path that missed by 0.366 ns). The paths within resize_margin of their required time at
 # placement are therefore read here, and their cells of drive 1 or 2 take the next drive up: a
 # frozen cell only where the row to its right is free for the wider master, so that it keeps its

@@ -8,10 +8,11 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # DETAILED ROUTE
 # The router keeps every untouched net's wires and routes the change's nets among them. With
-# the change's cells out of the full bins and its nets kept off the pads, forty passes brought
-# a trial from 3,929 violations to 138, all of them shorts of two nets through the pad ring,
-# which the global route now keeps out. The router stops after ECO_ROUTE_PASSES passes or when
-# it is clean, and whatever is left stays in the report for sign-off to judge.
+# the change's cells out of the full bins, 36 passes left a trial at 137 to 267 violations, all
+# of them shorts of two nets through the pad ring; with the pads' tracks taken out of the global
+# route (flow/eco.py) the later versions were clean after five passes. The router stops after
+# ECO_ROUTE_PASSES passes or when it is clean, and whatever is left stays in the report for
+# sign-off to judge.
 set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 40}]
 set drc $::env(OUT_DIR)/9_route_drc.rpt
 detailed_route -output_drc $drc -droute_end_iter [expr {$passes - 1}] -verbose 1
