@@ -301,3 +301,53 @@ area without fill.
      - congested
      - 50,966 router violations
      - 
+   * - chip_west_channel
+     - 2b4552e (working build)
+     - partinico_phy
+     - sign-off timing checks
+     - +0.043
+     - 0
+     - +0.041
+     - 0
+     - not run
+     - 
+   * - eco_layout (second version, preview sign-off)
+     - b060446 (working build)
+     - partinico_phy, late change
+     - sign-off, preview configuration
+     - -0.366
+     - -3.95
+     - met
+     - 0
+     - 0 (kit deck)
+     - 
+   * - signoff_closure
+     - 03868cd
+     - pair_dsp
+     - sign-off, record and release bars
+     - +0.256
+     - 0
+     - +0.023
+     - 0
+     - 0 (kit deck)
+     - 418,680
+   * - signoff_closure
+     - 03868cd
+     - partinico_phy
+     - sign-off, record and release bars
+     - +0.043
+     - 0
+     - +0.041
+     - 0
+     - 0 (kit deck, density in)
+     - 132,578
+   * - signoff_closure
+     - e4b9803
+     - partinico_phy, late change
+     - sign-off, record and release bars
+     - +0.109
+     - 0
+     - +0.019
+     - 0
+     - 0 (kit deck, density in)
+     - 140,309

@@ -29,3 +29,21 @@ partinico_phy,setup_slack_ns,0.043194
 partinico_phy,synth_cells,5025
 partinico_phy,timed_endpoints,5289
 partinico_phy,wire_length_um,686890
+partinico_phy-eco,bench_lock_held_cycles,50000
+partinico_phy-eco,bench_mii_mbps,100
+partinico_phy-eco,bench_steer_swing,2048
+partinico_phy-eco,bench_symbol_cycles,5
+partinico_phy-eco,cell_area_um2,140309
+partinico_phy-eco,core_area_um2,2.21476e+06
+partinico_phy-eco,die_area_um2,5.0625e+06
+partinico_phy-eco,excepted_endpoints,332
+partinico_phy-eco,exceptions,23
+partinico_phy-eco,hold_slack_ns,0.019361
+partinico_phy-eco,max_delays_ns,8
+partinico_phy-eco,multicycles,16
+partinico_phy-eco,period_ns,8
+partinico_phy-eco,power_mw,61.7582
+partinico_phy-eco,setup_slack_ns,0.109046
+partinico_phy-eco,synth_cells,5160
+partinico_phy-eco,timed_endpoints,5346
+partinico_phy-eco,wire_length_um,797307

@@ -11,63 +11,72 @@ timing recovery. Each partition holds three SRAMs.
 
 ![Routed chip](runs/partinico_phy_routed.png)
 
-The routed chip, drawn by `make pictures-routed` without its fill cells: pad
-ring with bond pads, pair A to the north and pair B mirrored to the south,
-each with its three RAMs (orange), the chip's own cells in the east column and
-the west channel, and the spare cells for later changes (green).
+The routed chip of the closure run (run record Sign-off at closure), drawn by
+`make pictures-routed` without its fill cells: pad ring with bond pads, pair A
+to the north and pair B mirrored to the south, each with its three RAMs
+(orange), the chip's own cells in the east column and the central channel, the
+converter interface alone in the west channel, and the spare cells for later
+changes (green).
 
 ## Release 1.0
 
-Release 1.0 is commit fa0026f, built by one `make signoff` from a fresh clone
-with an empty build folder, with the sign-off runs that it could not start
-(the run record Sign-off at release says why) started by hand on the same
-build. Every level went to GDS, `signoff run --record` judged `pair_dsp` and
-then the chip, and every project check ran on the final netlists.
+Release 1.0 is commit e4b9803, built and judged by one `make signoff` in a
+fresh clone with an empty build folder (run record Sign-off at closure). The
+clone started at 03868cd. The late change's layout code was corrected in the
+course of the run (b060446, then e4b9803) and pulled into the same folder,
+where only the change's stages were rebuilt: those commits change
+`flow/eco.py` and the Makefile only, and `make gds` at e4b9803 found every
+stage of the frozen levels up to date. The change's sign-off, the project's
+checks and `make release` were started by hand in that folder where `make
+signoff` could not reach them (the record says why).
 
-| Level | Verdict | Open | Commit, run |
-|---|---|---|---|
-| `pair_dsp` | SIGNOFF PASS (29 checks with `--record`, 30 under the release bars) | nothing | fa0026f, signoff_release |
-| `partinico_phy` | not signed off: under the release bars 30 checks pass and slack fails | setup -0.916 ns at one clock-gate enable and the idle burst counter (17 endpoints), hold -0.070 ns on one path in shift | fa0026f with the pending list of 2947319, signoff_release |
-| late change (ECO) | not signed off: layout not routed | routing, and with it slack, clocks and electrical (below) | 1bb354c on the release database, eco_layout |
+| Level | `make signoff` (`--record`) | Release bars (`make release`) | Open | Commit, run |
+|---|---|---|---|---|
+| `pair_dsp` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | nothing | 03868cd, signoff_closure |
+| `partinico_phy` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | nothing | 03868cd, signoff_closure |
+| late change (ECO) | SIGNOFF PASS, 31 checks (run by hand in the same folder) | SIGNOFF PASS, 32 checks | nothing | e4b9803, signoff_closure |
 
-**The design is not signed off.** The chip misses setup and one shift hold
-path, and the release bars (`make release`) fail on any open item, so the
-chip's release run fails. Each miss stands in `signoff/pending` with its figure
-and cause.
+**The design is signed off at all three levels.** `signoff/pending` is
+empty, and every project check (loop latency, DFE loop, four-state reset, scan
+shift, flat timing, port-register skew, idle power, the pair model
+cross-check) passes on both levels and on the late change's netlist.
 
 ## Targets and results
 
-Figures come from the release run at fa0026f (run record Sign-off at release)
-unless the row names another commit.
+Figures come from the closure run (run record Sign-off at closure): the frozen
+levels at 03868cd, the late change at e4b9803. A row that names another
+commit or run says so.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.256 ns; chip -0.916 ns (17 endpoints, -3.08 ns in all) | fa0026f, signoff_release | met in `pair_dsp`, open at the chip |
-| Hold at slow and fast | no violation | `pair_dsp` +0.023 ns; chip -0.070 ns at shift/fast on one path, met in func | fa0026f, signoff_release | met in `pair_dsp`, open at the chip |
-| Flat timing, both levels with SPEF | met | setup -0.916 ns, hold -0.070 ns (the chip's own two misses) | fa0026f, `make check-flat-timing` | open |
-| Port-register skew across the boundary | 0.5 ns | 0.426 ns at slow | fa0026f, `make check-port-skew` | met |
-| Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes | fa0026f, signoff_release | met |
-| Electrical | kit and SDC limits | both levels pass | fa0026f, signoff_release | met |
-| Size | 44,251 counted cells at `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 19,788 in `pair_dsp` plus 4,675 in the chip, 44,251 | 83cdb1a, signoff_freeze | met |
-| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | fa0026f, `make check-floorplan` | met |
-| Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | fa0026f, signoff_release | met |
-| MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | fa0026f, signoff_release | met |
-| Timing loop | at most 16 cycles ADC to steer | 12 cycles on the synthesized and final netlists | fa0026f, `make check-loop` | met |
-| DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | fa0026f, `make check-dfe` | met |
-| Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.026% in `pair_dsp`, 0.197% at the chip | fa0026f, signoff_release | met |
-| Idle power | at most 15% of full load | 4.5% (standard cells, typical corner) | fa0026f, `make check-idle-power` | met |
-| Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp`, on RTL and netlists (gatesim 24 of 24, 22 of 22) | fa0026f, signoff_release | met |
-| Coverage | 90% of lines and branches | chip 98.6% and 96.7%; `pair_dsp` 99.3% and 98.9% | fa0026f, signoff_release | met |
-| Mutants | 85% caught, 70% in control logic | chip draw 29 of 30 and 17 of 20; `pair_dsp` draw 27 of 30 and 16 of 20 | fa0026f, signoff_release | met |
-| DRC and LVS | clean | both levels clean in DRC, the chip's metal density included, and in LVS | fa0026f, signoff_release | met |
-| Scan | every chain shifts | all ten chains shift 0011 intact and are held by the reset pin | fa0026f, `make check-scan` | met |
+| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.256 ns; chip +0.043 ns; late change +0.109 ns | 03868cd and e4b9803, signoff_closure | met |
+| Hold at slow and fast | no violation | `pair_dsp` +0.023 ns; chip +0.041 ns; late change +0.019 ns | 03868cd and e4b9803, signoff_closure | met |
+| Flat timing, both levels with SPEF | met | setup +0.043 ns, hold +0.041 ns, no negative slack in four sessions | 03868cd, `make check-flat-timing` | met |
+| Port-register skew across the boundary | 0.5 ns | 0.398 ns at slow | 03868cd, `make check-port-skew` | met |
+| Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes; chip clock slew 68 ps, port skew 0.290 ns | 03868cd, signoff_closure | met |
+| Electrical | kit and SDC limits | both levels and the late change pass | 03868cd, signoff_closure | met |
+| Size | 44,251 counted cells at `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 19,788 in `pair_dsp` plus 4,675 in the chip, 44,251 | 03868cd, signoff_closure | met |
+| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan` | met |
+| Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | 03868cd, signoff_closure | met |
+| MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | 03868cd, signoff_closure | met |
+| Timing loop | at most 16 cycles ADC to steer | 12 cycles on the synthesized and final netlists | 03868cd, `make check-loop` | met |
+| DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | 03868cd, `make check-dfe` | met |
+| Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.026% in `pair_dsp`, 0.197% at the chip | 03868cd, signoff_closure | met |
+| Idle power | at most 15% of full load | 4.3% (4.90 of 115.0 mW, standard cells, typical corner) | 03868cd, `make check-idle-power` | met |
+| Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp`, on RTL and netlists (gatesim 24 of 24 and 22 of 22) | 03868cd, signoff_closure | met |
+| Coverage | 90% of lines and branches | chip 98.6% and 96.7%; `pair_dsp` 99.3% and 98.9% | 03868cd, signoff_closure | met |
+| Mutants | 85% caught, 70% in control logic | chip draw 29 of 30 and 17 of 20; `pair_dsp` draw 27 of 30 and 16 of 20 | 03868cd, signoff_closure | met |
+| DRC and LVS | clean | both levels clean, the chip's metal density included | 03868cd, signoff_closure | met |
+| Scan | every chain shifts | all ten chains shift 0011 intact and are held by the reset pin | 03868cd, `make check-scan` | met |
 
 Closed since RTL freeze: `pair_dsp` setup (chained rebuffers from the route
 repair), the partition's mutant draw, the chip's clock tree against the
-partitions (port-register skew from 1.854 to 0.426 ns), the recovery from
-`rst_n_i`, the SPI clock in shift, the chip's electrical items, and the chip's
-hold in func. Open: the chip's setup on one clock-gate enable and the idle
-burst counter, and one hold path that exists only in shift.
+partitions (port-register skew from 1.854 ns), the recovery from `rst_n_i`,
+the SPI clock in shift, the chip's electrical items, the chip's hold, and the
+chip's setup (the chip's logic out of the west channel, run record Chip logic
+out of the west channel). Nothing that sign-off judges is open. Not delivered: test
+patterns (integration notes, What stays open). The mutants that survive in the
+passing draws are listed in the run record Bench and mutants.
 
 The requirements estimated about 31,000 cells before the first synthesis. No
 accepted echo length comes near that, so the specification now plans the
@@ -82,17 +91,17 @@ The interop fix adds the `SKIP` register (0x19): the slave's phase detector
 skips symbols whose slicer error exceeds its threshold, and each pair's
 history freezes on loss of lock (the specification's Late change section).
 RTL, model and bench changes are patches in `eco/` that `make eco-rtl`
-applies to a copy, so `make` still rebuilds the frozen design.
+applies to a copy, so `make` still rebuilds the frozen design. `make eco`
+lays the change onto a copy of the signed-off chip database (run record Late
+change on the chip's layout).
 
 | Item | Result | Commit, run |
 |---|---|---|
-| Bench, impulse-noise run | the slave holds lock for 50,000 of 50,000 cycles with `SKIP` at 0x80; the frozen design loses it at cycle 20,829 | 2aaa71a working tree, eco_bench |
-| Frozen bench on the change | 16 of 16 items pass; coverage 98.6% and 96.8% | 2aaa71a working tree, eco_bench |
-| Mutants of the change's draw | 29 of 30, 17 of 20 | 2aaa71a working tree, eco_bench |
-| Layout (`make eco`) | on the release database 915 new cells and 85 spares (835 and 165 on the earlier build with larger spare groups), 1,469 touched nets, no frozen cell moved; equivalence and the frozen table pass on the placed change of the earlier build; the detailed route does not close in the east column | 1bb354c on the release database, and the earlier build, eco_layout |
-| Sign-off of the change | not run on the release database; on an earlier build it failed routing, slack, clocks and electrical | eco_layout |
-
-The change's layout is the main open item after the chip's own two misses.
+| Bench, impulse-noise run | the slave holds lock for 50,000 of 50,000 cycles with `SKIP` at 0x80; the frozen design loses it 20,829 cycles after the first burst | 2aaa71a working tree, eco_bench |
+| Frozen bench on the change | 16 of 16 items pass, on RTL and on the change's netlist | e4b9803, signoff_closure |
+| Mutants of the change's draw | 29 of 30 and 17 of 20 in control logic; coverage 98.6% and 96.8% | e4b9803, signoff_closure |
+| Layout | on the signed-off chip database: 24 spare cells used and 506 cells added (380 new cells, 126 buffers), 114 frozen cells sized up in place, none moved or removed, 1,275 nets routed again; detailed route clean after five passes, antennas clean after two rounds | e4b9803, eco_layout and signoff_closure |
+| Sign-off of the change | SIGNOFF PASS with `--record` (31 checks) and under the release bars (32 checks), at the chip's locked limits, with the `[frozen]` table from the frozen chip's database; every project check passes on the change's netlist | e4b9803, signoff_closure |
 
 ## Tools
 
@@ -108,20 +117,19 @@ installs it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench, coverage and mutants through `signoff --only lock,design,bench,coverage,mutants`, `pair_dsp` through placement with the flow's guards and the floorplan check, and `signoff run --early` on the placed partition and the synthesized chip |
+| `make ci` | the test command: model tests, the bench, coverage and mutants through `signoff --only lock,design,bench,coverage,mutants`, `pair_dsp` through placement with the flow's guards and the floorplan check, `signoff run --early` on the placed partition and the synthesized chip, and the late change's bad-input cases |
 | `make synth` | synthesis of both levels |
 | `make pair_dsp-grt` | `pair_dsp` through global route |
 | `make chip-place` | the chip through placement, with its spare cells for later changes |
 | `make gds` | both levels to GDS |
-| `make handoff` | the hand-off views of `pair_dsp` and the chip (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) in `build/handoff/<level>/`, from the built databases; `make handoff-eco` adds the ECO |
-| `make integration-tables` | the pad list, scan chains and board timing of the integration notes, from the chip's database and a sign-off run (`SIGNOFF_TIMING`) |
-| `make signoff` | every level to GDS with the late change (`make eco`), `signoff run --record` on `pair_dsp`, the chip and the change, the project's own checks and the hand-off views |
-| `make release` | `signoff run --release` on each level, in a folder of its own |
-| `make pictures-routed` | layout pictures of both routed levels |
-| `make checks` | loop latency, DFE loop, four-state reset check, scan shift, flat timing, port-register skew and idle power on the netlists of both levels |
-| `make check-pair-model` | `pair_dsp` against the reference model, symbol by symbol |
-| `make pictures` | layout pictures of both placed levels |
 | `make eco` | the late change on a copy of the chip's final database, on its spare cells, routed again where it touches and written with its GDS to `build/partinico_phy_eco/` |
+| `make signoff` | every level to GDS with the late change, `signoff run --record` on `pair_dsp`, then the chip and the change side by side, the project's own checks on both levels and on the change, and the hand-off views |
+| `make release` | `signoff run --release` on each level, in a folder of its own |
+| `make handoff` | the hand-off views of `pair_dsp`, the chip and the change (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) in `build/handoff/<level>/` |
+| `make integration-tables` | the pad list, scan chains and board timing of the integration notes, from the chip's database and a sign-off run (`SIGNOFF_TIMING`) |
+| `make checks` | loop latency, DFE loop, four-state reset check, scan shift, flat timing, port-register skew and idle power on the netlists of both levels; `make checks-eco` runs them on the change's netlist |
+| `make check-pair-model` | `pair_dsp` against the reference model, symbol by symbol |
+| `make pictures`, `make pictures-routed` | layout pictures of both placed or routed levels |
 
 Stages save a database each under `build/<level>/` and rerun when the content
 of their inputs changes. `NUM_THREADS` (default 4) is pinned, so placement
