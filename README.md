@@ -28,7 +28,10 @@ where only the change's stages were rebuilt: those commits change
 `flow/eco.py` and the Makefile only, and `make gds` at e4b9803 found every
 stage of the frozen levels up to date. The change's sign-off, the project's
 checks and `make release` were started by hand in that folder where `make
-signoff` could not reach them (the record says why).
+signoff` could not reach them (the record says why). Commits after e4b9803
+change documents, run records and comments only; the corrected comments in
+`flow/eco.py` and `flow/eco_route.tcl` make `make` rebuild the change's
+layout, from the same code.
 
 | Level | `make signoff` (`--record`) | Release bars (`make release`) | Open | Commit, run |
 |---|---|---|---|---|
