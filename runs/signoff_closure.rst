@@ -213,8 +213,9 @@ slow, limit 0.5 ns, from the freeze register on a spare flop of pair A's
 group to that pair's ``hist_capture`` port register)
 passed. The idle power check timed out there: its Verilator build of the
 change's netlist ran past the check's 1,800 s limit while both of the change's
-sign-off runs and a CI trial shared the machine. It was run again alone in the
-same folder with a limit of 3,600 s (``CHECK_TIMEOUT=3600``) and passed: 4.6%
+sign-off runs and a CI trial shared the machine. It was run again in the same
+folder, beside the change's two later sign-off runs, with a limit of 3,600 s
+(``CHECK_TIMEOUT=3600``) and passed: 4.6%
 of the workload's standard-cell power (5.267 of 115.464 mW, typical corner),
 limit 15%. The hand-off views of all three levels (``make handoff``) were
 built and checked there.
