@@ -398,6 +398,13 @@ pictures-routed: chip-final
 	$(KLAYOUT_PYTHON) flow/picture.py $(CHIP_DIR)/6_final_cells.def $(CHIP_DIR)/6_final.png $(PICTURE_LEFS) \
 	  --lef $(PAIR_DIR)/pair_dsp.lef --partition pair_dsp=$(PAIR_DIR)/6_final_cells.def
 
+# Picture of the late change's routed layout, drawn like the chip's
+.PHONY: picture-eco
+picture-eco: eco-final
+	env ODB=$(ECO_LAYOUT_DIR)/6_final.odb DEF=$(ECO_LAYOUT_DIR)/6_final_cells.def $(RUN_TCL) flow/picture.tcl
+	$(KLAYOUT_PYTHON) flow/picture.py $(ECO_LAYOUT_DIR)/6_final_cells.def $(ECO_LAYOUT_DIR)/6_final.png $(PICTURE_LEFS) \
+	  --lef $(PAIR_DIR)/pair_dsp.lef --partition pair_dsp=$(PAIR_DIR)/6_final_cells.def
+
 # The release bars on every level, each in a folder of its own
 # The levels run side by side; each reads the records that make signoff wrote.
 release:

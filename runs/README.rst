@@ -351,3 +351,35 @@ area without fill.
      - 0
      - 0 (kit deck, density in)
      - 140,309
+   * - signoff_closure (the change's first record run)
+     - e4b9803
+     - partinico_phy, late change
+     - sign-off, record: FAIL, rtl stopped on a source file rewritten by a
+       make beside it
+     - +0.109
+     - 0
+     - +0.019
+     - 0
+     - 0 (kit deck, density in)
+     - 140,309
+   * - signoff_closure (first late-change layout of the clean run)
+     - 03868cd
+     - partinico_phy, late change
+     - detailed route, stopped after three passes
+     - -1.23 (flow's sta at global route)
+     - 
+     - 
+     - 
+     - 1,016 router violations
+     - 
+   * - CI trial (fresh clone, .ci/run)
+     - 03868cd
+     - all
+     - make ci: FAIL, eco-check-cases wrote into a build folder that did
+       not exist yet; passed at f4d2950 and again at ce51e15
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -219,3 +219,42 @@ folder, beside the change's two later sign-off runs, with a limit of 3,600 s
 of the workload's standard-cell power (5.267 of 115.464 mW, typical corner),
 limit 15%. The hand-off views of all three levels (``make handoff``) were
 built and checked there.
+
+The change's routed layout at e4b9803, drawn by ``make picture-eco`` without
+its fill cells, like the chip's picture (the spare groups in green; the
+change's new cells are drawn like any other cell):
+
+.. image:: partinico_phy_eco_routed.png
+   :width: 500
+
+Report excerpts
+---------------
+
+The last lines of the three recorded runs in the clean folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS pair_dsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS partinico_phy: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS partinico_phy-eco: 31 passed; not applicable: rebuilt, faults, record
+
+The change's first recorded run, which failed:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 14 s
+           error run: signoff itself failed (FileNotFoundError(2, 'No such file or directory'))
+   SIGNOFF FAIL partinico_phy-eco (not signed off): 30 passed; failed: rtl; not applicable: rebuilt, faults, record
+
+The change's worst endpoints in its second recorded run (sign-off's
+``sta.tsv``, slack in ns, endpoint, start point):
+
+.. code-block:: text
+
+   func/slow  setup  0.109046  u_timing_recovery.phase_sum[17]$_DFFE_PN0P_/D  slicer_scale[5]$_DFFE_PN0P_/Q
+   func/slow  hold   0.044744  u_pcs_rx.noise_1[0]$_DFFE_PN0P_/D              dec_a[1]$_DFFE_PN0P_/Q
+   func/fast  hold   0.019365  u_pcs_rx.history_a_1[0]$_DFFE_PN0P_/D          dec_a[0]$_DFFE_PN0P_/Q
+   shift/fast hold   0.019361  u_pcs_rx.history_a_1[0]$_DFFE_PN0P_/D          dec_a[0]$_DFFE_PN0P_/Q
+   PASS  frozen       5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          20 of 20 items passed

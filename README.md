@@ -103,7 +103,7 @@ change on the chip's layout).
 | Bench, impulse-noise run | the slave holds lock for 50,000 of 50,000 cycles with `SKIP` at 0x80; the frozen design loses it 20,829 cycles after the first burst | 2aaa71a working tree, eco_bench |
 | Frozen bench on the change | 16 of 16 items pass, on RTL and on the change's netlist | e4b9803, signoff_closure |
 | Mutants of the change's draw | 29 of 30 and 17 of 20 in control logic; coverage 98.6% and 96.8% | e4b9803, signoff_closure |
-| Layout | on the signed-off chip database: 24 spare cells used and 506 cells added (380 new cells, 126 buffers), 114 frozen cells sized up in place, none moved or removed, 1,275 nets routed again; detailed route clean after five passes, antennas clean after two rounds | e4b9803, eco_layout and signoff_closure |
+| Layout (picture: runs/partinico_phy_eco_routed.png) | on the signed-off chip database: 24 spare cells used and 506 cells added (380 new cells, 126 buffers), 114 frozen cells sized up in place, none moved or removed, 1,275 nets routed again; detailed route clean after five passes, antennas clean after two rounds | e4b9803, eco_layout and signoff_closure |
 | Sign-off of the change | SIGNOFF PASS with `--record` (31 checks) and under the release bars (32 checks), at the chip's locked limits, with the `[frozen]` table from the frozen chip's database; every project check passes on the change's netlist | e4b9803, signoff_closure |
 
 ## Tools
@@ -132,7 +132,7 @@ installs it.
 | `make integration-tables` | the pad list, scan chains and board timing of the integration notes, from the chip's database and a sign-off run (`SIGNOFF_TIMING`) |
 | `make checks` | loop latency, DFE loop, four-state reset check, scan shift, flat timing, port-register skew and idle power on the netlists of both levels; `make checks-eco` runs them on the change's netlist |
 | `make check-pair-model` | `pair_dsp` against the reference model, symbol by symbol |
-| `make pictures`, `make pictures-routed` | layout pictures of both placed or routed levels |
+| `make pictures`, `make pictures-routed`, `make picture-eco` | layout pictures of both placed or routed levels, and of the late change's routed layout |
 
 Stages save a database each under `build/<level>/` and rerun when the content
 of their inputs changes. `NUM_THREADS` (default 4) is pinned, so placement
