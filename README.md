@@ -54,23 +54,23 @@ commit or run says so.
 |---|---|---|---|---|
 | Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.256 ns; chip +0.043 ns; late change +0.109 ns | 03868cd and e4b9803, signoff_closure | met |
 | Hold at slow and fast | no violation | `pair_dsp` +0.023 ns; chip +0.041 ns; late change +0.019 ns | 03868cd and e4b9803, signoff_closure | met |
-| Flat timing, both levels with SPEF | met | setup +0.043 ns, hold +0.041 ns, no negative slack in four sessions | 03868cd, `make check-flat-timing` | met |
-| Port-register skew across the boundary | 0.5 ns | 0.398 ns at slow | 03868cd, `make check-port-skew` | met |
+| Flat timing, both levels with SPEF | met | setup +0.043 ns, hold +0.041 ns, no negative slack in four sessions | 03868cd, `make check-flat-timing`, signoff_closure | met |
+| Port-register skew across the boundary | 0.5 ns | 0.398 ns at slow | 03868cd, `make check-port-skew`, signoff_closure | met |
 | Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes; chip clock slew 68 ps, port skew 0.290 ns | 03868cd, signoff_closure | met |
-| Electrical | kit and SDC limits | both levels and the late change pass | 03868cd, signoff_closure | met |
+| Electrical | kit and SDC limits | both levels and the late change pass | 03868cd and e4b9803, signoff_closure | met |
 | Size | 44,251 counted cells at `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 19,788 in `pair_dsp` plus 4,675 in the chip, 44,251 | 03868cd, signoff_closure | met |
-| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan` | met |
+| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met |
 | Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | 03868cd, signoff_closure | met |
 | MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | 03868cd, signoff_closure | met |
-| Timing loop | at most 16 cycles ADC to steer | 12 cycles on the synthesized and final netlists | 03868cd, `make check-loop` | met |
-| DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | 03868cd, `make check-dfe` | met |
+| Timing loop | at most 16 cycles ADC to steer | 12 cycles on the synthesized and final netlists | 03868cd, `make check-loop`, signoff_closure | met |
+| DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | 03868cd, `make check-dfe`, signoff_closure | met |
 | Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.026% in `pair_dsp`, 0.197% at the chip | 03868cd, signoff_closure | met |
-| Idle power | at most 15% of full load | 4.3% (4.90 of 115.0 mW, standard cells, typical corner) | 03868cd, `make check-idle-power` | met |
+| Idle power | at most 15% of full load | 4.3% (4.90 of 115.0 mW, standard cells, typical corner) | 03868cd, `make check-idle-power`, signoff_closure | met |
 | Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp`, on RTL and netlists (gatesim 24 of 24 and 22 of 22) | 03868cd, signoff_closure | met |
 | Coverage | 90% of lines and branches | chip 98.6% and 96.7%; `pair_dsp` 99.3% and 98.9% | 03868cd, signoff_closure | met |
 | Mutants | 85% caught, 70% in control logic | chip draw 29 of 30 and 17 of 20; `pair_dsp` draw 27 of 30 and 16 of 20 | 03868cd, signoff_closure | met |
 | DRC and LVS | clean | both levels clean, the chip's metal density included | 03868cd, signoff_closure | met |
-| Scan | every chain shifts | all ten chains shift 0011 intact and are held by the reset pin | 03868cd, `make check-scan` | met |
+| Scan | every chain shifts | all ten chains shift 0011 intact and are held by the reset pin | 03868cd, `make check-scan`, signoff_closure | met |
 
 Closed since RTL freeze: `pair_dsp` setup (chained rebuffers from the route
 repair), the partition's mutant draw, the chip's clock tree against the
@@ -100,7 +100,7 @@ change on the chip's layout).
 
 | Item | Result | Commit, run |
 |---|---|---|
-| Bench, impulse-noise run | the slave holds lock for 50,000 of 50,000 cycles with `SKIP` at 0x80; the frozen design loses it 20,829 cycles after the first burst | 2aaa71a working tree, eco_bench |
+| Bench, impulse-noise run | the slave holds lock for 50,000 of 50,000 cycles with `SKIP` at 0x80; the frozen design loses it 20,829 cycles after the first burst | 2aaa71a working tree, eco_bench; the change's figure again (50,000) at e4b9803, signoff_closure |
 | Frozen bench on the change | 16 of 16 items pass, on RTL and on the change's netlist | e4b9803, signoff_closure |
 | Mutants of the change's draw | 29 of 30 and 17 of 20 in control logic; coverage 98.6% and 96.8% | e4b9803, signoff_closure |
 | Layout (picture: runs/partinico_phy_eco_routed.png) | on the signed-off chip database: 24 spare cells used and 506 cells added (380 new cells, 126 buffers), 114 frozen cells sized up in place, none moved or removed, 1,275 nets routed again; detailed route clean after five passes, antennas clean after two rounds | e4b9803, eco_layout and signoff_closure |
