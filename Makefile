@@ -586,19 +586,16 @@ ECO_CHIP_DIR ?= $(ECO_DIR)/partinico_phy
 
 .PHONY: eco-rtl eco-model eco-synth eco-function eco-check-cases
 
+# The copy is rewritten only when a source or a patch changes, so a make of the change beside a
+# sign-off run of it leaves that run's sources alone.
+FROZEN_SOURCES := $(RTL_FILES) $(sort $(wildcard tb/*.sv model/*.py model/tests/*.py designs/*.json \
+	tests/pair_model/*.py tests/pair_model/*.sv)) design.json tests/cases/pair_vectors.hex
+patched_sources = $(STAGE) --stamp $(1)/src.stamp --outputs $(1)/design.json \
+	--inputs $(FROZEN_SOURCES) $(2) flow/patch_sources.sh flow/stage.py -- sh flow/patch_sources.sh $(1) $(2)
+
 eco-rtl:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model designs design.json $(ECO_SRC)/
-	mkdir -p $(ECO_SRC)/tests/cases
-	cp -r tests/pair_model $(ECO_SRC)/tests/
-	cp tests/cases/pair_vectors.hex $(ECO_SRC)/tests/cases/
-	rm -rf $(ECO_SRC)/model/__pycache__ $(ECO_SRC)/model/tests/__pycache__ $(ECO_SRC)/tests/pair_model/__pycache__
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch || \
-	    { echo "eco-rtl: $$patch does not apply"; exit 1; }; \
-	done
-	sed -e 's#"\(rtl\|tb\|model\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > $(ECO_DIR)/design.json
+	mkdir -p $(ECO_DIR)
+	$(call patched_sources,$(ECO_DIR),$(ECO_PATCHES))
 
 eco-model: eco-rtl
 	cd $(ECO_SRC) && $(PYTHON) -m pytest -q model/tests
@@ -626,6 +623,31 @@ eco-check-cases:
 	$(call expect_reason,eco_reuse_unequal,refused c_plain = f_out)
 	@! grep -q 'was accepted\|was refused' $(CASES_DIR)/eco_reuse_unequal.log || \
 	  { echo "FAIL eco_reuse_unequal: $$(grep 'was accepted\|was refused' $(CASES_DIR)/eco_reuse_unequal.log)"; exit 1; }
+
+# METAL-ONLY CHANGE: SKIP FLAG
+# The flag's patches go on top of the late change's, in a copy of their own, so that the late
+# change still builds from its own patches alone.
+SKIP_FLAG_DIR ?= build/skip_flag
+SKIP_FLAG_SRC := $(SKIP_FLAG_DIR)/src
+SKIP_FLAG_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/skip_flag/*.patch))
+SKIP_FLAG_CHIP_DIR ?= $(SKIP_FLAG_DIR)/partinico_phy
+
+.PHONY: skip-flag-rtl skip-flag-model skip-flag-synth skip-flag-function
+
+skip-flag-rtl:
+	mkdir -p $(SKIP_FLAG_DIR)
+	$(call patched_sources,$(SKIP_FLAG_DIR),$(SKIP_FLAG_PATCHES))
+
+skip-flag-model: skip-flag-rtl
+	cd $(SKIP_FLAG_SRC) && $(PYTHON) -m pytest -q model/tests
+
+skip-flag-synth: skip-flag-rtl
+	$(MAKE) --no-print-directory chip-synth CHIP_DIR=$(SKIP_FLAG_CHIP_DIR) \
+	  RTL_FILES="$(SKIP_FLAG_SRC)/rtl/phy_pkg.sv $$(ls $(SKIP_FLAG_SRC)/rtl/*.sv | grep -v '/phy_pkg.sv$$' | tr '\n' ' ')"
+
+skip-flag-function: skip-flag-rtl
+	$(SIGNOFF) run signoff/partinico_phy_skip_flag.toml --only design,bench,coverage,mutants -j $(NUM_THREADS) \
+	  --out build/signoff/partinico_phy_skip_flag.function
 
 # LATE CHANGE ON THE SIGNED-OFF CHIP
 # The change's synthesized netlist (eco-synth) is laid onto a copy of the chip's final database,
@@ -667,6 +689,41 @@ eco-gds: eco-final pair_dsp-gds
 	    --work $(ECO_LAYOUT_DIR)/finish --threads $(NUM_THREADS)'
 
 eco: eco-gds
+
+# The flag is laid onto a copy of the late change's final database, on spare cells only, and
+# finished in a folder of its own like the late change.
+SKIP_FLAG_LAYOUT_DIR ?= build/partinico_phy_skip_flag
+SKIP_FLAG_CHIP := $(CHIP) OUT_DIR=$(SKIP_FLAG_LAYOUT_DIR)
+
+.PHONY: skip-flag skip-flag-place skip-flag-route skip-flag-final skip-flag-gds
+
+skip-flag-place: eco-final skip-flag-synth
+	mkdir -p $(SKIP_FLAG_LAYOUT_DIR)
+	$(STAGE) --stamp $(SKIP_FLAG_LAYOUT_DIR)/8_grt.stamp --outputs $(SKIP_FLAG_LAYOUT_DIR)/8_grt.odb \
+	  --inputs $(ECO_LAYOUT_DIR)/6_final.stamp $(SKIP_FLAG_CHIP_DIR)/1_synth.stamp flow/skip_flag.py flow/session.py \
+	  $(CHIP_SDC) $(OPENROAD_COMMON) $(STAGE_ENV) -- \
+	  $(SKIP_FLAG_CHIP) SKIP_FLAG_START=$(ECO_LAYOUT_DIR)/6_final.odb $(RUN_PY) flow/skip_flag.py
+
+skip-flag-route: skip-flag-place
+	$(STAGE) --stamp $(SKIP_FLAG_LAYOUT_DIR)/9_route.stamp --outputs $(SKIP_FLAG_LAYOUT_DIR)/9_route.odb \
+	  --inputs $(SKIP_FLAG_LAYOUT_DIR)/8_grt.stamp flow/skip_flag_route.tcl $(CHIP_SDC) $(OPENROAD_COMMON) \
+	  $(STAGE_ENV) -- $(SKIP_FLAG_CHIP) $(RUN_TCL) flow/skip_flag_route.tcl
+
+skip-flag-final: skip-flag-route
+	$(STAGE) --stamp $(SKIP_FLAG_LAYOUT_DIR)/6_final.stamp \
+	  --outputs $(SKIP_FLAG_LAYOUT_DIR)/6_final.odb $(SKIP_FLAG_LAYOUT_DIR)/6_final.def $(SKIP_FLAG_LAYOUT_DIR)/6_final.v \
+	  --inputs $(SKIP_FLAG_LAYOUT_DIR)/9_route.stamp flow/final.tcl $(CHIP_SDC) $(OPENROAD_COMMON) \
+	  $(STAGE_ENV) -- $(SKIP_FLAG_CHIP) $(RUN_TCL) flow/final.tcl
+
+skip-flag-gds: skip-flag-final pair_dsp-gds
+	$(STAGE) --stamp $(SKIP_FLAG_LAYOUT_DIR)/6_gds.stamp --outputs $(SKIP_FLAG_LAYOUT_DIR)/6_final.gds \
+	  --inputs $(SKIP_FLAG_LAYOUT_DIR)/6_final.stamp $(PAIR_DIR)/6_gds.stamp flow/gds.py flow/chip_finish.py flow/stage.py -- \
+	  sh -c '$(KLAYOUT_PYTHON) flow/gds.py $(SKIP_FLAG_LAYOUT_DIR)/6_final.def $(SKIP_FLAG_LAYOUT_DIR)/6_routed.gds \
+	    --top partinico_phy $(CHIP_GDS_VIEWS) && \
+	    $(KLAYOUT_PYTHON) flow/chip_finish.py $(SKIP_FLAG_LAYOUT_DIR)/6_routed.gds $(SKIP_FLAG_LAYOUT_DIR)/6_final.gds \
+	    --work $(SKIP_FLAG_LAYOUT_DIR)/finish --threads $(NUM_THREADS)'
+
+skip-flag: skip-flag-gds
 
 # The project's own checks on the change's final netlist, beside the frozen partition, in a
 # folder of their own. The change's synthesized netlist and the chip's scan chains, which the

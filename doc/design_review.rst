@@ -150,10 +150,8 @@ netlists of its own build, and so did the closure run at 03868cd (Sign-off at
 closure), in which both levels signed off: the recovery from ``rst_n_i`` and
 the chip's hold in both modes, open at RTL freeze, are met there.
 
-The late change (the ``SKIP`` register and the history freeze) changes the
-chip's timing recovery, register file and capture path. It has not had a
-review by reviewers who had no part in it, so none of its cases stand in the
-table above.
+The late change (the ``SKIP`` register and the history freeze) and the skip
+flag have their own review below.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +250,124 @@ table above.
        integrator at the rails and locks on a target of ``L/32``.
      - Timing loop, Bench
      - fixed
+
+Review of the late change and the skip flag
+-------------------------------------------
+
+The late change as released in 1.0 and the skip flag's specification were
+each reviewed once, before the flag's patches were written, by a reviewer who
+had no part in them and got only the requirements and the sections concerned
+(Late change, Skip flag, Resets, Symbol schedule, and the interface note's SPI
+registers and Where requests meet). The LC rows are about the late change and
+the SF rows about the flag. Where the fix is a rule of the documents, the
+silicon of 1.0 stays as it is. Where no test covers a row yet, the last column
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LC-1, SF-1
+     - ``SKIP`` is 128 after lock, and a retrain follows (loss of lock with
+       ``CTRL`` bit 2, a return to idle, ``CTRL`` bit 1 or a datapath reset
+       pulse). Only the pin reset restores 0x800, so acquire pulls in with
+       errors of about 250 rms and drops most phase errors.
+     - high
+     - Software rule in the specification (Skip flag): write 0x800 to
+       ``SKIP`` before any retrain or datapath reset and write the threshold
+       again once ``STATUS`` bit 5 reads 1. A hardware gate by timing lock
+       would change the late change's logic, which 1.0 froze, and is left for
+       the next revision's RTL.
+     - none yet; the flag shows such drops (SF rows below)
+   * - LC-2
+     - A write of 1 to ``SKIP`` bit 12 reaches the freeze flop in the cycle of
+       the loss-of-lock pulse. The resume wins, so that loss does not freeze
+       the history.
+     - medium
+     - None in 1.0. The interface note states that the resume wins
+       (Where requests meet). The pulse is one cycle long, so software that
+       resumes while the link is unstable can miss one freeze.
+     - none
+   * - LC-3, SF-6
+     - The edge at which a ``SKIP`` threshold write takes effect is given two
+       ways ("one cycle after its command", and the common register write
+       timing), and a compare at that edge may use either value.
+     - medium
+     - The specification now says that a compare at edge E uses the value
+       that ``SKIP`` held before E and that ``SKIP`` writes follow the common
+       write timing. Which value a compare within one edge of the load uses
+       is free.
+     - none
+   * - LC-4
+     - A frozen pair, a datapath reset pulse, then a history read: whether the
+       datapath reset clears the write pointer is not stated.
+     - medium
+     - None in this release; the history pointer rules belong to the
+       partition's interface and were not changed.
+     - none
+   * - LC-5
+     - The freeze latency from the fall of the lock to the fall of
+       ``hist_capture`` is not given as edges.
+     - medium
+     - None in this release. The bench checks the frozen words (address 255
+       the last word before the loss) rather than the edge.
+     - bench ``test=impulse``, ``test=drop_lock``
+   * - LC-6
+     - The requirements place the logic beside the history SRAMs, but the
+       compare sits in the timing recovery.
+     - medium
+     - None. The freeze gates sit at each partition's capture pin, the
+       nearest chip-level point to the history RAMs inside the partitions.
+       The compare reads the timing recovery's own error register, so the
+       loop keeps its 12 cycles.
+     - loop-latency check on the late change's netlist
+   * - LC-7, SF-3, SF-8
+     - "Registers are cleared by the pin reset only" and "hardware writes only
+       ``STATUS`` fields" are false for ``STATUS`` bit 13 and ``SKIP`` bits
+       12 and 13.
+     - low
+     - The interface note and the Resets table list those bits as cleared by
+       the datapath reset too, and name the bits that hardware writes.
+     - documents only
+   * - LC-8, SF-4
+     - ``valid`` and ``loop_enable`` are not defined where the drop is, and
+       invalid decisions and the master role are not covered.
+     - low
+     - The Skip flag section defines both, with a table of the loop enable by
+       state and role, and gives the edge of the drop.
+     - bench runs of the skip flag
+   * - LC-9
+     - A correlation soon after a software resume mixes old and new history
+       words.
+     - low
+     - None. Software resumes capture only with the sequencer out of its
+       capture steps, as the specification's start-up order gives.
+     - none
+   * - SF-2
+     - The claim that no drop is lost between a read and the clearing write
+       is false: a drop after the read and before the write is cleared
+       unseen.
+     - medium
+     - The claim is withdrawn. Software that must see every drop writes 1
+       first and reads afterwards.
+     - documents only
+   * - SF-5
+     - The value that a read returns is worded two ways ("before the cycle"
+       against "before the edge").
+     - low
+     - A read that fetches at edge F returns the flag as it stood just before
+       F, and a drop at F is seen by the next read.
+     - bench runs of the skip flag
+   * - SF-7
+     - The kept compare result is not cleared on a return to idle, so the
+       first phase error of the next acquire can use the result kept from
+       before and set the flag.
+     - low
+     - Documented in the Skip flag section. The kept result is cleared by the
+       datapath and pin resets only.
+     - none

@@ -262,7 +262,8 @@ SPI registers
 
 Addresses are 7 bits and words 16 bits. Reserved addresses and bits read 0 and
 ignore writes. Registers are cleared by the pin reset only, and the datapath
-reset leaves them alone.
+reset leaves them alone, except the status bits that follow the datapath
+(``STATUS`` bit 13 and ``SKIP`` bits 12 and 13), which both resets clear.
 
 ======= =============== ====== ======== ==========================================================
 Address Name            Access Reset    Content
@@ -274,7 +275,7 @@ Address Name            Access Reset    Content
 0x02    ``STATUS``      RO/W1C 0x0000   bits 3 to 0 sequencer state; bit 4 link up; bit 5 timing lock;
                                         bit 6 energy; bit 7 master; bit 8 scrambler lock; bit 9 deskew
                                         done; bit 10 access refused (write 1 clears); bit 11 pair A busy;
-                                        bit 12 pair B busy
+                                        bit 12 pair B busy; bit 13 symbol skipped (write 1 clears)
 0x03    ``STEP``        RW     0x0001   step exponents: FFE 2:0, DFE 5:3, echo 8:6, far echo 11:9,
                                         NEXT 14:12
 0x04    ``ADAPT``       RW     0x0000   manual mode only: bits 4 to 0 adapt enables, bit 5 timing loop,
@@ -315,6 +316,12 @@ Address Name            Access Reset    Content
 Address 0x18 stays reserved. ``SKIP`` and the history freeze belong to the late
 change (partinico-phy specification, Late change). At the reset value of
 ``SKIP`` no symbol is skipped.
+
+``STATUS`` bit 13 belongs to the metal-only change (partinico-phy
+specification, Skip flag). It is set in the cycle in which the timing loop's
+skip rule drops a phase error and holds until software writes 1 to it. The
+pin reset and the datapath reset clear it. It never sets at the reset value
+of ``SKIP``.
 
 The sequencer states are 0 idle, 1 solo, 2 acquire, 3 equalizer training,
 4 echo training, 5 NEXT training, 6 link, 7 manual and 8 wake.
@@ -363,8 +370,9 @@ Where requests meet
   after the register takes the write, 1,276 to 1,280 cycles after it.
 * Write of the ``SKIP`` threshold while symbols are in flight. Each symbol's
   error is compared once, at the end of phase 4 of its period, against the
-  threshold held then. The write takes effect in the register domain one cycle
-  after its command, so symbols compared before that use the old value and
+  threshold held then: a compare at edge E uses the value that ``SKIP`` held
+  before E. ``SKIP`` takes a write at the edge at which every register write
+  takes effect, so symbols compared before that edge use the old value and
   later ones the new. A phase error whose two errors were compared on either
   side of the write uses one result from each value.
 * Loss of lock while a history read is in flight. The read returns the word
@@ -379,6 +387,18 @@ Where requests meet
   stopped then.
 * Resume and loss of lock in the same cycle. The resume wins, and the next
   loss of lock during capture freezes the history again.
+* Write of 1 to ``STATUS`` bit 13 at the edge of a drop. The set wins and the
+  flag stays 1. A drop before that edge, even one after the last read, is
+  cleared by the write, so software that must see every drop writes 1 first
+  and reads afterwards.
+* ``STATUS`` read at the edge of a drop. The read returns the flag as it stood
+  before that edge, 0 if it was clear, and the next read returns 1. Reads
+  never clear the flag.
+* Datapath reset during an impulse-noise burst. The flag clears with the reset
+  and stays 0 through it, and training starts again from idle, where no phase
+  error is dropped.
 * Two SPI frames cannot overlap. A register write and a hardware update of the
-  same register do not meet, because hardware writes only ``STATUS`` fields and
-  software writes only bit 10 there.
+  same register do not meet. Hardware writes ``STATUS`` fields and ``SKIP``
+  bits 12 and 13, and software writes only ``STATUS`` bits 10 and 13 and the
+  ``SKIP`` threshold and resume bits. Where both act on one bit, the rules
+  above give the outcome.

@@ -520,7 +520,8 @@ Reset               Clears                                       Leaves alone
 =================== ============================================ =====================================
 pin ``rst_n_i``     everything                                   nothing
 datapath            pairs, PCS, MII, sequencer, timing loop      registers, SPI, clock generator, PDM,
-(``CTRL`` bit 0)    filter and lock, energy detect, bursts       steer and output registers' clocks
+(``CTRL`` bit 0)    filter and lock, energy detect, bursts,      steer and output registers' clocks
+                    ``STATUS`` bit 13, ``SKIP`` bits 12 and 13
 chip select high    SPI bit counter and shift register           request toggle, held word, registers
 =================== ============================================ =====================================
 
@@ -742,3 +743,83 @@ register file        ``u_regfile``          ``SKIP`` (12 threshold flops, one ad
   held setting.
 * The capture gate adds one gate between the sequencer's decode and the
   partition's ``hist_capture`` input register.
+
+Skip flag (metal-only change)
+-----------------------------
+
+Software that sets ``SKIP`` needs to know whether the phase detector has
+dropped anything since it last looked, without polling every symbol. A second
+change, made after the base masks, adds a sticky flag in ``STATUS`` bit 13. It
+is built from the spare cells of the late change's database and changes only
+metal and via layers. Like the late change, its RTL, model and testbench
+changes are patches in ``eco/``, applied on top of the late change's patches.
+
+Function
+~~~~~~~~
+
+A phase error is dropped by the skip rule when the block sum loads with the
+loop enabled, a valid decision and ``skip[n]`` true (Skipped symbols). The
+timing recovery samples the decision and error of the followed pair at the end
+of phase 3, while ``dec_valid`` is high, into its valid flag and error
+register. The compare and the block sum then act at the end of phase 4 of the
+same symbol period, and the flag is set at that edge:
+
+.. code-block:: text
+
+   drop      = (sym_phase == 4) and loop_enable and valid and skip[n]
+   flag next = drop or (flag and not (write of STATUS with bit 13 = 1))
+
+Here ``valid`` is ``dec_valid`` as sampled at the end of phase 3, and
+``loop_enable`` follows the sequencer's state and role:
+
+=================================================== =====================
+State                                               Loop enabled
+=================================================== =====================
+acquire, equalizer, echo, NEXT training, link       slave only
+manual                                              ``ADAPT`` bit 5
+idle, solo, wake                                    never
+=================================================== =====================
+
+* The flag reads 1 from the cycle after the drop and holds until software
+  writes 1 to ``STATUS`` bit 13. A write of 0 there, or a write of 1 to
+  bit 10 alone, leaves it as it is. The write takes effect at the edge at
+  which every register write does (SPI registers).
+* A drop at the edge at which the clearing write takes effect wins, and the
+  flag stays 1. A drop between an earlier read and that edge is cleared
+  unseen, so software that must not miss a drop writes 1 first and reads
+  afterwards.
+* A ``STATUS`` read that fetches at edge F returns the flag as it stood just
+  before F. A drop at F is seen by the next read. Reads do not clear the
+  flag.
+* The pin reset and the datapath reset clear the flag while they are
+  asserted. Neither reset lets it set, since the loop is off until training
+  runs again, so a read in the first cycle after either reset ends returns 0.
+* Loss of lock, the history freeze, the partition restart on a return to idle
+  and a retrain leave the flag alone. Only a drop sets it and only a write or
+  a reset clears it.
+* ``SKIP`` keeps its threshold through the datapath reset and every retrain,
+  so a threshold left below the pull-in error drops most phase errors of the
+  next acquire and sets the flag there. Software writes 0x800 to ``SKIP``
+  before it starts training, pulses the datapath reset or sets ``CTRL`` bit 2,
+  and writes the threshold again once ``STATUS`` bit 5 reads 1.
+* The kept compare result is cleared by the datapath and pin resets only. The
+  first phase error after a return to idle can therefore use the result kept
+  from before it, and a drop there sets the flag.
+* A symbol without a valid decision, a block sum while the loop is disabled
+  (a master, idle or manual mode without ``ADAPT`` bit 5) and every symbol at
+  the reset value of ``SKIP`` never set it, because no phase error is dropped
+  there.
+
+Placement
+~~~~~~~~~
+
+The flag is one flop of the register file's spare group, and every gate is a
+spare cell, so the placement, the cells and the base layers stay as they are.
+The drop term is formed in the register file's group from the timing
+recovery's signals (the stage 5 error compare, the kept compare flag, the
+valid flag, the phase-4 decode and the loop enable), which reach it through
+the timing recovery group's spare buffers. The clearing write is decoded from
+the command registers, and the read-back joins bit 13 of the read word beside
+its register. The flop takes the datapath reset, which the pin reset also
+asserts (Resets). The stage fails, naming the kind and group, when a needed
+spare is not left within reach.

@@ -1,0 +1,353 @@
+import hashlib
+import math
+import os
+import re
+import sys
+
+import odb
+import openroad
+
+sys.path.insert(0, os.path.dirname(__file__))
+from session import tcl  # noqa: E402
+
+out_dir = os.environ["OUT_DIR"]
+start = os.environ["SKIP_FLAG_START"]
+sys.setrecursionlimit(100000)
+
+tcl("source flow/settings.tcl")
+tcl(f"read_db {start}")
+tcl("read_libraries")
+tcl("source $platform_dir/setRC.tcl")
+tcl("set ::clock_tree_built 1")
+tcl("read_sdc $::env(SDC)")
+tcl("set_routing_layers -signal $signal_layers -clock $signal_layers")
+block = openroad.get_db_block()
+microns = block.getDbUnitsPerMicron()
+report = []
+
+
+def fail(message):
+    print(f"skip_flag: {message}")
+    sys.exit(1)
+
+
+# CELL FUNCTIONS
+liberty = open(os.path.join(os.environ["PLATFORM_DIR"], "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")).read()
+WIDTH = 8192
+MASK = (1 << WIDTH) - 1
+functions = {}
+for match in re.finditer(r'\bcell\s*\(\s*"?(\w+)"?\s*\)\s*\{', liberty):
+    depth, end = 1, match.end()
+    while depth:
+        depth += {"{": 1, "}": -1}.get(liberty[end], 0)
+        end += 1
+    body = liberty[match.end():end]
+    if re.search(r"\b(ff|latch|clock_gating_integrated_cell|statetable)\s*\(", body):
+        continue
+    for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+        text = body[pin.end():].split("pin (")[0].split("pin(")[0]
+        function = re.search(r'function\s*:\s*"([^"]*)"', text)
+        if function and re.search(r'direction\s*:\s*"?output', text):
+            expression = function.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+            expression = re.sub(r"\b1\b", "MASK", expression)
+            names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)) - {"MASK"})
+            functions[(match.group(1), pin.group(1))] = (names, compile(expression, function.group(1), "eval"))
+
+# SIGNATURES
+# Every net carries its values for WIDTH random states of the registers, ports and partition
+# pins at once. A net of the database whose signature equals that of a wanted function is taken
+# as that function; sign-off's equivalence and RTL checks then prove the whole patch.
+signatures = {}
+sources = {}
+
+
+def random_word(key):
+    return int.from_bytes(hashlib.shake_256(key.encode()).digest(WIDTH // 8), "big")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def driver_of(net):
+    for term in net.getITerms():
+        if term.isOutputSignal():
+            return term
+    return None
+
+
+def signature(net):
+    name = plain(net.getName())
+    if name in signatures:
+        return signatures[name]
+    signatures[name] = 0
+    term = driver_of(net)
+    if term is not None and (term.getInst().getMaster().getName(), term.getMTerm().getName()) in functions:
+        inst = term.getInst()
+        names, code = functions[(inst.getMaster().getName(), term.getMTerm().getName())]
+        values = {pin: signature(inst.findITerm(pin).getNet()) if inst.findITerm(pin).getNet() else 0
+                  for pin in names}
+        value = eval(code, {"MASK": MASK}, values) & MASK
+    elif term is not None or net.getBTerms():
+        value = random_word(name)
+        sources[name] = net
+    else:
+        value = 0
+    signatures[name] = value
+    return value
+
+
+nets = [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")]
+for net in nets:
+    signature(net)
+by_signature = {}
+for net in nets:
+    by_signature.setdefault(signatures[plain(net.getName())], []).append(net)
+
+
+def register(name):
+    if name not in sources:
+        fail(f"no register or port output named {name}")
+    return signatures[name]
+
+
+def inverse(value):
+    return ~value & MASK
+
+
+def state_is(code):
+    value = MASK
+    for bit in range(4):
+        state = register(f"seq_state[{bit}]")
+        value &= state if (code >> bit) & 1 else inverse(state)
+    return value
+
+
+# WANTED FUNCTIONS
+# The late change holds SKIP bit 11, which resets to 1, on a spare flop that resets to 0, so
+# that flop and its net carry the bit inverted.
+phase = [register(f"sym_phase[{bit}]") for bit in range(3)]
+phase_4 = phase[2] & inverse(phase[1]) & inverse(phase[0])
+loop_running = state_is(2) | state_is(3) | state_is(4) | state_is(5) | state_is(6)
+loop_enable = (loop_running & inverse(register("master"))) | (state_is(7) & register("adapt[5]"))
+error = [register(f"u_timing_recovery.error_now[{bit}]") for bit in range(12)]
+threshold = [register(f"skip_threshold[{bit}]") for bit in range(12)]
+threshold[11] = inverse(threshold[11])
+above, equal = 0, MASK
+for left, right in reversed(list(zip([error[11]] + [bit ^ error[11] for bit in error], [0] + threshold))):
+    above |= equal & left & inverse(right)
+    equal &= inverse(left ^ right)
+skip = above | register("u_timing_recovery.error_over_last")
+valid, write = register("u_regfile.command_valid"), register("u_regfile.command_write")
+datapath_reset = block.findNet("datapath_rst_n")
+if datapath_reset is None:
+    fail("no net datapath_rst_n")
+
+wanted = {
+    "not_skip": inverse(skip),
+    "phase_4": phase_4,
+    "sample_valid": register("u_timing_recovery.sample_valid"),
+    "loop_enable": loop_enable,
+    "not_write": inverse(valid & write),
+    "not_read": inverse(valid & inverse(write)),
+    "select": register("u_regfile.command_select[2]"),
+    "wdata": register("u_regfile.command_wdata[13]"),
+    "reset": signatures["datapath_rst_n"],
+}
+candidates = {}
+for name, value in wanted.items():
+    candidates[name] = [net for net in by_signature.get(value, []) if not net.getName().startswith("spare_")]
+    if not candidates[name]:
+        fail(f"no net of the database carries {name}")
+    report.append(f"{name}: {len(candidates[name])} nets")
+
+# READ WORD
+flop = None
+for inst in block.getInsts():
+    q = inst.findITerm("Q")
+    if q is not None and q.getNet() is not None and plain(q.getNet().getName()) == "read_word[13]":
+        flop = inst
+if flop is None:
+    fail("no flop drives read_word[13]")
+read_data = flop.findITerm("D").getNet()
+
+
+# SPARES
+def location(term_or_inst):
+    box = term_or_inst.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def distance(a, b):
+    return math.hypot(a[0] - b[0], a[1] - b[1]) / microns
+
+
+free = {}
+for inst in block.getInsts():
+    match = re.fullmatch(r"spare_(\w+)_([a-z0-9]+)_(\d+)", inst.getName())
+    if match is None or match.group(2) == "tie":
+        continue
+    inputs = [term for term in inst.getITerms() if term.isInputSignal() and term.getMTerm().getName() != "CLK"]
+    if all(term.getNet() is not None and term.getNet().getName().startswith("spare_") for term in inputs):
+        free.setdefault(match.group(2), []).append(inst)
+
+REACH = 300.0
+
+
+def group_of(inst):
+    return re.fullmatch(r"spare_(\w+)_([a-z0-9]+)_(\d+)", inst.getName()).group(1)
+
+
+def take(kind, point, label):
+    """The free spare of a kind nearest the point, within reach of it."""
+    spares = free.get(kind, [])
+    if not spares:
+        fail(f"no {kind} spare left for {label}")
+    spare = min(spares, key=lambda inst: distance(location(inst), point))
+    gap = distance(location(spare), point)
+    if gap > REACH:
+        group = group_of(spare)
+        fail(f"the nearest {kind} spare for {label} is {spare.getName()} in group {group}, {gap:.0f} um away "
+             f"(reach {REACH:.0f} um)")
+    spares.remove(spare)
+    spare.setDoNotTouch(False)
+    return spare
+
+
+touched = set()
+
+
+def connect(term, net):
+    old = term.getNet()
+    if old is not None:
+        old.setDoNotTouch(False)
+        touched.add(old.getName())
+        term.disconnect()
+    term.connect(net)
+    touched.add(net.getName())
+
+
+def new_net(name):
+    net = odb.dbNet_create(block, name)
+    if net is None:
+        fail(f"net {name} exists already")
+    touched.add(name)
+    return net
+
+
+# FLAG REGISTER
+# The flag and its set and clear logic go among the register file's command registers, and the
+# read-back towards the read word's register.
+command = driver_of(block.findNet("u_regfile.command_select\\[2\\]"))
+if command is None:
+    fail("no driver of u_regfile.command_select[2]")
+anchor = location(command)
+read_anchor = location(flop)
+flag = take("sdfrbpq", anchor, "the flag register")
+used = {flag.getName(): "flag register"}
+flag_net = new_net("u_regfile.symbol_skipped")
+flag.findITerm("Q").connect(flag_net)
+
+
+# TAPS
+# The timing recovery's signals cross about 700 um of the die to the flag. Each leaves its
+# frozen net through a spare buffer beside the driver, so the frozen loads keep their delay.
+def source(name, point):
+    nets = candidates[name]
+    near = [(distance(location(driver_of(net)), point), net) for net in nets if driver_of(net) is not None]
+    if not near:
+        return nets[0]
+    gap, net = min(near, key=lambda item: item[0])
+    if gap < REACH:
+        report.append(f"{name}: {net.getName()}, driver {gap:.0f} um from its load")
+        return net
+    buffers = free.get("buf", [])
+    pairs = [(distance(location(driver_of(net)), location(spare)), net, spare)
+             for _, net in near for spare in buffers]
+    if not pairs:
+        fail(f"no buf spare left to tap {name}")
+    tap_gap, net, spare = min(pairs, key=lambda item: item[0])
+    if tap_gap > REACH / 2:
+        fail(f"the nearest buf spare to {name} is {spare.getName()}, {tap_gap:.0f} um from its driver")
+    buffers.remove(spare)
+    spare.setDoNotTouch(False)
+    used[spare.getName()] = f"tap of {name}"
+    connect(spare.findITerm("A"), net)
+    tapped = new_net(f"skip_flag_{name}")
+    spare.findITerm("X").connect(tapped)
+    report.append(f"{name}: {net.getName()} tapped by {spare.getName()}, {tap_gap:.0f} um from its driver, "
+                  f"{distance(location(spare), point):.0f} um from the flag")
+    return tapped
+
+
+# PATCH
+# Each gate is a spare of the register file's group; a mux input that is not named stays tied
+# low, and mux(s, a, s) is a | s.
+patch = [
+    ("not_sampled", "nand2", {"A": "phase_4", "B": "sample_valid"}),
+    ("sampled_skip", "nor2", {"A": "not_skip", "B": "not_sampled"}),
+    ("drop", "mux2", {"S": "loop_enable", "A1": "sampled_skip"}),
+    ("clear_select", "nand2", {"A": "select", "B": "wdata"}),
+    ("clear", "nor2", {"A": "clear_select", "B": "not_write"}),
+    ("kept", "mux2", {"S": "clear", "A0": "flag"}),
+    ("next", "mux2", {"S": "drop", "A0": "kept", "A1": "drop"}),
+    ("read_select", "nand2", {"A": "select", "B": "flag"}),
+    ("read_bit", "nor2", {"A": "read_select", "B": "not_read"}),
+    ("read_data", "mux2", {"S": "read_bit", "A0": "read_data", "A1": "read_bit"}),
+]
+outputs = {"flag": flag_net, "read_data": read_data}
+for name, kind, pins in patch:
+    gate = take(kind, read_anchor if name.startswith("read") else anchor, name)
+    used[gate.getName()] = name
+    output = new_net(f"skip_flag_{name}")
+    gate.findITerm("Y" if kind in ("nor2", "nand2") else "X").connect(output)
+    for pin, signal in pins.items():
+        net = outputs.get(signal) if signal in outputs else source(signal, location(gate))
+        if net is None:
+            fail(f"{name}: no net for {signal}")
+        connect(gate.findITerm(pin), net)
+    outputs[name] = output
+connect(flag.findITerm("D"), outputs["next"])
+connect(flag.findITerm("RESET_B"), source("reset", location(flag)))
+connect(flop.findITerm("D"), outputs["read_data"])
+tcl("global_connect")
+
+for name, role in sorted(used.items(), key=lambda item: item[1]):
+    x, y = location(block.findInst(name))
+    report.append(f"{role}: {name} at {x / microns:.1f} {y / microns:.1f} um")
+
+# SPARES LEFT
+left = {}
+for kind, spares in free.items():
+    for inst in spares:
+        group = group_of(inst)
+        left.setdefault(group, {})[kind] = left.setdefault(group, {}).get(kind, 0) + 1
+for group in sorted(left):
+    report.append(f"left in {group}: " + ", ".join(f"{kind} {count}" for kind, count in sorted(left[group].items())))
+
+# ROUTING
+# Only the touched nets lose their wires. The other nets keep theirs, and the incremental global
+# route plans the new connections around them without rounds against congestion.
+for layer, adjustment in (("Metal2", 0.4), ("Metal3", 0.5), ("Metal4", 0.15), ("Metal5", 0.15)):
+    tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+tcl("global_route -start_incremental")
+for name in sorted(touched):
+    net = block.findNet(name)
+    if net is not None and net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+tcl("global_route -end_incremental -congestion_iterations 0 -allow_congestion")
+report.append(f"{len(used)} spare cells used, {len(touched)} nets touched")
+
+# TIMING ON PLACEMENT PARASITICS
+tcl("estimate_parasitics -placement")
+report.append(f"worst setup slack on placement parasitics {float(tcl('worst_slack -max')):.3f} ns, "
+              f"hold {float(tcl('worst_slack -min')):.3f} ns")
+paths = os.path.join(out_dir, "skip_flag_paths.rpt")
+tcl(f"report_checks -through [get_nets skip_flag_drop] -digits 3 -fields {{slew cap fanout}} > {paths}")
+tcl(f"report_checks -through [get_nets skip_flag_read_data] -digits 3 -fields {{slew cap fanout}} >> {paths}")
+tcl(f"report_checks -to [get_pins -of_objects [get_nets skip_flag_next]] -path_delay min -digits 3 >> {paths}")
+
+with open(os.path.join(out_dir, "skip_flag.rpt"), "w") as handle:
+    handle.write("\n".join(report) + "\n")
+print("\n".join(report))
+tcl(f"write_db {out_dir}/8_grt.odb")
