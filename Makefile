@@ -232,11 +232,13 @@ HANDOFF_MODES := func shift
 HANDOFF_pair_dsp := $(PAIR_DIR) pair_dsp constraints/pair_dsp
 HANDOFF_partinico_phy := $(CHIP_DIR) partinico_phy constraints/partinico_phy
 HANDOFF_partinico_phy_eco := build/partinico_phy_eco partinico_phy constraints/partinico_phy
-HANDOFF_LEVELS := pair_dsp partinico_phy partinico_phy_eco
+HANDOFF_partinico_phy_skip_flag := build/partinico_phy_skip_flag partinico_phy constraints/partinico_phy
+HANDOFF_LEVELS := pair_dsp partinico_phy partinico_phy_eco partinico_phy_skip_flag
 
-.PHONY: handoff handoff-eco $(addprefix handoff-,$(HANDOFF_LEVELS))
-handoff: handoff-pair_dsp handoff-partinico_phy handoff-partinico_phy_eco
+.PHONY: handoff handoff-eco handoff-skip-flag $(addprefix handoff-,$(HANDOFF_LEVELS))
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 handoff-eco: handoff-partinico_phy_eco
+handoff-skip-flag: handoff-partinico_phy_skip_flag
 
 level_build = $(word 1,$(HANDOFF_$*))
 level_top = $(word 2,$(HANDOFF_$*))
@@ -281,6 +283,8 @@ integration-tables:
 	$(PYTHON) scripts/scan_table.py --chip-chains $(CHIP_DIR)/scan_chains.json \
 	  --partition-chains $(PAIR_DIR)/scan_chains.json --doc doc/integration.rst
 	$(PYTHON) scripts/board_timing.py $(SIGNOFF_TIMING) --doc doc/integration.rst
+	$(RUN_PY) scripts/spare_table.py doc/integration.rst "frozen chip=$(CHIP_DIR)/6_final.odb" \
+	  "late change=$(ECO_LAYOUT_DIR)/6_final.odb" "skip flag=$(SKIP_FLAG_LAYOUT_DIR)/6_final.odb"
 
 # Feed points of the core supplies for the chip's sign-off configuration, from the placed pads
 .PHONY: power-sources
@@ -368,25 +372,45 @@ SIGNOFF_JOBS ?= $(NUM_THREADS)
 # of their own (make release).
 SIGNOFF_FLAGS ?= --record
 
-# The chip's sign-off reads the partition's record, so the partition goes first; the chip and
-# its change are then judged side by side, and the project's checks and the hand-off views are
-# made three at a time.
-signoff_level = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) \
-	> $(SIGNOFF_DIR)/$(1).log 2>&1
+# The chip's sign-off reads the partition's record, so the partition goes first, as soon as its
+# GDS and views exist. Each later level is judged once its own GDS is built, beside the layout
+# stages that are still running, and the project's checks of each level start once its netlist
+# exists. A level's run never stops the others; the verdicts are read at the end.
+SIGNOFF_LEVELS := pair_dsp partinico_phy partinico_phy_eco partinico_phy_skip_flag
+SIGNOFF_PARALLEL ?= 4
+
+.PHONY: signoff signoff-all $(addprefix signoff-,$(SIGNOFF_LEVELS))
+
+signoff-pair_dsp: pair_dsp-gds pair_dsp-abstract
+signoff-partinico_phy: chip-gds signoff-pair_dsp
+signoff-partinico_phy_eco: eco-gds signoff-pair_dsp
+signoff-partinico_phy_skip_flag: skip-flag-gds signoff-pair_dsp
+
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+	mkdir -p $(SIGNOFF_DIR)
+	-$(call signoff_level,$*)
+	@tail -1 $(SIGNOFF_DIR)/$*.log
+
+signoff-all: $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-floorplan pictures-routed picture-eco picture-skip-flag \
+	check-pair-model checks-frozen checks-eco checks-skip-flag skip-flag-cases handoff-built
+
+# Both run in make sessions of their own, started once the views exist, because the checks pick
+# their netlists when make reads this file.
+.PHONY: checks-frozen handoff-built
+checks-frozen: pair_dsp-final chip-final
+	$(MAKE) --no-print-directory checks
+
+handoff-built: gds pair_dsp-abstract eco-gds skip-flag-gds
+	$(MAKE) --no-print-directory handoff
 
 signoff:
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
-	$(MAKE) -k --no-print-directory gds pair_dsp-abstract check-floorplan pictures-routed eco || status=1; \
-	$(call signoff_level,pair_dsp); \
-	$(call signoff_level,partinico_phy) & chip=$$!; \
-	$(call signoff_level,partinico_phy_eco) & eco=$$!; \
-	wait $$chip; wait $$eco; \
-	for level in pair_dsp partinico_phy partinico_phy_eco; do \
+	$(MAKE) -k --no-print-directory -j$(SIGNOFF_PARALLEL) signoff-all CHECK_TIMEOUT=3600 || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
 	  tail -1 $(SIGNOFF_DIR)/$$level.log; \
 	  tail -1 $(SIGNOFF_DIR)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(MAKE) -k --no-print-directory -j3 check-pair-model checks checks-eco handoff || status=1; \
 	exit $$status
 
 # Pictures of both routed levels, drawn without their fill cells
@@ -398,7 +422,7 @@ pictures-routed: chip-final
 	$(KLAYOUT_PYTHON) flow/picture.py $(CHIP_DIR)/6_final_cells.def $(CHIP_DIR)/6_final.png $(PICTURE_LEFS) \
 	  --lef $(PAIR_DIR)/pair_dsp.lef --partition pair_dsp=$(PAIR_DIR)/6_final_cells.def
 
-# Picture of the late change's routed layout, drawn like the chip's
+# Pictures of the changes' routed layouts, drawn like the chip's
 .PHONY: picture-eco
 picture-eco: eco-final
 	env ODB=$(ECO_LAYOUT_DIR)/6_final.odb DEF=$(ECO_LAYOUT_DIR)/6_final_cells.def $(RUN_TCL) flow/picture.tcl
@@ -417,7 +441,7 @@ release:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(RELEASE_LEVELS); do tail -1 $(SIGNOFF_DIR)/$$level.release.log; done; \
 	exit $$status
-RELEASE_LEVELS ?= pair_dsp partinico_phy partinico_phy_eco
+RELEASE_LEVELS ?= $(SIGNOFF_LEVELS)
 
 # PROJECT CHECKS
 # Loop latency and the DFE loop are counted on the netlists, the reset check and the scan shift
@@ -725,6 +749,16 @@ skip-flag-gds: skip-flag-final pair_dsp-gds
 
 skip-flag: skip-flag-gds
 
+# The stage must refuse to build the flag when a needed kind of spare is not left within reach,
+# rather than add a cell.
+.PHONY: skip-flag-cases
+skip-flag-cases: eco-final
+	mkdir -p $(CASES_DIR)/skip_flag
+	$(RUN_PY) tests/cases/skip_flag_mux_used.py $(ECO_LAYOUT_DIR)/6_final.odb $(CASES_DIR)/skip_flag_mux_used.odb
+	$(call expect_fail,$(SKIP_FLAG_CHIP) OUT_DIR=$(CASES_DIR)/skip_flag \
+	  SKIP_FLAG_START=$(CASES_DIR)/skip_flag_mux_used.odb $(RUN_PY) flow/skip_flag.py,skip_flag_mux_used)
+	$(call expect_reason,skip_flag_mux_used,mux2 spare)
+
 # The project's own checks on the change's final netlist, beside the frozen partition, in a
 # folder of their own. The change's synthesized netlist and the chip's scan chains, which the
 # change leaves as they are, go beside its database so that the checks find them there.
@@ -734,3 +768,10 @@ checks-eco: eco-final
 	cp $(CHIP_DIR)/scan_chains.json $(ECO_LAYOUT_DIR)/scan_chains.json
 	$(MAKE) --no-print-directory -o synth -o pair_dsp-synth -o chip-synth -o pair_dsp-stitch -o chip-stitch \
 	  -o pair_dsp-final -o chip-final CHIP_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(CHECKS_DIR)/eco checks
+
+.PHONY: checks-skip-flag picture-skip-flag
+checks-skip-flag: skip-flag-final
+	cp $(SKIP_FLAG_CHIP_DIR)/1_synth.v $(SKIP_FLAG_LAYOUT_DIR)/1_synth.v
+	cp $(CHIP_DIR)/scan_chains.json $(SKIP_FLAG_LAYOUT_DIR)/scan_chains.json
+	$(MAKE) --no-print-directory -o synth -o pair_dsp-synth -o chip-synth -o pair_dsp-stitch -o chip-stitch \
+	  -o pair_dsp-final -o chip-final CHIP_DIR=$(SKIP_FLAG_LAYOUT_DIR) CHECKS_DIR=$(CHECKS_DIR)/skip_flag checks

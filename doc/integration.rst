@@ -395,6 +395,151 @@ while the history of pair A or B is frozen after a loss of lock, and a write of
 give the full behavior. The ECO keeps the pads, the outline and the pad list
 above.
 
+Skip flag
+---------
+
+The metal-only change adds ``STATUS`` bit 13, set when the phase detector's
+skip rule drops a phase error and cleared by a write of 1 or by either reset.
+It changes only metal and via layers: every cell of the late change's layout,
+fill included, keeps its place and kind, and the flag's flop and gates are
+spare cells (specification, Skip flag). The pads and the pad list stay as
+above.
+
+Spare cells
+-----------
+
+The chip carries four groups of spare cells, placed with the chip (run record
+Spare cells for the late change): one beside each partition's capture pin
+(``hist_a``, ``hist_b``), one in the timing recovery (``timing``) and one
+beside the register file (``regfile``). A spare counts as left while all its
+inputs are still on its group's tie cells. The table gives what each change
+left in each group.
+
+.. begin spares: written from the levels' databases by scripts/spare_table.py (make integration-tables)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Left after
+     - Flops
+     - NAND2
+     - NOR2
+     - MUX2
+     - XOR2
+     - INV
+     - BUF
+   * - ``hist_a``
+     - frozen chip
+     - 3
+     - 5
+     - 4
+     - 2
+     - 2
+     - 5
+     - 6
+   * - ``hist_a``
+     - late change
+     - 2
+     - 5
+     - 4
+     - 2
+     - 2
+     - 5
+     - 6
+   * - ``hist_a``
+     - skip flag
+     - 2
+     - 5
+     - 4
+     - 2
+     - 2
+     - 5
+     - 6
+   * - ``hist_b``
+     - frozen chip
+     - 3
+     - 5
+     - 4
+     - 2
+     - 2
+     - 5
+     - 6
+   * - ``hist_b``
+     - late change
+     - 2
+     - 5
+     - 4
+     - 2
+     - 2
+     - 4
+     - 6
+   * - ``hist_b``
+     - skip flag
+     - 2
+     - 5
+     - 4
+     - 2
+     - 2
+     - 4
+     - 6
+   * - ``regfile``
+     - frozen chip
+     - 10
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+   * - ``regfile``
+     - late change
+     - 9
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+   * - ``regfile``
+     - skip flag
+     - 8
+     - 1
+     - 1
+     - 0
+     - 4
+     - 4
+     - 4
+   * - ``timing``
+     - frozen chip
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+   * - ``timing``
+     - late change
+     - 0
+     - 0
+     - 0
+     - 0
+     - 4
+     - 0
+     - 4
+   * - ``timing``
+     - skip flag
+     - 0
+     - 0
+     - 0
+     - 0
+     - 4
+     - 0
+     - 2
+
+.. end spares
+
 Hand-off views
 --------------
 

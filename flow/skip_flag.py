@@ -27,7 +27,7 @@ report = []
 
 
 def fail(message):
-    print(f"skip_flag: {message}")
+    print(f"FAIL skip_flag: {message}")
     sys.exit(1)
 
 
@@ -56,13 +56,22 @@ for match in re.finditer(r'\bcell\s*\(\s*"?(\w+)"?\s*\)\s*\{', liberty):
 # SIGNATURES
 # Every net carries its values for WIDTH random states of the registers, ports and partition
 # pins at once. A net of the database whose signature equals that of a wanted function is taken
-# as that function; sign-off's equivalence and RTL checks then prove the whole patch.
+# as that function; sign-off's equivalence and RTL checks then prove the whole patch. Uniform
+# states would seldom bring a compare to its edge, so a quarter of them hold each source mostly
+# low, a quarter mostly high, and a quarter at one shared value with a few bits flipped.
 signatures = {}
 sources = {}
+QUARTER = (1 << (WIDTH // 4)) - 1
+SHARED = int.from_bytes(hashlib.shake_256(b"shared").digest(WIDTH // 8), "big")
 
 
 def random_word(key):
-    return int.from_bytes(hashlib.shake_256(key.encode()).digest(WIDTH // 8), "big")
+    words = hashlib.shake_256(key.encode()).digest(3 * WIDTH // 8)
+    first, second, third = (int.from_bytes(words[index * WIDTH // 8:(index + 1) * WIDTH // 8], "big")
+                            for index in range(3))
+    rare = first & second & third
+    return ((first & QUARTER) | (rare & QUARTER << (WIDTH // 4)) | ((first | second | third) & QUARTER << (WIDTH // 2))
+            | ((SHARED ^ rare) & QUARTER << (3 * WIDTH // 4)))
 
 
 def plain(name):
@@ -94,6 +103,29 @@ def signature(net):
     else:
         value = 0
     signatures[name] = value
+    return value
+
+
+supports = {}
+
+
+def support(net):
+    """The registers, ports and pins that a net's value depends on."""
+    name = plain(net.getName())
+    if name in supports:
+        return supports[name]
+    supports[name] = frozenset()
+    term = driver_of(net)
+    if name in sources:
+        value = frozenset([name])
+    elif term is None:
+        value = frozenset()
+    else:
+        inst = term.getInst()
+        names, _ = functions[(inst.getMaster().getName(), term.getMTerm().getName())]
+        value = frozenset().union(*[support(inst.findITerm(pin).getNet()) for pin in names
+                                    if inst.findITerm(pin).getNet() is not None])
+    supports[name] = value
     return value
 
 
@@ -139,27 +171,32 @@ for left, right in reversed(list(zip([error[11]] + [bit ^ error[11] for bit in e
     equal &= inverse(left ^ right)
 skip = above | register("u_timing_recovery.error_over_last")
 valid, write = register("u_regfile.command_valid"), register("u_regfile.command_write")
-datapath_reset = block.findNet("datapath_rst_n")
-if datapath_reset is None:
+if block.findNet("datapath_rst_n") is None:
     fail("no net datapath_rst_n")
 
+# Each function with the registers it reads. A candidate net must read no other source, so that a
+# net which differs only in states that the random patterns missed is not taken.
+command = ["u_regfile.command_valid", "u_regfile.command_write"]
 wanted = {
-    "not_skip": inverse(skip),
-    "phase_4": phase_4,
-    "sample_valid": register("u_timing_recovery.sample_valid"),
-    "loop_enable": loop_enable,
-    "not_write": inverse(valid & write),
-    "not_read": inverse(valid & inverse(write)),
-    "select": register("u_regfile.command_select[2]"),
-    "wdata": register("u_regfile.command_wdata[13]"),
-    "reset": signatures["datapath_rst_n"],
+    "not_skip": (inverse(skip), [f"u_timing_recovery.error_now[{bit}]" for bit in range(12)]
+                 + [f"skip_threshold[{bit}]" for bit in range(12)] + ["u_timing_recovery.error_over_last"]),
+    "phase_4": (phase_4, [f"sym_phase[{bit}]" for bit in range(3)]),
+    "sample_valid": (register("u_timing_recovery.sample_valid"), ["u_timing_recovery.sample_valid"]),
+    "loop_enable": (loop_enable, [f"seq_state[{bit}]" for bit in range(4)] + ["master", "adapt[5]"]),
+    "not_write": (inverse(valid & write), command),
+    "not_read": (inverse(valid & inverse(write)), command),
+    "select": (register("u_regfile.command_select[2]"), ["u_regfile.command_select[2]"]),
+    "wdata": (register("u_regfile.command_wdata[13]"), ["u_regfile.command_wdata[13]"]),
+    "reset": (signatures["datapath_rst_n"], sorted(support(block.findNet("datapath_rst_n")))),
 }
 candidates = {}
-for name, value in wanted.items():
-    candidates[name] = [net for net in by_signature.get(value, []) if not net.getName().startswith("spare_")]
+for name, (value, reads) in wanted.items():
+    matches = [net for net in by_signature.get(value, []) if not net.getName().startswith("spare_")]
+    candidates[name] = [net for net in matches if support(net) <= set(reads)]
     if not candidates[name]:
         fail(f"no net of the database carries {name}")
-    report.append(f"{name}: {len(candidates[name])} nets")
+    report.append(f"{name}: {len(candidates[name])} nets, {len(matches) - len(candidates[name])} refused "
+                  f"for reading other sources")
 
 # READ WORD
 flop = None
