@@ -424,10 +424,14 @@ pictures-routed: chip-final
 
 # Pictures of the changes' routed layouts, drawn like the chip's
 .PHONY: picture-eco
+# Each change's own cells (added, spares put to use, sized) are marked against its start.
+change_picture = env ODB=$(2)/6_final.odb DEF=$(2)/6_final_cells.def $(RUN_TCL) flow/picture.tcl && \
+	env START=$(1)/6_final.odb ODB=$(2)/6_final.odb OUT=$(2)/change_cells.txt $(RUN_PY) flow/change_cells.py && \
+	$(KLAYOUT_PYTHON) flow/picture.py $(2)/6_final_cells.def $(2)/6_final.png $(PICTURE_LEFS) \
+	  --lef $(PAIR_DIR)/pair_dsp.lef --partition pair_dsp=$(PAIR_DIR)/6_final_cells.def --marks $(2)/change_cells.txt
+
 picture-eco: eco-final
-	env ODB=$(ECO_LAYOUT_DIR)/6_final.odb DEF=$(ECO_LAYOUT_DIR)/6_final_cells.def $(RUN_TCL) flow/picture.tcl
-	$(KLAYOUT_PYTHON) flow/picture.py $(ECO_LAYOUT_DIR)/6_final_cells.def $(ECO_LAYOUT_DIR)/6_final.png $(PICTURE_LEFS) \
-	  --lef $(PAIR_DIR)/pair_dsp.lef --partition pair_dsp=$(PAIR_DIR)/6_final_cells.def
+	$(call change_picture,$(CHIP_DIR),$(ECO_LAYOUT_DIR))
 
 # The release bars on every level, each in a folder of its own
 # The levels run side by side; each reads the records that make signoff wrote.
@@ -770,6 +774,9 @@ checks-eco: eco-final
 	  -o pair_dsp-final -o chip-final CHIP_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(CHECKS_DIR)/eco checks
 
 .PHONY: checks-skip-flag picture-skip-flag
+picture-skip-flag: skip-flag-final
+	$(call change_picture,$(ECO_LAYOUT_DIR),$(SKIP_FLAG_LAYOUT_DIR))
+
 checks-skip-flag: skip-flag-final
 	cp $(SKIP_FLAG_CHIP_DIR)/1_synth.v $(SKIP_FLAG_LAYOUT_DIR)/1_synth.v
 	cp $(CHIP_DIR)/scan_chains.json $(SKIP_FLAG_LAYOUT_DIR)/scan_chains.json

@@ -21,6 +21,14 @@ CLASSES = [
 ]
 STRAP_LAYERS = ("TopMetal1", "TopMetal2")
 
+# Cells of a change, by their class in the marks file: (layer, fill, frame)
+MARKS = {
+    "added": ("added", 0xff00c8, 0xc00098),
+    "spare": ("spare used", 0x00e0ff, 0x0098c0),
+    "resized": ("resized", 0xffe000, 0xb89800),
+}
+MARK_SIZE = 6.0  # um, least side of a marked cell
+
 
 def read_def(path, lefs):
     options = db.LoadLayoutOptions()
@@ -44,8 +52,33 @@ def classify(name):
     return "cell" if name.startswith("sg13g2_") else None
 
 
-def draw(source, picture, layers, transform, partitions):
+def read_marks(paths):
+    marks = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            sys.exit(f"picture: missing {path}")
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if not fields:
+                    continue
+                if len(fields) != 2 or fields[0] not in MARKS:
+                    sys.exit(f"picture: {path}:{number}: expected one of {', '.join(MARKS)} and an instance")
+                # OpenDB keeps the escapes of a DEF name, and KLayout drops them.
+                name = fields[1].replace("\\", "")
+                label = MARKS[fields[0]][0]
+                if marks.setdefault(name, label) != label:
+                    sys.exit(f"picture: {name} marked both {marks[name]} and {label}")
+    return marks
+
+
+def mark_box(box, size):
+    return box.enlarged(max(size - box.width(), 0) // 2, max(size - box.height(), 0) // 2)
+
+
+def draw(source, picture, layers, transform, partitions, marks=None, marked=None):
     top = source.top_cell()
+    mark_size = round(MARK_SIZE / picture.dbu)
     for inst in top.each_inst():
         name = inst.cell.name
         box = inst.bbox().transformed(transform)
@@ -53,8 +86,13 @@ def draw(source, picture, layers, transform, partitions):
             picture.top_cell().shapes(layers["partition"]).insert(box)
             draw(partitions[name], picture, layers, transform * inst.cplx_trans, {})
             continue
+        instance = str(inst.property("name") or "")
+        if marks and instance in marks:
+            picture.top_cell().shapes(layers[marks[instance]]).insert(mark_box(box, mark_size))
+            marked.add(instance)
+            continue
         # Spare cells for later changes stand out by their instance names.
-        label = "spare" if str(inst.property("name") or "").startswith("spare_") else classify(name)
+        label = "spare" if instance.startswith("spare_") else classify(name)
         if label is not None:
             picture.top_cell().shapes(layers[label]).insert(box)
     for index in source.layer_indexes():
@@ -69,6 +107,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--partition", action="append", default=[], help="MASTER=DEF drawn inside each instance")
+    parser.add_argument("--marks", action="append", default=[], help="cells of a change, from change_cells.py")
     parser.add_argument("--width", type=int, default=1000)
     args = parser.parse_args()
     for path in [args.def_file] + args.lef:
@@ -82,18 +121,28 @@ def main():
         if not os.path.isfile(path):
             sys.exit(f"picture: missing {path}")
         partitions[master] = read_def(path, args.lef)
+    marks = read_marks(args.marks)
+
+    # Marked cells go on layers of their own, drawn last so that they lie above the rest.
+    styles = [(label, fill, frame, dither) for label, fill, frame, dither, _ in CLASSES]
+    if marks:
+        styles += [(label, fill, frame, 0) for label, fill, frame in MARKS.values()]
 
     # The die is the extent of the top cell's outline.
     picture = db.Layout()
     picture.dbu = source.dbu
     picture.create_cell(source.top_cell().name)
-    layers = {label: picture.layer(index + 1, 0) for index, (label, *_) in enumerate(CLASSES)}
+    layers = {label: picture.layer(index + 1, 0) for index, (label, *_) in enumerate(styles)}
     outline = source.find_layer(db.LayerInfo("OUTLINE"))
     die = source.top_cell().bbox_per_layer(outline) if outline is not None else source.top_cell().bbox()
     if die.empty():
         sys.exit(f"picture: no die area in {args.def_file}")
     picture.top_cell().shapes(layers["die"]).insert(die)
-    draw(source, picture, layers, db.ICplxTrans(), partitions)
+    marked = set()
+    draw(source, picture, layers, db.ICplxTrans(), partitions, marks, marked)
+    missing = sorted(set(marks) - marked)
+    if missing:
+        sys.exit(f"picture: {len(missing)} marked instances not in {args.def_file}: {' '.join(missing[:5])}")
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -102,7 +151,7 @@ def main():
     view.show_layout(picture, False)
     view.max_hier()
     view.clear_layers()
-    for index, (label, fill, frame, dither, _) in enumerate(CLASSES):
+    for index, (label, fill, frame, dither) in enumerate(styles):
         node = lay.LayerPropertiesNode()
         node.source = f"{index + 1}/0@1"
         node.name = label
