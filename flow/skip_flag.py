@@ -272,6 +272,12 @@ def new_net(name):
     return net
 
 
+# GLOBAL ROUTE STATE
+# The router follows the edits from here, so it must start before the first connection.
+for layer, adjustment in (("Metal2", 0.4), ("Metal3", 0.5), ("Metal4", 0.15), ("Metal5", 0.15)):
+    tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+tcl("global_route -start_incremental")
+
 # FLAG REGISTER
 # The flag and its set and clear logic go among the register file's command registers, and the
 # read-back towards the read word's register.
@@ -286,35 +292,75 @@ flag_net = new_net("u_regfile.symbol_skipped")
 flag.findITerm("Q").connect(flag_net)
 
 
-# TAPS
-# The timing recovery's signals cross about 700 um of the die to the flag. Each leaves its
-# frozen net through a spare buffer beside the driver, so the frozen loads keep their delay.
-def source(name, point):
-    nets = candidates[name]
-    near = [(distance(location(driver_of(net)), point), net) for net in nets if driver_of(net) is not None]
-    if not near:
-        return nets[0]
-    gap, net = min(near, key=lambda item: item[0])
-    if gap < REACH:
-        report.append(f"{name}: {net.getName()}, driver {gap:.0f} um from its load")
-        return net
+# SOURCES
+MAX_FANOUT = 8
+chosen = {}
+
+
+def load_count(net):
+    return sum(1 for term in net.getITerms() if term.isInputSignal())
+
+
+def take_buffer(point, label):
     buffers = free.get("buf", [])
-    pairs = [(distance(location(driver_of(net)), location(spare)), net, spare)
-             for _, net in near for spare in buffers]
-    if not pairs:
-        fail(f"no buf spare left to tap {name}")
-    tap_gap, net, spare = min(pairs, key=lambda item: item[0])
-    if tap_gap > REACH / 2:
-        fail(f"the nearest buf spare to {name} is {spare.getName()}, {tap_gap:.0f} um from its driver")
+    if not buffers:
+        fail(f"no buf spare left for {label}")
+    spare = min(buffers, key=lambda inst: distance(location(inst), point))
+    gap = distance(location(spare), point)
+    if gap > REACH / 2:
+        fail(f"the nearest buf spare for {label} is {spare.getName()} in group {group_of(spare)}, {gap:.0f} um away")
     buffers.remove(spare)
     spare.setDoNotTouch(False)
-    used[spare.getName()] = f"tap of {name}"
-    connect(spare.findITerm("A"), net)
-    tapped = new_net(f"skip_flag_{name}")
-    spare.findITerm("X").connect(tapped)
-    report.append(f"{name}: {net.getName()} tapped by {spare.getName()}, {tap_gap:.0f} um from its driver, "
-                  f"{distance(location(spare), point):.0f} um from the flag")
-    return tapped
+    used[spare.getName()] = label
+    return spare
+
+
+def source(name, point):
+    """A net that carries the wanted function for a load at the point: a frozen net whose driver is
+    near, or else one tapped by a spare buffer beside its driver. Liberty allows eight loads."""
+    if name in chosen and load_count(chosen[name]) < MAX_FANOUT:
+        return chosen[name]
+    nets = [net for net in candidates[name] if driver_of(net) is not None]
+    if not nets:
+        fail(f"no driven net carries {name}")
+    near = sorted(nets, key=lambda net: distance(location(driver_of(net)), point))
+    open_nets = [net for net in near if load_count(net) < MAX_FANOUT]
+    gap = distance(location(driver_of(near[0])), point)
+    if open_nets and distance(location(driver_of(open_nets[0])), point) < REACH:
+        net = open_nets[0]
+        report.append(f"{name}: {net.getName()}, driver "
+                      f"{distance(location(driver_of(net)), point):.0f} um from its load")
+    elif gap < REACH:
+        # Every near copy is at the fanout limit: a spare buffer takes over one of its loads, a
+        # scan input where there is one, and feeds the new loads beside it.
+        full = near[0]
+        spare = take_buffer(location(driver_of(full)), f"split of {name}")
+        loads = [term for term in full.getITerms() if term.isInputSignal()]
+        moved = min(loads, key=lambda term: (term.getMTerm().getName() not in ("SCD", "SCE"),
+                                             distance(location(term), location(spare))))
+        net = new_net(f"skip_flag_{name}")
+        connect(moved, net)
+        connect(spare.findITerm("A"), full)
+        spare.findITerm("X").connect(net)
+        report.append(f"{name}: {full.getName()} split by {spare.getName()}, which also takes "
+                      f"{moved.getInst().getName()}/{moved.getMTerm().getName()}")
+    else:
+        # The timing recovery's signals cross about 700 um of the die to the flag. Each leaves its
+        # frozen net through a spare buffer beside the driver, so the frozen loads keep their delay.
+        buffers = free.get("buf", [])
+        pairs = [(distance(location(driver_of(net)), location(spare)), net, spare)
+                 for net in open_nets for spare in buffers]
+        if not pairs:
+            fail(f"no buf spare left to tap {name}")
+        tap_gap, tapped, _ = min(pairs, key=lambda item: item[0])
+        spare = take_buffer(location(driver_of(tapped)), f"tap of {name}")
+        connect(spare.findITerm("A"), tapped)
+        net = new_net(f"skip_flag_{name}")
+        spare.findITerm("X").connect(net)
+        report.append(f"{name}: {tapped.getName()} tapped by {spare.getName()}, {tap_gap:.0f} um from its "
+                      f"driver, {distance(location(spare), point):.0f} um from the flag")
+    chosen[name] = net
+    return net
 
 
 # PATCH
@@ -365,9 +411,6 @@ for group in sorted(left):
 # ROUTING
 # Only the touched nets lose their wires. The other nets keep theirs, and the incremental global
 # route plans the new connections around them without rounds against congestion.
-for layer, adjustment in (("Metal2", 0.4), ("Metal3", 0.5), ("Metal4", 0.15), ("Metal5", 0.15)):
-    tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
-tcl("global_route -start_incremental")
 for name in sorted(touched):
     net = block.findNet(name)
     if net is not None and net.getWire() is not None:
