@@ -273,9 +273,14 @@ def new_net(name):
 
 
 # GLOBAL ROUTE STATE
-# The router follows the edits from here, so it must start before the first connection.
+# The router follows the edits from here, so it must start before the first connection. The
+# touched nets route on Metal3 and Metal4 only. A diode would be a base-layer cell, so the
+# antenna rule is kept by the layers: with Metal2 to Metal5 open, a jog on Metal5 or a long
+# Metal2 run left a long stretch joined to a gate alone while its layer was etched, at the read
+# word's input and the flag's reset pin (ratios of 207 to 373 against 200).
 for layer, adjustment in (("Metal2", 0.4), ("Metal3", 0.5), ("Metal4", 0.15), ("Metal5", 0.15)):
     tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+tcl("set_routing_layers -signal Metal3-Metal4 -clock Metal3-Metal4")
 tcl("global_route -start_incremental")
 
 # FLAG REGISTER
@@ -315,6 +320,11 @@ def take_buffer(point, label):
     return spare
 
 
+def reach(net, point):
+    """How far the point lies from the nearest pin of the net."""
+    return min(distance(location(term), point) for term in net.getITerms())
+
+
 def source(name, point):
     """A net that carries the wanted function for a load at the point: a frozen net whose driver is
     near, or else one tapped by a spare buffer beside its driver. Liberty allows eight loads."""
@@ -323,13 +333,12 @@ def source(name, point):
     nets = [net for net in candidates[name] if driver_of(net) is not None]
     if not nets:
         fail(f"no driven net carries {name}")
-    near = sorted(nets, key=lambda net: distance(location(driver_of(net)), point))
+    near = sorted(nets, key=lambda net: reach(net, point))
     open_nets = [net for net in near if load_count(net) < MAX_FANOUT]
-    gap = distance(location(driver_of(near[0])), point)
-    if open_nets and distance(location(driver_of(open_nets[0])), point) < REACH:
+    gap = reach(near[0], point)
+    if open_nets and reach(open_nets[0], point) < REACH:
         net = open_nets[0]
-        report.append(f"{name}: {net.getName()}, driver "
-                      f"{distance(location(driver_of(net)), point):.0f} um from its load")
+        report.append(f"{name}: {net.getName()}, {reach(net, point):.0f} um from its nearest pin to the load")
     elif gap < REACH:
         # Every near copy is at the fanout limit: a spare buffer takes over one of its loads, a
         # scan input where there is one, and feeds the new loads beside it.
