@@ -823,3 +823,9 @@ the command registers, and the read-back joins bit 13 of the read word beside
 its register. The flop takes the datapath reset, which the pin reset also
 asserts (Resets). The stage fails, naming the kind and group, when a needed
 spare is not left within reach.
+
+The touched nets lose their wires and are routed again on Metal3 and Metal4
+only. A diode would be a base-layer cell, and with those two layers no
+stretch of a new wire stays joined to a gate alone through its own etch step
+for long enough to break the antenna rule (run record Skip flag on the late
+change's layout). Metal fill is drawn again with the GDS.

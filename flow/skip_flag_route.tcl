@@ -4,6 +4,9 @@ read_libraries
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# The placement stage narrowed the layers for the touched nets' guides, and the database keeps
+# that range; the untouched nets' guides still reach Metal5 (DRT-0155 otherwise).
+set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # DETAILED ROUTE
 # The untouched nets keep their wires, and the touched ones follow their Metal3 and Metal4
