@@ -342,7 +342,7 @@ early: pair_dsp-gpl chip-gpl
 # The model tests and the bench run beside the flow, each on its own cores.
 .PHONY: ci ci-model ci-function ci-layout
 ci:
-	$(MAKE) -k -j3 --no-print-directory ci-model ci-function ci-layout eco-check-cases
+	$(MAKE) -k -j3 --no-print-directory ci-model ci-function ci-layout eco-check-cases skip-flag-model
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests

@@ -120,19 +120,20 @@ installs it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench, coverage and mutants through `signoff --only lock,design,bench,coverage,mutants`, `pair_dsp` through placement with the flow's guards and the floorplan check, `signoff run --early` on the placed partition and the synthesized chip, and the late change's bad-input cases |
+| `make ci` | the test command: model tests (frozen and with the skip flag's patches), the bench, coverage and mutants through `signoff --only lock,design,bench,coverage,mutants`, `pair_dsp` through placement with the flow's guards and the floorplan check, `signoff run --early` on the placed partition and the synthesized chip, and the late change's bad-input cases |
 | `make synth` | synthesis of both levels |
 | `make pair_dsp-grt` | `pair_dsp` through global route |
 | `make chip-place` | the chip through placement, with its spare cells for later changes |
 | `make gds` | both levels to GDS |
 | `make eco` | the late change on a copy of the chip's final database, on its spare cells, routed again where it touches and written with its GDS to `build/partinico_phy_eco/` |
-| `make signoff` | every level to GDS with the late change, `signoff run --record` on `pair_dsp`, then the chip and the change side by side, the project's own checks on both levels and on the change, and the hand-off views |
+| `make skip-flag` | the metal-only skip flag on a copy of the late change's final database, from spare cells alone, written with its GDS to `build/partinico_phy_skip_flag/`; `make skip-flag-cases` shows the stage refusing when a needed spare is out of reach |
+| `make signoff` | every level to GDS with both changes, `signoff run --record` on `pair_dsp` and then on the chip and each change as soon as its GDS exists, the project's own checks on each netlist as soon as it exists, pictures and the hand-off views, as one parallel make (`SIGNOFF_PARALLEL`, default 4 jobs) |
 | `make release` | `signoff run --release` on each level, in a folder of its own |
-| `make handoff` | the hand-off views of `pair_dsp`, the chip and the change (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) in `build/handoff/<level>/` |
-| `make integration-tables` | the pad list, scan chains and board timing of the integration notes, from the chip's database and a sign-off run (`SIGNOFF_TIMING`) |
-| `make checks` | loop latency, DFE loop, four-state reset check, scan shift, flat timing, port-register skew and idle power on the netlists of both levels; `make checks-eco` runs them on the change's netlist |
+| `make handoff` | the hand-off views of `pair_dsp`, the chip and both changes (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) in `build/handoff/<level>/` |
+| `make integration-tables` | the pad list, scan chains, spare cells left by each change and board timing of the integration notes, from the levels' databases and a sign-off run (`SIGNOFF_TIMING`) |
+| `make checks` | loop latency, DFE loop, four-state reset check, scan shift, flat timing, port-register skew and idle power on the netlists of both levels; `make checks-eco` and `make checks-skip-flag` run them on each change's netlist |
 | `make check-pair-model` | `pair_dsp` against the reference model, symbol by symbol |
-| `make pictures`, `make pictures-routed`, `make picture-eco` | layout pictures of both placed or routed levels, and of the late change's routed layout |
+| `make pictures`, `make pictures-routed`, `make picture-eco`, `make picture-skip-flag` | layout pictures of both placed or routed levels, and of each change's routed layout with its own cells marked |
 
 Stages save a database each under `build/<level>/` and rerun when the content
 of their inputs changes. `NUM_THREADS` (default 4) is pinned, so placement
@@ -149,7 +150,7 @@ repeats exactly.
 | `flow/` | OpenROAD Tcl stages and Python on OpenDB |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `eco/` | the late change as patches to the RTL, the model and the bench |
+| `eco/` | the late change as patches to the RTL, the model and the bench, and in `eco/skip_flag/` the skip flag's patches on top of them |
 | `doc/` | specification, interface note, integration notes and design review |
 | `runs/` | run records, the table of runs and layout pictures |
 | `tests/` | the pair cross-check, the generator of the partition's vectors, and inputs (the vectors among them) that the project's tests read or that its checks are shown to fail on |
