@@ -383,3 +383,36 @@ area without fill.
      - 
      - 
      - 
+   * - skip_flag_layout (incremental route started after the edits)
+     - 07cfbfe
+     - skip flag
+     - detailed route; sign-off subset FAIL: 13 nets unrouted, fanout 10 at
+       ``command_select[2]``
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations
+     - 140,309
+   * - skip_flag_layout (Metal2 to Metal5, jumper repair, Metal2 to Metal4)
+     - c40f648 working tree
+     - skip flag
+     - detailed route: two antenna violations in each trial; the jumper
+       repair stopped at 2,862 violations
+     - 
+     - 
+     - 
+     - 
+     - 0 or 2,862 router violations
+     - 140,309
+   * - skip_flag_layout (Metal3 and Metal4 only)
+     - 57b4f4d
+     - skip flag
+     - detailed route clean, no antenna violation; sign-off subset PASS
+       (lock to levels, without bench, DRC, LVS and power)
+     - +0.071
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 140,309
