@@ -378,6 +378,8 @@ SIGNOFF_FLAGS ?= --record
 # exists. A level's run never stops the others; the verdicts are read at the end.
 SIGNOFF_LEVELS := pair_dsp partinico_phy partinico_phy_eco partinico_phy_skip_flag
 SIGNOFF_PARALLEL ?= 4
+signoff_level = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) \
+	> $(SIGNOFF_DIR)/$(1).log 2>&1
 
 .PHONY: signoff signoff-all $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
