@@ -27,7 +27,7 @@ MARKS = {
     "spare": ("spare used", 0x00e0ff, 0x0098c0),
     "resized": ("resized", 0xffe000, 0xb89800),
 }
-MARK_SIZE = 6.0  # um, least side of a marked cell
+MARK_SIZE = 12.0  # um, least side of a marked cell
 
 
 def read_def(path, lefs):
