@@ -415,6 +415,13 @@ beside the register file (``regfile``). A spare counts as left while all its
 inputs are still on its group's tie cells. The table gives what each change
 left in each group.
 
+The skip flag took the register file group's last MUX2 and all but one NAND2
+and NOR2, and its read-back crosses 260 um from that group to the read word
+register, because no group lies near the SPI read path. For the next
+revision we plan four more MUX2, NAND2 and NOR2 in the register file group
+and a small group (two of each gate kind and two buffers) beside the read
+word register.
+
 .. begin spares: written from the levels' databases by scripts/spare_table.py (make integration-tables)
 
 .. list-table::

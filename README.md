@@ -106,6 +106,22 @@ change on the chip's layout).
 | Layout (picture: runs/partinico_phy_eco_routed.png) | on the signed-off chip database: 24 spare cells used and 506 cells added (380 new cells, 126 buffers), 114 frozen cells sized up in place, none moved or removed, 1,275 nets routed again; detailed route clean after five passes, antennas clean after two rounds | e4b9803, eco_layout and signoff_closure |
 | Sign-off of the change | SIGNOFF PASS with `--record` (31 checks) and under the release bars (32 checks), at the chip's locked limits, with the `[frozen]` table from the frozen chip's database; every project check passes on the change's netlist | e4b9803, signoff_closure |
 
+## Skip flag (metal-only change)
+
+`STATUS` bit 13 is a sticky "symbol skipped" flag: set in the cycle in which
+the skip rule drops a phase error, cleared by a write of 1 and by the pin and
+datapath resets (the specification's Skip flag section). It arrives after the
+base masks, so `make skip-flag` builds it from the spare cells of the late
+change's routed database and changes only metal and vias: no cell is added,
+removed, moved or resized, and sign-off's `[frozen]` table keeps the base
+layers. Its RTL, model and bench changes are patches in `eco/skip_flag/` on
+top of the late change's (run record Skip flag on the late change's layout).
+
+| Item | Result | Commit, run |
+|---|---|---|
+| Layout | 14 spare cells used (one flop, four MUX2, three NAND2, three NOR2, three BUF), no cell added, removed, moved or resized, 31 nets touched and 46 rerouted; detailed route clean, no antenna violation, on Metal3 and Metal4 only | 57b4f4d, skip_flag_layout (dev build) |
+| Sign-off subset on the dev build | lock, size, structure, crossings, placement, antenna, grid, equiv, macros, frozen (with `base_layers`), parasitics, electrical, slack (setup +0.071 ns, hold +0.031 ns), corners, clocks, constrained, exceptions, sdc, levels, routing and rtl pass | 57b4f4d, skip_flag_layout (dev build) |
+
 ## Tools
 
 The project needs these tools where the machine installs them: the sign-off
