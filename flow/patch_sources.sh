@@ -1,7 +1,4 @@
 #!/bin/sh
-# Usage: patch_sources.sh DIR PATCH... 
-# Copies the frozen sources to DIR/src, applies each patch without fuzz, and writes DIR/design.json
-# with the copied paths. A patch that does not apply stops the build.
 set -e
 dir=$1
 shift
