@@ -679,6 +679,11 @@ skip-flag-function: skip-flag-rtl
 	$(SIGNOFF) run signoff/partinico_phy_skip_flag.toml --only design,bench,coverage,mutants -j $(NUM_THREADS) \
 	  --out build/signoff/partinico_phy_skip_flag.function
 
+# Each mutant of the flag's RTL in tests/cases/skip_flag_mutants/ must fail a bench run.
+.PHONY: skip-flag-mutants
+skip-flag-mutants: skip-flag-rtl
+	$(PYTHON) scripts/skip_flag_mutants.py --threads $(NUM_THREADS)
+
 # LATE CHANGE ON THE SIGNED-OFF CHIP
 # The change's synthesized netlist (eco-synth) is laid onto a copy of the chip's final database,
 # on its spare cells, where only new cells are placed and the touched nets are routed again. The

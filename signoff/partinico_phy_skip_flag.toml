@@ -16,9 +16,10 @@ gds = "build/partinico_phy_skip_flag/6_final.gds"
 [frozen]
 start = "build/partinico_phy_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+# Every STATUS read of the impulse-noise run whose bit 13 the bench judges, each as expected
 [[goal]]
 figure = "bench_skip_flag_reads"
-min = 4
+min = 269
 
 # The frozen chip's feed points, as flow/power_sources.py writes them from the placed pads
 [power]
