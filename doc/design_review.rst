@@ -283,7 +283,7 @@ says so.
        again once ``STATUS`` bit 5 reads 1. A hardware gate by timing lock
        would change the late change's logic, which 1.0 froze, and is left for
        the next revision's RTL.
-     - none yet; the flag shows such drops (SF rows below)
+     - none; the documents carry the rule
    * - LC-2
      - A write of 1 to ``SKIP`` bit 12 reaches the freeze flop in the cycle of
        the loss-of-lock pulse. The resume wins, so that loss does not freeze
@@ -340,7 +340,8 @@ says so.
      - low
      - The Skip flag section defines both, with a table of the loop enable by
        state and role, and gives the edge of the drop.
-     - bench runs of the skip flag
+     - bench ``test=impulse``: the skip compare with the loop off and on, and
+       a clean link at the reset ``SKIP``
    * - LC-9
      - A correlation soon after a software resume mixes old and new history
        words.
@@ -355,14 +356,16 @@ says so.
      - medium
      - The claim is withdrawn. Software that must see every drop writes 1
        first and reads afterwards.
-     - documents only
+     - bench ``test=impulse``: a write of 1 one cycle before a drop leaves the
+       flag set, and one after it clears the flag
    * - SF-5
      - The value that a read returns is worded two ways ("before the cycle"
        against "before the edge").
      - low
      - A read that fetches at edge F returns the flag as it stood just before
        F, and a drop at F is seen by the next read.
-     - bench runs of the skip flag
+     - bench ``test=impulse``: reads and writes of 1 forced onto the edges
+       before, at and after a drop
    * - SF-7
      - The kept compare result is not cleared on a return to idle, so the
        first phase error of the next acquire can use the result kept from
@@ -370,4 +373,5 @@ says so.
      - low
      - Documented in the Skip flag section. The kept result is cleared by the
        datapath and pin resets only.
-     - none
+     - bench ``test=impulse`` (a held error of -192 across a return to idle
+       sets the flag)
