@@ -73,8 +73,7 @@ Trials
 Layout
 ------
 
-Placed figures below come from the stage's report, and the sign-off figures
-from the run of the flag's configuration on this build.
+The stage's report of the taken layout (57b4f4d):
 
 .. code-block:: text
 
@@ -82,3 +81,48 @@ from the run of the flag's configuration on this build.
    sample_valid: eco_net_440_buffered tapped by spare_timing_buf_2, 33 um from its driver, 700 um from the flag
    select: u_regfile.command_select\[2\] split by spare_regfile_buf_1, which also takes u_regfile.command_select\[18\]$_DFFE_PN0P_/SCD
    14 spare cells used, 31 nets touched
+
+The picture ``runs/partinico_phy_skip_flag_routed.png`` (``make
+picture-skip-flag``) marks the 14 spares put to use in cyan, in the register
+file group (north-east) and the timing recovery group (south-east). No cell
+is marked as added or sized.
+
+Sign-off on the dev build
+-------------------------
+
+Every check of ``signoff/partinico_phy_skip_flag.toml`` was run on this
+build, in five ``--only`` runs (each in a folder of its own), not as one run;
+the folder's late change was the closure run's. All passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Result
+   * - lock, size, structure, crossings, placement, antenna, grid, equiv,
+       macros, frozen, parasitics, electrical, slack, corners, clocks,
+       constrained, exceptions, sdc, levels
+     - pass; setup +0.071 ns and hold +0.031 ns at the slow corner (the late
+       change read +0.109 and +0.019 ns); frozen with ``base_layers``: 0
+       cells added, removed, resized or moved, 46 nets rerouted
+   * - routing, rtl
+     - pass
+   * - drc, lvs, power, ir
+     - pass (DRC in 1,136 s)
+   * - design, bench, coverage, mutants, gatesim, goals (a3b92c3 sources)
+     - pass but for the locked die-area goal, which needs the layout checks in
+       the same run; bench 16 of 16, gatesim 24 of 24, lines 99.1% and
+       branches 97.3%, mutants 29 of 30 and 17 of 20 in control logic,
+       ``FIGURE skip_flag_reads 269``
+
+The eight mutants of the flag's own logic in ``tests/cases/skip_flag_mutants``
+(clear beating the set, clear by bit 10, a drop at phase 3, a drop without the
+kept result, without the loop enable or without a valid decision, the pin
+reset alone, read-back in bit 14) each fail the impulse-noise run
+(``make skip-flag-mutants``). The sign-off draw's survivors in control logic
+are those of the late change (``regfile.sv`` toggle compare,
+``timing_recovery.sv`` sample edge, a decision-stage load).
+
+What was not run here: one sign-off run of every check together, ``--record``
+and the release bars. Those belong to the fresh-clone run (run record Release
+1.1 trial).
