@@ -44,6 +44,20 @@ empty, and every project check (loop latency, DFE loop, four-state reset, scan
 shift, flat timing, port-register skew, idle power, the pair model
 cross-check) passes on both levels and on the late change's netlist.
 
+## Release 1.1 (open)
+
+Release 1.1 adds the metal-only skip flag (section Skip flag below) to the
+three levels of release 1.0, which it leaves as they are. It is not made yet:
+the one unattended `make signoff` of a fresh clone, followed by `make
+release`, that judges all four levels from one commit has not been run at the
+final commit.
+
+| Level | Evidence so far | Commit, run |
+|---|---|---|
+| `pair_dsp`, `partinico_phy` | rebuilt from an empty build folder by `make signoff` in a fresh clone: SIGNOFF PASS with `--record` (29 and 30 checks), with the same setup and hold slack as release 1.0 | cc9f301, release_1_1_trial |
+| late change | rebuilt in the same run; see the run record for its verdict | cc9f301, release_1_1_trial |
+| skip flag | every sign-off check passes on a dev build, in five `--only` runs; the fresh-clone run at cc9f301 predates the flag's bench (a3b92c3), so its goal there has no figure | 57b4f4d and a3b92c3, skip_flag_layout; cc9f301, release_1_1_trial |
+
 ## Targets and results
 
 Figures come from the closure run (run record Sign-off at closure): the frozen
