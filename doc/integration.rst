@@ -516,7 +516,7 @@ word register.
      - 0
      - 4
      - 4
-     - 4
+     - 3
    * - ``timing``
      - frozen chip
      - 4

@@ -31,8 +31,7 @@ skip flag route           211
 skip flag GDS             746
 ========================= ========= ======================================
 
-The flag's GDS was written 2 h 9 min after the start, against about 3 h 40
-min for the closure run's sequence of the same stages.
+The flag's GDS was written 2 h 9 min after the start.
 
 Sign-off
 --------
