@@ -66,8 +66,8 @@ commit or run says so.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.256 ns; chip +0.043 ns; late change +0.109 ns | 03868cd and e4b9803, signoff_closure | met |
-| Hold at slow and fast | no violation | `pair_dsp` +0.023 ns; chip +0.041 ns; late change +0.019 ns | 03868cd and e4b9803, signoff_closure | met |
+| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.256 ns; chip +0.043 ns; late change +0.109 ns; skip flag +0.071 ns | 03868cd and e4b9803, signoff_closure; skip flag 57b4f4d, skip_flag_layout (dev build) | met |
+| Hold at slow and fast | no violation | `pair_dsp` +0.023 ns; chip +0.041 ns; late change +0.019 ns; skip flag +0.031 ns | 03868cd and e4b9803, signoff_closure; skip flag 57b4f4d, skip_flag_layout (dev build) | met |
 | Flat timing, both levels with SPEF | met | setup +0.043 ns, hold +0.041 ns, no negative slack in four sessions | 03868cd, `make check-flat-timing`, signoff_closure | met |
 | Port-register skew across the boundary | 0.5 ns | 0.398 ns at slow | 03868cd, `make check-port-skew`, signoff_closure | met |
 | Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes; chip clock slew 68 ps, port skew 0.290 ns | 03868cd, signoff_closure | met |
