@@ -48,3 +48,20 @@ Sign-off
    * - ``partinico_phy``
      - SIGNOFF PASS, 30 checks
      - setup +0.043 ns, hold +0.041 ns, as in release 1.0
+   * - late change
+     - SIGNOFF PASS, 31 checks
+     - setup +0.109 ns, hold +0.019 ns, as in release 1.0
+   * - skip flag
+     - see below
+     - 
+
+Project checks
+--------------
+
+In the same folder, on the netlists of each level (frozen chip with
+``pair_dsp``, late change, skip flag): loop latency 12 cycles, DFE loop 5
+cycles, four-state reset, scan shift through all ten chains, flat timing in
+four sessions, port-register skew within 0.5 ns, idle power 4.3%, 4.6% and
+4.6% of the workload's, the pair model cross-check (13,261 symbols) and the
+skip flag's refusal case: all passed. The hand-off views of all four levels
+were written and checked.
