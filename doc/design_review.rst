@@ -373,5 +373,6 @@ says so.
      - low
      - Documented in the Skip flag section. The kept result is cleared by the
        datapath and pin resets only.
-     - bench ``test=impulse`` (a held error of -192 across a return to idle
-       sets the flag)
+     - bench ``test=impulse``: after a return to idle from manual mode, a
+       kept result over the threshold sets the flag in acquire, and a held
+       error of +1,008 at the reset ``SKIP`` does not

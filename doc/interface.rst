@@ -395,8 +395,10 @@ Where requests meet
   before that edge, 0 if it was clear, and the next read returns 1. Reads
   never clear the flag.
 * Datapath reset during an impulse-noise burst. The flag clears with the reset
-  and stays 0 through it, and training starts again from idle, where no phase
-  error is dropped.
+  and stays 0 through it. Training then starts again from idle, where no
+  phase error is dropped, and in manual mode with ``ADAPT`` bit 5 the loop
+  runs again as soon as the reset ends. The first SPI read that can follow a
+  reset fetches about 50 cycles after its release.
 * Two SPI frames cannot overlap. A register write and a hardware update of the
   same register do not meet. Hardware writes ``STATUS`` fields and ``SKIP``
   bits 12 and 13, and software writes only ``STATUS`` bits 10 and 13 and the

@@ -792,8 +792,11 @@ idle, solo, wake                                    never
   before F. A drop at F is seen by the next read. Reads do not clear the
   flag.
 * The pin reset and the datapath reset clear the flag while they are
-  asserted. Neither reset lets it set, since the loop is off until training
-  runs again, so a read in the first cycle after either reset ends returns 0.
+  asserted, and it reads 0 after either until a drop sets it. After the pin
+  reset ``SKIP`` is back at 0x800, so no drop comes before software writes a
+  threshold. After a datapath reset the loop is off until training reaches
+  acquire, except in manual mode with ``ADAPT`` bit 5, where a drop can come
+  as soon as the reset ends.
 * Loss of lock, the history freeze, the partition restart on a return to idle
   and a retrain leave the flag alone. Only a drop sets it and only a write or
   a reset clears it.
@@ -803,8 +806,12 @@ idle, solo, wake                                    never
   before it starts training, pulses the datapath reset or sets ``CTRL`` bit 2,
   and writes the threshold again once ``STATUS`` bit 5 reads 1.
 * The kept compare result is cleared by the datapath and pin resets only. The
-  first phase error after a return to idle can therefore use the result kept
-  from before it, and a drop there sets the flag.
+  first phase error after a return to idle uses the result kept from before
+  it, and a drop there sets the flag.
+* A retrain is any of a start of training (``CTRL`` bit 1), a retrain from
+  snapshot 0 on loss of lock (``CTRL`` bit 2) and a return to idle. The
+  valid flag is the followed pair's ``dec_valid``; both pairs strobe it in
+  the same cycle.
 * A symbol without a valid decision, a block sum while the loop is disabled
   (a master, idle or manual mode without ``ADAPT`` bit 5) and every symbol at
   the reset value of ``SKIP`` never set it, because no phase error is dropped
