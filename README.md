@@ -130,10 +130,13 @@ change's routed database and changes only metal and vias: no cell is added,
 removed, moved or resized, and sign-off's `[frozen]` table keeps the base
 layers. Its RTL, model and bench changes are patches in `eco/skip_flag/` on
 top of the late change's (run record Skip flag on the late change's layout).
+The pictures of both changes, drawn in the fresh clone, mark each change's own
+cells against its start: added in magenta, spares put to use in cyan, sized
+cells in yellow.
 
 | Item | Result | Commit, run |
 |---|---|---|
-| Layout | 14 spare cells used (one flop, four MUX2, three NAND2, three NOR2, three BUF), no cell added, removed, moved or resized, 31 nets touched and 46 rerouted; detailed route clean, no antenna violation, on Metal3 and Metal4 only | 57b4f4d, skip_flag_layout (dev build) |
+| Layout (picture: runs/partinico_phy_skip_flag_routed.png) | 14 spare cells used (one flop, four MUX2, three NAND2, three NOR2, three BUF), no cell added, removed, moved or resized, 31 nets touched and 46 rerouted; detailed route clean, no antenna violation, on Metal3 and Metal4 only; the same layout again in the fresh clone | 57b4f4d, skip_flag_layout (dev build); cc9f301, release_1_1_trial |
 | Sign-off subset on the dev build | lock, size, structure, crossings, placement, antenna, grid, equiv, macros, frozen (with `base_layers`), parasitics, electrical, slack (setup +0.071 ns, hold +0.031 ns), corners, clocks, constrained, exceptions, sdc, levels, routing and rtl pass | 57b4f4d, skip_flag_layout (dev build) |
 
 ## Tools
