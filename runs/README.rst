@@ -416,3 +416,15 @@ area without fill.
      - 0
      - 0
      - 140,309
+   * - release_1_1_trial
+     - cc9f301
+     - all four levels
+     - fresh clone, make signoff: pair_dsp, chip and late change SIGNOFF
+       PASS; skip flag FAIL on its goal only (bench patch not in the clone)
+     - +0.256, +0.043, +0.109, +0.071
+     - 0
+     - +0.023, +0.041, +0.019, +0.031
+     - 0
+     - 0 (kit deck, density in)
+     - 
+

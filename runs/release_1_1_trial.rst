@@ -52,8 +52,10 @@ Sign-off
      - SIGNOFF PASS, 31 checks
      - setup +0.109 ns, hold +0.019 ns, as in release 1.0
    * - skip flag
-     - see below
-     - 
+     - SIGNOFF FAIL, 30 passed, goals failed
+     - setup +0.071 ns, hold +0.031 ns, as on the dev build; 0 cells added,
+       removed, resized or moved, 46 nets rerouted; bench on the late
+       change's bench only
 
 Project checks
 --------------
@@ -65,3 +67,24 @@ four sessions, port-register skew within 0.5 ns, idle power 4.3%, 4.6% and
 4.6% of the workload's, the pair model cross-check (13,261 symbols) and the
 skip flag's refusal case: all passed. The hand-off views of all four levels
 were written and checked.
+
+The skip flag's only failure is its own goal. The clone's sources held the
+flag's RTL but not yet its bench (a3b92c3 came after the clone), so the bench
+printed no ``skip_flag_reads`` figure:
+
+.. code-block:: text
+
+   ERROR goals        3 of 4 items passed, 0 s
+           error bench_skip_flag_reads: this run measured no figure bench_skip_flag_reads; ...
+   SIGNOFF FAIL partinico_phy-skip_flag (not signed off): 30 passed; failed: goals; not applicable: rebuilt, faults, record
+
+``make signoff`` took 155 min in all and exited with 2 for that verdict.
+``make release`` started after it and was stopped unfinished with the
+session. ``runs/signoff.csv`` holds the figures that this run recorded, the
+skip flag's among them.
+
+Next run
+--------
+
+A fresh clone of the final commit, ``make signoff`` and then ``make release``,
+left alone: about 2 h 35 min and 50 min on this machine.

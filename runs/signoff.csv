@@ -47,3 +47,21 @@ partinico_phy-eco,setup_slack_ns,0.109046
 partinico_phy-eco,synth_cells,5160
 partinico_phy-eco,timed_endpoints,5346
 partinico_phy-eco,wire_length_um,797307
+partinico_phy-skip_flag,bench_lock_held_cycles,50000
+partinico_phy-skip_flag,bench_mii_mbps,100
+partinico_phy-skip_flag,bench_steer_swing,2048
+partinico_phy-skip_flag,bench_symbol_cycles,5
+partinico_phy-skip_flag,cell_area_um2,140309
+partinico_phy-skip_flag,core_area_um2,2.21476e+06
+partinico_phy-skip_flag,die_area_um2,5.0625e+06
+partinico_phy-skip_flag,excepted_endpoints,332
+partinico_phy-skip_flag,exceptions,23
+partinico_phy-skip_flag,hold_slack_ns,0.030587
+partinico_phy-skip_flag,max_delays_ns,8
+partinico_phy-skip_flag,multicycles,16
+partinico_phy-skip_flag,period_ns,8
+partinico_phy-skip_flag,power_mw,61.7602
+partinico_phy-skip_flag,setup_slack_ns,0.071106
+partinico_phy-skip_flag,synth_cells,5195
+partinico_phy-skip_flag,timed_endpoints,5349
+partinico_phy-skip_flag,wire_length_um,801444

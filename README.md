@@ -55,8 +55,16 @@ final commit.
 | Level | Evidence so far | Commit, run |
 |---|---|---|
 | `pair_dsp`, `partinico_phy` | rebuilt from an empty build folder by `make signoff` in a fresh clone: SIGNOFF PASS with `--record` (29 and 30 checks), with the same setup and hold slack as release 1.0 | cc9f301, release_1_1_trial |
-| late change | rebuilt in the same run; see the run record for its verdict | cc9f301, release_1_1_trial |
-| skip flag | every sign-off check passes on a dev build, in five `--only` runs; the fresh-clone run at cc9f301 predates the flag's bench (a3b92c3), so its goal there has no figure | 57b4f4d and a3b92c3, skip_flag_layout; cc9f301, release_1_1_trial |
+| late change | rebuilt in the same run: SIGNOFF PASS with `--record` (31 checks), setup +0.109 ns and hold +0.019 ns as in release 1.0 | cc9f301, release_1_1_trial |
+| skip flag | in the same run SIGNOFF FAIL on its own goal alone (30 checks pass): the clone predates the flag's bench (a3b92c3), so no `skip_flag_reads` figure was printed; on a dev build every check passes, in five `--only` runs, with `FIGURE skip_flag_reads 269` | cc9f301, release_1_1_trial; 57b4f4d and a3b92c3, skip_flag_layout |
+
+Every project check (loop latency, DFE loop, four-state reset, scan shift,
+flat timing, port-register skew, idle power at 4.3%, 4.6% and 4.6%) passed
+on the frozen chip's, the late change's and the flag's netlists in the same
+run, with the pair model cross-check and the hand-off views of all four
+levels. Open: one unattended `make signoff` of a fresh clone at the final
+commit, then `make release`, on all four levels; nothing else that sign-off
+judges is open, so `signoff/pending` stays empty.
 
 ## Targets and results
 
