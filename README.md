@@ -145,7 +145,8 @@ cells in yellow.
 | Item | Result | Commit, run |
 |---|---|---|
 | Layout (picture: runs/partinico_phy_skip_flag_routed.png) | 14 spare cells used (one flop, four MUX2, three NAND2, three NOR2, three BUF), no cell added, removed, moved or resized, 31 nets touched and 46 rerouted; detailed route clean, no antenna violation, on Metal3 and Metal4 only; the same layout again in the fresh clone | 57b4f4d, skip_flag_layout (dev build); cc9f301, release_1_1_trial |
-| Sign-off subset on the dev build | lock, size, structure, crossings, placement, antenna, grid, equiv, macros, frozen (with `base_layers`), parasitics, electrical, slack (setup +0.071 ns, hold +0.031 ns), corners, clocks, constrained, exceptions, sdc, levels, routing and rtl pass | 57b4f4d, skip_flag_layout (dev build) |
+| Sign-off on the dev build, in five `--only` runs | every check passes: frozen with `base_layers`, equiv, rtl, slack (setup +0.071 ns, hold +0.031 ns), electrical, antenna, DRC, LVS, IR, bench 16 of 16, gatesim 24 of 24, coverage 99.1% and 97.3%, mutants 29 of 30 and 17 of 20, goal `skip_flag_reads` 269; not yet one run of all checks | 57b4f4d and a3b92c3, skip_flag_layout (dev build) |
+| Mutants of the flag's own logic | 8 of 8 caught by the impulse-noise run (`make skip-flag-mutants`) | a3b92c3, skip_flag_layout |
 
 ## Tools
 
