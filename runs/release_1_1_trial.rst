@@ -88,3 +88,6 @@ Next run
 
 A fresh clone of the final commit, ``make signoff`` and then ``make release``,
 left alone: about 2 h 35 min and 50 min on this machine.
+
+That run followed at 693ea9c (run record Release 1.1): 2 h 35 min and
+36 min.

@@ -49,6 +49,7 @@ partinico_phy-eco,timed_endpoints,5346
 partinico_phy-eco,wire_length_um,797307
 partinico_phy-skip_flag,bench_lock_held_cycles,50000
 partinico_phy-skip_flag,bench_mii_mbps,100
+partinico_phy-skip_flag,bench_skip_flag_reads,269
 partinico_phy-skip_flag,bench_steer_swing,2048
 partinico_phy-skip_flag,bench_symbol_cycles,5
 partinico_phy-skip_flag,cell_area_um2,140309

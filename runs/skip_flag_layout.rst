@@ -124,5 +124,6 @@ are those of the late change (``regfile.sv`` toggle compare,
 ``timing_recovery.sv`` sample edge, a decision-stage load).
 
 What was not run here: one sign-off run of every check together, ``--record``
-and the release bars. Those belong to the fresh-clone run (run record Release
-1.1 trial).
+and the release bars. Those belong to the fresh-clone runs (run records Release
+1.1 trial and Release 1.1); the second, at 693ea9c, gives SIGNOFF PASS with
+every check of the flag in one run.

@@ -44,42 +44,54 @@ empty, and every project check (loop latency, DFE loop, four-state reset, scan
 shift, flat timing, port-register skew, idle power, the pair model
 cross-check) passes on both levels and on the late change's netlist.
 
-## Release 1.1 (open)
+## Release 1.1
 
-Release 1.1 adds the metal-only skip flag (section Skip flag below) to the
-three levels of release 1.0, which it leaves as they are. It is not made yet:
-the one unattended `make signoff` of a fresh clone, followed by `make
-release`, that judges all four levels from one commit has not been run at the
-final commit.
+Release 1.1 is commit 693ea9c. It adds the metal-only skip flag (section Skip
+flag below) to the three levels of release 1.0, which it leaves as they are.
+One unattended `make signoff` of a fresh clone of 693ea9c with an empty build
+folder rebuilt all four levels from nothing and judged them, and `make
+release` followed in the same folder (run record Release 1.1: 2 h 35 min and
+36 min). Commits after 693ea9c change run records and documents only.
 
-| Level | Evidence so far | Commit, run |
-|---|---|---|
-| `pair_dsp`, `partinico_phy` | rebuilt from an empty build folder by `make signoff` in a fresh clone: SIGNOFF PASS with `--record` (29 and 30 checks), with the same setup and hold slack as release 1.0 | cc9f301, release_1_1_trial |
-| late change | rebuilt in the same run: SIGNOFF PASS with `--record` (31 checks), setup +0.109 ns and hold +0.019 ns as in release 1.0 | cc9f301, release_1_1_trial |
-| skip flag | in the same run SIGNOFF FAIL on its own goal alone (30 checks pass): the clone predates the flag's bench (a3b92c3), so no `skip_flag_reads` figure was printed; on a dev build every check passes, in five `--only` runs, with `FIGURE skip_flag_reads 269` | cc9f301, release_1_1_trial; 57b4f4d and a3b92c3, skip_flag_layout |
+| Level | `make signoff` (`--record`) | Release bars (`make release`) | Open | Commit, run |
+|---|---|---|---|---|
+| `pair_dsp` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | nothing | 693ea9c, release_1_1 |
+| `partinico_phy` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | nothing | 693ea9c, release_1_1 |
+| late change (ECO) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | nothing | 693ea9c, release_1_1 |
+| skip flag (metal-only) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | nothing | 693ea9c, release_1_1 |
 
-Every project check (loop latency, DFE loop, four-state reset, scan shift,
-flat timing, port-register skew, idle power at 4.3%, 4.6% and 4.6%) passed
-on the frozen chip's, the late change's and the flag's netlists in the same
-run, with the pair model cross-check and the hand-off views of all four
-levels. Open: one unattended `make signoff` of a fresh clone at the final
-commit, then `make release`, on all four levels; nothing else that sign-off
-judges is open, so `signoff/pending` stays empty.
+**All four levels are signed off.** The frozen levels and the late change
+came out with release 1.0's figures (setup +0.256, +0.043 and +0.109 ns,
+hold +0.023, +0.041 and +0.019 ns), and the four layout pictures that the run
+drew are byte for byte those in `runs/`. Every project check (loop latency,
+DFE loop, four-state reset, scan shift, flat timing, port-register skew, idle
+power at 4.3%, 4.6% and 4.6%, the pair model cross-check, the floorplan
+checks and the skip flag's refusal case) passed on the frozen chip's, the late
+change's and the flag's netlists in the same run, and the hand-off views of
+all four levels were written and checked. `signoff/pending` is empty.
+
+Still open, outside sign-off: test patterns (integration notes, What stays
+open), and findings of the review of the late change (design review, Review
+of the late change and the skip flag). LC-1, the skip threshold kept through
+a retrain, is answered by a software rule only, since a hardware gate would
+change the late change's frozen logic; LC-2, LC-4 and LC-9 have no fix in
+this release; LC-1, LC-2, LC-3 (with SF-6), LC-4 and LC-9 have no test.
 
 ## Targets and results
 
 Figures come from the closure run (run record Sign-off at closure): the frozen
-levels at 03868cd, the late change at e4b9803. A row that names another
-commit or run says so.
+levels at 03868cd, the late change at e4b9803. The release 1.1 run (693ea9c,
+run record Release 1.1) measured the same figures for those three levels and
+gives the skip flag's. A row that names another commit or run says so.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.256 ns; chip +0.043 ns; late change +0.109 ns; skip flag +0.071 ns | 03868cd and e4b9803, signoff_closure; skip flag 57b4f4d, skip_flag_layout (dev build) | met |
-| Hold at slow and fast | no violation | `pair_dsp` +0.023 ns; chip +0.041 ns; late change +0.019 ns; skip flag +0.031 ns | 03868cd and e4b9803, signoff_closure; skip flag 57b4f4d, skip_flag_layout (dev build) | met |
-| Flat timing, both levels with SPEF | met | setup +0.043 ns, hold +0.041 ns, no negative slack in four sessions | 03868cd, `make check-flat-timing`, signoff_closure | met |
+| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.256 ns; chip +0.043 ns; late change +0.109 ns; skip flag +0.071 ns | 03868cd and e4b9803, signoff_closure; all four again at 693ea9c, release_1_1 | met |
+| Hold at slow and fast | no violation | `pair_dsp` +0.023 ns; chip +0.041 ns; late change +0.019 ns; skip flag +0.031 ns | 03868cd and e4b9803, signoff_closure; all four again at 693ea9c, release_1_1 | met |
+| Flat timing, both levels with SPEF | met | setup +0.043 ns, hold +0.041 ns, no negative slack in four sessions; no negative slack on the late change's and the flag's netlists | 03868cd, `make check-flat-timing`, signoff_closure; 693ea9c, release_1_1 | met |
 | Port-register skew across the boundary | 0.5 ns | 0.398 ns at slow | 03868cd, `make check-port-skew`, signoff_closure | met |
 | Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes; chip clock slew 68 ps, port skew 0.290 ns | 03868cd, signoff_closure | met |
-| Electrical | kit and SDC limits | both levels and the late change pass | 03868cd and e4b9803, signoff_closure | met |
+| Electrical | kit and SDC limits | both levels, the late change and the skip flag pass | 03868cd and e4b9803, signoff_closure; 693ea9c, release_1_1 | met |
 | Size | 44,251 counted cells at `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 19,788 in `pair_dsp` plus 4,675 in the chip, 44,251 | 03868cd, signoff_closure | met |
 | Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met |
 | Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | 03868cd, signoff_closure | met |
@@ -87,12 +99,12 @@ commit or run says so.
 | Timing loop | at most 16 cycles ADC to steer | 12 cycles on the synthesized and final netlists | 03868cd, `make check-loop`, signoff_closure | met |
 | DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | 03868cd, `make check-dfe`, signoff_closure | met |
 | Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.026% in `pair_dsp`, 0.197% at the chip | 03868cd, signoff_closure | met |
-| Idle power | at most 15% of full load | 4.3% (4.90 of 115.0 mW, standard cells, typical corner) | 03868cd, `make check-idle-power`, signoff_closure | met |
-| Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp`, on RTL and netlists (gatesim 24 of 24 and 22 of 22) | 03868cd, signoff_closure | met |
-| Coverage | 90% of lines and branches | chip 98.6% and 96.7%; `pair_dsp` 99.3% and 98.9% | 03868cd, signoff_closure | met |
-| Mutants | 85% caught, 70% in control logic | chip draw 29 of 30 and 17 of 20; `pair_dsp` draw 27 of 30 and 16 of 20 | 03868cd, signoff_closure | met |
-| DRC and LVS | clean | both levels clean, the chip's metal density included | 03868cd, signoff_closure | met |
-| Scan | every chain shifts | all ten chains shift 0011 intact and are held by the reset pin | 03868cd, `make check-scan`, signoff_closure | met |
+| Idle power | at most 15% of full load | 4.3% (4.90 of 115.0 mW, standard cells, typical corner); late change and skip flag 4.6% each | 03868cd, `make check-idle-power`, signoff_closure; 693ea9c, release_1_1 | met |
+| Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp`, on RTL and netlists (gatesim 24 of 24 and 22 of 22); skip flag 16 of 16 and 24 of 24, `FIGURE skip_flag_reads 269` | 03868cd, signoff_closure; skip flag 693ea9c, release_1_1 | met |
+| Coverage | 90% of lines and branches | chip 98.6% and 96.7%; `pair_dsp` 99.3% and 98.9%; skip flag 99.1% and 97.3% | 03868cd, signoff_closure; skip flag 693ea9c, release_1_1 | met |
+| Mutants | 85% caught, 70% in control logic | chip draw 29 of 30 and 17 of 20; `pair_dsp` draw 27 of 30 and 16 of 20; skip flag draw 29 of 30 and 17 of 20, and 8 of 8 of the flag's own mutants | 03868cd, signoff_closure; skip flag 693ea9c, release_1_1 and a3b92c3, skip_flag_layout | met |
+| DRC and LVS | clean | both levels clean, the chip's metal density included; the late change and the skip flag clean | 03868cd, signoff_closure; 693ea9c, release_1_1 | met |
+| Scan | every chain shifts | all ten chains shift 0011 intact and are held by the reset pin, on all three chip netlists | 03868cd, `make check-scan`, signoff_closure; 693ea9c, release_1_1 | met |
 
 Closed since RTL freeze: `pair_dsp` setup (chained rebuffers from the route
 repair), the partition's mutant draw, the chip's clock tree against the
@@ -126,7 +138,7 @@ change on the chip's layout).
 | Frozen bench on the change | 16 of 16 items pass, on RTL and on the change's netlist | e4b9803, signoff_closure |
 | Mutants of the change's draw | 29 of 30 and 17 of 20 in control logic; coverage 98.6% and 96.8% | e4b9803, signoff_closure |
 | Layout (picture: runs/partinico_phy_eco_routed.png) | on the signed-off chip database: 24 spare cells used and 506 cells added (380 new cells, 126 buffers), 114 frozen cells sized up in place, none moved or removed, 1,275 nets routed again; detailed route clean after five passes, antennas clean after two rounds | e4b9803, eco_layout and signoff_closure |
-| Sign-off of the change | SIGNOFF PASS with `--record` (31 checks) and under the release bars (32 checks), at the chip's locked limits, with the `[frozen]` table from the frozen chip's database; every project check passes on the change's netlist | e4b9803, signoff_closure |
+| Sign-off of the change | SIGNOFF PASS with `--record` (31 checks) and under the release bars (32 checks), at the chip's locked limits, with the `[frozen]` table from the frozen chip's database; every project check passes on the change's netlist | e4b9803, signoff_closure; again at 693ea9c, release_1_1 |
 
 ## Skip flag (metal-only change)
 
@@ -144,8 +156,8 @@ cells in yellow.
 
 | Item | Result | Commit, run |
 |---|---|---|
-| Layout (picture: runs/partinico_phy_skip_flag_routed.png) | 14 spare cells used (one flop, four MUX2, three NAND2, three NOR2, three BUF), no cell added, removed, moved or resized, 31 nets touched and 46 rerouted; detailed route clean, no antenna violation, on Metal3 and Metal4 only; the same layout again in the fresh clone | 57b4f4d, skip_flag_layout (dev build); cc9f301, release_1_1_trial |
-| Sign-off on the dev build, in five `--only` runs | every check passes: frozen with `base_layers`, equiv, rtl, slack (setup +0.071 ns, hold +0.031 ns), electrical, antenna, DRC, LVS, IR, bench 16 of 16, gatesim 24 of 24, coverage 99.1% and 97.3%, mutants 29 of 30 and 17 of 20, goal `skip_flag_reads` 269; not yet one run of all checks | 57b4f4d and a3b92c3, skip_flag_layout (dev build) |
+| Layout (picture: runs/partinico_phy_skip_flag_routed.png) | 14 spare cells used (one flop, four MUX2, three NAND2, three NOR2, three BUF), no cell added, removed, moved or resized, 31 nets touched and 46 rerouted; detailed route clean, no antenna violation, on Metal3 and Metal4 only; the same layout again in both fresh clones | 57b4f4d, skip_flag_layout (dev build); cc9f301, release_1_1_trial; 693ea9c, release_1_1 |
+| Sign-off of the flag | SIGNOFF PASS with `--record` (31 checks) and under the release bars (32 checks), at the chip's locked limits, with `[frozen]` keeping ports, pins, pin order, outline, placement and `base_layers` (0 changes each); setup +0.071 ns, hold +0.031 ns, bench 16 of 16, gatesim 24 of 24, coverage 99.1% and 97.3%, mutants 29 of 30 and 17 of 20, goal `skip_flag_reads` 269; every project check passes on the flag's netlist | 693ea9c, release_1_1 |
 | Mutants of the flag's own logic | 8 of 8 caught by the impulse-noise run (`make skip-flag-mutants`) | a3b92c3, skip_flag_layout |
 
 ## Tools
