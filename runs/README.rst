@@ -468,3 +468,14 @@ area without fill.
      - 0
      - 0 (kit deck, density in)
      - 140,309
+   * - CI trial (fresh clone, .ci/run, empty HOME)
+     - 1dca935
+     - all
+     - make ci: PASS in 9 min 36 s (model tests, chip bench, coverage and
+       mutants through signoff --only, pair_dsp placement, check cases)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
