@@ -376,3 +376,127 @@ says so.
      - bench ``test=impulse``: after a return to idle from manual mode, a
        kept result over the threshold sets the flag in acquire, and a held
        error of +1,008 at the reset ``SKIP`` does not
+
+Review of the lock gate
+-----------------------
+
+The lock gate's specification was reviewed once, before its testbench patch
+and its layout were final, by a reviewer who had no part in it and got only
+the requirements and the sections concerned (Start-up with the sequencer's
+states, Resets, Late change, Skip flag, Lock gate and Symbol schedule, and the
+interface note's Symbol phase, SPI registers and Where requests meet). Each
+LG row is a case worked through that text, the fix that the documents or the
+patches now carry, and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LG-1
+     - A locked slave in manual mode changes its phase (coefficients loaded,
+       or the loop held with ``ADAPT`` bit 5 clear and then set again) with
+       ``SKIP`` at 0x080. The lock is still set, so the pull-in is gated
+       open and most phase errors are dropped, as in release 1.1. A lock
+       that never falls never closes the gate.
+     - high
+     - Specification (Lock gate, Retrains): manual mode has no restart, the
+       detector keeps updating there, and software that retrains in manual
+       mode keeps the software rule of release 1.1. An armed register
+       cleared on every loop start would close the case in logic, but needs
+       a spare flop and two gates beside the timing recovery, where none are
+       left.
+     - none; the documents carry the rule
+   * - LG-2
+     - Nothing said that the lock stays clear from a restart or datapath
+       reset until acquire, through the break-link hold, idle and wake.
+     - high
+     - Specification (Lock gate, Retrains): in idle and wake the partitions'
+       clocks are stopped and no decision is valid, so the detector holds
+       the lock clear until acquire.
+     - bench ``test=retrain``: ``STATUS`` bit 5 is 0 at the entry to acquire
+       on every route
+   * - LG-3
+     - A write of ``CTRL`` bit 1 outside idle was not defined, and might start
+       a pull-in with the lock still set.
+     - medium
+     - Specification (Lock gate, Retrains): the write arms the sequencer and
+       changes no state outside idle, so the route is a datapath reset or a
+       return to idle with ``strap_train_i`` low, followed by the write.
+     - bench ``test=retrain``, route ``CTRL`` bit 1
+   * - LG-4
+     - The retrain from snapshot 0 has no cycle in which the loop becomes
+       enabled, since the slave's loop runs in the link state and in
+       equalizer training, and the tail of a burst after the lock falls is
+       no longer dropped.
+     - medium
+     - Specification (Lock gate, Retrain bound): that route counts from the
+       fall of the lock, and the tail that release 1.1 dropped now reaches
+       the loop, as stated under Retrains.
+     - bench ``test=retrain``, route ``CTRL`` bit 2
+   * - LG-5
+     - A datapath reset in manual mode with ``ADAPT`` bit 5 set enables the
+       loop at the reset's release, which was not one of the bound's starts.
+     - low
+     - Specification (Lock gate, Retrain bound): added to the table of
+       starts.
+     - none
+   * - LG-6
+     - Where the gate acts was not stated. If the block sum and the flag took
+       different copies of the lock, or one took a registered copy, the flag
+       could set on a kept phase error or miss a dropped one at the lock's
+       edges. "The cycle of the compare, the end of phase 4" mixed a cycle
+       with an edge.
+     - medium
+     - Specification (Lock gate, Function and Placement): ``locked`` is the
+       detector's output register, the block sum and the flag take the same
+       gated rule, and the text names the edges. The layout stage gates every
+       copy of the rule's last terms, the flag's included, and checks each
+       copy's function before it edits.
+     - layout stage's copy check; sign-off equivalence of the lock gate's
+       netlist
+   * - LG-7
+     - At the reset ``LOCK`` the lock can rise while the errors are still
+       near 250 rms, and ``T`` then applies to the rest of the pull-in.
+     - medium
+     - Specification (Lock gate, Retrains): the gate holds only up to the
+       lock's rise, ``T`` then slows the rest of the pull-in, and a lock that
+       the errors push back above ``LOCK`` falls and closes the gate again.
+     - bench ``test=retrain``: the lock measured to its first rise on every
+       route
+   * - LG-8
+     - The interface note still said that a symbol over the threshold is
+       skipped, and listed only the reset ``SKIP`` as a case in which the
+       flag never sets.
+     - medium
+     - Interface note (SPI registers, Where requests meet): the ``SKIP`` row,
+       the ``STATUS`` bit 13 paragraph and a new entry for the lock against
+       the compare.
+     - documents only
+   * - LG-9
+     - "Software no longer writes 0x800" assumes a driver can tell release
+       1.2 from 1.1, and ``ID`` reads the same code on both.
+     - medium
+     - Specification (Lock gate, Retrains): the release 1.1 rule stays
+       correct on 1.2 and costs nothing, so a driver that cannot tell the
+       releases apart keeps it.
+     - documents only
+   * - LG-10
+     - The Skip flag and Late change sections still said that a drop can come
+       as soon as a datapath reset ends in manual mode, left "while unlocked"
+       out of the list of cases without a drop, and said that software writes
+       ``T`` once the loop has locked as if it had to.
+     - low
+     - Each sentence now names release 1.1 or 1.2 where they differ.
+     - documents only
+   * - LG-11
+     - The bound's margin for the mean-square error's lag behind the settled
+       phase was not given.
+     - low
+     - Specification (Lock gate, Retrain bound): the error's time constant of
+       32 symbols and the 316 symbols that the bound leaves for it.
+     - bench ``test=retrain`` at the reset ``SKIP``: the measured lock times

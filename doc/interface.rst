@@ -309,7 +309,8 @@ Address Name            Access Reset    Content
 0x16    ``MSE_A``       RO     0x0000   mean-square error of pair A
 0x17    ``MSE_B``       RO     0x0000   mean-square error of pair B
 0x19    ``SKIP``        RW/W1C 0x0800   bits 11 to 0 phase-detector skip threshold (a symbol whose
-                                        error magnitude exceeds it is skipped); bit 12 history of
+                                        error magnitude exceeds it is skipped, from release 1.2
+                                        only while ``STATUS`` bit 5 is 1); bit 12 history of
                                         pair A frozen, bit 13 of pair B (write 1 resumes capture)
 ======= =============== ====== ======== ==========================================================
 
@@ -321,7 +322,8 @@ change (partinico-phy specification, Late change). At the reset value of
 specification, Skip flag). It is set in the cycle in which the timing loop's
 skip rule drops a phase error and holds until software writes 1 to it. The
 pin reset and the datapath reset clear it. It never sets at the reset value
-of ``SKIP``.
+of ``SKIP``, and from release 1.2 never while ``STATUS`` bit 5 reads 0 (partinico-phy
+specification, Lock gate).
 
 The sequencer states are 0 idle, 1 solo, 2 acquire, 3 equalizer training,
 4 echo training, 5 NEXT training, 6 link, 7 manual and 8 wake.
@@ -375,6 +377,11 @@ Where requests meet
   takes effect, so symbols compared before that edge use the old value and
   later ones the new. A phase error whose two errors were compared on either
   side of the write uses one result from each value.
+* Change of timing lock against the skip compare (release 1.2). The lock
+  detector updates ``STATUS`` bit 5 at the end of phase 3, and the skip rule
+  uses the new value at the end of phase 4 of the same symbol period. At the
+  lock's rise a kept result from a symbol compared while unlocked counts, and
+  from the period of the lock's fall no phase error is dropped.
 * Loss of lock while a history read is in flight. The read returns the word
   at its address counted from the write pointer at the time of the read, as
   during capture. Every read after the freeze returns the frozen words, with

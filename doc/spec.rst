@@ -686,7 +686,8 @@ on the pre-cursor edge sees a mean-square error of about 1,000 (an error of
 about 250 units), so a threshold that catches impulses would then drop the
 symbols that carry most of the phase information. Software writes ``T`` once
 the loop has locked. We use a quarter of the level spacing (``L >> 2``, 128 at
-the reset ``L``). A trained link's error has an rms of about 45 units (a
+the reset ``L``). From release 1.2 it may also stay in place through a
+retrain (Lock gate). A trained link's error has an rms of about 45 units (a
 mean-square error of 31), so that threshold drops about 1% of the phase errors
 of clean symbols. In the testbench ``L >> 2`` and ``L >> 1`` both hold the
 lock through bursts that break it at the reset value (Late change bench
@@ -718,6 +719,13 @@ the stopped write pointer. Address 255 is the last word written before the
 loss of lock and address 0 the word 255 symbols before it, and repeated reads
 return the same words. The freeze does not stop reads, correlations or any
 other access.
+
+The datapath reset and the partition restart clear each pair's history write
+pointer to 0 and end a freeze. The history RAM keeps its words, so a history
+read after either and before the next capture returns at address ``A`` the
+word stored at RAM row ``A``. The 256 words are those of the frozen history,
+rotated by the stopped write pointer, and address 255 is no longer the last
+word before the loss of lock.
 
 Placement and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -795,27 +803,32 @@ idle, solo, wake                                    never
   asserted, and it reads 0 after either until a drop sets it. After the pin
   reset ``SKIP`` is back at 0x800, so no drop comes before software writes a
   threshold. After a datapath reset the loop is off until training reaches
-  acquire, except in manual mode with ``ADAPT`` bit 5, where a drop can come
-  as soon as the reset ends.
+  acquire, except in manual mode with ``ADAPT`` bit 5, where in release 1.1
+  a drop can come as soon as the reset ends. From release 1.2 no drop comes
+  before the lock rises, at least 256 symbols after the reset.
 * Loss of lock, the history freeze, the partition restart on a return to idle
   and a retrain leave the flag alone. Only a drop sets it and only a write or
   a reset clears it.
-* ``SKIP`` keeps its threshold through the datapath reset and every retrain,
-  so a threshold left below the pull-in error drops most phase errors of the
-  next acquire and sets the flag there. Software writes 0x800 to ``SKIP``
-  before it starts training, pulses the datapath reset or sets ``CTRL`` bit 2,
-  and writes the threshold again once ``STATUS`` bit 5 reads 1.
-* The kept compare result is cleared by the datapath and pin resets only. The
-  first phase error after a return to idle uses the result kept from before
-  it, and a drop there sets the flag.
+* ``SKIP`` keeps its threshold through the datapath reset and every retrain.
+  In release 1.1 a threshold left below the pull-in error drops most phase
+  errors of the next acquire and sets the flag there, so software on 1.1
+  writes 0x800 to ``SKIP`` before it starts training, pulses the datapath
+  reset or sets ``CTRL`` bit 2, and writes the threshold again once
+  ``STATUS`` bit 5 reads 1. From release 1.2 the lock gate makes that rule
+  unnecessary (Lock gate).
+* The kept compare result is cleared by the datapath and pin resets only. In
+  release 1.1 the first phase error after a return to idle uses the result
+  kept from before it, and a drop there sets the flag. From release 1.2 the
+  restart of that return clears the lock, so that phase error is not dropped
+  (Lock gate).
 * A retrain is any of a start of training (``CTRL`` bit 1), a retrain from
   snapshot 0 on loss of lock (``CTRL`` bit 2) and a return to idle. The
   valid flag is the followed pair's ``dec_valid``; both pairs strobe it in
   the same cycle.
 * A symbol without a valid decision, a block sum while the loop is disabled
-  (a master, idle or manual mode without ``ADAPT`` bit 5) and every symbol at
-  the reset value of ``SKIP`` never set it, because no phase error is dropped
-  there.
+  (a master, idle or manual mode without ``ADAPT`` bit 5), every symbol at
+  the reset value of ``SKIP`` and, from release 1.2, every symbol while the
+  lock is clear never set it, because no phase error is dropped there.
 
 Placement
 ~~~~~~~~~
@@ -836,3 +849,131 @@ only. A diode would be a base-layer cell, and with those two layers no
 stretch of a new wire stays joined to a gate alone through its own etch step
 for long enough to break the antenna rule (run record Skip flag on the late
 change's layout). Metal fill is drawn again with the GDS.
+
+Lock gate (metal-only change of release 1.2)
+--------------------------------------------
+
+In release 1.1 ``SKIP`` keeps its threshold through every retrain, and only
+the pin reset restores 0x800. The next acquire pulls in with errors of about
+250 rms, so a threshold of 128 left from the lost link drops most of its phase
+errors, and a driver that misses the software rule of the Skip flag section
+once leaves a slave that cannot retrain. A third change, made after the base
+masks like the skip flag and from the skip flag's database, gates the skip
+rule by timing lock. Its RTL, model and testbench changes are patches in
+``eco/lock_gate/``, applied on top of the skip flag's.
+
+Function
+~~~~~~~~
+
+A phase error is dropped only while timing is locked:
+
+.. code-block:: text
+
+   skip[n]   = locked and (|e12[n]| > T  or  |e12[n-1]| > T)
+   drop      = (sym_phase == 4) and loop_enable and valid and skip[n]
+
+Here ``locked`` is the lock detector's output register, which ``STATUS``
+bit 5 reads. The detector updates it at the end of phase 3, and the block sum
+and the flag use its new value at the end of phase 4 of the same symbol
+period. The block sum's input and the flag's drop term take the same gated
+rule, so the flag sets exactly when the block sum leaves a phase error out.
+Everything else in Skipped symbols and in the Skip flag section holds as
+written there, with this ``skip[n]``.
+
+* The compare and its kept result run whatever the lock. The kept result
+  moves on with each valid decision and is cleared by the datapath and pin
+  resets only, as before.
+* When the lock rises, the phase error of that symbol period is judged
+  against ``T``, and a kept result from a symbol compared while unlocked
+  counts. When the lock falls, the phase error of that symbol period and
+  every later one is kept until the lock rises again.
+* The flag sets only on the drops of this rule, so a retrain whose symbols
+  stay within ``T`` once locked never sets it, whatever ``SKIP`` holds.
+* A master never runs the loop outside manual mode, so the gate changes
+  nothing there. In manual mode the gate follows the master's or slave's own
+  lock, as the loop does.
+* A ``SKIP`` write during acquire takes effect at the common write edge, as
+  before, and drops nothing until the lock is set.
+
+Retrains
+~~~~~~~~
+
+Each retrain route of a slave starts its pull-in with the lock clear:
+
+* The datapath reset and the partition restart of a return to idle clear the
+  lock. In idle and wake the partitions' clocks are stopped and no decision is
+  valid, so the detector holds the lock clear until acquire.
+* A start of training by ``CTRL`` bit 1 arms the sequencer, which leaves idle
+  on energy. A write outside idle changes no state. The route is therefore a
+  datapath reset or a return to idle with ``strap_train_i`` low, followed by
+  the write, and the lock is clear as for those.
+* A retrain from snapshot 0 (``CTRL`` bit 2) starts from the detector's own
+  loss of lock in the link state.
+
+The gate holds only up to the lock's rise. The detector sets the lock once
+the mean-square errors have stayed below ``LOCK`` for 256 symbols, and at the
+reset ``LOCK`` (1,024) that can happen while the errors are still near 250
+rms, about 4 ns into the pre-cursor edge. From then on ``T`` applies as in
+release 1.1 and slows the rest of the pull-in. If the errors stay at or above
+``LOCK`` for 256 symbols, the lock falls and the gate closes again.
+
+Manual mode has no restart of its own, and the detector keeps updating there.
+A retrain in manual mode (new coefficients, or ``ADAPT`` bit 5 set after the
+phase has moved) while the lock is still set is not gated, so software that
+retrains in manual mode keeps the software rule of release 1.1 there. Leaving
+manual mode for idle restarts the partitions and clears the lock.
+
+A burst that takes the lock away is dropped, symbol by symbol over the
+threshold, until the detector clears the lock after 256 symbols at or above
+``LOCK``. From that symbol period on, the rest of the burst reaches the loop
+as at the reset ``SKIP``. Release 1.1 with ``T`` left in place kept dropping
+that tail. In the link state the sequencer then leaves the link (to idle, or
+to equalizer training with ``CTRL`` bit 2), so the tail meets a loop that is
+pulling in again. A datapath reset during a burst clears the lock, the kept
+result and the flag at once.
+
+The software rule of the Skip flag section stays correct on release 1.2 and
+costs nothing. ``ID`` reads the same design code on both releases, so a driver
+that cannot tell them apart keeps the rule. On release 1.2 outside manual mode
+``SKIP`` may stay at its threshold through every retrain, and a write of 0x800
+still turns the rule off.
+
+Retrain bound
+~~~~~~~~~~~~~
+
+From a sampling point on the pre-cursor edge the loop settles within 2,500
+symbols (Timing recovery). The mean-square error follows with its time
+constant of 32 symbols (Pair datapath), and the detector sets the lock 256
+symbols after it falls below ``LOCK``. A retrain at the reset ``SKIP`` must
+therefore lock within 3,072 symbols (12 units of 256, 15,360 ``sysclk``
+cycles), which leaves 316 symbols for the error's lag. The time is counted
+from the cycle in which the loop starts to pull in:
+
+========================================= ==============================================
+Route                                     Count starts at
+========================================= ==============================================
+return to idle, ``CTRL`` bit 1            entry to acquire
+datapath reset, slave                     entry to acquire
+datapath reset in manual mode             release of the reset, with ``ADAPT`` bit 5 set
+retrain from snapshot 0 (``CTRL`` bit 2)  the fall of the lock
+========================================= ==============================================
+
+With the gate the same bound holds with ``SKIP`` left at any threshold, since
+no phase error is dropped before the lock rises. The bench's retrain run holds
+each route to it and prints the slowest as ``FIGURE retrain_lock_cycles``.
+
+Placement
+~~~~~~~~~
+
+The change uses only spare cells and changes only metal and via layers. The
+late change formed the rule's last terms once for each bit of the block sum,
+and each of those copies ends in a select on the kept result and one on
+``SKIP`` bit 11, either of which held low makes the copy read "no skip". The
+gate holds both selects low while unlocked: two AND terms on the lock
+register, each feeding the existing buffers of its select, whose other loads
+stay on the ungated nets. The timing recovery's spare group holds no NAND2 or
+NOR2 after the skip flag, so the gate is formed in the register file's group
+beside the lock register, and spare buffers there drive the long wires back.
+The stage fails, naming the kind and group, when a needed spare is not left.
+The touched nets are routed again on Metal3 and Metal4 only, as for the skip
+flag.
