@@ -233,12 +233,14 @@ HANDOFF_pair_dsp := $(PAIR_DIR) pair_dsp constraints/pair_dsp
 HANDOFF_partinico_phy := $(CHIP_DIR) partinico_phy constraints/partinico_phy
 HANDOFF_partinico_phy_eco := build/partinico_phy_eco partinico_phy constraints/partinico_phy
 HANDOFF_partinico_phy_skip_flag := build/partinico_phy_skip_flag partinico_phy constraints/partinico_phy
-HANDOFF_LEVELS := pair_dsp partinico_phy partinico_phy_eco partinico_phy_skip_flag
+HANDOFF_partinico_phy_lock_gate := build/partinico_phy_lock_gate partinico_phy constraints/partinico_phy
+HANDOFF_LEVELS := pair_dsp partinico_phy partinico_phy_eco partinico_phy_skip_flag partinico_phy_lock_gate
 
-.PHONY: handoff handoff-eco handoff-skip-flag $(addprefix handoff-,$(HANDOFF_LEVELS))
+.PHONY: handoff handoff-eco handoff-skip-flag handoff-lock-gate $(addprefix handoff-,$(HANDOFF_LEVELS))
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 handoff-eco: handoff-partinico_phy_eco
 handoff-skip-flag: handoff-partinico_phy_skip_flag
+handoff-lock-gate: handoff-partinico_phy_lock_gate
 
 level_build = $(word 1,$(HANDOFF_$*))
 level_top = $(word 2,$(HANDOFF_$*))
@@ -284,7 +286,8 @@ integration-tables:
 	  --partition-chains $(PAIR_DIR)/scan_chains.json --doc doc/integration.rst
 	$(PYTHON) scripts/board_timing.py $(SIGNOFF_TIMING) --doc doc/integration.rst
 	$(RUN_PY) scripts/spare_table.py doc/integration.rst "frozen chip=$(CHIP_DIR)/6_final.odb" \
-	  "late change=$(ECO_LAYOUT_DIR)/6_final.odb" "skip flag=$(SKIP_FLAG_LAYOUT_DIR)/6_final.odb"
+	  "late change=$(ECO_LAYOUT_DIR)/6_final.odb" "skip flag=$(SKIP_FLAG_LAYOUT_DIR)/6_final.odb" \
+	  "lock gate=$(LOCK_GATE_LAYOUT_DIR)/6_final.odb"
 
 # Feed points of the core supplies for the chip's sign-off configuration, from the placed pads
 .PHONY: power-sources
@@ -342,7 +345,7 @@ early: pair_dsp-gpl chip-gpl
 # The model tests and the bench run beside the flow, each on its own cores.
 .PHONY: ci ci-model ci-function ci-layout
 ci:
-	$(MAKE) -k -j3 --no-print-directory ci-model ci-function ci-layout eco-check-cases skip-flag-model
+	$(MAKE) -k -j3 --no-print-directory ci-model ci-function ci-layout eco-check-cases skip-flag-model lock-gate-model
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
@@ -376,7 +379,7 @@ SIGNOFF_FLAGS ?= --record
 # GDS and views exist. Each later level is judged once its own GDS is built, beside the layout
 # stages that are still running, and the project's checks of each level start once its netlist
 # exists. A level's run never stops the others; the verdicts are read at the end.
-SIGNOFF_LEVELS := pair_dsp partinico_phy partinico_phy_eco partinico_phy_skip_flag
+SIGNOFF_LEVELS := pair_dsp partinico_phy partinico_phy_eco partinico_phy_skip_flag partinico_phy_lock_gate
 SIGNOFF_PARALLEL ?= 4
 signoff_level = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) \
 	> $(SIGNOFF_DIR)/$(1).log 2>&1
@@ -387,6 +390,7 @@ signoff-pair_dsp: pair_dsp-gds pair_dsp-abstract
 signoff-partinico_phy: chip-gds signoff-pair_dsp
 signoff-partinico_phy_eco: eco-gds signoff-pair_dsp
 signoff-partinico_phy_skip_flag: skip-flag-gds signoff-pair_dsp
+signoff-partinico_phy_lock_gate: lock-gate-gds signoff-pair_dsp
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	mkdir -p $(SIGNOFF_DIR)
@@ -394,7 +398,8 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@tail -1 $(SIGNOFF_DIR)/$*.log
 
 signoff-all: $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-floorplan pictures-routed picture-eco picture-skip-flag \
-	check-pair-model checks-frozen checks-eco checks-skip-flag skip-flag-cases handoff-built
+	picture-lock-gate check-pair-model checks-frozen checks-eco checks-skip-flag checks-lock-gate skip-flag-cases \
+	lock-gate-cases handoff-built
 
 # Both run in make sessions of their own, started once the views exist, because the checks pick
 # their netlists when make reads this file.
@@ -402,7 +407,7 @@ signoff-all: $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-floorplan pictures-ro
 checks-frozen: pair_dsp-final chip-final
 	$(MAKE) --no-print-directory checks
 
-handoff-built: gds pair_dsp-abstract eco-gds skip-flag-gds
+handoff-built: gds pair_dsp-abstract eco-gds skip-flag-gds lock-gate-gds
 	$(MAKE) --no-print-directory handoff
 
 signoff:
@@ -789,3 +794,82 @@ checks-skip-flag: skip-flag-final
 	cp $(CHIP_DIR)/scan_chains.json $(SKIP_FLAG_LAYOUT_DIR)/scan_chains.json
 	$(MAKE) --no-print-directory -o synth -o pair_dsp-synth -o chip-synth -o pair_dsp-stitch -o chip-stitch \
 	  -o pair_dsp-final -o chip-final CHIP_DIR=$(SKIP_FLAG_LAYOUT_DIR) CHECKS_DIR=$(CHECKS_DIR)/skip_flag checks
+
+# METAL-ONLY CHANGE: LOCK GATE
+# The gate's patches go on top of the skip flag's, in a copy of their own, so that the late change
+# and the skip flag still build from their own patches alone.
+LOCK_GATE_DIR ?= build/lock_gate
+LOCK_GATE_SRC := $(LOCK_GATE_DIR)/src
+LOCK_GATE_PATCHES := $(SKIP_FLAG_PATCHES) $(sort $(wildcard eco/lock_gate/*.patch))
+LOCK_GATE_CHIP_DIR ?= $(LOCK_GATE_DIR)/partinico_phy
+
+.PHONY: lock-gate-rtl lock-gate-model lock-gate-synth lock-gate-function lock-gate-mutants
+
+lock-gate-rtl:
+	mkdir -p $(LOCK_GATE_DIR)
+	$(call patched_sources,$(LOCK_GATE_DIR),$(LOCK_GATE_PATCHES))
+
+lock-gate-model: lock-gate-rtl
+	cd $(LOCK_GATE_SRC) && $(PYTHON) -m pytest -q model/tests
+
+lock-gate-synth: lock-gate-rtl
+	$(MAKE) --no-print-directory chip-synth CHIP_DIR=$(LOCK_GATE_CHIP_DIR) \
+	  RTL_FILES="$(LOCK_GATE_SRC)/rtl/phy_pkg.sv $$(ls $(LOCK_GATE_SRC)/rtl/*.sv | grep -v '/phy_pkg.sv$$' | tr '\n' ' ')"
+
+lock-gate-function: lock-gate-rtl
+	$(SIGNOFF) run signoff/partinico_phy_lock_gate.toml --only design,bench,coverage,mutants -j $(NUM_THREADS) \
+	  --out build/signoff/partinico_phy_lock_gate.function
+
+# The gate is laid onto a copy of the skip flag's final database, on spare cells only, and finished
+# in a folder of its own like the flag.
+LOCK_GATE_LAYOUT_DIR ?= build/partinico_phy_lock_gate
+LOCK_GATE_CHIP := $(CHIP) OUT_DIR=$(LOCK_GATE_LAYOUT_DIR)
+
+.PHONY: lock-gate lock-gate-place lock-gate-route lock-gate-final lock-gate-gds
+
+lock-gate-place: skip-flag-final lock-gate-synth
+	mkdir -p $(LOCK_GATE_LAYOUT_DIR)
+	$(STAGE) --stamp $(LOCK_GATE_LAYOUT_DIR)/8_grt.stamp --outputs $(LOCK_GATE_LAYOUT_DIR)/8_grt.odb \
+	  --inputs $(SKIP_FLAG_LAYOUT_DIR)/6_final.stamp $(LOCK_GATE_CHIP_DIR)/1_synth.stamp flow/lock_gate.py \
+	  flow/spare_change.py flow/session.py $(CHIP_SDC) $(OPENROAD_COMMON) $(STAGE_ENV) -- \
+	  $(LOCK_GATE_CHIP) LOCK_GATE_START=$(SKIP_FLAG_LAYOUT_DIR)/6_final.odb $(RUN_PY) flow/lock_gate.py
+
+lock-gate-route: lock-gate-place
+	$(STAGE) --stamp $(LOCK_GATE_LAYOUT_DIR)/9_route.stamp --outputs $(LOCK_GATE_LAYOUT_DIR)/9_route.odb \
+	  --inputs $(LOCK_GATE_LAYOUT_DIR)/8_grt.stamp flow/skip_flag_route.tcl $(CHIP_SDC) $(OPENROAD_COMMON) \
+	  $(STAGE_ENV) -- $(LOCK_GATE_CHIP) $(RUN_TCL) flow/skip_flag_route.tcl
+
+lock-gate-final: lock-gate-route
+	$(STAGE) --stamp $(LOCK_GATE_LAYOUT_DIR)/6_final.stamp \
+	  --outputs $(LOCK_GATE_LAYOUT_DIR)/6_final.odb $(LOCK_GATE_LAYOUT_DIR)/6_final.def $(LOCK_GATE_LAYOUT_DIR)/6_final.v \
+	  --inputs $(LOCK_GATE_LAYOUT_DIR)/9_route.stamp flow/final.tcl $(CHIP_SDC) $(OPENROAD_COMMON) \
+	  $(STAGE_ENV) -- $(LOCK_GATE_CHIP) $(RUN_TCL) flow/final.tcl
+
+lock-gate-gds: lock-gate-final pair_dsp-gds
+	$(STAGE) --stamp $(LOCK_GATE_LAYOUT_DIR)/6_gds.stamp --outputs $(LOCK_GATE_LAYOUT_DIR)/6_final.gds \
+	  --inputs $(LOCK_GATE_LAYOUT_DIR)/6_final.stamp $(PAIR_DIR)/6_gds.stamp flow/gds.py flow/chip_finish.py flow/stage.py -- \
+	  sh -c '$(KLAYOUT_PYTHON) flow/gds.py $(LOCK_GATE_LAYOUT_DIR)/6_final.def $(LOCK_GATE_LAYOUT_DIR)/6_routed.gds \
+	    --top partinico_phy $(CHIP_GDS_VIEWS) && \
+	    $(KLAYOUT_PYTHON) flow/chip_finish.py $(LOCK_GATE_LAYOUT_DIR)/6_routed.gds $(LOCK_GATE_LAYOUT_DIR)/6_final.gds \
+	    --work $(LOCK_GATE_LAYOUT_DIR)/finish --threads $(NUM_THREADS)'
+
+lock-gate: lock-gate-gds
+
+# The stage must refuse to build the gate when no spare of a needed kind is left, rather than add
+# a cell.
+.PHONY: lock-gate-cases checks-lock-gate picture-lock-gate
+lock-gate-cases: skip-flag-final
+	mkdir -p $(CASES_DIR)/lock_gate
+	$(RUN_PY) tests/cases/lock_gate_nor2_used.py $(SKIP_FLAG_LAYOUT_DIR)/6_final.odb $(CASES_DIR)/lock_gate_nor2_used.odb
+	$(call expect_fail,$(LOCK_GATE_CHIP) OUT_DIR=$(CASES_DIR)/lock_gate \
+	  LOCK_GATE_START=$(CASES_DIR)/lock_gate_nor2_used.odb $(RUN_PY) flow/lock_gate.py,lock_gate_nor2_used)
+	$(call expect_reason,lock_gate_nor2_used,no nor2 spare left)
+
+picture-lock-gate: lock-gate-final
+	$(call change_picture,$(SKIP_FLAG_LAYOUT_DIR),$(LOCK_GATE_LAYOUT_DIR))
+
+checks-lock-gate: lock-gate-final
+	cp $(LOCK_GATE_CHIP_DIR)/1_synth.v $(LOCK_GATE_LAYOUT_DIR)/1_synth.v
+	cp $(CHIP_DIR)/scan_chains.json $(LOCK_GATE_LAYOUT_DIR)/scan_chains.json
+	$(MAKE) --no-print-directory -o synth -o pair_dsp-synth -o chip-synth -o pair_dsp-stitch -o chip-stitch \
+	  -o pair_dsp-final -o chip-final CHIP_DIR=$(LOCK_GATE_LAYOUT_DIR) CHECKS_DIR=$(CHECKS_DIR)/lock_gate checks

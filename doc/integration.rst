@@ -417,8 +417,14 @@ left in each group.
 
 The skip flag took the register file group's last MUX2 and all but one NAND2
 and NOR2, and its read-back crosses 260 um from that group to the read word
-register, because no group lies near the SPI read path. For the next
-revision we plan four more MUX2, NAND2 and NOR2 in the register file group
+register, because no group lies near the SPI read path. The lock gate took
+that last NAND2 and NOR2, two INV and two BUF of the same group, beside the
+lock register, because the timing recovery's group holds only XOR2 and BUF,
+and its gated threshold select crosses about 700 um back to the timing
+recovery (run record Lock gate on the skip flag's layout). After it the
+register file group holds no NAND2, NOR2 or MUX2 and one BUF. For the next
+revision we plan four more MUX2, NAND2 and NOR2 and four BUF in the register
+file group, four NAND2 and NOR2 and two MUX2 in the timing recovery's group,
 and a small group (two of each gate kind and two buffers) beside the read
 word register.
 
@@ -463,6 +469,15 @@ word register.
      - 2
      - 5
      - 6
+   * - ``hist_a``
+     - lock gate
+     - 2
+     - 5
+     - 4
+     - 2
+     - 2
+     - 5
+     - 6
    * - ``hist_b``
      - frozen chip
      - 3
@@ -483,6 +498,15 @@ word register.
      - 6
    * - ``hist_b``
      - skip flag
+     - 2
+     - 5
+     - 4
+     - 2
+     - 2
+     - 4
+     - 6
+   * - ``hist_b``
+     - lock gate
      - 2
      - 5
      - 4
@@ -517,6 +541,15 @@ word register.
      - 4
      - 4
      - 3
+   * - ``regfile``
+     - lock gate
+     - 8
+     - 0
+     - 0
+     - 0
+     - 4
+     - 2
+     - 1
    * - ``timing``
      - frozen chip
      - 4
@@ -544,20 +577,43 @@ word register.
      - 4
      - 0
      - 2
+   * - ``timing``
+     - lock gate
+     - 0
+     - 0
+     - 0
+     - 0
+     - 4
+     - 0
+     - 2
 
 .. end spares
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of ``pair_dsp`` and of the chip into
-``build/handoff/pair_dsp/`` and ``build/handoff/partinico_phy/``, and
-``make handoff-eco`` those of the ECO into
-``build/handoff/partinico_phy_eco/``. The views come from each level's
-database as built and never rebuild it, so ``make gds pair_dsp-abstract``
-(and the ECO's own build) must run first. With unchanged inputs a second run
-does nothing. Each target ends by checking that every view exists, is not
-empty and opens as its format does.
+``make handoff`` writes the views of every level, each from its own database
+as built, into a folder of its own under ``build/handoff/``. The views never
+rebuild a level, so the level's own build (``make gds pair_dsp-abstract`` for
+the partition and the chip, and ``make eco``, ``make skip-flag`` or
+``make lock-gate`` for a change) must run first. ``make handoff-eco``,
+``make handoff-skip-flag`` and ``make handoff-lock-gate`` write one change's
+views alone. With unchanged inputs a second run does nothing. Each level's
+target ends by checking that every view exists, is not empty and opens as its
+format does.
+
+================== ========================================== =================================
+Level              Folder                                     Database
+================== ========================================== =================================
+``pair_dsp``       ``build/handoff/pair_dsp/``                ``build/pair_dsp``
+chip (release 1.0) ``build/handoff/partinico_phy/``           ``build/partinico_phy``
+late change (1.0)  ``build/handoff/partinico_phy_eco/``       ``build/partinico_phy_eco``
+skip flag (1.1)    ``build/handoff/partinico_phy_skip_flag/`` ``build/partinico_phy_skip_flag``
+lock gate (1.2)    ``build/handoff/partinico_phy_lock_gate/`` ``build/partinico_phy_lock_gate``
+================== ========================================== =================================
+
+Each folder holds the same views, named by the level's top cell
+(``pair_dsp`` or ``partinico_phy``):
 
 =================================== ==============================================================
 File                                Content
