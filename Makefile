@@ -873,3 +873,8 @@ checks-lock-gate: lock-gate-final
 	cp $(CHIP_DIR)/scan_chains.json $(LOCK_GATE_LAYOUT_DIR)/scan_chains.json
 	$(MAKE) --no-print-directory -o synth -o pair_dsp-synth -o chip-synth -o pair_dsp-stitch -o chip-stitch \
 	  -o pair_dsp-final -o chip-final CHIP_DIR=$(LOCK_GATE_LAYOUT_DIR) CHECKS_DIR=$(CHECKS_DIR)/lock_gate checks
+
+# Each mutant of the gate's RTL in tests/cases/lock_gate_mutants/ must fail a bench run.
+.PHONY: lock-gate-mutants
+lock-gate-mutants: lock-gate-rtl
+	$(PYTHON) scripts/lock_gate_mutants.py --threads $(NUM_THREADS)

@@ -261,7 +261,8 @@ had no part in them and got only the requirements and the sections concerned
 registers and Where requests meet). The LC rows are about the late change and
 the SF rows about the flag. Where the fix is a rule of the documents, the
 silicon of 1.0 stays as it is. Where no test covers a row yet, the last column
-says so.
+says so. Release 1.2 added the lock gate for LC-1 and bench cases for LC-2,
+LC-3 with SF-6 and LC-4, and the rows name them.
 
 .. list-table::
    :header-rows: 1
@@ -278,12 +279,16 @@ says so.
        pulse). Only the pin reset restores 0x800, so acquire pulls in with
        errors of about 250 rms and drops most phase errors.
      - high
-     - Software rule in the specification (Skip flag): write 0x800 to
-       ``SKIP`` before any retrain or datapath reset and write the threshold
-       again once ``STATUS`` bit 5 reads 1. A hardware gate by timing lock
-       would change the late change's logic, which 1.0 froze, and is left for
-       the next revision's RTL.
-     - none; the documents carry the rule
+     - Release 1.1: software rule in the specification (Skip flag): write
+       0x800 to ``SKIP`` before any retrain or datapath reset and write the
+       threshold again once ``STATUS`` bit 5 reads 1. Release 1.2: the lock
+       gate, a metal-only change from spare cells, drops phase errors only
+       while timing is locked (specification, Lock gate), outside manual
+       mode (LG-1).
+     - bench ``test=retrain`` (release 1.2 bench): with ``SKIP`` left at
+       0x080, every route locks again within 2,682 cycles on release 1.2,
+       and fails on release 1.1 (the flag sets before the lock, and three
+       routes do not lock within 30,720 cycles)
    * - LC-2
      - A write of 1 to ``SKIP`` bit 12 reaches the freeze flop in the cycle of
        the loss-of-lock pulse. The resume wins, so that loss does not freeze
@@ -292,7 +297,12 @@ says so.
      - None in 1.0. The interface note states that the resume wins
        (Where requests meet). The pulse is one cycle long, so software that
        resumes while the link is unstable can miss one freeze.
-     - none
+     - bench ``test=lock_resets`` (release 1.2 bench, passes on the 1.1
+       silicon too): the lock is cleared at a known edge by a ``LOCK`` write,
+       and a pair A resume that reaches ``SKIP`` at that edge or up to two
+       after it leaves pair A capturing, one or two before it leaves it
+       frozen, while pair B freezes every time. The pins cannot show that the
+       lock's falling edge is the cycle of the internal loss pulse.
    * - LC-3, SF-6
      - The edge at which a ``SKIP`` threshold write takes effect is given two
        ways ("one cycle after its command", and the common register write
@@ -302,14 +312,22 @@ says so.
        that ``SKIP`` held before E and that ``SKIP`` writes follow the common
        write timing. Which value a compare within one edge of the load uses
        is free.
-     - none
+     - bench ``test=lock_resets`` (release 1.2 bench): a write from 0x800 to
+       0x080 that reaches ``SKIP`` one edge before a compare sets the flag,
+       and one at the compare's edge does not; the reverse write gives the
+       opposite, and a write one edge before the kept result's compare
+       leaves the kept result as compared
    * - LC-4
      - A frozen pair, a datapath reset pulse, then a history read: whether the
        datapath reset clears the write pointer is not stated.
      - medium
-     - None in this release; the history pointer rules belong to the
-       partition's interface and were not changed.
-     - none
+     - Specification (Loss of lock and the history freeze): the datapath
+       reset and the partition restart clear the write pointer and end a
+       freeze, and the RAM keeps its words, so a read after either returns
+       the frozen history rotated by the stopped pointer.
+     - bench ``test=lock_resets`` (release 1.2 bench): each frozen word for
+       address ``a`` reads back at address ``P + a`` after a datapath reset
+       (``P`` = 173 in the run), and the freeze bits read 0
    * - LC-5
      - The freeze latency from the fall of the lock to the fall of
        ``hist_capture`` is not given as edges.
@@ -348,7 +366,10 @@ says so.
      - low
      - None. Software resumes capture only with the sequencer out of its
        capture steps, as the specification's start-up order gives.
-     - none
+     - none: no register can request a correlation (only the sequencer's
+       solo and echo steps do, at a cycle that ``STATUS`` shows to one poll),
+       and the echo seed that it gives is rounded and then moved by the
+       LMS, so the words it used cannot be told apart over SPI
    * - SF-2
      - The claim that no drop is lost between a read and the clearing write
        is false: a drop after the read and before the write is cleared
@@ -444,7 +465,7 @@ patches now carry, and what covers it.
      - low
      - Specification (Lock gate, Retrain bound): added to the table of
        starts.
-     - none
+     - none; the retrain run does not take this route
    * - LG-6
      - Where the gate acts was not stated. If the block sum and the flag took
        different copies of the lock, or one took a registered copy, the flag
@@ -499,4 +520,5 @@ patches now carry, and what covers it.
      - low
      - Specification (Lock gate, Retrain bound): the error's time constant of
        32 symbols and the 316 symbols that the bound leaves for it.
-     - bench ``test=retrain`` at the reset ``SKIP``: the measured lock times
+     - none at the reset ``SKIP``; the retrain run at 0x080 locks within
+       2,682 cycles on its slowest route
