@@ -479,3 +479,26 @@ area without fill.
      - 
      - 
      - 
+   * - lock_gate_layout (select loads back on the register)
+     - dc5ac62 working tree
+     - lock gate
+     - detailed route clean; the threshold register drove 0.216 pF at a
+       slew of 1.36 ns, setup +0.033 in the flow's session
+     - +0.033
+     - 
+     - +0.040
+     - 0
+     - 0 router violations
+     - 140,309
+   * - lock_gate_layout (select loads on an ungated buffer)
+     - dc5ac62
+     - lock gate
+     - detailed route clean, no antenna violation; sign-off subset PASS, 25
+       of 25 (lock, logic, layout, decks, timing, levels); project checks
+       pass on its netlist
+     - +0.046
+     - 0
+     - +0.031
+     - 0
+     - 0 (kit deck, density in)
+     - 140,309

@@ -112,3 +112,78 @@ slower than on the skip flag's layout.
 The cells on it are unchanged, and its net ``_5118_`` reads 0.148 pF against
 0.142 pF there, which we take for coupling to the rerouted wires. We did not
 move the new wires away from it.
+
+The project's checks passed on the gate's final netlist (``make
+checks-lock-gate``, same build): loop latency 12 cycles, DFE loop 5 cycles,
+four-state reset, scan shift through all ten chains, flat timing in four
+sessions with no negative slack, port-register skew within 0.5 ns and idle
+power at 4.5% of the workload's. ``make handoff-lock-gate`` wrote and checked
+the gate's views, and ``make lock-gate-cases`` shows the stage refusing when
+every NOR2 spare is in use (``FAIL lock_gate: no nor2 spare left for
+threshold_gated``).
+
+Bench
+-----
+
+The bench patch (``eco/lock_gate/03-bench.patch``, as committed in 854eb7a)
+was written from the specification and run on RTL in scratch Verilator builds
+of the gate's sources and of release 1.1's with the same bench patch.
+
+The retrain run trains the slave, writes ``SKIP`` to 0x080 once the link is
+locked and leaves it there through four retrains. Before each pull-in both
+pairs' far-end pulses move 6 ns earlier, so the loop starts about 7.4 ns into
+the pre-cursor edge with errors of about 350 rms (a step of 5 ns was not
+enough: release 1.1 still locked in time on the snapshot route). Each count
+runs from the start that the Retrain bound table gives to the first
+``STATUS`` read with bit 5 set, so it can be up to about 420 cycles long but
+never short. ``STATUS`` bit 5 must read 0 at the entry to acquire, and bit 13
+must stay clear until the lock rises.
+
+============================= ===================== =========================================
+Route                         Lock gate (cycles)    Release 1.1 sources
+============================= ===================== =========================================
+``CTRL`` bit 2                2,582                 flag set before the lock, no lock in 30,720
+return to idle                2,475                 flag set, no lock in 30,720
+``CTRL`` bit 1                2,682                 flag set, lock at 23,100
+datapath reset                2,682                 flag set, no lock in 30,720
+============================= ===================== =========================================
+
+The gate's run prints ``FIGURE retrain_lock_cycles 2682`` against the bound of
+15,360. On release 1.1 the run stops at its watchdog during the recovery and
+prints no figure.
+
+The impulse-noise run holds the lock for 50,000 of 50,000 cycles and judges
+bit 13 on 315 ``STATUS`` reads (269 with the release 1.1 bench). Its skip
+cases now run with the lock set, a new case with the lock clear expects no
+drop, and the SF-7 case (the kept result over the threshold after a return to
+idle from manual mode) now expects no drop in acquire, with bit 5 reading 0
+there. The sign-off's design check allows 12 bench runs, so ``resets`` and
+``pcs_lock`` run in turn inside a new run, ``lock_resets``, beside the cases
+for LC-2, LC-3 with SF-6 and LC-4 (design review). Both old runs keep their
+names in the bench, and release 1.1's run list is unchanged.
+
+``signoff run --only design,bench`` on the gate's sources gave design PASS and
+bench PASS with ``bench_retrain_lock_cycles`` 2682.
+
+Mutants
+-------
+
+``make lock-gate-mutants`` builds each mutant of the gate's RTL line in
+``tests/cases/lock_gate_mutants/`` and judges every one of the retrain,
+impulse and ``lock_resets`` runs. All eight are caught:
+
+=============================== =====================================
+Mutant                          Caught by
+=============================== =====================================
+``gate_removed``                retrain, impulse
+``gate_on_kept_result_only``    retrain, impulse
+``gate_on_compare_only``        retrain, impulse
+``gate_from_loop_enable``       retrain, impulse
+``gate_on_flag_only``           retrain, impulse
+``gate_on_loop_only``           retrain (flag checks only), impulse
+``gate_inverted``               retrain, impulse, ``lock_resets``
+``gate_from_lock_compare``      retrain, impulse (lock lost in the bursts)
+=============================== =====================================
+
+Not run here: the gate-level simulations, coverage and the sign-off's own
+mutant draw of the gate's level, which the release run gives.

@@ -160,6 +160,30 @@ cells in yellow.
 | Sign-off of the flag | SIGNOFF PASS with `--record` (31 checks) and under the release bars (32 checks), at the chip's locked limits, with `[frozen]` keeping ports, pins, pin order, outline, placement and `base_layers` (0 changes each); setup +0.071 ns, hold +0.031 ns, bench 16 of 16, gatesim 24 of 24, coverage 99.1% and 97.3%, mutants 29 of 30 and 17 of 20, goal `skip_flag_reads` 269; every project check passes on the flag's netlist | 693ea9c, release_1_1 |
 | Mutants of the flag's own logic | 8 of 8 caught by the impulse-noise run (`make skip-flag-mutants`) | a3b92c3, skip_flag_layout |
 
+## Lock gate (metal-only change)
+
+The skip rule drops a phase error only while timing is locked (`STATUS`
+bit 5), so a retrain with `SKIP` left at its locked threshold pulls in on
+every phase error, as at the reset value, and the skip flag sets only on the
+gated drops (the specification's Lock gate section). Release 1.1 left this to
+a software rule. Like the skip flag it comes after the base masks: `make
+lock-gate` builds it from six spare cells of the skip flag's routed database
+and changes only metal and vias. The late change formed the rule's last terms
+once per bit of the block sum, so the stage gates all 20 copies at their
+selects on the kept result and on `SKIP` bit 11 (run record Lock gate on the
+skip flag's layout). Its RTL, model and bench changes are patches in
+`eco/lock_gate/` on top of the skip flag's. The design review's LG rows hold
+its review, and manual mode keeps the release 1.1 software rule (LG-1).
+
+| Item | Result | Commit, run |
+|---|---|---|
+| Layout (picture: runs/partinico_phy_lock_gate_routed.png) | 6 spare cells used (one NAND2, one NOR2, two INV, two BUF) in the register file's group, no cell added, removed, moved or resized, 18 nets touched; the gated threshold crosses 720 um back to the timing recovery through a spare buffer; detailed route clean, no antenna violation, on Metal3 and Metal4 only | dc5ac62, lock_gate_layout (dev build) |
+| Layout sign-off groups | `signoff --only lock,logic,layout,decks,timing,levels`: 25 of 25, with `[frozen]` keeping ports, pins, pin order, outline, placement and `base_layers`; setup +0.046 ns, hold +0.031 ns | dc5ac62, lock_gate_layout (dev build) |
+| Project checks on the gate's netlist | loop latency 12 cycles, DFE loop 5 cycles, four-state reset, scan shift through ten chains, flat timing in four sessions, port-register skew, idle power 4.5% | dc5ac62, lock_gate_layout (dev build) |
+| Retrain run, `SKIP` at 0x080 | every route locks again within the specification's 15,360 cycles, slowest 2,682 (`FIGURE retrain_lock_cycles`), and the flag stays clear; on the release 1.1 sources every route fails | 854eb7a working tree, lock_gate_layout |
+| Impulse-noise run | lock held 50,000 of 50,000 cycles, 315 `STATUS` reads judged | 854eb7a working tree, lock_gate_layout |
+| Mutants of the gate's own logic | 8 of 8 caught (`make lock-gate-mutants`) | 854eb7a working tree, lock_gate_layout |
+
 ## Tools
 
 The project needs these tools where the machine installs them: the sign-off
@@ -174,20 +198,21 @@ installs it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests (frozen and with the skip flag's patches), the bench, coverage and mutants through `signoff --only lock,design,bench,coverage,mutants`, `pair_dsp` through placement with the flow's guards and the floorplan check, `signoff run --early` on the placed partition and the synthesized chip, and the late change's bad-input cases |
+| `make ci` | the test command: model tests (frozen, and with the skip flag's and the lock gate's patches), the bench, coverage and mutants through `signoff --only lock,design,bench,coverage,mutants`, `pair_dsp` through placement with the flow's guards and the floorplan check, `signoff run --early` on the placed partition and the synthesized chip, and the late change's bad-input cases |
 | `make synth` | synthesis of both levels |
 | `make pair_dsp-grt` | `pair_dsp` through global route |
 | `make chip-place` | the chip through placement, with its spare cells for later changes |
 | `make gds` | both levels to GDS |
 | `make eco` | the late change on a copy of the chip's final database, on its spare cells, routed again where it touches and written with its GDS to `build/partinico_phy_eco/` |
 | `make skip-flag` | the metal-only skip flag on a copy of the late change's final database, from spare cells alone, written with its GDS to `build/partinico_phy_skip_flag/`; `make skip-flag-cases` shows the stage refusing when a needed spare is out of reach |
-| `make signoff` | every level to GDS with both changes, `signoff run --record` on `pair_dsp` and then on the chip and each change as soon as its GDS exists, the project's own checks on each netlist as soon as it exists, pictures and the hand-off views, as one parallel make (`SIGNOFF_PARALLEL`, default 4 jobs) |
+| `make lock-gate` | the metal-only lock gate on a copy of the skip flag's final database, from spare cells alone, written with its GDS to `build/partinico_phy_lock_gate/`; `make lock-gate-cases` shows the stage refusing when no spare of a needed kind is left, and `make lock-gate-mutants` runs the gate's mutants against the bench |
+| `make signoff` | every level to GDS with the three changes, `signoff run --record` on `pair_dsp` and then on the chip and each change as soon as its GDS exists, the project's own checks on each netlist as soon as it exists, pictures and the hand-off views, as one parallel make (`SIGNOFF_PARALLEL`, default 4 jobs) |
 | `make release` | `signoff run --release` on each level, in a folder of its own |
-| `make handoff` | the hand-off views of `pair_dsp`, the chip and both changes (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) in `build/handoff/<level>/` |
+| `make handoff` | the hand-off views of `pair_dsp`, the chip and the three changes (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) in `build/handoff/<level>/` |
 | `make integration-tables` | the pad list, scan chains, spare cells left by each change and board timing of the integration notes, from the levels' databases and a sign-off run (`SIGNOFF_TIMING`) |
-| `make checks` | loop latency, DFE loop, four-state reset check, scan shift, flat timing, port-register skew and idle power on the netlists of both levels; `make checks-eco` and `make checks-skip-flag` run them on each change's netlist |
+| `make checks` | loop latency, DFE loop, four-state reset check, scan shift, flat timing, port-register skew and idle power on the netlists of both levels; `make checks-eco`, `make checks-skip-flag` and `make checks-lock-gate` run them on each change's netlist |
 | `make check-pair-model` | `pair_dsp` against the reference model, symbol by symbol |
-| `make pictures`, `make pictures-routed`, `make picture-eco`, `make picture-skip-flag` | layout pictures of both placed or routed levels, and of each change's routed layout with its own cells marked |
+| `make pictures`, `make pictures-routed`, `make picture-eco`, `make picture-skip-flag`, `make picture-lock-gate` | layout pictures of both placed or routed levels, and of each change's routed layout with its own cells marked |
 
 Stages save a database each under `build/<level>/` and rerun when the content
 of their inputs changes. `NUM_THREADS` (default 4) is pinned, so placement
@@ -204,7 +229,7 @@ repeats exactly.
 | `flow/` | OpenROAD Tcl stages and Python on OpenDB |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `eco/` | the late change as patches to the RTL, the model and the bench, and in `eco/skip_flag/` the skip flag's patches on top of them |
+| `eco/` | the late change as patches to the RTL, the model and the bench, in `eco/skip_flag/` the skip flag's patches on top of them, and in `eco/lock_gate/` the lock gate's on top of those |
 | `doc/` | specification, interface note, integration notes and design review |
 | `runs/` | run records, the table of runs and layout pictures |
 | `tests/` | the pair cross-check, the generator of the partition's vectors, and inputs (the vectors among them) that the project's tests read or that its checks are shown to fail on |
