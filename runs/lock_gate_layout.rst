@@ -185,5 +185,12 @@ Mutant                          Caught by
 ``gate_from_lock_compare``      retrain, impulse (lock lost in the bursts)
 =============================== =====================================
 
-Not run here: the gate-level simulations, coverage and the sign-off's own
-mutant draw of the gate's level, which the release run gives.
+``signoff run --only lock,design,bench,coverage,mutants,gatesim,goals`` on a
+copy of the gate's sources with the committed patches (854eb7a) gave bench 16
+of 16, coverage 99.1% of lines and 97.3% of branches, gatesim 24 of 24 and
+mutants 29 of 30 and 17 of 20 in control logic. The draw's survivors are
+those of release 1.1 (``decision_stage`` ``dec_valid``, the snapshot's slot
+match, the register file's toggle compare and ``sample_edge`` in the timing
+recovery). The goal ``bench_retrain_lock_cycles`` (2682 against at most
+15,360) passed, and the goals check failed only on ``die_area_um2``, a layout
+figure that this subset did not measure.
