@@ -514,3 +514,55 @@ area without fill.
      - 
      - 
      - 
+   * - release_1_2
+     - 88c307c
+     - pair_dsp
+     - fresh clone, make signoff and make release: SIGNOFF PASS (29 checks
+       with --record, 30 under the release bars)
+     - +0.256
+     - 0
+     - +0.023
+     - 0
+     - 0 (kit deck)
+     - 418,680
+   * - release_1_2
+     - 88c307c
+     - partinico_phy
+     - same run: SIGNOFF PASS (30 and 31 checks)
+     - +0.043
+     - 0
+     - +0.041
+     - 0
+     - 0 (kit deck, density in)
+     - 132,578
+   * - release_1_2
+     - 88c307c
+     - partinico_phy, late change
+     - same run: SIGNOFF PASS (31 and 32 checks)
+     - +0.109
+     - 0
+     - +0.019
+     - 0
+     - 0 (kit deck, density in)
+     - 140,309
+   * - release_1_2
+     - 88c307c
+     - skip flag
+     - same run: SIGNOFF PASS (31 and 32 checks), goal skip_flag_reads 269
+     - +0.071
+     - 0
+     - +0.031
+     - 0
+     - 0 (kit deck, density in)
+     - 140,309
+   * - release_1_2
+     - 88c307c
+     - lock gate
+     - same run: SIGNOFF PASS (31 and 32 checks), goal retrain_lock_cycles
+       2,682 against 15,360; 0 cells added, removed, resized or moved
+     - +0.046
+     - 0
+     - +0.031
+     - 0
+     - 0 (kit deck, density in)
+     - 140,309

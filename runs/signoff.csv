@@ -47,6 +47,26 @@ partinico_phy-eco,setup_slack_ns,0.109046
 partinico_phy-eco,synth_cells,5160
 partinico_phy-eco,timed_endpoints,5346
 partinico_phy-eco,wire_length_um,797307
+partinico_phy-lock_gate,bench_lock_held_cycles,50000
+partinico_phy-lock_gate,bench_mii_mbps,100
+partinico_phy-lock_gate,bench_retrain_lock_cycles,2682
+partinico_phy-lock_gate,bench_skip_flag_reads,315
+partinico_phy-lock_gate,bench_steer_swing,2048
+partinico_phy-lock_gate,bench_symbol_cycles,5
+partinico_phy-lock_gate,cell_area_um2,140309
+partinico_phy-lock_gate,core_area_um2,2.21476e+06
+partinico_phy-lock_gate,die_area_um2,5.0625e+06
+partinico_phy-lock_gate,excepted_endpoints,332
+partinico_phy-lock_gate,exceptions,23
+partinico_phy-lock_gate,hold_slack_ns,0.030723
+partinico_phy-lock_gate,max_delays_ns,8
+partinico_phy-lock_gate,multicycles,16
+partinico_phy-lock_gate,period_ns,8
+partinico_phy-lock_gate,power_mw,61.7613
+partinico_phy-lock_gate,setup_slack_ns,0.045938
+partinico_phy-lock_gate,synth_cells,5207
+partinico_phy-lock_gate,timed_endpoints,5349
+partinico_phy-lock_gate,wire_length_um,803537
 partinico_phy-skip_flag,bench_lock_held_cycles,50000
 partinico_phy-skip_flag,bench_mii_mbps,100
 partinico_phy-skip_flag,bench_skip_flag_reads,269

@@ -77,34 +77,89 @@ a retrain, is answered by a software rule only, since a hardware gate would
 change the late change's frozen logic; LC-2, LC-4 and LC-9 have no fix in
 this release; LC-1, LC-2, LC-3 (with SF-6), LC-4 and LC-9 have no test.
 
+## Release 1.2
+
+Release 1.2 is commit 88c307c. It adds the metal-only lock gate (section Lock
+gate below) to the four levels of release 1.1, which it leaves as they are.
+One unattended `make signoff` of a fresh clone of 88c307c with an empty build
+folder rebuilt all five levels from nothing and judged them, and `make
+release` followed in the same folder (run record Release 1.2: 2 h 9 min and
+41 min). Commits after 88c307c change run records and documents only.
+
+| Level | `make signoff` (`--record`) | Release bars (`make release`) | Open | Commit, run |
+|---|---|---|---|---|
+| `pair_dsp` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | nothing | 88c307c, release_1_2 |
+| `partinico_phy` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | nothing | 88c307c, release_1_2 |
+| late change (ECO) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | nothing | 88c307c, release_1_2 |
+| skip flag (metal-only) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | nothing | 88c307c, release_1_2 |
+| lock gate (metal-only) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | nothing | 88c307c, release_1_2 |
+
+**All five levels are signed off.** The four levels of release 1.1 came out
+with its figures (setup +0.256, +0.043, +0.109 and +0.071 ns, hold +0.023,
++0.041, +0.019 and +0.031 ns), and the lock gate with setup +0.046 ns and hold
++0.031 ns, no cell added, removed, moved or resized, and the goal
+`retrain_lock_cycles` at 2,682 against the specification's 15,360. The five
+layout pictures that the run drew are byte for byte those in `runs/`. Every
+project check (loop latency, DFE loop, four-state reset, scan shift, flat
+timing, port-register skew, idle power at 4.3%, 4.6%, 4.6% and 4.5%, the pair
+model cross-check, the floorplan checks and both changes' refusal cases)
+passed on each chip netlist in the same run, and the hand-off views of all
+five levels were written and checked. `signoff/pending` is empty.
+
+Closed in this release: LC-1 outside manual mode (the lock gate; the retrain
+run fails on the release 1.1 sources on every route), and bench cases now pin
+LC-2, LC-3 with SF-6, and LC-4, whose write-pointer rule the specification
+states (design review, Review of the late change and the skip flag).
+
+Still open, outside sign-off:
+
+- Test patterns (integration notes, What stays open).
+- LG-1: a retrain in manual mode with the lock still set keeps the release 1.1
+  software rule; the logic fix needs a spare flop and two gates beside the
+  timing recovery, where none are left (design review, Review of the lock
+  gate).
+- LC-9 has no test: no register can request a correlation, and the words it
+  used cannot be told apart over SPI. LG-5 (datapath reset in manual mode)
+  and LG-11 (the bound's margin) are stated in the specification and not run
+  by the bench. LC-5 to LC-8 stand as in release 1.1.
+- The retrain run judges `STATUS` bit 13 only up to the lock: it reads 0 on
+  all 260 reads before the lock and 1 at the first read with the lock on every
+  route, because the run's displaced sampling leaves errors over 0x080 when
+  the lock rises and the gated rule drops them from then on (LG-7). No bench run
+  retrains cleanly at 0x080 and checks the flag after the lock.
+- The mutants that survive in the sign-off draws are those of release 1.0.
+
 ## Targets and results
 
 Figures come from the closure run (run record Sign-off at closure): the frozen
 levels at 03868cd, the late change at e4b9803. The release 1.1 run (693ea9c,
 run record Release 1.1) measured the same figures for those three levels and
-gives the skip flag's. A row that names another commit or run says so.
+gives the skip flag's; the release 1.2 run (88c307c, run record Release 1.2)
+measured the same again for all four and gives the lock gate's. A row that
+names another commit or run says so.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.256 ns; chip +0.043 ns; late change +0.109 ns; skip flag +0.071 ns | 03868cd and e4b9803, signoff_closure; all four again at 693ea9c, release_1_1 | met |
-| Hold at slow and fast | no violation | `pair_dsp` +0.023 ns; chip +0.041 ns; late change +0.019 ns; skip flag +0.031 ns | 03868cd and e4b9803, signoff_closure; all four again at 693ea9c, release_1_1 | met |
-| Flat timing, both levels with SPEF | met | setup +0.043 ns, hold +0.041 ns, no negative slack in four sessions; no negative slack on the late change's and the flag's netlists | 03868cd, `make check-flat-timing`, signoff_closure; 693ea9c, release_1_1 | met |
+| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.256 ns; chip +0.043 ns; late change +0.109 ns; skip flag +0.071 ns; lock gate +0.046 ns | 03868cd and e4b9803, signoff_closure; all four again at 693ea9c, release_1_1; all five at 88c307c, release_1_2 | met |
+| Hold at slow and fast | no violation | `pair_dsp` +0.023 ns; chip +0.041 ns; late change +0.019 ns; skip flag +0.031 ns; lock gate +0.031 ns | 03868cd and e4b9803, signoff_closure; all four again at 693ea9c, release_1_1; all five at 88c307c, release_1_2 | met |
+| Flat timing, both levels with SPEF | met | setup +0.043 ns, hold +0.041 ns, no negative slack in four sessions; no negative slack on the late change's, the flag's and the gate's netlists | 03868cd, `make check-flat-timing`, signoff_closure; 693ea9c, release_1_1; 88c307c, release_1_2 | met |
 | Port-register skew across the boundary | 0.5 ns | 0.398 ns at slow | 03868cd, `make check-port-skew`, signoff_closure | met |
 | Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes; chip clock slew 68 ps, port skew 0.290 ns | 03868cd, signoff_closure | met |
-| Electrical | kit and SDC limits | both levels, the late change and the skip flag pass | 03868cd and e4b9803, signoff_closure; 693ea9c, release_1_1 | met |
+| Electrical | kit and SDC limits | both levels, the late change, the skip flag and the lock gate pass | 03868cd and e4b9803, signoff_closure; 693ea9c, release_1_1; 88c307c, release_1_2 | met |
 | Size | 44,251 counted cells at `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 19,788 in `pair_dsp` plus 4,675 in the chip, 44,251 | 03868cd, signoff_closure | met |
 | Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met |
 | Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | 03868cd, signoff_closure | met |
 | MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | 03868cd, signoff_closure | met |
+| Retrain with `SKIP` left at its locked value | lock within 3,072 symbols (15,360 cycles) of the pull-in's start, every route | 2,682 cycles on the slowest of four routes at 0x080 (`FIGURE retrain_lock_cycles`, sign-off goal) | 88c307c, release_1_2 | met |
 | Timing loop | at most 16 cycles ADC to steer | 12 cycles on the synthesized and final netlists | 03868cd, `make check-loop`, signoff_closure | met |
 | DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | 03868cd, `make check-dfe`, signoff_closure | met |
 | Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.026% in `pair_dsp`, 0.197% at the chip | 03868cd, signoff_closure | met |
-| Idle power | at most 15% of full load | 4.3% (4.90 of 115.0 mW, standard cells, typical corner); late change and skip flag 4.6% each | 03868cd, `make check-idle-power`, signoff_closure; 693ea9c, release_1_1 | met |
-| Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp`, on RTL and netlists (gatesim 24 of 24 and 22 of 22); skip flag 16 of 16 and 24 of 24, `FIGURE skip_flag_reads 269` | 03868cd, signoff_closure; skip flag 693ea9c, release_1_1 | met |
-| Coverage | 90% of lines and branches | chip 98.6% and 96.7%; `pair_dsp` 99.3% and 98.9%; skip flag 99.1% and 97.3% | 03868cd, signoff_closure; skip flag 693ea9c, release_1_1 | met |
-| Mutants | 85% caught, 70% in control logic | chip draw 29 of 30 and 17 of 20; `pair_dsp` draw 27 of 30 and 16 of 20; skip flag draw 29 of 30 and 17 of 20, and 8 of 8 of the flag's own mutants | 03868cd, signoff_closure; skip flag 693ea9c, release_1_1 and a3b92c3, skip_flag_layout | met |
-| DRC and LVS | clean | both levels clean, the chip's metal density included; the late change and the skip flag clean | 03868cd, signoff_closure; 693ea9c, release_1_1 | met |
-| Scan | every chain shifts | all ten chains shift 0011 intact and are held by the reset pin, on all three chip netlists | 03868cd, `make check-scan`, signoff_closure; 693ea9c, release_1_1 | met |
+| Idle power | at most 15% of full load | 4.3% (4.90 of 115.0 mW, standard cells, typical corner); late change and skip flag 4.6% each; lock gate 4.5% | 03868cd, `make check-idle-power`, signoff_closure; 693ea9c, release_1_1; 88c307c, release_1_2 | met |
+| Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp`, on RTL and netlists (gatesim 24 of 24 and 22 of 22); skip flag 16 of 16 and 24 of 24, `FIGURE skip_flag_reads 269`; lock gate 16 of 16 and 24 of 24, `FIGURE skip_flag_reads 315` | 03868cd, signoff_closure; skip flag 693ea9c, release_1_1; lock gate 88c307c, release_1_2 | met |
+| Coverage | 90% of lines and branches | chip 98.6% and 96.7%; `pair_dsp` 99.3% and 98.9%; skip flag and lock gate 99.1% and 97.3% each | 03868cd, signoff_closure; skip flag 693ea9c, release_1_1; lock gate 88c307c, release_1_2 | met |
+| Mutants | 85% caught, 70% in control logic | chip draw 29 of 30 and 17 of 20; `pair_dsp` draw 27 of 30 and 16 of 20; skip flag draw 29 of 30 and 17 of 20, and 8 of 8 of the flag's own mutants; lock gate draw 29 of 30 and 17 of 20, and 8 of 8 of the gate's own mutants | 03868cd, signoff_closure; skip flag 693ea9c, release_1_1 and a3b92c3, skip_flag_layout; lock gate 88c307c, release_1_2 and 854eb7a working tree, lock_gate_layout | met |
+| DRC and LVS | clean | both levels clean, the chip's metal density included; the late change, the skip flag and the lock gate clean | 03868cd, signoff_closure; 693ea9c, release_1_1; 88c307c, release_1_2 | met |
+| Scan | every chain shifts | all ten chains shift 0011 intact and are held by the reset pin, on all four chip netlists | 03868cd, `make check-scan`, signoff_closure; 693ea9c, release_1_1; 88c307c, release_1_2 | met |
 
 Closed since RTL freeze: `pair_dsp` setup (chained rebuffers from the route
 repair), the partition's mutant draw, the chip's clock tree against the
@@ -177,11 +232,12 @@ its review, and manual mode keeps the release 1.1 software rule (LG-1).
 
 | Item | Result | Commit, run |
 |---|---|---|
-| Layout (picture: runs/partinico_phy_lock_gate_routed.png) | 6 spare cells used (one NAND2, one NOR2, two INV, two BUF) in the register file's group, no cell added, removed, moved or resized, 18 nets touched; the gated threshold crosses 720 um back to the timing recovery through a spare buffer; detailed route clean, no antenna violation, on Metal3 and Metal4 only | dc5ac62, lock_gate_layout (dev build) |
+| Layout (picture: runs/partinico_phy_lock_gate_routed.png) | 6 spare cells used (one NAND2, one NOR2, two INV, two BUF) in the register file's group, no cell added, removed, moved or resized, 18 nets touched; the gated threshold crosses 720 um back to the timing recovery through a spare buffer; detailed route clean, no antenna violation, on Metal3 and Metal4 only; the same layout again in the fresh clone | dc5ac62, lock_gate_layout (dev build); 88c307c, release_1_2 |
 | Layout sign-off groups | `signoff --only lock,logic,layout,decks,timing,levels`: 25 of 25, with `[frozen]` keeping ports, pins, pin order, outline, placement and `base_layers`; setup +0.046 ns, hold +0.031 ns | dc5ac62, lock_gate_layout (dev build) |
-| Project checks on the gate's netlist | loop latency 12 cycles, DFE loop 5 cycles, four-state reset, scan shift through ten chains, flat timing in four sessions, port-register skew, idle power 4.5% | dc5ac62, lock_gate_layout (dev build) |
-| Retrain run, `SKIP` at 0x080 | every route locks again within the specification's 15,360 cycles, slowest 2,682 (`FIGURE retrain_lock_cycles`), and the flag stays clear; on the release 1.1 sources every route fails | 854eb7a working tree, lock_gate_layout |
-| Impulse-noise run | lock held 50,000 of 50,000 cycles, 315 `STATUS` reads judged | 854eb7a working tree, lock_gate_layout |
+| Sign-off of the gate | SIGNOFF PASS with `--record` (31 checks) and under the release bars (32 checks), at the chip's locked limits, with `[frozen]` keeping ports, pins, pin order, outline, placement and `base_layers` (0 changes each, 25 nets rerouted); setup +0.046 ns, hold +0.031 ns, bench 16 of 16, gatesim 24 of 24, coverage 99.1% and 97.3%, mutants 29 of 30 and 17 of 20, goal `retrain_lock_cycles` 2,682 against 15,360; every project check passes on the gate's netlist | 88c307c, release_1_2 |
+| Project checks on the gate's netlist | loop latency 12 cycles, DFE loop 5 cycles, four-state reset, scan shift through ten chains, flat timing in four sessions, port-register skew, idle power 4.5% | dc5ac62, lock_gate_layout (dev build); again at 88c307c, release_1_2 |
+| Retrain run, `SKIP` at 0x080 | every route locks again within the specification's 15,360 cycles, slowest 2,682 (`FIGURE retrain_lock_cycles`), and the flag reads clear on every read up to the lock (260 reads); it is set at the first read with the lock, by drops from the lock's rise on (LG-7); on the release 1.1 sources every route fails | 854eb7a working tree, lock_gate_layout; the same figures at 88c307c, release_1_2 |
+| Impulse-noise run | lock held 50,000 of 50,000 cycles, 315 `STATUS` reads judged | 854eb7a working tree, lock_gate_layout; again at 88c307c, release_1_2 |
 | Mutants of the gate's own logic | 8 of 8 caught (`make lock-gate-mutants`) | 854eb7a working tree, lock_gate_layout |
 
 ## Tools
