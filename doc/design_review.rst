@@ -488,7 +488,10 @@ patches now carry, and what covers it.
        lock's rise, ``T`` then slows the rest of the pull-in, and a lock that
        the errors push back above ``LOCK`` falls and closes the gate again.
      - bench ``test=retrain``: the lock measured to its first rise on every
-       route
+       route. The flag is judged only up to the lock: it reads 1 at the first
+       read with the lock on every route, which this row allows, and no run
+       retrains with errors within ``T`` after the lock and judges the flag
+       there
    * - LG-8
      - The interface note still said that a symbol over the threshold is
        skipped, and listed only the reset ``SKIP`` as a case in which the

@@ -93,13 +93,15 @@ The retrain run, as the gate's sign-off ran it:
    FIGURE retrain_lock_cycles 2682
 
 ``STATUS`` bit 13 read 0 on all 260 reads taken between the fall of the lock
-and its rise. At the first read with the lock set it reads 1 on every route:
-the run starts each pull-in 6 ns off the sampling point, the errors at the
-lock's rise are still above 0x080, and the gated rule drops them from then on
-and sets the flag, as the specification's Lock gate section states (the
-review's LG-7). The run does not judge the flag once the lock is set, and no
-bench run retrains with symbols that stay within the threshold after the
-lock, the case in which the specification says the flag never sets.
+and its rise. At the first read with the lock set it reads 1 on every route.
+The specification's Lock gate section lets the gated rule drop from the
+lock's rise on, on that symbol's error or on a result kept from the last
+unlocked compare (the review's LG-7), and the run starts each pull-in 6 ns
+off the sampling point. Which of the two set the flag was not probed: a
+probe build of the bench with a monitor on the drop was stopped after 80
+minutes of compiling. The run does not judge the flag once the lock is set,
+and no bench run retrains with errors that stay within the threshold after
+the lock, the case in which the specification says the flag never sets.
 
 Release bars (``make release``)
 -------------------------------

@@ -124,9 +124,12 @@ Still open, outside sign-off:
   by the bench. LC-5 to LC-8 stand as in release 1.1.
 - The retrain run judges `STATUS` bit 13 only up to the lock: it reads 0 on
   all 260 reads before the lock and 1 at the first read with the lock on every
-  route, because the run's displaced sampling leaves errors over 0x080 when
-  the lock rises and the gated rule drops them from then on (LG-7). No bench run
-  retrains cleanly at 0x080 and checks the flag after the lock.
+  route. The specification lets the gated rule drop from the lock's rise on,
+  on that symbol's error or on a result kept from the last unlocked compare
+  (Lock gate, Function; LG-7), and the run starts each pull-in 6 ns off the
+  sampling point; which of the two set the flag was not probed. No bench run
+  retrains with errors within 0x080 after the lock and checks that the flag
+  stays clear, the case in which the specification says it never sets.
 - The mutants that survive in the sign-off draws are those of release 1.0.
 
 ## Targets and results
@@ -236,7 +239,7 @@ its review, and manual mode keeps the release 1.1 software rule (LG-1).
 | Layout sign-off groups | `signoff --only lock,logic,layout,decks,timing,levels`: 25 of 25, with `[frozen]` keeping ports, pins, pin order, outline, placement and `base_layers`; setup +0.046 ns, hold +0.031 ns | dc5ac62, lock_gate_layout (dev build) |
 | Sign-off of the gate | SIGNOFF PASS with `--record` (31 checks) and under the release bars (32 checks), at the chip's locked limits, with `[frozen]` keeping ports, pins, pin order, outline, placement and `base_layers` (0 changes each, 25 nets rerouted); setup +0.046 ns, hold +0.031 ns, bench 16 of 16, gatesim 24 of 24, coverage 99.1% and 97.3%, mutants 29 of 30 and 17 of 20, goal `retrain_lock_cycles` 2,682 against 15,360; every project check passes on the gate's netlist | 88c307c, release_1_2 |
 | Project checks on the gate's netlist | loop latency 12 cycles, DFE loop 5 cycles, four-state reset, scan shift through ten chains, flat timing in four sessions, port-register skew, idle power 4.5% | dc5ac62, lock_gate_layout (dev build); again at 88c307c, release_1_2 |
-| Retrain run, `SKIP` at 0x080 | every route locks again within the specification's 15,360 cycles, slowest 2,682 (`FIGURE retrain_lock_cycles`), and the flag reads clear on every read up to the lock (260 reads); it is set at the first read with the lock, by drops from the lock's rise on (LG-7); on the release 1.1 sources every route fails | 854eb7a working tree, lock_gate_layout; the same figures at 88c307c, release_1_2 |
+| Retrain run, `SKIP` at 0x080 | every route locks again within the specification's 15,360 cycles, slowest 2,682 (`FIGURE retrain_lock_cycles`), and the flag reads clear on every read up to the lock (260 reads); it is set at the first read with the lock, which the gated rule allows from the lock's rise on (LG-7); on the release 1.1 sources every route fails | 854eb7a working tree, lock_gate_layout; the same figures at 88c307c, release_1_2 |
 | Impulse-noise run | lock held 50,000 of 50,000 cycles, 315 `STATUS` reads judged | 854eb7a working tree, lock_gate_layout; again at 88c307c, release_1_2 |
 | Mutants of the gate's own logic | 8 of 8 caught (`make lock-gate-mutants`) | 854eb7a working tree, lock_gate_layout |
 
