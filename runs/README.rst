@@ -566,3 +566,15 @@ area without fill.
      - 0
      - 0 (kit deck, density in)
      - 140,309
+   * - CI trial (fresh clone, .ci/run, empty HOME)
+     - 0fe4475
+     - all
+     - make ci: PASS in 9 min 36 s (model tests with each change's
+       patches, chip bench, coverage and mutants through signoff --only,
+       pair_dsp placement, check cases)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
