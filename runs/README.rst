@@ -578,3 +578,16 @@ area without fill.
      - 
      - 
      - 
+   * - release 1.2, first fresh clone (no record of its own)
+     - 854eb7a
+     - all five levels
+     - fresh clone, make signoff: pair_dsp, chip and late change SIGNOFF PASS
+       (29, 30 and 31 checks); the skip flag's and the lock gate's sign-offs
+       were still running when the machine stopped, which ended the run; no
+       make release. The run of release_1_2 replaced it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -146,7 +146,7 @@ names another commit or run says so.
 | Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.256 ns; chip +0.043 ns; late change +0.109 ns; skip flag +0.071 ns; lock gate +0.046 ns | 03868cd and e4b9803, signoff_closure; all four again at 693ea9c, release_1_1; all five at 88c307c, release_1_2 | met |
 | Hold at slow and fast | no violation | `pair_dsp` +0.023 ns; chip +0.041 ns; late change +0.019 ns; skip flag +0.031 ns; lock gate +0.031 ns | 03868cd and e4b9803, signoff_closure; all four again at 693ea9c, release_1_1; all five at 88c307c, release_1_2 | met |
 | Flat timing, both levels with SPEF | met | setup +0.043 ns, hold +0.041 ns, no negative slack in four sessions; no negative slack on the late change's, the flag's and the gate's netlists | 03868cd, `make check-flat-timing`, signoff_closure; 693ea9c, release_1_1; 88c307c, release_1_2 | met |
-| Port-register skew across the boundary | 0.5 ns | 0.398 ns at slow | 03868cd, `make check-port-skew`, signoff_closure | met |
+| Port-register skew across the boundary | 0.5 ns | 0.398 ns at slow; within 0.5 ns on the frozen chip's and each change's netlist (check passed, figure not copied out) | 03868cd, `make check-port-skew`, signoff_closure; 88c307c, release_1_2 | met |
 | Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes; chip clock slew 68 ps, port skew 0.290 ns | 03868cd, signoff_closure | met |
 | Electrical | kit and SDC limits | both levels, the late change, the skip flag and the lock gate pass | 03868cd and e4b9803, signoff_closure; 693ea9c, release_1_1; 88c307c, release_1_2 | met |
 | Size | 44,251 counted cells at `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 19,788 in `pair_dsp` plus 4,675 in the chip, 44,251 | 03868cd, signoff_closure | met |
