@@ -14,6 +14,7 @@
     "rtl/far_echo_canceller.sv",
     "rtl/ffe.sv",
     "rtl/hist_correlator.sv",
+    "rtl/hist_freeze.sv",
     "rtl/idle_burst.sv",
     "rtl/lms_update.sv",
     "rtl/mii.sv",
@@ -79,13 +80,13 @@
       "+test=train_slave",
       "+test=idle_wake",
       "+test=drop_lock",
-      "+test=resets",
       "+test=spi",
-      "+test=fecho +fecho_delay=16",
-      "+test=fecho +fecho_delay=255",
+      "+test=fecho_both",
       "+test=snapshot",
-      "+test=pcs_lock",
-      "+test=long_timers"
+      "+test=lock_resets",
+      "+test=long_timers",
+      "+test=impulse",
+      "+test=retrain"
     ],
     "timescale": "1ns/1ps"
   },
@@ -104,7 +105,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_mii_mbps",
+    "figure": "bench_retrain_lock_cycles",
     "claimed": null
   },
   "lineage": {

@@ -2,6 +2,7 @@ from dataclasses import dataclass
 
 from model.arith import to_unsigned
 from model.pair import PairModel, PairSettings
+from model.timing import HistoryFreeze
 
 ADDRESS_BITS = 7
 DATA_MASK = 0xFFFF
@@ -19,7 +20,7 @@ class Register:
 REGISTERS = (
     Register(0x00, "ID", "RO", 0x5031, 0xFFFF),
     Register(0x01, "CTRL", "RW", 0x0000, 0x003D),
-    Register(0x02, "STATUS", "RO/W1C", 0x0000, 0x1FFF),
+    Register(0x02, "STATUS", "RO/W1C", 0x0000, 0x3FFF),
     Register(0x03, "STEP", "RW", 0x0001, 0x7FFF),
     Register(0x04, "ADAPT", "RW", 0x0000, 0x01FF),
     Register(0x05, "SLICER", "RW", 0x0200, 0x0FFF),
@@ -41,6 +42,7 @@ REGISTERS = (
     Register(0x15, "MEM_HI", "RO", 0x0000, 0xFFFF),
     Register(0x16, "MSE_A", "RO", 0x0000, 0xFFFF),
     Register(0x17, "MSE_B", "RO", 0x0000, 0xFFFF),
+    Register(0x19, "SKIP", "RW/W1C", 0x0800, 0x0FFF),
 )
 
 BY_NAME = {register.name: register for register in REGISTERS}
@@ -68,6 +70,11 @@ STATUS_FIELDS = {
     "busy_b": (12, 1),
 }
 STATUS_REFUSED = 1 << 10
+STATUS_SKIPPED = 1 << 13
+
+# SKIP FIELDS
+SKIP_THRESHOLD_MASK = 0x0FFF
+SKIP_FROZEN_LOW = 12
 
 SEQUENCER_STATES = ("idle", "solo", "acquire", "equalizer", "echo", "next",
                     "link", "manual", "wake")
@@ -91,6 +98,7 @@ class RegisterFile:
         if pairs is None:
             pairs = (PairModel(echo_taps), PairModel(echo_taps))
         self.pairs = pairs
+        self.freeze = (HistoryFreeze(), HistoryFreeze())
         self.reset()
 
     def reset(self):
@@ -98,6 +106,8 @@ class RegisterFile:
                        for register in REGISTERS}
         self.start_requests = 0
         self.memory_high = 0
+        for freeze in self.freeze:
+            freeze.reset()
 
     def __getitem__(self, name):
         return self.values[BY_NAME[name].address]
@@ -120,6 +130,11 @@ class RegisterFile:
         if register.access != "RO" or name in ("ID", "MEM_LO", "MEM_HI"):
             raise ValueError(f"{name} is not a hardware field")
         self.values[register.address] = value & register.mask
+
+    # A drop at the edge of a clearing write wins, and neither reset lets the flag set.
+    def phase_error_dropped(self):
+        if not self.in_datapath_reset:
+            self.values[BY_NAME["STATUS"].address] |= STATUS_SKIPPED
 
     def settings(self, pair_index):
         adapt = self["ADAPT"]
@@ -170,13 +185,23 @@ class RegisterFile:
         if name == "MEM_HI":
             return self.memory_high
 
+        if name == "SKIP":
+            frozen = sum(int(freeze.frozen) << (SKIP_FROZEN_LOW + index)
+                         for index, freeze in enumerate(self.freeze))
+            return self.values[register.address] | frozen
+
         # snapshot operations complete at once here, so busy reads 0
         if name == "SNAP_CTRL":
             return 0
 
         return self.values[register.address] & register.mask
 
-    def write(self, address, data):
+    def write(self, address, data, dropped=False):
+        self._write(address, data)
+        if dropped:
+            self.phase_error_dropped()
+
+    def _write(self, address, data):
         register = BY_ADDRESS.get(address & ((1 << ADDRESS_BITS) - 1))
         if register is None:
             return
@@ -184,16 +209,26 @@ class RegisterFile:
         name = register.name
 
         if name == "STATUS":
-            self.values[register.address] &= ~(data & STATUS_REFUSED)
+            self.values[register.address] &= ~(data & (STATUS_REFUSED | STATUS_SKIPPED))
             return
         if register.access == "RO":
             return
 
         if name == "CTRL" and data & CTRL_START:
             self.start_requests += 1
+            for freeze in self.freeze:
+                freeze.reset()
         if name == "CTRL" and data & CTRL_DATAPATH_RESET:
             for pair in self.pairs:
                 pair.reset()
+            for freeze in self.freeze:
+                freeze.reset()
+            self.values[BY_NAME["STATUS"].address] &= ~STATUS_SKIPPED
+
+        if name == "SKIP":
+            for index, freeze in enumerate(self.freeze):
+                if data >> (SKIP_FROZEN_LOW + index) & 1:
+                    freeze.update(False, False, resume=True)
 
         if name == "COEF_DATA":
             if self.in_datapath_reset:

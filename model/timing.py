@@ -11,6 +11,7 @@ TARGET_SHIFT = 5
 BLOCK_SYMBOLS = 16
 PROPORTIONAL_SHIFT = 3
 LOCK_SYMBOLS = 256
+SKIP_OFF = 0x800    # no saturated 12-bit error is above it
 
 
 @dataclass
@@ -20,11 +21,13 @@ class TimingSettings:
     pair_b: bool = False
     active: bool = False
     slicer_scale: int = 512
+    skip_threshold: int = SKIP_OFF
 
     @classmethod
-    def from_register(cls, value, active=False, slicer_scale=512):
+    def from_register(cls, value, active=False, slicer_scale=512,
+                      skip_threshold=SKIP_OFF):
         return cls(value & 7, (value >> 3) & 7, bool(value >> 6 & 1), active,
-                   slicer_scale)
+                   slicer_scale, skip_threshold)
 
 
 @dataclass
@@ -32,11 +35,17 @@ class TimingResult:
     phase: int
     control: int
     steer: int
+    skipped: bool = False
+    dropped: bool = False       # sets STATUS bit 13
 
 
 def phase_error(previous_error, decision, slicer_scale):
     target = slicer_scale >> TARGET_SHIFT
     return previous_error * decision - target * decision * decision
+
+
+def over_threshold(error12, threshold):
+    return abs(error12) > threshold
 
 
 class LoopFilter:
@@ -95,18 +104,42 @@ class LockDetector:
 
     def reset(self):
         self.locked = False
+        self.lost = False
         self.run = 0
 
     def step(self, mse_a, mse_b, level):
+        # lost is set for the one symbol in which the detector drops the lock
+        self.lost = False
         below = max(mse_a, mse_b) < level
         if below == self.locked:
             self.run = 0
             return self.locked
         self.run += 1
         if self.run >= LOCK_SYMBOLS:
+            self.lost = self.locked and not below
             self.locked = below
             self.run = 0
         return self.locked
+
+
+class HistoryFreeze:
+    """Capture gate of one pair's history."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.frozen = False
+
+    def capture(self, requested):
+        return requested and not self.frozen
+
+    # after the symbol's capture, so the symbol in which lock is lost is still written
+    def update(self, requested, lock_lost, restart=False, resume=False):
+        if restart or resume:
+            self.frozen = False
+        elif lock_lost and requested:
+            self.frozen = True
 
 
 class TimingRecovery:
@@ -125,14 +158,31 @@ class TimingRecovery:
         self.loop_filter.reset()
         self.lock.reset()
         self.previous_error = 0
+        self.previous_over = False
         self.control = MID_SCALE
 
-    def step(self, pair_a, pair_b, settings):
+    # locked is the lock as it stands after this symbol's lock update (STATUS bit 5 in the
+    # cycle of the compare); by default the model's own detector
+    def step(self, pair_a, pair_b, settings, valid=True, locked=None):
         error, decision = pair_b if settings.pair_b else pair_a
         phase = phase_error(self.previous_error, decision,
                             settings.slicer_scale)
-        self.previous_error = error
+        over = over_threshold(error, settings.skip_threshold)
+        # the rule drops only while the timing is locked; the compare and its kept result
+        # run whatever the lock
+        locked = self.lock.locked if locked is None else locked
+        skipped = locked and (over or self.previous_over)
 
-        self.control = self.loop_filter.step(phase, settings)
+        # the error register and the kept compare result move on with a valid decision only
+        if valid:
+            self.previous_error = error
+            self.previous_over = over
+        else:
+            phase = 0
+            skipped = False
+
+        # a skipped symbol adds 0 and still counts in its block
+        self.control = self.loop_filter.step(0 if skipped else phase, settings)
         steer = self.pdm.step(self.control)
-        return TimingResult(phase, self.control, steer)
+        dropped = settings.active and skipped
+        return TimingResult(phase, self.control, steer, skipped, dropped)

@@ -324,6 +324,10 @@ module partinico_phy (
   logic [7:0]             burst_interval;
   logic [3:0]             burst_length;
   logic [15:0]            timers;
+  logic [11:0]            skip_threshold;
+  logic [1:0]             hist_resume;
+  logic [1:0]             hist_frozen;
+  logic                   skip_drop;
   logic [3:0]             seq_state;
   logic                   link_up;
   logic                   timing_locked;
@@ -355,6 +359,7 @@ module partinico_phy (
   regfile u_regfile (
     .clk                 (sysclk),
     .rst_n               (sys_rst_n),
+    .datapath_rst_n      (datapath_rst_n),
     .spi_toggle          (spi_toggle),
     .spi_write           (spi_write),
     .spi_address         (spi_address),
@@ -385,6 +390,8 @@ module partinico_phy (
     .burst_interval      (burst_interval),
     .burst_length        (burst_length),
     .timers              (timers),
+    .skip_threshold      (skip_threshold),
+    .hist_resume         (hist_resume),
     .seq_state           (seq_state),
     .link_up             (link_up),
     .timing_locked       (timing_locked),
@@ -398,6 +405,8 @@ module partinico_phy (
     .mse_a               (mse_a),
     .mse_b               (mse_b),
     .stat_busy           (stat_busy),
+    .hist_frozen         (hist_frozen),
+    .skip_drop           (skip_drop),
     .coef_req            (coef_req),
     .coef_we             (coef_we),
     .coef_index          (coef_index),
@@ -500,6 +509,37 @@ module partinico_phy (
     .led_act            (led_act_pad)
   );
 
+  // HISTORY FREEZE
+  // Each gate sits beside its partition's capture pin.
+  logic lock_lost;
+  logic training_restart;
+  logic hist_capture_a;
+  logic hist_capture_b;
+
+  assign training_restart = partition_restart || ctrl_start;
+
+  hist_freeze u_hist_freeze_a (
+    .clk             (sysclk),
+    .rst_n           (datapath_rst_n),
+    .restart         (training_restart),
+    .resume          (hist_resume[0]),
+    .lock_lost       (lock_lost),
+    .capture_request (hist_capture),
+    .capture         (hist_capture_a),
+    .frozen          (hist_frozen[0])
+  );
+
+  hist_freeze u_hist_freeze_b (
+    .clk             (sysclk),
+    .rst_n           (datapath_rst_n),
+    .restart         (training_restart),
+    .resume          (hist_resume[1]),
+    .lock_lost       (lock_lost),
+    .capture_request (hist_capture),
+    .capture         (hist_capture_b),
+    .frozen          (hist_frozen[1])
+  );
+
   // PAIR PARTITIONS
   logic [SYMBOL_W-1:0] dec_symbol_a;
   logic [ERROR_W-1:0]  dec_error_a;
@@ -526,7 +566,7 @@ module partinico_phy (
     .cfg_dec_zero     (cfg_dec_zero),
     .cfg_dec_idle     (cfg_dec_idle),
     .cfg_corr_shift   (corr_shift),
-    .hist_capture     (hist_capture),
+    .hist_capture     (hist_capture_a),
     .hist_corr_req    (hist_corr_req),
     .hist_corr_done   (hist_corr_done[0]),
     .coef_req         (coef_req[0]),
@@ -570,7 +610,7 @@ module partinico_phy (
     .cfg_dec_zero     (cfg_dec_zero),
     .cfg_dec_idle     (cfg_dec_idle),
     .cfg_corr_shift   (corr_shift),
-    .hist_capture     (hist_capture),
+    .hist_capture     (hist_capture_b),
     .hist_corr_req    (hist_corr_req),
     .hist_corr_done   (hist_corr_done[1]),
     .coef_req         (coef_req[1]),
@@ -638,6 +678,7 @@ module partinico_phy (
     .kp             (timing_kp),
     .ki             (timing_ki),
     .slicer_scale   (slicer_scale),
+    .skip_threshold (skip_threshold),
     .err_a          (dec_error_a),
     .dec_a          (dec_symbol_a),
     .err_b          (dec_error_b),
@@ -648,6 +689,8 @@ module partinico_phy (
     .lock_threshold (lock_threshold),
     .steer          (vcxo_steer_pad),
     .locked         (timing_locked),
+    .lock_lost      (lock_lost),
+    .skip_drop      (skip_drop),
     .pdm_input      (pdm_input)
   );
 

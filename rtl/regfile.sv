@@ -4,6 +4,7 @@ module regfile
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   datapath_rst_n,  // clears the skip flag too
 
   // SPI REQUEST
   input  logic                   spi_toggle,
@@ -40,6 +41,8 @@ module regfile
   output logic [7:0]             burst_interval,
   output logic [3:0]             burst_length,
   output logic [15:0]            timers,
+  output logic [11:0]            skip_threshold,
+  output logic [1:0]             hist_resume,
 
   // STATUS
   input  logic [3:0]             seq_state,
@@ -55,6 +58,8 @@ module regfile
   input  logic [15:0]            mse_a,
   input  logic [15:0]            mse_b,
   input  logic [1:0]             stat_busy,
+  input  logic [1:0]             hist_frozen,
+  input  logic                   skip_drop,
 
   // COEFFICIENT PORTS, INDEX 0 PAIR A, 1 PAIR B
   output logic [1:0]             coef_req,
@@ -104,7 +109,8 @@ module regfile
   localparam logic [6:0] ADDR_MEM_HI    = 7'h15;
   localparam logic [6:0] ADDR_MSE_A     = 7'h16;
   localparam logic [6:0] ADDR_MSE_B     = 7'h17;
-  localparam int         REGISTER_COUNT = 24;
+  localparam logic [6:0] ADDR_SKIP      = 7'h19;
+  localparam int         REGISTER_COUNT = 26;
 
   localparam logic [15:0] DESIGN_CODE   = 16'h5031;
 
@@ -201,10 +207,13 @@ module regfile
       {ignore_window, energy_threshold} <= 16'h4008;
       {burst_length, burst_interval} <= 12'h410;
       timers              <= 16'h444C;
+      skip_threshold      <= 12'h800;
+      hist_resume         <= 2'b00;
       coef_select         <= '0;
       mem_select          <= '0;
     end else begin
       ctrl_start <= write_to(ADDR_CTRL) && command_wdata[1];
+      hist_resume <= write_to(ADDR_SKIP) ? command_wdata[13:12] : 2'b00;
 
       if (write_to(ADDR_CTRL)) begin
         ctrl_datapath_reset <= command_wdata[0];
@@ -245,6 +254,9 @@ module regfile
       end
       if (write_to(ADDR_TIMERS)) begin
         timers <= command_wdata;
+      end
+      if (write_to(ADDR_SKIP)) begin
+        skip_threshold <= command_wdata[11:0];
       end
       if (write_to(ADDR_COEF_SEL)) begin
         coef_select <= {command_wdata[8], command_wdata[6:0]};
@@ -381,6 +393,21 @@ module regfile
     end
   end
 
+  // SKIP FLAG
+  // A drop in the cycle of the clearing write wins, so the write never hides a drop that the
+  // hardware sees at the same edge.
+  logic symbol_skipped;
+
+  always_ff @(posedge clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      symbol_skipped <= 1'b0;
+    end else if (skip_drop) begin
+      symbol_skipped <= 1'b1;
+    end else if (write_to(ADDR_STATUS) && command_wdata[13]) begin
+      symbol_skipped <= 1'b0;
+    end
+  end
+
   // READ DATA
   logic [15:0] register_table [REGISTER_COUNT];
   logic [15:0] register_value;
@@ -389,7 +416,7 @@ module regfile
   assign register_table[ADDR_ID]        = DESIGN_CODE;
   assign register_table[ADDR_CTRL]      = {10'd0, ctrl_manual, ctrl_role_master, ctrl_role_override,
                                            ctrl_retrain, 1'b0, ctrl_datapath_reset};
-  assign register_table[ADDR_STATUS]    = {3'd0, pair_busy, refused, deskew_done, scrambler_locked,
+  assign register_table[ADDR_STATUS]    = {2'd0, symbol_skipped, pair_busy, refused, deskew_done, scrambler_locked,
                                            master, energy, timing_locked, link_up, seq_state};
   assign register_table[ADDR_STEP]      = {1'b0, mu_next, mu_fecho, mu_echo, mu_dfe, mu_ffe};
   assign register_table[ADDR_ADAPT]     = {7'd0, adapt};
@@ -412,6 +439,8 @@ module regfile
   assign register_table[ADDR_MEM_HI]    = mem_high;
   assign register_table[ADDR_MSE_A]     = mse_a;
   assign register_table[ADDR_MSE_B]     = mse_b;
+  assign register_table[7'h18]          = 16'd0;
+  assign register_table[ADDR_SKIP]      = {2'd0, hist_frozen, skip_threshold};
 
   // One-hot AND-OR multiplexer
   always_comb begin

@@ -10,6 +10,7 @@ module timing_recovery (
   input  logic [2:0]  kp,
   input  logic [2:0]  ki,
   input  logic [11:0] slicer_scale,
+  input  logic [11:0] skip_threshold,
   input  logic [11:0] err_a,
   input  logic [2:0]  dec_a,
   input  logic [11:0] err_b,
@@ -20,6 +21,8 @@ module timing_recovery (
   input  logic [15:0] lock_threshold,
   output logic        steer,
   output logic        locked,
+  output logic        lock_lost,      // one cycle after the detector drops the lock
+  output logic        skip_drop,      // the block sum drops a phase error this cycle
   output logic [11:0] pdm_input
 );
 
@@ -34,6 +37,10 @@ module timing_recovery (
   logic               sample_valid;
   logic signed [10:0] target;
   logic signed [14:0] phase_error_next;
+  logic [11:0]        error_magnitude;
+  logic               error_over;     // this symbol's error above the skip threshold
+  logic               error_over_last;
+  logic               skip;
   logic signed [18:0] phase_sum;      // 16 symbols
   logic [3:0]         block_count;
   logic               dump;
@@ -96,6 +103,27 @@ module timing_recovery (
 
   assign phase_error_next = 15'(scale(error_last, symbol_now)) - 15'(target);
 
+  // SKIP COMPARE
+  // A phase error holds the errors of two symbols, so it is skipped when either was over the
+  // threshold. The compare reads the stage 5 register and only gates the block sum's input, so
+  // the loop keeps its length.
+  // The magnitude is taken in one's complement with the sign below it as a half bit, which
+  // compares exactly like the true magnitude and needs no incrementer.
+  // The rule drops a phase error only while the timing is locked, so a retrain pulls in on every
+  // phase error whatever SKIP holds. The compare and its kept result run as before.
+  assign error_magnitude = error_now ^ {12{error_now[11]}};
+  assign error_over = ({error_magnitude, error_now[11]} > {skip_threshold, 1'b0});
+  assign skip = locked & (error_over | error_over_last);
+  assign skip_drop = (sym_phase == 3'd4) && loop_enable && sample_valid && skip;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_over_last <= 1'b0;
+    end else if (sym_phase == 3'd4 && sample_valid) begin
+      error_over_last <= error_over;
+    end
+  end
+
   // Block sum
   // The filter takes the sum of 16 phase errors at once, which cuts the swing of the proportional
   // term four times and keeps it off the clamp while the echo residue is still large.
@@ -108,7 +136,7 @@ module timing_recovery (
         phase_sum <= '0;
         block_count <= '0;
       end else begin
-        phase_sum <= (dump ? 19'sd0 : phase_sum) + 19'(sample_valid ? phase_error_next : 15'sd0);
+        phase_sum <= (dump ? 19'sd0 : phase_sum) + 19'((sample_valid && !skip) ? phase_error_next : 15'sd0);
         block_count <= block_count + 4'd1;
       end
     end
@@ -210,7 +238,10 @@ module timing_recovery (
   // LOCK DETECTOR
   // Both errors below the threshold is the larger of the two below it. The partition restart
   // clears the lock like the datapath reset, because the gates close in idle and would hold it.
+  logic lock_drop;
+
   assign mse_below = (mse_a < lock_threshold) & (mse_b < lock_threshold);
+  assign lock_drop = sample_edge && dec_valid && locked && !mse_below && (lock_count == 8'd255);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,6 +259,16 @@ module timing_recovery (
       end else begin
         lock_count <= lock_count + 8'd1;
       end
+    end
+  end
+
+  // Only the detector's own drop counts as a loss of lock. A clear by the restart does not,
+  // since training starts over there anyway.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_lost <= 1'b0;
+    end else begin
+      lock_lost <= lock_drop && !restart;
     end
   end
 

@@ -89,6 +89,7 @@ package tb_pkg;
   localparam logic [6:0] REG_MEM_HI    = 7'h15;
   localparam logic [6:0] REG_MSE_A     = 7'h16;
   localparam logic [6:0] REG_MSE_B     = 7'h17;
+  localparam logic [6:0] REG_SKIP      = 7'h19;
 
   // SEQUENCER STATE CODES
   localparam int STATE_IDLE      = 0;
@@ -118,6 +119,7 @@ package tb_pkg;
   localparam int STATUS_REFUSED  = 16'h0400;
   localparam int STATUS_BUSY_A   = 16'h0800;
   localparam int STATUS_BUSY_B   = 16'h1000;
+  localparam int STATUS_SKIPPED  = 16'h2000;
 
   // COEFFICIENT INDEX MAP
   localparam int INDEX_FFE   = 0;

@@ -159,6 +159,13 @@ module tb_top;
   int     master_timers = 16'h1113;  // solo one unit over the slave's acquire and equalizer
   int     slave_timers = 16'h1214;
   int     workload_adapt = 16'h001f;
+  int     skip_setting = 16'h0080;       // a quarter of the reset level spacing
+  int     impulse_level = 160;           // ADC counts, clipped by the converter
+  int     impulse_period = 60;           // symbols from burst to burst
+  int     impulse_length = 6;            // symbols
+  int     flag_expected = 0;             // STATUS bit 13, or -1 while it is not judged
+  string  flag_label = "SKIP at its reset value";
+  int     flag_reads = 0;
 
   // REPORTING
   task automatic fail(input string message);
@@ -179,6 +186,7 @@ module tb_top;
     $display("frames: MAC sent %0d (dropped %0d), partner received %0d; partner sent %0d, MII RX %0d",
              mac.frames_started, mac.frames_dropped, partner.frames_received, partner.frames_sent, mac.frames_received);
     $display("mean sysclk period %0.4f ns, ADC clipping %0d and %0d samples", clock.mean_period(), afe_a.clipped, afe_b.clipped);
+    $display("STATUS bit 13 as expected in %0d reads", flag_reads);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -246,6 +254,45 @@ module tb_top;
     logic [15:0] word;
     spi.read(address, word);
     data = int'(word);
+    if (address == REG_STATUS)
+      judge_flag(data);
+  endtask
+
+  // Every STATUS read judges bit 13 against what the run expects of it. Only a drop by the skip
+  // rule sets it, so a run that leaves SKIP at 0x800 must read 0 there throughout. Verilator
+  // copies a task into each of its calls, so the message is formatted once, in a process of its
+  // own.
+  int    flag_wrong_status;
+  int    flag_wrong_expected;
+  string flag_wrong_label;
+  event  flag_wrong;
+
+  task automatic judge_flag(input int status);
+    if (flag_expected < 0)
+      return;
+    if (((status >> 13) & 1) == flag_expected)
+      flag_reads = flag_reads + 1;
+    else begin
+      flag_wrong_status = status;
+      flag_wrong_expected = flag_expected;
+      flag_wrong_label = flag_label;
+      ->flag_wrong;
+    end
+  endtask
+
+  always @(flag_wrong)
+    fail($sformatf("STATUS bit 13 reads %0d, expected %0d, %s (STATUS %h)", (flag_wrong_status >> 13) & 1,
+                   flag_wrong_expected, flag_wrong_label, flag_wrong_status));
+
+  task automatic expect_flag(input int value, input string label);
+    flag_expected = value;
+    flag_label = label;
+  endtask
+
+  task automatic check_flag(input int value, input string label);
+    int status;
+    expect_flag(value, label);
+    reg_read(REG_STATUS, status);
   endtask
 
   task automatic reg_expect(input logic [6:0] address, input int expected, input int mask, input string label);
@@ -1339,7 +1386,7 @@ module tb_top;
     int mse_after;
     int value;
 
-    watchdog_us = 900.0;
+    watchdog_us = $realtime / 1000.0 + 900.0;
     pin_reset();
     set_channel(0.0);
     afe_a.echo_taps[5] = 0;
@@ -1977,6 +2024,891 @@ module tb_top;
     check_bursts(interval, 4 * ((burst >> 8) & 15), "bursts after the hold");
   endtask
 
+  // IMPULSE NOISE ON THE SLAVE
+  // Manual slave from coefficients over SPI, with its loop and history capture on. Bursts of six
+  // clipped impulses of alternating sign every 60 symbols on pair A, the pair that the loop
+  // follows, give phase errors of about -2000 each. Taken in, they drive the loop filter to a
+  // rail and the lock is lost within the window. In the link the filter output swings by a few
+  // hundred counts about its mean, so a rail during the bursts is a fault as well.
+  localparam int IMPULSE_WINDOW = 50000;     // cycles of sysclk
+  // A clean symbol decided inside the PAM5 range errs by at most half the level spacing, and a
+  // clipped impulse by about 1,000 units, so a threshold of one level spacing skips bursts alone.
+  localparam int BURST_THRESHOLD = 16'h0200;
+
+  int  cycle_count = 0;
+  bit  bursts_on = 1'b0;
+  int  bursts_sent = 0;
+
+  always @(posedge sysclk)
+    cycle_count = cycle_count + 1;
+
+  always @(posedge conv_clk) begin
+    if (bursts_on && afe_a.symbol_index % impulse_period == 0) begin
+      afe_a.start_impulse(impulse_length, real'(impulse_level));
+      bursts_sent = bursts_sent + 1;
+    end
+  end
+
+  task automatic history_words(input int pair, output logic [31:0] words [3]);
+    mem_read(pair, 1, 255, words[0]);
+    mem_read(pair, 1, 128, words[1]);
+    mem_read(pair, 1, 0, words[2]);
+  endtask
+
+  task automatic test_impulse();
+    int status;
+    int start;
+    int held;
+    int lost_cycle;
+    int steer_value;
+    int steer_low;
+    int steer_high;
+    int rail_reads;
+    logic [31:0] frozen_a [3];
+    logic [31:0] frozen_b [3];
+    logic [31:0] later [3];
+
+    watchdog_us = 1200.0;
+    strap_master = 1'b0;
+    role_master = 1'b0;
+    clock.vcxo_on = 1'b1;
+    clock.offset_ppm = 40.0;
+    set_channel(20.0);
+    // Pair A's main cursor at the loop's lock point, 41.4 ns into the pulse, so that the loaded
+    // coefficients fit the slave's sampling phase.
+    afe_a.far_delay_ns = 78.6;
+    afe_b.far_delay_ns = 98.6;
+    partner.die_master = 1'b0;
+    partner.follow_die = 1'b0;
+    partner.symbol_ns = 40.0;
+    partner.drop_on_loss = 1'b0;
+    partner.set_state(partner.P_LINK);
+    pin_reset();
+    reg_expect(REG_SKIP, 16'h0800, 16'hffff, "SKIP after the pin reset");
+
+    // Slave in manual mode from loaded coefficients
+    reg_write(REG_STEP, step_setting);
+    reg_write(REG_FECHO_A, fecho_delay);
+    reg_write(REG_FECHO_B, fecho_delay);
+    load_coefficients(0, fecho_delay);
+    load_coefficients(1, fecho_delay);
+    // The FFE holds its loaded taps. At the least step it moves only on samples of -128, so the
+    // clipped bursts alone would walk it off.
+    reg_write(REG_ADAPT, 16'h00be);
+    reg_write(REG_CTRL, CTRL_MANUAL);
+    wait_status(STATUS_TLOCK | 15, STATUS_TLOCK | STATE_MANUAL, 200.0, "slave lock before the bursts");
+    reg_write(REG_SKIP, skip_setting);
+    // A quarter of the level spacing also drops about 1% of the clean phase errors.
+    expect_flag(-1, "");
+    reg_expect(REG_SKIP, skip_setting, 16'h3fff, "skip threshold");
+    wait_symbols(300);
+    check_mse_below(1024, "slave before the bursts");
+
+    // Bursts for the window, lock and filter output polled
+    start = cycle_count;
+    lost_cycle = -1;
+    steer_low = 4095;
+    steer_high = 0;
+    rail_reads = 0;
+    bursts_on = 1'b1;
+    while (cycle_count - start < IMPULSE_WINDOW && lost_cycle < 0) begin
+      reg_read(REG_STATUS, status);
+      if ((status & STATUS_TLOCK) == 0)
+        lost_cycle = cycle_count;
+      reg_read(REG_STEER, steer_value);
+      if (steer_value < steer_low)
+        steer_low = steer_value;
+      if (steer_value > steer_high)
+        steer_high = steer_value;
+      if (steer_value == 0 || steer_value == 4095)
+        rail_reads = rail_reads + 1;
+    end
+    bursts_on = 1'b0;
+    held = (lost_cycle < 0) ? IMPULSE_WINDOW : lost_cycle - start;
+    note($sformatf("%0d bursts of %0d symbols at %0d counts, threshold %h: lock held %0d cycles, STEER %0d to %0d",
+                   bursts_sent, impulse_length, impulse_level, skip_setting, held, steer_low, steer_high));
+    $display("FIGURE lock_held_cycles %0d", held);
+    $display("FIGURE steer_swing %0d", steer_high - steer_low);
+    if (lost_cycle >= 0)
+      fail($sformatf("timing lock lost %0d cycles after the first burst", held));
+    if (rail_reads != 0)
+      fail($sformatf("STEER read at a rail %0d times during the bursts", rail_reads));
+    wait_symbols(200);
+    check_mse_below(1024, "slave after the bursts");
+    check_flag(1, "after the bursts");
+    flag_after_bursts();
+
+    // History freeze on a loss of lock during capture
+    reg_write(REG_LOCK, 0);
+    wait_status(STATUS_TLOCK, 0, 40.0, "lock lost with LOCK at 0");
+    reg_expect(REG_SKIP, 16'h3000 | BURST_THRESHOLD, 16'hffff, "both histories frozen");
+    check_flag(1, "after the loss of lock and the history freeze");
+    history_words(0, frozen_a);
+    history_words(1, frozen_b);
+    wait_symbols(300);
+    history_words(0, later);
+    if (later != frozen_a)
+      fail("history of pair A moved while frozen");
+    history_words(1, later);
+    if (later != frozen_b)
+      fail("history of pair B moved while frozen");
+
+    // Resume pair A alone, then pair B by a start of training
+    reg_write(REG_SKIP, 16'h1000 | BURST_THRESHOLD);
+    reg_expect(REG_SKIP, 16'h2000 | BURST_THRESHOLD, 16'hffff, "pair A resumed");
+    wait_symbols(300);
+    history_words(0, later);
+    if (later == frozen_a)
+      fail("history of pair A still frozen after the resume");
+    history_words(1, later);
+    if (later != frozen_b)
+      fail("history of pair B moved before its resume");
+    reg_write(REG_CTRL, CTRL_MANUAL | CTRL_START);
+    reg_expect(REG_SKIP, BURST_THRESHOLD, 16'hffff, "pair B resumed by the start of training");
+    check_flag(1, "after the resume and the start of training");
+    wait_symbols(300);
+    history_words(1, later);
+    if (later == frozen_b)
+      fail("history of pair B still frozen after the start of training");
+
+    // A loss of lock outside capture freezes nothing, and the history holds still
+    reg_write(REG_LOCK, 16'h0400);
+    wait_status(STATUS_TLOCK, STATUS_TLOCK, 100.0, "lock regained");
+    reg_write(REG_ADAPT, 16'h003e);
+    history_words(0, frozen_a);
+    history_words(1, frozen_b);
+    reg_write(REG_LOCK, 0);
+    wait_status(STATUS_TLOCK, 0, 40.0, "lock lost without capture");
+    reg_expect(REG_SKIP, BURST_THRESHOLD, 16'hffff, "no freeze without capture");
+    history_words(0, later);
+    if (later != frozen_a)
+      fail("history of pair A moved with capture off");
+    history_words(1, later);
+    if (later != frozen_b)
+      fail("history of pair B moved with capture off");
+    flag_datapath_reset();
+
+    // Skip compare on both signs of the error. The rule drops nothing without the timing lock,
+    // which the datapath reset clears and LOCK at 0 keeps clear. LOCK at 0xffff then sets it,
+    // since no mean-square error here comes near that value, and the compare is judged with it.
+    reg_write(REG_ADAPT, 0);
+    reg_write(REG_CTRL, CTRL_MANUAL | CTRL_DATAPATH_RESET);
+    reg_write(REG_LOCK, 0);
+    reg_write(REG_CTRL, CTRL_MANUAL);
+    reg_write(REG_SKIP, 16'h0080);
+    afe_a.fixed_on = 1'b1;
+    skip_case(20, 1'b0, "error -192 with the lock clear");
+    reg_write(REG_LOCK, 16'hffff);
+    wait_status(STATUS_TLOCK, STATUS_TLOCK, 40.0, "lock in manual mode with LOCK at 0xffff");
+    skip_case(20, 1'b1, "error -192");
+    skip_case(24, 1'b0, "error -128");
+    skip_case(28, 1'b0, "error -64");
+    skip_case(40, 1'b0, "error +128");
+    skip_case(44, 1'b1, "error +192");
+    flag_edges();
+    reg_write(REG_TIMERS, slave_timers);
+    flag_after_idle(16'h0800, 0, "acquire with an error of +1,008 held, compared at 0x800");
+    reg_write(REG_CTRL, CTRL_MANUAL);
+    reg_write(REG_ADAPT, 1 << 5);
+    flag_after_idle(600, 0, "acquire after the restart cleared the lock, kept result of +1,008 over 600");
+    reg_expect(REG_SKIP, 600, 16'hffff, "SKIP through the datapath reset");
+    afe_a.fixed_on = 1'b0;
+    flag_retrain();
+    $display("FIGURE skip_flag_reads %0d", flag_reads);
+  endtask
+
+  // After the datapath reset f_0 is 256 and every other tap 0, so a fixed code x gives y = 16 x,
+  // a decision of +1 and an error of 16 x - 512 in every symbol, and each phase error is that
+  // error less 16. With the threshold at 128 a skipped symbol adds nothing, so STEER stays at
+  // 0x800. A block that is taken in moves it by at least 128 toward the sign of the error.
+  task automatic skip_case(input int code, input bit skipped, input string label);
+    int steer_value;
+    int error;
+
+    error = 16 * code - 512;
+    afe_a.fixed_code = code;
+    wait_symbols(20);
+    reg_write(REG_STATUS, STATUS_SKIPPED);
+    check_flag(0, $sformatf("skip compare, %s with the loop off", label));
+    reg_write(REG_ADAPT, 1 << 5);
+    wait_symbols(100);
+    reg_read(REG_STEER, steer_value);
+    reg_write(REG_ADAPT, 0);
+    check_flag(skipped, $sformatf("skip compare, %s with the loop on", label));
+    note($sformatf("skip compare, %s: STEER %0d", label, steer_value));
+    if (skipped && steer_value != 2048)
+      fail($sformatf("skip compare, %s over the threshold 128: STEER %0d, expected 2048", label, steer_value));
+    if (!skipped && error < 0 && steer_value > 2048 - 128)
+      fail($sformatf("skip compare, %s within the threshold 128: STEER %0d, expected 1920 or less", label, steer_value));
+    if (!skipped && error > 0 && steer_value < 2048 + 128)
+      fail($sformatf("skip compare, %s within the threshold 128: STEER %0d, expected 2176 or more", label, steer_value));
+  endtask
+
+  // SKIP FLAG
+  task automatic one_burst();
+    @(negedge conv_clk);
+    afe_a.start_impulse(impulse_length, real'(impulse_level));
+    bursts_sent = bursts_sent + 1;
+    wait_symbols(impulse_length + 4);
+  endtask
+
+  // Clear and set again, with SKIP at a threshold that only bursts exceed
+  task automatic flag_after_bursts();
+    reg_write(REG_SKIP, BURST_THRESHOLD);
+    wait_symbols(4);
+    reg_write(REG_STATUS, STATUS_SKIPPED);
+    check_flag(0, "after a write of 1 to STATUS bit 13");
+    for (int i = 0; i < 6; i++) begin
+      wait_symbols(50);
+      check_flag(0, "clean symbols at the burst threshold");
+    end
+    one_burst();
+    check_flag(1, "after one burst at the burst threshold");
+
+    // Writes that leave the flag set
+    reg_write(REG_STATUS, 0);
+    check_flag(1, "after a write of 0 to STATUS");
+    reg_write(REG_STATUS, STATUS_REFUSED);
+    check_flag(1, "after a write of 1 to STATUS bit 10 alone");
+    reg_write(REG_STATUS, 16'hdfff);
+    check_flag(1, "after a write of 1 to every STATUS bit but 13");
+    wait_symbols(100);
+    check_flag(1, "later, with no burst");
+
+    reg_write(REG_STATUS, STATUS_SKIPPED);
+    check_flag(0, "after a second write of 1 to STATUS bit 13");
+    wait_symbols(100);
+    check_flag(0, "clean symbols at the burst threshold");
+    one_burst();
+    check_flag(1, "after a later burst");
+  endtask
+
+  // Datapath reset in mid-burst with the loop on. The loop is switched off inside the reset,
+  // because the bench's first read after the release fetches about 50 cycles later and a drop
+  // in between would hide a flag that the reset never cleared.
+  task automatic flag_datapath_reset();
+    int value;
+    check_flag(1, "before the datapath reset");
+    bursts_on = 1'b1;
+    wait_symbols(impulse_period + impulse_period / 2);
+    reg_write(REG_CTRL, CTRL_MANUAL | CTRL_DATAPATH_RESET);
+    for (int i = 0; i < 3; i++) begin
+      check_flag(0, "in the datapath reset during bursts");
+      wait_symbols(impulse_period / 2);
+    end
+
+    // Bit 10 set by a refused access, beside a clear bit 13
+    coef_read(0, INDEX_FFE, value);
+    reg_expect(REG_STATUS, STATUS_REFUSED, STATUS_REFUSED | STATUS_SKIPPED, "refused access in the datapath reset");
+    reg_write(REG_STATUS, STATUS_SKIPPED);
+    reg_expect(REG_STATUS, STATUS_REFUSED, STATUS_REFUSED | STATUS_SKIPPED, "bit 10 after a write of 1 to bit 13 alone");
+    reg_write(REG_STATUS, STATUS_REFUSED);
+
+    reg_write(REG_ADAPT, 0);
+    spi.cs_lag_ns = 2.0;
+    spi.cs_gap_ns = 20.0;
+    reg_write(REG_CTRL, CTRL_MANUAL);
+    check_flag(0, "first read after the datapath reset");
+    spi.cs_lag_ns = 25.0;
+    spi.cs_gap_ns = 50.0;
+    bursts_on = 1'b0;
+    wait_symbols(100);
+    check_flag(0, "after the datapath reset, loop off");
+  endtask
+
+  // EXACT EDGES
+  // One symbol at code 20 (error -192) among symbols at code 28 (error -64), with the threshold
+  // at 128 and the loop on. Counting sysclk edges from a converter clock rise, the odd sample is
+  // taken at rise FLAG_SYMBOL. Its error reaches the error register (stage 5) at edge
+  // 5 x FLAG_SYMBOL + 9, so the block sum drops a phase error at the next edge and, through the
+  // kept compare result, one symbol later. An SPI edge placed 2 ns after edge k fetches a read
+  // (edge 8) or applies a write (edge 24) at edge k + 4, so the sysclk period must be fixed.
+  localparam int FLAG_SYMBOL = 32;
+  localparam int FIRST_DROP = 5 * FLAG_SYMBOL + 10;
+  localparam int LAST_DROP = FIRST_DROP + 5;
+
+  // The converter takes the code at a rise, so the code is set at the fall before it.
+  int odd_symbol = -1;
+
+  always @(negedge conv_clk)
+    if (odd_symbol >= 0)
+      afe_a.fixed_code = (afe_a.symbol_index == odd_symbol) ? 20 : 28;
+
+  task automatic flag_access_at(input bit write, input int edge_number, output int status);
+    real         period;
+    real         origin;
+    real         start;
+    logic [15:0] word;
+
+    period = clock.period_ns;
+    @(posedge conv_clk);
+    origin = $realtime;
+    #(1.0);
+    odd_symbol = afe_a.symbol_index - 1 + FLAG_SYMBOL;
+    start = origin + period * real'(edge_number - 4) + 2.0 - spi_edge_ns(write ? 24 : 8);
+    if ($realtime > start) begin
+      fail($sformatf("STATUS access planned at edge %0d started late", edge_number));
+      return;
+    end
+    #(start - $realtime);
+    word = 0;
+    if (write)
+      spi.write(REG_STATUS, 16'(STATUS_SKIPPED));
+    else
+      spi.read(REG_STATUS, word);
+    status = int'(word);
+    wait_symbols(FLAG_SYMBOL / 2);
+    odd_symbol = -1;
+  endtask
+
+  task automatic flag_edge_case(input bit write, input int edge_number, input int fetched, input int later,
+                                input string label);
+    int status;
+    reg_write(REG_STATUS, STATUS_SKIPPED);
+    check_flag(0, $sformatf("%s, before the odd symbol", label));
+    flag_access_at(write, edge_number, status);
+    if (!write) begin
+      expect_flag(fetched, label);
+      judge_flag(status);
+    end
+    check_flag(later, $sformatf("%s, next read", label));
+  endtask
+
+  task automatic flag_edges();
+    watchdog_us = $realtime / 1000.0 + 300.0;
+    clock.vcxo_on = 1'b0;
+    clock.offset_ppm = 0.0;
+    afe_a.fixed_code = 28;
+    reg_write(REG_ADAPT, 1 << 5);
+    wait_symbols(20);
+    flag_edge_case(1'b0, FIRST_DROP, 0, 1, "read fetched at the edge of the first drop");
+    flag_edge_case(1'b0, FIRST_DROP + 1, 1, 1, "read fetched one cycle after the first drop");
+    flag_edge_case(1'b1, FIRST_DROP - 1, -1, 1, "write of 1 one cycle before the first drop");
+    flag_edge_case(1'b1, LAST_DROP, -1, 1, "write of 1 at the edge of the last drop");
+    flag_edge_case(1'b1, LAST_DROP + 1, -1, 0, "write of 1 one cycle after the last drop");
+
+    // Set for the return to idle
+    afe_a.fixed_code = 20;
+    wait_symbols(10);
+    reg_write(REG_ADAPT, 0);
+    check_flag(1, "error -192 with the loop on");
+  endtask
+
+  // RETURN TO IDLE FROM MANUAL MODE
+  // The error register and the kept compare result hold through idle and wake, where no decision
+  // is valid, and the slave's loop runs again from its first symbol in acquire. The slave leaves
+  // manual mode holding an error of +1,008 (code 127, decided +2), and SKIP is then 600 with the
+  // converter at code 28, whose energy wakes the slave alone. The restarted partition decides
+  // the sign of y between 0 and 448 in acquire, so its own errors stay within 512.
+  // - Held error compared at 0x800: only a symbol without a valid decision could compare it
+  //   again, so the flag stays 0.
+  // - Held error compared at 600: the first phase error of acquire uses the kept result, but the
+  //   restart has cleared the lock, so nothing is dropped and the flag stays 0.
+  // The drop before the return needs the lock, so LOCK is at 0xffff until then.
+  task automatic flag_after_idle(input int compare_threshold, input int expected, input string label);
+    watchdog_us = $realtime / 1000.0 + 300.0;
+    reg_write(REG_SKIP, compare_threshold);
+    reg_write(REG_LOCK, 16'hffff);
+    wait_status(STATUS_TLOCK, STATUS_TLOCK, 40.0, "lock in manual mode before the return to idle");
+    afe_a.fixed_code = 127;
+    wait_symbols(8);
+    reg_write(REG_ADAPT, 0);
+    check_flag(1, "before the return to idle from manual mode");
+    reg_write(REG_LOCK, 16'h0400);
+    partner.set_state(partner.P_OFF);
+    reg_write(REG_CTRL, CTRL_START);
+    wait_status(15, STATE_IDLE, 20.0, "idle after manual mode");
+    check_flag(1, "after the return to idle from manual mode");
+    reg_write(REG_SKIP, 600);
+    afe_a.fixed_code = 28;
+    reg_write(REG_STATUS, STATUS_SKIPPED);
+    check_flag(0, "idle with an error of +1,008 held");
+    expect_flag(expected ? -1 : 0, label);
+    wait_status(15, STATE_ACQUIRE, 200.0, "acquire on the fixed code's energy");
+    check_flag(expected, label);
+    reg_expect(REG_STATUS, 0, STATUS_TLOCK, "timing lock in acquire after the return to idle");
+    wait_symbols(100);
+    check_flag(expected, $sformatf("%s, later in acquire", label));
+
+    // Back to idle without the hold
+    reg_write(REG_CTRL, CTRL_DATAPATH_RESET);
+    reg_write(REG_CTRL, 0);
+  endtask
+
+  // RETRAIN
+  // SKIP goes back to 0x800 before each training, so nothing sets the flag there and a 1 must
+  // have survived from before.
+  task automatic flag_retrain();
+    int  expected [$];
+    int  count;
+    real waited;
+
+    // Clean training from the pin reset, started as in the slave's training run
+    watchdog_us = $realtime / 1000.0 + 1000.0;
+    clock.vcxo_on = 1'b1;
+    clock.offset_ppm = 40.0;
+    set_channel(20.0);
+    partner.set_state(partner.P_OFF);
+    partner.send_bursts = 1'b1;
+    partner.drop_on_loss = 1'b1;
+    partner_timers(slave_timers, 16'h0808, 16'h4008);
+    pin_reset();
+    expect_flag(0, "training with SKIP at its reset value");
+    reg_write(REG_STEP, training_step);
+    reg_write(REG_TIMERS, slave_timers);
+    reg_write(REG_BURST, 16'h0808);
+    clear_states();
+    reg_write(REG_CTRL, CTRL_START);
+    wait_status(15, STATE_IDLE, 20.0, "idle after the start");
+    count = partner.burst_end_count;
+    waited = $realtime;
+    while (partner.burst_end_count <= count && $realtime - waited < 150000.0)
+      @(posedge sysclk);
+    if (partner.burst_end_count <= count)
+      fail("no burst from the slave in idle");
+    wait_symbols(80);
+    partner.burst_phase = partner.burst_interval - 1;
+    partner.set_state(partner.P_IDLE);
+    wait_status(STATUS_LINK, STATUS_LINK, 1300.0, "clean slave training");
+    expected = '{STATE_IDLE, STATE_WAKE, STATE_ACQUIRE, STATE_EQUALIZER, STATE_ECHO, STATE_NEXT, STATE_LINK};
+    check_state_order(expected, "clean slave training");
+    for (int i = 0; i < 4; i++) begin
+      wait_symbols(100);
+      check_flag(0, "link with SKIP at 0x800");
+    end
+
+    // Burst in the link, then a retrain from snapshot 0 on a loss of lock
+    reg_write(REG_SKIP, BURST_THRESHOLD);
+    wait_symbols(4);
+    one_burst();
+    check_flag(1, "after a burst in the link");
+    reg_write(REG_SKIP, 16'h0800);
+    partner.drop_on_loss = 1'b0;
+    reg_write(REG_CTRL, CTRL_RETRAIN);
+    expect_flag(1, "through the retrain from snapshot 0");
+    clear_states();
+    reg_write(REG_LOCK, 0);
+    wait_status(15, STATE_EQUALIZER, 40.0, "retrain on the loss of lock");
+    reg_write(REG_LOCK, 16'h0400);
+    wait_status(STATUS_LINK | 15, STATUS_LINK | STATE_LINK, 400.0, "link after the retrain");
+    expected = '{STATE_LINK, STATE_EQUALIZER, STATE_ECHO, STATE_NEXT, STATE_LINK};
+    check_state_order(expected, "retrain from snapshot 0");
+    check_flag(1, "after the retrain from snapshot 0");
+    reg_write(REG_STATUS, STATUS_SKIPPED);
+    check_flag(0, "link after the retrain");
+
+    // Pin reset in mid-burst with the flag set, and a read in the first frame after it
+    reg_write(REG_SKIP, BURST_THRESHOLD);
+    wait_symbols(4);
+    one_burst();
+    check_flag(1, "before the pin reset");
+    bursts_on = 1'b1;
+    wait_symbols(impulse_period + 2);
+    rst_n = 1'b0;
+    #(300.0);
+    rst_n = 1'b1;
+    #(2.0);
+    check_flag(0, "first read after the pin reset");
+    bursts_on = 1'b0;
+    reg_expect(REG_SKIP, 16'h0800, 16'hffff, "SKIP after the pin reset");
+    wait_symbols(100);
+    check_flag(0, "after the pin reset");
+  endtask
+
+  // RETRAIN WITH THE THRESHOLD LEFT SET
+  // The slave trains once, SKIP is set to a quarter of the level spacing, and the slave then
+  // retrains by each route in turn with SKIP left there. Before each pull-in the far-end pulses
+  // of both pairs move 6 ns earlier, so the loop starts about 7.4 ns into the pre-cursor edge,
+  // where idle symbols give errors of about 350 rms and nearly every phase error is over the
+  // threshold. The sysclk offset is 0, so the sampling point stands still while the loop is off.
+  // A smaller step is not enough: the FFE, adapting in equalizer training, lowers its gain until
+  // the mean-square error at the displaced point falls below LOCK, and the errors of half the
+  // symbols fall below the threshold. The acquire time is the reset one of 4 units, in which the
+  // FFE holds.
+  localparam int  RETRAIN_BOUND = 15360;          // cycles of sysclk, 3,072 symbols
+  localparam int  RETRAIN_THRESHOLD = 16'h0080;
+  localparam int  RETRAIN_TIMERS = 16'h1247;      // solo one unit over acquire and equalizer
+  localparam real RETRAIN_STEP_NS = 6.0;
+
+  int retrain_slowest = 0;
+
+  task automatic displace_sampling();
+    afe_a.far_delay_ns = afe_a.far_delay_ns - RETRAIN_STEP_NS;
+    afe_b.far_delay_ns = afe_b.far_delay_ns - RETRAIN_STEP_NS;
+  endtask
+
+  // Polls STATUS from a retrain's trigger until timing lock. The pull-in starts after the last
+  // poll that reads a state other than enable_state, or for the retrain from snapshot 0
+  // (enable_state -1) the last poll that reads the lock still set. The lock rises before the
+  // first poll that reads it, so the count between those two polls is never short of the true
+  // one and exceeds it by two polls at most. The flag is cleared once the lock reads 0, and every
+  // later read without the lock must find it clear. Reads with the lock are not judged, because
+  // clean symbols over the threshold may be dropped as soon as the lock is set.
+  task automatic retrain_lock(input string route, input int enable_state, input bit restore_lock,
+                              input bit step_in_idle, output int cycles);
+    int  status;
+    int  start_cycle;
+    int  poll_cycle;
+    int  previous_cycle;
+    int  enable_cycle;
+    int  limit;
+    int  errors_before;
+    bit  unlocked;
+    bit  judged;
+    bit  stepped;
+    bit  early;
+
+    errors_before = errors;
+    start_cycle = cycle_count;
+    previous_cycle = cycle_count;
+    enable_cycle = -1;
+    limit = 2 * RETRAIN_BOUND;
+    unlocked = 1'b0;
+    judged = 1'b0;
+    stepped = 1'b0;
+    early = 1'b0;
+    cycles = -1;
+    expect_flag(-1, "");
+    forever begin
+      read_status(status);
+      poll_cycle = cycle_count;
+
+      // Pull-in before the lock
+      if (judged && (status & STATUS_TLOCK) == 0) begin
+        if ((status & STATUS_SKIPPED) == 0)
+          flag_reads = flag_reads + 1;
+        else begin
+          fail($sformatf("retrain by %s: STATUS bit 13 set before the lock (STATUS %h)", route, status));
+          judged = 1'b0;
+        end
+      end
+
+      // Lock cleared
+      if (!unlocked && (status & STATUS_TLOCK) == 0) begin
+        unlocked = 1'b1;
+        if (enable_state < 0)
+          enable_cycle = previous_cycle;
+        if (restore_lock)
+          reg_write(REG_LOCK, 16'h0400);
+        reg_write(REG_STATUS, STATUS_SKIPPED);
+        judged = 1'b1;
+      end
+      if (step_in_idle && !stepped && unlocked && (status & 15) == STATE_IDLE) begin
+        displace_sampling();
+        stepped = 1'b1;
+      end
+
+      // Loop enable and lock. The restart or the reset cleared the lock, and no decision in idle
+      // or wake can set it again before acquire.
+      if (unlocked && enable_cycle < 0 && (status & 15) == enable_state) begin
+        enable_cycle = previous_cycle;
+        if ((status & STATUS_TLOCK) != 0)
+          fail($sformatf("retrain by %s: timing lock set at the entry to state %0d (STATUS %h)", route,
+                         enable_state, status));
+      end
+      if (unlocked && enable_cycle < 0 && (status & STATUS_TLOCK) != 0 && !early) begin
+        fail($sformatf("retrain by %s: timing lock set again before state %0d (STATUS %h)", route, enable_state,
+                       status));
+        early = 1'b1;
+      end
+      if (enable_cycle >= 0 && (status & STATUS_TLOCK) != 0) begin
+        cycles = poll_cycle - enable_cycle;
+        break;
+      end
+      if (enable_cycle < 0 && poll_cycle - start_cycle > 100000) begin
+        fail($sformatf("retrain by %s: state %0d not reached within 100,000 cycles (STATUS %h)", route,
+                       enable_state, status));
+        return;
+      end
+      if (enable_cycle >= 0 && poll_cycle - enable_cycle > limit) begin
+        int mse_a;
+        int mse_b;
+        reg_read(REG_MSE_A, mse_a);
+        reg_read(REG_MSE_B, mse_b);
+        fail($sformatf("retrain by %s: no timing lock within %0d cycles of the start of the pull-in (STATUS %h, MSE_A %0d MSE_B %0d)",
+                       route, limit, status, mse_a, mse_b));
+        cycles = limit;
+        break;
+      end
+      previous_cycle = poll_cycle;
+    end
+
+    note($sformatf("retrain by %s: timing lock at most %0d cycles after the pull-in started, STATUS %h", route,
+                   cycles, status));
+    if (cycles > retrain_slowest)
+      retrain_slowest = cycles;
+    if (cycles > RETRAIN_BOUND && cycles < limit)
+      fail($sformatf("retrain by %s: timing lock %0d cycles after the pull-in started, beyond the bound of %0d", route,
+                     cycles, RETRAIN_BOUND));
+
+    // Release 1.1 software turns the rule off until the lock, so the next route starts clean
+    if (errors != errors_before) begin
+      reg_write(REG_SKIP, 16'h0800);
+      wait_status(STATUS_TLOCK, STATUS_TLOCK, 200.0, $sformatf("lock after %s at the reset SKIP", route));
+      reg_write(REG_SKIP, RETRAIN_THRESHOLD);
+    end
+  endtask
+
+  task automatic retrain_link(input int expected [$], input string route);
+    wait_status(STATUS_LINK | 15, STATUS_LINK | STATE_LINK, 400.0, $sformatf("link after the retrain by %s", route));
+    check_state_order(expected, $sformatf("retrain by %s", route));
+    reg_expect(REG_SKIP, RETRAIN_THRESHOLD, 16'hffff, $sformatf("SKIP after the retrain by %s", route));
+  endtask
+
+  task automatic test_retrain();
+    int expected [$];
+    int cycles;
+
+    watchdog_us = 2500.0;
+    strap_train = 1'b0;
+    strap_master = 1'b0;
+    role_master = 1'b0;
+    clock.vcxo_on = 1'b1;
+    clock.offset_ppm = 0.0;
+    set_channel(20.0);
+    partner.die_master = 1'b0;
+    partner.follow_die = 1'b0;
+    partner.symbol_ns = 40.0;
+    partner.send_bursts = 1'b1;
+    partner.drop_on_loss = 1'b1;
+    partner_timers(RETRAIN_TIMERS, 16'h0808, 16'h4008);
+    pin_reset();
+    reg_write(REG_STEP, training_step);
+    reg_write(REG_TIMERS, RETRAIN_TIMERS);
+    reg_write(REG_BURST, 16'h0808);
+    reg_write(REG_CTRL, CTRL_START);
+    wait_status(15, STATE_IDLE, 20.0, "idle after the start");
+    partner.set_state(partner.P_IDLE);
+    wait_status(STATUS_LINK | STATUS_TLOCK, STATUS_LINK | STATUS_TLOCK, 1300.0, "first training");
+    reg_write(REG_SKIP, RETRAIN_THRESHOLD);
+    expect_flag(-1, "");
+    wait_symbols(100);
+
+    // Loss of lock in the link with CTRL bit 2
+    partner.drop_on_loss = 1'b0;
+    reg_write(REG_CTRL, CTRL_RETRAIN);
+    clear_states();
+    displace_sampling();
+    reg_write(REG_LOCK, 0);
+    retrain_lock("loss of lock with CTRL bit 2", -1, 1'b1, 1'b0, cycles);
+    expected = '{STATE_LINK, STATE_EQUALIZER, STATE_ECHO, STATE_NEXT, STATE_LINK};
+    retrain_link(expected, "loss of lock with CTRL bit 2");
+
+    // Return to idle on a loss of lock in the link
+    partner.drop_on_loss = 1'b1;
+    reg_write(REG_CTRL, 0);
+    clear_states();
+    reg_write(REG_LOCK, 0);
+    retrain_lock("return to idle", STATE_ACQUIRE, 1'b1, 1'b1, cycles);
+    expected = '{STATE_LINK, STATE_IDLE, STATE_WAKE, STATE_ACQUIRE, STATE_EQUALIZER, STATE_ECHO, STATE_NEXT, STATE_LINK};
+    retrain_link(expected, "return to idle");
+
+    // Start of training from the idle state that a datapath reset leaves without the strap
+    clear_states();
+    reg_write(REG_CTRL, CTRL_DATAPATH_RESET);
+    displace_sampling();
+    reg_write(REG_CTRL, 0);
+
+    // The partner sends a burst every 512 symbols, which must not wake the die before the start
+    wait_symbols(600);
+    reg_expect(REG_STATUS, STATE_IDLE, STATUS_TLOCK | 15, "idle after the datapath reset, before the start");
+    reg_write(REG_CTRL, CTRL_START);
+    retrain_lock("start of training", STATE_ACQUIRE, 1'b0, 1'b0, cycles);
+    expected = '{STATE_IDLE, STATE_WAKE, STATE_ACQUIRE, STATE_EQUALIZER, STATE_ECHO, STATE_NEXT, STATE_LINK};
+    retrain_link(expected, "start of training");
+
+    // Datapath reset pulse, with the strap starting training at its end
+    strap_train = 1'b1;
+    clear_states();
+    reg_write(REG_CTRL, CTRL_DATAPATH_RESET);
+    displace_sampling();
+    reg_write(REG_CTRL, 0);
+    retrain_lock("datapath reset pulse", STATE_ACQUIRE, 1'b0, 1'b0, cycles);
+    expected = '{STATE_IDLE, STATE_WAKE, STATE_ACQUIRE, STATE_EQUALIZER, STATE_ECHO, STATE_NEXT, STATE_LINK};
+    retrain_link(expected, "datapath reset pulse");
+    $display("FIGURE retrain_lock_cycles %0d", retrain_slowest);
+  endtask
+
+  // SKIP AND FREEZE EDGES
+  // Manual slave with the converter of pair A at fixed codes, the sysclk period fixed, and
+  // LOCK at 0xffff so that the detector holds the lock until LOCK is written 0. The adapt bits
+  // stay 0, so y is 16 times the code, as in the skip compare above.
+  localparam int EDGES_ADAPT = (1 << 5) | (1 << 7);     // timing loop and history capture
+
+  task automatic edges_lock();
+    reg_write(REG_LOCK, 16'hffff);
+    wait_status(STATUS_TLOCK, STATUS_TLOCK, 40.0, "lock with LOCK at 0xffff");
+  endtask
+
+  // Start of a symbol period, as a time from which sysclk edges are counted
+  task automatic phase_origin(output real origin);
+    @(posedge conv_clk);
+    @(posedge sysclk);
+    origin = $realtime - clock.period_ns;
+  endtask
+
+  // A write whose SCK edge 24 comes 2 ns after sysclk edge k - 4 from the origin reaches its
+  // register at edge k.
+  task automatic write_at(input real origin, input int edge_number, input logic [6:0] address, input int data,
+                          input string label);
+    real start;
+    start = origin + clock.period_ns * real'(edge_number - 4) + 2.0 - spi_edge_ns(24);
+    if ($realtime > start) begin
+      fail($sformatf("%s: write planned at edge %0d started late", label, edge_number));
+      return;
+    end
+    #(start - $realtime);
+    spi.write(address, 16'(data));
+  endtask
+
+  // RESUME AT THE LOSS OF LOCK
+  // LOCK written 0 at edge 152 clears the lock at LOCK_CHANGE_EDGE, and a loss of lock during
+  // capture freezes both histories. A resume of pair A that reaches SKIP at that edge plus offset
+  // either comes first, and the freeze then stands, or meets or follows the loss and leaves pair
+  // A capturing. Pair B, never resumed, shows that the freeze came. The resume wins in the cycle
+  // of the loss-of-lock pulse, which the documents place only inside the chip, so the offset at
+  // which the outcome turns is pinned where the silicon puts it: a resume that reaches SKIP at
+  // the edge at which STATUS bit 5 falls wins.
+  localparam int RESUME_FIRST_WIN = 0;     // offset from LOCK_CHANGE_EDGE
+
+  task automatic resume_at_loss(input int offset);
+    real origin;
+    int  skip_value;
+    bit  frozen;
+    string label;
+
+    label = $sformatf("resume of pair A at %0d cycles from the loss of lock", offset);
+    reg_write(REG_SKIP, 16'h3000 | 16'h0800);
+    reg_expect(REG_SKIP, 16'h0800, 16'hffff, $sformatf("%s, before", label));
+    edges_lock();
+    phase_origin(origin);
+    write_at(origin, LOCK_WRITE_EDGE + 4, REG_LOCK, 0, label);
+    write_at(origin, LOCK_CHANGE_EDGE + offset, REG_SKIP, 16'h1000 | 16'h0800, label);
+    wait_symbols(4);
+    reg_read(REG_SKIP, skip_value);
+    reg_expect(REG_STATUS, 0, STATUS_TLOCK, label);
+    frozen = (skip_value & 16'h1000) != 0;
+    note($sformatf("%s: SKIP %h", label, skip_value));
+    if ((skip_value & 16'h2000) == 0)
+      fail($sformatf("%s: pair B not frozen by the loss of lock (SKIP %h)", label, skip_value));
+    if (frozen && offset >= RESUME_FIRST_WIN)
+      fail($sformatf("%s: pair A frozen, expected the resume to win (SKIP %h)", label, skip_value));
+    if (!frozen && offset < RESUME_FIRST_WIN)
+      fail($sformatf("%s: pair A capturing, expected the freeze after the resume (SKIP %h)", label, skip_value));
+  endtask
+
+  // SKIP WRITE AT A COMPARE
+  // The odd symbol of the exact edges above, with error -192, is compared at FIRST_DROP and its
+  // kept result at LAST_DROP. A compare at edge E uses the threshold held before E, so a write
+  // that reaches SKIP at E is not seen by that compare, and one at E - 1 is. A kept result keeps
+  // the value that it was compared with.
+  task automatic skip_write_at(input int held, input int written, input int edge_number, input int expected,
+                               input string label);
+    real origin;
+    reg_write(REG_SKIP, held);
+    wait_symbols(4);
+    reg_write(REG_STATUS, STATUS_SKIPPED);
+    check_flag(0, $sformatf("%s, before the odd symbol", label));
+    @(posedge conv_clk);
+    origin = $realtime;
+    #(1.0);
+    odd_symbol = afe_a.symbol_index - 1 + FLAG_SYMBOL;
+    write_at(origin, edge_number, REG_SKIP, written, label);
+    wait_symbols(FLAG_SYMBOL / 2);
+    odd_symbol = -1;
+    check_flag(expected, label);
+  endtask
+
+  // HISTORY AFTER THE DATAPATH RESET
+  // The converter of pair A gives the symbol index as its code, so RAM row r holds the code
+  // c + r for one c once 256 symbols are captured. A frozen read at address a returns row
+  // P + a for the stopped write pointer P. After the datapath reset the pointer is 0 and
+  // address A returns row A, so the frozen word of address a reads at address P + a.
+  bit ramp_on = 1'b0;
+
+  always @(negedge conv_clk)
+    if (ramp_on)
+      afe_a.fixed_code = afe_a.symbol_index & 255;
+
+  task automatic history_after_reset();
+    int          addresses [5];
+    logic [31:0] frozen [5];
+    logic [31:0] word;
+    int          pointer;
+    int          skip_value;
+
+    addresses = '{0, 1, 127, 254, 255};
+    ramp_on = 1'b1;
+    reg_write(REG_SKIP, 16'h3000 | 16'h0800);
+    edges_lock();
+    wait_symbols(300);
+    reg_write(REG_LOCK, 0);
+    wait_status(STATUS_TLOCK, 0, 40.0, "loss of lock during capture");
+    ramp_on = 1'b0;
+    reg_expect(REG_SKIP, 16'h3800, 16'hffff, "both histories frozen before the datapath reset");
+    foreach (addresses[i])
+      mem_read(0, 1, addresses[i], frozen[i]);
+    foreach (addresses[i])
+      if (frozen[i][7:0] != 8'(frozen[0][7:0] + addresses[i]))
+        fail($sformatf("frozen history word %0d holds code %0d, word 0 code %0d, so the ramp was not captured",
+                       addresses[i], frozen[i][7:0], frozen[0][7:0]));
+
+    // Capture off through the reset, so that nothing writes the RAM before the reads
+    reg_write(REG_ADAPT, 0);
+    reg_write(REG_CTRL, CTRL_MANUAL | CTRL_DATAPATH_RESET);
+    reg_write(REG_CTRL, CTRL_MANUAL);
+    reg_read(REG_SKIP, skip_value);
+    if ((skip_value & 16'h3000) != 0)
+      fail($sformatf("freeze not ended by the datapath reset (SKIP %h)", skip_value));
+    mem_read(0, 1, 0, word);
+    pointer = int'(8'(frozen[0][7:0] - word[7:0]));
+    note($sformatf("history after the datapath reset: stopped write pointer %0d", pointer));
+    foreach (addresses[i]) begin
+      mem_read(0, 1, (pointer + addresses[i]) & 255, word);
+      if (word != frozen[i])
+        fail($sformatf("history word %0d after the datapath reset is %h, expected the frozen word %0d, %h",
+                       (pointer + addresses[i]) & 255, word, addresses[i], frozen[i]));
+    end
+    if (pointer != 0) begin
+      mem_read(0, 1, 255, word);
+      if (word == frozen[4])
+        fail("history word 255 after the datapath reset is still the last word before the loss of lock");
+    end
+  endtask
+
+  task automatic test_skip_edges();
+    watchdog_us = $realtime / 1000.0 + 400.0;
+    strap_master = 1'b0;
+    role_master = 1'b0;
+    clock.vcxo_on = 1'b0;
+    clock.offset_ppm = 0.0;
+    set_channel(0.0);
+    partner.set_state(partner.P_OFF);
+    pin_reset();
+    afe_a.fixed_on = 1'b1;
+    afe_a.fixed_code = 28;
+    reg_write(REG_ADAPT, EDGES_ADAPT);
+    reg_write(REG_CTRL, CTRL_MANUAL);
+    wait_status(15, STATE_MANUAL, 20.0, "manual mode");
+
+    // Resume at the loss of lock
+    for (int offset = -2; offset <= 2; offset++)
+      resume_at_loss(offset);
+
+    // SKIP write at a compare
+    edges_lock();
+    skip_write_at(16'h0800, 16'h0080, FIRST_DROP - 1, 1, "SKIP 0x080 from the edge before the odd compare");
+    skip_write_at(16'h0800, 16'h0080, FIRST_DROP, 0, "SKIP 0x080 from the edge of the odd compare");
+    skip_write_at(16'h0080, 16'h0800, FIRST_DROP - 1, 0, "SKIP 0x800 from the edge before the odd compare");
+    skip_write_at(16'h0080, 16'h0800, FIRST_DROP, 1, "SKIP 0x800 from the edge of the odd compare");
+    skip_write_at(16'h0800, 16'h0080, LAST_DROP - 1, 0, "SKIP 0x080 from the edge before the kept compare");
+
+    // History after the datapath reset
+    reg_write(REG_SKIP, 16'h0800);
+    history_after_reset();
+    afe_a.fixed_on = 1'b0;
+  endtask
+
   // The pin reset starts released and is asserted 1 ns later, with chip select low until 2 ns
   // (SCK low). With random start values a two-state simulator sees no falling edge on a reset
   // that starts low, and the SPI frame counter, which has no clock during reset, keeps its value.
@@ -1991,6 +2923,10 @@ module tb_top;
     void'($value$plusargs("step=%h", step_setting));
     void'($value$plusargs("adapt=%h", workload_adapt));
     void'($value$plusargs("training_step=%h", training_step));
+    void'($value$plusargs("skip=%h", skip_setting));
+    void'($value$plusargs("impulse_level=%d", impulse_level));
+    void'($value$plusargs("impulse_period=%d", impulse_period));
+    void'($value$plusargs("impulse_length=%d", impulse_length));
     if ($value$plusargs("timers=%h", master_timers))
       slave_timers = master_timers;
     verbose = $test$plusargs("verbose");
@@ -2014,6 +2950,12 @@ module tb_top;
       test_spi();
     else if (test_name == "fecho")
       test_fecho();
+    else if (test_name == "fecho_both") begin
+      fecho_delay = 16;
+      test_fecho();
+      fecho_delay = 255;
+      test_fecho();
+    end
     else if (test_name == "snapshot")
       test_snapshot();
     else if (test_name == "pcs_lock")
@@ -2022,6 +2964,17 @@ module tb_top;
       test_long_timers();
     else if (test_name == "taps")
       test_taps();
+    else if (test_name == "impulse")
+      test_impulse();
+    else if (test_name == "retrain")
+      test_retrain();
+    else if (test_name == "skip_edges")
+      test_skip_edges();
+    else if (test_name == "lock_resets") begin
+      test_pcs_lock();
+      test_resets();
+      test_skip_edges();
+    end
 
     else
       fail($sformatf("unknown test '%s'", test_name));
