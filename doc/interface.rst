@@ -14,8 +14,9 @@ The clock generator holds the symbol phase counter ``sym_phase``. It counts
 only. "Phase P" is the cycle during which the counter holds P, and "the end of
 phase P" is the ``sysclk`` rising edge that ends that cycle. The forwarded
 clocks ``conv_clk_o``, ``mii_tx_clk_o`` and ``mii_rx_clk_o`` are high during
-phases 0 and 1, so they rise at the start of phase 0. All interface times below
-are counted from that edge.
+phases 0 and 1, so they rise at the start of phase 0. While ``rst_n_i`` is low
+they are held high, so the first pulse after the release also lasts phases 0
+and 1 (16 ns). All interface times below are counted from the rising edge.
 
 =============================================== ================= ========== =====================
 Pins                                            Register          Edge       Time after clock rise

@@ -44,12 +44,13 @@ module clkgen (
   // FORWARDED CLOCKS
   // High in phases 0 and 1, so each register loads the value of the coming phase. Each pad
   // has its own register, kept apart from the others, because conv_clk_o leaves on the west
-  // edge and the MII clocks on the east edge.
+  // edge and the MII clocks on the east edge. The reset holds them high, as in phase 0, so the
+  // first pulse after the release is a full one.
   assign forward_high = (sym_phase == 3'd4) || (sym_phase == 3'd0);
 
   (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      conv_clk <= 1'b0;
+      conv_clk <= 1'b1;
     end else begin
       conv_clk <= forward_high;
     end
@@ -57,7 +58,7 @@ module clkgen (
 
   (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mii_tx_clk <= 1'b0;
+      mii_tx_clk <= 1'b1;
     end else begin
       mii_tx_clk <= forward_high;
     end
@@ -65,7 +66,7 @@ module clkgen (
 
   (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mii_rx_clk <= 1'b0;
+      mii_rx_clk <= 1'b1;
     end else begin
       mii_rx_clk <= forward_high;
     end

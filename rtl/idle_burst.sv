@@ -42,8 +42,9 @@ module idle_burst (
   assign noise_b = scrambler_next[3] ^ scrambler_next[8];
 
   // INTERVAL AND ANSWER TIMING
-  // An interval of 0 wraps to a period of 256 x 64 symbols.
-  assign period_end = (period_count == {interval - 8'd1, 6'h3f});
+  // An interval of 0 wraps to a period of 256 x 64 symbols. A count already past the end of a
+  // shorter interval written meanwhile ends the period at once.
+  assign period_end = (period_count >= {interval - 8'd1, 6'h3f});
   assign answer_due = answer_wait & (wait_count == 9'd0);
   assign burst_start = (length != 4'd0) & (answer_mode ? answer_due : period_end);
   assign burst_next = burst_start | (burst_on & (burst_left != 6'd0));

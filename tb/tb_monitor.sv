@@ -66,6 +66,35 @@ module tb_monitor (
     end
   end
 
+  // Every pulse that ends after a pin reset release lasts at least 95% of its nominal 16 ns
+  // high or 24 ns low, the first one after the release included. The margin is for the VCXO.
+  real clock_rise [3] = '{-1000.0, -1000.0, -1000.0};
+  real clock_fall [3] = '{-1000.0, -1000.0, -1000.0};
+  string clock_name [3] = '{"conv_clk_o", "mii_tx_clk_o", "mii_rx_clk_o"};
+
+  task automatic clock_edge(input int index, input logic level);
+    real now;
+    now = $realtime;
+    if (level === 1'b1) begin
+      if (reset_seen && rst_n === 1'b1 && clock_fall[index] > last_reset_rise && now - clock_fall[index] < 22.8)
+        fail($sformatf("%s low for %0.1f ns", clock_name[index], now - clock_fall[index]));
+      clock_rise[index] = now;
+    end else if (level === 1'b0) begin
+      if (reset_seen && rst_n === 1'b1 && now - clock_rise[index] < 15.2)
+        fail($sformatf("%s high for %0.1f ns", clock_name[index], now - clock_rise[index]));
+      clock_fall[index] = now;
+    end
+  endtask
+
+  always @(conv_clk)
+    clock_edge(0, conv_clk);
+
+  always @(mii_tx_clk)
+    clock_edge(1, mii_tx_clk);
+
+  always @(mii_rx_clk)
+    clock_edge(2, mii_rx_clk);
+
   always @(negedge sysclk) begin
     if (armed) begin
       if (mii_tx_clk !== conv_clk || mii_rx_clk !== conv_clk)

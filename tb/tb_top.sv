@@ -899,6 +899,40 @@ module tb_top;
     afe_b.far_on = connected;
   endtask
 
+  // A shorter interval written 150 symbols after a burst began, when the period count is
+  // already past the new interval's end, takes effect within the new interval.
+  task automatic shorter_interval();
+    int   seen;
+    real  written;
+    int   delay;
+    seen = burst_start.size();
+    while (burst_start.size() == seen)
+      wait_symbols(1);
+    wait_symbols(150);
+    reg_write(REG_BURST, 16'h0801);
+    written = $realtime;
+    clear_bursts();
+    while (burst_start.size() == 0 && $realtime - written < 40.0 * 400.0)
+      wait_symbols(4);
+    if (burst_start.size() == 0) begin
+      fail("no burst within 400 symbols of a write of BURST 0x0801 150 symbols after a burst");
+    end else begin
+      delay = $rtoi((burst_start[0] - written) / 40.0 + 0.5);
+      note($sformatf("first burst %0d symbols after BURST 0x0801 was written", delay));
+      if (delay > 64)
+        fail($sformatf("first burst %0d symbols after BURST 0x0801 was written, expected within 64", delay));
+    end
+    wait_symbols(200);
+    check_bursts(64, 32, "bursts at the shorter interval");
+    reg_write(REG_BURST, 16'h0804);
+    seen = burst_symbols.size();
+    while (burst_symbols.size() == seen)
+      wait_symbols(1);
+    clear_bursts();
+    wait_symbols(600);
+    check_bursts(256, 32, "bursts after the interval was set back");
+  endtask
+
   task automatic test_idle_wake();
     int expected [$];
     real pulled;
@@ -927,6 +961,7 @@ module tb_top;
     reg_expect(REG_STATUS, STATE_IDLE | STATUS_MASTER, 16'h00ff, "idle without energy");
     check_bursts(256, 32, "bursts in idle");
     check_steer_half("master in idle");
+    shorter_interval();
     partner.set_state(partner.P_IDLE);
 
     // Plug in: the partner wakes on the die's burst
@@ -1106,6 +1141,18 @@ module tb_top;
     logic [15:0] unused;
 
     watchdog_us = 900.0;
+
+    // Short pin resets of 3 to 12 cycles at varied phases. The monitor judges the forwarded
+    // clocks' first pulses after each release.
+    for (int cycles = 3; cycles <= 12; cycles++) begin
+      repeat (cycles) @(posedge sysclk);
+      #(1.0 + 0.5 * real'(cycles));
+      rst_n = 1'b0;
+      repeat (cycles) @(posedge sysclk);
+      #(2.0);
+      rst_n = 1'b1;
+      repeat (10) @(posedge sysclk);
+    end
     pin_reset();
     set_channel(0.0);
     manual_link(0);
