@@ -67,7 +67,7 @@ name = [
   "u_pad_led_link_o.u_cell/pad",
   "u_pad_led_act_o.u_cell/pad",
 ]
-reason = "the output pads drive the 10 pF board load, which is beyond their own 1.2 ns slew and 2.1 to 6.5 pF limits but within the 10 to 30 pF of their delay tables"
+reason = "the output pads drive the 10 pF board load, which is beyond their own 1.2 ns slew and 2.1 to 6.5 pF limits but within the 1 to 15 pF of their delay tables at every corner"
 
 [[crossing]]
 scheme = "synchroniser"
