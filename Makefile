@@ -160,7 +160,7 @@ chip-stitch: chip-gpl
 	  --inputs $(CHIP_DIR)/5_gpl.stamp flow/stitch.py flow/session.py $(OPENROAD_COMMON) \
 	  $(STAGE_ENV) -- $(CHIP) $(RUN_PY) flow/stitch.py
 
-# Spare cells for the late change go in before legalization, beside each partition's
+# Spare cells for later metal-only changes go in before legalization, beside each partition's
 # hist_capture pin, in the timing recovery and beside the register file.
 chip-spares: chip-stitch
 	$(STAGE) --stamp $(CHIP_DIR)/5_spares.stamp --outputs $(CHIP_DIR)/5_spares.odb \
@@ -222,8 +222,8 @@ gds: pair_dsp-gds chip-gds
 
 # HAND-OFF
 # Each level's views are written from its database as built, into build/handoff/LEVEL/. The
-# targets read the build's stamps but never make them, so a hand-off cannot rebuild a frozen
-# level: run make gds pair_dsp-abstract (and the ECO) first. A level is its build folder, top
+# targets read the build's stamps but never make them, so a hand-off cannot rebuild a level:
+# run make gds pair_dsp-abstract first. A level is its build folder, top
 # cell and constraints folder, and the build folder holds 6_final.odb and 6_final.gds with their
 # stamps 6_final.stamp and 6_gds.stamp.
 HANDOFF_DIR := build/handoff
@@ -231,16 +231,10 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_pair_dsp := $(PAIR_DIR) pair_dsp constraints/pair_dsp
 HANDOFF_partinico_phy := $(CHIP_DIR) partinico_phy constraints/partinico_phy
-HANDOFF_partinico_phy_eco := build/partinico_phy_eco partinico_phy constraints/partinico_phy
-HANDOFF_partinico_phy_skip_flag := build/partinico_phy_skip_flag partinico_phy constraints/partinico_phy
-HANDOFF_partinico_phy_lock_gate := build/partinico_phy_lock_gate partinico_phy constraints/partinico_phy
-HANDOFF_LEVELS := pair_dsp partinico_phy partinico_phy_eco partinico_phy_skip_flag partinico_phy_lock_gate
+HANDOFF_LEVELS := pair_dsp partinico_phy
 
-.PHONY: handoff handoff-eco handoff-skip-flag handoff-lock-gate $(addprefix handoff-,$(HANDOFF_LEVELS))
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_LEVELS))
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
-handoff-eco: handoff-partinico_phy_eco
-handoff-skip-flag: handoff-partinico_phy_skip_flag
-handoff-lock-gate: handoff-partinico_phy_lock_gate
 
 level_build = $(word 1,$(HANDOFF_$*))
 level_top = $(word 2,$(HANDOFF_$*))
@@ -285,9 +279,7 @@ integration-tables:
 	$(PYTHON) scripts/scan_table.py --chip-chains $(CHIP_DIR)/scan_chains.json \
 	  --partition-chains $(PAIR_DIR)/scan_chains.json --doc doc/integration.rst
 	$(PYTHON) scripts/board_timing.py $(SIGNOFF_TIMING) --doc doc/integration.rst
-	$(RUN_PY) scripts/spare_table.py doc/integration.rst "frozen chip=$(CHIP_DIR)/6_final.odb" \
-	  "late change=$(ECO_LAYOUT_DIR)/6_final.odb" "skip flag=$(SKIP_FLAG_LAYOUT_DIR)/6_final.odb" \
-	  "lock gate=$(LOCK_GATE_LAYOUT_DIR)/6_final.odb"
+	$(RUN_PY) scripts/spare_table.py doc/integration.rst "chip=$(CHIP_DIR)/6_final.odb"
 
 # Feed points of the core supplies for the chip's sign-off configuration, from the placed pads
 .PHONY: power-sources
@@ -345,7 +337,7 @@ early: pair_dsp-gpl chip-gpl
 # The model tests and the bench run beside the flow, each on its own cores.
 .PHONY: ci ci-model ci-function ci-layout
 ci:
-	$(MAKE) -k -j3 --no-print-directory ci-model ci-function ci-layout eco-check-cases skip-flag-model lock-gate-model
+	$(MAKE) -k -j3 --no-print-directory ci-model ci-function ci-layout
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
@@ -376,10 +368,9 @@ SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_FLAGS ?= --record
 
 # The chip's sign-off reads the partition's record, so the partition goes first, as soon as its
-# GDS and views exist. Each later level is judged once its own GDS is built, beside the layout
-# stages that are still running, and the project's checks of each level start once its netlist
-# exists. A level's run never stops the others; the verdicts are read at the end.
-SIGNOFF_LEVELS := pair_dsp partinico_phy partinico_phy_eco partinico_phy_skip_flag partinico_phy_lock_gate
+# GDS and views exist. The chip is judged once its own GDS is built, and the project's checks
+# start once both final netlists exist. A level's run never stops the others; the verdicts are read at the end.
+SIGNOFF_LEVELS := pair_dsp partinico_phy
 SIGNOFF_PARALLEL ?= 4
 signoff_level = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) \
 	> $(SIGNOFF_DIR)/$(1).log 2>&1
@@ -388,26 +379,22 @@ signoff_level = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_J
 
 signoff-pair_dsp: pair_dsp-gds pair_dsp-abstract
 signoff-partinico_phy: chip-gds signoff-pair_dsp
-signoff-partinico_phy_eco: eco-gds signoff-pair_dsp
-signoff-partinico_phy_skip_flag: skip-flag-gds signoff-pair_dsp
-signoff-partinico_phy_lock_gate: lock-gate-gds signoff-pair_dsp
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	mkdir -p $(SIGNOFF_DIR)
 	-$(call signoff_level,$*)
 	@tail -1 $(SIGNOFF_DIR)/$*.log
 
-signoff-all: $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-floorplan pictures-routed picture-eco picture-skip-flag \
-	picture-lock-gate check-pair-model checks-frozen checks-eco checks-skip-flag checks-lock-gate skip-flag-cases \
-	lock-gate-cases handoff-built
+signoff-all: $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-floorplan pictures-routed check-pair-model checks-levels \
+	handoff-built
 
 # Both run in make sessions of their own, started once the views exist, because the checks pick
 # their netlists when make reads this file.
-.PHONY: checks-frozen handoff-built
-checks-frozen: pair_dsp-final chip-final
+.PHONY: checks-levels handoff-built
+checks-levels: pair_dsp-final chip-final
 	$(MAKE) --no-print-directory checks
 
-handoff-built: gds pair_dsp-abstract eco-gds skip-flag-gds lock-gate-gds
+handoff-built: gds pair_dsp-abstract
 	$(MAKE) --no-print-directory handoff
 
 signoff:
@@ -428,17 +415,6 @@ pictures-routed: chip-final
 	$(KLAYOUT_PYTHON) flow/picture.py $(PAIR_DIR)/6_final_cells.def $(PAIR_DIR)/6_final.png $(PICTURE_LEFS)
 	$(KLAYOUT_PYTHON) flow/picture.py $(CHIP_DIR)/6_final_cells.def $(CHIP_DIR)/6_final.png $(PICTURE_LEFS) \
 	  --lef $(PAIR_DIR)/pair_dsp.lef --partition pair_dsp=$(PAIR_DIR)/6_final_cells.def
-
-# Pictures of the changes' routed layouts, drawn like the chip's
-.PHONY: picture-eco
-# Each change's own cells (added, spares put to use, sized) are marked against its start.
-change_picture = env ODB=$(2)/6_final.odb DEF=$(2)/6_final_cells.def $(RUN_TCL) flow/picture.tcl && \
-	env START=$(1)/6_final.odb ODB=$(2)/6_final.odb OUT=$(2)/change_cells.txt $(RUN_PY) flow/change_cells.py && \
-	$(KLAYOUT_PYTHON) flow/picture.py $(2)/6_final_cells.def $(2)/6_final.png $(PICTURE_LEFS) \
-	  --lef $(PAIR_DIR)/pair_dsp.lef --partition pair_dsp=$(PAIR_DIR)/6_final_cells.def --marks $(2)/change_cells.txt
-
-picture-eco: eco-final
-	$(call change_picture,$(CHIP_DIR),$(ECO_LAYOUT_DIR))
 
 # The release bars on every level, each in a folder of its own
 # The levels run side by side; each reads the records that make signoff wrote.
@@ -576,6 +552,13 @@ check-cases: synth pair_dsp-stitch chip-stitch chip-place level-spefs handoff-pa
 	  --partition $(or $(wildcard $(PAIR_DIR)/6_final.v),$(CASES_DIR)/pair_dsp_stitch.v) \
 	  --chip-chains $(CHIP_DIR)/scan_chains.json \
 	  --partition-chains $(PAIR_DIR)/scan_chains.json --work $(CASES_DIR)/scan --timeout $(CHECK_TIMEOUT),scan_reset_from_flop)
+	$(PYTHON) tests/cases/scan_flop_outside.py $(CASES_DIR)/partinico_phy_stitch.v $(CHIP_DIR)/scan_chains.json \
+	  $(CASES_DIR)/scan_flop_outside.v $(CASES_DIR)/scan_flop_outside.json
+	$(call expect_fail,$(PYTHON) scripts/check_scan.py --chip $(CASES_DIR)/scan_flop_outside.v \
+	  --partition $(or $(wildcard $(PAIR_DIR)/6_final.v),$(CASES_DIR)/pair_dsp_stitch.v) \
+	  --chip-chains $(CASES_DIR)/scan_flop_outside.json \
+	  --partition-chains $(PAIR_DIR)/scan_chains.json --work $(CASES_DIR)/scan_outside --timeout $(CHECK_TIMEOUT),scan_flop_outside)
+	$(call expect_reason,scan_flop_outside,functional flops are in no chain)
 	$(PYTHON) tests/cases/flat_partition_unlinked.py $(PAIR_DIR)/6_final.v $(CASES_DIR)/flat_partition_unlinked.v
 	$(call expect_fail,$(PYTHON) scripts/flat_timing.py --chip $(CHIP_DIR)/6_final.v \
 	  --partition $(CASES_DIR)/flat_partition_unlinked.v $(FLAT_SPEFS) --corners slow \
@@ -608,273 +591,3 @@ check-bench-cases:
 	$(call expect_fail,$(PYTHON) scripts/bench_case.py tests/cases/reset_release_in_frame.sv \
 	  --work $(CASES_DIR)/bench --threads $(NUM_THREADS) +test=spi +early_sck,reset_release_early_sck)
 	$(call expect_reason,reset_release_early_sck,SCK rose 12.0 ns after the pin reset was released)
-
-# LATE CHANGE
-# The frozen sources stay as they are, so make still rebuilds the frozen database. The change is
-# a series of patches that eco-rtl applies, without fuzz, to a copy under ECO_DIR, and a patch
-# that does not apply stops the build there. The copy's design file lists the copied sources.
-# The model's vector test reads the pair vector generator and its output, so both are copied.
-ECO_DIR ?= build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_CHIP_DIR ?= $(ECO_DIR)/partinico_phy
-
-.PHONY: eco-rtl eco-model eco-synth eco-function eco-check-cases
-
-# The copy is rewritten only when a source or a patch changes, so a make of the change beside a
-# sign-off run of it leaves that run's sources alone.
-FROZEN_SOURCES := $(RTL_FILES) $(sort $(wildcard tb/*.sv model/*.py model/tests/*.py designs/*.json \
-	tests/pair_model/*.py tests/pair_model/*.sv)) design.json tests/cases/pair_vectors.hex
-patched_sources = $(STAGE) --stamp $(1)/src.stamp --outputs $(1)/design.json \
-	--inputs $(FROZEN_SOURCES) $(2) flow/patch_sources.sh flow/stage.py -- sh flow/patch_sources.sh $(1) $(2)
-
-eco-rtl:
-	mkdir -p $(ECO_DIR)
-	$(call patched_sources,$(ECO_DIR),$(ECO_PATCHES))
-
-eco-model: eco-rtl
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q model/tests
-
-eco-synth: eco-rtl
-	$(MAKE) --no-print-directory chip-synth CHIP_DIR=$(ECO_CHIP_DIR) \
-	  RTL_FILES="$(ECO_SRC)/rtl/phy_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '/phy_pkg.sv$$' | tr '\n' ' ')"
-
-eco-function: eco-rtl
-	$(SIGNOFF) run signoff/partinico_phy_eco.toml --only design,bench,coverage,mutants -j $(NUM_THREADS) \
-	  --out build/signoff/partinico_phy_eco.function
-
-# A patch whose context no longer matches the frozen sources must stop eco-rtl, and the layout
-# stage's reuse proof must refuse a frozen gate that differs from the change's net.
-eco-check-cases:
-	@mkdir -p build
-	@if $(MAKE) --no-print-directory eco-rtl ECO_DIR=build/eco_case \
-	    ECO_PATCHES="$(ECO_PATCHES) tests/cases/eco_stale_context.patch" > build/eco_case.log 2>&1; then \
-	  echo "FAIL eco_stale_context: eco-rtl applied a stale patch"; exit 1; fi
-	@grep -q 'does not apply' build/eco_case.log || { echo "FAIL eco_stale_context: no verdict"; exit 1; }
-	@echo "PASS eco_stale_context: $$(grep 'does not apply' build/eco_case.log | tail -1)"
-	mkdir -p $(CASES_DIR)
-	$(call expect_fail,$(PYTHON) tests/cases/eco_reuse_unequal.py $(CASES_DIR)/eco_reuse,eco_reuse_unequal)
-	$(call expect_reason,eco_reuse_unequal,refused c_rare = f_out)
-	$(call expect_reason,eco_reuse_unequal,refused c_plain = f_out)
-	@! grep -q 'was accepted\|was refused' $(CASES_DIR)/eco_reuse_unequal.log || \
-	  { echo "FAIL eco_reuse_unequal: $$(grep 'was accepted\|was refused' $(CASES_DIR)/eco_reuse_unequal.log)"; exit 1; }
-
-# METAL-ONLY CHANGE: SKIP FLAG
-# The flag's patches go on top of the late change's, in a copy of their own, so that the late
-# change still builds from its own patches alone.
-SKIP_FLAG_DIR ?= build/skip_flag
-SKIP_FLAG_SRC := $(SKIP_FLAG_DIR)/src
-SKIP_FLAG_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/skip_flag/*.patch))
-SKIP_FLAG_CHIP_DIR ?= $(SKIP_FLAG_DIR)/partinico_phy
-
-.PHONY: skip-flag-rtl skip-flag-model skip-flag-synth skip-flag-function
-
-skip-flag-rtl:
-	mkdir -p $(SKIP_FLAG_DIR)
-	$(call patched_sources,$(SKIP_FLAG_DIR),$(SKIP_FLAG_PATCHES))
-
-skip-flag-model: skip-flag-rtl
-	cd $(SKIP_FLAG_SRC) && $(PYTHON) -m pytest -q model/tests
-
-skip-flag-synth: skip-flag-rtl
-	$(MAKE) --no-print-directory chip-synth CHIP_DIR=$(SKIP_FLAG_CHIP_DIR) \
-	  RTL_FILES="$(SKIP_FLAG_SRC)/rtl/phy_pkg.sv $$(ls $(SKIP_FLAG_SRC)/rtl/*.sv | grep -v '/phy_pkg.sv$$' | tr '\n' ' ')"
-
-skip-flag-function: skip-flag-rtl
-	$(SIGNOFF) run signoff/partinico_phy_skip_flag.toml --only design,bench,coverage,mutants -j $(NUM_THREADS) \
-	  --out build/signoff/partinico_phy_skip_flag.function
-
-# Each mutant of the flag's RTL in tests/cases/skip_flag_mutants/ must fail a bench run.
-.PHONY: skip-flag-mutants
-skip-flag-mutants: skip-flag-rtl
-	$(PYTHON) scripts/skip_flag_mutants.py --threads $(NUM_THREADS)
-
-# LATE CHANGE ON THE SIGNED-OFF CHIP
-# The change's synthesized netlist (eco-synth) is laid onto a copy of the chip's final database,
-# on its spare cells, where only new cells are placed and the touched nets are routed again. The
-# chip's final stage then finishes it in its own folder.
-ECO_LAYOUT_DIR ?= build/partinico_phy_eco
-ECO_CHIP := $(CHIP) OUT_DIR=$(ECO_LAYOUT_DIR)
-
-.PHONY: eco eco-place eco-route eco-final eco-gds
-
-eco-place: chip-final eco-synth
-	mkdir -p $(ECO_LAYOUT_DIR)
-	$(STAGE) --stamp $(ECO_LAYOUT_DIR)/8_grt.stamp --outputs $(ECO_LAYOUT_DIR)/8_grt.odb \
-	  --inputs $(CHIP_DIR)/6_final.stamp $(CHIP_DIR)/1_synth.v $(ECO_CHIP_DIR)/1_synth.stamp flow/eco.py \
-	  flow/session.py scripts/netlist.py $(CHIP_SDC) $(OPENROAD_COMMON) $(STAGE_ENV) -- \
-	  $(ECO_CHIP) ECO_START=$(CHIP_DIR)/6_final.odb FROZEN_NETLIST=$(CHIP_DIR)/1_synth.v \
-	  ECO_NETLIST=$(ECO_CHIP_DIR)/1_synth.v $(RUN_PY) flow/eco.py
-
-ECO_ROUTE_PASSES ?= 40
-export ECO_ROUTE_PASSES
-
-eco-route: eco-place
-	$(STAGE) --stamp $(ECO_LAYOUT_DIR)/9_route.stamp --outputs $(ECO_LAYOUT_DIR)/9_route.odb \
-	  --inputs $(ECO_LAYOUT_DIR)/8_grt.stamp flow/eco_route.tcl $(CHIP_SDC) $(OPENROAD_COMMON) \
-	  $(STAGE_ENV) ECO_ROUTE_PASSES -- $(ECO_CHIP) $(RUN_TCL) flow/eco_route.tcl
-
-eco-final: eco-route
-	$(STAGE) --stamp $(ECO_LAYOUT_DIR)/6_final.stamp \
-	  --outputs $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT_DIR)/6_final.def $(ECO_LAYOUT_DIR)/6_final.v \
-	  --inputs $(ECO_LAYOUT_DIR)/9_route.stamp flow/final.tcl $(CHIP_SDC) $(OPENROAD_COMMON) \
-	  $(STAGE_ENV) -- $(ECO_CHIP) $(RUN_TCL) flow/final.tcl
-
-eco-gds: eco-final pair_dsp-gds
-	$(STAGE) --stamp $(ECO_LAYOUT_DIR)/6_gds.stamp --outputs $(ECO_LAYOUT_DIR)/6_final.gds \
-	  --inputs $(ECO_LAYOUT_DIR)/6_final.stamp $(PAIR_DIR)/6_gds.stamp flow/gds.py flow/chip_finish.py flow/stage.py -- \
-	  sh -c '$(KLAYOUT_PYTHON) flow/gds.py $(ECO_LAYOUT_DIR)/6_final.def $(ECO_LAYOUT_DIR)/6_routed.gds \
-	    --top partinico_phy $(CHIP_GDS_VIEWS) && \
-	    $(KLAYOUT_PYTHON) flow/chip_finish.py $(ECO_LAYOUT_DIR)/6_routed.gds $(ECO_LAYOUT_DIR)/6_final.gds \
-	    --work $(ECO_LAYOUT_DIR)/finish --threads $(NUM_THREADS)'
-
-eco: eco-gds
-
-# The flag is laid onto a copy of the late change's final database, on spare cells only, and
-# finished in a folder of its own like the late change.
-SKIP_FLAG_LAYOUT_DIR ?= build/partinico_phy_skip_flag
-SKIP_FLAG_CHIP := $(CHIP) OUT_DIR=$(SKIP_FLAG_LAYOUT_DIR)
-
-.PHONY: skip-flag skip-flag-place skip-flag-route skip-flag-final skip-flag-gds
-
-skip-flag-place: eco-final skip-flag-synth
-	mkdir -p $(SKIP_FLAG_LAYOUT_DIR)
-	$(STAGE) --stamp $(SKIP_FLAG_LAYOUT_DIR)/8_grt.stamp --outputs $(SKIP_FLAG_LAYOUT_DIR)/8_grt.odb \
-	  --inputs $(ECO_LAYOUT_DIR)/6_final.stamp $(SKIP_FLAG_CHIP_DIR)/1_synth.stamp flow/skip_flag.py flow/session.py \
-	  $(CHIP_SDC) $(OPENROAD_COMMON) $(STAGE_ENV) -- \
-	  $(SKIP_FLAG_CHIP) SKIP_FLAG_START=$(ECO_LAYOUT_DIR)/6_final.odb $(RUN_PY) flow/skip_flag.py
-
-skip-flag-route: skip-flag-place
-	$(STAGE) --stamp $(SKIP_FLAG_LAYOUT_DIR)/9_route.stamp --outputs $(SKIP_FLAG_LAYOUT_DIR)/9_route.odb \
-	  --inputs $(SKIP_FLAG_LAYOUT_DIR)/8_grt.stamp flow/skip_flag_route.tcl $(CHIP_SDC) $(OPENROAD_COMMON) \
-	  $(STAGE_ENV) -- $(SKIP_FLAG_CHIP) $(RUN_TCL) flow/skip_flag_route.tcl
-
-skip-flag-final: skip-flag-route
-	$(STAGE) --stamp $(SKIP_FLAG_LAYOUT_DIR)/6_final.stamp \
-	  --outputs $(SKIP_FLAG_LAYOUT_DIR)/6_final.odb $(SKIP_FLAG_LAYOUT_DIR)/6_final.def $(SKIP_FLAG_LAYOUT_DIR)/6_final.v \
-	  --inputs $(SKIP_FLAG_LAYOUT_DIR)/9_route.stamp flow/final.tcl $(CHIP_SDC) $(OPENROAD_COMMON) \
-	  $(STAGE_ENV) -- $(SKIP_FLAG_CHIP) $(RUN_TCL) flow/final.tcl
-
-skip-flag-gds: skip-flag-final pair_dsp-gds
-	$(STAGE) --stamp $(SKIP_FLAG_LAYOUT_DIR)/6_gds.stamp --outputs $(SKIP_FLAG_LAYOUT_DIR)/6_final.gds \
-	  --inputs $(SKIP_FLAG_LAYOUT_DIR)/6_final.stamp $(PAIR_DIR)/6_gds.stamp flow/gds.py flow/chip_finish.py flow/stage.py -- \
-	  sh -c '$(KLAYOUT_PYTHON) flow/gds.py $(SKIP_FLAG_LAYOUT_DIR)/6_final.def $(SKIP_FLAG_LAYOUT_DIR)/6_routed.gds \
-	    --top partinico_phy $(CHIP_GDS_VIEWS) && \
-	    $(KLAYOUT_PYTHON) flow/chip_finish.py $(SKIP_FLAG_LAYOUT_DIR)/6_routed.gds $(SKIP_FLAG_LAYOUT_DIR)/6_final.gds \
-	    --work $(SKIP_FLAG_LAYOUT_DIR)/finish --threads $(NUM_THREADS)'
-
-skip-flag: skip-flag-gds
-
-# The stage must refuse to build the flag when a needed kind of spare is not left within reach,
-# rather than add a cell.
-.PHONY: skip-flag-cases
-skip-flag-cases: eco-final
-	mkdir -p $(CASES_DIR)/skip_flag
-	$(RUN_PY) tests/cases/skip_flag_mux_used.py $(ECO_LAYOUT_DIR)/6_final.odb $(CASES_DIR)/skip_flag_mux_used.odb
-	$(call expect_fail,$(SKIP_FLAG_CHIP) OUT_DIR=$(CASES_DIR)/skip_flag \
-	  SKIP_FLAG_START=$(CASES_DIR)/skip_flag_mux_used.odb $(RUN_PY) flow/skip_flag.py,skip_flag_mux_used)
-	$(call expect_reason,skip_flag_mux_used,mux2 spare)
-
-# The project's own checks on the change's final netlist, beside the frozen partition, in a
-# folder of their own. The change's synthesized netlist and the chip's scan chains, which the
-# change leaves as they are, go beside its database so that the checks find them there.
-.PHONY: checks-eco
-checks-eco: eco-final
-	cp $(ECO_CHIP_DIR)/1_synth.v $(ECO_LAYOUT_DIR)/1_synth.v
-	cp $(CHIP_DIR)/scan_chains.json $(ECO_LAYOUT_DIR)/scan_chains.json
-	$(MAKE) --no-print-directory -o synth -o pair_dsp-synth -o chip-synth -o pair_dsp-stitch -o chip-stitch \
-	  -o pair_dsp-final -o chip-final CHIP_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(CHECKS_DIR)/eco checks
-
-.PHONY: checks-skip-flag picture-skip-flag
-picture-skip-flag: skip-flag-final
-	$(call change_picture,$(ECO_LAYOUT_DIR),$(SKIP_FLAG_LAYOUT_DIR))
-
-checks-skip-flag: skip-flag-final
-	cp $(SKIP_FLAG_CHIP_DIR)/1_synth.v $(SKIP_FLAG_LAYOUT_DIR)/1_synth.v
-	cp $(CHIP_DIR)/scan_chains.json $(SKIP_FLAG_LAYOUT_DIR)/scan_chains.json
-	$(MAKE) --no-print-directory -o synth -o pair_dsp-synth -o chip-synth -o pair_dsp-stitch -o chip-stitch \
-	  -o pair_dsp-final -o chip-final CHIP_DIR=$(SKIP_FLAG_LAYOUT_DIR) CHECKS_DIR=$(CHECKS_DIR)/skip_flag checks
-
-# METAL-ONLY CHANGE: LOCK GATE
-# The gate's patches go on top of the skip flag's, in a copy of their own, so that the late change
-# and the skip flag still build from their own patches alone.
-LOCK_GATE_DIR ?= build/lock_gate
-LOCK_GATE_SRC := $(LOCK_GATE_DIR)/src
-LOCK_GATE_PATCHES := $(SKIP_FLAG_PATCHES) $(sort $(wildcard eco/lock_gate/*.patch))
-LOCK_GATE_CHIP_DIR ?= $(LOCK_GATE_DIR)/partinico_phy
-
-.PHONY: lock-gate-rtl lock-gate-model lock-gate-synth lock-gate-function lock-gate-mutants
-
-lock-gate-rtl:
-	mkdir -p $(LOCK_GATE_DIR)
-	$(call patched_sources,$(LOCK_GATE_DIR),$(LOCK_GATE_PATCHES))
-
-lock-gate-model: lock-gate-rtl
-	cd $(LOCK_GATE_SRC) && $(PYTHON) -m pytest -q model/tests
-
-lock-gate-synth: lock-gate-rtl
-	$(MAKE) --no-print-directory chip-synth CHIP_DIR=$(LOCK_GATE_CHIP_DIR) \
-	  RTL_FILES="$(LOCK_GATE_SRC)/rtl/phy_pkg.sv $$(ls $(LOCK_GATE_SRC)/rtl/*.sv | grep -v '/phy_pkg.sv$$' | tr '\n' ' ')"
-
-lock-gate-function: lock-gate-rtl
-	$(SIGNOFF) run signoff/partinico_phy_lock_gate.toml --only design,bench,coverage,mutants -j $(NUM_THREADS) \
-	  --out build/signoff/partinico_phy_lock_gate.function
-
-# The gate is laid onto a copy of the skip flag's final database, on spare cells only, and finished
-# in a folder of its own like the flag.
-LOCK_GATE_LAYOUT_DIR ?= build/partinico_phy_lock_gate
-LOCK_GATE_CHIP := $(CHIP) OUT_DIR=$(LOCK_GATE_LAYOUT_DIR)
-
-.PHONY: lock-gate lock-gate-place lock-gate-route lock-gate-final lock-gate-gds
-
-lock-gate-place: skip-flag-final lock-gate-synth
-	mkdir -p $(LOCK_GATE_LAYOUT_DIR)
-	$(STAGE) --stamp $(LOCK_GATE_LAYOUT_DIR)/8_grt.stamp --outputs $(LOCK_GATE_LAYOUT_DIR)/8_grt.odb \
-	  --inputs $(SKIP_FLAG_LAYOUT_DIR)/6_final.stamp $(LOCK_GATE_CHIP_DIR)/1_synth.stamp flow/lock_gate.py \
-	  flow/spare_change.py flow/session.py $(CHIP_SDC) $(OPENROAD_COMMON) $(STAGE_ENV) -- \
-	  $(LOCK_GATE_CHIP) LOCK_GATE_START=$(SKIP_FLAG_LAYOUT_DIR)/6_final.odb $(RUN_PY) flow/lock_gate.py
-
-lock-gate-route: lock-gate-place
-	$(STAGE) --stamp $(LOCK_GATE_LAYOUT_DIR)/9_route.stamp --outputs $(LOCK_GATE_LAYOUT_DIR)/9_route.odb \
-	  --inputs $(LOCK_GATE_LAYOUT_DIR)/8_grt.stamp flow/skip_flag_route.tcl $(CHIP_SDC) $(OPENROAD_COMMON) \
-	  $(STAGE_ENV) -- $(LOCK_GATE_CHIP) $(RUN_TCL) flow/skip_flag_route.tcl
-
-lock-gate-final: lock-gate-route
-	$(STAGE) --stamp $(LOCK_GATE_LAYOUT_DIR)/6_final.stamp \
-	  --outputs $(LOCK_GATE_LAYOUT_DIR)/6_final.odb $(LOCK_GATE_LAYOUT_DIR)/6_final.def $(LOCK_GATE_LAYOUT_DIR)/6_final.v \
-	  --inputs $(LOCK_GATE_LAYOUT_DIR)/9_route.stamp flow/final.tcl $(CHIP_SDC) $(OPENROAD_COMMON) \
-	  $(STAGE_ENV) -- $(LOCK_GATE_CHIP) $(RUN_TCL) flow/final.tcl
-
-lock-gate-gds: lock-gate-final pair_dsp-gds
-	$(STAGE) --stamp $(LOCK_GATE_LAYOUT_DIR)/6_gds.stamp --outputs $(LOCK_GATE_LAYOUT_DIR)/6_final.gds \
-	  --inputs $(LOCK_GATE_LAYOUT_DIR)/6_final.stamp $(PAIR_DIR)/6_gds.stamp flow/gds.py flow/chip_finish.py flow/stage.py -- \
-	  sh -c '$(KLAYOUT_PYTHON) flow/gds.py $(LOCK_GATE_LAYOUT_DIR)/6_final.def $(LOCK_GATE_LAYOUT_DIR)/6_routed.gds \
-	    --top partinico_phy $(CHIP_GDS_VIEWS) && \
-	    $(KLAYOUT_PYTHON) flow/chip_finish.py $(LOCK_GATE_LAYOUT_DIR)/6_routed.gds $(LOCK_GATE_LAYOUT_DIR)/6_final.gds \
-	    --work $(LOCK_GATE_LAYOUT_DIR)/finish --threads $(NUM_THREADS)'
-
-lock-gate: lock-gate-gds
-
-# The stage must refuse to build the gate when no spare of a needed kind is left, rather than add
-# a cell.
-.PHONY: lock-gate-cases checks-lock-gate picture-lock-gate
-lock-gate-cases: skip-flag-final
-	mkdir -p $(CASES_DIR)/lock_gate
-	$(RUN_PY) tests/cases/lock_gate_nor2_used.py $(SKIP_FLAG_LAYOUT_DIR)/6_final.odb $(CASES_DIR)/lock_gate_nor2_used.odb
-	$(call expect_fail,$(LOCK_GATE_CHIP) OUT_DIR=$(CASES_DIR)/lock_gate \
-	  LOCK_GATE_START=$(CASES_DIR)/lock_gate_nor2_used.odb $(RUN_PY) flow/lock_gate.py,lock_gate_nor2_used)
-	$(call expect_reason,lock_gate_nor2_used,no nor2 spare left)
-
-picture-lock-gate: lock-gate-final
-	$(call change_picture,$(SKIP_FLAG_LAYOUT_DIR),$(LOCK_GATE_LAYOUT_DIR))
-
-checks-lock-gate: lock-gate-final
-	cp $(LOCK_GATE_CHIP_DIR)/1_synth.v $(LOCK_GATE_LAYOUT_DIR)/1_synth.v
-	cp $(CHIP_DIR)/scan_chains.json $(LOCK_GATE_LAYOUT_DIR)/scan_chains.json
-	$(MAKE) --no-print-directory -o synth -o pair_dsp-synth -o chip-synth -o pair_dsp-stitch -o chip-stitch \
-	  -o pair_dsp-final -o chip-final CHIP_DIR=$(LOCK_GATE_LAYOUT_DIR) CHECKS_DIR=$(CHECKS_DIR)/lock_gate checks
-
-# Each mutant of the gate's RTL in tests/cases/lock_gate_mutants/ must fail a bench run.
-.PHONY: lock-gate-mutants
-lock-gate-mutants: lock-gate-rtl
-	$(PYTHON) scripts/lock_gate_mutants.py --threads $(NUM_THREADS)

@@ -1,6 +1,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 import netlist
@@ -77,15 +78,39 @@ def trace(graph, chain, start, end):
                         min(len(flops), len(expected)))
         netlist.fail(f"chain from {start} has {len(flops)} flops in the netlist and {len(expected)} in its "
                      f"chain file, first difference at flop {mismatch}")
+    return flops
+
+
+# EVERY FLOP IN A CHAIN
+# A flop outside the chains can be neither loaded nor observed by the tester. Spare flops serve
+# no function until a change takes them, and each partition's flops are held to its own chains.
+FLOP = re.compile(r"^sg13g2_s?df")
+
+
+def outside_chains(graph, chained, skip_prefixes):
+    return sorted(cell for cell, master in graph.cells.items()
+                  if FLOP.match(master) and cell not in chained
+                  and not cell.split("/")[-1].startswith("spare_")
+                  and not cell.startswith(skip_prefixes))
 
 
 partition_graph = netlist.load([args.partition], "pair_dsp")
+partition_chained = set()
 for index, chain in enumerate(partition_chains):
-    trace(partition_graph, chain, f"scan_in[{index}]", f"scan_out[{index}]")
+    partition_chained.update(trace(partition_graph, chain, f"scan_in[{index}]", f"scan_out[{index}]"))
 chip_graph = netlist.load([args.chip, args.partition], "partinico_phy", keep_ports={"clk", "rst_n"})
+chip_chained = set()
 for index, chain in enumerate(chip_chains):
-    trace(chip_graph, chain, CHIP_PINS[0][index], CHIP_PINS[1][index])
+    chip_chained.update(trace(chip_graph, chain, CHIP_PINS[0][index], CHIP_PINS[1][index]))
 print("NOTE every chain of both netlists follows its chain file")
+
+outside = outside_chains(partition_graph, partition_chained, ()) + \
+    outside_chains(chip_graph, chip_chained, tuple(f"{instance}/" for instance in PARTITION_PINS))
+if outside:
+    print(f"FAIL {len(outside)} functional flops are in no chain, first {', '.join(outside[:5])}")
+    sys.exit(1)
+print(f"NOTE every functional flop is in a chain: {len(partition_chained)} in each partition, "
+      f"{len(chip_chained)} in the chip's own logic")
 
 lengths = [chain["flops"] for chain in partition_chains] * 2 + [chain["flops"] for chain in chip_chains]
 for instance, (inputs, outputs) in PARTITION_PINS.items():
