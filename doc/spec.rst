@@ -425,14 +425,15 @@ State         Role       Action                                                 
 ============= ========== ============================================================== ==============
 idle          both       after the hold, energy detect and a burst every ``BURST``      bursts only
                          interval
-wake          slave      answers each burst heard, after the echo-ignore window of the  bursts only
-                         sender; continuous energy for 4 burst lengths leads to acquire
-solo          master     capture 256 symbols with decisions at 0, correlate, adapt      idle
+wake          slave      answers each burst heard 2 W symbols after energy detect stops bursts only
+                         hearing it (W = ``ENERGY`` bits 15 to 8, set alike on both
+                         dies); continuous energy for 4 burst lengths leads to acquire
+solo          master     capture for 2 units with decisions at 0, correlate, then adapt idle
                          echo with decisions at 0 for the solo time
 acquire       slave      timing loop alone for the acquire time                         nothing
 equalizer     both       FFE and DFE adapt (slave keeps the timing loop)                master only
-echo          slave      capture, correlate and adapt echo on decisions, for the solo   idle
-                         time
+echo          slave      capture for 2 units, correlate, then adapt echo on decisions   idle
+                         for the solo time; after a retrain from snapshot 0, adapt only
 NEXT          both       all filters adapt for the NEXT time                            idle
 link          both       all filters adapt; PCS receive on; snapshot 0 saved on entry    data
 manual        both       adapt enables, timing loop, forced decisions and capture from   data
