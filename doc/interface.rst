@@ -273,9 +273,10 @@ Address Name            Access Reset    Content
                                         bit 2 retrain from snapshot 0 on loss of lock; bit 3 role override
                                         enable; bit 4 role when overridden (1 master); bit 5 manual mode
 0x02    ``STATUS``      RO/W1C 0x0000   bits 3 to 0 sequencer state; bit 4 link up; bit 5 timing lock;
-                                        bit 6 energy; bit 7 master; bit 8 scrambler lock; bit 9 deskew
-                                        done; bit 10 access refused (write 1 clears); bit 11 pair A busy;
-                                        bit 12 pair B busy; bit 13 symbol skipped (write 1 clears)
+                                        bit 6 energy; bit 7 master (0 during the datapath reset); bit 8
+                                        scrambler lock; bit 9 deskew done; bit 10 access refused (write 1
+                                        clears); bit 11 pair A busy; bit 12 pair B busy; bit 13 symbol
+                                        skipped (write 1 clears)
 0x03    ``STEP``        RW     0x0001   step exponents: FFE 2:0, DFE 5:3, echo 8:6, far echo 11:9,
                                         NEXT 14:12
 0x04    ``ADAPT``       RW     0x0000   manual mode only: bits 4 to 0 adapt enables, bit 5 timing loop,
@@ -290,9 +291,14 @@ Address Name            Access Reset    Content
                                         bit 6 phase-error pair (0 A, 1 B)
 0x0A    ``LOCK``        RW     0x0400   mean-square error below which the link counts as locked
 0x0B    ``ENERGY``      RW     0x4008   bits 7 to 0 energy threshold in ADC counts; 15 to 8 echo-ignore
-                                        window in symbols
+                                        window in symbols; the echo-ignore window plus the burst length
+                                        must stay below the burst interval
 0x0C    ``BURST``       RW     0x0410   bits 7 to 0 burst interval in units of 64 symbols; 11 to 8 burst
-                                        length in units of 4 symbols
+                                        length in units of 4 symbols; an interval of 0 counts as 256
+                                        units, and a length of 0 sends no burst; the interval must leave
+                                        room for the woken slave's answer delay (partinico-phy
+                                        specification, Start-up) and the answer before the sender's next
+                                        burst
 0x0D    ``TIMERS``      RW     0x444C   training timers in units of 256 symbols: solo 3:0, acquire 7:4,
                                         equalizer 11:8, NEXT 15:12; the solo time also sets the
                                         break-link hold on a return to idle
@@ -336,7 +342,8 @@ Where requests meet
   that symbol is lost. Later updates start from the written value. Which symbol
   boundary is used is free.
 * Snapshot restore during adaptation. Adaptation is held while the restore
-  runs, and the updates from those symbols are dropped. After the acknowledge
+  runs, and the updates from those symbols are dropped. While it runs,
+  decisions and errors are free until the acknowledge. After the acknowledge
   every coefficient equals the snapshot, and adaptation goes on from there.
   A save holds adaptation the same way, so a slot always holds one consistent
   set.
@@ -363,6 +370,7 @@ Where requests meet
 * Indirect access while an earlier snapshot operation on the same pair is
   still busy, whether software or the sequencer started it. The access is
   refused as above. Software polls ``SNAP_CTRL`` bit 0 first.
+* Indirect access while a correlation runs on the pair. It is refused as above.
 * ``LOCK`` write while the lock detector counts. The detector compares the
   larger of ``MSE_A`` and ``MSE_B`` with ``LOCK`` once per symbol, at the end of
   phase 3, using the value that ``LOCK`` holds before that edge. A write does not
