@@ -106,8 +106,9 @@ Findings
      - A slave woken by the master's burst listened silently while the master
        stayed idle, so the link never started.
      - high
-     - A woken slave answers with bursts after the sender's echo-ignore
-       window until it hears continuous training. The master starts its solo
+     - A woken slave answers each burst that it hears twice its own
+       echo-ignore window after energy detect stops hearing it, until it hears
+       continuous training. The master starts its solo
        phase on hearing one. No bursts in later states.
      - bench ``test=idle_wake`` (slave wakes first)
    * - SR-3

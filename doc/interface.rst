@@ -297,9 +297,8 @@ Address Name            Access Reset    Content
 0x0C    ``BURST``       RW     0x0410   bits 7 to 0 burst interval in units of 64 symbols; 11 to 8 burst
                                         length in units of 4 symbols; an interval of 0 counts as 256
                                         units, and a length of 0 sends no burst; the interval must leave
-                                        room for the woken slave's answer delay (partinico-phy
-                                        specification, Start-up) and the answer before the sender's next
-                                        burst
+                                        room for the woken slave's answer delay (specification,
+                                        Start-up) and the answer before the sender's next burst
 0x0D    ``TIMERS``      RW     0x444C   training timers in units of 256 symbols: solo 3:0, acquire 7:4,
                                         equalizer 11:8, NEXT 15:12; the solo time also sets the
                                         break-link hold on a return to idle
