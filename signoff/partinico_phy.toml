@@ -7,6 +7,12 @@ synth = "build/partinico_phy/1_synth.v"
 odb = "build/partinico_phy/6_final.odb"
 gds = "build/partinico_phy/6_final.gds"
 
+# The specification's retrain bound (Lock gate, Retrain bound): 3,072 symbols of 5 cycles from the
+# loop's enable to lock, on the slowest of the four retrain routes
+[[goal]]
+figure = "bench_retrain_lock_cycles"
+max = 15360
+
 # Written by flow/power_sources.py from the placed pads
 [power]
 sources.VDD = [["TopMetal2", 289.000, 596.995], ["TopMetal2", 289.000, 1528.995], ["TopMetal2", 1961.000, 596.995], ["TopMetal2", 1961.000, 1528.995]]
