@@ -606,13 +606,16 @@ Sizes follow from the placed cell area at RTL freeze, with ``ECHO_TAPS`` at 24:
   registers to the north, and the timing recovery to the south beside
   ``vcxo_steer_o``.
 * Each level is held to its own utilization as well as the flat one.
-* Spare cells for later changes are placed at the chip level in four groups:
-  in the central channel beside each partition's ``hist_capture`` pin, among
-  the timing recovery's cells and beside the register file. Each group holds
-  scan flops, NAND2, NOR2, MUX2, XOR2, inverters and buffers, with every input
-  tied low and the outputs open. The flops hang on the ``sysclk`` root, so the
-  clock tree reaches them, and they join no scan chain. The group sizes are in
-  the run record Spare cells for the late change.
+* Spare cells for later metal-only changes are placed at the chip level in
+  four groups: in the central channel beside each partition's
+  ``hist_capture`` pin (``hist_a``, ``hist_b``), among the timing recovery's
+  cells (``timing``) and beside the register file (``regfile``). A ``hist``
+  group holds three scan flops, five NAND2, four NOR2, two MUX2, two XOR2,
+  five inverters and six buffers. The ``timing`` group holds four of each
+  kind, and the ``regfile`` group ten flops and four of each gate. Every
+  input is tied low and every output left open. The flops hang on the
+  ``sysclk`` root, so the clock tree reaches them, and they join no scan
+  chain.
 
 Power grid
 ----------
@@ -632,67 +635,75 @@ polarity and one I/O supply pad of each.
 RTL freeze
 ----------
 
-The RTL is frozen at commit a592feb. A later change to ``rtl/`` needs a reason
-from a sign-off or flow report, a review finding or a failing test, and its
-commit names that reason. One such change followed: commit 5add0b4 replaced
-the unique case on the sequencer's one-hot state copy with a plain case,
-because the netlist simulations from random starts stopped on the unique-case
-assertion before the reset had acted. At freeze the partition is 1,312.32 by 695.52 um and
-the chip core 1,490.88 by 1,485.54 um in a die of 2,250 um square. Placed, the
-partition holds 59.7% with its RAMs and the chip 53.0% flat.
+The RTL was frozen at commit a592feb, and the sizes in the Floorplan section
+come from that freeze. A change to ``rtl/`` after it needs a reason from a
+sign-off or flow report, a review finding or a failing test, and its commit
+names that reason. A change reaches the layout in one of two ways, and each
+is signed off on its own:
 
-Late change
------------
+* a new layout of ``pair_dsp`` and the chip from the sources, or
+* a metal-only change of the chip on its spare cells (Floorplan), which keeps
+  every cell in place and changes only metal and via layers.
 
-After sign-off an interop fix adds two functions. The slave's phase detector
-skips symbols whose slicer error exceeds a threshold held in a new register,
-``SKIP``, and the history of each pair freezes when timing lock is lost. The
-logic sits at the chip level, so nothing inside ``pair_dsp`` changes. The
-frozen RTL stays as it is, and the change is a set of patches that the
-Makefile applies to a copy of the sources (``make eco-rtl``).
+The partition is 1,312.32 by 695.52 um and the chip core 1,490.88 by
+1,485.54 um in a die of 2,250 um square. At freeze the placed partition held
+59.7% with its RAMs and the chip 53.0% flat.
+
+Skip rule and history freeze
+----------------------------
+
+An impulse-noise burst spoils the slicer errors that the slave's phase
+detector feeds to the timing loop, and enough of them pull the sampling point
+off and break the lock. The phase detector therefore skips symbols whose
+slicer error exceeds a threshold held in ``SKIP``, while timing is locked. The
+history of each pair freezes when timing lock is lost, so that software can
+read the symbols around the loss. The logic sits at the chip level, and
+nothing inside ``pair_dsp`` takes part.
 
 Skipped symbols
 ~~~~~~~~~~~~~~~
 
 The compare uses the error of the pair that the timing loop follows, chosen
-by ``TIMING`` bit 6. With ``T`` the threshold in ``SKIP`` bits 11 to 0 and
-``|e12|`` the magnitude of the saturated error (2048 for -2048), the phase
-error of symbol ``n`` is skipped when either error that it is formed from is
-over the threshold:
+by ``TIMING`` bit 6. With ``T`` the threshold in ``SKIP`` bits 11 to 0,
+``|e12|`` the magnitude of the saturated error (2048 for -2048) and
+``locked`` the lock detector's output (``STATUS`` bit 5), the phase error of
+symbol ``n`` is skipped while timing is locked and either error that it is
+formed from is over the threshold:
 
 .. code-block:: text
 
-   skip[n] = |e12[n]| > T  or  |e12[n-1]| > T
+   skip[n] = locked and (|e12[n]| > T  or  |e12[n-1]| > T)
    s[m]    = sum over the 16 symbols of the block of (skip[n] ? 0 : p[n])
 
 An impulse on symbol ``n`` spoils both ``d[n]``, which ``p[n]`` uses, and
-``e12[n]``, which ``p[n + 1]`` uses, so both are dropped.
+``e12[n]``, which ``p[n + 1]`` uses, so both are dropped. The ``locked`` term
+is the lock gate (Lock gate).
 
 * A skipped symbol adds 0 to the block sum, exactly like a symbol without a
   valid decision. The block count still advances, so a block stays 16 symbol
-  periods long and ``u`` is updated on the same schedule as before. A block
-  with ``k`` skipped symbols sums ``16 - k`` phase errors.
-* The integrator, the proportional term, the rail hold and the PDM are
-  unchanged. The lock detector is unchanged as well and still judges
-  ``MSE_A`` and ``MSE_B``.
+  periods long and ``u`` is updated on the same schedule whatever is skipped.
+  A block with ``k`` skipped symbols sums ``16 - k`` phase errors.
+* The integrator, the proportional term, the rail hold and the PDM take no
+  part in the rule. The lock detector judges ``MSE_A`` and ``MSE_B`` and
+  ignores it.
 * The error of symbol ``n`` is compared once, in the cycle in which the block
   sum loads (end of phase 4), against the threshold held in that cycle. The
   result is kept for the next symbol's phase error and moves on only with a
   valid decision, as the error register does.
 
 The reset value of ``T`` is 0x800. No saturated error has a magnitude above
-2048, so at reset no symbol is skipped and the loop behaves exactly as before
-the change. We keep it off at reset because the pull-in from a sampling point
-on the pre-cursor edge sees a mean-square error of about 1,000 (an error of
-about 250 units), so a threshold that catches impulses would then drop the
-symbols that carry most of the phase information. Software writes ``T`` once
-the loop has locked. We use a quarter of the level spacing (``L >> 2``, 128 at
-the reset ``L``). From release 1.2 it may also stay in place through a
-retrain (Lock gate). A trained link's error has an rms of about 45 units (a
-mean-square error of 31), so that threshold drops about 1% of the phase errors
-of clean symbols. In the testbench ``L >> 2`` and ``L >> 1`` both hold the
-lock through bursts that break it at the reset value (Late change bench
-record).
+2048, so at reset no symbol is skipped and the loop takes every phase error.
+We keep it off at reset because the pull-in from a sampling point on the
+pre-cursor edge sees a mean-square error of about 1,000 (an error of about
+250 units), and the lock can rise before the errors have fallen (Lock gate),
+so a threshold that catches impulses would then drop the symbols that carry
+most of the phase information. Software can write ``T`` at any time, and it
+may stay in place through a retrain outside manual mode (Lock gate). We use a
+quarter of the level spacing (``L >> 2``, 128 at the reset ``L``). A trained
+link's error has an rms of about 45 units (a mean-square error of 31), so
+that threshold drops about 1% of the phase errors of clean symbols. In the
+testbench ``L >> 2`` and ``L >> 1`` both hold the lock through bursts that
+break it at the reset value (Late change bench record).
 
 Loss of lock and the history freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -728,43 +739,42 @@ word stored at RAM row ``A``. The 256 words are those of the frozen history,
 rotated by the stopped write pointer, and address 255 is no longer the last
 word before the loss of lock.
 
-Placement and timing
-~~~~~~~~~~~~~~~~~~~~
+Logic and timing
+~~~~~~~~~~~~~~~~
 
-==================== ====================== =====================================================
-Group                Instance               Logic
-==================== ====================== =====================================================
-pair A capture pin   ``u_hist_freeze_a``    freeze flag and capture gate (one flop)
-pair B capture pin   ``u_hist_freeze_b``    freeze flag and capture gate (one flop)
-timing recovery      ``u_timing_recovery``  error magnitude and compare, kept flag, loss-of-lock
-                                            pulse (two flops)
-register file        ``u_regfile``          ``SKIP`` (12 threshold flops, one address select, two
-                                            resume pulses), read-back, start-of-training term
-==================== ====================== =====================================================
+The skip rule, the history freeze, the skip flag and the lock gate take these
+parts of the chip level:
 
-* The compare adds no register to the timing loop. It reads the stage 5
-  error register and gates the block sum's input at stage 6, beside the
-  phase error's scale and subtract, which feed the same adder. The loop stays
-  at 12 of its 16 cycles (Pipeline and loop latency).
-* The DFE loop lies inside ``pair_dsp`` and does not change.
+====================== =====================================================
+Instance               Logic
+====================== =====================================================
+``u_hist_freeze_a``    freeze flag and capture gate of pair A (one flop)
+``u_hist_freeze_b``    freeze flag and capture gate of pair B (one flop)
+``u_timing_recovery``  error magnitude and compare, kept result, lock gate,
+                       drop term, loss-of-lock pulse (two flops)
+``u_regfile``          ``SKIP`` (12 threshold flops, one address select, two
+                       resume pulses), skip flag (one flop), read-back,
+                       start-of-training term
+====================== =====================================================
+
+* The compare and the lock gate add no register to the timing loop. They
+  read the stage 5 error register and the lock register and gate the block
+  sum's input at stage 6, beside the phase error's scale and subtract, which
+  feed the same adder. The loop stays at 12 of its 16 cycles (Pipeline and
+  loop latency).
+* The DFE loop lies inside ``pair_dsp`` and takes no part.
 * The loss-of-lock pulse and the resume pulses leave their flops at once, so
-  each long wire to the capture gates has a full cycle. The threshold is a
-  held setting.
+  each wire to the capture gates has a full cycle. The threshold is a held
+  setting.
 * The capture gate adds one gate between the sequencer's decode and the
   partition's ``hist_capture`` input register.
 
-Skip flag (metal-only change)
------------------------------
+Skip flag
+---------
 
 Software that sets ``SKIP`` needs to know whether the phase detector has
-dropped anything since it last looked, without polling every symbol. A second
-change, made after the base masks, adds a sticky flag in ``STATUS`` bit 13. It
-is built from the spare cells of the late change's database and changes only
-metal and via layers. Like the late change, its RTL, model and testbench
-changes are patches in ``eco/``, applied on top of the late change's patches.
-
-Function
-~~~~~~~~
+dropped anything since it last looked, without polling every symbol.
+``STATUS`` bit 13 is a sticky flag that the skip rule sets.
 
 A phase error is dropped by the skip rule when the block sum loads with the
 loop enabled, a valid decision and ``skip[n]`` true (Skipped symbols). The
@@ -803,98 +813,64 @@ idle, solo, wake                                    never
 * The pin reset and the datapath reset clear the flag while they are
   asserted, and it reads 0 after either until a drop sets it. After the pin
   reset ``SKIP`` is back at 0x800, so no drop comes before software writes a
-  threshold. After a datapath reset the loop is off until training reaches
-  acquire, except in manual mode with ``ADAPT`` bit 5, where in release 1.1
-  a drop can come as soon as the reset ends. From release 1.2 no drop comes
-  before the lock rises, at least 256 symbols after the reset.
+  threshold. After a datapath reset no drop comes before the lock rises, at
+  least 256 symbols after the reset, in manual mode with ``ADAPT`` bit 5 as
+  well.
 * Loss of lock, the history freeze, the partition restart on a return to idle
   and a retrain leave the flag alone. Only a drop sets it and only a write or
   a reset clears it.
 * ``SKIP`` keeps its threshold through the datapath reset and every retrain.
-  In release 1.1 a threshold left below the pull-in error drops most phase
-  errors of the next acquire and sets the flag there, so software on 1.1
-  writes 0x800 to ``SKIP`` before it starts training, pulses the datapath
-  reset or sets ``CTRL`` bit 2, and writes the threshold again once
-  ``STATUS`` bit 5 reads 1. From release 1.2 the lock gate makes that rule
-  unnecessary (Lock gate).
-* The kept compare result is cleared by the datapath and pin resets only. In
-  release 1.1 the first phase error after a return to idle uses the result
-  kept from before it, and a drop there sets the flag. From release 1.2 the
-  restart of that return clears the lock, so that phase error is not dropped
+  The lock gate keeps the next pull-in free of drops until the lock rises
   (Lock gate).
+* The kept compare result is cleared by the datapath and pin resets only. The
+  partition restart of a return to idle clears the lock, so the first phase
+  error of the next acquire is not dropped, whatever result was kept from
+  before the restart.
 * A retrain is any of a start of training (``CTRL`` bit 1), a retrain from
   snapshot 0 on loss of lock (``CTRL`` bit 2) and a return to idle. The
-  valid flag is the followed pair's ``dec_valid``; both pairs strobe it in
+  valid flag is the followed pair's ``dec_valid``. Both pairs strobe it in
   the same cycle.
 * A symbol without a valid decision, a block sum while the loop is disabled
   (a master, idle or manual mode without ``ADAPT`` bit 5), every symbol at
-  the reset value of ``SKIP`` and, from release 1.2, every symbol while the
-  lock is clear never set it, because no phase error is dropped there.
+  the reset value of ``SKIP`` and every symbol while the lock is clear never
+  set it, because no phase error is dropped there.
 
-Placement
-~~~~~~~~~
+The timing recovery forms the drop term from the same gated rule as the block
+sum's input, and the flag is one flop of the register file. The flop takes
+the datapath reset, which the pin reset also asserts (Resets).
 
-The flag is one flop of the register file's spare group, and every gate is a
-spare cell, so the placement, the cells and the base layers stay as they are.
-The drop term is formed in the register file's group from the timing
-recovery's signals (the stage 5 error compare, the kept compare flag, the
-valid flag, the phase-4 decode and the loop enable), which reach it through
-the timing recovery group's spare buffers. The clearing write is decoded from
-the command registers, and the read-back joins bit 13 of the read word beside
-its register. The flop takes the datapath reset, which the pin reset also
-asserts (Resets). The stage fails, naming the kind and group, when a needed
-spare is not left within reach.
+Lock gate
+---------
 
-The touched nets lose their wires and are routed again on Metal3 and Metal4
-only. A diode would be a base-layer cell, and with those two layers no
-stretch of a new wire stays joined to a gate alone through its own etch step
-for long enough to break the antenna rule (run record Skip flag on the late
-change's layout). Metal fill is drawn again with the GDS.
-
-Lock gate (metal-only change of release 1.2)
---------------------------------------------
-
-In release 1.1 ``SKIP`` keeps its threshold through every retrain, and only
-the pin reset restores 0x800. The next acquire pulls in with errors of about
-250 rms, so a threshold of 128 left from the lost link drops most of its phase
-errors, and a driver that misses the software rule of the Skip flag section
-once leaves a slave that cannot retrain. A third change, made after the base
-masks like the skip flag and from the skip flag's database, gates the skip
-rule by timing lock. Its RTL, model and testbench changes are patches in
-``eco/lock_gate/``, applied on top of the skip flag's.
+``SKIP`` keeps its threshold through every retrain, and only the pin reset
+restores 0x800. The next acquire pulls in with errors of about 250 rms, so a
+threshold of 128 left from the lost link would drop most of its phase errors
+and leave a slave that cannot retrain. The skip rule therefore drops phase
+errors only while timing is locked.
 
 Function
 ~~~~~~~~
 
-A phase error is dropped only while timing is locked:
-
-.. code-block:: text
-
-   skip[n]   = locked and (|e12[n]| > T  or  |e12[n-1]| > T)
-   drop      = (sym_phase == 4) and loop_enable and valid and skip[n]
-
-Here ``locked`` is the lock detector's output register, which ``STATUS``
-bit 5 reads. The detector updates it at the end of phase 3, and the block sum
-and the flag use its new value at the end of phase 4 of the same symbol
-period. The block sum's input and the flag's drop term take the same gated
-rule, so the flag sets exactly when the block sum leaves a phase error out.
-Everything else in Skipped symbols and in the Skip flag section holds as
-written there, with this ``skip[n]``.
+The ``locked`` term of the skip rule (Skipped symbols) is the lock detector's
+output register, which ``STATUS`` bit 5 reads. The detector updates it at the
+end of phase 3, and the block sum and the flag use its new value at the end of
+phase 4 of the same symbol period. The block sum's input and the flag's drop
+term take the same gated rule, so the flag sets exactly when the block sum
+leaves a phase error out.
 
 * The compare and its kept result run whatever the lock. The kept result
   moves on with each valid decision and is cleared by the datapath and pin
-  resets only, as before.
+  resets only.
 * When the lock rises, the phase error of that symbol period is judged
   against ``T``, and a kept result from a symbol compared while unlocked
   counts. When the lock falls, the phase error of that symbol period and
   every later one is kept until the lock rises again.
 * The flag sets only on the drops of this rule, so a retrain whose symbols
   stay within ``T`` once locked never sets it, whatever ``SKIP`` holds.
-* A master never runs the loop outside manual mode, so the gate changes
-  nothing there. In manual mode the gate follows the master's or slave's own
-  lock, as the loop does.
-* A ``SKIP`` write during acquire takes effect at the common write edge, as
-  before, and drops nothing until the lock is set.
+* A master runs the loop only in manual mode. There the gate follows the
+  master's or slave's own lock, as the loop does.
+* A ``SKIP`` write during acquire takes effect at the common write edge and
+  drops nothing until the lock is set.
 
 Retrains
 ~~~~~~~~
@@ -914,30 +890,29 @@ Each retrain route of a slave starts its pull-in with the lock clear:
 The gate holds only up to the lock's rise. The detector sets the lock once
 the mean-square errors have stayed below ``LOCK`` for 256 symbols, and at the
 reset ``LOCK`` (1,024) that can happen while the errors are still near 250
-rms, about 4 ns into the pre-cursor edge. From then on ``T`` applies as in
-release 1.1 and slows the rest of the pull-in. If the errors stay at or above
-``LOCK`` for 256 symbols, the lock falls and the gate closes again.
+rms, about 4 ns into the pre-cursor edge. From then on ``T`` applies and slows
+the rest of the pull-in. If the errors stay at or above ``LOCK`` for 256
+symbols, the lock falls and the gate closes again.
 
 Manual mode has no restart of its own, and the detector keeps updating there.
 A retrain in manual mode (new coefficients, or ``ADAPT`` bit 5 set after the
-phase has moved) while the lock is still set is not gated, so software that
-retrains in manual mode keeps the software rule of release 1.1 there. Leaving
-manual mode for idle restarts the partitions and clears the lock.
+phase has moved) while the lock is still set is not gated. Software that
+retrains in manual mode must therefore write 0x800 to ``SKIP`` before the
+retrain and write the threshold again only once the loop has settled. The
+lock stays set through such a retrain, so ``STATUS`` bit 5 does not mark that
+point. Leaving manual mode for idle restarts the partitions and clears the
+lock.
 
 A burst that takes the lock away is dropped, symbol by symbol over the
 threshold, until the detector clears the lock after 256 symbols at or above
 ``LOCK``. From that symbol period on, the rest of the burst reaches the loop
-as at the reset ``SKIP``. Release 1.1 with ``T`` left in place kept dropping
-that tail. In the link state the sequencer then leaves the link (to idle, or
-to equalizer training with ``CTRL`` bit 2), so the tail meets a loop that is
-pulling in again. A datapath reset during a burst clears the lock, the kept
-result and the flag at once.
+as at the reset ``SKIP``. In the link state the sequencer then leaves the
+link (to idle, or to equalizer training with ``CTRL`` bit 2), so the tail
+meets a loop that is pulling in again. A datapath reset during a burst clears
+the lock, the kept result and the flag at once.
 
-The software rule of the Skip flag section stays correct on release 1.2 and
-costs nothing. ``ID`` reads the same design code on both releases, so a driver
-that cannot tell them apart keeps the rule. On release 1.2 outside manual mode
-``SKIP`` may stay at its threshold through every retrain, and a write of 0x800
-still turns the rule off.
+Outside manual mode ``SKIP`` may stay at its threshold through every retrain,
+and a write of 0x800 turns the rule off.
 
 Retrain bound
 ~~~~~~~~~~~~~
@@ -959,22 +934,6 @@ datapath reset in manual mode             release of the reset, with ``ADAPT`` b
 retrain from snapshot 0 (``CTRL`` bit 2)  the fall of the lock
 ========================================= ==============================================
 
-With the gate the same bound holds with ``SKIP`` left at any threshold, since
-no phase error is dropped before the lock rises. The bench's retrain run holds
-each route to it and prints the slowest as ``FIGURE retrain_lock_cycles``.
-
-Placement
-~~~~~~~~~
-
-The change uses only spare cells and changes only metal and via layers. The
-late change formed the rule's last terms once for each bit of the block sum,
-and each of those copies ends in a select on the kept result and one on
-``SKIP`` bit 11, either of which held low makes the copy read "no skip". The
-gate holds both selects low while unlocked: two AND terms on the lock
-register, each feeding the existing buffers of its select, whose other loads
-stay on the ungated nets. The timing recovery's spare group holds no NAND2 or
-NOR2 after the skip flag, so the gate is formed in the register file's group
-beside the lock register, and spare buffers there drive the long wires back.
-The stage fails, naming the kind and group, when a needed spare is not left.
-The touched nets are routed again on Metal3 and Metal4 only, as for the skip
-flag.
+The same bound holds with ``SKIP`` left at any threshold, since no phase error
+is dropped before the lock rises. The bench's retrain run holds each route to
+it and prints the slowest as ``FIGURE retrain_lock_cycles``.
