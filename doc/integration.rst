@@ -294,8 +294,11 @@ Scan runs with ``test_mode_i`` high. With ``scan_en_i`` high the ten chains
 shift once per rise of ``sysclk_i`` at 25 MHz, and with ``scan_en_i`` low a
 ``sysclk_i`` rise captures. A chain takes one cycle per flop, since its lockup
 latches pass their bit within the cycle, so a full load takes as many cycles
-as the longest chain has flops. The chains of the build are these (from each
-level's ``scan_chains.json``):
+as the longest chain has flops. Every functional flop of both levels is in a
+chain, and only the spare flops stay out. Each partition carries four chains
+and the chip two. Chip chain 0 runs from ``adc_a_i[4]`` to ``mii_rxd_o[2]``
+and chip chain 1 from ``adc_b_i[4]`` to ``mii_rxd_o[3]``. The chains of the
+build are these (from each level's ``scan_chains.json``):
 
 .. begin scan-chains: written from the builds' chain files by scripts/scan_table.py (make integration-tables)
 
@@ -381,52 +384,32 @@ pin, in the same form as the board timing above.
 .. end scan-outputs
 
 The project ships no test patterns. ``make check-scan`` shifts 0011 through all
-ten chains of the final netlists.
+ten chains of the final netlists and fails when a functional flop of either
+level is in no chain.
 
-Late change
------------
+Skip threshold and skip flag
+----------------------------
 
-The late change adds one SPI register, ``SKIP`` at address 0x19. Bits 11 to 0
-hold the slave phase detector's threshold on the slicer error, reset 0x800, at
-which no symbol is skipped, so the loop behaves as before until software
-writes a threshold (0x80 suits the testbench's channel). Bits 12 and 13 read 1
-while the history of pair A or B is frozen after a loss of lock, and a write of
-1 resumes its capture. The specification (Late change) and the interface note
-give the full behavior. The ECO keeps the pads, the outline and the pad list
-above.
-
-Skip flag
----------
-
-The metal-only change adds ``STATUS`` bit 13, set when the phase detector's
-skip rule drops a phase error and cleared by a write of 1 or by either reset.
-It changes only metal and via layers: every cell of the late change's layout,
-fill included, keeps its place and kind, and the flag's flop and gates are
-spare cells (specification, Skip flag). The pads and the pad list stay as
-above.
+``SKIP`` at address 0x19 holds the slave phase detector's threshold on the
+slicer error in bits 11 to 0. At the reset value 0x800 no symbol is skipped,
+so the loop takes every phase error until software writes a threshold (0x80
+suits the testbench's channel). The rule drops phase errors only while timing
+is locked, so outside manual mode the threshold may stay in place through a
+retrain. Bits 12 and 13 read 1 while the history of pair A or B is frozen
+after a loss of lock, and a write of 1 resumes its capture. ``STATUS`` bit 13
+is set when the skip rule drops a phase error and cleared by a write of 1 or
+by either reset. The specification (Skip rule and history freeze, Skip flag,
+Lock gate) and the interface note give the full behavior.
 
 Spare cells
 -----------
 
-The chip carries four groups of spare cells, placed with the chip (run record
-Spare cells for the late change): one beside each partition's capture pin
-(``hist_a``, ``hist_b``), one in the timing recovery (``timing``) and one
-beside the register file (``regfile``). A spare counts as left while all its
-inputs are still on its group's tie cells. The table gives what each change
-left in each group.
-
-The skip flag took the register file group's last MUX2 and all but one NAND2
-and NOR2, and its read-back crosses 260 um from that group to the read word
-register, because no group lies near the SPI read path. The lock gate took
-that last NAND2 and NOR2, two INV and two BUF of the same group, beside the
-lock register, because the timing recovery's group holds only XOR2 and BUF,
-and its gated threshold select crosses about 700 um back to the timing
-recovery (run record Lock gate on the skip flag's layout). After it the
-register file group holds no NAND2, NOR2 or MUX2 and one BUF. For the next
-revision we plan four more MUX2, NAND2 and NOR2 and four BUF in the register
-file group, four NAND2 and NOR2 and two MUX2 in the timing recovery's group,
-and a small group (two of each gate kind and two buffers) beside the read
-word register.
+The chip carries four groups of spare cells for later metal-only changes,
+placed with the chip: one beside each partition's capture pin (``hist_a``,
+``hist_b``), one in the timing recovery (``timing``) and one beside the
+register file (``regfile``). A spare counts as left while all its inputs are
+still on its group's tie cells. The table gives what each group holds in the
+chip's database.
 
 .. begin spares: written from the levels' databases by scripts/spare_table.py (make integration-tables)
 
@@ -594,23 +577,18 @@ Hand-off views
 
 ``make handoff`` writes the views of every level, each from its own database
 as built, into a folder of its own under ``build/handoff/``. The views never
-rebuild a level, so the level's own build (``make gds pair_dsp-abstract`` for
-the partition and the chip, and ``make eco``, ``make skip-flag`` or
-``make lock-gate`` for a change) must run first. ``make handoff-eco``,
-``make handoff-skip-flag`` and ``make handoff-lock-gate`` write one change's
+rebuild a level, so ``make gds pair_dsp-abstract`` must run first.
+``make handoff-pair_dsp`` and ``make handoff-partinico_phy`` write one level's
 views alone. With unchanged inputs a second run does nothing. Each level's
 target ends by checking that every view exists, is not empty and opens as its
 format does.
 
-================== ========================================== =================================
-Level              Folder                                     Database
-================== ========================================== =================================
-``pair_dsp``       ``build/handoff/pair_dsp/``                ``build/pair_dsp``
-chip (release 1.0) ``build/handoff/partinico_phy/``           ``build/partinico_phy``
-late change (1.0)  ``build/handoff/partinico_phy_eco/``       ``build/partinico_phy_eco``
-skip flag (1.1)    ``build/handoff/partinico_phy_skip_flag/`` ``build/partinico_phy_skip_flag``
-lock gate (1.2)    ``build/handoff/partinico_phy_lock_gate/`` ``build/partinico_phy_lock_gate``
-================== ========================================== =================================
+============ ================================= ========================
+Level        Folder                            Database
+============ ================================= ========================
+``pair_dsp`` ``build/handoff/pair_dsp/``       ``build/pair_dsp``
+chip         ``build/handoff/partinico_phy/``  ``build/partinico_phy``
+============ ================================= ========================
 
 Each folder holds the same views, named by the level's top cell
 (``pair_dsp`` or ``partinico_phy``):
@@ -653,9 +631,6 @@ built by the same steps and not read back.
 What stays open
 ---------------
 
-* The late change's layout and its sign-off verdict are recorded in the run
-  record Sign-off at closure; its views come from ``make handoff`` with the
-  others.
 * In the chip's timing models, the three forwarded clock outputs carry arcs
   from themselves instead of from ``sysclk_i``, because their clocks are
   defined on those pins. The models therefore hold no delay from ``sysclk_i``
