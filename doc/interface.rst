@@ -320,16 +320,15 @@ Address Name            Access Reset    Content
                                         pair A frozen, bit 13 of pair B (write 1 resumes capture)
 ======= =============== ====== ======== ==========================================================
 
-Address 0x18 stays reserved. ``SKIP`` and the history freeze belong to the late
-change (partinico-phy specification, Late change). At the reset value of
-``SKIP`` no symbol is skipped.
+Address 0x18 stays reserved. ``SKIP`` and the history freeze are described in
+the specification (partinico-phy specification, Skip rule and history
+freeze). At the reset value of ``SKIP`` no symbol is skipped.
 
-``STATUS`` bit 13 belongs to the metal-only change (partinico-phy
-specification, Skip flag). It is set in the cycle in which the timing loop's
-skip rule drops a phase error and holds until software writes 1 to it. The
-pin reset and the datapath reset clear it. It never sets at the reset value
-of ``SKIP``, and from release 1.2 never while ``STATUS`` bit 5 reads 0 (partinico-phy
-specification, Lock gate).
+``STATUS`` bit 13 is the skip flag (partinico-phy specification, Skip flag).
+It is set in the cycle in which the timing loop's skip rule drops a phase
+error and holds until software writes 1 to it. The pin reset and the datapath
+reset clear it. It never sets at the reset value of ``SKIP``, and never while
+``STATUS`` bit 5 reads 0 (partinico-phy specification, Lock gate).
 
 The sequencer states are 0 idle, 1 solo, 2 acquire, 3 equalizer training,
 4 echo training, 5 NEXT training, 6 link, 7 manual and 8 wake.
