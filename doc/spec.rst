@@ -677,7 +677,7 @@ formed from is over the threshold:
 
 An impulse on symbol ``n`` spoils both ``d[n]``, which ``p[n]`` uses, and
 ``e12[n]``, which ``p[n + 1]`` uses, so both are dropped. The ``locked`` term
-is the lock gate (Lock gate).
+forms the lock gate (Lock gate).
 
 * A skipped symbol adds 0 to the block sum, exactly like a symbol without a
   valid decision. The block count still advances, so a block stays 16 symbol
@@ -708,7 +708,7 @@ break it at the reset value (Late change bench record).
 Loss of lock and the history freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Loss of lock is the fall of the existing ``locked`` output when the lock
+Loss of lock is the fall of the lock detector's ``locked`` output when the
 detector clears it after 256 symbols at or above ``LOCK``. A clear by the
 partition restart or the datapath reset is not a loss of lock, since training
 starts over there.
