@@ -42,8 +42,8 @@ stages = []
 for item in sys.argv[2:]:
     label, path = item.split("=", 1)
     stages.append((label, free_spares(path)))
-if len(stages) < 2:
-    sys.exit("spare_table: give the doc and at least two LABEL=ODB pairs")
+if not stages:
+    sys.exit("spare_table: give the doc and at least one LABEL=ODB pair")
 
 groups = sorted({group for _, counts in stages for group in counts})
 lines = [".. list-table::", "   :header-rows: 1", "", "   * - Group", "     - Left after"]
