@@ -280,16 +280,12 @@ LC-3 with SF-6 and LC-4, and the rows name them.
        pulse). Only the pin reset restores 0x800, so acquire pulls in with
        errors of about 250 rms and drops most phase errors.
      - high
-     - Release 1.1: software rule in the specification (Skip flag): write
-       0x800 to ``SKIP`` before any retrain or datapath reset and write the
-       threshold again once ``STATUS`` bit 5 reads 1. Release 1.2: the lock
-       gate, a metal-only change from spare cells, drops phase errors only
-       while timing is locked (specification, Lock gate), outside manual
-       mode (LG-1).
-     - bench ``test=retrain`` (release 1.2 bench): with ``SKIP`` left at
-       0x080, every route locks again within 2,682 cycles on release 1.2,
-       and fails on release 1.1 (the flag sets before the lock, and three
-       routes do not lock within 30,720 cycles)
+     - The lock gate drops phase errors only while timing is locked
+       (specification, Lock gate), outside manual mode (LG-1).
+     - bench ``test=retrain``: with ``SKIP`` left at 0x080, every route
+       locks again within the specification's retrain bound; without the
+       gate the flag sets before the lock, and three routes do not lock
+       within 30,720 cycles
    * - LC-2
      - A write of 1 to ``SKIP`` bit 12 reaches the freeze flop in the cycle of
        the loss-of-lock pulse. The resume wins, so that loss does not freeze
@@ -298,8 +294,7 @@ LC-3 with SF-6 and LC-4, and the rows name them.
      - None in 1.0. The interface note states that the resume wins
        (Where requests meet). The pulse is one cycle long, so software that
        resumes while the link is unstable can miss one freeze.
-     - bench ``test=lock_resets`` (release 1.2 bench, passes on the 1.1
-       silicon too): the lock is cleared at a known edge by a ``LOCK`` write,
+     - bench ``test=lock_resets``: the lock is cleared at a known edge by a ``LOCK`` write,
        and a pair A resume that reaches ``SKIP`` at that edge or up to two
        after it leaves pair A capturing, one or two before it leaves it
        frozen, while pair B freezes every time. The pins cannot show that the
@@ -313,7 +308,7 @@ LC-3 with SF-6 and LC-4, and the rows name them.
        that ``SKIP`` held before E and that ``SKIP`` writes follow the common
        write timing. Which value a compare within one edge of the load uses
        is free.
-     - bench ``test=lock_resets`` (release 1.2 bench): a write from 0x800 to
+     - bench ``test=lock_resets``: a write from 0x800 to
        0x080 that reaches ``SKIP`` one edge before a compare sets the flag,
        and one at the compare's edge does not; the reverse write gives the
        opposite, and a write one edge before the kept result's compare
@@ -326,7 +321,7 @@ LC-3 with SF-6 and LC-4, and the rows name them.
        reset and the partition restart clear the write pointer and end a
        freeze, and the RAM keeps its words, so a read after either returns
        the frozen history rotated by the stopped pointer.
-     - bench ``test=lock_resets`` (release 1.2 bench): each frozen word for
+     - bench ``test=lock_resets``: each frozen word for
        address ``a`` reads back at address ``P + a`` after a datapath reset
        (``P`` = 173 in the run), and the freeze bits read 0
    * - LC-5
@@ -344,7 +339,7 @@ LC-3 with SF-6 and LC-4, and the rows name them.
        nearest chip-level point to the history RAMs inside the partitions.
        The compare reads the timing recovery's own error register, so the
        loop keeps its 12 cycles.
-     - loop-latency check on the late change's netlist
+     - loop-latency check on the chip's netlist
    * - LC-7, SF-3, SF-8
      - "Registers are cleared by the pin reset only" and "hardware writes only
        ``STATUS`` fields" are false for ``STATUS`` bit 13 and ``SKIP`` bits
@@ -474,13 +469,10 @@ patches now carry, and what covers it.
        edges. "The cycle of the compare, the end of phase 4" mixed a cycle
        with an edge.
      - medium
-     - Specification (Lock gate, Function and Placement): ``locked`` is the
-       detector's output register, the block sum and the flag take the same
-       gated rule, and the text names the edges. The layout stage gates every
-       copy of the rule's last terms, the flag's included, and checks each
-       copy's function before it edits.
-     - layout stage's copy check; sign-off equivalence of the lock gate's
-       netlist
+     - Specification (Lock gate): ``locked`` is the detector's output
+       register, the block sum and the flag take the same gated rule, and the
+       text names the edges.
+     - sign-off equivalence of the chip's netlist; bench ``test=retrain``
    * - LG-7
      - At the reset ``LOCK`` the lock can rise while the errors are still
        near 250 rms, and ``T`` then applies to the rest of the pull-in.
