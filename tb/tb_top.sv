@@ -1353,6 +1353,100 @@ module tb_top;
           fail($sformatf("coefficient %0d of pair %0d reads %0d after the write of %0d", index, pair, value,
                          coefficient_pattern(pair, index)));
       end
+
+    coef_read_at_correlation();
+  endtask
+
+  // SOLO START AT THE DAC
+  // Start of the symbol period that launched the first symbol of the current nonzero run on
+  // pair A. A converter clock rise shows the symbol launched in the period that it ends.
+  real dac_period_start = 0.0;
+  real dac_run_start = 0.0;
+  int  dac_run_symbols = 0;
+
+  always @(posedge conv_clk) begin
+    if (symbol_value(dac_a) == 0)
+      dac_run_symbols = 0;
+    else begin
+      if (dac_run_symbols == 0)
+        dac_run_start = dac_period_start;
+      dac_run_symbols = dac_run_symbols + 1;
+    end
+    dac_period_start = $realtime;
+  end
+
+  // COEFFICIENT READ AGAINST THE CORRELATION START
+  // Pin reset with both straps high and the partner's signal on the line, so the die enters
+  // solo at once and requests the correlation after the two-unit capture step. P is the edge
+  // that starts the period of the first solo symbol at the DAC. A COEF_DATA read of FFE tap 0
+  // of pair A (256, and solo leaves it alone) is fetched at P + offset for each offset of the
+  // sweep, which spans the correlation start. The read must return the tap or be refused, and
+  // the ID reads of the next 20 us must return the design code.
+  localparam int CORR_FIRST_FETCH = 2525;
+  localparam int CORR_LAST_FETCH = 2575;
+
+  task automatic coef_read_at_correlation();
+    string outcome;
+    int    taps;
+    int    refusals;
+    real   period;
+    real   start;
+    int    status;
+    logic [15:0] word;
+
+    if (clock.vcxo_on || clock.offset_ppm != 0.0) begin
+      fail("coefficient read against the correlation start needs a fixed sysclk period");
+      return;
+    end
+    watchdog_us = $realtime / 1000.0 + 60.0 * real'(CORR_LAST_FETCH - CORR_FIRST_FETCH + 1) + 100.0;
+    period = clock.period_ns;
+    strap_master = 1'b1;
+    strap_train = 1'b1;
+    set_channel(0.0);
+    partner_link(1'b1);
+    outcome = "";
+    taps = 0;
+    refusals = 0;
+
+    for (int offset = CORR_FIRST_FETCH; offset <= CORR_LAST_FETCH; offset++) begin
+      pin_reset();
+      while (dac_run_symbols < 64)
+        @(posedge conv_clk);
+      start = dac_run_start + period * real'(offset - 4) + 2.0 - spi_edge_ns(8);
+      if ($realtime > start) begin
+        fail($sformatf("COEF_DATA read planned at P + %0d started late", offset));
+        continue;
+      end
+      #(start - $realtime);
+      spi.read(REG_COEF_DATA, word);
+      reg_read(REG_STATUS, status);
+      if (word == 16'h0100 && (status & STATUS_REFUSED) == 0) begin
+        taps = taps + 1;
+        outcome = {outcome, "t"};
+      end else if (word == 16'h0000 && (status & STATUS_REFUSED) != 0) begin
+        refusals = refusals + 1;
+        outcome = {outcome, "r"};
+      end else begin
+        outcome = {outcome, "x"};
+        fail($sformatf("COEF_DATA read fetched at P + %0d returned %h with STATUS bit 10 at %0d, expected 0100, or 0000 refused",
+                       offset, word, (status & STATUS_REFUSED) != 0));
+      end
+
+      start = $realtime;
+      while ($realtime < start + 20000.0) begin
+        spi.read(REG_ID, word);
+        if (word != 16'h5031)
+          fail($sformatf("ID read ending %0.0f ns after the STATUS read that followed the COEF_DATA read fetched at P + %0d returned %h",
+                         $realtime - start, offset, word));
+      end
+    end
+
+    note($sformatf("COEF_DATA fetched at P + %0d to P + %0d against the correlation start: %s (t tap, r refused, x wrong)",
+                   CORR_FIRST_FETCH, CORR_LAST_FETCH, outcome));
+    if (taps == 0 || refusals == 0)
+      fail($sformatf("COEF_DATA sweep around the correlation start gave %0d taps and %0d refusals, so it missed the start",
+                     taps, refusals));
+    strap_train = 1'b0;
   endtask
 
   // A distinct value for each coefficient, as the pair reads it back (FFE taps sign-extended
