@@ -363,6 +363,15 @@ Where requests meet
 * Indirect access while an earlier snapshot operation on the same pair is
   still busy, whether software or the sequencer started it. The access is
   refused as above. Software polls ``SNAP_CTRL`` bit 0 first.
+* Indirect access against the start of a correlation. The sequencer raises
+  the correlation request only in a cycle in which no SPI command is decoded
+  and neither access engine is busy, and the capture step lasts until then.
+  From the edge that raises the request until both acknowledges have fallen,
+  every indirect access to either pair is refused as above, and ``STATUS``
+  bits 11 and 12 and ``SNAP_CTRL`` bit 0 read busy. So an access is either
+  accepted and complete before the correlation starts, or refused. An
+  accepted access never waits behind a correlation, and every read returns its
+  own register.
 * ``LOCK`` write while the lock detector counts. The detector compares the
   larger of ``MSE_A`` and ``MSE_B`` with ``LOCK`` once per symbol, at the end of
   phase 3, using the value that ``LOCK`` holds before that edge. A write does not

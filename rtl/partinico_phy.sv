@@ -355,6 +355,7 @@ module partinico_phy (
   logic [1:0][31:0]       snap_rdata;
   logic [1:0]             sequencer_owns;
   logic [1:0]             access_busy;
+  logic                   corr_busy;
 
   regfile u_regfile (
     .clk                 (sysclk),
@@ -420,6 +421,7 @@ module partinico_phy (
     .snap_ack            (snap_ack),
     .snap_rdata          (snap_rdata),
     .partition_restart   (partition_restart),
+    .correlation_busy    (corr_busy),
     .sequencer_owns      (sequencer_owns),
     .access_busy         (access_busy),
     .gate_hold           (gate_hold)
@@ -496,6 +498,7 @@ module partinico_phy (
     .hist_capture       (hist_capture),
     .hist_corr_req      (hist_corr_req),
     .hist_corr_done     (hist_corr_done),
+    .corr_busy          (corr_busy),
     .access_busy        (access_busy),
     .access_snap_req    (access_snap_req),
     .access_snap_op     (access_snap_op),

@@ -79,6 +79,7 @@ module regfile
 
   // SHARING WITH THE SEQUENCER
   input  logic                   partition_restart,
+  input  logic                   correlation_busy,
   input  logic [1:0]             sequencer_owns,
   output logic [1:0]             access_busy,
   output logic [1:0]             gate_hold
@@ -309,12 +310,15 @@ module regfile
     end
   end
 
-  assign pair_busy = stat_busy | sequencer_owns | engine_busy;
+  assign pair_busy = stat_busy | sequencer_owns | engine_busy | {2{correlation_busy}};
   assign start_any = start_coef || start_snap;
 
-  // A pair refuses while it is in reset or still busy with an earlier request.
+  // A pair refuses while it is in reset or still busy with an earlier request. The partition's
+  // busy flag lags the correlation request by three cycles, so the sequencer's own handshake
+  // state is taken here. The sequencer raises the request only while no command or access is
+  // in flight, so an accepted access never waits behind a correlation.
   assign refuse = pairs_in_reset || engine_busy[start_pair] || sequencer_owns[start_pair]
-                  || stat_busy[start_pair];
+                  || stat_busy[start_pair] || correlation_busy;
 
   // ACCESS ENGINES
   logic [1:0]            fetch;

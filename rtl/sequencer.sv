@@ -58,6 +58,7 @@ module sequencer
   output logic             hist_capture,
   output logic             hist_corr_req,
   input  logic [1:0]       hist_corr_done,
+  output logic             corr_busy,              // from the request until both acknowledges fall
 
   // SNAPSHOT PORTS, INDEX 0 PAIR A, 1 PAIR B
   input  logic [1:0]       access_busy,
@@ -182,9 +183,10 @@ module sequencer
 
   // CORRELATION HANDSHAKE
   // The partition restart drops the sequencer's own requests, as the datapath reset does, so
-  // that no correlation, save or restore runs on the reset coefficients afterwards.
+  // that no correlation, save or restore runs on the reset coefficients afterwards. The
+  // request is raised only while both access engines are idle, as for the snapshot requests,
+  // and capture goes on until then.
   logic corr_start;
-  logic corr_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -296,7 +298,7 @@ module sequencer
         in_state[SOLO], in_state[ECHO]: begin
           case (step)
             STEP_CAPTURE: begin
-              if (timer_done) begin
+              if (timer_done && !(|access_busy)) begin
                 next_step  = STEP_CORRELATE;
                 corr_start = 1'b1;
               end
