@@ -13,6 +13,7 @@ module tb_spi (
   real cs_lead_ns  = 25.0;   // chip select fall to the first rising edge
   real cs_lag_ns   = 25.0;   // last rising edge to chip select rise
   real cs_gap_ns   = 50.0;   // chip select high between frames
+  real turn_half_ns = 25.0;  // SCK half period from edge 8 to edge 16 of a read
 
   bit  busy = 1'b0;
   int  frames = 0;
@@ -64,11 +65,13 @@ module tb_spi (
           #(half_ns - cs_lag_ns);
         sck = 1'b0;
       end else begin
+        real half;
+        half = (is_read && edge_number >= 8 && edge_number < 16) ? turn_half_ns : half_ns;
         #(mosi_ns);
         mosi = (is_read && edge_number >= 8) ? 1'b0 : out_bits[23 - edge_number];
-        #(half_ns - mosi_ns);
+        #(half - mosi_ns);
         sck = 1'b0;
-        #(half_ns);
+        #(half);
       end
     end
     if (edges == 0)

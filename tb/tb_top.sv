@@ -1382,8 +1382,13 @@ module tb_top;
   // of pair A (256, and solo leaves it alone) is fetched at P + offset for each offset of the
   // sweep, which spans the correlation start. The read must return the tap or be refused, and
   // the ID reads of the next 20 us must return the design code.
-  localparam int CORR_FIRST_FETCH = 2525;
-  localparam int CORR_LAST_FETCH = 2575;
+  // The ID reads stretch their turnaround byte to 2 us, about 60% of a 3.25 us frame, and start
+  // 1.6 us later on odd offsets. A word loaded at any time of the 20 us then lands between the
+  // fetch and edge 16 of an ID read for one of two neighbouring offsets.
+  localparam int  CORR_FIRST_FETCH = 2525;
+  localparam int  CORR_LAST_FETCH = 2575;
+  localparam real ID_TURN_HALF_NS = 125.0;
+  localparam real ID_SHIFT_NS = 1600.0;
 
   task automatic coef_read_at_correlation();
     string outcome;
@@ -1398,7 +1403,7 @@ module tb_top;
       fail("coefficient read against the correlation start needs a fixed sysclk period");
       return;
     end
-    watchdog_us = $realtime / 1000.0 + 60.0 * real'(CORR_LAST_FETCH - CORR_FIRST_FETCH + 1) + 100.0;
+    watchdog_us = $realtime / 1000.0 + 65.0 * real'(CORR_LAST_FETCH - CORR_FIRST_FETCH + 1) + 100.0;
     period = clock.period_ns;
     strap_master = 1'b1;
     strap_train = 1'b1;
@@ -1410,6 +1415,7 @@ module tb_top;
 
     for (int offset = CORR_FIRST_FETCH; offset <= CORR_LAST_FETCH; offset++) begin
       pin_reset();
+      dac_run_symbols = 0;
       while (dac_run_symbols < 64)
         @(posedge conv_clk);
       start = dac_run_start + period * real'(offset - 4) + 2.0 - spi_edge_ns(8);
@@ -1433,12 +1439,16 @@ module tb_top;
       end
 
       start = $realtime;
+      if (offset % 2 != 0)
+        #(ID_SHIFT_NS);
+      spi.turn_half_ns = ID_TURN_HALF_NS;
       while ($realtime < start + 20000.0) begin
         spi.read(REG_ID, word);
         if (word != 16'h5031)
           fail($sformatf("ID read ending %0.0f ns after the STATUS read that followed the COEF_DATA read fetched at P + %0d returned %h",
                          $realtime - start, offset, word));
       end
+      spi.turn_half_ns = spi.half_ns;
     end
 
     note($sformatf("COEF_DATA fetched at P + %0d to P + %0d against the correlation start: %s (t tap, r refused, x wrong)",
