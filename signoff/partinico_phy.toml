@@ -90,7 +90,7 @@ reason = "held request word, written before its toggle changes and loaded only w
 scheme = "other"
 from = ["read_word"]
 to = ["u_spi_slave.shift", "spi_miso_pad"]
-reason = "read_word is loaded in sysclk when the request arrives and then held for at least 8 SCK edges (the turnaround byte) before the shift register loads it on edge 16"
+reason = "read_word is loaded in sysclk during the turnaround byte, a register word when the request arrives and an indirect word at its acknowledge, which an accepted access gets without waiting behind a correlation because the sequencer starts none while an access is in flight; the word then holds until the shift register loads it on SCK edge 16"
 
 [[crossing]]
 scheme = "other"
