@@ -2655,6 +2655,96 @@ module tb_top;
     reg_expect(REG_SKIP, RETRAIN_THRESHOLD, 16'hffff, $sformatf("SKIP after the retrain by %s", route));
   endtask
 
+  // MAIN TAP MOVED IN EQUALIZER TRAINING
+  // A loss of lock with CTRL bit 2 restores snapshot 0 and retrains. Once the restore is done,
+  // both FFEs are loaded with the main tap off tap 0, as a noise burst in equalizer training can
+  // leave them (pair A at tap 5 with tap 0 collapsed, pair B at tap 2), and training goes on
+  // from there. Only the taps that move are written, so that the load ends inside equalizer
+  // training. After the relink each FFE must have tap 0 at or above a quarter of the level
+  // spacing and every later tap smaller in magnitude, and pair A's sampling point, which the
+  // loop follows, must settle within MOVED_PHASE_NS of the lock point.
+  localparam int  MOVED_TAPS [2][8] = '{'{59, 0, 0, 0, -45, 274, 0, 0}, '{59, 0, 269, 0, 0, 0, 0, 0}};
+  localparam real LOCK_PHASE_NS = 1.4;       // first pre-cursor sample after the pulse starts
+  localparam real MOVED_PHASE_NS = 1.0;
+  localparam int  MOVED_SETTLE = 3000;       // symbols from the relink to the measurement
+
+  // Mean offset of pair A's sampling point from the lock point
+  task automatic sampling_offset(input int symbols, output real offset_ns);
+    real total;
+    real phase;
+    total = 0.0;
+    for (int i = 0; i < symbols; i++) begin
+      @(posedge conv_clk);
+      phase = $realtime - afe_a.far_time[(afe_a.far_head + afe_a.FAR_DEPTH - 1) % afe_a.FAR_DEPTH]
+              - afe_a.far_delay_ns - LOCK_PHASE_NS;
+      while (phase >= 20.0)
+        phase = phase - 40.0;
+      while (phase < -20.0)
+        phase = phase + 40.0;
+      total = total + phase;
+    end
+    offset_ns = total / real'(symbols);
+  endtask
+
+  task automatic check_main_tap(input int pair, input string label);
+    int  taps [8];
+    int  level;
+    bit  moved;
+    string shown;
+    reg_read(REG_SLICER, level);
+    level = level & 16'h0fff;
+    shown = "";
+    for (int k = 0; k < 8; k++) begin
+      coef_read(pair, INDEX_FFE + k, taps[k]);
+      shown = {shown, $sformatf(" %0d", taps[k])};
+    end
+    moved = taps[0] < (level >> 2);
+    for (int k = 1; k < 8; k++)
+      if (taps[k] >= taps[0] || -taps[k] >= taps[0])
+        moved = 1'b1;
+    note($sformatf("%s: FFE taps of pair %0d:%s", label, pair, shown));
+    if (moved)
+      fail($sformatf("%s: pair %0d FFE main tap not at tap 0 (taps%s, level %0d)", label, pair, shown, level));
+  endtask
+
+  task automatic retrain_moved_taps();
+    real offset;
+    int  expected [$];
+    int  status;
+
+    sampling_offset(256, offset);
+    note($sformatf("main tap moved: sampling point %0.2f ns from the lock point before the retrain", offset));
+    reg_write(REG_CTRL, CTRL_RETRAIN);
+    clear_states();
+    reg_write(REG_LOCK, 0);
+    wait_status(STATUS_TLOCK, 0, 100.0, "loss of lock before the moved taps");
+    reg_write(REG_LOCK, 16'h0400);
+    wait_status(STATUS_BUSY_A | STATUS_BUSY_B | 15, STATE_EQUALIZER, 100.0, "restore of snapshot 0");
+    for (int pair = 0; pair < 2; pair++)
+      for (int k = 7; k >= 0; k--)
+        if (MOVED_TAPS[pair][k] != 0)
+          coef_write(pair, INDEX_FFE + k, MOVED_TAPS[pair][k]);
+    read_status(status);
+    note($sformatf("main tap moved: taps loaded in state %0d", status & 15));
+    wait_status(STATUS_LINK | 15, STATUS_LINK | STATE_LINK, 400.0, "link after the retrain from the moved taps");
+    expected = '{STATE_LINK, STATE_EQUALIZER, STATE_ECHO, STATE_NEXT, STATE_LINK};
+    check_state_order(expected, "retrain from the moved taps");
+    check_main_tap(0, "relink from the moved taps");
+    check_main_tap(1, "relink from the moved taps");
+    wait_symbols(MOVED_SETTLE);
+    sampling_offset(512, offset);
+    read_status(status);
+    note($sformatf("main tap moved: sampling point %0.2f ns from the lock point %0d symbols after the relink (STATUS %h)",
+                   offset, MOVED_SETTLE, status));
+    if (offset > MOVED_PHASE_NS || offset < -MOVED_PHASE_NS)
+      fail($sformatf("main tap moved: sampling point %0.2f ns from the lock point after the relink, beyond %0.1f ns",
+                     offset, MOVED_PHASE_NS));
+    if ((status & (STATUS_LINK | STATUS_TLOCK)) != (STATUS_LINK | STATUS_TLOCK))
+      fail($sformatf("main tap moved: link or timing lock lost after the relink (STATUS %h)", status));
+    check_main_tap(0, "settled after the moved taps");
+    check_main_tap(1, "settled after the moved taps");
+  endtask
+
   task automatic test_retrain();
     int expected [$];
     int cycles;
@@ -2727,6 +2817,11 @@ module tb_top;
     expected = '{STATE_IDLE, STATE_WAKE, STATE_ACQUIRE, STATE_EQUALIZER, STATE_ECHO, STATE_NEXT, STATE_LINK};
     retrain_link(expected, "datapath reset pulse");
     $display("FIGURE retrain_lock_cycles %0d", retrain_slowest);
+
+    // Main tap moved off tap 0 in equalizer training
+    strap_train = 1'b0;
+    partner.drop_on_loss = 1'b0;
+    retrain_moved_taps();
   endtask
 
   // SKIP AND FREEZE EDGES
