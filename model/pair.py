@@ -128,6 +128,7 @@ class PairModel:
         self.coefficients = [0] * self.coefficient_count
         self.coefficients[INDEX_FFE] = FFE_UNITY
         self.pending = None
+        self.pending_reset = set()
         self.samples = [0] * FFE_TAPS
         self.own_symbols = [0] * self.echo_taps
         self.other_symbols = [0] * NEXT_TAPS
@@ -190,6 +191,10 @@ class PairModel:
         # delayed LMS
         self._apply_pending()
         self.pending = self._updates(error, settings)
+        if settings.adapt & ADAPT_FFE and self._main_tap_moved(level):
+            self.pending_reset = set(range(INDEX_FFE, INDEX_FFE + FFE_TAPS))
+            for index in self.pending_reset:
+                self.pending[index] = 0
 
         self.decisions = [decision] + self.decisions[:-1]
         return SymbolResult(decision, error, error12, self.mse, y)
@@ -224,6 +229,17 @@ class PairModel:
                     deltas[base + k] = step * value
         return deltas
 
+    # The round that would apply the FFE update writes the reset taps instead, when tap 0 is
+    # below L / 4 or a later tap is as large as tap 0 in magnitude after the previous round.
+    def _main_tap_moved(self, level):
+        main = self.coefficients[INDEX_FFE]
+        later = self.coefficients[INDEX_FFE + 1:INDEX_FFE + FFE_TAPS]
+        return main < level >> 2 or any(abs(value) >= main for value in later)
+
+    def _drop_pending(self):
+        self.pending = None
+        self.pending_reset = set()
+
     def _apply_pending(self):
         if self.pending is None:
             return
@@ -232,7 +248,9 @@ class PairModel:
             if delta:
                 coefficients[index] = saturate(coefficients[index] + delta,
                                                coefficient_width(index))
-        self.pending = None
+        for index in self.pending_reset:
+            coefficients[index] = FFE_UNITY if index == INDEX_FFE else 0
+        self._drop_pending()
 
     # COEFFICIENT PORT
     def read_coefficient(self, index):
@@ -250,6 +268,7 @@ class PairModel:
         self.coefficients[index] = to_signed(data, coefficient_width(index))
         if self.pending is not None:
             self.pending[index] = 0
+        self.pending_reset.discard(index)
 
     # SNAPSHOTS
     def _half_word(self, index):
@@ -263,7 +282,7 @@ class PairModel:
             low = self._half_word(2 * word)
             high = self._half_word(2 * word + 1)
             self.snapshot_ram[SNAPSHOT_STRIDE * slot + word] = high << 16 | low
-        self.pending = None
+        self._drop_pending()
 
     def restore(self, slot):
         _check_range("slot", slot, 0, 3)
@@ -272,7 +291,7 @@ class PairModel:
             half = word >> (16 * (index % 2))
             self.coefficients[index] = to_signed(half,
                                                  coefficient_width(index))
-        self.pending = None
+        self._drop_pending()
 
     def read_snapshot_word(self, address):
         _check_range("address", address, 0, RAM_WORDS - 1)
@@ -297,4 +316,4 @@ class PairModel:
                 index = INDEX_ECHO + k
                 coefficients[index] = saturate(
                     coefficients[index] + round_half_up(product, shift), 16)
-        self.pending = None
+        self._drop_pending()

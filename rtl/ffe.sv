@@ -14,6 +14,7 @@ module ffe
   input  logic                             error_negative,
   input  logic [2:0]                       step_shift,
   input  logic                             adapt,
+  input  logic [11:0]                      level,           // slicer level spacing L
   input  logic [LANES-1:0]                 write_lane,
   input  logic signed [FFE_COEF_W-1:0]     write_data,
   input  logic [LANES-1:0]                 read_lane,
@@ -49,6 +50,10 @@ module ffe
   logic [4:0]                    slot;
   logic [4:0]                    fetch;                 // fetch[b] is high in the slot before slot b
   logic [4:0]                    fetched_bank;          // bank of the word in the lane registers
+  logic [9:0]                    floor;                 // L >> 2, taken with the adapt bits
+  logic                          moved;
+  logic                          restart;
+  logic signed [FFE_COEF_W-1:0]  restart_word [LANES];
 
   // SCHEDULE
   // Own copy of the phase decode, kept apart from the copies of the other units so that no
@@ -162,7 +167,54 @@ module ffe
     end
   end
 
+  // MAIN TAP CHECK
+  // The timing loop needs the main cursor on tap 0. A round that finds tap 0 below L / 4, which
+  // no cursor within the converter range asks for, or a later tap as large as tap 0 in
+  // magnitude, writes the reset taps instead of its updates. The check reads the banks in
+  // slot 0, after the last round's writes, and the floor is taken with the adapt bits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      floor <= '0;
+    end else if (phase[2]) begin
+      floor <= level[11:2];
+    end
+  end
+
+  logic signed [FFE_COEF_W:0] main_tap;
+  logic signed [FFE_COEF_W:0] later_tap;
+
+  always_comb begin
+    main_tap = (FFE_COEF_W+1)'(coefficient[0]);
+    moved = main_tap < $signed({3'b000, floor});
+    for (int k = 1; k < FFE_TAPS; k++) begin
+      later_tap = (FFE_COEF_W+1)'(coefficient[k]);
+      if (later_tap >= main_tap || -later_tap >= main_tap) begin
+        moved = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+    end else if (slot[0]) begin
+      restart <= moved;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      restart_word[lane] = '0;
+      if (write_lane[lane]) begin
+        restart_word[lane] = write_data;
+      end else if (lane == 0 && fetched_bank[4]) begin
+        restart_word[lane] = FFE_COEF_W'(256);
+      end
+    end
+  end
+
   // UPDATE LANES
+  // A port write wins over a restart in its slot.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     lms_update #(
       .WIDTH      (FFE_COEF_W),
@@ -172,8 +224,8 @@ module ffe
       .step        (fetched_step[lane]),
       .subtract    (error_negative),
       .enable      (adapt),
-      .write       (write_lane[lane]),
-      .write_data  (write_data),
+      .write       (write_lane[lane] | (restart & adapt)),
+      .write_data  (restart_word[lane]),
       .updated     (updated[lane])
     );
 

@@ -246,6 +246,7 @@ module pair_dsp
     .error_negative (error_negative[ADAPT_FFE]),
     .step_shift     (mu_ffe_q),
     .adapt          (adapt[ADAPT_FFE]),
+    .level          (slicer_scale_q),
     .write_lane     (write_filter[ADAPT_FFE] ? access_lane[FFE_LANES-1:0] : '0),
     .write_data     (access_data[FFE_COEF_W-1:0]),
     .read_lane      (access_lane[FFE_LANES-1:0]),

@@ -208,20 +208,71 @@ def test_update_steps_and_signs():
 def test_ffe_step_rounds_toward_zero():
     pair = PairModel(32)
     settings = PairSettings(adapt=ADAPT_FFE, mu_ffe=0, dec_zero=True)
-    pair.write_coefficient(0, 0)
     pair.step(-128, 0, 0, settings)
     pair.step(127, 0, 0, settings)
     quiet(pair, 2)
-    # e = 0 in both symbols, so g = +1 and f -= rtz(x, 7)
-    assert pair.read_coefficient(0) == 1
+    # e < 0 and then e > 0, so f_0 moves by rtz(-128, 7) alone and f_1 by -rtz(-128, 7)
+    assert pair.read_coefficient(0) == 255
     assert pair.read_coefficient(1) == 1
 
     pair.reset()
     settings = PairSettings(adapt=ADAPT_FFE, mu_ffe=7, dec_zero=True)
-    pair.write_coefficient(0, 0)
     pair.step(-5, 0, 0, settings)
     quiet(pair, 2)
-    assert pair.read_coefficient(0) == 5
+    assert pair.read_coefficient(0) == 251
+
+
+# MAIN TAP CHECK
+def ffe_taps(pair):
+    return [pair.read_coefficient(k) for k in range(8)]
+
+
+def test_moved_main_tap_restarts_ffe():
+    pair = PairModel(32)
+    for index, value in ((0, 59), (4, -45), (5, 274)):
+        pair.write_coefficient(index, value)
+    settings = PairSettings(adapt=ADAPT_FFE, mu_ffe=5)
+    pair.step(20, 0, 0, settings)
+    assert ffe_taps(pair) == [59, 0, 0, 0, -45, 274, 0, 0]
+    quiet(pair, 1)
+    assert ffe_taps(pair) == [256, 0, 0, 0, 0, 0, 0, 0]
+
+
+def test_main_tap_floor_and_ties():
+    # tap 0 at exactly L / 4 stays, one below restarts
+    for main, restarted in ((128, False), (127, True)):
+        pair = PairModel(32)
+        pair.write_coefficient(0, main)
+        pair.step(0, 0, 0, PairSettings(adapt=ADAPT_FFE, slicer_scale=512))
+        quiet(pair, 1)
+        assert (ffe_taps(pair)[0] == 256) == restarted
+
+    # a later tap equal to tap 0 in magnitude restarts, one below does not
+    for later, restarted in ((-300, True), (299, False)):
+        pair = PairModel(32)
+        pair.write_coefficient(0, 300)
+        pair.write_coefficient(7, later)
+        pair.step(0, 0, 0, PairSettings(adapt=ADAPT_FFE))
+        quiet(pair, 1)
+        assert (ffe_taps(pair)[7] == 0) == restarted
+
+
+def test_main_tap_check_needs_ffe_adapt():
+    pair = PairModel(32)
+    pair.write_coefficient(0, 10)
+    pair.write_coefficient(3, 200)
+    pair.step(0, 0, 0, PairSettings(adapt=ADAPT_DFE))
+    quiet(pair, 2)
+    assert ffe_taps(pair) == [10, 0, 0, 200, 0, 0, 0, 0]
+
+
+def test_port_write_wins_over_restart():
+    pair = PairModel(32)
+    pair.write_coefficient(0, 10)
+    pair.step(0, 0, 0, PairSettings(adapt=ADAPT_FFE))
+    pair.write_coefficient(2, 40)
+    quiet(pair, 1)
+    assert ffe_taps(pair) == [256, 0, 40, 0, 0, 0, 0, 0]
 
 
 def test_coefficients_saturate():

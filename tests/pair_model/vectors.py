@@ -59,6 +59,18 @@ def build(echo_taps, seed):
     for index in (0, 7, 16, 17, 20, 28, 32, 36, 40):
         stimulus.request(OP_COEF_READ, index)
 
+    # MAIN TAP MOVED
+    # Tap 0 below L / 4 and tap 5 above it, loaded from the port, make the first round that
+    # adapts the FFE write the reset taps.
+    for index, value in ((5, 274), (4, -45), (0, 59)):
+        stimulus.request(OP_COEF_WRITE, index, value)
+    for index in (0, 4, 5):
+        stimulus.request(OP_COEF_READ, index)
+    stimulus.run(300, adapt=0x1F)
+    stimulus.run(3)
+    for index in (0, 1, 4, 5, 7):
+        stimulus.request(OP_COEF_READ, index)
+
     # HISTORY AND SNAPSHOT IN TRAFFIC
     # Capture runs past 256 words before any history read, so no word read is unwritten.
     stimulus.run(280, adapt=0x1F, capture=True)
