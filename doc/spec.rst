@@ -146,6 +146,18 @@ and every other coefficient is 0. A filter updates only while its adapt bit is
 set, as seen by the partition when the error of symbol ``m`` is formed. The
 reference model follows exactly this order.
 
+The FFE keeps its main cursor on tap 0, which the timing loop's detector needs
+(Timing recovery). A symbol of 2 levels must fit the converter's range of 127
+counts, so the main cursor ``h0`` is at most 63 counts, and the cursor reaches
+``L`` at ``f_0 = 16 L / h0``, which is never below ``L / 4``. The update from
+symbol ``m`` is therefore replaced by the reset taps (``f_0`` 256, every other tap
+0) when the taps after the update from ``m - 1`` have ``f_0 < (L >> 2)`` or
+``|f_k| >= f_0`` for any ``k`` from 1 to 7, with ``L`` and the FFE's adapt bit as
+seen with the error of symbol ``m``. Without this, sign-error LMS at the raised
+training step on a noisy line can collapse tap 0 and move the main cursor to a
+later tap, and the loop then settles several nanoseconds late. A port write to
+an FFE tap in that round wins over the reset.
+
 Each lane updates its taps over two cycles. In the slot before a tap's update
 slot the lane reads the tap's coefficient and update symbol into registers and
 forms the step for a non-negative error. The update slot then adds that step,
@@ -321,8 +333,8 @@ pulse is 1/32 of the level spacing ``L``. The loop filter takes the errors of
 
 The VCXO frequency rises with the pulse density. The error of the previous
 symbol holds the first pre-cursor of this symbol's pulse, and no filter of the
-partition can remove it, because the FFE is causal and the DFE and the
-cancellers use earlier symbols. So the mean of ``p`` is ``E[d^2]`` times the
+partition can remove it, because the FFE is causal with its main tap held on
+tap 0 (Adaptation) and the DFE and the cancellers use earlier symbols. So the mean of ``p`` is ``E[d^2]`` times the
 pre-cursor less the target, whatever the DFE has learned. A Mueller and Muller
 detector also subtracts the first post-cursor term, which the DFE cancels as it
 adapts, and then finds no zero at all across the flat top of the pulse. The
