@@ -339,7 +339,9 @@ Where requests meet
 * SPI write to a coefficient while LMS updates it. The written value replaces
   the coefficient between two symbols, and the update of that coefficient for
   that symbol is lost. Later updates start from the written value. Which symbol
-  boundary is used is free.
+  boundary is used is free. While the FFE adapts, a write that leaves its tap 0
+  below ``L/4``, or a later tap as large as tap 0 in magnitude, is undone by
+  the next round, which writes the reset taps (specification, Adaptation).
 * Snapshot restore during adaptation. Adaptation is held while the restore
   runs, and the updates from those symbols are dropped. While it runs,
   decisions and errors are free until the acknowledge. After the acknowledge
