@@ -889,6 +889,83 @@ module tb_top;
     wait_frames_done(200.0, "after slave training");
     reg_read(REG_STEER, status);
     note($sformatf("STEER %h, mean sysclk period %0.5f ns", status, clock.mean_period()));
+
+    fractional_skew(16'h0024, 33.0, 3);
+    fractional_skew(16'h0064, 6.0, 5);
+  endtask
+
+  // SLAVE AT A FRACTIONAL PAIR SKEW
+  // The far-end pulse is three quarters of its usual height and the pair that the loop does not
+  // follow arrives a fraction of a symbol later or earlier, so that pair's sample sits where the
+  // previous symbol's flat top still exceeds its own, nearly risen pulse. The slave starts from
+  // the pin reset with the given TIMING and must reach a link-up that holds for SKEW_HOLD
+  // symbols within SKEW_BOUND symbols of the start, and then pass frames both ways without error.
+  localparam int SKEW_BOUND = 20000;
+  localparam int SKEW_HOLD = 2048;
+  localparam int SKEW_TIMERS = 16'h3226;
+
+  task automatic fractional_skew(input int timing, input real skew_ns, input int seed);
+    int  count;
+    int  status;
+    real start;
+    real waited;
+    string label;
+
+    label = $sformatf("slave with TIMING %h, pair B %0.0f ns late", timing, skew_ns);
+    watchdog_us = $realtime / 1000.0 + 1200.0;
+    partner.set_state(partner.P_OFF);
+    set_channel(skew_ns);
+    afe_a.reseed(seed);
+    afe_b.reseed(seed + 100);
+    afe_a.far_gain = 24.0;
+    afe_b.far_gain = 24.0;
+    afe_a.tail_start = 3.75;
+    afe_b.tail_start = 3.75;
+    partner_timers(SKEW_TIMERS, 16'h0808, 16'h4008);
+    wait_symbols(1);
+    pin_reset();
+    reg_write(REG_STEP, training_step);
+    reg_write(REG_TIMERS, SKEW_TIMERS);
+    reg_write(REG_BURST, 16'h0808);
+    reg_write(REG_TIMING, timing);
+    clear_states();
+    reg_write(REG_CTRL, CTRL_START);
+    start = $realtime;
+    wait_status(15, STATE_IDLE, 20.0, "idle after the start");
+    count = partner.burst_end_count;
+    waited = $realtime;
+    while (partner.burst_end_count <= count && $realtime - waited < 150000.0)
+      @(posedge sysclk);
+    if (partner.burst_end_count <= count)
+      fail("no burst from the slave in idle");
+    wait_symbols(80);
+    partner.burst_phase = partner.burst_interval - 1;
+    partner.set_state(partner.P_IDLE);
+
+    forever begin
+      wait_status(STATUS_LINK | STATUS_TLOCK, STATUS_LINK | STATUS_TLOCK,
+                  real'(SKEW_BOUND - SKEW_HOLD) * 0.04 - ($realtime - start) / 1000.0, label);
+      reg_read(REG_STATUS, status);
+      if ((status & STATUS_LINK) == 0)
+        break;
+      note($sformatf("%s: link-up %0.0f symbols after the start, loop on pair %s",
+                     label, ($realtime - start) / 40.0, (status & 16'h4000) ? "B" : "A"));
+      wait_symbols(SKEW_HOLD);
+      reg_read(REG_STATUS, status);
+      if ((status & (STATUS_LINK | 15)) == (STATUS_LINK | STATE_LINK))
+        break;
+      note($sformatf("%s: link lost, STATUS %h", label, status));
+    end
+    if ((status & STATUS_LINK) != 0) begin
+      frames_both_ways(3, 60 + seed, 80);
+      wait_frames_done(200.0, label);
+      check_mse_below(256, label);
+    end
+
+    afe_a.far_gain = 32.0;
+    afe_b.far_gain = 32.0;
+    afe_a.tail_start = 5.0;
+    afe_b.tail_start = 5.0;
   endtask
 
   // ENERGY-DETECT IDLE, PULL AND REPLUG
