@@ -318,6 +318,8 @@ module partinico_phy (
   logic [2:0]             timing_kp;
   logic [2:0]             timing_ki;
   logic                   timing_pair;
+  logic                   loop_pair;
+  logic                   other_poor;
   logic [15:0]            lock_threshold;
   logic [7:0]             energy_threshold;
   logic [7:0]             ignore_window;
@@ -384,6 +386,7 @@ module partinico_phy (
     .timing_kp           (timing_kp),
     .timing_ki           (timing_ki),
     .timing_pair         (timing_pair),
+    .loop_pair           (loop_pair),
     .lock_threshold      (lock_threshold),
     .energy_threshold    (energy_threshold),
     .ignore_window       (ignore_window),
@@ -467,10 +470,12 @@ module partinico_phy (
     .mu_next            (mu_next),
     .timers             (timers),
     .burst_length       (burst_length),
+    .timing_pair        (timing_pair),
     .energy             (energy),
     .scrambler_locked   (scr_locked),
     .deskew_done        (deskew_done),
     .timing_locked      (timing_locked),
+    .other_poor         (other_poor),
     .rx_dv_pending      (rx_dv_pending),
     .activity           (mii_crs_pad),
     .state              (seq_state),
@@ -482,6 +487,7 @@ module partinico_phy (
     .burst_enable       (burst_enable),
     .answer_mode        (answer_mode),
     .loop_enable        (loop_enable),
+    .loop_pair          (loop_pair),
     .pair_open          (pair_open),
     .pcs_open           (pcs_open),
     .partition_restart  (partition_restart),
@@ -674,7 +680,7 @@ module partinico_phy (
     .restart        (partition_restart),
     .sym_phase      (sym_phase),
     .loop_enable    (loop_enable),
-    .pair_select    (timing_pair),
+    .pair_select    (loop_pair),
     .kp             (timing_kp),
     .ki             (timing_ki),
     .slicer_scale   (slicer_scale),
@@ -691,6 +697,7 @@ module partinico_phy (
     .locked         (timing_locked),
     .lock_lost      (lock_lost),
     .skip_drop      (skip_drop),
+    .other_poor     (other_poor),
     .pdm_input      (pdm_input)
   );
 

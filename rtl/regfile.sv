@@ -52,6 +52,7 @@ module regfile
   input  logic                   master,
   input  logic                   scrambler_locked,
   input  logic                   deskew_done,
+  input  logic                   loop_pair,
   input  logic [1:0]             deskew_a,
   input  logic [1:0]             deskew_b,
   input  logic [11:0]            pdm_input,
@@ -416,7 +417,7 @@ module regfile
   assign register_table[ADDR_ID]        = DESIGN_CODE;
   assign register_table[ADDR_CTRL]      = {10'd0, ctrl_manual, ctrl_role_master, ctrl_role_override,
                                            ctrl_retrain, 1'b0, ctrl_datapath_reset};
-  assign register_table[ADDR_STATUS]    = {2'd0, symbol_skipped, pair_busy, refused, deskew_done, scrambler_locked,
+  assign register_table[ADDR_STATUS]    = {1'b0, loop_pair, symbol_skipped, pair_busy, refused, deskew_done, scrambler_locked,
                                            master, energy, timing_locked, link_up, seq_state};
   assign register_table[ADDR_STEP]      = {1'b0, mu_next, mu_fecho, mu_echo, mu_dfe, mu_ffe};
   assign register_table[ADDR_ADAPT]     = {7'd0, adapt};

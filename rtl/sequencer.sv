@@ -23,12 +23,14 @@ module sequencer
   input  logic [2:0]       mu_next,
   input  logic [15:0]      timers,
   input  logic [3:0]       burst_length,
+  input  logic             timing_pair,       // TIMING bit 6
 
   // LINK STATUS
   input  logic             energy,
   input  logic             scrambler_locked,
   input  logic             deskew_done,
   input  logic             timing_locked,
+  input  logic             other_poor,        // only the other pair is unfit
   input  logic             rx_dv_pending,
   input  logic             activity,
 
@@ -42,6 +44,7 @@ module sequencer
   output logic             burst_enable,
   output logic             answer_mode,
   output logic             loop_enable,
+  output logic             loop_pair,         // pair that the timing loop follows
   output logic [1:0]       pair_open,
   output logic             pcs_open,
   output logic             partition_restart,
@@ -507,6 +510,28 @@ module sequencer
       end
     endcase
   end
+
+  // FOLLOWED PAIR
+  // At some fractional pair skews the sample of the pair that the loop does not follow lands
+  // where its previous symbol still outweighs its own pulse, and its equalizer trains to that
+  // cursor or drifts to it in the link. The failing skews of the two pairs do not overlap, so a
+  // slave that leaves the link for idle swaps the followed pair for its next training when
+  // link-up never came or when only the other pair's error is at or above LOCK / 8. A loss on
+  // both pairs or a retrain from snapshot 0 keeps the pair.
+  logic pair_swapped;
+  logic swap;
+
+  assign swap = !master && in_state[LINK] && (next_state == IDLE) && !retrained && (!link_up || other_poor);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_swapped <= 1'b0;
+    end else if (swap) begin
+      pair_swapped <= !pair_swapped;
+    end
+  end
+
+  assign loop_pair = timing_pair ^ pair_swapped;
 
   // LEDS
   // Activity is stretched by 2^20 symbols (about 42 ms) so that a single frame shows.
