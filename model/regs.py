@@ -20,7 +20,7 @@ class Register:
 REGISTERS = (
     Register(0x00, "ID", "RO", 0x5031, 0xFFFF),
     Register(0x01, "CTRL", "RW", 0x0000, 0x003D),
-    Register(0x02, "STATUS", "RO/W1C", 0x0000, 0x3FFF),
+    Register(0x02, "STATUS", "RO/W1C", 0x0000, 0x7FFF),
     Register(0x03, "STEP", "RW", 0x0001, 0x7FFF),
     Register(0x04, "ADAPT", "RW", 0x0000, 0x01FF),
     Register(0x05, "SLICER", "RW", 0x0200, 0x0FFF),
@@ -68,6 +68,7 @@ STATUS_FIELDS = {
     "refused": (10, 1),
     "busy_a": (11, 1),
     "busy_b": (12, 1),
+    "loop_pair": (14, 1),
 }
 STATUS_REFUSED = 1 << 10
 STATUS_SKIPPED = 1 << 13

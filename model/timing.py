@@ -23,10 +23,12 @@ class TimingSettings:
     slicer_scale: int = 512
     skip_threshold: int = SKIP_OFF
 
+    # pair_swapped is the sequencer's swap after a failed slave training
     @classmethod
     def from_register(cls, value, active=False, slicer_scale=512,
-                      skip_threshold=SKIP_OFF):
-        return cls(value & 7, (value >> 3) & 7, bool(value >> 6 & 1), active,
+                      skip_threshold=SKIP_OFF, pair_swapped=False):
+        return cls(value & 7, (value >> 3) & 7,
+                   bool(value >> 6 & 1) != pair_swapped, active,
                    slicer_scale, skip_threshold)
 
 
@@ -96,6 +98,14 @@ class PulseDensityModulator:
         self.accumulator = total % PDM_MODULUS
         self.steer = total >> PDM_BITS
         return self.steer
+
+
+# The sequencer swaps the followed pair on leaving a link when this holds (or when link-up
+# never came), an eighth of LOCK being the fit limit of each pair.
+def other_pair_unfit(mse_a, mse_b, level, pair_b):
+    fit_a = mse_a < level >> 3
+    fit_b = mse_b < level >> 3
+    return (fit_b and not fit_a) if pair_b else (fit_a and not fit_b)
 
 
 class LockDetector:

@@ -204,3 +204,11 @@ def test_flag_kept_through_training_writes(control):
     registers.write(0x01, control)
     registers.write(0x19, 0x3800)
     assert registers.read(0x02) == 0x2000
+
+
+def test_status_shows_followed_pair():
+    registers = RegisterFile()
+    registers.set_status(state=2, loop_pair=1)
+    assert registers.read(0x02) == 0x4002
+    registers.write(0x02, 0x4000)
+    assert registers.read(0x02) == 0x4002
