@@ -275,7 +275,8 @@ Address Name            Access Reset    Content
 0x02    ``STATUS``      RO/W1C 0x0000   bits 3 to 0 sequencer state; bit 4 link up; bit 5 timing lock;
                                         bit 6 energy; bit 7 master; bit 8 scrambler lock; bit 9 deskew
                                         done; bit 10 access refused (write 1 clears); bit 11 pair A busy;
-                                        bit 12 pair B busy; bit 13 symbol skipped (write 1 clears)
+                                        bit 12 pair B busy; bit 13 symbol skipped (write 1 clears);
+                                        bit 14 pair that the timing loop follows (0 A, 1 B)
 0x03    ``STEP``        RW     0x0001   step exponents: FFE 2:0, DFE 5:3, echo 8:6, far echo 11:9,
                                         NEXT 14:12
 0x04    ``ADAPT``       RW     0x0000   manual mode only: bits 4 to 0 adapt enables, bit 5 timing loop,
@@ -287,7 +288,8 @@ Address Name            Access Reset    Content
 0x07    ``FECHO_B``     RW     0x0040   far-echo delay of pair B
 0x08    ``CORR``        RW     0x0000   bits 2 to 0 correlation shift
 0x09    ``TIMING``      RW     0x0024   bits 2 to 0 proportional shift; 5 to 3 integral shift;
-                                        bit 6 phase-error pair (0 A, 1 B)
+                                        bit 6 phase-error pair (0 A, 1 B), which the sequencer
+                                        inverts after a failed slave training (``STATUS`` bit 14)
 0x0A    ``LOCK``        RW     0x0400   mean-square error below which the link counts as locked
 0x0B    ``ENERGY``      RW     0x4008   bits 7 to 0 energy threshold in ADC counts; 15 to 8 echo-ignore
                                         window in symbols
@@ -324,6 +326,12 @@ skip rule drops a phase error and holds until software writes 1 to it. The
 pin reset and the datapath reset clear it. It never sets at the reset value
 of ``SKIP``, and from release 1.2 never while ``STATUS`` bit 5 reads 0 (partinico-phy
 specification, Lock gate).
+
+``STATUS`` bit 14 reads ``TIMING`` bit 6 after a datapath reset. A slave that
+leaves the link state for idle without a link-up, or with only the other pair's
+mean-square error at or above ``LOCK`` / 8, inverts it for the next training
+(partinico-phy specification, Start-up). A write of ``TIMING`` bit 6 inverts
+it as well.
 
 The sequencer states are 0 idle, 1 solo, 2 acquire, 3 equalizer training,
 4 echo training, 5 NEXT training, 6 link, 7 manual and 8 wake.

@@ -305,8 +305,9 @@ at 0 while the link is down. The buffer is cleared on wake.
 Timing recovery
 ~~~~~~~~~~~~~~~
 
-Timing recovery takes the phase error from one pair, chosen by ``TIMING``
-bit 6, and locks the sampling point where the first pre-cursor of the far-end
+Timing recovery takes the phase error from one pair, ``TIMING`` bit 6 after a
+datapath reset and swapped by the sequencer after a failed slave training
+(Start-up), and locks the sampling point where the first pre-cursor of the far-end
 pulse is 1/32 of the level spacing ``L``. The loop filter takes the errors of
 16 symbols at a time:
 
@@ -331,6 +332,18 @@ squared decision keeps the lock point the same for idle symbols in training
 and PAM5 in the link. Taking one pair avoids the cancellation of two pairs'
 detectors at fractional skews (half a symbol of skew puts their curves in
 opposite phase). The other pair's FFE and DFE absorb its fixed offset.
+
+That fails at some fractional skews. When the other pair's sample lies where
+its previous symbol's pulse is still at its top and its own pulse has nearly
+risen, the sign decisions of training follow the previous symbol. The causal
+FFE and the DFE then train to that alignment, or drift to it in the link, and
+leave the pair's own symbol as a pre-cursor that no tap cancels. Following the
+other pair moves the sample of the first by the skew, and on the testbench's
+pulse the skews at which each choice fails do not overlap. The sequencer therefore swaps the followed pair after a
+slave training that fails (Start-up), and ``STATUS`` bit 14 shows the pair in
+use. The bench's slave training run covers a pulse at three quarters of its
+height with pair B 33 ns late and the loop on pair A, and with pair B 6 ns late
+and the loop on pair B.
 
 The pre-cursor left at the lock point is noise to the slicer. With PAM5 it
 adds ``2 * (L/32)^2 / 64``, which is 8 to the mean-square error at the reset
@@ -459,7 +472,16 @@ deskew is done, and in the slave also needs timing lock. Losing lock in the
 link state goes back to idle, or, with ``CTRL`` bit 2 set, restores snapshot 0
 in both pairs and goes to equalizer training. A wake that sees no continuous
 energy within twice the solo time returns to idle, and so does a link state
-that has not reached link-up within the NEXT time. Whenever the sequencer
+that has not reached link-up within the NEXT time. A slave that leaves the
+link state for idle swaps the pair that the timing loop follows for its next
+training when link-up never came (on the timer or on a lost scrambler lock)
+or when, as it leaves, only the other pair's mean-square error is at or above
+``LOCK`` / 8 (128 at the reset ``LOCK``, against about 31 on a trained pair).
+The second case catches a pair that links and then drifts to the wrong cursor
+(Timing recovery). A loss on both pairs and a retrain from snapshot 0 keep the
+pair, and the master never swaps. The datapath reset returns the loop
+to ``TIMING`` bit 6. On a line where neither pair links the slave alternates
+between the pairs, one full training each. Whenever the sequencer
 returns to idle from a later state it resets both partitions for one cycle, so
 the next training starts from the reset coefficients and not from the echo
 taps of the lost link. That restart also clears timing lock, as the datapath
