@@ -8,7 +8,7 @@ PDM_MODULUS = 1 << PDM_BITS
 INTEGRATOR_BITS = 24
 INTEGRATOR_SHIFT = 10
 TARGET_SHIFT = 5
-BLOCK_SYMBOLS = 16
+SUM_SHIFT = 4        # running sum, time constant of 16 symbols
 PROPORTIONAL_SHIFT = 3
 LOCK_SYMBOLS = 256
 SKIP_OFF = 0x800    # no saturated 12-bit error is above it
@@ -56,7 +56,6 @@ class LoopFilter:
         self.integrator = 0
         self.proportional = 0
         self.phase_sum = 0
-        self.count = 0
         self.output = MID_SCALE
 
     def step(self, phase, settings):
@@ -64,19 +63,15 @@ class LoopFilter:
             self.reset()
             return MID_SCALE
 
-        # block sum, dumped every 16 symbols
-        previous = 0 if self.count == 0 else self.phase_sum
-        self.phase_sum = previous + phase
-        self.count = (self.count + 1) % BLOCK_SYMBOLS
-        if self.count == 0:
-            railed = ((self.output == PDM_MODULUS - 1 and self.phase_sum > 0)
-                      or (self.output == 0 and self.phase_sum < 0))
-            self.proportional = ((self.phase_sum >> PROPORTIONAL_SHIFT)
-                                 << settings.proportional_shift)
-            if not railed:
-                self.integrator = saturate(
-                    self.integrator + (self.phase_sum << settings.integral_shift),
-                    INTEGRATOR_BITS)
+        self.phase_sum = self.phase_sum - (self.phase_sum >> SUM_SHIFT) + phase
+        railed = ((self.output == PDM_MODULUS - 1 and phase > 0)
+                  or (self.output == 0 and phase < 0))
+        self.proportional = ((self.phase_sum >> PROPORTIONAL_SHIFT)
+                             << settings.proportional_shift)
+        if not railed:
+            self.integrator = saturate(
+                self.integrator + (phase << settings.integral_shift),
+                INTEGRATOR_BITS)
 
         total = self.proportional + (self.integrator >> INTEGRATOR_SHIFT)
         self.output = max(0, min(PDM_MODULUS - 1, MID_SCALE + total))
@@ -181,7 +176,7 @@ class TimingRecovery:
             phase = 0
             skipped = False
 
-        # a skipped symbol adds 0 and still counts in its block
+        # a skipped symbol adds 0 to the running sum and the integrator
         self.control = self.loop_filter.step(0 if skipped else phase, settings)
         steer = self.pdm.step(self.control)
         dropped = settings.active and skipped

@@ -22,7 +22,7 @@ module timing_recovery (
   output logic        steer,
   output logic        locked,
   output logic        lock_lost,      // one cycle after the detector drops the lock
-  output logic        skip_drop,      // the block sum drops a phase error this cycle
+  output logic        skip_drop,      // the loop filter drops a phase error this cycle
   output logic [11:0] pdm_input
 );
 
@@ -41,16 +41,16 @@ module timing_recovery (
   logic               error_over;     // this symbol's error above the skip threshold
   logic               error_over_last;
   logic               skip;
-  logic signed [18:0] phase_sum;      // 16 symbols
-  logic [3:0]         block_count;
-  logic               dump;
-  logic               railed;         // output at a rail, sum pushing further
-  logic signed [21:0] proportional;
+  logic signed [14:0] phase_error;    // kept phase error, 0 when skipped
+  logic signed [14:0] phase_input;
+  logic signed [19:0] phase_sum;      // running sum, gain 16
+  logic               railed;         // output at a rail, error pushing further
+  logic signed [22:0] proportional;
   logic signed [25:0] integral_step;
   logic signed [26:0] integral_sum;
   logic signed [23:0] integral_next;
   logic signed [23:0] integral;
-  logic signed [22:0] control;
+  logic signed [23:0] control;
   logic [11:0]        control_clamped;
   logic [12:0]        accumulator_sum;
   logic [11:0]        accumulator;
@@ -105,7 +105,7 @@ module timing_recovery (
 
   // SKIP COMPARE
   // A phase error holds the errors of two symbols, so it is skipped when either was over the
-  // threshold. The compare reads the stage 5 register and only gates the block sum's input, so
+  // threshold. The compare reads the stage 5 register and only gates the loop filter's input, so
   // the loop keeps its length.
   // The magnitude is taken in one's complement with the sign below it as a half bit, which
   // compares exactly like the true magnitude and needs no incrementer.
@@ -124,28 +124,29 @@ module timing_recovery (
     end
   end
 
-  // Block sum
-  // The filter takes the sum of 16 phase errors at once, which cuts the swing of the proportional
-  // term four times and keeps it off the clamp while the echo residue is still large.
+  // STAGE 6 KEPT ERROR AND RUNNING SUM
+  // The proportional term reads a first-order running sum with a gain of 16 and a time constant
+  // of 16 symbols, which averages the detector noise like a 16-symbol block without holding the
+  // output. Every symbol updates it.
+  assign phase_input = (sample_valid && !skip) ? phase_error_next : 15'sd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      phase_error <= '0;
       phase_sum <= '0;
-      block_count <= '0;
     end else if (sym_phase == 3'd4) begin
       if (!loop_enable) begin
+        phase_error <= '0;
         phase_sum <= '0;
-        block_count <= '0;
       end else begin
-        phase_sum <= (dump ? 19'sd0 : phase_sum) + 19'((sample_valid && !skip) ? phase_error_next : 15'sd0);
-        block_count <= block_count + 4'd1;
+        phase_error <= phase_input;
+        phase_sum <= phase_sum - (phase_sum >>> 4) + 20'(phase_input);
       end
     end
   end
 
-  assign dump = (block_count == 4'd0);
-
   // STAGE 7 FILTER TERMS
-  assign integral_step = 26'(phase_sum) <<< ki;
+  assign integral_step = 26'(phase_error) <<< ki;
   assign integral_sum = 27'(integral) + 27'(integral_step);
 
   always_comb begin
@@ -158,9 +159,9 @@ module timing_recovery (
     end
   end
 
-  // The integrator holds while the output sits at a rail and the sum pushes it further, so the
+  // The integrator holds while the output sits at a rail and the error pushes it further, so the
   // pull-in from the pre-cursor edge does not wind it up.
-  assign railed = ((pdm_input == 12'd4095) & (phase_sum > 19'sd0)) | ((pdm_input == 12'd0) & (phase_sum < 19'sd0));
+  assign railed = ((pdm_input == 12'd4095) & (phase_error > 15'sd0)) | ((pdm_input == 12'd0) & (phase_error < 15'sd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,8 +171,8 @@ module timing_recovery (
       if (!loop_enable) begin
         proportional <= '0;
         integral <= '0;
-      end else if (dump) begin
-        proportional <= 22'(phase_sum >>> 3) <<< kp;
+      end else begin
+        proportional <= 23'(phase_sum >>> 3) <<< kp;
         if (!railed) begin
           integral <= integral_next;
         end
@@ -180,14 +181,14 @@ module timing_recovery (
   end
 
   // STAGE 8 FILTER SUM
-  // The proportional term is twice the block's mean error, not shifted down with the integrator,
-  // so it holds the frequency at once and the integrator only trims the static phase offset.
-  assign control = 23'(proportional) + 23'(integral >>> 10) + 23'sd2048;
+  // The proportional term is twice the mean error, not shifted down with the integrator, so it
+  // holds the frequency at once and the integrator only trims the static phase offset.
+  assign control = 24'(proportional) + 24'(integral >>> 10) + 24'sd2048;
 
   always_comb begin
-    if (control < 23'sd0) begin
+    if (control < 24'sd0) begin
       control_clamped = 12'd0;
-    end else if (control > 23'sd4095) begin
+    end else if (control > 24'sd4095) begin
       control_clamped = 12'd4095;
     end else begin
       control_clamped = control[11:0];

@@ -30,85 +30,123 @@ def test_phase_detector():
     assert phase_error(0, -2, 31) == 0
 
 
-def run_block(loop, phases, settings):
+def run(loop, phases, settings):
     return [loop.step(phase, settings) for phase in phases]
 
 
-def test_loop_filter_updates_once_per_block():
+def running_sum(phases):
+    total = 0
+    for phase in phases:
+        total = total - (total >> 4) + phase
+    return total
+
+
+def test_loop_filter_updates_every_symbol():
     settings = TimingSettings(4, 4, active=True)
     loop = LoopFilter()
-    controls = run_block(loop, [10] * 15, settings)
-    assert controls == [2048] * 15
-    assert loop.integrator == 0
-    assert loop.step(10, settings) == 2048 + (160 >> 3 << 4) + ((160 << 4) >> 10)
-    assert loop.integrator == 2560
-    controls = run_block(loop, [-3] * 15, settings)
-    assert set(controls) == {2048 + 320 + 2}
+    assert loop.step(10, settings) == 2048 + (10 >> 3 << 4) + ((10 << 4) >> 10)
+    assert loop.integrator == 160
+    assert loop.step(10, settings) == 2048 + (20 >> 3 << 4) + ((20 << 4) >> 10)
+    assert loop.phase_sum == 20
+    controls = run(loop, [-3] * 4, settings)
+    assert controls == [2048 + 32, 2048 + 16, 2048 + 16, 2048]
+    assert loop.phase_sum == running_sum([10, 10, -3, -3, -3, -3])
+
+
+@pytest.mark.parametrize("position", range(16))
+def test_each_phase_error_moves_the_output_in_its_own_symbol(position):
+    settings = TimingSettings(7, 4, active=True)
+    loop = LoopFilter()
+    controls = run(loop, [0] * position + [-128] + [0] * (15 - position), settings)
+    assert controls[:position] == [2048] * position
+    assert controls[position] == 0
+
+
+def test_running_sum_settles_near_sixteen_times_the_error():
+    settings = TimingSettings(4, 4, active=True)
+    loop = LoopFilter()
+    run(loop, [10], settings)
+    assert loop.phase_sum == 10
+    run(loop, [0], settings)
+    assert loop.phase_sum == 10
+    run(loop, [10] * 400, settings)
+    assert loop.phase_sum == 160
+    run(loop, [-10] * 400, settings)
+    assert loop.phase_sum == -145
+    run(loop, [0] * 400, settings)
+    assert loop.phase_sum == 0
 
 
 def test_loop_filter_terms():
     settings = TimingSettings(4, 4, active=True)
     loop = LoopFilter()
-    run_block(loop, [0] * 15 + [100], settings)
+    run(loop, [0] * 15 + [100], settings)
     assert loop.proportional == (100 >> 3) << 4
     assert loop.integrator == 1600
     assert loop.output == 2048 + 192 + 1
     loop.reset()
-    run_block(loop, [0] * 15 + [-1], settings)
+    run(loop, [0] * 15 + [-1], settings)
     assert loop.proportional == -16
     assert loop.output == 2048 - 16 - 1
     settings = TimingSettings(0, 7, active=True)
     loop.reset()
-    controls = [run_block(loop, [1] * 16, settings)[-1] for _ in range(2)]
-    assert controls == [2048 + 2 + 2, 2048 + 2 + 4]
+    controls = run(loop, [1] * 16, settings)
+    assert loop.phase_sum == 16
+    assert controls[-1] == 2048 + 2 + 2
 
 
 def test_loop_filter_shifts_apart():
     loop = LoopFilter()
     settings = TimingSettings(0, 3, active=True)
-    assert run_block(loop, [64] * 16, settings)[-1] == 2048 + 128 + 8192 // 1024
-    assert loop.integrator == 8192
+    assert loop.step(64, settings) == 2048 + 8 + 512 // 1024
+    assert loop.integrator == 512
     settings = TimingSettings(5, 0, active=True)
-    assert run_block(loop, [1] * 16, settings)[-1] == 2048 + 64 + 8208 // 1024
+    assert loop.step(8, settings) == 2048 + (68 >> 3 << 5) + 520 // 1024
 
 
 def test_integrator_holds_at_rails():
     settings = TimingSettings(7, 4, active=True)
     loop = LoopFilter()
-    run_block(loop, [200] * 16, settings)
+    run(loop, [200], settings)
     assert loop.output == 4095
     held = loop.integrator
-    assert held == 3200 << 4
-    run_block(loop, [200] * 16, settings)
+    assert held == 200 << 4
+    run(loop, [200] * 16, settings)
     assert loop.integrator == held
-    run_block(loop, [-1] * 16, settings)
-    assert loop.integrator == held - (16 << 4)
-    run_block(loop, [-200] * 32, settings)
+    run(loop, [-1], settings)
+    assert loop.integrator == held - 16
+    run(loop, [-200] * 32, settings)
     assert loop.output == 0
     held = loop.integrator
-    run_block(loop, [-200] * 16, settings)
+    run(loop, [-200] * 16, settings)
     assert loop.integrator == held
 
 
 def test_loop_filter_saturates_and_clamps():
-    settings = TimingSettings(0, 7, active=True)
+    # A running sum far below zero holds the output off the upper rail while the errors turn
+    # positive, which is the only way for the integrator to reach its limit.
+    settings = TimingSettings(7, 7, active=True)
     loop = LoopFilter()
-    run_block(loop, [4600] * 16, settings)
+    loop.integrator = (1 << 23) - 1000
+    loop.phase_sum = -70000
+    loop.step(4600, settings)
     assert loop.integrator == (1 << 23) - 1
-    assert loop.output == 4095
-    loop.reset()
-    run_block(loop, [-4600] * 16, settings)
-    assert loop.integrator == -(1 << 23)
     assert loop.output == 0
+    loop.reset()
+    loop.integrator = -(1 << 23) + 1000
+    loop.phase_sum = 70000
+    loop.step(-4600, settings)
+    assert loop.integrator == -(1 << 23)
+    assert loop.output == 4095
 
 
 def test_inactive_loop_holds_mid_scale_and_clears():
     loop = LoopFilter()
-    run_block(loop, [50] * 20, TimingSettings(4, 4, active=True))
+    run(loop, [50] * 20, TimingSettings(4, 4, active=True))
     assert loop.integrator != 0
     assert loop.step(50, TimingSettings(4, 4, active=False)) == 2048
-    assert (loop.integrator, loop.proportional, loop.phase_sum, loop.count) == (0, 0, 0, 0)
-    assert run_block(loop, [50] * 15, TimingSettings(4, 4, active=True)) == [2048] * 15
+    assert (loop.integrator, loop.proportional, loop.phase_sum) == (0, 0, 0)
+    assert loop.step(50, TimingSettings(4, 4, active=True)) == 2048 + (50 >> 3 << 4) + (800 >> 10)
 
 
 def test_selected_pair_drives_detector():
@@ -166,7 +204,7 @@ def test_reset_threshold_skips_nothing():
     errors = [-2048, 2047, -2048, 0, 2047]
     results = [timing.step((error, 2), (0, 0), settings) for error in errors]
     assert not any(result.skipped for result in results)
-    assert timing.loop_filter.phase_sum == sum(result.phase for result in results)
+    assert timing.loop_filter.phase_sum == running_sum(result.phase for result in results)
 
 
 def test_skip_drops_both_phase_errors_of_an_impulse():
@@ -176,21 +214,17 @@ def test_skip_drops_both_phase_errors_of_an_impulse():
     results = [timing.step((error, 1), (0, 0), settings) for error in errors]
     assert [result.skipped for result in results] == [False, False, True, True, False, False]
     kept = [result.phase for result in results if not result.skipped]
-    assert timing.loop_filter.phase_sum == sum(kept)
+    assert timing.loop_filter.phase_sum == running_sum(0 if result.skipped else result.phase for result in results)
     assert kept == [0 - 16, 10 - 16, 30 - 16, -40 - 16]
 
 
-def test_skipped_symbols_count_in_the_block():
+def test_skipped_symbols_add_nothing():
     timing = locked_timing()
     settings = TimingSettings(4, 4, active=True, skip_threshold=100)
-    for _ in range(15):
-        timing.step((500, 1), (0, 0), settings)
-    assert timing.loop_filter.count == 15
-    result = timing.step((500, 1), (0, 0), settings)
-    assert result.skipped
-    assert timing.loop_filter.count == 0
-    assert timing.loop_filter.phase_sum == 0
-    assert result.control == 2048
+    results = [timing.step((500, 1), (0, 0), settings) for _ in range(16)]
+    assert all(result.skipped for result in results)
+    assert (timing.loop_filter.phase_sum, timing.loop_filter.integrator) == (0, 0)
+    assert [result.control for result in results] == [2048] * 16
 
 
 def test_skip_follows_the_selected_pair():
@@ -330,7 +364,7 @@ def test_no_drop_while_unlocked_at_any_threshold():
     settings = TimingSettings(4, 4, active=True, skip_threshold=128)
     results = [timing.step((error, 1), (0, 0), settings) for error in (250, -260, 900, 240, -250)]
     assert not any(result.skipped or result.dropped for result in results)
-    assert timing.loop_filter.phase_sum == sum(result.phase for result in results)
+    assert timing.loop_filter.phase_sum == running_sum(result.phase for result in results)
 
 
 def test_compare_runs_while_unlocked_and_its_kept_result_drops_once_locked():
