@@ -2906,7 +2906,69 @@ module tb_top;
     // History after the datapath reset
     reg_write(REG_SKIP, 16'h0800);
     history_after_reset();
+
+    loop_latency();
     afe_a.fixed_on = 1'b0;
+  endtask
+
+  // LOOP LATENCY
+  // Code 66 gives a decision of +2 and an error of +32, so every phase error is 0, STEER stays
+  // at 2048 and the steer pad alternates. One sample of code -64 (decision -2) then gives a
+  // phase error of -128, which takes the filter output to 0 at TIMING 0x27, so the pad reads 0
+  // from the first launch that carries that sample. The step is placed where the pad would read
+  // 1 at the launch 12 cycles after its capture, the last launch within the specification's
+  // 16 cycles. A later launch reading 1 shows it, whatever the accumulator holds.
+  localparam int LOOP_BOUND = 16;                 // cycles from the ADC capture to the steer pad
+  localparam int LOOP_TRIALS = 8;
+  localparam int LOOP_WATCH = 24;                 // symbols watched after the step
+
+  task automatic loop_latency();
+    int cycles;
+    int worst;
+    bit expected;
+
+    watchdog_us = $realtime / 1000.0 + 150.0;
+    worst = 0;
+    reg_write(REG_ADAPT, 0);
+    reg_write(REG_CTRL, CTRL_MANUAL | CTRL_DATAPATH_RESET);
+    reg_write(REG_CTRL, CTRL_MANUAL);
+    reg_write(REG_TIMING, 16'h0027);
+    for (int trial = 0; trial < LOOP_TRIALS; trial++) begin
+      afe_a.fixed_code = 66;
+      wait_symbols(4);
+      reg_write(REG_ADAPT, 1 << 5);
+      wait_symbols(3 + trial);
+
+      // Step two converter edges after a pad read of 1
+      do
+        @(posedge conv_clk);
+      while (steer !== 1'b1);
+      @(posedge conv_clk);
+      @(negedge conv_clk);
+      afe_a.fixed_code = -64;
+      @(posedge conv_clk);
+
+      // Launch k - 1 symbols later, 5 k - 8 cycles after the capture at 32 ns
+      cycles = -1;
+      expected = 1'b1;
+      for (int k = 1; k <= LOOP_WATCH && cycles < 0; k++) begin
+        @(posedge conv_clk);
+        expected = !expected;
+        if (expected && steer !== 1'b1)
+          cycles = 5 * k - 8;
+      end
+      reg_write(REG_ADAPT, 0);
+      note($sformatf("loop latency, step %0d: steer pad follows %0d cycles after the capture", trial, cycles));
+      if (cycles < 0)
+        fail($sformatf("loop latency, step %0d: steer pad unchanged %0d symbols after the step", trial, LOOP_WATCH));
+      else if (cycles > worst)
+        worst = cycles;
+      if (cycles < 0 || cycles > LOOP_BOUND)
+        fail($sformatf("loop latency, step %0d: steer pad follows %0d cycles after the capture, bound %0d",
+                       trial, cycles, LOOP_BOUND));
+    end
+    reg_write(REG_TIMING, 16'h0024);
+    $display("FIGURE loop_step_cycles %0d", worst);
   endtask
 
   // The pin reset starts released and is asserted 1 ns later, with chip select low until 2 ns
