@@ -171,7 +171,7 @@ Stage Register                 Loads at the end of phase
 3     final sum with DFE tap 1 1
 4     slicer (partition out)   2
 5     error register (chip)    3
-6     block sum                4
+6     phase error, running sum 4
 7     loop filter terms        0
 8     loop filter sum          1
 9     PDM accumulator          2
@@ -180,13 +180,14 @@ Stage Register                 Loads at the end of phase
 ===== ======================== ==================================
 
 The steer register must launch at 8 ns, so it is stage 12, within the loop
-bound of 16 cycles. The count follows the phase error of the symbol that closes
-a block of the timing loop. Its decision enters the block sum at stage 6, and
-the loop filter takes the sum in the next cycle. The earlier symbols of a block
-wait up to 15 symbols longer in the block sum, and ``u`` then holds for a
-block. Those delays belong to the loop's phase margin (Timing recovery), not to
-this bound. The sequencer state and the loop enable also reach the loop filter
-registers. They only switch the loop on and off and are not part of the path.
+bound of 16 cycles. Every symbol takes this path. Its phase error enters the
+running sum and the kept phase error at stage 6, the loop filter terms take
+both in the next cycle, and ``u`` loads one cycle after that, with no block or
+hold on the way (Timing recovery). The phase error also holds the error of the
+previous symbol, which comes from the sample one symbol older. The count
+follows the newest sample, whose decision forms the phase error. The sequencer
+state and the loop enable also reach the loop filter registers. They only
+switch the loop on and off and are not part of the path.
 
 The first DFE tap uses the decision of the previous symbol, which is added in
 the next final sum four cycles after it is registered. The other DFE taps are
@@ -307,16 +308,16 @@ Timing recovery
 
 Timing recovery takes the phase error from one pair, chosen by ``TIMING``
 bit 6, and locks the sampling point where the first pre-cursor of the far-end
-pulse is 1/32 of the level spacing ``L``. The loop filter takes the errors of
-16 symbols at a time:
+pulse is 1/32 of the level spacing ``L``. The loop filter takes every phase
+error in its own symbol:
 
 .. code-block:: text
 
    p[n]  = e12[n-1] * d[n] - (L >> 5) * d[n]^2            positive when sampling late
-   s[m]  = p[16m-15] + ... + p[16m]
-   i[m]  = sat24(i[m-1] + (s[m] << ki)),  held while u[m-1] is 4095 and s[m] > 0
-                                          or u[m-1] is 0 and s[m] < 0
-   u[m]  = clamp(2048 + ((s[m] >>> 3) << kp) + (i[m] >>> 10), 0, 4095)
+   r[n]  = r[n-1] - (r[n-1] >>> 4) + p[n]                 running sum
+   i[n]  = sat24(i[n-1] + (p[n] << ki)),  held while u[n-1] is 4095 and p[n] > 0
+                                          or u[n-1] is 0 and p[n] < 0
+   u[n]  = clamp(2048 + ((r[n] >>> 3) << kp) + (i[n] >>> 10), 0, 4095)
    acc   = (acc + u) mod 4096 every symbol,  steer = carry of that addition
 
 The VCXO frequency rises with the pulse density. The error of the previous
@@ -338,10 +339,9 @@ adds ``2 * (L/32)^2 / 64``, which is 8 to the mean-square error at the reset
 residue of a freshly trained link, left too little margin for error-free
 decisions.
 
-The block count starts when the loop becomes active. The sum, the
-proportional term and the integrator are updated once per block, and ``u``
-holds for the 16 symbols that follow. Symbols without a valid decision add 0
-to the sum.
+The running sum, the proportional term and the integrator are updated in
+every symbol, so each phase error moves ``u`` three cycles after it is formed
+(Pipeline and loop latency). Symbols without a valid decision add 0.
 
 We size the loop for a VCXO that pulls 600 ppm across the full density, which
 is 0.15 ppm per count of ``u``, and for the testbench's pulse, whose pre-cursor
@@ -349,43 +349,46 @@ edge rises by about 1.5 ADC counts per ns at the lock point (24 counts of ``p``
 per ns with idle symbols, since ``y`` has 16 units per count). At the reset
 ``TIMING`` (``kp`` and ``ki`` of 4):
 
-* The proportional term is twice the block's mean of ``p`` shifted by ``kp``,
-  so 32 counts of ``u`` per count of ``p``, which is 110 ppm per ns of phase
-  error. One symbol of 40 ns then corrects 0.44% of the error, a time constant
-  of about 230 symbols and a loop bandwidth of about 17 kHz. The gain is
-  doubled against a per-symbol update because the lock point sits lower on
-  the edge, where the slope is 25% less.
-* Averaging over 16 symbols cuts the swing of ``u`` four times for the same
-  gain. With the doubled gain the detector noise (``e12`` of about 45 to 80
-  units) moves ``u`` by about 250 to 300 counts from block to block in the
-  link, and by about 1,300 in the slave's echo training, where the clamp still
-  cuts about a quarter of the blocks (a per-symbol update at half the gain
-  swung by 650 to 1,700 and sat on the clamp half the time there).
-* The block adds about 8 symbols of delay for the mean age of its sum, and
-  8 more for holding ``u``. Against the 230-symbol time constant this takes
-  about 4 degrees of phase margin.
+* For a steady phase error the running sum settles at 16 times ``p``, so the
+  proportional term is twice the mean of ``p`` shifted by ``kp``. That is 32
+  counts of ``u`` per count of ``p``, or 110 ppm per ns of phase error. One
+  symbol of 40 ns then corrects 0.44% of the error, a time constant of about
+  230 symbols and a loop bandwidth of about 17 kHz. The factor of two keeps the
+  gain up at the lock point, which sits on a part of the edge that is 25%
+  flatter than the point of ``L >> 4``.
+* The running sum averages the detector noise with a time constant of 16
+  symbols. Its noise gain is ``sqrt(256/31)``, about 2.9, against its gain of 16
+  for a steady error, where a sum of 16 independent errors has 4. The swing of
+  ``u`` from detector noise (``e12`` of about 45 to 80 units) is therefore
+  about 0.7 of that of a 16-symbol block sum and about a sixth of that of the
+  unaveraged error, both at the same gain.
+* The running sum lags a change of ``p`` by 15 symbols on average. At the
+  loop's crossover, about 1/230 rad per symbol, it takes about 4 degrees of
+  phase margin.
 * The proportional term alone holds a frequency offset with a static phase
   error of 0.45 ns at 50 ppm. The integrator adds 1/64 count of ``u`` per
   count of ``p`` and symbol, and trims that error with a time constant of
   about 2,000 symbols. The loop is overdamped (natural frequency 0.0015 rad
   per symbol, damping 1.5), so a frequency step gives no overshoot.
-* The integrator holds while ``u`` is at a rail and the sum would push it
-  further. The pull-in from the edge keeps ``u`` at 4095 for most of a short
-  acquire time, and an integrator that ran on would leave the phase far off
-  the lock point through equalizer and echo training while it unwound.
+* The integrator holds while ``u`` is at a rail and the phase error would
+  push it further. The pull-in from the edge keeps ``u`` at 4095 for most of
+  a short acquire time, and an integrator that ran on would leave the phase
+  far off the lock point through equalizer and echo training while it
+  unwound.
 * From a sampling point on the pre-cursor edge the proportional term brings
   the phase to within the static error in about 700 symbols, inside the reset
   acquire time. From a point on the flat top the detector gives
   ``-(L >> 5)``, so the loop slides later at about 55 ppm, while training goes
   on, since every point on the top gives an open eye.
 
-A symbol-rate model of the loop, with the testbench's pulse, noise, PDM and
-board filter, the pair model adapting through the training states and no echo
-or crosstalk, settles to within 0.5 ns of the lock point (41.4 ns after the
-pulse starts) in 240 to 2,500 symbols from starts 2 to 6 ns into the edge at
-offsets from -50 to +50 ppm, with a link mean-square error of 31 or 32. The
-same model with the loop of the previous revision (per-symbol update, target
-``L >> 4``) gave 35 to 63. With noise added in echo training to a
+A symbol-rate model of the loop with a 16-symbol block update at these gains,
+with the testbench's pulse, noise, PDM and board filter, the pair model
+adapting through the training states and no echo or crosstalk, settles to
+within 0.5 ns of the lock point (41.4 ns after the pulse starts) in 240 to
+2,500 symbols from starts 2 to 6 ns into the edge at offsets from -50 to
++50 ppm, with a link mean-square error of 31 or 32. The running sum keeps
+those gains and about the same delay, but that model has not been run with
+it. With a target of ``L >> 4`` and no averaging the model gave 35 to 63. With noise added in echo training to a
 mean-square error of about 650, the phase moves up to 1.6 ns early at
 +50 ppm and returns in NEXT training. Holding the loop in echo training does
 not help there, because the integrator has not reached the frequency offset
@@ -394,9 +397,10 @@ by then and the held phase drifts by 4 to 5 ns.
 The PDM and the steer register run on the ungated clock and are reset by the
 pin reset only. Whenever the loop is not active (master, idle, wake, before
 acquisition and during the datapath reset) ``u`` is 2048, which gives a 50%
-density, and the block sum, proportional term and integrator are cleared. The lock detector sets timing lock
-after 256 symbols in a row with the larger of ``MSE_A`` and ``MSE_B`` below
-``LOCK``, and clears it after 256 symbols in a row at or above it. In the
+density, and the running sum, the kept phase error, the proportional term
+and the integrator are cleared. The lock detector sets timing lock after 256
+symbols in a row with the larger of ``MSE_A`` and ``MSE_B`` below ``LOCK``,
+and clears it after 256 symbols in a row at or above it. In the
 model an equalizer that has not adapted already gives a mean-square error of 30
 to 70 at the lock point on the testbench's channel, so no threshold separates
 it from a trained one there, and lock before training is expected. A sample
