@@ -561,6 +561,12 @@ check-cases: synth pair_dsp-stitch chip-stitch chip-place level-spefs handoff-pa
 	$(PYTHON) tests/cases/loop_extra_stages.py $(CHIP_DIR)/1_synth.v $(CASES_DIR)/loop_extra_stages.v
 	$(call expect_fail,$(PYTHON) scripts/check_loop.py --chip $(CASES_DIR)/loop_extra_stages.v \
 	  --partition $(PAIR_DIR)/1_synth.v --work $(CASES_DIR)/loop,loop_extra_stages)
+	$(MAKE) --no-print-directory chip-synth CHIP_DIR=$(CASES_DIR)/loop_block_sum \
+	  RTL_FILES="$(filter-out rtl/timing_recovery.sv,$(RTL_FILES)) tests/cases/loop_block_sum.sv"
+	$(call expect_fail,$(PYTHON) scripts/check_loop.py --chip $(CASES_DIR)/loop_block_sum/1_synth.v \
+	  --partition $(PAIR_DIR)/1_synth.v --work $(CASES_DIR)/loop_block,loop_block_sum)
+	$(call expect_reason,loop_block_sum,waits up to 75 cycles more)
+	$(call expect_reason,loop_block_sum,FAIL loop latency 87 cycles)
 	$(PYTHON) tests/cases/dfe_extra_stage.py $(PAIR_DIR)/1_synth.v $(CASES_DIR)/dfe_extra_stage.v
 	$(call expect_fail,$(PYTHON) scripts/check_dfe.py --partition $(CASES_DIR)/dfe_extra_stage.v \
 	  --work $(CASES_DIR)/dfe,dfe_extra_stage)

@@ -19,8 +19,8 @@ PATH_PORTS = {"rx_sample", "dec_symbol", "dec_error", "clk", "rst_n"}
 # their enables in as few hops, so the path is held to the detector's words and never takes them.
 DETECTOR_STAGES = [
     ("error register", r"u_timing_recovery\.(symbol_now|error_now)"),
-    ("block sum", r"u_timing_recovery\.phase_sum"),
-    ("integrator", r"u_timing_recovery\.integral"),
+    ("phase error", r"u_timing_recovery\.(phase_error|phase_sum)"),
+    ("loop filter", r"u_timing_recovery\.(proportional|integral)"),
     ("PDM", r"u_timing_recovery\.(accumulator|pdm_carry)"),
 ]
 
@@ -179,16 +179,16 @@ def rate(loads, gap):
     return f"every {gap} cycles" if gap > 1 else "every cycle"
 
 
-# BLOCK HOLD
-# The filter takes the block sum once per block and holds its output for the next block. We
-# count the sample that closes a block, which reaches the filter in the next cycle. The other
-# samples of the block wait in the block sum for up to the block length less one symbol, which
-# the loop's phase margin covers, not this count.
+# HOLDS
+# Every symbol's phase error counts, not only the one that meets a load. A stage that loads less
+# often than once a symbol keeps a symbol that arrives just after its load for the rest of its
+# period, so that wait is added to the count of the path. A stage behind it that changes no more
+# often only follows the held value and adds nothing.
 worst = None
 offset = 0
 for instance, path in paths.items():
     print(f"PATH {PAIRS[instance]} through {instance}, dec_symbol and dec_error, the detector's error register, "
-          f"block sum, integrator and PDM to {STEER_PORT}")
+          f"phase error, loop filter and PDM to {STEER_PORT}")
     path_phases = phases[offset:offset + len(path)]
     path_gaps = gaps[offset:offset + len(path)]
     offset += len(path)
@@ -200,12 +200,19 @@ for instance, path in paths.items():
               f"{step:3s} {rate(*path_gaps[stage]):17s} {role(register, stage)}")
     if cycles is None:
         netlist.fail(f"a stage through {instance} has no single load phase, so its cycles are unknown")
-    held = [stage for stage in range(len(path)) if path_gaps[stage][1] > SYMBOL_CYCLES]
-    if held:
-        register, gap = path[held[0]], path_gaps[held[0]][1]
-        print(f"  {word(register)} loads at most once every {gap} cycles ({gap / SYMBOL_CYCLES:g} symbols), "
-              f"so the count is that of the sample that closes a block")
-    print(f"  {len(path) - 1} register stages, {cycles} cycles from the capture register to the steer register")
+    print(f"  {len(path) - 1} register stages, {cycles} cycles from the capture register to the steer register "
+          f"for a symbol that meets every load")
+    held_gap = SYMBOL_CYCLES
+    for stage, register in enumerate(path):
+        loads, gap = path_gaps[stage]
+        if loads < 2:
+            netlist.fail(f"{word(register)} loaded {loads} times in the schedule simulation, so its hold is unknown")
+        if gap > held_gap:
+            print(f"  {word(register)} loads once every {gap} cycles ({gap / SYMBOL_CYCLES:g} symbols), "
+                  f"so a symbol waits up to {gap - held_gap} cycles more there")
+            cycles += gap - held_gap
+        held_gap = max(gap, SYMBOL_CYCLES)
+    print(f"  {cycles} cycles from the capture register to the steer register for every symbol")
     worst = cycles if worst is None else max(worst, cycles)
 
 print(f"loop_latency_cycles {worst}")
