@@ -126,8 +126,8 @@ module timing_recovery (
 
   // STAGE 6 KEPT ERROR AND RUNNING SUM
   // The proportional term reads a first-order running sum with a gain of 16 and a time constant
-  // of 16 symbols, which averages the detector noise like a 16-symbol block without holding the
-  // output. Every symbol updates it.
+  // of 16 symbols, updated every symbol. It keeps the swing of the term off the clamp while the
+  // echo residue is still large.
   assign phase_input = (sample_valid && !skip) ? phase_error_next : 15'sd0;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -2917,7 +2917,8 @@ module tb_top;
   // phase error of -128, which takes the filter output to 0 at TIMING 0x27, so the pad reads 0
   // from the first launch that carries that sample. The step is placed where the pad would read
   // 1 at the launch 12 cycles after its capture, the last launch within the specification's
-  // 16 cycles. A later launch reading 1 shows it, whatever the accumulator holds.
+  // 16 cycles. An output of 0 gives no carry whatever the accumulator holds, so a 1 there means
+  // that the step has not reached the pad.
   localparam int LOOP_BOUND = 16;                 // cycles from the ADC capture to the steer pad
   localparam int LOOP_TRIALS = 8;
   localparam int LOOP_WATCH = 24;                 // symbols watched after the step
@@ -2926,6 +2927,7 @@ module tb_top;
     int cycles;
     int worst;
     bit expected;
+    int steer_value;
 
     watchdog_us = $realtime / 1000.0 + 150.0;
     worst = 0;
@@ -2967,8 +2969,26 @@ module tb_top;
         fail($sformatf("loop latency, step %0d: steer pad follows %0d cycles after the capture, bound %0d",
                        trial, cycles, LOOP_BOUND));
     end
-    reg_write(REG_TIMING, 16'h0024);
     $display("FIGURE loop_step_cycles %0d", worst);
+
+    // Integrator hold at the lower rail
+    // The first error of -128 leaves the integrator at -2048 and the output at 0. The errors of
+    // -64 that follow push further and must not reach it, so STEER settles at 2046 once the
+    // errors are back at 0 and the running sum has decayed.
+    afe_a.fixed_code = 66;
+    wait_symbols(4);
+    reg_write(REG_ADAPT, 1 << 5);
+    wait_symbols(4);
+    afe_a.fixed_code = -64;
+    wait_symbols(100);
+    afe_a.fixed_code = 66;
+    wait_symbols(300);
+    reg_read(REG_STEER, steer_value);
+    reg_write(REG_ADAPT, 0);
+    note($sformatf("integrator hold at the lower rail: STEER %0d", steer_value));
+    if (steer_value != 2046)
+      fail($sformatf("integrator hold at the lower rail: STEER %0d, expected 2046", steer_value));
+    reg_write(REG_TIMING, 16'h0024);
   endtask
 
   // The pin reset starts released and is asserted 1 ns later, with chip select low until 2 ns
