@@ -711,21 +711,20 @@ formed from is over the threshold:
 .. code-block:: text
 
    skip[n] = locked and (|e12[n]| > T  or  |e12[n-1]| > T)
-   s[m]    = sum over the 16 symbols of the block of (skip[n] ? 0 : p[n])
+   q[n]    = skip[n] ? 0 : p[n]      (the loop filter's input)
 
 An impulse on symbol ``n`` spoils both ``d[n]``, which ``p[n]`` uses, and
 ``e12[n]``, which ``p[n + 1]`` uses, so both are dropped. The ``locked`` term
 forms the lock gate (Lock gate).
 
-* A skipped symbol adds 0 to the block sum, exactly like a symbol without a
-  valid decision. The block count still advances, so a block stays 16 symbol
-  periods long and ``u`` is updated on the same schedule whatever is skipped.
-  A block with ``k`` skipped symbols sums ``16 - k`` phase errors.
+* A skipped symbol gives the loop filter a phase error of 0, exactly like a
+  symbol without a valid decision. The running sum still decays in that
+  symbol and ``u`` is updated on the same schedule whatever is skipped.
 * The integrator, the proportional term, the rail hold and the PDM take no
   part in the rule. The lock detector judges ``MSE_A`` and ``MSE_B`` and
   ignores it.
-* The error of symbol ``n`` is compared once, in the cycle in which the block
-  sum loads (end of phase 4), against the threshold held in that cycle. The
+* The error of symbol ``n`` is compared once, in the cycle in which the loop
+  filter's input loads (end of phase 4), against the threshold held in that cycle. The
   result is kept for the next symbol's phase error and moves on only with a
   valid decision, as the error register does.
 
@@ -796,8 +795,8 @@ Instance               Logic
 ====================== =====================================================
 
 * The compare and the lock gate add no register to the timing loop. They
-  read the stage 5 error register and the lock register and gate the block
-  sum's input at stage 6, beside the phase error's scale and subtract, which
+  read the stage 5 error register and the lock register and gate the loop
+  filter's input at stage 6, beside the phase error's scale and subtract, which
   feed the same adder. The loop stays at 12 of its 16 cycles (Pipeline and
   loop latency).
 * The DFE loop lies inside ``pair_dsp`` and takes no part.
@@ -814,12 +813,12 @@ Software that sets ``SKIP`` needs to know whether the phase detector has
 dropped anything since it last looked, without polling every symbol.
 ``STATUS`` bit 13 is a sticky flag that the skip rule sets.
 
-A phase error is dropped by the skip rule when the block sum loads with the
-loop enabled, a valid decision and ``skip[n]`` true (Skipped symbols). The
+A phase error is dropped by the skip rule when the loop filter's input loads
+with the loop enabled, a valid decision and ``skip[n]`` true (Skipped symbols). The
 timing recovery samples the decision and error of the followed pair at the end
 of phase 3, while ``dec_valid`` is high, into its valid flag and error
-register. The compare and the block sum then act at the end of phase 4 of the
-same symbol period, and the flag is set at that edge:
+register. The compare and the loop filter's input then act at the end of phase
+4 of the same symbol period, and the flag is set at that edge:
 
 .. code-block:: text
 
@@ -868,13 +867,13 @@ idle, solo, wake                                    never
   snapshot 0 on loss of lock (``CTRL`` bit 2) and a return to idle. The
   valid flag is the followed pair's ``dec_valid``. Both pairs strobe it in
   the same cycle.
-* A symbol without a valid decision, a block sum while the loop is disabled
+* A symbol without a valid decision, a symbol while the loop is disabled
   (a master, idle or manual mode without ``ADAPT`` bit 5), every symbol at
   the reset value of ``SKIP`` and every symbol while the lock is clear never
   set it, because no phase error is dropped there.
 
-The timing recovery forms the drop term from the same gated rule as the block
-sum's input, and the flag is one flop of the register file. The flop takes
+The timing recovery forms the drop term from the same gated rule as the loop
+filter's input, and the flag is one flop of the register file. The flop takes
 the datapath reset, which the pin reset also asserts (Resets).
 
 Lock gate
@@ -891,9 +890,9 @@ Function
 
 The ``locked`` term of the skip rule (Skipped symbols) is the lock detector's
 output register, which ``STATUS`` bit 5 reads. The detector updates it at the
-end of phase 3, and the block sum and the flag use its new value at the end of
-phase 4 of the same symbol period. The block sum's input and the flag's drop
-term take the same gated rule, so the flag sets exactly when the block sum
+end of phase 3, and the loop filter and the flag use its new value at the end
+of phase 4 of the same symbol period. The filter's input and the flag's drop
+term take the same gated rule, so the flag sets exactly when the filter
 leaves a phase error out.
 
 * The compare and its kept result run whatever the lock. The kept result
