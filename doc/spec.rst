@@ -352,9 +352,9 @@ risen, the sign decisions of training follow the previous symbol. The causal
 FFE and the DFE then train to that alignment, or drift to it in the link, and
 leave the pair's own symbol as a pre-cursor that no tap cancels. Following the
 other pair moves the sample of the first by the skew, and on the testbench's
-pulse the skews at which each choice fails do not overlap. The sequencer therefore swaps the followed pair after a
-slave training that fails (Start-up), and ``STATUS`` bit 14 shows the pair in
-use. The bench's slave training run covers a pulse at three quarters of its
+pulse the skews at which each choice fails do not overlap. The sequencer
+therefore swaps the followed pair whenever a slave leaves the link state for
+idle (Start-up), and ``STATUS`` bit 14 shows the pair in use. The bench's slave training run covers a pulse at three quarters of its
 height with pair B 33 ns late and the loop on pair A, and with pair B 6 ns late
 and the loop on pair B.
 
@@ -491,12 +491,10 @@ in both pairs and goes to equalizer training. A wake that sees no continuous
 energy within twice the solo time returns to idle, and so does a link state
 that has not reached link-up within the NEXT time. A slave that leaves the
 link state for idle swaps the pair that the timing loop follows for its next
-training when link-up never came (on the timer or on a lost scrambler lock)
-or when, as it leaves, only the other pair's mean-square error is at or above
-``LOCK`` / 8 (128 at the reset ``LOCK``, against about 31 on a trained pair).
-The second case catches a pair that links and then drifts to the wrong cursor
-(Timing recovery). A loss on both pairs and a retrain from snapshot 0 keep the
-pair, and the master never swaps. The datapath reset returns the loop
+training, whatever the cause: link-up never came, the link was lost, or a pair
+that linked drifted to the wrong cursor (Timing recovery). At skews where both
+choices train, the swap costs nothing. A return to idle after a retrain from
+snapshot 0 keeps the pair, and the master never swaps. The datapath reset returns the loop
 to ``TIMING`` bit 6. On a line where neither pair links the slave alternates
 between the pairs, one full training each. Whenever the sequencer
 returns to idle from a later state it resets both partitions for one cycle, so

@@ -95,14 +95,6 @@ class PulseDensityModulator:
         return self.steer
 
 
-# The sequencer swaps the followed pair on leaving a link when this holds (or when link-up
-# never came), an eighth of LOCK being the fit limit of each pair.
-def other_pair_unfit(mse_a, mse_b, level, pair_b):
-    fit_a = mse_a < level >> 3
-    fit_b = mse_b < level >> 3
-    return (fit_b and not fit_a) if pair_b else (fit_a and not fit_b)
-
-
 class LockDetector:
     def __init__(self):
         self.reset()

@@ -319,7 +319,6 @@ module partinico_phy (
   logic [2:0]             timing_ki;
   logic                   timing_pair;
   logic                   loop_pair;
-  logic                   other_poor;
   logic [15:0]            lock_threshold;
   logic [7:0]             energy_threshold;
   logic [7:0]             ignore_window;
@@ -477,7 +476,6 @@ module partinico_phy (
     .scrambler_locked   (scr_locked),
     .deskew_done        (deskew_done),
     .timing_locked      (timing_locked),
-    .other_poor         (other_poor),
     .rx_dv_pending      (rx_dv_pending),
     .activity           (mii_crs_pad),
     .state              (seq_state),
@@ -700,7 +698,6 @@ module partinico_phy (
     .locked         (timing_locked),
     .lock_lost      (lock_lost),
     .skip_drop      (skip_drop),
-    .other_poor     (other_poor),
     .pdm_input      (pdm_input)
   );
 

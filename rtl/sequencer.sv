@@ -30,7 +30,6 @@ module sequencer
   input  logic             scrambler_locked,
   input  logic             deskew_done,
   input  logic             timing_locked,
-  input  logic             other_poor,        // only the other pair is unfit
   input  logic             rx_dv_pending,
   input  logic             activity,
 
@@ -517,13 +516,12 @@ module sequencer
   // At some fractional pair skews the sample of the pair that the loop does not follow lands
   // where its previous symbol still outweighs its own pulse, and its equalizer trains to that
   // cursor or drifts to it in the link. The failing skews of the two pairs do not overlap, so a
-  // slave that leaves the link for idle swaps the followed pair for its next training when
-  // link-up never came or when only the other pair's error is at or above LOCK / 8. A loss on
-  // both pairs or a retrain from snapshot 0 keeps the pair.
+  // slave that leaves the link state for idle, whatever the cause, trains next on the other
+  // pair. A retrain from snapshot 0 keeps the pair.
   logic pair_swapped;
   logic swap;
 
-  assign swap = !master && in_state[LINK] && (next_state == IDLE) && !retrained && (!link_up || other_poor);
+  assign swap = !master && in_state[LINK] && (next_state == IDLE) && !retrained;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -23,7 +23,6 @@ module timing_recovery (
   output logic        locked,
   output logic        lock_lost,      // one cycle after the detector drops the lock
   output logic        skip_drop,      // the loop filter drops a phase error this cycle
-  output logic        other_poor,     // only the other pair's error at or above LOCK / 8
   output logic [11:0] pdm_input
 );
 
@@ -244,14 +243,6 @@ module timing_recovery (
 
   assign mse_below = (mse_a < lock_threshold) & (mse_b < lock_threshold);
   assign lock_drop = sample_edge && dec_valid && locked && !mse_below && (lock_count == 8'd255);
-
-  // Fit of each pair for the sequencer's swap of the followed pair
-  logic a_fit;
-  logic b_fit;
-
-  assign a_fit = (mse_a < (lock_threshold >> 3));
-  assign b_fit = (mse_b < (lock_threshold >> 3));
-  assign other_poor = pair_select ? (b_fit & !a_fit) : (a_fit & !b_fit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

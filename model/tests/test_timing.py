@@ -3,7 +3,7 @@ import pytest
 from model.pair import PairModel, PairSettings, unpack_history_word
 from model.timing import (SKIP_OFF, HistoryFreeze, LockDetector, LoopFilter,
                           PulseDensityModulator, TimingRecovery, TimingSettings,
-                          other_pair_unfit, over_threshold, phase_error)
+                          over_threshold, phase_error)
 
 
 # PDM
@@ -400,12 +400,3 @@ def test_swap_inverts_timing_pair():
     assert TimingSettings.from_register(0x24, pair_swapped=True).pair_b
     assert TimingSettings.from_register(0x64).pair_b
     assert not TimingSettings.from_register(0x64, pair_swapped=True).pair_b
-
-
-def test_other_pair_unfit():
-    assert other_pair_unfit(31, 1200, 1024, pair_b=False)
-    assert other_pair_unfit(31, 128, 1024, pair_b=False)
-    assert not other_pair_unfit(31, 127, 1024, pair_b=False)
-    assert not other_pair_unfit(1200, 1300, 1024, pair_b=False)
-    assert not other_pair_unfit(31, 1200, 1024, pair_b=True)
-    assert other_pair_unfit(400, 31, 1024, pair_b=True)
