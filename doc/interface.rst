@@ -317,8 +317,8 @@ Address Name            Access Reset    Content
 0x16    ``MSE_A``       RO     0x0000   mean-square error of pair A
 0x17    ``MSE_B``       RO     0x0000   mean-square error of pair B
 0x19    ``SKIP``        RW/W1C 0x0800   bits 11 to 0 phase-detector skip threshold (a symbol whose
-                                        error magnitude exceeds it is skipped, from release 1.2
-                                        only while ``STATUS`` bit 5 is 1); bit 12 history of
+                                        error magnitude exceeds it is skipped, only while
+                                        ``STATUS`` bit 5 is 1); bit 12 history of
                                         pair A frozen, bit 13 of pair B (write 1 resumes capture)
 ======= =============== ====== ======== ==========================================================
 
@@ -402,7 +402,7 @@ Where requests meet
   takes effect, so symbols compared before that edge use the old value and
   later ones the new. A phase error whose two errors were compared on either
   side of the write uses one result from each value.
-* Change of timing lock against the skip compare (release 1.2). The lock
+* Change of timing lock against the skip compare. The lock
   detector updates ``STATUS`` bit 5 at the end of phase 3, and the skip rule
   uses the new value at the end of phase 4 of the same symbol period. At the
   lock's rise a kept result from a symbol compared while unlocked counts, and

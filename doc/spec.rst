@@ -35,9 +35,9 @@ The echo canceller's length ``ECHO_TAPS`` sits in the package ``phy_pkg``,
 because a hardened block is instantiated without parameter overrides. It sets
 the size of the die more than anything else. The requirements accept 24 to 48.
 
-We plan 44,251 counted cells (logic cells, flops and clock gates, without
-buffers, ties, pads and macros), which is 19,788 in each ``pair_dsp`` and 4,675
-in the chip at ``ECHO_TAPS`` of 24. The requirements' figure of about 31,000
+We planned 44,251 counted cells at RTL freeze (logic cells, flops and clock
+gates, without buffers, ties, pads and macros), which is 19,788 in each
+``pair_dsp`` and 4,675 in the chip at ``ECHO_TAPS`` of 24. The requirements' figure of about 31,000
 cells was an estimate made before the first synthesis, and no accepted length
 comes near it:
 
@@ -51,9 +51,12 @@ comes near it:
 * The first synthesis counted 2 x 17,748 + 4,142 = 39,638 cells at 24 taps. By
   RTL freeze the partition had grown to 19,788 cells with its timing fixes, and
   the chip to 4,675.
+* The design as delivered counts 2 x 20,426 + 4,810 = 45,662 cells, with the
+  skip rule, the skip flag, the lock gate and the FFE's main-tap rule in its
+  sources.
 
-The counts come from the run records First cell count and the echo length and
-Sign-off at RTL freeze.
+The counts come from the run records First cell count and the echo length,
+Sign-off at RTL freeze and Release 1.3.
 
 Normal operation
 ----------------
