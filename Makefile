@@ -46,7 +46,7 @@ CHIP := env LEVEL=partinico_phy OUT_DIR=$(CHIP_DIR) SDC=$(CHIP_SDC) PLACE_DENSIT
 .PHONY: synth pair_dsp-synth chip-synth pair_dsp-floorplan pair_dsp-scan pair_dsp-pdn pair_dsp-gpl \
 	pair_dsp-stitch pair_dsp-place pair_dsp-cts pair_dsp-grt pair_dsp-route pair_dsp-final pair_dsp-gds \
 	pair_dsp-abstract chip-floorplan chip-scan chip-pdn chip-gpl chip-stitch chip-spares chip-place chip-cts chip-grt \
-	chip-route chip-repair chip-final chip-gds gds ci-flow check-floorplan check-pair-model pictures early signoff
+	chip-route chip-repair chip-timing-eco chip-final chip-gds gds ci-flow check-floorplan check-pair-model pictures early signoff
 
 # SYNTHESIS
 synth: pair_dsp-synth chip-synth
@@ -193,17 +193,25 @@ chip-route: chip-grt
 	  $(STAGE_ENV) -- $(CHIP) $(RUN_TCL) flow/route.tcl
 
 # Slew, hold and setup misses that show only on the routed wires are repaired on the routed
-# chip, and only the changed nets are routed again.
+# chip, which is then routed afresh.
 chip-repair: chip-route
 	$(STAGE) --stamp $(CHIP_DIR)/9_repair.stamp --outputs $(CHIP_DIR)/9_repair.odb \
 	  --inputs $(CHIP_DIR)/9_route.stamp flow/repair_route.tcl $(CHIP_SDC) $(OPENROAD_COMMON) \
 	  $(STAGE_ENV) -- $(CHIP) $(RUN_TCL) flow/repair_route.tcl
 
-chip-final: chip-repair
+# The misses that the fresh route leaves are repaired on its own wires, and only the nets of the
+# new and resized cells are routed again.
+chip-timing-eco: chip-repair
+	$(STAGE) --stamp $(CHIP_DIR)/9_timing_eco.stamp --outputs $(CHIP_DIR)/9_timing_eco.odb \
+	  --inputs $(CHIP_DIR)/9_repair.stamp flow/extract_routed.tcl flow/eco_timing.tcl $(CHIP_SDC) $(OPENROAD_COMMON) \
+	  $(STAGE_ENV) -- sh -c '$(CHIP) ROUTED=9_repair SPEF_PREFIX=$(CHIP_DIR)/9_timing_eco_in $(RUN_TCL) flow/extract_routed.tcl && \
+	    $(CHIP) $(RUN_TCL) flow/eco_timing.tcl'
+
+chip-final: chip-timing-eco
 	$(STAGE) --stamp $(CHIP_DIR)/6_final.stamp \
 	  --outputs $(CHIP_DIR)/6_final.odb $(CHIP_DIR)/6_final.def $(CHIP_DIR)/6_final.v \
-	  --inputs $(CHIP_DIR)/9_repair.stamp flow/final.tcl $(CHIP_SDC) $(OPENROAD_COMMON) \
-	  $(STAGE_ENV) -- $(CHIP) ROUTED=9_repair $(RUN_TCL) flow/final.tcl
+	  --inputs $(CHIP_DIR)/9_timing_eco.stamp flow/final.tcl $(CHIP_SDC) $(OPENROAD_COMMON) \
+	  $(STAGE_ENV) -- $(CHIP) ROUTED=9_timing_eco $(RUN_TCL) flow/final.tcl
 
 # The chip's GDS takes the pads, bond pads and the partition's own GDS, then the seal ring and
 # metal fill.

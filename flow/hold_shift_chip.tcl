@@ -33,6 +33,14 @@ unset_case_analysis [get_ports {scan_en_i test_mode_i}]
 repair_design -slew_margin 40 -cap_margin 40 -max_wire_length 400
 set_case_analysis 1 [get_ports {scan_en_i test_mode_i}]
 detailed_placement -max_displacement {1500 300}
+
+# Design repair buffers the long pad nets, which speeds up the paths that hold repair had just
+# slowed: in the first layout of release 1.3 the SPI data input into spi_address[0] went from
+# +0.130 ns back to -0.125 ns at fast and stayed there to sign-off. Hold is repaired once more on
+# the buffered nets, and only its own delay cells move.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
+detailed_placement -max_displacement {1500 300}
 check_placement -verbose
 
 # REPORTS

@@ -42,7 +42,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 set_false_path -to [all_outputs]
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+# The chip is routed afresh after the repair, which moved the sequencer's pair_swapped flop from
+# +0.027 ns here to -0.087 ns at sign-off in the first layout of release 1.3. A margin of
+# 0.15 ns left it at -0.057 ns after the route, so the timing ECO (flow/eco_timing.tcl) repairs
+# what the final wires show; the margin stays to leave that stage little to do.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 
 # CLOCK LEAVES
