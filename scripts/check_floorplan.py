@@ -363,7 +363,9 @@ def check_chip(path, partition_cells, partition_ram_area):
                  f"{PAD_ORDER[edge][wrong] if wrong < len(PAD_ORDER[edge]) else 'none'} wanted)"))
 
     # FORWARDED CLOCKS
-    # Each forwarded clock pad needs its own register, so synthesis must not merge them.
+    # Each forwarded clock pad needs its own register, so synthesis must not merge them. The
+    # registers reset high, and the kit has only flops that reset low, so each comes with an
+    # inverter at its output.
     drivers = {}
     for port in FORWARDED_CLOCKS:
         bterm = block.findBTerm(port)
@@ -379,7 +381,7 @@ def check_chip(path, partition_cells, partition_ram_area):
             master = sources[0].getMaster().getName() if len(sources) == 1 else ""
             if re.match(r"sg13g2_s?df", master):
                 drivers[port] = sources[0].getName()
-            net = sources[0].findITerm("A").getNet() if re.match(r"sg13g2_buf_", master) else None
+            net = sources[0].findITerm("A").getNet() if re.match(r"sg13g2_(buf|inv)_", master) else None
     check(None not in drivers.values() and len(set(drivers.values())) == len(drivers),
           f"chip: forwarded clocks from their own registers ({', '.join(f'{port} {name}' for port, name in drivers.items())})")
 

@@ -102,9 +102,12 @@ def build_bench():
     if os.path.isfile(binary) and all(os.path.getmtime(path) < os.path.getmtime(binary) for path in inputs):
         print(f"NOTE bench build in {objects} is newer than its sources and is kept")
         return binary
+    # Split into functions and files: unsplit, the bench's tasks gave one C++ file of 27 MB that
+    # the compiler had not finished after an hour.
     command = [flat.tool("verilator"), "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", "-DUNIT_DELAY=",
-               "--trace", "--Mdir", objects, "--cc", "--main", "--exe", "--build", "-j", "1",
+               "--output-split-cfuncs", "1000", "--output-groups", "4",
+               "--trace", "--Mdir", objects, "--cc", "--main", "--exe", "--build", "-j", "4",
                "--top-module", design["bench"]["top"], "-o", "bench", "--x-initial", "unique",
                "--x-assign", "unique", "-I" + os.path.join(ROOT, "tb"), "-I" + os.path.join(ROOT, "rtl")]
     run(command + [settings] + inputs, os.path.join(work, "bench_build.log"))
