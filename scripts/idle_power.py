@@ -102,15 +102,39 @@ def build_bench():
     if os.path.isfile(binary) and all(os.path.getmtime(path) < os.path.getmtime(binary) for path in inputs):
         print(f"NOTE bench build in {objects} is newer than its sources and is kept")
         return binary
-    # Split into functions and files: unsplit, the bench's tasks gave one C++ file of 27 MB that
-    # the compiler had not finished after an hour.
+    # The bench's initial blocks make one C++ file of about 27 MB, which the compiler had not
+    # finished after an hour at the fast classes' -Os. Verilator writes the model first, and
+    # every file over 4 MB moves to the slow classes, which compile without optimization; the
+    # rest builds on four jobs.
     command = [flat.tool("verilator"), "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", "-DUNIT_DELAY=",
                "--output-split-cfuncs", "1000", "--output-groups", "4",
-               "--trace", "--Mdir", objects, "--cc", "--main", "--exe", "--build", "-j", "4",
+               "--trace", "--Mdir", objects, "--cc", "--main", "--exe",
                "--top-module", design["bench"]["top"], "-o", "bench", "--x-initial", "unique",
                "--x-assign", "unique", "-I" + os.path.join(ROOT, "tb"), "-I" + os.path.join(ROOT, "rtl")]
-    run(command + [settings] + inputs, os.path.join(work, "bench_build.log"))
+    run(command + [settings] + inputs, os.path.join(work, "bench_verilate.log"))
+    prefix = "V" + design["bench"]["top"]
+    classes = os.path.join(objects, f"{prefix}_classes.mk")
+    flat.require([classes])
+    with open(classes) as handle:
+        lines = handle.read().splitlines()
+    long_files, kept, section = [], [], None
+    for line in lines:
+        if line.startswith("VM_CLASSES_FAST"):
+            section = "fast"
+        elif line.startswith("VM_"):
+            section = None
+        name = line.strip().rstrip("\\").strip()
+        if section == "fast" and name and not line.startswith(("VM_", "#")) \
+                and os.path.getsize(os.path.join(objects, name + ".cpp")) > 4_000_000:
+            long_files.append(name)
+            continue
+        kept.append(line)
+    kept += [f"VM_CLASSES_SLOW += {name}" for name in long_files]
+    with open(classes, "w") as handle:
+        handle.write("\n".join(kept) + "\n")
+    print(f"NOTE compiled without optimization: {', '.join(long_files) or 'none'}")
+    run(["make", "-j", "4", "-C", objects, "-f", f"{prefix}.mk"], os.path.join(work, "bench_build.log"))
     return binary
 
 
