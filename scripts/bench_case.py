@@ -7,6 +7,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import slow_classes  # noqa: E402
+
 ROOT = Path(__file__).resolve().parents[1]
 KIT_MODELS = ("sg13g2_stdcell/verilog/sg13g2_udp.v", "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
               "sg13g2_io/verilog/sg13g2_io.v",
@@ -54,11 +57,18 @@ def build(case, work, threads):
     if verilator is None:
         raise CheckError("verilator not found")
     sram, files = sources(case)
-    command = [verilator, "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(threads),
+    # The model is written first and its very large files compile without optimization
+    # (scripts/slow_classes.py); the rest builds on the given threads.
+    command = [verilator, "--cc", "--exe", "--main", "--timing", "--timescale", "1ns/1ps",
                "--top-module", "tb_top", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ASSIGNIN", "-DFUNCTIONAL",
-               f"-I{sram}", f"-I{ROOT / 'rtl'}", f"-I{ROOT / 'tb'}", "-CFLAGS", "-O1",
+               f"-I{sram}", f"-I{ROOT / 'rtl'}", f"-I{ROOT / 'tb'}",
                "-Mdir", str(work / "obj"), *map(str, files)]
-    step(command, work / "build.log", 1200)
+    step(command, work / "verilate.log", 1200)
+    try:
+        slow_classes.move_long_files(str(work / "obj"), "Vtb_top")
+    except FileNotFoundError as error:
+        raise CheckError(str(error))
+    step(["make", "-j", str(threads), "-C", str(work / "obj"), "-f", "Vtb_top.mk"], work / "build.log", 1200)
     binary = work / "obj" / "Vtb_top"
     if not binary.is_file():
         raise CheckError(f"no simulator built, see {work / 'build.log'}")

@@ -7,6 +7,7 @@ import sys
 
 import flat
 import netlist
+import slow_classes
 
 ROOT = os.path.dirname(flat.HERE)
 IDLE_LIMIT_PCT = 15.0                                  # the specification's
@@ -102,10 +103,8 @@ def build_bench():
     if os.path.isfile(binary) and all(os.path.getmtime(path) < os.path.getmtime(binary) for path in inputs):
         print(f"NOTE bench build in {objects} is newer than its sources and is kept")
         return binary
-    # The bench's initial blocks make one C++ file of about 27 MB, which the compiler had not
-    # finished after an hour at the fast classes' -Os. Verilator writes the model first, and
-    # every file over 4 MB moves to the slow classes, which compile without optimization; the
-    # rest builds on four jobs.
+    # The model is written first and its very large files compile without optimization
+    # (scripts/slow_classes.py); the rest builds on four jobs.
     command = [flat.tool("verilator"), "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", "-DUNIT_DELAY=",
                "--output-split-cfuncs", "1000", "--output-groups", "4",
@@ -114,26 +113,11 @@ def build_bench():
                "--x-assign", "unique", "-I" + os.path.join(ROOT, "tb"), "-I" + os.path.join(ROOT, "rtl")]
     run(command + [settings] + inputs, os.path.join(work, "bench_verilate.log"))
     prefix = "V" + design["bench"]["top"]
-    classes = os.path.join(objects, f"{prefix}_classes.mk")
-    flat.require([classes])
-    with open(classes) as handle:
-        lines = handle.read().splitlines()
-    long_files, kept, section = [], [], None
-    for line in lines:
-        if line.startswith("VM_CLASSES_FAST"):
-            section = "fast"
-        elif line.startswith("VM_"):
-            section = None
-        name = line.strip().rstrip("\\").strip()
-        if section == "fast" and name and not line.startswith(("VM_", "#")) \
-                and os.path.getsize(os.path.join(objects, name + ".cpp")) > 4_000_000:
-            long_files.append(name)
-            continue
-        kept.append(line)
-    kept += [f"VM_CLASSES_SLOW += {name}" for name in long_files]
-    with open(classes, "w") as handle:
-        handle.write("\n".join(kept) + "\n")
-    print(f"NOTE compiled without optimization: {', '.join(long_files) or 'none'}")
+    try:
+        moved = slow_classes.move_long_files(objects, prefix)
+    except FileNotFoundError as error:
+        flat.fail(str(error))
+    print(f"NOTE compiled without optimization: {', '.join(moved) or 'none'}")
     run(["make", "-j", "4", "-C", objects, "-f", f"{prefix}.mk"], os.path.join(work, "bench_build.log"))
     return binary
 
