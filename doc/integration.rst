@@ -135,14 +135,14 @@ runs at up to 20 MHz, asynchronous to ``sysclk_i``.
      - Delay, slow
      - Delay, fast
    * - ``conv_clk_o``
-     - 7.54
-     - 3.14
+     - 9.60
+     - 4.07
    * - ``mii_rx_clk_o``
-     - 7.99
-     - 3.39
+     - 7.94
+     - 3.37
    * - ``mii_tx_clk_o``
-     - 7.53
-     - 3.23
+     - 7.96
+     - 3.38
 
 .. end forwarded-clocks
 
@@ -175,30 +175,30 @@ lets the change begin before the rise.
    * - ``adc_a_i[7:0]``, ``adc_b_i[7:0]``
      - rise of ``conv_clk_o``
      - 18.0
-     - 20.34
-     - 27.04
+     - 18.46
+     - 26.15
      - 0.0
-     - -16.25
-     - -11.47
-     - -11.47 to 20.34
+     - -17.87
+     - -12.16
+     - -12.16 to 18.46
    * - ``mii_tx_en_i``, ``mii_tx_er_i``, ``mii_txd_i[3:0]``
      - rise of ``mii_tx_clk_o``
      - 18.0
-     - 20.49
-     - 27.01
+     - 20.06
+     - 26.86
      - 0.0
-     - -16.56
-     - -11.62
-     - -11.62 to 20.49
+     - -16.91
+     - -11.73
+     - -11.73 to 20.06
    * - ``spi_cs_n_i``, ``spi_mosi_i``
      - rise of ``spi_sck_i``
      - 20.0
-     - 45.81
-     - 48.16
+     - 46.47
+     - 48.42
      - 0.0
-     - -2.16
-     - -0.87
-     - -0.87 to 45.81
+     - -1.32
+     - -0.53
+     - -0.53 to 46.47
 
 .. end board-inputs
 
@@ -222,39 +222,39 @@ board samples it until "held after" ns past that rise.
    * - ``dac_a_o[2:0]``, ``dac_b_o[2:0]``
      - rise of ``conv_clk_o``
      - 16.0
-     - 28.19
-     - 30.21
+     - 29.86
+     - 30.97
      - 0.0
-     - 8.67
-     - 8.03
-     - -28.19 to 8.03
+     - 6.51
+     - 7.03
+     - -29.86 to 6.51
    * - ``vcxo_steer_o``
      - rise of ``conv_clk_o``
      - 20.0
-     - 30.37
-     - 31.15
+     - 32.39
+     - 32.07
      - 0.0
-     - 7.42
-     - 7.57
-     - -30.37 to 7.42
+     - 5.32
+     - 6.58
+     - -32.07 to 5.32
    * - ``mii_col_o``, ``mii_crs_o``, ``mii_rx_dv_o``, ``mii_rx_er_o``, ``mii_rxd_o[3:0]``
      - rise of ``mii_rx_clk_o``
      - 20.0
-     - 22.98
+     - 22.91
      - 23.40
      - 10.0
-     - 14.61
-     - 15.18
-     - -22.98 to 14.61
+     - 14.63
+     - 15.17
+     - -22.91 to 14.63
    * - ``spi_miso_o``
      - rise of ``spi_sck_i``
      - 25.0
-     - 41.15
-     - 46.10
+     - 41.00
+     - 45.99
      - 0.0
-     - 7.41
-     - 2.90
-     - -41.15 to 2.90
+     - 7.55
+     - 3.00
+     - -41.00 to 3.00
 
 .. end board-outputs
 
@@ -305,16 +305,16 @@ build are these (from each level's ``scan_chains.json``):
 ============== ============== ================ ===== ==============
 Chain          Scan in        Scan out         Flops Lockup latches
 ============== ============== ================ ===== ==============
-``u_pair_a`` 0 ``adc_a_i[0]`` ``dac_a_o[0]``   821   19
-``u_pair_a`` 1 ``adc_a_i[1]`` ``dac_a_o[1]``   820   0
-``u_pair_a`` 2 ``adc_a_i[2]`` ``dac_a_o[2]``   821   14
-``u_pair_a`` 3 ``adc_a_i[3]`` ``mii_rxd_o[0]`` 820   16
-``u_pair_b`` 0 ``adc_b_i[0]`` ``dac_b_o[0]``   821   19
-``u_pair_b`` 1 ``adc_b_i[1]`` ``dac_b_o[1]``   820   0
-``u_pair_b`` 2 ``adc_b_i[2]`` ``dac_b_o[2]``   821   14
-``u_pair_b`` 3 ``adc_b_i[3]`` ``mii_rxd_o[1]`` 820   16
-chip 0         ``adc_a_i[4]`` ``mii_rxd_o[2]`` 467   20
-chip 1         ``adc_b_i[4]`` ``mii_rxd_o[3]`` 466   19
+``u_pair_a`` 0 ``adc_a_i[0]`` ``dac_a_o[0]``   824   20
+``u_pair_a`` 1 ``adc_a_i[1]`` ``dac_a_o[1]``   823   0
+``u_pair_a`` 2 ``adc_a_i[2]`` ``dac_a_o[2]``   823   13
+``u_pair_a`` 3 ``adc_a_i[3]`` ``mii_rxd_o[0]`` 823   17
+``u_pair_b`` 0 ``adc_b_i[0]`` ``dac_b_o[0]``   824   20
+``u_pair_b`` 1 ``adc_b_i[1]`` ``dac_b_o[1]``   823   0
+``u_pair_b`` 2 ``adc_b_i[2]`` ``dac_b_o[2]``   823   13
+``u_pair_b`` 3 ``adc_b_i[3]`` ``mii_rxd_o[1]`` 823   17
+chip 0         ``adc_a_i[4]`` ``mii_rxd_o[2]`` 483   19
+chip 1         ``adc_b_i[4]`` ``mii_rxd_o[3]`` 483   20
 ============== ============== ================ ===== ==============
 
 .. end scan-chains
@@ -339,12 +339,12 @@ pin, in the same form as the board timing above.
    * - ``adc_a_i[4:0]``, ``adc_b_i[4:0]``
      - rise of ``sysclk_i``
      - 18.0
-     - 35.24
-     - 38.02
+     - 36.54
+     - 38.44
      - 0.0
-     - -0.73
-     - -0.23
-     - -0.23 to 35.24
+     - -0.62
+     - -0.18
+     - -0.18 to 36.54
 
 .. end scan-inputs
 
@@ -365,21 +365,21 @@ pin, in the same form as the board timing above.
    * - ``dac_a_o[2:0]``, ``dac_b_o[2:0]``
      - rise of ``sysclk_i``
      - 16.0
-     - 29.52
-     - 35.51
+     - 29.76
+     - 35.62
      - 0.0
-     - 7.78
-     - 3.06
-     - -29.52 to 3.06
+     - 7.79
+     - 3.04
+     - -29.76 to 3.04
    * - ``mii_rxd_o[3:0]``
      - rise of ``sysclk_i``
      - 20.0
-     - 28.62
-     - 35.16
+     - 29.21
+     - 35.29
      - 0.0
-     - 7.61
-     - 2.99
-     - -28.62 to 2.99
+     - 7.84
+     - 3.05
+     - -29.21 to 3.05
 
 .. end scan-outputs
 
@@ -426,43 +426,7 @@ chip's database.
      - INV
      - BUF
    * - ``hist_a``
-     - frozen chip
-     - 3
-     - 5
-     - 4
-     - 2
-     - 2
-     - 5
-     - 6
-   * - ``hist_a``
-     - late change
-     - 2
-     - 5
-     - 4
-     - 2
-     - 2
-     - 5
-     - 6
-   * - ``hist_a``
-     - skip flag
-     - 2
-     - 5
-     - 4
-     - 2
-     - 2
-     - 5
-     - 6
-   * - ``hist_a``
-     - lock gate
-     - 2
-     - 5
-     - 4
-     - 2
-     - 2
-     - 5
-     - 6
-   * - ``hist_b``
-     - frozen chip
+     - chip
      - 3
      - 5
      - 4
@@ -471,34 +435,16 @@ chip's database.
      - 5
      - 6
    * - ``hist_b``
-     - late change
-     - 2
+     - chip
+     - 3
      - 5
      - 4
      - 2
      - 2
-     - 4
-     - 6
-   * - ``hist_b``
-     - skip flag
-     - 2
      - 5
-     - 4
-     - 2
-     - 2
-     - 4
-     - 6
-   * - ``hist_b``
-     - lock gate
-     - 2
-     - 5
-     - 4
-     - 2
-     - 2
-     - 4
      - 6
    * - ``regfile``
-     - frozen chip
+     - chip
      - 10
      - 4
      - 4
@@ -506,35 +452,8 @@ chip's database.
      - 4
      - 4
      - 4
-   * - ``regfile``
-     - late change
-     - 9
-     - 4
-     - 4
-     - 4
-     - 4
-     - 4
-     - 4
-   * - ``regfile``
-     - skip flag
-     - 8
-     - 1
-     - 1
-     - 0
-     - 4
-     - 4
-     - 3
-   * - ``regfile``
-     - lock gate
-     - 8
-     - 0
-     - 0
-     - 0
-     - 4
-     - 2
-     - 1
    * - ``timing``
-     - frozen chip
+     - chip
      - 4
      - 4
      - 4
@@ -542,33 +461,6 @@ chip's database.
      - 4
      - 4
      - 4
-   * - ``timing``
-     - late change
-     - 0
-     - 0
-     - 0
-     - 0
-     - 4
-     - 0
-     - 4
-   * - ``timing``
-     - skip flag
-     - 0
-     - 0
-     - 0
-     - 0
-     - 4
-     - 0
-     - 2
-   * - ``timing``
-     - lock gate
-     - 0
-     - 0
-     - 0
-     - 0
-     - 4
-     - 0
-     - 2
 
 .. end spares
 
@@ -625,7 +517,7 @@ The views of commit 83cdb1a were read back into ``sta`` alone, with the kit's
 slow Liberty and, for the chip, the partition's abstract. The netlist, slow
 SPEF and ``func`` SDC of each level gave sign-off's own worst slacks at the
 slow corner: setup -0.265 ns and hold +0.128 ns for ``pair_dsp``, setup
--2.842 ns and hold -0.318 ns for the chip. The views of the closure run were
+-2.842 ns and hold -0.318 ns for the chip. The views of release 1.3 were
 built by the same steps and not read back.
 
 What stays open

@@ -591,3 +591,68 @@ area without fill.
      - 
      - 
      - 
+   * - CI trial (fresh clone, .ci/run, empty HOME)
+     - 15fff76
+     - all
+     - make ci: PASS in 17 min 53 s (model tests, chip bench 16 of 16,
+       coverage and mutants through signoff --only, pair_dsp placement and
+       the early runs of both levels)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - release_1_3 (first clone)
+     - 15fff76
+     - pair_dsp
+     - fresh clone, make signoff: SIGNOFF PASS (29 checks)
+     - +0.305
+     - 0
+     - +0.009
+     - 0
+     - 0 (kit deck)
+     - 423,163
+   * - release_1_3 (first clone)
+     - 15fff76
+     - chip
+     - same run: SIGNOFF FAIL on slack (setup into pair_swapped, shift hold
+       from spi_mosi_i); floorplan and idle power checks failed
+     - -0.087
+     - -0.087
+     - -0.145 (shift, typ)
+     - 0
+     - 0 (kit deck, density in)
+     - 134,316
+   * - release_1_3 (dev build, timing ECO)
+     - a19fc3e
+     - chip
+     - chip from the tree on with the second shift hold repair and the
+       timing ECO stage: signoff --only parasitics,slack 36 of 36
+     - +0.064
+     - 0
+     - +0.057
+     - 0
+     - 
+     - 
+   * - release_1_3
+     - 8ca226d, d9ecef3
+     - pair_dsp
+     - fresh clone, make signoff: SIGNOFF PASS (29 checks); make release:
+       SIGNOFF FAIL on mutants by the chip bench alone (25 of 30, 13 of 20)
+     - +0.280
+     - 0
+     - +0.005
+     - 0
+     - 0 (kit deck)
+     - 423,203
+   * - release_1_3
+     - 8ca226d, d9ecef3
+     - chip
+     - same run: SIGNOFF PASS (30 checks); make release: SIGNOFF FAIL on levels alone (pair_dsp's release verdict)
+     - +0.068
+     - 0
+     - +0.073
+     - 0
+     - 0 (kit deck, density in)
+     - 134,402

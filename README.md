@@ -11,237 +11,174 @@ timing recovery. Each partition holds three SRAMs.
 
 ![Routed chip](runs/partinico_phy_routed.png)
 
-The routed chip of the closure run (run record Sign-off at closure), drawn by
-`make pictures-routed` without its fill cells: pad ring with bond pads, pair A
-to the north and pair B mirrored to the south, each with its three RAMs
-(orange), the chip's own cells in the east column and the central channel, the
-converter interface alone in the west channel, and the spare cells for later
+The routed chip of release 1.3 (run record Release 1.3), drawn by `make
+pictures-routed` without its fill cells: pad ring with bond pads, pair A to the
+north and pair B mirrored to the south, each with its three RAMs (orange), the
+chip's own cells in the east column and the central channel, the converter
+interface alone in the west channel, and the spare cells for later metal-only
 changes (green).
 
-## Release 1.0
+## Release 1.3
 
-Release 1.0 is commit e4b9803, built and judged by one `make signoff` in a
-fresh clone with an empty build folder (run record Sign-off at closure). The
-clone started at 03868cd. The late change's layout code was corrected in the
-course of the run (b060446, then e4b9803) and pulled into the same folder,
-where only the change's stages were rebuilt: those commits change
-`flow/eco.py` and the Makefile only, and `make gds` at e4b9803 found every
-stage of the frozen levels up to date. The change's sign-off, the project's
-checks and `make release` were started by hand in that folder where `make
-signoff` could not reach them (the record says why). Commits after e4b9803
-change documents, run records and comments only; the corrected comments in
-`flow/eco.py` and `flow/eco_route.tcl` make `make` rebuild the change's
-layout, from the same code.
-
-| Level | `make signoff` (`--record`) | Release bars (`make release`) | Open | Commit, run |
-|---|---|---|---|---|
-| `pair_dsp` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | nothing | 03868cd, signoff_closure |
-| `partinico_phy` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | nothing | 03868cd, signoff_closure |
-| late change (ECO) | SIGNOFF PASS, 31 checks (run by hand in the same folder) | SIGNOFF PASS, 32 checks | nothing | e4b9803, signoff_closure |
-
-**The design is signed off at all three levels.** `signoff/pending` is
-empty, and every project check (loop latency, DFE loop, four-state reset, scan
-shift, flat timing, port-register skew, idle power, the pair model
-cross-check) passes on both levels and on the late change's netlist.
-
-## Release 1.1
-
-Release 1.1 is commit 693ea9c. It adds the metal-only skip flag (section Skip
-flag below) to the three levels of release 1.0, which it leaves as they are.
-One unattended `make signoff` of a fresh clone of 693ea9c with an empty build
-folder rebuilt all four levels from nothing and judged them, and `make
-release` followed in the same folder (run record Release 1.1: 2 h 35 min and
-36 min). Commits after 693ea9c change run records and documents only.
+Release 1.3 is commit d9ecef3. It lays both levels anew from their own
+sources, in which the late change (the `SKIP` register with the history
+freeze), the skip flag and the lock gate now stand as ordinary RTL
+(specification, Skip rule and history freeze, Skip flag and Lock gate), with
+five design faults mended, the output pads' waiver reason corrected, the
+timing loop's bound of 16 cycles met by every symbol, and every functional flop
+in a scan chain. The fixes change cells of both levels, so this is a new base
+layout and not a change on the release 1.2 database. One `make signoff` of a
+fresh clone of 8ca226d with an empty build folder built both levels to GDS and
+judged them in 1 h 47 min; d9ecef3, which changes the idle power check's bench
+build only, was pulled into the clone before its checks began. `make release`
+ran each level in the same folder, `pair_dsp` as soon as its sign-off had
+ended (run record Release 1.3). A first clone of 15fff76 had failed the chip's
+slack and two project checks; the record gives the causes and the fixes.
+Commit 9a478f4 moves that bench build into a helper that the bench-case check
+shares, and `make check-cases` passed on a dev build at 9a478f4; later commits
+change documents and run records only.
 
 | Level | `make signoff` (`--record`) | Release bars (`make release`) | Open | Commit, run |
 |---|---|---|---|---|
-| `pair_dsp` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | nothing | 693ea9c, release_1_1 |
-| `partinico_phy` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | nothing | 693ea9c, release_1_1 |
-| late change (ECO) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | nothing | 693ea9c, release_1_1 |
-| skip flag (metal-only) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | nothing | 693ea9c, release_1_1 |
+| `pair_dsp` | SIGNOFF PASS, 29 checks | SIGNOFF FAIL: mutants by the chip bench alone 25 of 30 (83.3%) and 13 of 20 in control logic (65%), against 85% and 70%; the other 29 checks pass | the partition's mutant draw by the chip bench (Still open) | d9ecef3, release_1_3 |
+| `partinico_phy` | SIGNOFF PASS, 30 checks | SIGNOFF FAIL on `levels` alone, because the release run of `pair_dsp` fails; the chip's own 30 other checks pass | `pair_dsp`'s release verdict | d9ecef3, release_1_3 |
 
-**All four levels are signed off.** The frozen levels and the late change
-came out with release 1.0's figures (setup +0.256, +0.043 and +0.109 ns,
-hold +0.023, +0.041 and +0.019 ns), and the four layout pictures that the run
-drew are byte for byte those in `runs/`. Every project check (loop latency,
-DFE loop, four-state reset, scan shift, flat timing, port-register skew, idle
-power at 4.3%, 4.6% and 4.6%, the pair model cross-check, the floorplan
-checks and the skip flag's refusal case) passed on the frozen chip's, the late
-change's and the flag's netlists in the same run, and the hand-off views of
-all four levels were written and checked. `signoff/pending` is empty.
+**Both levels are signed off by `make signoff` (SIGNOFF PASS, 29 and 30
+checks). Release 1.3 does not pass the release bars:** `pair_dsp` misses the
+mutant bar by its chip bench alone, and the chip's `levels` check fails on that
+verdict (section Still open). Every project check passed on both final
+netlists in the same run, the hand-off views of both levels were written and
+checked, and `signoff/pending` is empty.
 
-Still open, outside sign-off: test patterns (integration notes, What stays
-open), and findings of the review of the late change (design review, Review
-of the late change and the skip flag). LC-1, the skip threshold kept through
-a retrain, is answered by a software rule only, since a hardware gate would
-change the late change's frozen logic; LC-2, LC-4 and LC-9 have no fix in
-this release; LC-1, LC-2, LC-3 (with SF-6), LC-4 and LC-9 have no test.
+### What this release mends
 
-## Release 1.2
+Each fault has a test in the project's own bench that fails on the sources
+before its mend and passes after it (run record Release 1.3, Faults and their
+tests, gives each run's lines).
 
-Release 1.2 is commit 88c307c. It adds the metal-only lock gate (section Lock
-gate below) to the four levels of release 1.1, which it leaves as they are.
-One unattended `make signoff` of a fresh clone of 88c307c with an empty build
-folder rebuilt all five levels from nothing and judged them, and `make
-release` followed in the same folder (run record Release 1.2: 2 h 9 min and
-41 min). Commits after 88c307c change run records and documents only.
-
-| Level | `make signoff` (`--record`) | Release bars (`make release`) | Open | Commit, run |
+| Fault | Mend | Test (bench run) | Before the mend | After |
 |---|---|---|---|---|
-| `pair_dsp` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | nothing | 88c307c, release_1_2 |
-| `partinico_phy` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | nothing | 88c307c, release_1_2 |
-| late change (ECO) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | nothing | 88c307c, release_1_2 |
-| skip flag (metal-only) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | nothing | 88c307c, release_1_2 |
-| lock gate (metal-only) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | nothing | 88c307c, release_1_2 |
+| 1. A `COEF_DATA` read fetched at the start of a correlation returned 0 without a refusal, and the held access's late acknowledge loaded the word over a later register read | The sequencer raises the correlation request only with both access engines idle; the register file refuses and reports busy from the sequencer's handshake state, not from the partition's delayed busy flag (`rtl/sequencer.sv`, `rtl/regfile.sv`) | `spi`: a `COEF_DATA` read swept over fetch edges P + 2,525 to P + 2,575 after a strap start into solo, each followed by `STATUS` and 20 us of `ID` reads | three wrong cycles, P + 2,547 to 2,549, each 0x0000 with bit 10 clear, and an `ID` read returning 0x0100 | every read returns the tap or 0x0000 with bit 10 set; every `ID` read 0x5031 |
+| 2. At some fractional pair skews the pair that the slave's loop does not follow never trained, and the slave never linked | A slave that returns from the link state to idle swaps the pair that its loop follows for the next training (`TIMING` bit 6 after a datapath reset); `STATUS` bit 14 shows the pair in use (`rtl/sequencer.sv`, `rtl/regfile.sv`) | `train_slave`, fractional skews: pair B 33 ns late with the loop on A (`TIMING` 0x24), and 6 ns late with the loop on B (0x64) | no link within the run's bound in either case | links after 13,935 and 12,547 symbols |
+| 3. A shorter burst interval written while the die bursts stalled the bursts for up to 16,384 symbols | The period counter ends the interval on greater or equal (`rtl/idle_burst.sv`) | `idle_wake`: `BURST` = 0x0801 written 150 symbols after a burst | no burst within 400 symbols | next burst within 64 symbols |
+| 4. The forwarded clocks gave one 8 ns pulse after every pin reset | The three clock registers are held high in reset (`rtl/clkgen.sv`); the interface note's Symbol phase says so | the monitor holds every forwarded clock pulse after a reset release to 16 ns high and 24 ns low, and `lock_resets` adds ten pin resets of 3 to 12 cycles | every run fails with `conv_clk_o` high for 8.0 ns | passes |
+| 5. After a noise burst and a retrain from snapshot 0 the FFE's main tap could leave tap 0, and the loop settled off its lock point | An FFE round that finds tap 0 below L/4 or a later tap as large as tap 0 writes the reset taps instead of its update, wherever the FFE adapts (`rtl/ffe.sv`, reference model) | `retrain`: both FFEs loaded with the main tap off tap 0 during equalizer training of a retrain from snapshot 0 | taps stay moved; sampling point 2.24 ns off the lock point | main tap at tap 0 on both pairs; sampling point within 0.09 ns |
+| 6. The output pads' waiver reason gave delay tables of 10 to 30 pF | The reason gives the tables' 1 to 15 pF at every corner, which covers the 10 pF board load (`signoff/partinico_phy.toml`) | the kit's Liberty of `sg13g2_IOPadOut16mA` read at slow, typical and fast | | |
 
-**All five levels are signed off.** The four levels of release 1.1 came out
-with its figures (setup +0.256, +0.043, +0.109 and +0.071 ns, hold +0.023,
-+0.041, +0.019 and +0.031 ns), and the lock gate with setup +0.046 ns and hold
-+0.031 ns, no cell added, removed, moved or resized, and the goal
-`retrain_lock_cycles` at 2,682 against the specification's 15,360. The five
-layout pictures that the run drew are byte for byte those in `runs/`. Every
-project check (loop latency, DFE loop, four-state reset, scan shift, flat
-timing, port-register skew, idle power at 4.3%, 4.6%, 4.6% and 4.5%, the pair
-model cross-check, the floorplan checks and both changes' refusal cases)
-passed on each chip netlist in the same run, and the hand-off views of all
-five levels were written and checked. `signoff/pending` is empty.
+Two targets that earlier releases reported as met had been eased; both are
+restored and met in this layout:
 
-Closed in this release: LC-1 outside manual mode (the lock gate; the retrain
-run fails on the release 1.1 sources on every route), and bench cases now pin
-LC-2, LC-3 with SF-6, and LC-4, whose write-pointer rule the specification
-states (design review, Review of the late change and the skip flag).
+- Timing loop. The loop filter takes every symbol's phase error: a running
+  sum with a time constant of 16 symbols feeds the proportional term and each
+  phase error feeds the integrator (specification, Timing recovery). Every
+  symbol's phase error reaches the steer register 12 cycles after its newest
+  sample's capture. `scripts/check_loop.py` counts every symbol, and fails at
+  87 cycles on the block-sum filter of release 1.2 (`make check-cases`, case
+  `loop_block_sum`). The bench's `lock_resets` run steps the converter input and
+  measures the steer pad's answer at 12 cycles (`FIGURE loop_step_cycles`; 52
+  on the block-sum filter).
+- Full scan. The late change's flops, the skip flag and the lock gate are now
+  ordinary flops of the chip, swapped to scan flops and stitched like the rest.
+  `scripts/check_scan.py` fails when any functional flop of either level is in
+  no chain (case `scan_flop_outside`), and on this release all 966
+  flops of the chip and every flop of both partitions are in the ten chains,
+  which shift intact.
 
-Still open, outside sign-off:
+### Still open
 
-- Test patterns (integration notes, What stays open).
-- LG-1: a retrain in manual mode with the lock still set keeps the release 1.1
-  software rule; the logic fix needs a spare flop and two gates beside the
-  timing recovery, where none are left (design review, Review of the lock
-  gate).
-- LC-9 has no test: no register can request a correlation, and the words it
-  used cannot be told apart over SPI. LG-5 (datapath reset in manual mode)
-  and LG-11 (the bound's margin) are stated in the specification and not run
-  by the bench. LC-5 to LC-8 stand as in release 1.1.
-- The retrain run judges `STATUS` bit 13 only up to the lock: it reads 0 on
-  all 260 reads before the lock and 1 at the first read with the lock on every
-  route. The specification lets the gated rule drop from the lock's rise on,
-  on that symbol's error or on a result kept from the last unlocked compare
-  (Lock gate, Function; LG-7), and the run starts each pull-in 6 ns off the
-  sampling point; which of the two set the flag was not probed. No bench run
-  retrains with errors within 0x080 after the lock and checks that the flag
-  stays clear, the case in which the specification says it never sets.
-- The mutants that survive in the sign-off draws are those of release 1.0.
+- `pair_dsp` misses the mutant bar of the release: the chip bench alone
+  catches 25 of 30 mutants of the partition's draw (83.3%, bar 85%) and 13 of
+  20 in control logic (65%, bar 70%); with the partition's vector bench the
+  draw is 27 of 30 and 15 of 20, as `make signoff` judges it. Survivors of the
+  chip bench: a stuck scan select in a reset synchronizer
+  (`reset_sync.sv:23`), an inverted clock at a NEXT clock gate
+  (`clk_gate.sv:9`), an unreset symbol phase (`pair_dsp.sv:186`), a stuck NEXT
+  history bit (`next_canceller.sv:42`) and step term (`pam5_filter.sv:175`);
+  in control logic the FFE's restart and floor loads of the main-tap rule
+  (`ffe.sv:201`, `ffe.sv:179`), the snapshot acknowledge (`snapshot.sv:476`),
+  the correlator's seed shift, read flag and done reset
+  (`hist_correlator.sv:208`, `:124`, `:152`) and the slicer's error load
+  (`slicer.sv:181`). The two FFE mutants come from this release's main-tap
+  rule. A test that reads all FFE taps right after a restart caused by a
+  later tap (tap 0 above the floor) would separate the restart mutant, since
+  it would stop resetting once the later tap is cleared; it was not written
+  in this release. No test was changed or removed for this.
+- `pair_dsp` hold is met by +0.005 ns at the fast corner, little margin. Two
+  fresh clones built the partition from the same sources and flow and gave
+  setup +0.305 and +0.280 ns and hold +0.009 and +0.005 ns, so the flow did not
+  repeat exactly between the two runs; the cause was not looked into.
+- Test patterns are not delivered (integration notes, What stays open).
+- LG-1: a retrain in manual mode with the lock still set keeps the software
+  rule of the interface note (design review, Review of the lock gate). A fix
+  in logic was not taken into this release, which mends only the faults above.
+- LC-9 has no test, and LG-5 and LG-11 are stated in the specification and not
+  run by the bench. No bench run retrains with errors within the threshold
+  after the lock and checks that `STATUS` bit 13 stays clear.
+- Fault 2 is tested at two skews, one seed each, on the bench's pulse; the
+  windows of the 21 ns linear pulse were not run. A slave now swaps its pair on
+  every loss of its link, also where both pairs would train; at a skew at which
+  neither pair trains it alternates between them on each return to idle, which
+  no run covers.
+- The loop count starts at the newest sample of a symbol's phase error. The
+  detector also takes the previous symbol's error, whose sample is one symbol
+  (5 cycles) older and so reaches the steer register 17 cycles after its
+  capture; the specification's Pipeline and loop latency section states this.
+- The mutants that survive in the sign-off draws are listed in the run record
+  Release 1.3.
+
+## Earlier releases
+
+Each earlier release is rebuilt and signed off by `make signoff` and `make
+release` in a checkout of its commit. Release 1.0 to 1.2 kept the chip's
+base layout of release 1.0 and added each change on top of it, from patches in
+`eco/` and the change stages of the Makefile of their time; those stages run
+at 88c307c. Their scripts (`flow/eco.py`, `flow/eco_route.tcl`,
+`flow/skip_flag.py`, `flow/skip_flag_route.tcl`, `flow/lock_gate.py` and their
+helpers), the patches in `eco/` and their sign-off configurations
+(`signoff/partinico_phy_eco.toml`, `signoff/partinico_phy_skip_flag.toml`,
+`signoff/partinico_phy_lock_gate.toml`) stay in the tree, outside the build and
+CI of this release.
+
+| Release | Commit | Levels signed off | Run record |
+|---|---|---|---|
+| 1.0 | e4b9803 | `pair_dsp`, chip, late change (ECO) | Sign-off at closure |
+| 1.1 | 693ea9c | the three of 1.0 and the metal-only skip flag | Release 1.1 |
+| 1.2 | 88c307c | the four of 1.1 and the metal-only lock gate | Release 1.2 |
 
 ## Targets and results
 
-Figures come from the closure run (run record Sign-off at closure): the frozen
-levels at 03868cd, the late change at e4b9803. The release 1.1 run (693ea9c,
-run record Release 1.1) measured the same figures for those three levels and
-gives the skip flag's; the release 1.2 run (88c307c, run record Release 1.2)
-measured the same again for all four and gives the lock gate's. A row that
-names another commit or run says so.
+Figures come from the release 1.3 run (d9ecef3, run record Release 1.3)
+unless a row names another run.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.256 ns; chip +0.043 ns; late change +0.109 ns; skip flag +0.071 ns; lock gate +0.046 ns | 03868cd and e4b9803, signoff_closure; all four again at 693ea9c, release_1_1; all five at 88c307c, release_1_2 | met |
-| Hold at slow and fast | no violation | `pair_dsp` +0.023 ns; chip +0.041 ns; late change +0.019 ns; skip flag +0.031 ns; lock gate +0.031 ns | 03868cd and e4b9803, signoff_closure; all four again at 693ea9c, release_1_1; all five at 88c307c, release_1_2 | met |
-| Flat timing, both levels with SPEF | met | setup +0.043 ns, hold +0.041 ns, no negative slack in four sessions; no negative slack on the late change's, the flag's and the gate's netlists | 03868cd, `make check-flat-timing`, signoff_closure; 693ea9c, release_1_1; 88c307c, release_1_2 | met |
-| Port-register skew across the boundary | 0.5 ns | 0.398 ns at slow; within 0.5 ns on the frozen chip's and each change's netlist (check passed, figure not copied out) | 03868cd, `make check-port-skew`, signoff_closure; 88c307c, release_1_2 | met |
-| Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes; chip clock slew 68 ps, port skew 0.290 ns | 03868cd, signoff_closure | met |
-| Electrical | kit and SDC limits | both levels, the late change, the skip flag and the lock gate pass | 03868cd and e4b9803, signoff_closure; 693ea9c, release_1_1; 88c307c, release_1_2 | met |
-| Size | 44,251 counted cells at `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 19,788 in `pair_dsp` plus 4,675 in the chip, 44,251 | 03868cd, signoff_closure | met |
-| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met |
-| Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | 03868cd, signoff_closure | met |
-| MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | 03868cd, signoff_closure | met |
-| Retrain with `SKIP` left at its locked value | lock within 3,072 symbols (15,360 cycles) of the pull-in's start, every route | 2,682 cycles on the slowest of four routes at 0x080 (`FIGURE retrain_lock_cycles`, sign-off goal) | 88c307c, release_1_2 | met |
-| Timing loop | at most 16 cycles ADC to steer | 12 cycles on the synthesized and final netlists | 03868cd, `make check-loop`, signoff_closure | met |
-| DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | 03868cd, `make check-dfe`, signoff_closure | met |
-| Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.026% in `pair_dsp`, 0.197% at the chip | 03868cd, signoff_closure | met |
-| Idle power | at most 15% of full load | 4.3% (4.90 of 115.0 mW, standard cells, typical corner); late change and skip flag 4.6% each; lock gate 4.5% | 03868cd, `make check-idle-power`, signoff_closure; 693ea9c, release_1_1; 88c307c, release_1_2 | met |
-| Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp`, on RTL and netlists (gatesim 24 of 24 and 22 of 22); skip flag 16 of 16 and 24 of 24, `FIGURE skip_flag_reads 269`; lock gate 16 of 16 and 24 of 24, `FIGURE skip_flag_reads 315` | 03868cd, signoff_closure; skip flag 693ea9c, release_1_1; lock gate 88c307c, release_1_2 | met |
-| Coverage | 90% of lines and branches | chip 98.6% and 96.7%; `pair_dsp` 99.3% and 98.9%; skip flag and lock gate 99.1% and 97.3% each | 03868cd, signoff_closure; skip flag 693ea9c, release_1_1; lock gate 88c307c, release_1_2 | met |
-| Mutants | 85% caught, 70% in control logic | chip draw 29 of 30 and 17 of 20; `pair_dsp` draw 27 of 30 and 16 of 20; skip flag draw 29 of 30 and 17 of 20, and 8 of 8 of the flag's own mutants; lock gate draw 29 of 30 and 17 of 20, and 8 of 8 of the gate's own mutants | 03868cd, signoff_closure; skip flag 693ea9c, release_1_1 and a3b92c3, skip_flag_layout; lock gate 88c307c, release_1_2 and 854eb7a working tree, lock_gate_layout | met |
-| DRC and LVS | clean | both levels clean, the chip's metal density included; the late change, the skip flag and the lock gate clean | 03868cd, signoff_closure; 693ea9c, release_1_1; 88c307c, release_1_2 | met |
-| Scan | every chain shifts | all ten chains shift 0011 intact and are held by the reset pin, on all four chip netlists | 03868cd, `make check-scan`, signoff_closure; 693ea9c, release_1_1; 88c307c, release_1_2 | met |
-
-Closed since RTL freeze: `pair_dsp` setup (chained rebuffers from the route
-repair), the partition's mutant draw, the chip's clock tree against the
-partitions (port-register skew from 1.854 ns), the recovery from `rst_n_i`,
-the SPI clock in shift, the chip's electrical items, the chip's hold, and the
-chip's setup (the chip's logic out of the west channel, run record Chip logic
-out of the west channel). Nothing that sign-off judges is open. Not delivered: test
-patterns (integration notes, What stays open). The mutants that survive in the
-passing draws are listed in the run record Bench and mutants.
+| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.280 ns; chip +0.068 ns | d9ecef3, release_1_3 | met |
+| Hold at slow and fast | no violation | `pair_dsp` +0.005 ns; chip +0.073 ns | d9ecef3, release_1_3 | met |
+| Flat timing, both levels with SPEF | met | setup +0.068 ns, hold +0.072 ns, no negative slack in four sessions | d9ecef3, `make check-flat-timing`, release_1_3 | met |
+| Port-register skew across the boundary | 0.5 ns | 0.401 ns at slow | d9ecef3, `make check-port-skew`, release_1_3 | met |
+| Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes | d9ecef3, release_1_3 | met |
+| Electrical | kit and SDC limits | both levels pass | d9ecef3, release_1_3 | met |
+| Size | 44,251 counted cells planned at RTL freeze with `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 20,426 in `pair_dsp` plus 4,810 in the chip, 45,662, with the three changes and this release's mends in the sources; within the locked sizes (40,000 and 10,000) | d9ecef3, release_1_3 | met |
+| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met at RTL freeze; 53.7% flat placed in this layout; `pair_dsp` 60.4% with RAMs, 54.1% logic (`make check-floorplan`, release_1_3) |
+| Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | d9ecef3, release_1_3 | met |
+| MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | d9ecef3, release_1_3 | met |
+| Retrain with `SKIP` left at its locked value | lock within 3,072 symbols (15,360 cycles) of the pull-in's start, every route | 2,682 cycles on the slowest of four routes (`FIGURE retrain_lock_cycles`, sign-off goal) | d9ecef3, release_1_3 | met |
+| Impulse noise with `SKIP` at 0x080 | the slave holds timing lock | 50,000 of 50,000 cycles (`FIGURE lock_held_cycles`) | d9ecef3, release_1_3 | met |
+| Timing loop | at most 16 cycles from the ADC sample register to the steer pad | 12 cycles for every symbol, counted from the newest sample of its phase error, on the synthesized and final netlists; the bench's step answer 12 cycles (`FIGURE loop_step_cycles`) | d9ecef3, `make check-loop`, release_1_3 | met |
+| DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | d9ecef3, `make check-dfe`, release_1_3 | met |
+| Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.037% in `pair_dsp`, 0.196% at the chip | d9ecef3, release_1_3 | met |
+| Idle power | at most 15% of full load | 4.3% (standard cells, typical corner) | d9ecef3, `make check-idle-power`, release_1_3 | met |
+| Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp` on the RTL; gatesim 24 of 24 and 22 of 22 on the final netlists | d9ecef3, release_1_3 | met |
+| Coverage | 90% of lines and branches | chip 99.1% and 97.6%; `pair_dsp` 99.3% and 98.9% | d9ecef3, release_1_3 | met |
+| Mutants | 85% caught, 70% in control logic | chip draw 29 of 30 and 17 of 20; `pair_dsp` draw 27 of 30 and 15 of 20 with the partition's vector bench, 25 of 30 and 13 of 20 by the chip bench alone, which binds at the release bars | d9ecef3, release_1_3 | chip met; `pair_dsp` met with its vector bench, missed under the release bars |
+| DRC and LVS | clean | both levels clean, the chip's metal density included | d9ecef3, release_1_3 | met |
+| Scan | full scan through the functional pads | every functional flop of both levels in one of the ten chains (966 at the chip, spare flops aside), all chains shift 0011 intact and are held by the reset pin, on the stitched and final netlists | d9ecef3, `make check-scan`, release_1_3 | met |
 
 The requirements estimated about 31,000 cells before the first synthesis. No
-accepted echo length comes near that, so the specification now plans the
-44,251 cells counted at the least accepted length, 24 taps, and gives the
-reasons in its Levels section. Sign-off's size check holds each synthesized
-netlist to the locked planned sizes (40,000 cells for `pair_dsp`, 10,000 for
-the chip's own).
-
-## Late change
-
-The interop fix adds the `SKIP` register (0x19): the slave's phase detector
-skips symbols whose slicer error exceeds its threshold, and each pair's
-history freezes on loss of lock (the specification's Late change section).
-RTL, model and bench changes are patches in `eco/` that `make eco-rtl`
-applies to a copy, so `make` still rebuilds the frozen design. `make eco`
-lays the change onto a copy of the signed-off chip database (run record Late
-change on the chip's layout).
-
-| Item | Result | Commit, run |
-|---|---|---|
-| Bench, impulse-noise run | the slave holds lock for 50,000 of 50,000 cycles with `SKIP` at 0x80; the frozen design loses it 20,829 cycles after the first burst | 2aaa71a working tree, eco_bench; the change's figure again (50,000) at e4b9803, signoff_closure |
-| Frozen bench on the change | 16 of 16 items pass, on RTL and on the change's netlist | e4b9803, signoff_closure |
-| Mutants of the change's draw | 29 of 30 and 17 of 20 in control logic; coverage 98.6% and 96.8% | e4b9803, signoff_closure |
-| Layout (picture: runs/partinico_phy_eco_routed.png) | on the signed-off chip database: 24 spare cells used and 506 cells added (380 new cells, 126 buffers), 114 frozen cells sized up in place, none moved or removed, 1,275 nets routed again; detailed route clean after five passes, antennas clean after two rounds | e4b9803, eco_layout and signoff_closure |
-| Sign-off of the change | SIGNOFF PASS with `--record` (31 checks) and under the release bars (32 checks), at the chip's locked limits, with the `[frozen]` table from the frozen chip's database; every project check passes on the change's netlist | e4b9803, signoff_closure; again at 693ea9c, release_1_1 |
-
-## Skip flag (metal-only change)
-
-`STATUS` bit 13 is a sticky "symbol skipped" flag: set in the cycle in which
-the skip rule drops a phase error, cleared by a write of 1 and by the pin and
-datapath resets (the specification's Skip flag section). It arrives after the
-base masks, so `make skip-flag` builds it from the spare cells of the late
-change's routed database and changes only metal and vias: no cell is added,
-removed, moved or resized, and sign-off's `[frozen]` table keeps the base
-layers. Its RTL, model and bench changes are patches in `eco/skip_flag/` on
-top of the late change's (run record Skip flag on the late change's layout).
-The pictures of both changes, drawn in the fresh clone, mark each change's own
-cells against its start: added in magenta, spares put to use in cyan, sized
-cells in yellow.
-
-| Item | Result | Commit, run |
-|---|---|---|
-| Layout (picture: runs/partinico_phy_skip_flag_routed.png) | 14 spare cells used (one flop, four MUX2, three NAND2, three NOR2, three BUF), no cell added, removed, moved or resized, 31 nets touched and 46 rerouted; detailed route clean, no antenna violation, on Metal3 and Metal4 only; the same layout again in both fresh clones | 57b4f4d, skip_flag_layout (dev build); cc9f301, release_1_1_trial; 693ea9c, release_1_1 |
-| Sign-off of the flag | SIGNOFF PASS with `--record` (31 checks) and under the release bars (32 checks), at the chip's locked limits, with `[frozen]` keeping ports, pins, pin order, outline, placement and `base_layers` (0 changes each); setup +0.071 ns, hold +0.031 ns, bench 16 of 16, gatesim 24 of 24, coverage 99.1% and 97.3%, mutants 29 of 30 and 17 of 20, goal `skip_flag_reads` 269; every project check passes on the flag's netlist | 693ea9c, release_1_1 |
-| Mutants of the flag's own logic | 8 of 8 caught by the impulse-noise run (`make skip-flag-mutants`) | a3b92c3, skip_flag_layout |
-
-## Lock gate (metal-only change)
-
-The skip rule drops a phase error only while timing is locked (`STATUS`
-bit 5), so a retrain with `SKIP` left at its locked threshold pulls in on
-every phase error, as at the reset value, and the skip flag sets only on the
-gated drops (the specification's Lock gate section). Release 1.1 left this to
-a software rule. Like the skip flag it comes after the base masks: `make
-lock-gate` builds it from six spare cells of the skip flag's routed database
-and changes only metal and vias. The late change formed the rule's last terms
-once per bit of the block sum, so the stage gates all 20 copies at their
-selects on the kept result and on `SKIP` bit 11 (run record Lock gate on the
-skip flag's layout). Its RTL, model and bench changes are patches in
-`eco/lock_gate/` on top of the skip flag's. The design review's LG rows hold
-its review, and manual mode keeps the release 1.1 software rule (LG-1).
-
-| Item | Result | Commit, run |
-|---|---|---|
-| Layout (picture: runs/partinico_phy_lock_gate_routed.png) | 6 spare cells used (one NAND2, one NOR2, two INV, two BUF) in the register file's group, no cell added, removed, moved or resized, 18 nets touched; the gated threshold crosses 720 um back to the timing recovery through a spare buffer; detailed route clean, no antenna violation, on Metal3 and Metal4 only; the same layout again in the fresh clone | dc5ac62, lock_gate_layout (dev build); 88c307c, release_1_2 |
-| Layout sign-off groups | `signoff --only lock,logic,layout,decks,timing,levels`: 25 of 25, with `[frozen]` keeping ports, pins, pin order, outline, placement and `base_layers`; setup +0.046 ns, hold +0.031 ns | dc5ac62, lock_gate_layout (dev build) |
-| Sign-off of the gate | SIGNOFF PASS with `--record` (31 checks) and under the release bars (32 checks), at the chip's locked limits, with `[frozen]` keeping ports, pins, pin order, outline, placement and `base_layers` (0 changes each, 25 nets rerouted); setup +0.046 ns, hold +0.031 ns, bench 16 of 16, gatesim 24 of 24, coverage 99.1% and 97.3%, mutants 29 of 30 and 17 of 20, goal `retrain_lock_cycles` 2,682 against 15,360; every project check passes on the gate's netlist | 88c307c, release_1_2 |
-| Project checks on the gate's netlist | loop latency 12 cycles, DFE loop 5 cycles, four-state reset, scan shift through ten chains, flat timing in four sessions, port-register skew, idle power 4.5% | dc5ac62, lock_gate_layout (dev build); again at 88c307c, release_1_2 |
-| Retrain run, `SKIP` at 0x080 | every route locks again within the specification's 15,360 cycles, slowest 2,682 (`FIGURE retrain_lock_cycles`), and the flag reads clear on every read up to the lock (260 reads); it is set at the first read with the lock, which the gated rule allows from the lock's rise on (LG-7); on the release 1.1 sources every route fails | 854eb7a working tree, lock_gate_layout; the same figures at 88c307c, release_1_2 |
-| Impulse-noise run | lock held 50,000 of 50,000 cycles, 315 `STATUS` reads judged | 854eb7a working tree, lock_gate_layout; again at 88c307c, release_1_2 |
-| Mutants of the gate's own logic | 8 of 8 caught (`make lock-gate-mutants`) | 854eb7a working tree, lock_gate_layout |
+accepted echo length comes near that, so the specification plans the cells
+counted at the least accepted length, 24 taps, and gives the reasons in its
+Levels section. Sign-off's size check holds each synthesized netlist to the
+locked planned sizes (40,000 cells for `pair_dsp`, 10,000 for the chip's own).
 
 ## Tools
 
@@ -257,21 +194,19 @@ installs it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests (frozen, and with the skip flag's and the lock gate's patches), the bench, coverage and mutants through `signoff --only lock,design,bench,coverage,mutants`, `pair_dsp` through placement with the flow's guards and the floorplan check, `signoff run --early` on the placed partition and the synthesized chip, and the late change's bad-input cases |
+| `make ci` | the test command: model tests, the bench, coverage and mutants through `signoff --only lock,design,bench,coverage,mutants`, `pair_dsp` through placement with the flow's guards and the floorplan check, and `signoff run --early` on the placed partition and the synthesized chip |
 | `make synth` | synthesis of both levels |
 | `make pair_dsp-grt` | `pair_dsp` through global route |
-| `make chip-place` | the chip through placement, with its spare cells for later changes |
-| `make gds` | both levels to GDS |
-| `make eco` | the late change on a copy of the chip's final database, on its spare cells, routed again where it touches and written with its GDS to `build/partinico_phy_eco/` |
-| `make skip-flag` | the metal-only skip flag on a copy of the late change's final database, from spare cells alone, written with its GDS to `build/partinico_phy_skip_flag/`; `make skip-flag-cases` shows the stage refusing when a needed spare is out of reach |
-| `make lock-gate` | the metal-only lock gate on a copy of the skip flag's final database, from spare cells alone, written with its GDS to `build/partinico_phy_lock_gate/`; `make lock-gate-cases` shows the stage refusing when no spare of a needed kind is left, and `make lock-gate-mutants` runs the gate's mutants against the bench |
-| `make signoff` | every level to GDS with the three changes, `signoff run --record` on `pair_dsp` and then on the chip and each change as soon as its GDS exists, the project's own checks on each netlist as soon as it exists, pictures and the hand-off views, as one parallel make (`SIGNOFF_PARALLEL`, default 4 jobs) |
+| `make chip-place` | the chip through placement, with its spare cells for later metal-only changes |
+| `make gds` | both levels to GDS; the chip's last stage before its GDS is a timing ECO on its routed database (`make chip-timing-eco`) |
+| `make signoff` | both levels to GDS, `signoff run --record` on `pair_dsp` and then on the chip as soon as its GDS exists, the project's own checks on the final netlists, pictures and the hand-off views, as one parallel make (`SIGNOFF_PARALLEL`, default 4 jobs) |
 | `make release` | `signoff run --release` on each level, in a folder of its own |
-| `make handoff` | the hand-off views of `pair_dsp`, the chip and the three changes (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) in `build/handoff/<level>/` |
-| `make integration-tables` | the pad list, scan chains, spare cells left by each change and board timing of the integration notes, from the levels' databases and a sign-off run (`SIGNOFF_TIMING`) |
-| `make checks` | loop latency, DFE loop, four-state reset check, scan shift, flat timing, port-register skew and idle power on the netlists of both levels; `make checks-eco`, `make checks-skip-flag` and `make checks-lock-gate` run them on each change's netlist |
+| `make handoff` | the hand-off views of `pair_dsp` and the chip (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) in `build/handoff/<level>/` |
+| `make integration-tables` | the pad list, scan chains, spare cells and board timing of the integration notes, from the levels' databases and a sign-off run (`SIGNOFF_TIMING`) |
+| `make checks` | loop latency, DFE loop, four-state reset check, scan shift, flat timing, port-register skew and idle power on the netlists of both levels |
+| `make check-cases` | each project check on a bad input, which it must fail, and the bench's pin reset rule on its bad inputs (`make check-bench-cases`) |
 | `make check-pair-model` | `pair_dsp` against the reference model, symbol by symbol |
-| `make pictures`, `make pictures-routed`, `make picture-eco`, `make picture-skip-flag`, `make picture-lock-gate` | layout pictures of both placed or routed levels, and of each change's routed layout with its own cells marked |
+| `make pictures`, `make pictures-routed` | layout pictures of both placed or routed levels |
 
 Stages save a database each under `build/<level>/` and rerun when the content
 of their inputs changes. `NUM_THREADS` (default 4) is pinned, so placement
@@ -285,10 +220,10 @@ repeats exactly.
 | `tb/` | the self-checking chip testbench and its models, and `tb_pair.sv`, which checks `pair_dsp` alone against the model's vectors |
 | `model/` | the bit-exact Python reference model and its tests |
 | `constraints/` | SDC of each level in the modes `func` and `shift` |
-| `flow/` | OpenROAD Tcl stages and Python on OpenDB |
+| `flow/` | OpenROAD Tcl stages and Python on OpenDB, with the change stages of releases 1.0 to 1.2, which this release does not run |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
-| `eco/` | the late change as patches to the RTL, the model and the bench, in `eco/skip_flag/` the skip flag's patches on top of them, and in `eco/lock_gate/` the lock gate's on top of those |
+| `signoff/` | sign-off configurations, locked limits and the pending list, with the configurations of the three changes of releases 1.0 to 1.2 |
+| `eco/` | the patches of the late change, the skip flag (`eco/skip_flag/`) and the lock gate (`eco/lock_gate/`) as releases 1.0 to 1.2 applied them; the sources of this release already hold them |
 | `doc/` | specification, interface note, integration notes and design review |
 | `runs/` | run records, the table of runs and layout pictures |
 | `tests/` | the pair cross-check, the generator of the partition's vectors, and inputs (the vectors among them) that the project's tests read or that its checks are shown to fail on |
