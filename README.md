@@ -34,7 +34,7 @@ build only, was pulled into the clone before its checks began. `make release`
 ran each level in the same folder, `pair_dsp` as soon as its sign-off had
 ended (run record Release 1.3). A first clone of 15fff76 had failed the chip's
 slack and two project checks; the record gives the causes and the fixes.
-Commit 9a478f4 moves that bench build into a helper that the bench-case check
+Commit 9a478f4 moves that bench build into a module that the bench-case check
 shares, and `make check-cases` passed on a dev build at 9a478f4; later commits
 change documents and run records only.
 
@@ -134,7 +134,7 @@ base layout of release 1.0 and added each change on top of it, from patches in
 `eco/` and the change stages of the Makefile of their time; those stages run
 at 88c307c. Their scripts (`flow/eco.py`, `flow/eco_route.tcl`,
 `flow/skip_flag.py`, `flow/skip_flag_route.tcl`, `flow/lock_gate.py` and their
-helpers), the patches in `eco/` and their sign-off configurations
+support scripts), the patches in `eco/` and their sign-off configurations
 (`signoff/partinico_phy_eco.toml`, `signoff/partinico_phy_skip_flag.toml`,
 `signoff/partinico_phy_lock_gate.toml`) stay in the tree, outside the build and
 CI of this release.
