@@ -48,7 +48,7 @@ checks). Release 1.3 does not pass the release bars:** `pair_dsp` misses the
 mutant bar by its chip bench alone, and the chip's `levels` check fails on that
 verdict (section Still open). Every project check passed on both final
 netlists in the same run, the hand-off views of both levels were written and
-checked, and `signoff/pending` is empty.
+checked. `signoff/pending` lists the three release-bar misses (the partition's two mutant items and the chip's `levels` check) with their figures and cause.
 
 ### What this release mends
 
