@@ -236,6 +236,57 @@ module tb_top;
     repeat (count) @(posedge conv_clk);
   endtask
 
+  // PARTITION PORTS
+  // The interface note's partition ports, judged in every test once the partition reset has
+  // been low: a correlation is acknowledged only while it is requested (the request falls on
+  // the acknowledge, and the partition's input register and done flag take a cycle each), and
+  // a decision and its error change only at the edge that raises dec_valid.
+  bit             partition_reset_seen = 1'b0;
+  int             partition_released = 0;
+  int             corr_request_low [2] = '{0, 0};
+  logic [2:0]     last_dec_symbol [2];
+  logic [11:0]    last_dec_error [2];
+
+  always @(negedge sysclk) begin
+    logic       request [2];
+    logic       done [2];
+    logic       valid [2];
+    logic [2:0] symbol [2];
+    logic [11:0] error [2];
+    request[0] = dut.u_pair_a.hist_corr_req;
+    request[1] = dut.u_pair_b.hist_corr_req;
+    done[0] = dut.u_pair_a.hist_corr_done;
+    done[1] = dut.u_pair_b.hist_corr_done;
+    valid[0] = dut.u_pair_a.dec_valid;
+    valid[1] = dut.u_pair_b.dec_valid;
+    symbol[0] = dut.u_pair_a.dec_symbol;
+    symbol[1] = dut.u_pair_b.dec_symbol;
+    error[0] = dut.u_pair_a.dec_error;
+    error[1] = dut.u_pair_b.dec_error;
+    if (dut.u_pair_a.rst_n === 1'b0) begin
+      partition_reset_seen = 1'b1;
+      partition_released = 0;
+    end else if (partition_reset_seen) begin
+      partition_released = partition_released + 1;
+    end
+    if (partition_reset_seen && test_mode === 1'b0 && scan_en === 1'b0) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        corr_request_low[pair] = (request[pair] === 1'b1) ? 0 : corr_request_low[pair] + 1;
+        if (done[pair] !== 1'b0 && corr_request_low[pair] > 3)
+          fail($sformatf("pair %0d: hist_corr_done %b with no correlation requested for %0d cycles",
+                         pair, done[pair], corr_request_low[pair]));
+        if (partition_released > 4 && valid[pair] !== 1'b1
+            && (symbol[pair] !== last_dec_symbol[pair] || error[pair] !== last_dec_error[pair]))
+          fail($sformatf("pair %0d: dec_symbol %h dec_error %h changed from %h %h without dec_valid",
+                         pair, symbol[pair], error[pair], last_dec_symbol[pair], last_dec_error[pair]));
+      end
+    end
+    for (int pair = 0; pair < 2; pair++) begin
+      last_dec_symbol[pair] = symbol[pair];
+      last_dec_error[pair] = error[pair];
+    end
+  end
+
   task automatic check_steer_half(input string label);
     real density;
     clear_activity();
@@ -1787,6 +1838,24 @@ module tb_top;
     wait_symbols(300);
     reg_write(REG_ADAPT, 0);
     check_history_sums(16'h0200, fecho_delay, "fixed taps");
+
+    // Every NEXT product counts with data on the other pair: a frame from the MAC puts +-2 and
+    // the start code's 0 on pair B, where idle has only +-1. Each NEXT tap of pair A is moved
+    // by a small amount, and the history is captured inside the frame.
+    for (int k = 0; k < 16; k++)
+      coef_write(0, INDEX_NEXT + k, loaded[0][INDEX_NEXT + k] + ((k % 2 == 1) ? -1 : 1) * (40 + 3 * k));
+    mac.queue_frame(700, 160, -1);
+    while (!(mac.tx_index >= 60))
+      @(posedge sysclk);
+    reg_write(REG_ADAPT, 1 << 7);
+    wait_symbols(200);
+    reg_write(REG_ADAPT, 0);
+    if (mac.tx_index < 0)
+      fail("NEXT products in data: the frame ended before the history capture did");
+    check_history_sums(16'h0200, fecho_delay, "NEXT products in data");
+    wait_frames_done(100.0, "NEXT products in data");
+    for (int k = 0; k < 16; k++)
+      coef_write(0, INDEX_NEXT + k, loaded[0][INDEX_NEXT + k]);
 
     // NEXT LMS alone brings its taps back, in every lane
     for (int k = 1; k < 9; k++)
