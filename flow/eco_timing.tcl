@@ -84,10 +84,16 @@ global_route -start_incremental
 # REPAIR
 # Output ports stay out, as in the route repair, since with both corners loaded the forwarded
 # clocks' paths read falsely short; sign-off times them one corner at a time. Setup is repaired
-# by sizing and pin swaps, hold by buffers.
+# by sizing alone, to a margin of 0.15 ns, hold by buffers. A pin swap or a new buffer replaces
+# the extracted parasitics of its net by the resizer's estimate, which reads a long routed net
+# light (45 fF for 51 on the loop filter's carry chain), so such a repair can look met here and
+# miss once routed. Sizing alone leaves every wire as routed.
 set_false_path -to [all_outputs]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+puts "after the repair, outputs excluded, on the wires before the eco:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # LEGALIZATION
 # Only new and resized cells move.
