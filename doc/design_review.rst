@@ -154,10 +154,12 @@ the chip's hold in both modes, open at RTL freeze, are met there.
 The late change (the ``SKIP`` register and the history freeze) and the skip
 flag have their own review below.
 
-Release 1.3 (run record Release 1.3) lays both levels from sources that hold
-the late change, the skip flag and the lock gate, with five faults mended.
-Its sign-off of each level ran the whole bench, every run that this review's
-rows name among them, on the RTL and on that level's final netlist.
+Release 1.3 (run record Release 1.3) laid both levels from sources that hold
+the late change, the skip flag and the lock gate, with five faults mended, and
+release 1.4 (run record Release 1.4) lays them again from the same sources
+with two bench checks added. The sign-off of each level in both runs ran the
+whole bench, every run that this review's rows name among them, on the RTL and
+on that level's final netlist.
 
 .. list-table::
    :header-rows: 1

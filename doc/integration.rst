@@ -135,14 +135,14 @@ runs at up to 20 MHz, asynchronous to ``sysclk_i``.
      - Delay, slow
      - Delay, fast
    * - ``conv_clk_o``
-     - 9.60
-     - 4.07
+     - 9.54
+     - 4.03
    * - ``mii_rx_clk_o``
-     - 7.94
+     - 7.90
      - 3.37
    * - ``mii_tx_clk_o``
-     - 7.96
-     - 3.38
+     - 7.99
+     - 3.39
 
 .. end forwarded-clocks
 
@@ -175,30 +175,30 @@ lets the change begin before the rise.
    * - ``adc_a_i[7:0]``, ``adc_b_i[7:0]``
      - rise of ``conv_clk_o``
      - 18.0
-     - 18.46
-     - 26.15
+     - 18.62
+     - 26.27
      - 0.0
-     - -17.87
-     - -12.16
-     - -12.16 to 18.46
+     - -17.82
+     - -12.12
+     - -12.12 to 18.62
    * - ``mii_tx_en_i``, ``mii_tx_er_i``, ``mii_txd_i[3:0]``
      - rise of ``mii_tx_clk_o``
      - 18.0
-     - 20.06
-     - 26.86
+     - 19.98
+     - 26.83
      - 0.0
-     - -16.91
-     - -11.73
-     - -11.73 to 20.06
+     - -16.95
+     - -11.74
+     - -11.74 to 19.98
    * - ``spi_cs_n_i``, ``spi_mosi_i``
      - rise of ``spi_sck_i``
      - 20.0
-     - 46.47
-     - 48.42
+     - 45.89
+     - 48.21
      - 0.0
-     - -1.32
-     - -0.53
-     - -0.53 to 46.47
+     - -2.01
+     - -0.80
+     - -0.80 to 45.89
 
 .. end board-inputs
 
@@ -222,39 +222,39 @@ board samples it until "held after" ns past that rise.
    * - ``dac_a_o[2:0]``, ``dac_b_o[2:0]``
      - rise of ``conv_clk_o``
      - 16.0
-     - 29.86
-     - 30.97
+     - 30.07
+     - 31.06
      - 0.0
-     - 6.51
-     - 7.03
-     - -29.86 to 6.51
+     - 6.46
+     - 7.05
+     - -30.07 to 6.46
    * - ``vcxo_steer_o``
      - rise of ``conv_clk_o``
      - 20.0
-     - 32.39
-     - 32.07
+     - 32.34
+     - 32.02
      - 0.0
-     - 5.32
-     - 6.58
-     - -32.07 to 5.32
+     - 5.40
+     - 6.63
+     - -32.02 to 5.40
    * - ``mii_col_o``, ``mii_crs_o``, ``mii_rx_dv_o``, ``mii_rx_er_o``, ``mii_rxd_o[3:0]``
      - rise of ``mii_rx_clk_o``
      - 20.0
-     - 22.91
-     - 23.40
+     - 22.89
+     - 23.38
      - 10.0
-     - 14.63
-     - 15.17
-     - -22.91 to 14.63
+     - 14.70
+     - 15.21
+     - -22.89 to 14.70
    * - ``spi_miso_o``
      - rise of ``spi_sck_i``
      - 25.0
-     - 41.00
-     - 45.99
+     - 40.97
+     - 45.98
      - 0.0
-     - 7.55
-     - 3.00
-     - -41.00 to 3.00
+     - 7.57
+     - 3.01
+     - -40.97 to 3.01
 
 .. end board-outputs
 
@@ -339,12 +339,12 @@ pin, in the same form as the board timing above.
    * - ``adc_a_i[4:0]``, ``adc_b_i[4:0]``
      - rise of ``sysclk_i``
      - 18.0
-     - 36.54
-     - 38.44
+     - 36.53
+     - 38.47
      - 0.0
-     - -0.62
-     - -0.18
-     - -0.18 to 36.54
+     - -0.69
+     - -0.22
+     - -0.22 to 36.53
 
 .. end scan-inputs
 
@@ -365,21 +365,21 @@ pin, in the same form as the board timing above.
    * - ``dac_a_o[2:0]``, ``dac_b_o[2:0]``
      - rise of ``sysclk_i``
      - 16.0
-     - 29.76
-     - 35.62
+     - 29.85
+     - 35.63
      - 0.0
      - 7.79
-     - 3.04
-     - -29.76 to 3.04
+     - 3.05
+     - -29.85 to 3.05
    * - ``mii_rxd_o[3:0]``
      - rise of ``sysclk_i``
      - 20.0
-     - 29.21
-     - 35.29
+     - 29.13
+     - 35.25
      - 0.0
-     - 7.84
+     - 7.95
      - 3.05
-     - -29.21 to 3.05
+     - -29.13 to 3.05
 
 .. end scan-outputs
 
@@ -517,8 +517,8 @@ The views of commit 83cdb1a were read back into ``sta`` alone, with the kit's
 slow Liberty and, for the chip, the partition's abstract. The netlist, slow
 SPEF and ``func`` SDC of each level gave sign-off's own worst slacks at the
 slow corner: setup -0.265 ns and hold +0.128 ns for ``pair_dsp``, setup
--2.842 ns and hold -0.318 ns for the chip. The views of release 1.3 were
-built by the same steps and not read back.
+-2.842 ns and hold -0.318 ns for the chip. The views of releases 1.3 and 1.4
+were built by the same steps and not read back.
 
 What stays open
 ---------------

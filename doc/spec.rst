@@ -56,7 +56,7 @@ comes near it:
   sources.
 
 The counts come from the run records First cell count and the echo length,
-Sign-off at RTL freeze and Release 1.3.
+Sign-off at RTL freeze, Release 1.3 and Release 1.4.
 
 Normal operation
 ----------------

@@ -656,3 +656,49 @@ area without fill.
      - 0
      - 0 (kit deck, density in)
      - 134,402
+   * - release_1_4 (first build)
+     - 8d30d45
+     - pair_dsp
+     - fresh clone, make signoff: SIGNOFF PASS (29 checks); make release:
+       SIGNOFF PASS (30 checks), mutants by the chip bench alone 26 of 30 and
+       14 of 20
+     - +0.132
+     - 0
+     - +0.008
+     - 0
+     - 0 (kit deck)
+     - 423,212
+   * - release_1_4 (first build)
+     - 8d30d45
+     - chip
+     - same run: SIGNOFF FAIL on slack (setup into the loop filter's
+       phase_sum[18] after the ECO's pin swaps)
+     - -0.0055
+     - -0.0055
+     - +0.051
+     - 0
+     - 0 (kit deck, density in)
+     - 134,510 (rounded)
+   * - release_1_4
+     - c49cb1c
+     - pair_dsp
+     - c49cb1c pulled into the first build's folder, make signoff: SIGNOFF
+       PASS (29 checks); make release: SIGNOFF PASS (30 checks), 26 of 30
+       and 14 of 20 by the chip bench alone
+     - +0.132
+     - 0
+     - +0.008
+     - 0
+     - 0 (kit deck)
+     - 423,212
+   * - release_1_4
+     - c49cb1c
+     - chip
+     - same run, chip rebuilt from its timing ECO on: SIGNOFF PASS (30
+       checks); make release: SIGNOFF PASS (31 checks)
+     - +0.119
+     - 0
+     - +0.051
+     - 0
+     - 0 (kit deck, density in)
+     - 134,525

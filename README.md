@@ -11,50 +11,47 @@ timing recovery. Each partition holds three SRAMs.
 
 ![Routed chip](runs/partinico_phy_routed.png)
 
-The routed chip of release 1.3 (run record Release 1.3), drawn by `make
+The routed chip of release 1.4 (run record Release 1.4), drawn by `make
 pictures-routed` without its fill cells: pad ring with bond pads, pair A to the
 north and pair B mirrored to the south, each with its three RAMs (orange), the
 chip's own cells in the east column and the central channel, the converter
 interface alone in the west channel, and the spare cells for later metal-only
 changes (green).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit d9ecef3. It lays both levels anew from their own
-sources, in which the late change (the `SKIP` register with the history
-freeze), the skip flag and the lock gate now stand as ordinary RTL
-(specification, Skip rule and history freeze, Skip flag and Lock gate), with
-five design faults mended, the output pads' waiver reason corrected, the
-timing loop's bound of 16 cycles met by every symbol, and every functional flop
-in a scan chain. The fixes change cells of both levels, so this is a new base
-layout and not a change on the release 1.2 database. One `make signoff` of a
-fresh clone of 8ca226d with an empty build folder built both levels to GDS and
-judged them in 1 h 47 min; d9ecef3, which changes the idle power check's bench
-build only, was pulled into the clone before its checks began. `make release`
-ran each level in the same folder, `pair_dsp` as soon as its sign-off had
-ended (run record Release 1.3). A first clone of 15fff76 had failed the chip's
-slack and two project checks; the record gives the causes and the fixes.
-Commit 9a478f4 moves that bench build into a module that the bench-case check
-shares, and `make check-cases` passed on a dev build at 9a478f4; later commits
-change documents and run records only.
+Release 1.4 is commit c49cb1c. Its sources are those of release 1.3 (the late
+change, the skip flag and the lock gate as ordinary RTL, five design faults
+mended, the timing loop's bound met by every symbol, every functional flop in
+a scan chain), with two changes: the chip bench's `taps` run checks every NEXT
+product from a history captured inside a MAC frame and reads every FFE tap
+after a restart whose cause a later tap gave (8d30d45), and the chip's timing
+ECO repairs setup by sizing alone (c49cb1c). Both levels were laid anew. A
+fresh clone of 8d30d45 with an empty build folder ran `make signoff`, which
+failed the chip's setup by 0.0055 ns; c49cb1c was pulled into the same clone
+and `make signoff` ran again, rebuilding the chip from its timing ECO on, and
+`make release` ran each level in that folder (run record Release 1.4).
+Later commits change documents and run records only.
 
 | Level | `make signoff` (`--record`) | Release bars (`make release`) | Open | Commit, run |
 |---|---|---|---|---|
-| `pair_dsp` | SIGNOFF PASS, 29 checks | SIGNOFF FAIL: mutants by the chip bench alone 25 of 30 (83.3%) and 13 of 20 in control logic (65%), against 85% and 70%; the other 29 checks pass | the partition's mutant draw by the chip bench (Still open) | d9ecef3, release_1_3 |
-| `partinico_phy` | SIGNOFF PASS, 30 checks | SIGNOFF FAIL on `levels` alone, because the release run of `pair_dsp` fails; the chip's own 30 other checks pass | `pair_dsp`'s release verdict | d9ecef3, release_1_3 |
+| `pair_dsp` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks; mutants by the chip bench alone 26 of 30 (86.7%, bar 85%) and 14 of 20 in control logic (70%, bar 70%) | little margin on the control bar and on hold (Still open) | c49cb1c, release_1_4 |
+| `partinico_phy` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks; `levels` reads `pair_dsp`'s release verdict, PASS; mutants 29 of 30 and 17 of 20 | | c49cb1c, release_1_4 |
 
 **Both levels are signed off by `make signoff` (SIGNOFF PASS, 29 and 30
-checks). Release 1.3 does not pass the release bars:** `pair_dsp` misses the
-mutant bar by its chip bench alone, and the chip's `levels` check fails on that
-verdict (section Still open). Every project check passed on both final
-netlists in the same run, the hand-off views of both levels were written and
-checked. `signoff/pending` lists the three release-bar misses (the partition's two mutant items and the chip's `levels` check) with their figures and cause.
+checks) and pass the release bars (`make release`, SIGNOFF PASS, 30 and 31
+checks).** Every project check passed on both final netlists in the same run, and the hand-off views of both levels were written and checked.
+`signoff/pending` is empty.
 
-### What this release mends
+### What releases 1.3 and 1.4 mend
 
-Each fault has a test in the project's own bench that fails on the sources
-before its mend and passes after it (run record Release 1.3, Faults and their
-tests, gives each run's lines).
+Release 1.3 mended the faults below in the sources, and each fault has a test
+in the project's own bench that fails on the sources before its mend and
+passes after it (run record Release 1.3, Faults and their tests, gives each
+run's lines). Release 1.3's own layout did not pass the release bars, because
+the chip bench alone missed too many of `pair_dsp`'s sign-off mutants; release
+1.4 adds the two bench checks and the ECO change below and lays both levels
+again.
 
 | Fault | Mend | Test (bench run) | Before the mend | After |
 |---|---|---|---|---|
@@ -84,33 +81,49 @@ restored and met in this layout:
   flops of the chip and every flop of both partitions are in the ten chains,
   which shift intact.
 
+### Release 1.4's changes
+
+- Chip bench, `taps` run (8d30d45). NEXT products in data: the NEXT taps of
+  pair A are loaded, a MAC frame of 700 bytes is sent and the history is
+  captured 200 symbols into it, where pair B carries data symbols, and every
+  NEXT product is checked against that history; this catches a stuck NEXT
+  history bit (`next_canceller.sv:42`). FFE restart: with tap 6 written as
+  large as tap 0, every FFE tap must read its reset value after the restart;
+  this catches the restart flag loaded in every slot (`ffe.sv:201`), which
+  read 280 6 150 -150 0 0 0 0 on an RTL build with that change made by hand.
+- Chip timing ECO (c49cb1c, `flow/eco_timing.tcl`). Setup is repaired by
+  sizing alone to a margin of 0.15 ns. The first build of this release missed
+  setup by 0.0055 ns on the loop filter's carry chain after the ECO had swapped
+  pins there on the resizer's estimate of the nets' load (run record Release
+  1.4, First build).
+
 ### Still open
 
-- `pair_dsp` misses the mutant bar of the release: the chip bench alone
-  catches 25 of 30 mutants of the partition's draw (83.3%, bar 85%) and 13 of
-  20 in control logic (65%, bar 70%); with the partition's vector bench the
-  draw is 27 of 30 and 15 of 20, as `make signoff` judges it. Survivors of the
-  chip bench: a stuck scan select in a reset synchronizer
-  (`reset_sync.sv:23`), an inverted clock at a NEXT clock gate
-  (`clk_gate.sv:9`), an unreset symbol phase (`pair_dsp.sv:186`), a stuck NEXT
-  history bit (`next_canceller.sv:42`) and step term (`pam5_filter.sv:175`);
-  in control logic the FFE's restart and floor loads of the main-tap rule
-  (`ffe.sv:201`, `ffe.sv:179`), the snapshot acknowledge (`snapshot.sv:476`),
-  the correlator's seed shift, read flag and done reset
-  (`hist_correlator.sv:208`, `:124`, `:152`) and the slicer's error load
-  (`slicer.sv:181`). The two FFE mutants come from this release's main-tap
-  rule. A test that reads all FFE taps right after a restart caused by a
-  later tap (tap 0 above the floor) would separate the restart mutant, since
-  it would stop resetting once the later tap is cleared; it was not written
-  in this release. No test was changed or removed for this.
-- `pair_dsp` hold is met by +0.005 ns at the fast corner, little margin. Two
-  fresh clones built the partition from the same sources and flow and gave
-  setup +0.305 and +0.280 ns and hold +0.009 and +0.005 ns, so the flow did not
-  repeat exactly between the two runs; the cause was not looked into.
+- `pair_dsp` meets the release's control-logic mutant bar with no mutant to
+  spare (14 of 20, bar 70%). Survivors of the chip bench: a stuck scan select
+  in a reset synchronizer (`reset_sync.sv:23`), an inverted clock at a NEXT
+  clock gate (`clk_gate.sv:9`), a NEXT step term (`pam5_filter.sv:175`), an
+  unreset symbol phase (`pair_dsp.sv:186`); in control logic the correlator's
+  done reset, seed shift and read flag (`hist_correlator.sv:152`, `:208`,
+  `:124`), the snapshot acknowledge (`snapshot.sv:476`), the FFE's floor load
+  (`ffe.sv:179`) and the slicer's error load (`slicer.sv:181`). The
+  partition's vector bench catches the step term, the done reset and the
+  error load, which counts under `make signoff` and not at the release bars.
+  Read from the code and not run: the read flag mutant cannot be told apart
+  with the kit's RAM model, which holds its output when not read; the done
+  reset and the error load change only the partition's ports, which the chip
+  bench may not reach (sign-off's `design` check fails a bench that reaches
+  inside the design).
+- `pair_dsp` hold is met by +0.008 ns at the fast corner, little margin. The
+  flow did not repeat the partition's routed layout between machines: from
+  the same sources and flow, release 1.3's two clones gave setup +0.305 and
+  +0.280 ns, this release +0.132 ns, although the placement picture is the
+  same; the cause was not looked into.
+- Release 1.4 was not rebuilt from a fresh clone of c49cb1c: the chip was
+  rebuilt from its timing ECO on in the folder of the 8d30d45 build.
 - Test patterns are not delivered (integration notes, What stays open).
 - LG-1: a retrain in manual mode with the lock still set keeps the software
-  rule of the interface note (design review, Review of the lock gate). A fix
-  in logic was not taken into this release, which mends only the faults above.
+  rule of the interface note (design review, Review of the lock gate).
 - LC-9 has no test, and LG-5 and LG-11 are stated in the specification and not
   run by the bench. No bench run retrains with errors within the threshold
   after the lock and checks that `STATUS` bit 13 stays clear.
@@ -123,8 +136,8 @@ restored and met in this layout:
   detector also takes the previous symbol's error, whose sample is one symbol
   (5 cycles) older and so reaches the steer register 17 cycles after its
   capture; the specification's Pipeline and loop latency section states this.
-- The mutants that survive in the sign-off draws are listed in the run record
-  Release 1.3.
+- The mutants that survive in the chip's sign-off draw (1 of 30, 3 of 20) are
+  listed in the run record Release 1.3; the draw is the same.
 
 ## Earlier releases
 
@@ -137,42 +150,44 @@ at 88c307c. Their scripts (`flow/eco.py`, `flow/eco_route.tcl`,
 support scripts), the patches in `eco/` and their sign-off configurations
 (`signoff/partinico_phy_eco.toml`, `signoff/partinico_phy_skip_flag.toml`,
 `signoff/partinico_phy_lock_gate.toml`) stay in the tree, outside the build and
-CI of this release.
+CI of this release. Release 1.3 was the first layout of the present sources;
+release 1.4 replaces it.
 
 | Release | Commit | Levels signed off | Run record |
 |---|---|---|---|
 | 1.0 | e4b9803 | `pair_dsp`, chip, late change (ECO) | Sign-off at closure |
 | 1.1 | 693ea9c | the three of 1.0 and the metal-only skip flag | Release 1.1 |
 | 1.2 | 88c307c | the four of 1.1 and the metal-only lock gate | Release 1.2 |
+| 1.3 | d9ecef3 | `pair_dsp` and the chip laid anew, SIGNOFF PASS under `make signoff`; the release bars failed on `pair_dsp`'s mutant draw by the chip bench alone (25 of 30, 13 of 20) and on the chip's `levels` check that reads it | Release 1.3 |
 
 ## Targets and results
 
-Figures come from the release 1.3 run (d9ecef3, run record Release 1.3)
+Figures come from the release 1.4 run (c49cb1c, run record Release 1.4)
 unless a row names another run.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.280 ns; chip +0.068 ns | d9ecef3, release_1_3 | met |
-| Hold at slow and fast | no violation | `pair_dsp` +0.005 ns; chip +0.073 ns | d9ecef3, release_1_3 | met |
-| Flat timing, both levels with SPEF | met | setup +0.068 ns, hold +0.072 ns, no negative slack in four sessions | d9ecef3, `make check-flat-timing`, release_1_3 | met |
-| Port-register skew across the boundary | 0.5 ns | 0.401 ns at slow | d9ecef3, `make check-port-skew`, release_1_3 | met |
-| Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes | d9ecef3, release_1_3 | met |
-| Electrical | kit and SDC limits | both levels pass | d9ecef3, release_1_3 | met |
-| Size | 44,251 counted cells planned at RTL freeze with `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 20,426 in `pair_dsp` plus 4,810 in the chip, 45,662, with the three changes and this release's mends in the sources; within the locked sizes (40,000 and 10,000) | d9ecef3, release_1_3 | met |
-| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met at RTL freeze; 53.7% flat placed in this layout; `pair_dsp` 60.4% with RAMs, 54.1% logic (`make check-floorplan`, release_1_3) |
-| Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | d9ecef3, release_1_3 | met |
-| MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | d9ecef3, release_1_3 | met |
-| Retrain with `SKIP` left at its locked value | lock within 3,072 symbols (15,360 cycles) of the pull-in's start, every route | 2,682 cycles on the slowest of four routes (`FIGURE retrain_lock_cycles`, sign-off goal) | d9ecef3, release_1_3 | met |
-| Impulse noise with `SKIP` at 0x080 | the slave holds timing lock | 50,000 of 50,000 cycles (`FIGURE lock_held_cycles`) | d9ecef3, release_1_3 | met |
-| Timing loop | at most 16 cycles from the ADC sample register to the steer pad | 12 cycles for every symbol, counted from the newest sample of its phase error, on the synthesized and final netlists; the bench's step answer 12 cycles (`FIGURE loop_step_cycles`) | d9ecef3, `make check-loop`, release_1_3 | met |
-| DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | d9ecef3, `make check-dfe`, release_1_3 | met |
-| Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.037% in `pair_dsp`, 0.196% at the chip | d9ecef3, release_1_3 | met |
-| Idle power | at most 15% of full load | 4.3% (standard cells, typical corner) | d9ecef3, `make check-idle-power`, release_1_3 | met |
-| Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp` on the RTL; gatesim 24 of 24 and 22 of 22 on the final netlists | d9ecef3, release_1_3 | met |
-| Coverage | 90% of lines and branches | chip 99.1% and 97.6%; `pair_dsp` 99.3% and 98.9% | d9ecef3, release_1_3 | met |
-| Mutants | 85% caught, 70% in control logic | chip draw 29 of 30 and 17 of 20; `pair_dsp` draw 27 of 30 and 15 of 20 with the partition's vector bench, 25 of 30 and 13 of 20 by the chip bench alone, which binds at the release bars | d9ecef3, release_1_3 | chip met; `pair_dsp` met with its vector bench, missed under the release bars |
-| DRC and LVS | clean | both levels clean, the chip's metal density included | d9ecef3, release_1_3 | met |
-| Scan | full scan through the functional pads | every functional flop of both levels in one of the ten chains (966 at the chip, spare flops aside), all chains shift 0011 intact and are held by the reset pin, on the stitched and final netlists | d9ecef3, `make check-scan`, release_1_3 | met |
+| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.132 ns; chip +0.119 ns | c49cb1c, release_1_4 | met |
+| Hold at slow and fast | no violation | `pair_dsp` +0.008 ns; chip +0.051 ns | c49cb1c, release_1_4 | met |
+| Flat timing, both levels with SPEF | met | setup +0.119 ns, hold +0.051 ns, no negative slack in four sessions | c49cb1c, `make check-flat-timing`, release_1_4 | met |
+| Port-register skew across the boundary | 0.5 ns | 0.396 ns at slow | c49cb1c, `make check-port-skew`, release_1_4 | met |
+| Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes (slew 75 and 73 ps, port skew 0.259 and 0.219 ns in func at slow) | c49cb1c, release_1_4 | met |
+| Electrical | kit and SDC limits | both levels pass | c49cb1c, release_1_4 | met |
+| Size | 44,251 counted cells planned at RTL freeze with `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 20,426 in `pair_dsp` plus 4,810 in the chip, 45,662, with the three changes and release 1.3's mends in the sources; within the locked sizes (40,000 and 10,000) | c49cb1c, release_1_4 | met |
+| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met at RTL freeze; 53.7% flat placed in this layout; `pair_dsp` 60.4% with RAMs, 54.1% logic (`make check-floorplan`, release_1_4) |
+| Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | c49cb1c, release_1_4 | met |
+| MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | c49cb1c, release_1_4 | met |
+| Retrain with `SKIP` left at its locked value | lock within 3,072 symbols (15,360 cycles) of the pull-in's start, every route | 2,682 cycles on the slowest of four routes (`FIGURE retrain_lock_cycles`, sign-off goal) | c49cb1c, release_1_4 | met |
+| Impulse noise with `SKIP` at 0x080 | the slave holds timing lock | 50,000 of 50,000 cycles (`FIGURE lock_held_cycles`) | c49cb1c, release_1_4 | met |
+| Timing loop | at most 16 cycles from the ADC sample register to the steer pad | 12 cycles for every symbol, counted from the newest sample of its phase error, on the synthesized and final netlists; the bench's step answer 12 cycles (`FIGURE loop_step_cycles`) | c49cb1c, `make check-loop`, release_1_4 | met |
+| DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | c49cb1c, `make check-dfe`, release_1_4 | met |
+| Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.037% in `pair_dsp`, 0.196% at the chip | c49cb1c, release_1_4 | met |
+| Idle power | at most 15% of full load | 4.2% (standard cells, typical corner) | c49cb1c, `make check-idle-power`, release_1_4 | met |
+| Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp` on the RTL; gatesim 24 of 24 and 22 of 22 on the final netlists | c49cb1c, release_1_4 | met |
+| Coverage | 90% of lines and branches | chip 99.1% and 97.6%; `pair_dsp` 99.3% and 98.9% | c49cb1c, release_1_4 | met |
+| Mutants | 85% caught, 70% in control logic | chip draw 29 of 30 and 17 of 20; `pair_dsp` draw 27 of 30 and 16 of 20 with the partition's vector bench, 26 of 30 and 14 of 20 by the chip bench alone, which binds at the release bars | c49cb1c, release_1_4 | met; `pair_dsp`'s control bar at the release with no mutant to spare |
+| DRC and LVS | clean | both levels clean, the chip's metal density included | c49cb1c, release_1_4 | met |
+| Scan | full scan through the functional pads | every functional flop of both levels in one of the ten chains (966 at the chip, spare flops aside), all chains shift 0011 intact and are held by the reset pin, on the stitched and final netlists | c49cb1c, `make check-scan`, release_1_4 | met |
 
 The requirements estimated about 31,000 cells before the first synthesis. No
 accepted echo length comes near that, so the specification plans the cells
