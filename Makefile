@@ -425,16 +425,17 @@ pictures-routed: chip-final
 	  --lef $(PAIR_DIR)/pair_dsp.lef --partition pair_dsp=$(PAIR_DIR)/6_final_cells.def
 
 # The release bars on every level, each in a folder of its own
-# The levels run side by side; each reads the records that make signoff wrote.
+# Each level reads the records that make signoff wrote. The levels run one after the other, the
+# partition first, because the chip's levels check reads the partition's release verdict, which
+# a run side by side may not yet have written.
 release:
 	mkdir -p $(SIGNOFF_DIR)
-	status=0; pids=; \
+	status=0; \
 	for level in $(RELEASE_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$level.release \
-	    > $(SIGNOFF_DIR)/$$level.release.log 2>&1 & pids="$$pids $$!"; \
+	    > $(SIGNOFF_DIR)/$$level.release.log 2>&1 || status=1; \
+	  tail -1 $(SIGNOFF_DIR)/$$level.release.log; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(RELEASE_LEVELS); do tail -1 $(SIGNOFF_DIR)/$$level.release.log; done; \
 	exit $$status
 RELEASE_LEVELS ?= $(SIGNOFF_LEVELS)
 
