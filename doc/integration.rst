@@ -135,14 +135,14 @@ runs at up to 20 MHz, asynchronous to ``sysclk_i``.
      - Delay, slow
      - Delay, fast
    * - ``conv_clk_o``
-     - 9.54
-     - 4.03
+     - 9.70
+     - 4.11
    * - ``mii_rx_clk_o``
-     - 7.90
-     - 3.37
+     - 7.91
+     - 3.38
    * - ``mii_tx_clk_o``
-     - 7.99
-     - 3.39
+     - 8.01
+     - 3.41
 
 .. end forwarded-clocks
 
@@ -175,30 +175,30 @@ lets the change begin before the rise.
    * - ``adc_a_i[7:0]``, ``adc_b_i[7:0]``
      - rise of ``conv_clk_o``
      - 18.0
-     - 18.62
-     - 26.27
+     - 18.32
+     - 26.10
      - 0.0
-     - -17.82
-     - -12.12
-     - -12.12 to 18.62
+     - -17.97
+     - -12.19
+     - -12.19 to 18.32
    * - ``mii_tx_en_i``, ``mii_tx_er_i``, ``mii_txd_i[3:0]``
      - rise of ``mii_tx_clk_o``
      - 18.0
-     - 19.98
-     - 26.83
+     - 20.01
+     - 26.84
      - 0.0
-     - -16.95
-     - -11.74
-     - -11.74 to 19.98
+     - -16.90
+     - -11.72
+     - -11.72 to 20.01
    * - ``spi_cs_n_i``, ``spi_mosi_i``
      - rise of ``spi_sck_i``
      - 20.0
-     - 45.89
-     - 48.21
+     - 46.34
+     - 48.34
      - 0.0
-     - -2.01
-     - -0.80
-     - -0.80 to 45.89
+     - -1.46
+     - -0.61
+     - -0.61 to 46.34
 
 .. end board-inputs
 
@@ -222,39 +222,39 @@ board samples it until "held after" ns past that rise.
    * - ``dac_a_o[2:0]``, ``dac_b_o[2:0]``
      - rise of ``conv_clk_o``
      - 16.0
-     - 30.07
-     - 31.06
+     - 29.91
+     - 30.98
      - 0.0
-     - 6.46
-     - 7.05
-     - -30.07 to 6.46
+     - 6.40
+     - 7.00
+     - -29.91 to 6.40
    * - ``vcxo_steer_o``
      - rise of ``conv_clk_o``
      - 20.0
-     - 32.34
-     - 32.02
+     - 32.57
+     - 32.12
      - 0.0
-     - 5.40
-     - 6.63
-     - -32.02 to 5.40
+     - 5.16
+     - 6.52
+     - -32.12 to 5.16
    * - ``mii_col_o``, ``mii_crs_o``, ``mii_rx_dv_o``, ``mii_rx_er_o``, ``mii_rxd_o[3:0]``
      - rise of ``mii_rx_clk_o``
      - 20.0
-     - 22.89
+     - 22.85
      - 23.38
      - 10.0
-     - 14.70
-     - 15.21
-     - -22.89 to 14.70
+     - 14.71
+     - 15.20
+     - -22.85 to 14.71
    * - ``spi_miso_o``
      - rise of ``spi_sck_i``
      - 25.0
-     - 40.97
+     - 40.96
      - 45.98
      - 0.0
-     - 7.57
+     - 7.58
      - 3.01
-     - -40.97 to 3.01
+     - -40.96 to 3.01
 
 .. end board-outputs
 
@@ -339,12 +339,12 @@ pin, in the same form as the board timing above.
    * - ``adc_a_i[4:0]``, ``adc_b_i[4:0]``
      - rise of ``sysclk_i``
      - 18.0
-     - 36.53
-     - 38.47
+     - 36.45
+     - 38.44
      - 0.0
-     - -0.69
-     - -0.22
-     - -0.22 to 36.53
+     - -0.57
+     - -0.15
+     - -0.15 to 36.45
 
 .. end scan-inputs
 
@@ -365,21 +365,21 @@ pin, in the same form as the board timing above.
    * - ``dac_a_o[2:0]``, ``dac_b_o[2:0]``
      - rise of ``sysclk_i``
      - 16.0
-     - 29.85
-     - 35.63
+     - 29.76
+     - 35.59
      - 0.0
      - 7.79
      - 3.05
-     - -29.85 to 3.05
+     - -29.76 to 3.05
    * - ``mii_rxd_o[3:0]``
      - rise of ``sysclk_i``
      - 20.0
-     - 29.13
-     - 35.25
+     - 29.17
+     - 35.26
      - 0.0
-     - 7.95
-     - 3.05
-     - -29.13 to 3.05
+     - 7.92
+     - 3.09
+     - -29.17 to 3.09
 
 .. end scan-outputs
 

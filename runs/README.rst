@@ -679,7 +679,7 @@ area without fill.
      - 0
      - 0 (kit deck, density in)
      - 134,510 (rounded)
-   * - release_1_4
+   * - release_1_4 (first build, c49cb1c pulled in)
      - c49cb1c
      - pair_dsp
      - c49cb1c pulled into the first build's folder, make signoff: SIGNOFF
@@ -691,7 +691,7 @@ area without fill.
      - 0
      - 0 (kit deck)
      - 423,212
-   * - release_1_4
+   * - release_1_4 (first build, c49cb1c pulled in)
      - c49cb1c
      - chip
      - same run, chip rebuilt from its timing ECO on: SIGNOFF PASS (30
@@ -702,3 +702,25 @@ area without fill.
      - 0
      - 0 (kit deck, density in)
      - 134,525
+   * - release_1_4 (fresh clone)
+     - 2a4a00d, 24994a1
+     - pair_dsp
+     - fresh clone, make signoff: SIGNOFF PASS (29 checks); make release:
+       SIGNOFF PASS (30 checks), 26 of 30 and 14 of 20 by the chip bench
+       alone
+     - +0.305
+     - 0
+     - +0.009
+     - 0
+     - 0 (kit deck)
+     - 423,160 (rounded)
+   * - release_1_4 (fresh clone)
+     - 2a4a00d, 24994a1
+     - chip
+     - same run: SIGNOFF PASS (30 checks); make release: SIGNOFF PASS (31 checks)
+     - +0.111
+     - 0
+     - +0.056
+     - 0
+     - 0 (kit deck, density in)
+     - 134,490 (rounded)

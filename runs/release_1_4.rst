@@ -4,9 +4,12 @@ Release 1.4
 Release 1.4 takes the sources of release 1.3 with two changes: the chip bench
 gains two checks in its ``taps`` run, which catch two mutants of
 ``pair_dsp``'s sign-off draw that the chip bench had missed, and the chip's
-timing ECO repairs setup by sizing alone. Both levels were built anew on one
-machine at four threads a stage and four make jobs, from an empty build
-folder, and signed off by ``make signoff`` and ``make release``.
+timing ECO repairs setup by sizing alone. Both levels were built anew twice
+on one machine at four threads a stage and four make jobs, each time from an
+empty build folder: a first build of 8d30d45, into which c49cb1c was pulled
+after it failed the chip's setup, and a fresh clone of 2a4a00d, whose run the
+README's figures come from. Both were signed off by ``make signoff`` and
+``make release``.
 
 Bench change (8d30d45)
 ----------------------
@@ -191,26 +194,92 @@ slow), idle power 4.2% of the workload's (limit 15%), the pair model
 cross-check (13,261 symbols), the floorplan checks (chip 53.7% flat,
 ``pair_dsp`` 60.4% with RAMs and 54.1% logic; the forwarded clocks each from
 their own register) and the hand-off views of both levels. All passed.
-``make integration-tables`` and ``make pictures`` ran in the same folder
-afterwards; the integration notes' forwarded clock and board timing tables
-and the pictures changed with the layout.
+The integration notes' tables and the committed pictures come from the fresh
+clone below.
 
 ``make check-cases`` ran on a copy of the first build's folder at c49cb1c
 (18:57 to 19:10, exit 0): each of the project's checks failed on its bad
 input and named the fault, and the bench's pin reset rule failed on its bad
 inputs, with the bench of this release.
 
+Fresh clone: 2a4a00d
+--------------------
+
+A fresh clone of 2a4a00d (the sources and flow of c49cb1c, with the records
+above) with an empty build folder ran ``make signoff`` from 19:29 UTC, left
+alone; a CI trial (``.ci/run`` with an empty HOME, 12 min 55 s, exit 0) ran
+beside it from 19:32. The wrapper that was to start ``make release`` after it
+was stopped at 19:31, before any check, so that the levels' release runs
+would not start side by side (24994a1); ``make signoff`` itself went on, and
+its exit status was therefore not captured: its log ends with both verdicts
+and names no failed target. 24994a1, which changes the release target and
+the README only, was then pulled into the clone, and ``make release`` ran
+there.
+
+========================================= ============== ==============================
+Step                                      Finished (UTC) Time
+========================================= ============== ==============================
+``pair_dsp`` GDS                          19:44          15 min
+chip GDS                                  20:09          40 min
+``pair_dsp`` sign-off                     20:15
+chip sign-off                             20:37
+``make signoff`` ends                     20:38          68 min
+``make release``, both levels in turn     21:33          from 20:45, exit 0
+========================================= ============== ==============================
+
+.. code-block:: text
+
+   SIGNOFF PASS pair_dsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS partinico_phy: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS pair_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+     (mutants by the chip bench alone: 26 of 30, 86.667 %; control 14 of 20, 70 %; the same survivors as above)
+   SIGNOFF PASS partinico_phy: 31 passed; not applicable: frozen, rebuilt, faults
+     (levels: pair_dsp's release verdict PASS; mutants 29 of 30 and 17 of 20; record 23 of 23)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Figures
+   * - ``pair_dsp``
+     - setup +0.305 ns, hold +0.009 ns (fast); 20,426 counted cells; bench 14
+       of 14 through the chip, gatesim 22 of 22; coverage 99.32% of lines and
+       98.93% of branches; mutants 27 of 30 and 16 of 20 in control logic
+       with the vector bench; IR drop 0.037%; clock slew 75 ps, port skew
+       0.256 ns (func, slow); DRC 0
+   * - ``partinico_phy``
+     - setup +0.111 ns, hold +0.056 ns; 4,810 counted cells of its own; bench
+       16 of 16, gatesim 24 of 24; coverage 99.10% of lines and 97.56% of
+       branches; mutants 29 of 30 and 17 of 20; IR drop 0.196%; clock slew
+       79 ps, port skew 0.344 ns (func, slow); DRC 0; the same goals and bench
+       figures as above
+
+The chip's timing ECO here: before it setup -1.569 ns (the forwarded clocks
+in the flow's two-corner view) and hold -0.080 ns; after its repair +0.111
+and +0.050 ns in the session; 14 cells new or sized, 33 nets touched, 11
+wires removed. Project checks, all passed: loop latency 12 cycles, DFE loop 5
+cycles, four-state reset, scan (ten chains shift intact), flat timing in four
+sessions with no negative slack (setup +0.111 ns, hold +0.056 ns),
+port-register skew 0.455 ns at slow (limit 0.5), idle power 4.3%, the pair
+model cross-check, the floorplan checks (53.7% flat; ``pair_dsp`` 60.4% and
+54.1%) and the hand-off views of both levels. The figures of the README come
+from this clone; ``runs/signoff.csv`` is as it wrote it.
+
 Repeatability
 ~~~~~~~~~~~~~
 
-``pair_dsp``'s placement picture is byte for byte release 1.3's, its routed
-picture and slacks are not (setup +0.132 against +0.280 ns). The cause was
-not looked into. A rerun of the timing ECO on the same machine and database
+The two builds of ``pair_dsp`` from the same files differ from the placement
+stage on: the global placement databases are byte for byte equal, and the
+DEFs of the detailed placement differ in the orientation of one flop
+(``u_dfe.u_filter.term[7]``, FN in one and N in the other, same location).
+The fresh clone's partition has the slacks of release 1.3's first clone
+(+0.305 and +0.009 ns); the first build's (+0.132 and +0.008 ns) match no
+earlier run. Whether the earlier runs differed the same way was not checked.
+The cause inside the placement step was not
+looked into. On the chip, a rerun of the timing ECO on the same database
 repeated its choices exactly.
 
 Not run
 ~~~~~~~
 
-- A fresh clone of c49cb1c from an empty folder; the second run rebuilt the
-  chip from its timing ECO on, in the first build's folder.
 - Tests that would catch the surviving mutants listed above.

@@ -20,27 +20,32 @@ changes (green).
 
 ## Release 1.4
 
-Release 1.4 is commit c49cb1c. Its sources are those of release 1.3 (the late
+Release 1.4 is commit 24994a1, whose sources and flow are those of c49cb1c
+with `make release` running the levels in turn. Its sources are those of release 1.3 (the late
 change, the skip flag and the lock gate as ordinary RTL, five design faults
 mended, the timing loop's bound met by every symbol, every functional flop in
 a scan chain), with two changes: the chip bench's `taps` run checks every NEXT
 product from a history captured inside a MAC frame and reads every FFE tap
 after a restart whose cause a later tap gave (8d30d45), and the chip's timing
 ECO repairs setup by sizing alone (c49cb1c). Both levels were laid anew. A
-fresh clone of 8d30d45 with an empty build folder ran `make signoff`, which
-failed the chip's setup by 0.0055 ns; c49cb1c was pulled into the same clone
-and `make signoff` ran again, rebuilding the chip from its timing ECO on, and
-`make release` ran each level in that folder (run record Release 1.4).
+fresh clone of 2a4a00d (the sources and flow of c49cb1c, with run records)
+with an empty build folder ran `make signoff` unattended, and `make release`
+ran there after 24994a1 (the release target runs the levels in turn) was
+pulled in; the figures below come from that run. An earlier build of
+8d30d45 on the same machine had failed the chip's setup by 0.0055 ns, which
+led to c49cb1c, and passed both with c49cb1c pulled in (run record Release
+1.4). The two builds gave different `pair_dsp` layouts from the same files.
 Later commits change documents and run records only.
 
 | Level | `make signoff` (`--record`) | Release bars (`make release`) | Open | Commit, run |
 |---|---|---|---|---|
-| `pair_dsp` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks; mutants by the chip bench alone 26 of 30 (86.7%, bar 85%) and 14 of 20 in control logic (70%, bar 70%) | little margin on the control bar and on hold (Still open) | c49cb1c, release_1_4 |
-| `partinico_phy` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks; `levels` reads `pair_dsp`'s release verdict, PASS; mutants 29 of 30 and 17 of 20 | | c49cb1c, release_1_4 |
+| `pair_dsp` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks; mutants by the chip bench alone 26 of 30 (86.7%, bar 85%) and 14 of 20 in control logic (70%, bar 70%) | little margin on the control bar and on hold (Still open) | 2a4a00d, release_1_4 (fresh clone) |
+| `partinico_phy` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks; `levels` reads `pair_dsp`'s release verdict, PASS; mutants 29 of 30 and 17 of 20 | | 2a4a00d, release_1_4 (fresh clone) |
 
 **Both levels are signed off by `make signoff` (SIGNOFF PASS, 29 and 30
 checks) and pass the release bars (`make release`, SIGNOFF PASS, 30 and 31
-checks).** Every project check passed on both final netlists in the same run, and the hand-off views of both levels were written and checked.
+checks).** Every project check passed on both final netlists in the same
+run, and the hand-off views of both levels were written and checked.
 `signoff/pending` is empty.
 
 ### What releases 1.3 and 1.4 mend
@@ -96,6 +101,9 @@ restored and met in this layout:
   setup by 0.0055 ns on the loop filter's carry chain after the ECO had swapped
   pins there on the resizer's estimate of the nets' load (run record Release
   1.4, First build).
+- `make release` (24994a1) runs the levels one after the other, `pair_dsp`
+  first, because the chip's `levels` check reads the partition's release
+  verdict, which a run side by side might not yet have written.
 
 ### Still open
 
@@ -114,13 +122,13 @@ restored and met in this layout:
   reset and the error load change only the partition's ports, which the chip
   bench may not reach (sign-off's `design` check fails a bench that reaches
   inside the design).
-- `pair_dsp` hold is met by +0.008 ns at the fast corner, little margin. The
-  flow did not repeat the partition's routed layout between machines: from
-  the same sources and flow, release 1.3's two clones gave setup +0.305 and
-  +0.280 ns, this release +0.132 ns, although the placement picture is the
-  same; the cause was not looked into.
-- Release 1.4 was not rebuilt from a fresh clone of c49cb1c: the chip was
-  rebuilt from its timing ECO on in the folder of the 8d30d45 build.
+- `pair_dsp` hold is met by +0.009 ns at the fast corner, little margin.
+  The flow does not repeat exactly: this release's two builds of `pair_dsp`
+  from the same files gave setup +0.305 and +0.132 ns (release 1.3's +0.305
+  and +0.280), and their detailed placements differ in the orientation of one
+  flop, from one global placement. The cause inside the placement step was
+  not looked into. The chip's port-register skew across the boundary was
+  0.455 ns against 0.5 ns in the fresh clone (0.396 ns in the first build).
 - Test patterns are not delivered (integration notes, What stays open).
 - LG-1: a retrain in manual mode with the lock still set keeps the software
   rule of the interface note (design review, Review of the lock gate).
@@ -162,32 +170,33 @@ release 1.4 replaces it.
 
 ## Targets and results
 
-Figures come from the release 1.4 run (c49cb1c, run record Release 1.4)
-unless a row names another run.
+Figures come from the release 1.4 run in a fresh clone of 2a4a00d (the sources
+and flow of c49cb1c; run record Release 1.4, Fresh clone) unless a row names
+another run.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.132 ns; chip +0.119 ns | c49cb1c, release_1_4 | met |
-| Hold at slow and fast | no violation | `pair_dsp` +0.008 ns; chip +0.051 ns | c49cb1c, release_1_4 | met |
-| Flat timing, both levels with SPEF | met | setup +0.119 ns, hold +0.051 ns, no negative slack in four sessions | c49cb1c, `make check-flat-timing`, release_1_4 | met |
-| Port-register skew across the boundary | 0.5 ns | 0.396 ns at slow | c49cb1c, `make check-port-skew`, release_1_4 | met |
-| Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes (slew 75 and 73 ps, port skew 0.259 and 0.219 ns in func at slow) | c49cb1c, release_1_4 | met |
-| Electrical | kit and SDC limits | both levels pass | c49cb1c, release_1_4 | met |
-| Size | 44,251 counted cells planned at RTL freeze with `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 20,426 in `pair_dsp` plus 4,810 in the chip, 45,662, with the three changes and release 1.3's mends in the sources; within the locked sizes (40,000 and 10,000) | c49cb1c, release_1_4 | met |
-| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met at RTL freeze; 53.7% flat placed in this layout; `pair_dsp` 60.4% with RAMs, 54.1% logic (`make check-floorplan`, release_1_4) |
-| Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | c49cb1c, release_1_4 | met |
-| MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | c49cb1c, release_1_4 | met |
-| Retrain with `SKIP` left at its locked value | lock within 3,072 symbols (15,360 cycles) of the pull-in's start, every route | 2,682 cycles on the slowest of four routes (`FIGURE retrain_lock_cycles`, sign-off goal) | c49cb1c, release_1_4 | met |
-| Impulse noise with `SKIP` at 0x080 | the slave holds timing lock | 50,000 of 50,000 cycles (`FIGURE lock_held_cycles`) | c49cb1c, release_1_4 | met |
-| Timing loop | at most 16 cycles from the ADC sample register to the steer pad | 12 cycles for every symbol, counted from the newest sample of its phase error, on the synthesized and final netlists; the bench's step answer 12 cycles (`FIGURE loop_step_cycles`) | c49cb1c, `make check-loop`, release_1_4 | met |
-| DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | c49cb1c, `make check-dfe`, release_1_4 | met |
-| Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.037% in `pair_dsp`, 0.196% at the chip | c49cb1c, release_1_4 | met |
-| Idle power | at most 15% of full load | 4.2% (standard cells, typical corner) | c49cb1c, `make check-idle-power`, release_1_4 | met |
-| Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp` on the RTL; gatesim 24 of 24 and 22 of 22 on the final netlists | c49cb1c, release_1_4 | met |
-| Coverage | 90% of lines and branches | chip 99.1% and 97.6%; `pair_dsp` 99.3% and 98.9% | c49cb1c, release_1_4 | met |
-| Mutants | 85% caught, 70% in control logic | chip draw 29 of 30 and 17 of 20; `pair_dsp` draw 27 of 30 and 16 of 20 with the partition's vector bench, 26 of 30 and 14 of 20 by the chip bench alone, which binds at the release bars | c49cb1c, release_1_4 | met; `pair_dsp`'s control bar at the release with no mutant to spare |
-| DRC and LVS | clean | both levels clean, the chip's metal density included | c49cb1c, release_1_4 | met |
-| Scan | full scan through the functional pads | every functional flop of both levels in one of the ten chains (966 at the chip, spare flops aside), all chains shift 0011 intact and are held by the reset pin, on the stitched and final netlists | c49cb1c, `make check-scan`, release_1_4 | met |
+| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.305 ns; chip +0.111 ns | 2a4a00d, release_1_4 | met |
+| Hold at slow and fast | no violation | `pair_dsp` +0.009 ns; chip +0.056 ns | 2a4a00d, release_1_4 | met |
+| Flat timing, both levels with SPEF | met | setup +0.111 ns, hold +0.056 ns, no negative slack in four sessions | 2a4a00d, `make check-flat-timing`, release_1_4 | met |
+| Port-register skew across the boundary | 0.5 ns | 0.455 ns at slow | 2a4a00d, `make check-port-skew`, release_1_4 | met |
+| Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes (slew 75 and 79 ps, port skew 0.256 and 0.344 ns in func at slow) | 2a4a00d, release_1_4 | met |
+| Electrical | kit and SDC limits | both levels pass | 2a4a00d, release_1_4 | met |
+| Size | 44,251 counted cells planned at RTL freeze with `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 20,426 in `pair_dsp` plus 4,810 in the chip, 45,662, with the three changes and release 1.3's mends in the sources; within the locked sizes (40,000 and 10,000) | 2a4a00d, release_1_4 | met |
+| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met at RTL freeze; 53.7% flat placed in this layout; `pair_dsp` 60.4% with RAMs, 54.1% logic (`make check-floorplan`, 2a4a00d, release_1_4) |
+| Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | 2a4a00d, release_1_4 | met |
+| MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | 2a4a00d, release_1_4 | met |
+| Retrain with `SKIP` left at its locked value | lock within 3,072 symbols (15,360 cycles) of the pull-in's start, every route | 2,682 cycles on the slowest of four routes (`FIGURE retrain_lock_cycles`, sign-off goal) | 2a4a00d, release_1_4 | met |
+| Impulse noise with `SKIP` at 0x080 | the slave holds timing lock | 50,000 of 50,000 cycles (`FIGURE lock_held_cycles`) | 2a4a00d, release_1_4 | met |
+| Timing loop | at most 16 cycles from the ADC sample register to the steer pad | 12 cycles for every symbol, counted from the newest sample of its phase error, on the synthesized and final netlists; the bench's step answer 12 cycles (`FIGURE loop_step_cycles`) | 2a4a00d, `make check-loop`, release_1_4 | met |
+| DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | 2a4a00d, `make check-dfe`, release_1_4 | met |
+| Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.037% in `pair_dsp`, 0.196% at the chip | 2a4a00d, release_1_4 | met |
+| Idle power | at most 15% of full load | 4.3% (standard cells, typical corner) | 2a4a00d, `make check-idle-power`, release_1_4 | met |
+| Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp` on the RTL; gatesim 24 of 24 and 22 of 22 on the final netlists | 2a4a00d, release_1_4 | met |
+| Coverage | 90% of lines and branches | chip 99.1% and 97.6%; `pair_dsp` 99.3% and 98.9% | 2a4a00d, release_1_4 | met |
+| Mutants | 85% caught, 70% in control logic | chip draw 29 of 30 and 17 of 20; `pair_dsp` draw 27 of 30 and 16 of 20 with the partition's vector bench, 26 of 30 and 14 of 20 by the chip bench alone, which binds at the release bars | 2a4a00d, release_1_4 | met; `pair_dsp`'s control bar at the release with no mutant to spare |
+| DRC and LVS | clean | both levels clean, the chip's metal density included | 2a4a00d, release_1_4 | met |
+| Scan | full scan through the functional pads | every functional flop of both levels in one of the ten chains (966 at the chip, spare flops aside), all chains shift 0011 intact and are held by the reset pin, on the stitched and final netlists | 2a4a00d, `make check-scan`, release_1_4 | met |
 
 The requirements estimated about 31,000 cells before the first synthesis. No
 accepted echo length comes near that, so the specification plans the cells
