@@ -679,6 +679,17 @@ area without fill.
      - 0
      - 0 (kit deck, density in)
      - 134,510 (rounded)
+   * - release_1_4 (dev build, timing ECO)
+     - c49cb1c
+     - chip
+     - copy of the first build's folder, timing ECO by sizing alone:
+       signoff --only parasitics,slack 36 of 36
+     - +0.119
+     - 0
+     - +0.051
+     - 0
+     - 
+     - 
    * - release_1_4 (first build, c49cb1c pulled in)
      - c49cb1c
      - pair_dsp
@@ -724,3 +735,13 @@ area without fill.
      - 0
      - 0 (kit deck, density in)
      - 134,490 (rounded)
+   * - CI trial (fresh clone, .ci/run, empty HOME)
+     - 24994a1
+     - all
+     - make ci: PASS in 12 min 55 s, beside the fresh clone's make signoff
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -265,6 +265,26 @@ model cross-check, the floorplan checks (53.7% flat; ``pair_dsp`` 60.4% and
 54.1%) and the hand-off views of both levels. The figures of the README come
 from this clone; ``runs/signoff.csv`` is as it wrote it.
 
+Report excerpts of the fresh clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst items of each level's ``slack`` check under ``--record``, as the
+reports give them:
+
+.. code-block:: text
+
+   pair_dsp       setup/func/slow_1p08V_125C  0.30505 ns   u_echo.u_filter.fetched_level[6]$_DFF_PN0_/Q to u_echo.u_filter.coefficient[160]$_DFF_PN0_/D
+   pair_dsp       hold/func/fast_1p32V_m40C   0.011141 ns  coef_index[2] to coef_index_q[2]$_DFF_PN0_/D
+   partinico_phy  setup/func/slow_1p08V_125C  0.11113 ns   u_sequencer.in_state[0]$_DFF_PN1_/Q to u_sequencer.pair_swapped$_DFFE_PN0P_/D
+   partinico_phy  hold/shift/fast_1p32V_m40C  0.055522 ns  read_word[15]$_DFFE_PN0P_/Q to spi_miso_pad$_DFF_PN0_/D
+
+The partition's recorded figure ``hold_slack_ns`` is 0.009491, below the
+worst hold item's 0.011141 ns; which path the figure takes was not looked
+into, and the README gives the figure. The partition's worst hold item
+starts at an input port, which the chip drives from its own register, which
+fits the flat check's higher hold slack (+0.056 ns); that was not traced
+path by path.
+
 Repeatability
 ~~~~~~~~~~~~~
 
