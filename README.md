@@ -194,7 +194,7 @@ another run.
 | Idle power | at most 15% of full load | 4.3% (standard cells, typical corner) | 2a4a00d, `make check-idle-power`, release_1_4 | met |
 | Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp` on the RTL; gatesim 24 of 24 and 22 of 22 on the final netlists | 2a4a00d, release_1_4 | met |
 | Coverage | 90% of lines and branches | chip 99.1% and 97.6%; `pair_dsp` 99.3% and 98.9% | 2a4a00d, release_1_4 | met |
-| Mutants | 85% caught, 70% in control logic | chip draw 29 of 30 and 17 of 20; `pair_dsp` draw 27 of 30 and 16 of 20 with the partition's vector bench, 26 of 30 and 14 of 20 by the chip bench alone, which binds at the release bars | 2a4a00d, release_1_4 | met; `pair_dsp`'s control bar at the release with no mutant to spare |
+| Mutants | 85% caught, 70% in control logic | chip draw 29 of 30 and 17 of 20; `pair_dsp` draw 27 of 30 and 16 of 20 with the partition's vector bench, 26 of 30 and 14 of 20 by the chip bench alone, which binds at the release bars | 2a4a00d (`make signoff`) and 24994a1 (`make release`), release_1_4 | met; `pair_dsp`'s control bar at the release with no mutant to spare |
 | DRC and LVS | clean | both levels clean, the chip's metal density included | 2a4a00d, release_1_4 | met |
 | Scan | full scan through the functional pads | every functional flop of both levels in one of the ten chains (966 at the chip, spare flops aside), all chains shift 0011 intact and are held by the reset pin, on the stitched and final netlists | 2a4a00d, `make check-scan`, release_1_4 | met |
 
