@@ -291,7 +291,8 @@ Address Name            Access Reset    Content
 0x08    ``CORR``        RW     0x0000   bits 2 to 0 correlation shift
 0x09    ``TIMING``      RW     0x0024   bits 2 to 0 proportional shift; 5 to 3 integral shift;
                                         bit 6 phase-error pair (0 A, 1 B), which the sequencer
-                                        inverts after a failed slave training (``STATUS`` bit 14)
+                                        inverts on each return of a slave from the link state to
+                                        idle (``STATUS`` bit 14)
 0x0A    ``LOCK``        RW     0x0400   mean-square error below which the link counts as locked
 0x0B    ``ENERGY``      RW     0x4008   bits 7 to 0 energy threshold in ADC counts; 15 to 8 echo-ignore
                                         window in symbols; the echo-ignore window plus the burst length
@@ -333,10 +334,9 @@ reset clear it. It never sets at the reset value of ``SKIP``, and never while
 ``STATUS`` bit 5 reads 0 (partinico-phy specification, Lock gate).
 
 ``STATUS`` bit 14 reads ``TIMING`` bit 6 after a datapath reset. A slave that
-leaves the link state for idle without a link-up, or with only the other pair's
-mean-square error at or above ``LOCK`` / 8, inverts it for the next training
-(partinico-phy specification, Start-up). A write of ``TIMING`` bit 6 inverts
-it as well.
+leaves the link state for idle inverts it for the next training, except after
+a retrain from snapshot 0 (partinico-phy specification, Start-up). A write that
+changes ``TIMING`` bit 6 inverts it as well.
 
 The sequencer states are 0 idle, 1 solo, 2 acquire, 3 equalizer training,
 4 echo training, 5 NEXT training, 6 link, 7 manual and 8 wake.

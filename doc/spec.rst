@@ -322,8 +322,8 @@ Timing recovery
 ~~~~~~~~~~~~~~~
 
 Timing recovery takes the phase error from one pair, ``TIMING`` bit 6 after a
-datapath reset and swapped by the sequencer after a failed slave training
-(Start-up), and locks the sampling point where the first pre-cursor of the
+datapath reset and swapped by the sequencer on each return of a slave from the
+link state to idle (Start-up), and locks the sampling point where the first pre-cursor of the
 far-end pulse is 1/32 of the level spacing ``L``. The loop filter takes every
 phase error in its own symbol:
 
@@ -702,8 +702,8 @@ nothing inside ``pair_dsp`` takes part.
 Skipped symbols
 ~~~~~~~~~~~~~~~
 
-The compare uses the error of the pair that the timing loop follows, chosen
-by ``TIMING`` bit 6. With ``T`` the threshold in ``SKIP`` bits 11 to 0,
+The compare uses the error of the pair that the timing loop follows
+(``STATUS`` bit 14). With ``T`` the threshold in ``SKIP`` bits 11 to 0,
 ``|e12|`` the magnitude of the saturated error (2048 for -2048) and
 ``locked`` the lock detector's output (``STATUS`` bit 5), the phase error of
 symbol ``n`` is skipped while timing is locked and either error that it is
@@ -955,11 +955,11 @@ and a write of 0x800 turns the rule off.
 Retrain bound
 ~~~~~~~~~~~~~
 
-From a sampling point on the pre-cursor edge the loop settles within 2,500
-symbols (Timing recovery). The mean-square error follows with its time
+From a sampling point 2 to 6 ns into the pre-cursor edge (Timing recovery)
+the loop settles within 2,500 symbols. The mean-square error follows with its time
 constant of 32 symbols (Pair datapath), and the detector sets the lock 256
-symbols after it falls below ``LOCK``. A retrain at the reset ``SKIP`` must
-therefore lock within 3,072 symbols (12 units of 256, 15,360 ``sysclk``
+symbols after it falls below ``LOCK``. A retrain that starts there at the reset
+``SKIP`` must therefore lock within 3,072 symbols (12 units of 256, 15,360 ``sysclk``
 cycles), which leaves 316 symbols for the error's lag. The time is counted
 from the cycle in which the loop starts to pull in:
 
