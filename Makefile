@@ -596,6 +596,17 @@ check-cases: synth pair_dsp-stitch chip-stitch chip-place level-spefs handoff-pa
 	$(call expect_reason,handoff_view_missing,FAIL partinico_phy.lef: missing)
 	$(call expect_reason,handoff_view_missing,FAIL partinico_phy_fast.spef: empty)
 
+# The master's receive phase swept over a whole symbol, both pairs at one phase. The present
+# design fails it (README, Still open), so it runs on its own and not in sign-off's bench list.
+.PHONY: master-phase
+master-phase:
+	mkdir -p $(CHECKS_DIR)
+	-$(PYTHON) scripts/bench_case.py --no-case --work $(CHECKS_DIR)/master_phase --threads $(NUM_THREADS) \
+	  +test=master_phase_sweep > $(CHECKS_DIR)/master_phase.log 2>&1; echo $$? > $(CHECKS_DIR)/master_phase.status
+	@grep -h 'master phase' $(CHECKS_DIR)/master_phase/run.log || true
+	@tail -1 $(CHECKS_DIR)/master_phase.log
+	@exit $$(cat $(CHECKS_DIR)/master_phase.status)
+
 # The bench's rule on the pin reset release must stop a run that breaks it. This case needs
 # only the RTL and Verilator.
 check-bench-cases:

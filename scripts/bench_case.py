@@ -39,7 +39,8 @@ def step(command, log, timeout):
 def sources(case):
     design = json.loads((ROOT / "design.json").read_text())
     files = [ROOT / name for name in design["files"] + design["bench"]["files"]]
-    files.append(case)
+    if case is not None:
+        files.append(case)
     root = os.environ.get("PDK_ROOT")
     if not root:
         raise CheckError("PDK_ROOT is not set")
@@ -76,18 +77,22 @@ def build(case, work, threads):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="The chip bench with a bad stimulus from tests/cases.")
-    parser.add_argument("case", type=Path)
+    parser = argparse.ArgumentParser(description="The chip bench with a bad stimulus from tests/cases, "
+                                                 "or with its own tests alone (--no-case).")
+    parser.add_argument("case", type=Path, nargs="?")
+    parser.add_argument("--no-case", action="store_true")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("plusargs", nargs="*")
     args = parser.parse_intermixed_args()
+    if (args.case is None) != args.no_case:
+        parser.error("give a case file or --no-case")
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
 
     try:
-        binary = build(args.case.resolve(), work, args.threads)
+        binary = build(None if args.no_case else args.case.resolve(), work, args.threads)
         log = work / "run.log"
         try:
             step([str(binary), *args.plusargs], log, args.timeout)
@@ -106,7 +111,7 @@ def main():
         print(f"FAIL {failures[0]}")
         return 1
     if "BENCH PASS" in lines:
-        print("PASS the bench passed the bad stimulus")
+        print("PASS the bench passed" + ("" if args.no_case else " the bad stimulus"))
         return 0
     print(f"ERROR the bench stopped without a verdict, see {log}")
     return 2

@@ -31,6 +31,7 @@ module tb_afe
   bit  fixed_on      = 1'b0;   // the converter gives fixed_code whatever the line carries
   int  fixed_code    = 0;
   int  seed          = 1;
+  int  deep_clip     = 16;     // half the reset level spacing, in ADC counts
 
   // DRIVE WINDOW
   // The sample is valid from 18 ns after the converter clock rises until 38 ns, and a wrong
@@ -50,6 +51,7 @@ module tb_afe
   int          impulse_left = 0;
   real         impulse_level = 0.0;
   int          clipped = 0;
+  int          clipped_deep = 0;   // beyond the range by more than deep_clip
 
   initial begin
     adc = 8'h00;
@@ -110,6 +112,20 @@ module tb_afe
     return pulse(phase_ns + 40.0 * real'(symbols));
   endfunction
 
+  // Time since the newest far-end pulse began, taken from the recorded launches, or -1 when
+  // no pulse has begun. Called at a converter clock rise it is the age of that sample.
+  function automatic real pulse_age();
+    real age;
+    real since;
+    age = -1.0;
+    for (int i = 0; i < FAR_DEPTH; i++) begin
+      since = $realtime - far_time[i] - far_delay_ns;
+      if (since >= 0.0 && (age < 0.0 || since < age))
+        age = since;
+    end
+    return age;
+  endfunction
+
   task automatic push_far(input int symbol, input real launch_time);
     far_symbol[far_head] = symbol;
     far_time[far_head] = launch_time;
@@ -165,6 +181,8 @@ module tb_afe
     rounded = $rtoi(value + ((value < 0.0) ? -0.5 : 0.5));
     if (rounded > 127 || rounded < -128)
       clipped = clipped + 1;
+    if (rounded > 127 + deep_clip || rounded < -128 - deep_clip)
+      clipped_deep = clipped_deep + 1;
     if (rounded > 127)
       rounded = 127;
     if (rounded < -128)

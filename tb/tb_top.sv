@@ -968,6 +968,239 @@ module tb_top;
     afe_b.tail_start = 5.0;
   endtask
 
+  // MASTER RECEIVE PHASE
+  // The master keeps its own clock, so the phase at which it samples the partner's pulse is
+  // set by the cable alone and must not matter. TIMERS is the only register written.
+  //
+  // The partner follows the die, so it launches a symbol at a converter clock rise, and the
+  // AFE samples at the rises 40 ns apart. A sample k periods after a launch sees that pulse at
+  // 40 k - far_delay_ns, so the age of the newest pulse is -far_delay_ns modulo 40 and a delay
+  // of 80 - age sets the age. Pair B is a whole number of symbols later.
+  //
+  // Both MSEs must stay below PHASE_MSE_BOUND in the link, frames included. The unit is a
+  // quarter of a count squared, so 100 is an error of 5 counts rms against 16 counts to the
+  // slicer threshold. A trained link reads about 31 at a good phase, and an FFE that doubles a
+  // main cursor of half height adds little to that. A pre-cursor of 4.7 counts left in the
+  // sample (3 ns into the rise) adds about 220 with PAM5 data.
+  localparam int  PHASE_TIMERS = 16'h3226;
+  localparam int  PHASE_MSE_BOUND = 100;
+  localparam int  PHASE_LINK_SYMBOLS = 6000;   // one training, too short for a second one
+  //
+  // At full height two cursors of PAM5 data and the echo pass the converter's range by more
+  // than half a level at ages of about 10 to 14 ns, which no equalizer can decide. The sweep
+  // therefore covers the whole symbol at three quarters of the height, which fits at every
+  // age, and the ages of the rise at full height.
+  localparam int  PHASE_CASES = 17;
+  localparam real PHASE_AGES [PHASE_CASES] = '{0.5, 3.0, 4.6, 5.5, 7.0, 8.5, 9.5, 12.0, 16.0, 20.0, 30.0, 38.0,
+                                               3.0, 4.6, 5.5, 7.0, 8.5};
+  localparam int  PHASE_SKEWS [PHASE_CASES] = '{1, 2, 1, 2, 1, 2, 1, 2, 1, 0, 1, 2,
+                                               2, 1, 2, 1, 2};
+  localparam real PHASE_GAINS [PHASE_CASES] = '{24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0,
+                                               32.0, 32.0, 32.0, 32.0, 32.0};
+
+  real phase_age_ns = -1.0;
+  int  phase_skew_symbols = 1;
+  real phase_far_gain = 32.0;
+
+  // The sample age seen by both AFEs at a converter clock rise, against the age asked for.
+  task automatic check_sample_age(input real age_ns, input int skew_symbols, input string label);
+    real age_a;
+    real age_b;
+    @(posedge conv_clk);
+    age_a = afe_a.pulse_age();
+    age_b = afe_b.pulse_age();
+    note($sformatf("%s: far delay %0.1f and %0.1f ns, sample age %0.3f and %0.3f ns, pulse %0.1f now and %0.1f one symbol back",
+                   label, afe_a.far_delay_ns, afe_b.far_delay_ns, age_a, age_b, afe_a.pulse(age_a), afe_a.pulse(age_a + 40.0)));
+    if (age_a < age_ns - 0.001 || age_a > age_ns + 0.001 || age_b < age_ns - 0.001 || age_b > age_ns + 0.001)
+      fail($sformatf("%s: sample ages %0.3f and %0.3f ns, expected %0.3f", label, age_a, age_b, age_ns));
+    if (afe_b.far_delay_ns - afe_a.far_delay_ns != 40.0 * real'(skew_symbols))
+      fail($sformatf("%s: pair B %0.1f ns behind pair A, expected %0d symbols", label,
+                     afe_b.far_delay_ns - afe_a.far_delay_ns, skew_symbols));
+  endtask
+
+  function automatic bit frames_pending();
+    return mac.tx_busy() || !partner.tx_idle() || mac.expect_length.size() != 0 || mac.sent_length.size() != 0 || mac.rx_in_frame;
+  endfunction
+
+  // Stops the partner and drops frames left over from an earlier case. It counts sysclk, since
+  // the converter clock stops in reset.
+  task automatic clear_traffic();
+    partner.set_state(partner.P_OFF);
+    mac.tx_length.delete();
+    mac.tx_seed.delete();
+    mac.tx_error.delete();
+    mac.tx_extra.delete();
+    for (int i = 0; i < 5000 && (mac.tx_index >= 0 || mac.rx_in_frame); i++)
+      @(posedge sysclk);
+    repeat (200)
+      @(posedge sysclk);
+    partner.frame_length.delete();
+    partner.frame_seed.delete();
+    partner.frame_error.delete();
+    partner.frame_extra.delete();
+    partner.tx_step = 0;
+    partner.tx_gap = 0;
+    partner.rx_state = partner.R_IDLE;
+    flush_expectations();
+  endtask
+
+  task automatic master_phase(input real age_ns, input int skew_symbols, input int case_index, output bit passed);
+    int    expected [$];
+    int    status;
+    int    deskew;
+    int    mse_a;
+    int    mse_b;
+    int    mse_a_max;
+    int    mse_b_max;
+    int    errors_before;
+    int    errors_frames;
+    int    frames_bad_before;
+    int    frames_before;
+    int    clipped [2];
+    int    clipped_deep [2];
+    bit    linked;
+    string frames;
+    string label;
+    string link_word;
+    string result;
+    real   start;
+    real   frames_start;
+
+    label = $sformatf("master at sample age %0.1f ns, pair B %0d symbols late, pulse %0.0f counts", age_ns, skew_symbols, phase_far_gain);
+    errors_before = errors;
+    watchdog_us = $realtime / 1000.0 + real'(PHASE_LINK_SYMBOLS) * 0.04 + 400.0;
+
+    // Channel and partner
+    clear_traffic();
+    strap_train = 1'b1;
+    strap_master = 1'b1;
+    role_master = 1'b1;
+    set_channel(0.0);
+    afe_a.far_delay_ns = 80.0 - age_ns;
+    afe_b.far_delay_ns = 80.0 - age_ns + 40.0 * real'(skew_symbols);
+    afe_a.far_gain = phase_far_gain;
+    afe_b.far_gain = phase_far_gain;
+    afe_a.tail_start = 5.0 * phase_far_gain / 32.0;
+    afe_b.tail_start = 5.0 * phase_far_gain / 32.0;
+    clipped = '{afe_a.clipped, afe_b.clipped};
+    clipped_deep = '{afe_a.clipped_deep, afe_b.clipped_deep};
+    partner.die_master = 1'b1;
+    partner.follow_die = 1'b1;
+    partner.send_bursts = 1'b1;
+    partner.drop_on_loss = 1'b1;
+    partner_timers(PHASE_TIMERS, 16'h0410, 16'h4008);
+
+    // Training from the strap
+    pin_reset();
+    clear_states();
+    reg_write(REG_TIMERS, PHASE_TIMERS);
+    wait_status(15, STATE_IDLE, 20.0, label);
+    partner.set_state(partner.P_IDLE);
+    start = $realtime;
+
+    // Link-up, with the MSEs kept from the link state in case it never comes
+    mse_a_max = 0;
+    mse_b_max = 0;
+    forever begin
+      read_status(status);
+      linked = (status & STATUS_LINK) != 0;
+      if (linked)
+        break;
+      if ((status & 15) == STATE_LINK) begin
+        reg_read(REG_MSE_A, mse_a);
+        reg_read(REG_MSE_B, mse_b);
+        if (mse_a > mse_a_max)
+          mse_a_max = mse_a;
+        if (mse_b > mse_b_max)
+          mse_b_max = mse_b;
+      end
+      if ($realtime - start > real'(PHASE_LINK_SYMBOLS) * 40.0) begin
+        fail($sformatf("%s: no link-up within %0d symbols, STATUS %h, MSE_A up to %0d and MSE_B up to %0d in the link state",
+                       label, PHASE_LINK_SYMBOLS, status, mse_a_max, mse_b_max));
+        break;
+      end
+    end
+    expected = '{STATE_IDLE, STATE_SOLO, STATE_EQUALIZER, STATE_NEXT, STATE_LINK};
+    check_state_order(expected, label);
+    check_sample_age(age_ns, skew_symbols, label);
+
+    // Link figures
+    frames = "not run";
+    if (linked) begin
+      reg_read(REG_DESKEW, deskew);
+      note($sformatf("%s: link-up %0.0f symbols after the partner started, DESKEW %h", label, ($realtime - start) / 40.0, deskew));
+      wait_symbols(256);
+      reg_read(REG_MSE_A, mse_a_max);
+      reg_read(REG_MSE_B, mse_b_max);
+      note($sformatf("%s: MSE_A %0d MSE_B %0d in idle", label, mse_a_max, mse_b_max));
+
+      // Frames both ways, with the MSEs polled while they run
+      errors_frames = errors;
+      frames_bad_before = mac.frames_bad + partner.frames_bad;
+      frames_before = mac.frames_received + partner.frames_received;
+      frames_start = $realtime;
+      frames_both_ways(4, 200 + 10 * case_index, 200);
+      while (frames_pending() && $realtime - frames_start < 200000.0) begin
+        reg_read(REG_MSE_A, mse_a);
+        reg_read(REG_MSE_B, mse_b);
+        if (mse_a > mse_a_max)
+          mse_a_max = mse_a;
+        if (mse_b > mse_b_max)
+          mse_b_max = mse_b;
+      end
+      wait_frames_done(200.0, label);
+      reg_expect(REG_STATUS, STATUS_LINK | STATE_LINK, STATUS_LINK | 15, $sformatf("%s: link after the frames", label));
+      if (mac.frames_bad + partner.frames_bad == frames_bad_before && mac.frames_received + partner.frames_received == frames_before + 8
+          && errors == errors_frames)
+        frames = "good";
+      else
+        frames = "bad";
+      if (mse_a_max >= PHASE_MSE_BOUND || mse_b_max >= PHASE_MSE_BOUND)
+        fail($sformatf("%s: MSE_A up to %0d and MSE_B up to %0d in the link, expected below %0d",
+                       label, mse_a_max, mse_b_max, PHASE_MSE_BOUND));
+    end
+
+    // Two cursors near full height with PAM5 both ways and the echo can pass the converter's
+    // range by more than half a level. No equalizer decides such a sample, so the count is
+    // reported beside the result.
+    clipped = '{afe_a.clipped - clipped[0], afe_b.clipped - clipped[1]};
+    clipped_deep = '{afe_a.clipped_deep - clipped_deep[0], afe_b.clipped_deep - clipped_deep[1]};
+    note($sformatf("%s: ADC clipping %0d and %0d samples, %0d and %0d of them by more than %0d counts",
+                   label, clipped[0], clipped[1], clipped_deep[0], clipped_deep[1], afe_a.deep_clip));
+
+    passed = errors == errors_before;
+    result = "fail";
+    if (passed)
+      result = "pass";
+    link_word = "down";
+    if (linked)
+      link_word = "up";
+    note($sformatf("master phase: age %0.1f ns skew %0d: link %s, MSE_A %0d MSE_B %0d, frames %s, %s",
+                   age_ns, skew_symbols, link_word, mse_a_max, mse_b_max, frames, result));
+  endtask
+
+  task automatic test_master_phase();
+    bit passed;
+    if (phase_age_ns < 0.0 || phase_age_ns >= 40.0) begin
+      fail("master_phase needs +age_ns from 0 to 40");
+      return;
+    end
+    master_phase(phase_age_ns, phase_skew_symbols, 0, passed);
+  endtask
+
+  task automatic test_master_phase_sweep();
+    bit passed;
+    int failed;
+    failed = 0;
+    for (int i = 0; i < PHASE_CASES; i++) begin
+      phase_far_gain = PHASE_GAINS[i];
+      master_phase(PHASE_AGES[i], PHASE_SKEWS[i], i + 1, passed);
+      if (!passed)
+        failed = failed + 1;
+    end
+    note($sformatf("master phase sweep: %0d of %0d cases failed", failed, PHASE_CASES));
+  endtask
+
   // ENERGY-DETECT IDLE, PULL AND REPLUG
   // The partner is idle itself and sends no burst, so only the die's bursts can wake it.
   task automatic plug(input bit connected);
@@ -3387,6 +3620,9 @@ module tb_top;
     void'($value$plusargs("impulse_level=%d", impulse_level));
     void'($value$plusargs("impulse_period=%d", impulse_period));
     void'($value$plusargs("impulse_length=%d", impulse_length));
+    void'($value$plusargs("age_ns=%f", phase_age_ns));
+    void'($value$plusargs("skew_symbols=%d", phase_skew_symbols));
+    void'($value$plusargs("far_gain=%f", phase_far_gain));
     if ($value$plusargs("timers=%h", master_timers))
       slave_timers = master_timers;
     verbose = $test$plusargs("verbose");
@@ -3430,6 +3666,10 @@ module tb_top;
       test_retrain();
     else if (test_name == "skip_edges")
       test_skip_edges();
+    else if (test_name == "master_phase")
+      test_master_phase();
+    else if (test_name == "master_phase_sweep")
+      test_master_phase_sweep();
     else if (test_name == "lock_resets") begin
       test_pcs_lock();
       test_resets();
