@@ -86,7 +86,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("plusargs", nargs="*")
     args = parser.parse_intermixed_args()
-    if (args.case is None) != args.no_case:
+    if args.no_case and args.case is not None:
+        args.plusargs.insert(0, str(args.case))
+        args.case = None
+    if args.case is None and not args.no_case:
         parser.error("give a case file or --no-case")
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
