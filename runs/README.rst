@@ -745,3 +745,14 @@ area without fill.
      - 
      - 
      - 
+   * - master_phase
+     - 044b753
+     - chip bench
+     - make master-phase, clean checkout: 14 of 17 cases fail (no link-up
+       from 4.6 to 12 ns)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -35,7 +35,9 @@ pulled in; the figures below come from that run. An earlier build of
 8d30d45 on the same machine had failed the chip's setup by 0.0055 ns, which
 led to c49cb1c, and passed both with c49cb1c pulled in (run record Release
 1.4). The two builds gave different `pair_dsp` layouts from the same files.
-Later commits change documents and run records only.
+Later commits change documents and run records, and add the chip bench's
+`master_phase` run, which the design fails and sign-off's bench list leaves
+out (Still open).
 
 | Level | `make signoff` (`--record`) | Release bars (`make release`) | Open | Commit, run |
 |---|---|---|---|---|
@@ -107,6 +109,19 @@ restored and met in this layout:
 
 ### Still open
 
+- A master cannot link at cable lengths that put its samples early on the
+  rise of the received pulse. A master samples both pairs at the phase that
+  its clock and the round trip give; where the previous symbol's pulse is
+  still on its top there, training follows the previous symbol and leaves the
+  pair's own pulse as a pre-cursor that no tap cancels. The same cause reaches
+  the pair that a slave's loop does not follow. `make master-phase` sweeps the
+  sample age over a whole symbol with both pairs at one phase and fails 14 of
+  17 cases: no link-up from 4.6 to 12 ns, wrong frames at 3 ns (044b753, run
+  record Master receive phase). The sweep runs beside sign-off and not in its
+  bench list. At full height the converter clips at ages of about 10 to 14 ns
+  with PAM5 both ways, so the sweep takes those ages at three quarters of the
+  height. There pair A reads 51 to 224 at ages of 16 to 38 ns where pair B
+  reads about 32, with wrong frames at 16 ns; the cause was not looked into.
 - `pair_dsp` meets the release's control-logic mutant bar with no mutant to
   spare (14 of 20, bar 70%). Survivors of the chip bench: a stuck scan select
   in a reset synchronizer (`reset_sync.sv:23`), an inverted clock at a NEXT
@@ -230,6 +245,7 @@ installs it.
 | `make checks` | loop latency, DFE loop, four-state reset check, scan shift, flat timing, port-register skew and idle power on the netlists of both levels |
 | `make check-cases` | each project check on a bad input, which it must fail, and the bench's pin reset rule on its bad inputs (`make check-bench-cases`) |
 | `make check-pair-model` | `pair_dsp` against the reference model, symbol by symbol |
+| `make master-phase` | the chip bench's sweep of a master's receive phase over a whole symbol (fails on this design, Still open) |
 | `make pictures`, `make pictures-routed` | layout pictures of both placed or routed levels |
 
 Stages save a database each under `build/<level>/` and rerun when the content
