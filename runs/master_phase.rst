@@ -86,3 +86,33 @@ with the DFE's first tap at 14 counts at link-up. At link-up (3,920
 symbols after the partner started, 1,280 symbols of FFE and DFE training at
 0x3226) the mean-square errors were still 150 to 190 at 7 ns, and the frames
 had wrong nibbles.
+
+What a mend needs
+-----------------
+
+A least-squares calculation of the best 8-tap FFE and 8-tap DFE for the
+bench's pulse at full height with 1 count of noise (not committed, no echo or
+crosstalk) gives the ratio of half the level spacing to the rms of noise and
+residual interference, by sample age and by the tap that carries the cursor:
+
+========= ============================ ============================
+Age (ns)  Cursor on tap 0, best of the  Cursor on tap 3, decisions
+          two alignments               three symbols later
+========= ============================ ============================
+2         5.1                          15.9
+3         3.3                          15.6
+4         4.2                          13.2
+5         6.0                          8.7
+6         8.0                          8.5
+7         10.1                         10.2
+8         12.0                         12.0
+========= ============================ ============================
+
+A ratio of 6 gives about one symbol error in 10^9. With the cursor on tap 0 no
+setting of the taps decides PAM5 without errors at 2 to 5 ns, because the
+pair's own pulse is either too small to serve as the cursor or too large to
+leave as an uncancelled pre-cursor, so the mend needs pre-cursor taps, and
+therefore a decision delay on the pairs that the loop does not follow. At 5 to
+9 ns the present structure would do if training found the pair's own pulse as
+its cursor, so there the mend is in how training finds it, within the training
+timers of 0x3226.
