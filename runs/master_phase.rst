@@ -95,21 +95,22 @@ bench's pulse at full height with 1 count of noise (not committed, no echo or
 crosstalk) gives the ratio of half the level spacing to the rms of noise and
 residual interference, by sample age and by the tap that carries the cursor:
 
-========= ============================ ============================
-Age (ns)  Cursor on tap 0, best of the  Cursor on tap 3, decisions
-          two alignments               three symbols later
-========= ============================ ============================
-2         5.1                          15.9
-3         3.3                          15.6
-4         4.2                          13.2
-5         6.0                          8.7
-6         8.0                          8.5
-7         10.1                         10.2
-8         12.0                         12.0
-========= ============================ ============================
+======== =============== ===============
+Age (ns) Cursor on tap 0 Cursor on tap 3
+======== =============== ===============
+2        5.1             15.9
+3        3.3             15.6
+4        4.2             13.2
+5        6.0             8.7
+6        8.0             8.5
+7        10.1            10.2
+8        12.0            12.0
+======== =============== ===============
 
-A ratio of 6 gives about one symbol error in 10^9. With the cursor on tap 0 no
-setting of the taps decides PAM5 without errors at 2 to 5 ns, because the
+With the cursor on tap 0 the better of the two alignments (the pair's own
+pulse or the previous symbol's top as cursor) is given. With the cursor on
+tap 3 the decisions come three symbols later. A ratio of 6 gives about one
+symbol error in 10^9. With the cursor on tap 0 no setting of the taps decides PAM5 without errors at 2 to 5 ns, because the
 pair's own pulse is either too small to serve as the cursor or too large to
 leave as an uncancelled pre-cursor, so the mend needs pre-cursor taps, and
 therefore a decision delay on the pairs that the loop does not follow. At 5 to
