@@ -85,7 +85,10 @@ previous symbol's top on tap 3 to the pair's own rise on tap 4 only slowly,
 with the DFE's first tap at 14 counts at link-up. At link-up (3,920
 symbols after the partner started, 1,280 symbols of FFE and DFE training at
 0x3226) the mean-square errors were still 150 to 190 at 7 ns, and the frames
-had wrong nibbles.
+had wrong nibbles. At three quarters of the height it failed from 3 to 16 ns.
+A second trial that split the cursor between taps 3 and 4 (128 each) from the
+first adapting round failed at every age at three quarters of the height,
+with mean-square errors of 250 to 2,000, and was dropped.
 
 What a mend needs
 -----------------
