@@ -66,7 +66,11 @@ sweep is not in sign-off's bench list, because the design fails it.
 Two results are not the fault above. At three quarters of the height pair A
 reads 51 to 224 at ages of 16 to 38 ns, where the pulse's own top is sampled
 and pair B reads 31 to 34, and at 16 ns its frames are wrong. At full height
-pair A reads 117 at 16 ns in a run of its own. The cause was not looked into.
+pair A reads 117 at 16 ns in a run of its own. In a bench copy that set every
+echo tap of the channel to 0 (not committed), pair A read 34 at 16 ns and 32
+at 20 ns, against 255 and 79 with the echo; with pair B's echo taps on pair A
+it read 213 and 39. The residue is therefore echo that pair A's canceller
+leaves, but why pair A and not pair B was not found.
 The runs of single cases differ from the sweep by a few units, because the
 bench's noise runs on from case to case.
 

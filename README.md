@@ -121,7 +121,9 @@ restored and met in this layout:
   bench list. At full height the converter clips at ages of about 10 to 14 ns
   with PAM5 both ways, so the sweep takes those ages at three quarters of the
   height. There pair A reads 51 to 224 at ages of 16 to 38 ns where pair B
-  reads about 32, with wrong frames at 16 ns; the cause was not looked into.
+  reads about 32, with wrong frames at 16 ns; without the channel's echo it
+  reads 34, so pair A's echo canceller leaves the residue, for a cause not
+  yet found.
 - `pair_dsp` meets the release's control-logic mutant bar with no mutant to
   spare (14 of 20, bar 70%). Survivors of the chip bench: a stuck scan select
   in a reset synchronizer (`reset_sync.sv:23`), an inverted clock at a NEXT
