@@ -69,8 +69,11 @@ and pair B reads 31 to 34, and at 16 ns its frames are wrong. At full height
 pair A reads 117 at 16 ns in a run of its own. In a bench copy that set every
 echo tap of the channel to 0 (not committed), pair A read 34 at 16 ns and 32
 at 20 ns, against 255 and 79 with the echo; with pair B's echo taps on pair A
-it read 213 and 39. The residue is therefore echo that pair A's canceller
-leaves, but why pair A and not pair B was not found.
+it read 213 and 39. The residue therefore goes with the echo, but why pair A
+and not pair B was not found. It also moves with the bench's timing: a copy
+that read the taps over SPI at link-up read 67 at 16 ns, and its echo taps of
+pair A (4.7, -3.2, 2.5 counts at lags 1 to 3) were near the channel's scaled by
+the FFE.
 The runs of single cases differ from the sweep by a few units, because the
 bench's noise runs on from case to case.
 
