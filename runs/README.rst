@@ -756,3 +756,15 @@ area without fill.
      - 
      - 
      - 
+   * - master_phase (CI function trial)
+     - 044b753
+     - chip bench
+     - make ci-function, clean checkout: design, bench (16 runs), coverage
+       and mutants PASS with the new bench tasks; SIGNOFF PARTIAL as the
+       target intends
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -48,7 +48,9 @@ out (Still open).
 checks) and pass the release bars (`make release`, SIGNOFF PASS, 30 and 31
 checks).** Every project check passed on both final netlists in the same
 run, and the hand-off views of both levels were written and checked.
-`signoff/pending` is empty.
+`signoff/pending` was empty for those runs. It now holds one row of the
+project's own, for the master-phase sweep (Still open), which sign-off does
+not run.
 
 ### What releases 1.3 and 1.4 mend
 
