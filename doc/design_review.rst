@@ -525,3 +525,74 @@ patches now carry, and what covers it.
        32 symbols and the 316 symbols that the bound leaves for it.
      - none at the reset ``SKIP``; the retrain run at 0x080 locks within
        2,682 cycles on its slowest route
+
+Cases of the pre-cursor taps
+----------------------------
+
+The pre-cursor taps of the pairs that the timing loop does not follow change
+the architecture of the pair datapath (Adaptation, Timing recovery, Start-up).
+No outside review was held. Each MP row is a case worked through the
+specification while the change was made, the fix that the design carries and
+what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MP-1
+     - A master samples both pairs at the one phase that its clock and the
+       round trip give. Where that sample lies early on the rise of the own
+       pulse, sign training follows the previous symbol and leaves the own
+       symbol as a pre-cursor that no causal tap cancels. The master never
+       links at ages of about 5 to 10 ns, and at 3 to 5 ns it links with
+       wrong frames.
+     - high
+     - Every pair that the loop does not follow keeps its main cursor on FFE
+       tap 3 or 4 in training and the link, so taps 0 to 2 cancel
+       pre-cursors, and starts with ``b_1`` at three quarters of the cursor.
+     - ``make master-phase`` (17 cases); bench ``test=master_phase`` cases in
+       sign-off's bench list
+   * - MP-2
+     - With the cursor on tap 3 a pair decides three symbols later. A slave
+       with one such pair would need the deskew to cover three more symbols.
+     - high
+     - The decision stage delays the followed pair's decisions by three
+       symbols ahead of ``pcs_rx``.
+     - bench ``test=train_slave``, ``test=retrain``
+   * - MP-3
+     - Taps written by software, the reset taps and snapshots would mean
+       different things in a master and a slave if the setting held in every
+       state.
+     - medium
+     - Idle, wake and manual mode set ``cfg_precursor`` in neither pair.
+       Only training and the link set it.
+     - bench ``test=spi``, ``test=snapshot``, ``test=taps``
+   * - MP-4
+     - The master seeds its echo in solo on the FFE's reset taps, and training
+       then raises the FFE's gain and adds a second main tap, so the echo
+       residue at link entry grows.
+     - medium
+     - The master adapts its echo in equalizer training, and equalizer and
+       NEXT training raise the echo step by 2.
+     - ``make master-phase``; at 7 ns and three quarters of the height pair A
+       still reads above the sweep's bound of 100 (open)
+   * - MP-5
+     - A round that writes the reset taps whenever the taps have moved, also
+       with the FFE's adapt bit clear, undoes every software write that the
+       rule counts as moved, and never ends for ``L`` of 1,028 or more.
+     - medium
+     - A datapath reset or a change of the setting checks the taps in one
+       whole round only.
+     - model tests; pair model cross-check
+   * - MP-6
+     - At full height, two cursors of PAM5 both ways plus the echo exceed the
+       converter's range from about 8.5 to 14 ns, and a clipped sample cannot
+       be decided.
+     - medium
+     - none in the design; the converter's range is the AFE's
+     - ``make master-phase`` case at 8.5 ns and full height (open)

@@ -176,6 +176,7 @@ Port                        Dir  Width Function
 ``cfg_dec_zero``            in   1     force decisions to 0 (echo training in silence)
 ``cfg_dec_idle``            in   1     decide the sign alone (training on idle symbols)
 ``cfg_corr_shift``          in   3     correlation scaling shift
+``cfg_precursor``           in   1     main cursor on FFE tap 3 or 4 instead of tap 0 (specification, Adaptation)
 ``hist_capture``            in   1     history ring buffer captures while high
 ``hist_corr_req``           in   1     request an echo seeding by correlation
 ``hist_corr_done``          out  1     acknowledge of the correlation
@@ -347,9 +348,12 @@ Where requests meet
 * SPI write to a coefficient while LMS updates it. The written value replaces
   the coefficient between two symbols, and the update of that coefficient for
   that symbol is lost. Later updates start from the written value. Which symbol
-  boundary is used is free. While the FFE adapts, a write that leaves its tap 0
-  below ``L/4``, or a later tap as large as tap 0 in magnitude, is undone by
-  the next round, which writes the reset taps (specification, Adaptation).
+  boundary is used is free. While the FFE adapts, a write that leaves its main
+  taps as the specification's Adaptation counts them moved (tap 0 below
+  ``L/4``, or a later tap as large as tap 0 in magnitude, in idle, wake and
+  manual mode) is undone by the next round, which writes the reset taps. So is
+  such a write in the round after a datapath reset or a change of
+  ``cfg_precursor``, even while the FFE does not adapt.
 * Snapshot restore during adaptation. Adaptation is held while the restore
   runs, and the updates from those symbols are dropped. While it runs,
   decisions and errors are free until the acknowledge. After the acknowledge

@@ -149,17 +149,46 @@ and every other coefficient is 0. A filter updates only while its adapt bit is
 set, as seen by the partition when the error of symbol ``m`` is formed. The
 reference model follows exactly this order.
 
-The FFE keeps its main cursor on tap 0, which the timing loop's detector needs
-(Timing recovery). A symbol of 2 levels must fit the converter's range of 127
-counts, so the main cursor ``h0`` is at most 63 counts, and the cursor reaches
-``L`` at ``f_0 = 16 L / h0``, which is never below ``L / 4``. The update from
-symbol ``m`` is therefore replaced by the reset taps (``f_0`` 256, every other tap
-0) when the taps after the update from ``m - 1`` have ``f_0 < (L >> 2)`` or
-``|f_k| >= f_0`` for any ``k`` from 1 to 7, with ``L`` and the FFE's adapt bit as
-seen with the error of symbol ``m``. Without this, sign-error LMS at the raised
-training step on a noisy line can collapse tap 0 and move the main cursor to a
-later tap, and the loop then settles several nanoseconds late. A port write to
-an FFE tap in that round wins over the reset.
+The pair that the timing loop follows keeps its FFE main cursor on tap 0,
+which the loop's detector needs (Timing recovery). Every other pair in the
+training and link states has ``cfg_precursor`` set: both pairs of a master, and
+the pair that a slave's loop does not follow. Such a pair has no say in its
+sampling point, which can lie early on the rise of its own pulse, where the
+previous symbol's pulse is the larger. It keeps its main cursor on tap 3 or 4,
+so that taps 0 to 2 cancel the pre-cursors and the pair decides symbol
+``n - 3`` from the sample of symbol ``n``. Idle, wake and manual mode set
+``cfg_precursor`` in neither pair.
+
+A symbol of 2 levels must fit the converter's range of 127 counts, so the main
+cursor ``h0`` is at most 63 counts, and the cursor reaches ``L`` at
+``f = 16 L / h0``, which is never below ``L / 4``. The update from symbol ``m``
+is therefore replaced by the reset taps when the taps after the update from
+``m - 1`` have moved, with ``L``, ``cfg_precursor`` and the FFE's adapt bit as
+seen with the error of symbol ``m``:
+
+================= ====================================================================================== =====================
+``cfg_precursor`` Taps have moved when                                                                   Reset taps
+================= ====================================================================================== =====================
+0                 ``f_0 < (L >> 2)``, or ``|f_k| >= f_0`` for a ``k`` from 1 to 7                        ``f_0`` 256, others 0
+1                 ``f_3 + f_4 < (L >> 2)``, or ``|f_k| >= max(f_3, f_4)`` for a ``k`` other than 3 and 4 ``f_3`` 256, others 0
+================= ====================================================================================== =====================
+
+Without this, sign-error LMS at the raised training step on a noisy line can
+collapse the main tap and move the main cursor to a later tap, and the loop
+then settles several nanoseconds late. A port write to an FFE tap in that
+round wins over the reset.
+
+A datapath reset or a change of ``cfg_precursor`` makes the next whole round
+check the taps even while the FFE does not adapt, and write the reset taps
+there if they have moved. In that round a pair with ``cfg_precursor`` set also
+writes ``b_1 = sat16(12 L)``, three quarters of the cursor, unless a port write
+to the DFE falls in the cycle of ``b_1``. Sign training that starts from
+``b_1`` at 0 on a sample early on the rise follows the previous symbol, whose
+pulse is larger there, and trains the FFE and DFE to leave the own symbol as
+an uncancelled pre-cursor. With ``b_1`` preset, deciding the own symbol is the
+alignment in which the feedback cancels the previous one. The preset is below
+the cursor, so that at samples late on the pulse, where ``b_1`` belongs near 0,
+the decision still follows the own symbol until the DFE has learned it.
 
 Each lane updates its taps over two cycles. In the slot before a tap's update
 slot the lane reads the tap's coefficient and update symbol into registers and
@@ -237,7 +266,10 @@ Echo seeding
 ~~~~~~~~~~~~
 
 The sequencer captures at least 256 symbols with decisions forced to 0 while
-only the die transmits, stops capture and requests a correlation. The
+only the die transmits, stops capture and requests a correlation. The history
+keeps the sample ``x[n]`` of each symbol, or ``x[n-3]`` in a pair with
+``cfg_precursor`` set, so that the seeds match the FFE's output at its reset
+taps. The
 correlator reads the 256 history words from the oldest, ``i = 0 .. 255``, and
 for every ``k < ECHO_TAPS`` with ``i >= k`` adds to the echo coefficient:
 
@@ -307,7 +339,9 @@ Pair skew on a long cable exceeds half a symbol. ``pcs_rx`` delays pair A by
 idle streams once the scrambler is locked: the relative delay ``dB - dA`` from
 -3 to 3 whose pair B signs match ``n1`` for 64 symbols in a row is taken.
 ``pcs_rx`` applies it once and ``DESKEW`` shows it. The sequencer waits for it
-in the link state.
+in the link state. A pair with ``cfg_precursor`` set decides three symbols
+later than one without, so in a slave the followed pair's decisions are
+delayed by three symbols ahead of ``pcs_rx``, and the deskew keeps its range.
 
 MII
 ~~~
@@ -338,8 +372,9 @@ phase error in its own symbol:
 
 The VCXO frequency rises with the pulse density. The error of the previous
 symbol holds the first pre-cursor of this symbol's pulse, and no filter of the
-partition can remove it, because the FFE is causal with its main tap held on
-tap 0 (Adaptation) and the DFE and the cancellers use earlier symbols. So the mean of ``p`` is ``E[d^2]`` times the
+partition can remove it, because the followed pair's FFE is causal with its
+main tap held on tap 0 (Adaptation) and the DFE and the cancellers use earlier
+symbols. So the mean of ``p`` is ``E[d^2]`` times the
 pre-cursor less the target, whatever the DFE has learned. A Mueller and Muller
 detector also subtracts the first post-cursor term, which the DFE cancels as it
 adapts, and then finds no zero at all across the flat top of the pulse. The
@@ -347,19 +382,17 @@ target scales with ``L``, to which the FFE drives the main cursor, and the
 squared decision keeps the lock point the same for idle symbols in training
 and PAM5 in the link. Taking one pair avoids the cancellation of two pairs'
 detectors at fractional skews (half a symbol of skew puts their curves in
-opposite phase). The other pair's FFE and DFE absorb its fixed offset.
-
-That fails at some fractional skews. When the other pair's sample lies where
+opposite phase). The other pair's FFE and DFE absorb its fixed offset, with
+the main cursor on tap 3 or 4 (Adaptation), because its sample can lie where
 its previous symbol's pulse is still at its top and its own pulse has nearly
-risen, the sign decisions of training follow the previous symbol. The causal
-FFE and the DFE then train to that alignment, or drift to it in the link, and
-leave the pair's own symbol as a pre-cursor that no tap cancels. Following the
-other pair moves the sample of the first by the skew, and on the testbench's
-pulse the skews at which each choice fails do not overlap. The sequencer
-therefore swaps the followed pair whenever a slave leaves the link state for
-idle (Start-up), and ``STATUS`` bit 14 shows the pair in use. The bench's slave training run covers a pulse at three quarters of its
-height with pair B 33 ns late and the loop on pair A, and with pair B 6 ns late
-and the loop on pair B.
+risen. A master has no loop and treats both pairs so.
+
+The sequencer swaps the followed pair whenever a slave leaves the link state
+for idle (Start-up), and ``STATUS`` bit 14 shows the pair in use. The bench's
+slave training run covers a pulse at three quarters of its height with pair B
+33 ns late and the loop on pair A, and with pair B 6 ns late and the loop on
+pair B. Its master phase sweep starts a master from its straps with both pairs
+at one sample age, from 0.5 to 38 ns after the start of the pulse.
 
 The pre-cursor left at the lock point is noise to the slicer. With PAM5 it
 adds ``2 * (L/32)^2 / 64``, which is 8 to the mean-square error at the reset
@@ -449,8 +482,19 @@ raise a canceller on its own. The slave's echo state raises the echo exponent
 by 4, because the slave seeds its echo while the master transmits, and the far
 end's signal leaves about 2 counts of error on each seeded tap. The NEXT state
 raises the far-echo and NEXT exponents by 2, because their taps start from 0
-and a tap of 2 counts takes 512 symbols at the least step. The role is ``strap_master_i`` unless ``CTRL``
-bit 3 overrides it. Timers are in units of 256 symbols (``TIMERS``).
+and a tap of 2 counts takes 512 symbols at the least step.
+
+A pair with ``cfg_precursor`` set trains from its preset ``b_1`` (Adaptation),
+so its DFE exponent is raised by 5 in the training states, and ``b_1`` reaches
+the first post-cursor before the FFE takes up the difference. Its FFE moves
+far from the reset taps on which the master's echo was seeded in solo, with
+the cursor's gain and a second main tap, and the cancellers must follow it.
+The master's equalizer training therefore adapts every filter, with the
+far-echo and NEXT exponents raised by 2 as in NEXT training, and both states
+raise the echo exponent by 2. Raises of 3 and 4 in NEXT training left the
+master phase sweep with more failing ages (run record Master receive phase).
+
+The role is ``strap_master_i`` unless ``CTRL`` bit 3 overrides it. Timers are in units of 256 symbols (``TIMERS``).
 
 ============= ========== ============================================================== ==============
 State         Role       Action                                                         Transmits
@@ -463,7 +507,8 @@ wake          slave      answers each burst heard 2 W symbols after energy detec
 solo          master     capture for 2 units with decisions at 0, correlate, then adapt idle
                          echo with decisions at 0 for the solo time
 acquire       slave      timing loop alone for the acquire time                         nothing
-equalizer     both       FFE and DFE adapt (slave keeps the timing loop)                master only
+equalizer     both       FFE and DFE adapt (slave keeps the timing loop), in a master   master only
+                         every filter
 echo          slave      capture for 2 units, correlate, then adapt echo on decisions   idle
                          for the solo time; after a retrain from snapshot 0, adapt only
 NEXT          both       all filters adapt for the NEXT time                            idle

@@ -126,7 +126,7 @@ groups = [
     ("east", 0.535, 0.787, ["snap_req", "snap_op", "snap_slot", "snap_addr", "snap_ack", "snap_rdata"]),
     ("east", 0.803, 0.961, ["cfg_mu_ffe", "cfg_mu_dfe", "cfg_mu_echo", "cfg_mu_fecho", "cfg_mu_next",
                             "cfg_adapt", "cfg_fecho_delay", "cfg_slicer_scale", "cfg_dec_zero",
-                            "cfg_dec_idle", "cfg_corr_shift"]),
+                            "cfg_dec_idle", "cfg_corr_shift", "cfg_precursor"]),
     ("east", 0.969, 0.980, ["scan_en", "test_mode"]),
 ]
 

@@ -15,8 +15,8 @@ adapt  5     ``cfg_adapt``
 fecho  8     ``cfg_fecho_delay``
 scale  12    ``cfg_slicer_scale``
 corr   3     ``cfg_corr_shift``
-flags  3     bit 0 ``cfg_dec_zero``, bit 1 ``hist_capture``,
-             bit 2 ``cfg_dec_idle``
+flags  4     bit 0 ``cfg_dec_zero``, bit 1 ``hist_capture``,
+             bit 2 ``cfg_dec_idle``, bit 3 ``cfg_precursor``
 op     4     request made before this symbol (table below)
 arg    8     coefficient index, snapshot slot or word address
 data   16    coefficient write data
@@ -68,7 +68,7 @@ from model.regs import decode_step
 
 FIELDS = (
     ("x", 8), ("own", 3), ("other", 3), ("step", 15), ("adapt", 5),
-    ("fecho", 8), ("scale", 12), ("corr", 3), ("flags", 3), ("op", 4),
+    ("fecho", 8), ("scale", 12), ("corr", 3), ("flags", 4), ("op", 4),
     ("arg", 8), ("data", 16),
 )
 
@@ -120,6 +120,7 @@ def settings_from(values):
         dec_idle=bool(values["flags"] & 4),
         corr_shift=values["corr"],
         hist_capture=bool(values["flags"] & 2),
+        precursor=bool(values["flags"] & 8),
         **decode_step(values["step"]))
 
 

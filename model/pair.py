@@ -29,6 +29,7 @@ ADAPT_FECHO = 1 << 3
 ADAPT_NEXT = 1 << 4
 
 FFE_UNITY = 256
+CURSOR_TAPS = (3, 4)                    # cursor taps of a pair with pre-cursor taps
 
 
 @dataclass
@@ -45,6 +46,7 @@ class PairSettings:
     dec_idle: bool = False
     corr_shift: int = 0
     hist_capture: bool = False
+    precursor: bool = False
 
     def check(self):
         for name in ("mu_ffe", "mu_dfe", "mu_echo", "mu_fecho", "mu_next",
@@ -128,7 +130,14 @@ class PairModel:
         self.coefficients = [0] * self.coefficient_count
         self.coefficients[INDEX_FFE] = FFE_UNITY
         self.pending = None
-        self.pending_reset = set()
+        self.restart = False
+        self.restart_all = False
+        self.align_round = False
+        self.written = set()
+
+        # the partition input register of cfg_precursor resets to 0
+        self.align = True
+        self.precursor = False
         self.samples = [0] * FFE_TAPS
         self.own_symbols = [0] * self.echo_taps
         self.other_symbols = [0] * NEXT_TAPS
@@ -184,17 +193,15 @@ class PairModel:
 
         # history ring
         if settings.hist_capture:
+            kept = self.samples[3] if settings.precursor else sample
             self.history_ram[self.history_pointer] = pack_history_word(
-                sample, own, other, error12, decision)
+                kept, own, other, error12, decision)
             self.history_pointer = (self.history_pointer + 1) % RAM_WORDS
 
         # delayed LMS
-        self._apply_pending()
+        self._apply_pending(settings)
         self.pending = self._updates(error, settings)
-        if settings.adapt & ADAPT_FFE and self._main_tap_moved(level):
-            self.pending_reset = set(range(INDEX_FFE, INDEX_FFE + FFE_TAPS))
-            for index in self.pending_reset:
-                self.pending[index] = 0
+        self._check_main_tap(settings)
 
         self.decisions = [decision] + self.decisions[:-1]
         return SymbolResult(decision, error, error12, self.mse, y)
@@ -229,27 +236,70 @@ class PairModel:
                     deltas[base + k] = step * value
         return deltas
 
-    # The round that would apply the FFE update writes the reset taps instead, when tap 0 is
-    # below L / 4 or a later tap is as large as tap 0 in magnitude after the previous round.
-    def _main_tap_moved(self, level):
-        main = self.coefficients[INDEX_FFE]
-        later = self.coefficients[INDEX_FFE + 1:INDEX_FFE + FFE_TAPS]
-        return main < level >> 2 or any(abs(value) >= main for value in later)
+    # The round that would apply the FFE update writes the reset taps instead, when the taps
+    # after the previous round have the cursor below L / 4 or another tap as large as the
+    # cursor in magnitude. With pre-cursor taps the cursor is the sum of taps 3 and 4 against
+    # the floor and the larger of the two against the other taps.
+    def _main_tap_moved(self, level, precursor):
+        taps = self.coefficients[INDEX_FFE:INDEX_FFE + FFE_TAPS]
+        if precursor:
+            cursor = CURSOR_TAPS
+            main = max(taps[k] for k in cursor)
+            below = sum(taps[k] for k in cursor) < level >> 2
+        else:
+            cursor = (0,)
+            main = taps[0]
+            below = main < level >> 2
+        return below or any(abs(value) >= main
+                            for k, value in enumerate(taps) if k not in cursor)
+
+    # A datapath reset or a new pre-cursor setting raises align, and the next round takes it
+    # and clears it. That round alone writes the reset taps while the FFE does not adapt, if
+    # it finds them moved.
+    def _check_main_tap(self, settings):
+        self.restart = self._main_tap_moved(settings.slicer_scale,
+                                            settings.precursor)
+        self.align_round = self.align
+        self.align = False
+        self.restart_all = self.restart and bool(
+            settings.adapt & ADAPT_FFE or self.align_round)
 
     def _drop_pending(self):
         self.pending = None
-        self.pending_reset = set()
+        self.restart = False
+        self.restart_all = False
+        self.align_round = False
+        self.written = set()
 
-    def _apply_pending(self):
-        if self.pending is None:
-            return
+    # The partition takes the settings of the next symbol while the round of the pending
+    # update runs, so the reset taps and the b_1 preset follow that setting and its L. A new
+    # setting raises align for the round after.
+    def _apply_pending(self, settings):
+        changed = settings.precursor != self.precursor
+        self.precursor = settings.precursor
         coefficients = self.coefficients
-        for index, delta in enumerate(self.pending):
-            if delta:
-                coefficients[index] = saturate(coefficients[index] + delta,
-                                               coefficient_width(index))
-        for index in self.pending_reset:
-            coefficients[index] = FFE_UNITY if index == INDEX_FFE else 0
+        if self.pending is not None:
+            for index, delta in enumerate(self.pending):
+                if delta:
+                    coefficients[index] = saturate(
+                        coefficients[index] + delta, coefficient_width(index))
+
+        # reset taps
+        if self.restart_all:
+            unity = CURSOR_TAPS[0] if settings.precursor else 0
+            for k in range(FFE_TAPS):
+                if INDEX_FFE + k not in self.written:
+                    coefficients[INDEX_FFE + k] = FFE_UNITY if k == unity else 0
+
+        # b_1 preset
+        # It shares the DFE's write data with the port, so a port write to b_1 or b_2 in
+        # the round drops it.
+        aligning = self.restart and self.align_round
+        if aligning and settings.precursor and not self.written & {
+                INDEX_DFE, INDEX_DFE + 1}:
+            coefficients[INDEX_DFE] = saturate(12 * settings.slicer_scale, 16)
+
+        self.align = self.align or changed
         self._drop_pending()
 
     # COEFFICIENT PORT
@@ -268,7 +318,7 @@ class PairModel:
         self.coefficients[index] = to_signed(data, coefficient_width(index))
         if self.pending is not None:
             self.pending[index] = 0
-        self.pending_reset.discard(index)
+        self.written.add(index)
 
     # SNAPSHOTS
     def _half_word(self, index):

@@ -15,6 +15,8 @@ module dfe
   input  logic                        adapt,
   input  logic [LANES-1:0]            write_lane,
   input  logic signed [COEF_W-1:0]    write_data,
+  input  logic                        preset,           // write preset_data to b_1 in this round
+  input  logic signed [COEF_W-1:0]    preset_data,
   input  logic [LANES-1:0]            read_lane,
   output logic signed [COEF_W-1:0]    read_data,
   output logic signed [SUM_WIDTH-1:0] sum
@@ -72,6 +74,21 @@ module dfe
     end
   end
 
+  // PRESET
+  // b_1 is updated in the cycle after the chip counter holds 0, when symbol_shift is high. A
+  // preset writes it there through the port's write path, and a port write wins.
+  logic [LANES-1:0]          filter_write_lane;
+  logic signed [COEF_W-1:0]  filter_write_data;
+
+  always_comb begin
+    filter_write_lane = write_lane;
+    filter_write_data = write_data;
+    if (preset && symbol_shift && !(|write_lane)) begin
+      filter_write_lane[0] = 1'b1;
+      filter_write_data = preset_data;
+    end
+  end
+
   pam5_filter #(
     .TAPS       (DFE_TAPS),
     .WIDTH      (COEF_W),
@@ -92,8 +109,8 @@ module dfe
     .seed_minus1    (10'sd0),
     .seed_plus1     (10'sd0),
     .seed_plus2     (10'sd0),
-    .write_lane     (write_lane),
-    .write_data     (write_data),
+    .write_lane     (filter_write_lane),
+    .write_data     (filter_write_data),
     .live_first_tap (1'b1),
     .live_symbol    (decision),
     .read_lane      (read_lane),

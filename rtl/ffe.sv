@@ -15,12 +15,15 @@ module ffe
   input  logic [2:0]                       step_shift,
   input  logic                             adapt,
   input  logic [11:0]                      level,           // slicer level spacing L
+  input  logic                             precursor,       // cursor on tap 3 or 4, partition input register
   input  logic [LANES-1:0]                 write_lane,
   input  logic signed [FFE_COEF_W-1:0]     write_data,
   input  logic [LANES-1:0]                 read_lane,
   output logic signed [FFE_COEF_W-1:0]     read_data,
   output logic signed [SUM_WIDTH-1:0]      sum,
-  output logic signed [FFE_COEF_W+SAMPLE_W-1:0] newest_product
+  output logic signed [FFE_COEF_W+SAMPLE_W-1:0] newest_product,
+  output logic signed [SAMPLE_W-1:0]       cursor_sample,   // x[n-3] at the end of phase 3
+  output logic                             aligning         // round of the first reset taps of a setting
 );
 
   localparam int PRODUCT_W = FFE_COEF_W + SAMPLE_W;
@@ -53,6 +56,9 @@ module ffe
   logic [9:0]                    floor;                 // L >> 2, taken with the adapt bits
   logic                          moved;
   logic                          restart;
+  logic                          align;                 // reset taps not yet checked for this setting
+  logic                          align_round;           // round of that check
+  logic                          precursor_seen;
   logic signed [FFE_COEF_W-1:0]  restart_word [LANES];
 
   // SCHEDULE
@@ -170,8 +176,11 @@ module ffe
   // MAIN TAP CHECK
   // The timing loop needs the main cursor on tap 0. A round that finds tap 0 below L / 4, which
   // no cursor within the converter range asks for, or a later tap as large as tap 0 in
-  // magnitude, writes the reset taps instead of its updates. The check reads the banks in
-  // slot 0, after the last round's writes, and the floor is taken with the adapt bits.
+  // magnitude, writes the reset taps instead of its updates. A pair that the loop does not
+  // follow keeps its cursor on tap 3 or 4, so that taps 0 to 2 can cancel the pre-cursors of a
+  // sample early on its own pulse. There the floor applies to the sum of taps 3 and 4, and the
+  // other taps must stay below the larger of the two. The check reads the banks in slot 0,
+  // after the last round's writes, and the floor is taken with the adapt bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       floor <= '0;
@@ -180,16 +189,48 @@ module ffe
     end
   end
 
-  logic signed [FFE_COEF_W:0] main_tap;
-  logic signed [FFE_COEF_W:0] later_tap;
+  logic signed [FFE_COEF_W+1:0] main_tap;
+  logic signed [FFE_COEF_W+1:0] cursor_sum;
+  logic signed [FFE_COEF_W+1:0] later_tap;
+  logic signed [FFE_COEF_W+1:0] larger_tap;
+  logic                         outside;
 
   always_comb begin
-    main_tap = (FFE_COEF_W+1)'(coefficient[0]);
-    moved = main_tap < $signed({3'b000, floor});
-    for (int k = 1; k < FFE_TAPS; k++) begin
-      later_tap = (FFE_COEF_W+1)'(coefficient[k]);
-      if (later_tap >= main_tap || -later_tap >= main_tap) begin
+    cursor_sum = (FFE_COEF_W+2)'(coefficient[3]) + (FFE_COEF_W+2)'(coefficient[4]);
+    if (coefficient[4] > coefficient[3]) begin
+      larger_tap = (FFE_COEF_W+2)'(coefficient[4]);
+    end else begin
+      larger_tap = (FFE_COEF_W+2)'(coefficient[3]);
+    end
+    if (precursor) begin
+      main_tap = larger_tap;
+      moved = cursor_sum < $signed({4'b0000, floor});
+    end else begin
+      main_tap = (FFE_COEF_W+2)'(coefficient[0]);
+      moved = main_tap < $signed({4'b0000, floor});
+    end
+    for (int k = 0; k < FFE_TAPS; k++) begin
+      later_tap = (FFE_COEF_W+2)'(coefficient[k]);
+      outside = precursor ? (k != 3 && k != 4) : (k != 0);
+      if (outside && (later_tap >= main_tap || -later_tap >= main_tap)) begin
         moved = 1'b1;
+      end
+    end
+  end
+
+  // A datapath reset or a new setting checks the taps once in the next whole round, and writes
+  // the reset taps there if they have moved, even while the FFE does not adapt. The master's
+  // echo taps are trained in solo on the sample of the setting's cursor.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align <= 1'b1;
+      precursor_seen <= 1'b0;
+    end else begin
+      precursor_seen <= precursor;
+      if (precursor != precursor_seen) begin
+        align <= 1'b1;
+      end else if (slot[0]) begin
+        align <= 1'b0;
       end
     end
   end
@@ -197,8 +238,10 @@ module ffe
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart <= 1'b0;
+      align_round <= 1'b0;
     end else if (slot[0]) begin
       restart <= moved;
+      align_round <= align;
     end
   end
 
@@ -207,7 +250,9 @@ module ffe
       restart_word[lane] = '0;
       if (write_lane[lane]) begin
         restart_word[lane] = write_data;
-      end else if (lane == 0 && fetched_bank[4]) begin
+      end else if (!precursor && lane == 0 && fetched_bank[4]) begin
+        restart_word[lane] = FFE_COEF_W'(256);
+      end else if (precursor && lane == 1 && fetched_bank[3]) begin
         restart_word[lane] = FFE_COEF_W'(256);
       end
     end
@@ -224,7 +269,7 @@ module ffe
       .step        (fetched_step[lane]),
       .subtract    (error_negative),
       .enable      (adapt),
-      .write       (write_lane[lane] | (restart & adapt)),
+      .write       (write_lane[lane] | (restart & (adapt | align_round))),
       .write_data  (restart_word[lane]),
       .updated     (updated[lane])
     );
@@ -245,7 +290,7 @@ module ffe
   // while the reset is held. A partition that leaves the pin reset with its root gate closed
   // sees no falling reset edge in a two-state simulation, and the banks then take their reset
   // values from the clock edges before release.
-  assign bank_open = adapt | (|write_lane);
+  assign bank_open = adapt | align_round | (|write_lane);
 
   for (genvar bank = 0; bank < 5; bank++) begin : g_bank
     if (tap_of(bank, 0) < FFE_TAPS) begin : g_used
@@ -313,6 +358,14 @@ module ffe
       newest_product <= coefficient[0] * sample;
     end
   end
+
+  // CURSOR SAMPLE
+  assign cursor_sample = history[2];
+
+  // ALIGNING ROUND
+  // High through the round that writes the reset taps after a datapath reset or a new setting,
+  // which the DFE of a pair with the cursor on tap 3 or 4 takes to preset its first tap.
+  assign aligning = restart & align_round;
 
   // READ ACCESS
   always_comb begin

@@ -25,6 +25,7 @@ module pair_dsp
   input  logic                  cfg_dec_zero,
   input  logic                  cfg_dec_idle,
   input  logic [2:0]            cfg_corr_shift,
+  input  logic                  cfg_precursor,
 
   // HISTORY
   input  logic                  hist_capture,
@@ -107,6 +108,7 @@ module pair_dsp
   logic                       dec_zero_q;
   logic                       dec_idle_q;
   logic [2:0]                 corr_shift_q;
+  logic                       precursor_q;
   logic                       hist_capture_q;
   logic                       hist_corr_req_q;
   logic                       coef_req_q;
@@ -135,6 +137,7 @@ module pair_dsp
       dec_zero_q <= 1'b0;
       dec_idle_q <= 1'b0;
       corr_shift_q <= '0;
+      precursor_q <= 1'b0;
       hist_capture_q <= 1'b0;
       hist_corr_req_q <= 1'b0;
       coef_req_q <= 1'b0;
@@ -161,6 +164,7 @@ module pair_dsp
       dec_zero_q <= cfg_dec_zero;
       dec_idle_q <= cfg_dec_idle;
       corr_shift_q <= cfg_corr_shift;
+      precursor_q <= cfg_precursor;
       hist_capture_q <= hist_capture;
       hist_corr_req_q <= hist_corr_req;
       coef_req_q <= coef_req;
@@ -236,6 +240,8 @@ module pair_dsp
   // FEED-FORWARD EQUALIZER
   logic signed [FFE_SUM_W-1:0] ffe_sum;
   logic signed [PRODUCT_W-1:0] newest_product;
+  logic signed [SAMPLE_W-1:0]  cursor_sample;
+  logic                        ffe_aligning;
 
   ffe u_ffe (
     .clk            (clk),
@@ -247,12 +253,15 @@ module pair_dsp
     .step_shift     (mu_ffe_q),
     .adapt          (adapt[ADAPT_FFE]),
     .level          (slicer_scale_q),
+    .precursor      (precursor_q),
     .write_lane     (write_filter[ADAPT_FFE] ? access_lane[FFE_LANES-1:0] : '0),
     .write_data     (access_data[FFE_COEF_W-1:0]),
     .read_lane      (access_lane[FFE_LANES-1:0]),
     .read_data      (ffe_read),
     .sum            (ffe_sum),
-    .newest_product (newest_product)
+    .newest_product (newest_product),
+    .cursor_sample  (cursor_sample),
+    .aligning       (ffe_aligning)
   );
 
   // ECHO CANCELLER
@@ -334,7 +343,17 @@ module pair_dsp
   );
 
   // DECISION FEEDBACK
+  // A pair with its cursor on tap 3 or 4 starts with b_1 at three quarters of the cursor
+  // (12 L, sat16), written in the round of the FFE's first reset taps. Its sample can lie
+  // early on the rise of its own pulse, where the previous symbol's pulse is larger, and sign
+  // training from b_1 at 0 follows the previous symbol. The preset makes the own symbol the
+  // decision that cancels the previous one.
   logic signed [DFE_SUM_W-1:0] dfe_sum;
+  logic [15:0]                 level_times_12;
+  logic signed [COEF_W-1:0]    dfe_preset;
+
+  assign level_times_12 = {1'b0, slicer_scale_q, 3'b000} + {2'b00, slicer_scale_q, 2'b00};
+  assign dfe_preset = level_times_12[15] ? COEF_W'(32767) : COEF_W'(level_times_12);
 
   dfe u_dfe (
     .clk            (clk),
@@ -347,6 +366,8 @@ module pair_dsp
     .adapt          (adapt[ADAPT_DFE]),
     .write_lane     (write_filter[ADAPT_DFE] ? access_lane[DFE_LANES-1:0] : '0),
     .write_data     (access_data),
+    .preset         (ffe_aligning & precursor_q),
+    .preset_data    (dfe_preset),
     .read_lane      (access_lane[DFE_LANES-1:0]),
     .read_data      (dfe_read),
     .sum            (dfe_sum)
@@ -391,18 +412,23 @@ module pair_dsp
   assign dec_error = error;
 
   // HISTORY AND CORRELATOR
+  // With the cursor on tap 3 the history keeps the sample of tap 3, so that the correlation
+  // seeds the echo taps for the FFE's output.
   logic        access_idle;
+  logic [7:0]  history_sample;
   logic        history_request;
   logic [7:0]  history_address;
   logic        history_valid;
   logic [31:0] history_data;
+
+  assign history_sample = precursor_q ? cursor_sample : rx_sample_q;
 
   hist_correlator u_hist (
     .clk           (clk),
     .rst_n         (datapath_rst_n),
     .sym_phase     (sym_phase_q),
     .capture       (hist_capture_q),
-    .sample        (rx_sample_q),
+    .sample        (history_sample),
     .own_symbol    (own_symbol_now),
     .other_symbol  (other_symbol_now),
     .error         (error),

@@ -432,6 +432,10 @@ module partinico_phy (
   // SEQUENCER
   logic [2:0]      cfg_mu_ffe;
   logic [2:0]      cfg_mu_dfe;
+  logic [2:0]      cfg_mu_dfe_precursor;
+  logic [1:0]      cfg_precursor;
+  logic [2:0]      cfg_mu_dfe_a;
+  logic [2:0]      cfg_mu_dfe_b;
   logic [2:0]      cfg_mu_echo;
   logic [2:0]      cfg_mu_fecho;
   logic [2:0]      cfg_mu_next;
@@ -493,6 +497,8 @@ module partinico_phy (
     .partition_restart  (partition_restart),
     .cfg_mu_ffe         (cfg_mu_ffe),
     .cfg_mu_dfe         (cfg_mu_dfe),
+    .cfg_mu_dfe_precursor (cfg_mu_dfe_precursor),
+    .cfg_precursor      (cfg_precursor),
     .cfg_mu_echo        (cfg_mu_echo),
     .cfg_mu_fecho       (cfg_mu_fecho),
     .cfg_mu_next        (cfg_mu_next),
@@ -548,6 +554,9 @@ module partinico_phy (
   );
 
   // PAIR PARTITIONS
+  assign cfg_mu_dfe_a = cfg_precursor[0] ? cfg_mu_dfe_precursor : cfg_mu_dfe;
+  assign cfg_mu_dfe_b = cfg_precursor[1] ? cfg_mu_dfe_precursor : cfg_mu_dfe;
+
   logic [SYMBOL_W-1:0] dec_symbol_a;
   logic [ERROR_W-1:0]  dec_error_a;
   logic                dec_valid_a;
@@ -563,7 +572,7 @@ module partinico_phy (
     .tx_own           (next_a),
     .tx_other         (next_b),
     .cfg_mu_ffe       (cfg_mu_ffe),
-    .cfg_mu_dfe       (cfg_mu_dfe),
+    .cfg_mu_dfe       (cfg_mu_dfe_a),
     .cfg_mu_echo      (cfg_mu_echo),
     .cfg_mu_fecho     (cfg_mu_fecho),
     .cfg_mu_next      (cfg_mu_next),
@@ -573,6 +582,7 @@ module partinico_phy (
     .cfg_dec_zero     (cfg_dec_zero),
     .cfg_dec_idle     (cfg_dec_idle),
     .cfg_corr_shift   (corr_shift),
+    .cfg_precursor    (cfg_precursor[0]),
     .hist_capture     (hist_capture_a),
     .hist_corr_req    (hist_corr_req),
     .hist_corr_done   (hist_corr_done[0]),
@@ -607,7 +617,7 @@ module partinico_phy (
     .tx_own           (next_b),
     .tx_other         (next_a),
     .cfg_mu_ffe       (cfg_mu_ffe),
-    .cfg_mu_dfe       (cfg_mu_dfe),
+    .cfg_mu_dfe       (cfg_mu_dfe_b),
     .cfg_mu_echo      (cfg_mu_echo),
     .cfg_mu_fecho     (cfg_mu_fecho),
     .cfg_mu_next      (cfg_mu_next),
@@ -617,6 +627,7 @@ module partinico_phy (
     .cfg_dec_zero     (cfg_dec_zero),
     .cfg_dec_idle     (cfg_dec_idle),
     .cfg_corr_shift   (corr_shift),
+    .cfg_precursor    (cfg_precursor[1]),
     .hist_capture     (hist_capture_b),
     .hist_corr_req    (hist_corr_req),
     .hist_corr_done   (hist_corr_done[1]),
@@ -667,6 +678,7 @@ module partinico_phy (
     .dec_valid_a  (fresh_a),
     .dec_symbol_b (dec_symbol_b),
     .dec_valid_b  (fresh_b),
+    .precursor    (cfg_precursor),
     .dec_a        (dec_a),
     .dec_b        (dec_b),
     .dec_valid    (dec_valid)

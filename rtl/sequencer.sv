@@ -51,6 +51,8 @@ module sequencer
   // PARTITION SETTINGS AND HISTORY
   output logic [2:0]       cfg_mu_ffe,
   output logic [2:0]       cfg_mu_dfe,
+  output logic [2:0]       cfg_mu_dfe_precursor,   // pairs with the cursor on tap 3 or 4
+  output logic [1:0]       cfg_precursor,          // index 0 pair A, 1 pair B
   output logic [2:0]       cfg_mu_echo,
   output logic [2:0]       cfg_mu_fecho,
   output logic [2:0]       cfg_mu_next,
@@ -457,7 +459,11 @@ module sequencer
   // timers. The cancellers keep STEP elsewhere, since a larger step in every state leaves
   // them too noisy to lock. The slave's echo state raises the echo step by 4 to clear the
   // error that the far end's signal leaves on the seeded taps, and NEXT training raises the
-  // far-echo and NEXT steps by 2 because their taps start from 0.
+  // far-echo and NEXT steps by 2 because their taps start from 0. A pair with its cursor on
+  // tap 3 or 4 raises its DFE step by 5, so that b_1 moves from its preset to the first
+  // post-cursor before the FFE takes up the difference. The FFE of such a pair moves from its
+  // reset taps in training and the cancellers must follow, so a master's equalizer training
+  // adapts every filter with the steps of NEXT training, which raises the echo step by 2.
   function automatic logic [2:0] raise(input logic [2:0] exponent, input logic [2:0] amount);
     logic [3:0] sum;
     sum   = {1'b0, exponent} + {1'b0, amount};
@@ -465,15 +471,19 @@ module sequencer
   endfunction
 
   logic [2:0] raise_equalizer;
+  logic [2:0] raise_feedback;
   logic [2:0] raise_echo;
   logic [2:0] raise_crosstalk;
 
   assign raise_equalizer = in_training ? 3'd2 : 3'd0;
-  assign raise_echo      = (state == ECHO) ? 3'd4 : 3'd0;
-  assign raise_crosstalk = (state == NEXT) ? 3'd2 : 3'd0;
+  assign raise_feedback  = in_training ? 3'd5 : 3'd0;
+  assign raise_echo      = (state == ECHO) ? 3'd4 :
+                           ((state == EQUALIZER && master) || state == NEXT) ? 3'd2 : 3'd0;
+  assign raise_crosstalk = ((state == EQUALIZER && master) || state == NEXT) ? 3'd2 : 3'd0;
 
   assign cfg_mu_ffe   = raise(mu_ffe, raise_equalizer);
   assign cfg_mu_dfe   = raise(mu_dfe, raise_equalizer);
+  assign cfg_mu_dfe_precursor = raise(mu_dfe, raise_feedback);
   assign cfg_mu_echo  = raise(mu_echo, raise_echo);
   assign cfg_mu_fecho = raise(mu_fecho, raise_crosstalk);
   assign cfg_mu_next  = raise(mu_next, raise_crosstalk);
@@ -496,7 +506,7 @@ module sequencer
         hist_capture = (step == STEP_CAPTURE);
       end
       EQUALIZER: begin
-        cfg_adapt    = ENABLE_EQUALIZER;
+        cfg_adapt    = master ? ENABLE_ALL : ENABLE_EQUALIZER;
       end
       NEXT, LINK: begin
         cfg_adapt    = ENABLE_ALL;
@@ -532,6 +542,18 @@ module sequencer
   end
 
   assign loop_pair = timing_pair ^ pair_swapped;
+
+  // PRE-CURSOR TAPS
+  // A pair that the loop does not follow has no say in its sampling point, which can lie early
+  // on the rise of its own pulse. From solo or acquire to the link its FFE keeps the cursor on
+  // tap 3 or 4, and taps 0 to 2 cancel the pre-cursors. Every pair of a master is such a pair.
+  // Idle, wake and manual keep every cursor on tap 0, so that reset taps and taps written by
+  // software mean the same in every role.
+  logic training_or_link;
+
+  assign training_or_link = in_training || (state == LINK);
+  assign cfg_precursor[0] = training_or_link && (master || loop_pair);
+  assign cfg_precursor[1] = training_or_link && (master || !loop_pair);
 
   // LEDS
   // Activity is stretched by 2^20 symbols (about 42 ms) so that a single frame shows.

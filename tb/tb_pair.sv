@@ -106,6 +106,7 @@ module tb_pair;
   logic                cfg_dec_zero = 1'b0;
   logic                cfg_dec_idle = 1'b0;
   logic [2:0]          cfg_corr_shift = '0;
+  logic                cfg_precursor = 1'b0;
   logic                hist_capture = 1'b0;
   logic                hist_corr_req = 1'b0;
   logic                hist_corr_done;
@@ -146,6 +147,7 @@ module tb_pair;
     .cfg_dec_zero     (cfg_dec_zero),
     .cfg_dec_idle     (cfg_dec_idle),
     .cfg_corr_shift   (cfg_corr_shift),
+    .cfg_precursor    (cfg_precursor),
     .hist_capture     (hist_capture),
     .hist_corr_req    (hist_corr_req),
     .hist_corr_done   (hist_corr_done),
@@ -224,6 +226,7 @@ module tb_pair;
     cfg_dec_zero <= symbol ? flags[0] : 1'b0;
     cfg_dec_idle <= symbol ? flags[2] : 1'b0;
     hist_capture <= symbol ? flags[1] : 1'b0;
+    cfg_precursor <= symbol ? flags[3] : 1'b0;
     rx_sample <= symbol ? 8'(x_of(n)) : 8'd0;
   endtask
 

@@ -549,7 +549,9 @@ module tb_top;
 
   // Coefficients after the sequencer returns to idle. The quick form reads only echo taps,
   // which no state before echo training adapts, so it holds while the slave trains its
-  // equalizer.
+  // equalizer. The full form also reads FFE and DFE taps, which acquire already moves to
+  // f_3 = 256 and the preset b_1 in the pair that the slave's loop does not follow, so its
+  // reads must end in idle or wake.
   task automatic check_reset_coefficients(input bit quick, input string label);
     int value;
     int status;
@@ -570,8 +572,8 @@ module tb_top;
                          label, pair, indices[i], value, expected_value[i]));
       end
     reg_read(REG_STATUS, status);
-    if ((status & 15) != STATE_IDLE && (status & 15) != STATE_WAKE && (status & 15) != STATE_ACQUIRE &&
-        !(quick && (status & 15) == STATE_EQUALIZER))
+    if ((status & 15) != STATE_IDLE && (status & 15) != STATE_WAKE &&
+        !(quick && ((status & 15) == STATE_ACQUIRE || (status & 15) == STATE_EQUALIZER)))
       fail($sformatf("%s: state %0d before the reads ended, so they prove nothing", label, status & 15));
   endtask
 
@@ -765,7 +767,10 @@ module tb_top;
   task automatic test_train_master();
     int expected [$];
     logic [31:0] word;
+    logic [31:0] next_word;
     int value;
+    int next_value;
+    int main_tap;
     int equalizer;
     real echo_start;
 
@@ -811,12 +816,19 @@ module tb_top;
     if (led_link !== 1'b1)
       fail("LED link low with the link up");
 
-    // Snapshot 0 was saved on entry to the link state
-    mem_read(0, 0, 0, word);
-    coef_read(0, INDEX_FFE, value);
-    note($sformatf("snapshot 0 word 0 %h, FFE tap 0 now %0d", word, value));
-    if ($signed(word[15:0]) < 64 || $signed(word[15:0]) > 1024)
-      fail($sformatf("snapshot 0 of pair A holds FFE tap 0 = %0d after link entry", $signed(word[15:0])));
+    // Snapshot 0 was saved on entry to the link state. A master keeps the main cursor of both
+    // pairs on FFE tap 3 or 4, the high half of word 1 and the low half of word 2.
+    mem_read(0, 0, 1, word);
+    mem_read(0, 0, 2, next_word);
+    main_tap = int'($signed(word[31:16]));
+    if ($signed(next_word[15:0]) > main_tap)
+      main_tap = int'($signed(next_word[15:0]));
+    coef_read(0, INDEX_FFE + 3, value);
+    coef_read(0, INDEX_FFE + 4, next_value);
+    note($sformatf("snapshot 0 words 1 and 2 %h %h, FFE taps 3 and 4 now %0d %0d", word, next_word, value, next_value));
+    if (main_tap < 64 || main_tap > 1024)
+      fail($sformatf("snapshot 0 of pair A holds FFE main tap %0d (taps 3 and 4 %0d %0d) after link entry",
+                     main_tap, $signed(word[31:16]), $signed(next_word[15:0])));
 
     frames_both_ways(3, 20, 80);
     wait_frames_done(200.0, "after master training");
@@ -1735,10 +1747,11 @@ module tb_top;
   // COEFFICIENT READ AGAINST THE CORRELATION START
   // Pin reset with both straps high and the partner's signal on the line, so the die enters
   // solo at once and requests the correlation after the two-unit capture step. P is the edge
-  // that starts the period of the first solo symbol at the DAC. A COEF_DATA read of FFE tap 0
-  // of pair A (256, and solo leaves it alone) is fetched at P + offset for each offset of the
-  // sweep, which spans the correlation start. The read must return the tap or be refused, and
-  // the ID reads of the next 20 us must return the design code.
+  // that starts the period of the first solo symbol at the DAC. A COEF_DATA read of FFE tap 3
+  // of pair A, where a master's reset taps put the main cursor (256, and solo leaves it alone),
+  // is fetched at P + offset for each offset of the sweep, which spans the correlation start.
+  // The read must return the tap or be refused, and the ID reads of the next 20 us must return
+  // the design code.
   // The ID reads stretch their turnaround byte to 2 us, about 60% of a 3.25 us frame, and start
   // 1.6 us later on odd offsets. A word loaded at any time of the 20 us then lands between the
   // fetch and edge 16 of an ID read for one of two neighbouring offsets.
@@ -1773,6 +1786,7 @@ module tb_top;
     for (int offset = CORR_FIRST_FETCH; offset <= CORR_LAST_FETCH; offset++) begin
       pin_reset();
       dac_run_symbols = 0;
+      reg_write(REG_COEF_SEL, INDEX_FFE + 3);
       while (dac_run_symbols < 64)
         @(posedge conv_clk);
       start = dac_run_start + period * real'(offset - 4) + 2.0 - spi_edge_ns(8);
@@ -3173,12 +3187,15 @@ module tb_top;
 
   // MAIN TAP MOVED IN EQUALIZER TRAINING
   // A loss of lock with CTRL bit 2 restores snapshot 0 and retrains. Once the restore is done,
-  // both FFEs are loaded with the main tap off tap 0, as a noise burst in equalizer training can
-  // leave them (pair A at tap 5 with tap 0 collapsed, pair B at tap 2), and training goes on
-  // from there. Only the taps that move are written, so that the load ends inside equalizer
-  // training. After the relink each FFE must have tap 0 at or above a quarter of the level
-  // spacing and every later tap smaller in magnitude, and pair A's sampling point, which the
-  // loop follows, must settle within MOVED_PHASE_NS of the lock point.
+  // both FFEs are loaded with the main tap moved, as a noise burst in equalizer training can
+  // leave them (pair A at tap 5 with taps 0, 3 and 4 collapsed, pair B at tap 2), and training
+  // goes on from there. Only the taps that move are written, so that the load ends inside
+  // equalizer training. After the relink the FFE of the pair that the loop follows must have
+  // tap 0 at or above a quarter of the level spacing and every later tap smaller in magnitude.
+  // The other pair, and both pairs of a master, must have taps 3 and 4 summing to at least a
+  // quarter of the level spacing and every other tap smaller in magnitude than the larger of
+  // them. Pair A's sampling point, which the loop follows, must settle within MOVED_PHASE_NS of
+  // the lock point.
   localparam int  MOVED_TAPS [2][8] = '{'{59, 0, 0, 0, -45, 274, 0, 0}, '{59, 0, 269, 0, 0, 0, 0, 0}};
   localparam real LOCK_PHASE_NS = 1.4;       // first pre-cursor sample after the pulse starts
   localparam real MOVED_PHASE_NS = 1.0;
@@ -3202,25 +3219,44 @@ module tb_top;
     offset_ns = total / real'(symbols);
   endtask
 
+  localparam int STATUS_LOOP_PAIR = 16'h4000;
+
   task automatic check_main_tap(input int pair, input string label);
     int  taps [8];
     int  level;
+    int  status;
+    int  main_tap;
+    bit  precursor;
     bit  moved;
+    string place;
     string shown;
     reg_read(REG_SLICER, level);
     level = level & 16'h0fff;
+    reg_read(REG_STATUS, status);
+    precursor = (status & STATUS_MASTER) != 0 || ((status & STATUS_LOOP_PAIR) != 0) != (pair == 1);
     shown = "";
     for (int k = 0; k < 8; k++) begin
       coef_read(pair, INDEX_FFE + k, taps[k]);
       shown = {shown, $sformatf(" %0d", taps[k])};
     end
-    moved = taps[0] < (level >> 2);
-    for (int k = 1; k < 8; k++)
-      if (taps[k] >= taps[0] || -taps[k] >= taps[0])
+
+    // Main tap and its neighbours
+    if (precursor) begin
+      place = "tap 3 or 4";
+      main_tap = (taps[3] > taps[4]) ? taps[3] : taps[4];
+      moved = taps[3] + taps[4] < (level >> 2);
+    end else begin
+      place = "tap 0";
+      main_tap = taps[0];
+      moved = taps[0] < (level >> 2);
+    end
+    for (int k = 0; k < 8; k++)
+      if ((precursor ? (k != 3 && k != 4) : k != 0) && (taps[k] >= main_tap || -taps[k] >= main_tap))
         moved = 1'b1;
-    note($sformatf("%s: FFE taps of pair %0d:%s", label, pair, shown));
+    note($sformatf("%s: FFE taps of pair %0d, main cursor on %s:%s", label, pair, place, shown));
     if (moved)
-      fail($sformatf("%s: pair %0d FFE main tap not at tap 0 (taps%s, level %0d)", label, pair, shown, level));
+      fail($sformatf("%s: pair %0d FFE main tap not at %s (taps%s, level %0d, STATUS %h)", label, pair, place, shown,
+                     level, status));
   endtask
 
   task automatic retrain_moved_taps();

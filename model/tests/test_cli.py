@@ -85,13 +85,20 @@ def test_matches_model_with_requests(tmp_path):
     assert all(output[n][0] == "0" for n in (119, 126, 133))
 
 
+def test_precursor_flag():
+    values = cli.parse_line("10 1 0 249b 1f 40 200 5 e 0 00 0000", 1)
+    assert cli.settings_from(values).precursor
+    values = cli.parse_line("10 1 0 249b 1f 40 200 5 7 0 00 0000", 1)
+    assert not cli.settings_from(values).precursor
+
+
 @pytest.mark.parametrize("text", [
     "10 1 0 249b 1f 40 200 5 0 0 00\n",
     "1g 1 0 249b 1f 40 200 5 0 0 00 0000\n",
     "10 8 0 249b 1f 40 200 5 0 0 00 0000\n",
     "10 3 0 249b 1f 40 200 5 0 0 00 0000\n",
     "10 1 0 249b 1f 40 200 5 0 9 00 0000\n",
-    "10 1 0 249b 1f 40 200 5 8 0 00 0000\n",
+    "10 1 0 249b 1f 40 200 5 10 0 00 0000\n",
     "10 1 0 249b 1f 40 200 5 0 0 00 0000\n10 1 0 249b 1f 40 200 4 0 7 00 0000\n",
     "# nothing\n",
 ])

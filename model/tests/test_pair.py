@@ -1,4 +1,5 @@
 import random
+from dataclasses import replace
 
 import pytest
 
@@ -259,6 +260,9 @@ def test_main_tap_floor_and_ties():
 
 def test_main_tap_check_needs_ffe_adapt():
     pair = PairModel(32)
+
+    # the round after the reset finds the reset taps in place
+    quiet(pair, 1)
     pair.write_coefficient(0, 10)
     pair.write_coefficient(3, 200)
     pair.step(0, 0, 0, PairSettings(adapt=ADAPT_DFE))
@@ -295,6 +299,196 @@ def test_coefficients_saturate():
     quiet(pair, 2)
     assert pair.read_coefficient(0) == 2047 - 127
     assert pair.read_coefficient(1) == -2048
+
+
+# PRE-CURSOR TAPS
+PRECURSOR = PairSettings(precursor=True)
+
+
+def aligned_pair():
+    # the round of the first symbol with the setting writes the reset taps
+    pair = PairModel(32)
+    quiet(pair, 2, PRECURSOR)
+    return pair
+
+
+def test_precursor_reset_taps_and_preset_after_reset():
+    pair = PairModel(32)
+    settings = PairSettings(precursor=True, slicer_scale=448, dec_zero=True)
+    seen = [pair.step(16, 0, 0, settings).y]
+    assert ffe_taps(pair) == [256, 0, 0, 0, 0, 0, 0, 0]
+    assert pair.read_coefficient(INDEX_DFE) == 0
+
+    # the adapt bits are clear, and the aligning round lands like an update
+    seen += [pair.step(0, 0, 0, settings).y for _ in range(4)]
+    assert seen == [256, 0, 0, 256, 0]
+    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 0, 0, 0]
+    assert pair.read_coefficient(INDEX_DFE) == 12 * 448
+
+
+@pytest.mark.parametrize("scale, preset", [(2730, 32760), (2731, 32767), (4095, 32767)])
+def test_precursor_preset_saturates(scale, preset):
+    pair = PairModel(32)
+    quiet(pair, 2, PairSettings(precursor=True, slicer_scale=scale))
+    assert pair.read_coefficient(INDEX_DFE) == preset
+
+
+@pytest.mark.parametrize("cursor, restarted", [((64, 64), False), ((64, 63), True),
+                                               ((127, 1), False), ((-1, 128), True)])
+def test_precursor_floor_on_cursor_sum(cursor, restarted):
+    pair = aligned_pair()
+    pair.write_coefficient(3, cursor[0])
+    pair.write_coefficient(4, cursor[1])
+    pair.step(0, 0, 0, PairSettings(adapt=ADAPT_FFE, precursor=True))
+    quiet(pair, 1, PRECURSOR)
+    kept = [0, 0, 0, *cursor, 0, 0, 0]
+    assert ffe_taps(pair) == ([0, 0, 0, 256, 0, 0, 0, 0] if restarted else kept)
+
+
+@pytest.mark.parametrize("index, value, restarted", [
+    (0, -200, True), (0, 199, False), (2, 200, True), (5, -199, False), (7, 200, True),
+])
+def test_precursor_other_taps_against_larger_cursor(index, value, restarted):
+    pair = aligned_pair()
+    pair.write_coefficient(3, 150)
+    pair.write_coefficient(4, 200)
+    pair.write_coefficient(index, value)
+    pair.step(0, 0, 0, PairSettings(adapt=ADAPT_FFE, precursor=True))
+    quiet(pair, 1, PRECURSOR)
+    kept = [0, 0, 0, 150, 200, 0, 0, 0]
+    kept[index] = value
+    assert ffe_taps(pair) == ([0, 0, 0, 256, 0, 0, 0, 0] if restarted else kept)
+
+
+def test_precursor_rule_needs_ffe_adapt_once_aligned():
+    pair = aligned_pair()
+    pair.write_coefficient(3, 10)
+    pair.write_coefficient(6, 300)
+    quiet(pair, 3, PairSettings(adapt=ADAPT_DFE, precursor=True))
+    assert ffe_taps(pair) == [0, 0, 0, 10, 0, 0, 300, 0]
+
+
+def test_setting_off_writes_tap_0_without_adapt():
+    pair = aligned_pair()
+    pair.write_coefficient(INDEX_DFE, 40)
+    quiet(pair, 1)
+    assert ffe_taps(pair)[3] == 256
+    quiet(pair, 1)
+    assert ffe_taps(pair) == [256, 0, 0, 0, 0, 0, 0, 0]
+    assert pair.read_coefficient(INDEX_DFE) == 40
+
+
+def test_preset_replaces_the_b1_update_of_its_round():
+    pair = PairModel(32)
+    off = PairSettings(adapt=ADAPT_FFE | ADAPT_DFE, mu_dfe=0, dec_idle=True)
+    on = replace(off, precursor=True)
+    quiet(pair, 4, off)
+    pair.step(0, 0, 0, on)
+    assert ffe_taps(pair)[0] == 256
+    pair.step(0, 0, 0, on)
+    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 0, 0, 0]
+    assert pair.read_coefficient(INDEX_DFE) == 12 * 512
+    pair.step(0, 0, 0, on)
+    assert abs(pair.read_coefficient(INDEX_DFE) - 12 * 512) == 1
+
+
+@pytest.mark.parametrize("before, after", [(PairSettings(), PRECURSOR),
+                                           (PRECURSOR, PairSettings())])
+def test_new_setting_with_moved_taps_writes_all_eight(before, after):
+    pair = PairModel(32)
+    quiet(pair, 2, before)
+    moved = [200, 40, -30, 100, 50, 220, 30, -20]
+    for index, value in enumerate(moved):
+        pair.write_coefficient(index, value)
+    pair.write_coefficient(INDEX_DFE, 40)
+    quiet(pair, 2, before)
+    assert ffe_taps(pair) == moved
+
+    # the round after the new setting writes every tap, not those of its last slots alone
+    pair.step(0, 0, 0, after)
+    assert ffe_taps(pair) == moved
+    pair.step(0, 0, 0, after)
+    unity = 3 if after.precursor else 0
+    assert ffe_taps(pair) == [256 if k == unity else 0 for k in range(8)]
+    assert pair.read_coefficient(INDEX_DFE) == (12 * 512 if after.precursor else 40)
+
+
+@pytest.mark.parametrize("index, first", [(INDEX_DFE, 77), (INDEX_DFE + 1, 0), (INDEX_DFE + 2, 12 * 512)])
+def test_port_write_in_the_aligning_round(index, first):
+    pair = PairModel(32)
+    pair.step(0, 0, 0, PRECURSOR)
+    pair.write_coefficient(index, 77)
+    pair.write_coefficient(3, 90)
+    pair.step(0, 0, 0, PRECURSOR)
+    assert pair.read_coefficient(INDEX_DFE) == first
+    assert ffe_taps(pair) == [0, 0, 0, 90, 0, 0, 0, 0]
+
+
+@pytest.mark.parametrize("first", [PRECURSOR, PairSettings()])
+def test_port_write_after_the_aligning_round_stays(first):
+    pair = PairModel(32)
+    settings = replace(first, adapt=ADAPT_DFE)
+    other = replace(settings, precursor=not first.precursor)
+    quiet(pair, 2, other)
+
+    # a tap written in the aligning round leaves the taps moved, and no later round checks
+    pair.step(0, 0, 0, settings)
+    pair.write_coefficient(6, 300)
+    pair.step(0, 0, 0, settings)
+    unity = 3 if first.precursor else 0
+    aligned = [256 if k == unity else 0 for k in range(8)]
+    assert ffe_taps(pair) == [*aligned[:6], 300, 0]
+    quiet(pair, 4, settings)
+    assert ffe_taps(pair) == [*aligned[:6], 300, 0]
+
+    # later writes away from the rule stay too
+    pair.write_coefficient(1, -400)
+    pair.write_coefficient(unity, 20)
+    quiet(pair, 4, settings)
+    expected = [*aligned[:6], 300, 0]
+    expected[1] = -400
+    expected[unity] = 20
+    assert ffe_taps(pair) == expected
+
+
+def test_port_write_after_reset_round_stays():
+    pair = PairModel(32)
+    pair.step(0, 0, 0, PRECURSOR)
+    pair.write_coefficient(5, 300)
+    quiet(pair, 5, PRECURSOR)
+    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 300, 0, 0]
+
+
+def test_floor_above_the_reset_cursor_aligns_once():
+    pair = PairModel(32)
+    high = PairSettings(precursor=True, slicer_scale=2048, dec_zero=True)
+    quiet(pair, 2, high)
+    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 0, 0, 0]
+    assert pair.read_coefficient(INDEX_DFE) == 12 * 2048
+
+    # the reset taps count as moved, but only the round after the setting writes them
+    pair.write_coefficient(INDEX_DFE, 5)
+    pair.write_coefficient(0, 40)
+    quiet(pair, 4, high)
+    assert ffe_taps(pair) == [40, 0, 0, 256, 0, 0, 0, 0]
+    assert pair.read_coefficient(INDEX_DFE) == 5
+
+    # a new setting writes them once more, without the preset
+    low = replace(high, precursor=False)
+    quiet(pair, 2, low)
+    assert ffe_taps(pair) == [256, 0, 0, 0, 0, 0, 0, 0]
+    pair.write_coefficient(3, 70)
+    quiet(pair, 4, low)
+    assert ffe_taps(pair) == [256, 0, 0, 70, 0, 0, 0, 0]
+    assert pair.read_coefficient(INDEX_DFE) == 5
+
+    # while the FFE adapts, every round writes them
+    adapting = replace(low, adapt=ADAPT_FFE)
+    quiet(pair, 2, adapting)
+    assert ffe_taps(pair) == [256, 0, 0, 0, 0, 0, 0, 0]
+    pair.write_coefficient(3, 70)
+    quiet(pair, 2, adapting)
+    assert ffe_taps(pair) == [256, 0, 0, 0, 0, 0, 0, 0]
 
 
 # FAR ECHO
@@ -397,6 +591,16 @@ def test_history_word_fields():
     assert result.decision == -2
     assert result.error12 == -2048
     assert word == (0xFD | 6 << 8 | 7 << 11 | 0x800 << 14 | 6 << 26)
+
+
+def test_history_keeps_cursor_sample_with_precursor():
+    pair = PairModel(32)
+    for n in range(6):
+        settings = PairSettings(hist_capture=True, dec_zero=True, precursor=n >= 3)
+        pair.step(10 * n + 1, 0, 0, settings)
+    samples = [unpack_history_word(pair.read_history_word(250 + i))["sample"]
+               for i in range(6)]
+    assert samples == [1, 11, 21, 1, 11, 21]
 
 
 # ECHO SEEDING

@@ -13,6 +13,7 @@ from model.cli import package_echo_taps  # noqa: E402
 PAM5 = (-2, -1, 0, 1, 2)
 IDLE_SYMBOLS = (-1, 1)
 SEED = 20251
+PRECURSOR = 8                           # flag of cfg_precursor
 
 # Busy time of each request in symbols, with margin. The testbench fails when a request is
 # still running at the next one.
@@ -84,7 +85,7 @@ class Stimulus:
     # RUNNING SYMBOLS
     def run(self, count, adapt=0, own=True, other=True, remote=True, noise=True, dec_zero=False,
             dec_idle=False, capture=False, op=OP_NONE, arg=0, data=0, random_adapt=False,
-            random_slicer=False, own_levels=PAM5, remote_levels=PAM5):
+            random_slicer=False, random_precursor=False, own_levels=PAM5, remote_levels=PAM5):
         for i in range(count):
             self.own.append(self.rng.choice(own_levels) if own else 0)
             self.other.append(self.rng.choice(PAM5) if other else 0)
@@ -94,6 +95,10 @@ class Stimulus:
             flags = int(dec_zero) | int(capture) << 1 | int(dec_idle) << 2
             if random_slicer:
                 flags |= self.rng.choice((0, 1, 4, 5))
+            if self.settings.get("precursor"):
+                flags |= PRECURSOR
+            if random_precursor:
+                flags ^= self.rng.choice((0, PRECURSOR))
             first = i == 0
             self._line(x, self.own[-1], self.other[-1], mask, flags, op if first else OP_NONE,
                        arg if first else 0, data if first else 0, idle=False)
@@ -125,6 +130,10 @@ class Stimulus:
     def load(self, values):
         for index, value in values.items():
             self.idle(OP_COEF_WRITE, index, value)
+
+    def load_running(self, values):
+        for index, value in values.items():
+            self.request(OP_COEF_WRITE, index, value)
 
     # Canceller and DFE coefficients are in 1/256 of an ADC count, like the FFE products.
     def channel_taps(self, far_window_start):
@@ -293,6 +302,259 @@ def build(echo_taps, seed):
     stimulus.run(400, adapt=0x1F)
     stimulus.run(3)
     for index in (0, 9, last):
+        stimulus.request(OP_COEF_READ, index)
+
+    # PRE-CURSOR TAPS
+    # The round after the first symbol with the setting finds tap 0 on the cursor, writes the
+    # reset taps with tap 3 at unity and presets b_1 to 12 L, with the adapt bits clear.
+    stimulus.reset(idle=False)
+    stimulus.settings = dict(step=step_register(3, 3, 2, 2, 2), fecho=0x20, scale=448, corr=0,
+                             precursor=True)
+    stimulus.channel = Channel(rng, main=26, isi=(9, -3, 1), echo=(7, 3, -2, 1),
+                               far_delay=32, far_echo=(2, -1), crosstalk=(2, -1, 1))
+    stimulus.run(4)
+    for index in (0, 3, 4, 8, 9):
+        stimulus.request(OP_COEF_READ, index)
+    taps = stimulus.channel_taps(32)
+    stimulus.load_running({index: value for index, value in taps.items()
+                           if index >= 16 and not 32 <= index < 48})
+    training = dict(dec_idle=True, remote_levels=IDLE_SYMBOLS)
+    stimulus.run(600, adapt=0x03, **training)
+    stimulus.run(600, adapt=0x1F, **training)
+    stimulus.run(800, adapt=0x1F)
+    stimulus.run(3)
+    for index in (0, 1, 2, 3, 4, 5, 8, 9, 48):
+        stimulus.request(OP_COEF_READ, index)
+
+    # HISTORY WITH PRE-CURSOR TAPS
+    # The sample field holds x[n-3], the sample of tap 3, and the correlation seeds from it.
+    stimulus.run(300, adapt=0x1F, capture=True)
+    stimulus.run(3)
+    for address in (0, 1, 128, 254, 255):
+        stimulus.request(OP_HISTORY_READ, address)
+    silent = dict(remote=False, dec_zero=True)
+    for index in range(48, 48 + echo_taps):
+        stimulus.request(OP_COEF_WRITE, index, 0, **silent)
+    stimulus.run(300, capture=True, own_levels=IDLE_SYMBOLS, **silent)
+    stimulus.settings["corr"] = 1
+    stimulus.run(2 * echo_taps, own=False, **silent)
+    stimulus.request(OP_CORRELATE, own=False, **silent)
+    for index in (48, 49, 50, 51, 53, last):
+        stimulus.request(OP_COEF_READ, index, own=False, remote=False)
+    stimulus.settings["corr"] = 0
+    stimulus.run(400, adapt=0x1F)
+
+    # SETTING CHANGED IN TRAFFIC
+    # Off while every filter adapts, on again with the adapt bits clear, and off again while
+    # the taps are in place for both settings.
+    stimulus.settings["precursor"] = False
+    stimulus.run(300, adapt=0x1F)
+    stimulus.run(3)
+    for index in (0, 3, 8):
+        stimulus.request(OP_COEF_READ, index)
+    stimulus.settings["precursor"] = True
+    stimulus.run(20)
+    for index in (0, 3, 8):
+        stimulus.request(OP_COEF_READ, index)
+    stimulus.run(600, adapt=0x1F)
+    stimulus.run(3)
+    for index, value in ((0, 0x0100), (3, 0x0100), (4, 0), (5, 0)):
+        stimulus.request(OP_COEF_WRITE, index, value)
+    stimulus.settings["precursor"] = False
+    stimulus.run(20)
+    for index in (0, 3, 8):
+        stimulus.request(OP_COEF_READ, index)
+    stimulus.settings["precursor"] = True
+    stimulus.run(20)
+    for index in (0, 3, 8):
+        stimulus.request(OP_COEF_READ, index)
+
+    # RESTART BY THE PRE-CURSOR RULE
+    # Tap 5 as large as the larger cursor tap, then taps 3 and 4 below L / 4 together.
+    stimulus.run(400, adapt=0x1F)
+    stimulus.run(3)
+    stimulus.request(OP_COEF_WRITE, 5, 0x0180)
+    stimulus.request(OP_COEF_READ, 5)
+    stimulus.run(40, adapt=0x1F)
+    stimulus.run(3)
+    for index in (0, 3, 5, 8):
+        stimulus.request(OP_COEF_READ, index)
+    for index, value in ((3, 0x0030), (4, 0x0038), (0, 0x0010)):
+        stimulus.request(OP_COEF_WRITE, index, value)
+    stimulus.run(40, adapt=0x1F)
+    stimulus.run(3)
+    for index in (0, 3, 4, 8):
+        stimulus.request(OP_COEF_READ, index)
+
+    # Ties: taps 3 and 4 at exactly L / 4 together stay, and a tap as large as the larger
+    # of them in magnitude restarts.
+    for taps in ((0x10, 0, 0, 0x38, 0x38, 0, 0, 0x37), (0, 0, 0, 0x90, 0x70, 0xF8F, 0, 0),
+                 (0, 0, 0, 0x70, 0x90, 0xF70, 0, 0)):
+        for index, value in enumerate(taps):
+            stimulus.request(OP_COEF_WRITE, index, value)
+        stimulus.run(1, adapt=0x1F, noise=False, own=False, other=False, remote=False)
+        stimulus.run(3)
+        for index in (0, 3, 4, 5, 7):
+            stimulus.request(OP_COEF_READ, index)
+
+    # SETTING CHANGED WITH THE TAPS MOVED
+    # Moved taps with the adapt bits clear stay until a new setting, whose next round writes
+    # all eight reset taps.
+    stimulus.run(400, adapt=0x1F)
+    stimulus.run(3)
+    for index, value in ((3, 0x00C8), (4, 0), (5, 0x00DC)):
+        stimulus.request(OP_COEF_WRITE, index, value)
+    stimulus.run(10)
+    stimulus.settings["precursor"] = False
+    stimulus.run(10)
+    for index in range(8):
+        stimulus.request(OP_COEF_READ, index)
+    stimulus.settings["precursor"] = True
+    stimulus.run(10)
+    for index in range(8):
+        stimulus.request(OP_COEF_READ, index)
+    stimulus.settings["precursor"] = False
+    stimulus.run(400, adapt=0x1F)
+    stimulus.run(3)
+    for index, value in ((0, 0x00E0), (3, 0x00F0), (4, 0), (5, 0x00F0)):
+        stimulus.request(OP_COEF_WRITE, index, value)
+    stimulus.run(10)
+    stimulus.settings["precursor"] = True
+    stimulus.run(10)
+    for index in (0, 3, 4, 5, 8):
+        stimulus.request(OP_COEF_READ, index)
+
+    # PORT WRITES IN THE ALIGNING ROUND
+    # The request of the second line after the new setting lands in the aligning round here,
+    # and the model writes it after that round, which leaves the same taps. Taps written
+    # there away from the rule stay while the FFE does not adapt.
+    stimulus.run(400, adapt=0x1F)
+    stimulus.run(3)
+    stimulus.settings["precursor"] = False
+    stimulus.run(2)
+    stimulus.request(OP_COEF_WRITE, 5, 0x0020)
+    for index in (0, 3, 5):
+        stimulus.request(OP_COEF_READ, index)
+    stimulus.settings["precursor"] = True
+    stimulus.run(2)
+    stimulus.request(OP_COEF_WRITE, 8, 0x0456)
+    for index in (0, 3, 5, 8, 9):
+        stimulus.request(OP_COEF_READ, index)
+    stimulus.settings["precursor"] = False
+    stimulus.run(2)
+    stimulus.request(OP_COEF_WRITE, 6, 0x0120)
+    stimulus.run(20, adapt=0x02)
+    stimulus.request(OP_COEF_WRITE, 1, 0x0F00)
+    stimulus.run(20, adapt=0x02)
+    stimulus.run(3)
+    for index in (0, 1, 3, 6, 8):
+        stimulus.request(OP_COEF_READ, index)
+
+    # SETTING TOGGLED SYMBOL BY SYMBOL
+    stimulus.run(400, adapt=0x1F, random_precursor=True)
+    stimulus.run(400, adapt=0x1F, random_adapt=True, random_precursor=True)
+    stimulus.run(3)
+    for index in (0, 1, 2, 3, 4, 8, 9):
+        stimulus.request(OP_COEF_READ, index)
+
+    # EVERY TAP MOVED AT A NEW SETTING
+    # All eight taps written away from the rule of either setting, then the setting changed
+    # with the adapt bits clear, both ways.
+    for taps in ((0x0030, 0x0050, 0x0FB0, 0x0060, 0x0040, 0x0070, 0x0F90, 0x0020),
+                 (0x0060, 0x0F90, 0x0050, 0x0010, 0x0020, 0x0040, 0x0030, 0x0FA0)):
+        stimulus.run(10, adapt=0x02)
+        for index, value in enumerate(taps):
+            stimulus.request(OP_COEF_WRITE, index, value)
+        stimulus.run(6, adapt=0x02)
+        stimulus.settings["precursor"] = not stimulus.settings["precursor"]
+        stimulus.run(6, adapt=0x02)
+        for index in range(8):
+            stimulus.request(OP_COEF_READ, index)
+        stimulus.run(300, adapt=0x1F)
+        stimulus.run(3)
+
+    # PORT WRITES AFTER THE ALIGNING ROUND
+    # With the adapt bits clear, taps written after the round of a new setting stay however
+    # far they lie from the rule, and the DFE adapts on them.
+    for taps in ((0x0040, 0x0060, 0x0FC0, 0x0100, 0x0010, 0x0020, 0, 0x0FF0),
+                 (0x0100, 0x0080, 0, 0x0020, 0x0010, 0x0F80, 0x0030, 0)):
+        stimulus.settings["precursor"] = not stimulus.settings["precursor"]
+        stimulus.run(6, adapt=0x02)
+        for index, value in enumerate(taps):
+            stimulus.request(OP_COEF_WRITE, index, value)
+        stimulus.run(200, adapt=0x02)
+        stimulus.run(3)
+        for index in (0, 1, 2, 3, 4, 5, 6, 7, 8):
+            stimulus.request(OP_COEF_READ, index)
+        stimulus.run(300, adapt=0x1F)
+        stimulus.run(3)
+
+    # RANDOM TAPS AND SETTINGS WITHOUT FFE ADAPTATION
+    # Taps written at random, some of them away from the rule, with the setting changed now
+    # and then, each change at least three symbols away from a request.
+    for _ in range(16):
+        for index in rng.sample(range(8), rng.randint(1, 4)):
+            value = rng.choice((0, 0x0100, rng.randint(-0x140, 0x140)))
+            stimulus.request(OP_COEF_WRITE, index, value)
+        stimulus.run(rng.randint(3, 8), adapt=rng.choice((0, 0x02, 0x1E)), random_adapt=True)
+        if rng.random() < 0.6:
+            stimulus.settings["precursor"] = not stimulus.settings["precursor"]
+        stimulus.run(rng.randint(3, 12), adapt=rng.choice((0, 0x02, 0x1E)), random_adapt=True)
+        if rng.random() < 0.4:
+            for index in range(9):
+                stimulus.request(OP_COEF_READ, index)
+    stimulus.run(300, adapt=0x1F)
+    stimulus.run(3)
+
+    # FLOOR ABOVE THE RESET CURSOR
+    # With L / 4 above 256 the reset taps count as moved. A new setting writes them and
+    # presets b_1 once, and taps written after that round stay while the FFE does not adapt.
+    stimulus.run(300, adapt=0x1F)
+    stimulus.settings["scale"] = 0x480
+    stimulus.run(20, adapt=0x02)
+    stimulus.settings["precursor"] = False
+    stimulus.run(5, adapt=0x02)
+    stimulus.settings["precursor"] = True
+    stimulus.run(20, adapt=0x02)
+    stimulus.run(3)
+    for index in (0, 3, 8):
+        stimulus.request(OP_COEF_READ, index)
+    for precursor in (False, True, False, True):
+        stimulus.settings["precursor"] = precursor
+        stimulus.run(5, adapt=0x02)
+        stimulus.run(3)
+        for index in (0, 3, 8):
+            stimulus.request(OP_COEF_READ, index)
+        for index, value in ((8, 0x0123), (5, 0x0011), (3 if precursor else 0, 0x00C0)):
+            stimulus.request(OP_COEF_WRITE, index, value)
+        stimulus.run(20)
+        stimulus.run(20, adapt=0x02)
+        stimulus.run(3)
+        for index in (0, 3, 5, 8):
+            stimulus.request(OP_COEF_READ, index)
+
+    # The setting toggled symbol by symbol there, with and without FFE adaptation
+    stimulus.run(300, adapt=0x1E, random_adapt=True, random_precursor=True)
+    stimulus.run(200, adapt=0x1F, random_adapt=True, random_precursor=True)
+    stimulus.run(3)
+    for index in (0, 3, 5, 8):
+        stimulus.request(OP_COEF_READ, index)
+    stimulus.settings["scale"] = 448
+    stimulus.run(300, adapt=0x1F)
+
+    # NEW SETTING AND NEW L
+    # The preset takes L as the aligning round runs, which is the L of the symbol after the
+    # one whose round found the taps moved.
+    stimulus.settings["precursor"] = False
+    stimulus.run(20, adapt=0x1D)
+    stimulus.settings.update(precursor=True, scale=0x1A0)
+    stimulus.run(1, adapt=0x1D)
+    stimulus.settings["scale"] = 0x1E0
+    stimulus.run(1, adapt=0x1D)
+    stimulus.settings["scale"] = 448
+    stimulus.run(300, adapt=0x1F)
+    stimulus.run(3)
+    for index in (0, 3, 8, last):
         stimulus.request(OP_COEF_READ, index)
     return stimulus
 

@@ -13,6 +13,7 @@ MASKED = 2
 DECISION = 4
 MSE = 8
 SHOWN = 12
+PRECURSOR = 8                           # flag of cfg_precursor in a stimulus line
 
 PARTITION_RTL = ("phy_pkg", "clk_gate", "reset_sync", "lms_update", "pam5_filter", "ffe",
                  "echo_canceller", "far_echo_canceller", "next_canceller", "dfe", "slicer",
@@ -98,11 +99,12 @@ def compare(stimulus, model_rows, rtl_rows):
         raise CheckError(f"testbench gave {len(rtl_rows)} lines for {len(lines)} stimulus lines")
 
     mismatches = []
-    counts = dict(symbols=0, idle=0, masked=0, reads=0)
+    counts = dict(symbols=0, idle=0, masked=0, reads=0, precursor=0)
     for number, (expected, seen, text) in enumerate(zip(model_rows, rtl_rows, lines)):
         decision, error, mse, rdata = expected
         flags = seen[4]
-        op = int(text.split()[9], 16)
+        words = text.split()
+        op = int(words[9], 16)
         names = []
         if op in (1, 5, 6):
             counts["reads"] += 1
@@ -116,6 +118,8 @@ def compare(stimulus, model_rows, rtl_rows):
             counts["masked"] += 1
         else:
             counts["symbols"] += 1
+            if int(words[8], 16) & PRECURSOR:
+                counts["precursor"] += 1
             if flags & (DECISION | MSE) != DECISION | MSE:
                 names.append("no decision or no MSE from the testbench")
             if (decision, error) != (seen[0], seen[1]):
@@ -125,12 +129,14 @@ def compare(stimulus, model_rows, rtl_rows):
         if names:
             mismatches.append((number, text, names))
 
-    print(f"compared {counts['symbols']} symbols, {counts['reads']} reads, "
-          f"{counts['idle']} idle lines, {counts['masked']} masked lines")
+    print(f"compared {counts['symbols']} symbols ({counts['precursor']} with pre-cursor taps), "
+          f"{counts['reads']} reads, {counts['idle']} idle lines, {counts['masked']} masked lines")
     for number, text, names in mismatches[:SHOWN]:
         print(f"  line {number + 1} [{text}]: " + "; ".join(names))
     if mismatches:
         raise CheckError(f"{len(mismatches)} lines differ, the first at line {mismatches[0][0] + 1}")
+    if not counts["precursor"] or counts["precursor"] == counts["symbols"]:
+        raise CheckError("the stimulus does not compare symbols both with and without pre-cursor taps")
 
 
 def main():

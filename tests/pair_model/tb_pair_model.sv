@@ -93,6 +93,7 @@ module tb_pair_model;
   logic                cfg_dec_zero = 1'b0;
   logic                cfg_dec_idle = 1'b0;
   logic [2:0]          cfg_corr_shift = '0;
+  logic                cfg_precursor = 1'b0;
   logic                hist_capture = 1'b0;
   logic                hist_corr_req = 1'b0;
   logic                hist_corr_done;
@@ -133,6 +134,7 @@ module tb_pair_model;
     .cfg_dec_zero     (cfg_dec_zero),
     .cfg_dec_idle     (cfg_dec_idle),
     .cfg_corr_shift   (cfg_corr_shift),
+    .cfg_precursor    (cfg_precursor),
     .hist_capture     (hist_capture),
     .hist_corr_req    (hist_corr_req),
     .hist_corr_done   (hist_corr_done),
@@ -268,6 +270,7 @@ module tb_pair_model;
     cfg_dec_zero <= symbol ? line_flags[n][0] : 1'b0;
     cfg_dec_idle <= symbol ? line_flags[n][2] : 1'b0;
     hist_capture <= symbol ? line_flags[n][1] : 1'b0;
+    cfg_precursor <= symbol ? line_flags[n][3] : 1'b0;  // reset value outside the model's symbols
     rx_sample <= symbol ? 8'(line_x[n]) : 8'd0;
   endtask
 

@@ -8,7 +8,7 @@ ROOT = HERE.parents[1]
 sys.path.insert(0, str(ROOT))
 sys.path.insert(0, str(HERE))
 
-from gen import IDLE, Channel, Stimulus, step_register  # noqa: E402
+from gen import IDLE, IDLE_SYMBOLS, Channel, Stimulus, step_register  # noqa: E402
 from model.cli import OP_COEF_READ, OP_COEF_WRITE, OP_CORRELATE, OP_HISTORY_READ, OP_RESTORE  # noqa: E402
 from model.cli import OP_SAVE, OP_SNAPSHOT_READ, package_echo_taps, run  # noqa: E402
 from model.pair import PairModel  # noqa: E402
@@ -134,6 +134,68 @@ def build(echo_taps, seed):
     stimulus.run(3, **traffic)
     for index in range(16, 32):
         stimulus.request(OP_COEF_READ, index, **traffic)
+
+    # PRE-CURSOR TAPS
+    # The first round with the setting writes tap 3 at unity and presets b_1 to 12 L, and the
+    # history keeps x[n-3]. The setting then changes in traffic, with and without the adapt bits.
+    stimulus.reset(idle=False)
+    stimulus.settings = dict(step=step_register(3, 3, 2, 2, 2), fecho=0x20, scale=448, corr=0,
+                             precursor=True)
+    stimulus.channel = Channel(rng, main=26, isi=(9, -3, 1), echo=(7, 3, -2, 1), far_delay=32,
+                               far_echo=(2, -1), crosstalk=(2, -1, 1))
+    stimulus.run(4)
+    for index in (0, 3, 8):
+        stimulus.request(OP_COEF_READ, index)
+    stimulus.run(500, adapt=0x1F, dec_idle=True, remote_levels=IDLE_SYMBOLS)
+    stimulus.run(300, adapt=0x1F, capture=True)
+    stimulus.run(3)
+    for address in (0, 254, 255):
+        stimulus.request(OP_HISTORY_READ, address)
+    stimulus.settings["precursor"] = False
+    stimulus.run(100, adapt=0x1F)
+    stimulus.run(3)
+    for index in (0, 3):
+        stimulus.request(OP_COEF_READ, index)
+    stimulus.settings["precursor"] = True
+    stimulus.run(10)
+    for index in (0, 3, 8):
+        stimulus.request(OP_COEF_READ, index)
+    stimulus.run(200, adapt=0x1F, random_precursor=True)
+    stimulus.run(3)
+    for index in (0, 1, 2, 3, 4, 8):
+        stimulus.request(OP_COEF_READ, index)
+
+    # NEW SETTING WITHOUT FFE ADAPTATION
+    # All eight taps moved, then a new setting, whose next round writes every reset tap. Taps
+    # written after that round stay, away from the rule or not, and with L / 4 above 256 the
+    # reset taps and the b_1 preset come once for each setting.
+    stimulus.run(3)
+    for index, value in enumerate((0x0030, 0x0050, 0x0FB0, 0x0060, 0x0040, 0x0070, 0x0F90, 0x0020)):
+        stimulus.request(OP_COEF_WRITE, index, value)
+    stimulus.run(6, adapt=0x02)
+    stimulus.settings["precursor"] = False
+    stimulus.run(6, adapt=0x02)
+    for index in range(8):
+        stimulus.request(OP_COEF_READ, index)
+    for index, value in ((6, 0x0120), (1, 0x0F00)):
+        stimulus.request(OP_COEF_WRITE, index, value)
+    stimulus.run(40, adapt=0x02)
+    stimulus.run(3)
+    for index in (0, 1, 6):
+        stimulus.request(OP_COEF_READ, index)
+    stimulus.settings["scale"] = 0x480
+    for precursor in (True, False):
+        stimulus.settings["precursor"] = precursor
+        stimulus.run(6, adapt=0x02)
+        stimulus.run(3)
+        for index, value in ((8, 0x0123), (5, 0x0011)):
+            stimulus.request(OP_COEF_WRITE, index, value)
+        stimulus.run(20)
+        for index in (0, 3, 5, 8):
+            stimulus.request(OP_COEF_READ, index)
+    stimulus.settings["scale"] = 448
+    stimulus.run(300, adapt=0x1F)
+    stimulus.run(3)
 
     # EVERY COEFFICIENT AT THE END
     for index in list(range(0, 48 + echo_taps)) + [48 + echo_taps, 127]:
