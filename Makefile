@@ -596,8 +596,12 @@ check-cases: synth pair_dsp-stitch chip-stitch chip-place level-spefs handoff-pa
 	$(call expect_reason,handoff_view_missing,FAIL partinico_phy.lef: missing)
 	$(call expect_reason,handoff_view_missing,FAIL partinico_phy_fast.spef: empty)
 
-# The master's receive phase swept over a whole symbol, both pairs at one phase. The present
-# design fails it (README, Still open), so it runs on its own and not in sign-off's bench list.
+# The master's receive phase swept over a whole symbol, both pairs at one phase. The design
+# fails two of its cases (README, Still open), so the sweep runs on its own, and four of its
+# cases that pass are in sign-off's bench list. With NOISE_SEEDS set, the sweep runs again once
+# per seed, every case reseeding the channel's noise with it.
+NOISE_SEEDS ?=
+
 .PHONY: master-phase
 master-phase:
 	mkdir -p $(CHECKS_DIR)
@@ -605,6 +609,12 @@ master-phase:
 	  +test=master_phase_sweep > $(CHECKS_DIR)/master_phase.log 2>&1; echo $$? > $(CHECKS_DIR)/master_phase.status
 	@grep -h 'master phase' $(CHECKS_DIR)/master_phase/run.log || true
 	@tail -1 $(CHECKS_DIR)/master_phase.log
+	@for seed in $(NOISE_SEEDS); do \
+	  $(CHECKS_DIR)/master_phase/obj/Vtb_top +test=master_phase_sweep +noise_seed=$$seed \
+	    > $(CHECKS_DIR)/master_phase_seed_$$seed.log 2>&1; \
+	  grep -q '^BENCH PASS' $(CHECKS_DIR)/master_phase_seed_$$seed.log || echo 1 > $(CHECKS_DIR)/master_phase.status; \
+	  grep -h 'master phase' $(CHECKS_DIR)/master_phase_seed_$$seed.log | sed "s/^/seed $$seed: /"; \
+	done
 	@exit $$(cat $(CHECKS_DIR)/master_phase.status)
 
 # The bench's rule on the pin reset release must stop a run that breaks it. This case needs

@@ -8,8 +8,10 @@ pulse is still on its flat top there, and the sign decisions of training
 follow the previous symbol. The causal FFE, whose main tap the main-tap rule
 holds on tap 0, and the DFE then train to that alignment and leave the pair's
 own pulse as a pre-cursor that no tap cancels. The same cause reaches the
-pair that a slave's loop does not follow. The design is not mended yet
-(README, Still open).
+pair that a slave's loop does not follow. Commit bd51ed2 gives those pairs
+pre-cursor taps (Pre-cursor taps, below). It passes 15 of the sweep's 17 cases
+and fails two, and a run over noise seeds shows a band of ages at which the
+mend is marginal (README, Still open).
 
 Bench run
 ---------
@@ -127,3 +129,127 @@ therefore a decision delay on the pairs that the loop does not follow. At 5 to
 9 ns the present structure would do if training found the pair's own pulse as
 its cursor, so there the mend is in how training finds it, within the training
 timers of 0x3226.
+
+Pre-cursor taps
+---------------
+
+Commit bd51ed2 sets ``cfg_precursor`` in training and the link for both pairs
+of a master and for the pair that a slave's loop does not follow
+(specification, Adaptation). Such a pair's FFE keeps the cursor on tap 3 or 4,
+and a datapath reset or a change of the setting presets ``b_1`` to 12 L in the
+round that writes the reset taps. The rest of the trial above is kept: the
+history sample of tap 3, the DFE step raised by 5, the slave's followed pair
+delayed by three symbols ahead of the deskew. Two changes follow from the bench
+runs below: a master's equalizer training adapts every filter with NEXT
+training's steps, and both states raise the echo step by 2.
+
+The preset was chosen on ``scripts/precursor_study.py``, a symbol-rate model
+of one pair with the cursor on tap 3, the bench's pulse (full height, three
+quarters, and the 21 ns linear edge), 0.7 counts of noise, the master's 512
+and 768 symbols of sign training and 1,500 symbols of PAM5, and no echo or
+crosstalk. Cases with decision errors in the link, over 17 ages and two seeds
+of each of the three pulses (102 cases), by ``--preset`` with ``--dfe-raise 5``:
+
+============================ ================= ===============================================
+``b_1`` preset (1/256 count) Cases with errors Where
+============================ ================= ===============================================
+0                            2                 three quarters, 8.5 and 9.5 ns
+6144 (12 L)                  0
+8192 (16 L)                  10                three quarters, ages below 5 ns and above 20 ns
+============================ ================= ===============================================
+
+At 16 L the preset is larger than the cursor of a pulse at three quarters of
+its height, and training follows the preset instead of the channel. The model
+leaves out everything that made the bench's results below worse than its own.
+
+Bench results at bd51ed2, ``make master-phase NOISE_SEEDS="1 2 3 4"`` in
+``/work/main`` (Verilator, the sources of bd51ed2 and a bench with the
+``+noise_seed`` plusarg added): the first sweep keeps the bench's noise running
+from case to case, and each further sweep reseeds every case's channel noise
+with the seed.
+
+========= ====== ============= ============= ============= ============= =============
+Age (ns)  Height Noise as is   Seed 1        Seed 2        Seed 3        Seed 4
+========= ====== ============= ============= ============= ============= =============
+0.5       3/4    34 32         33 32         35 32         32 32         32 32
+3.0       3/4    33 32         33 33         34 33         46 33         32 32
+4.6       3/4    35 47         40 39         78 47         40 48         210 40 bad
+5.5       3/4    61 62         63 74         78 71         85 64         74 68
+7.0       3/4    158 98 fail   124 77 fail   139 68 fail   150 91 fail   136 77 fail
+8.5       3/4    51 56         61 33         49 45         45 33         58 36
+9.5       3/4    34 36         39 70         53 39         33 34         34 36
+12.0      3/4    56 37         43 32         34 32         35 61         34 37
+16 to 38  3/4    31 to 33      31 to 34      31 to 33      31 to 33      31 to 34
+3.0       full   32 33         31 35         33 32         33 32         32 31
+4.6       full   33 32         33 34         35 33         38 38         33 33
+5.5       full   62 76         34 67         62 83         61 78         62 65
+7.0       full   77 55         79 50         67 62         74 62         72 63
+8.5       full   100 92 bad    130 1103 down 101 36 bad    186 82 bad    93 95 bad
+========= ====== ============= ============= ============= ============= =============
+
+Each cell gives the highest ``MSE_A`` and ``MSE_B`` in the link; "fail" is
+above the bound of 100 with good frames, "bad" is wrong frames and "down" no
+link-up. Before the mend 14 of the 17 cases failed at the bench's own noise
+(Bench run, above). After it, 15 of 17 pass there and 74 of 85 over the five
+sweeps. Runs of single cases with the seed set at the same place
+(``+test=master_phase +noise_seed=S``, 68 runs, seeds 1 to 4, a debug copy
+of the bench) passed 55: they also failed at 5.5 ns (one seed at each height),
+at 7.0 ns full height (two seeds, one of them without link-up) and at 8.5 ns
+three quarters (one seed).
+
+Three causes remain:
+
+- At 8.5 ns and full height the converter clips (31 and 38 samples in the
+  sweep, one of them by more than 16 counts), and a clipped sample cannot be
+  decided. The channel's echo, 11 counts on pair A, adds to two cursors of
+  PAM5 from the far end.
+- At 7.0 ns and three quarters of the height pair A reads 108 to 158 over
+  every seed, with good frames. The main cursor is the own pulse (15 counts),
+  so the FFE's gain rises by about 1.4 and tap 2 takes about 0.4 of the
+  previous symbol's top. The echo and NEXT taps that the master seeded in solo
+  on the reset taps must follow that within the training timers. In a debug
+  copy of the bench pair A read 94 without the channel's echo and 92 without
+  its NEXT, against 153 with both (seed 2). With the equalizer and NEXT
+  timers at 4 units each (``TIMERS`` 0x4448, not the issue's 0x3226) it read
+  81 to 109 over three seeds. Pair A is the worse pair because its echo is
+  the larger (5, -3, 2 and 1 counts at lags 1, 2, 3 and 5, against 4, -3 and
+  1 on pair B).
+- Where the own pulse is the cursor and the previous symbol's top is larger
+  (about 5 to 10 ns), ``b_1`` settles above the level spacing (9,184 against
+  8,192 at 7 ns full height), so one wrong decision feeds back more than a
+  level into the next. In the single run at 7.0 ns, full height and seed 1,
+  pair A's error rose to 532 after the slicer turned from signs to PAM5 at
+  link entry, and it settled at 32 with decisions that were not the partner's
+  scrambler sequence (394 of 735 symbols broke the slave's recurrence in a
+  debug trace, none on pair B), so the scrambler never locked.
+
+Variants run on the sweep at the bench's own noise before the choice, each
+from the sources of its day (cases failed of 17). The DFE raise of 4 failed
+as few cases as the chosen one on an earlier base and was not run on the final
+one:
+
+======================================================== ======
+Variant                                                  Failed
+======================================================== ======
+Preset 12 L, DFE raised by 2                             9
+Preset 12 L, DFE raised by 5                             5
+and echo raised by 2 in NEXT training                    2
+and the master's echo adapting in equalizer training     2
+and NEXT training's echo raise 3 instead of 2            3
+and NEXT training's echo raise 4 instead of 2            7
+and the master's equalizer echo raise 4                  3
+and DFE raised by 4 instead of 5                         2
+and every filter in the master's equalizer (bd51ed2)     2
+======================================================== ======
+
+On the sources of the variants with the setting held in every state, ten of
+the chip bench's other fourteen runs failed, because their checks hold the
+old rule or load taps with the cursor on tap 0 in manual mode. Three checks now follow the
+new rule (snapshot 0's main tap in ``train_master``, the read at the
+correlation start in ``spi``, the main-tap check in ``retrain``), the full
+reset-tap check accepts idle and wake only, and idle, wake and manual mode
+keep tap 0, which left every other run unchanged. At bd51ed2 all fourteen
+pass. Four cases of the sweep that pass at the bench's own noise (3.0 and 4.6
+ns at full height, 4.6 and 9.5 ns at three quarters) are in sign-off's bench
+lists, and each failed on the sources of cc6a69b (wrong frames, or no
+link-up with ``MSE_A`` of 323 to 575).

@@ -1013,6 +1013,7 @@ module tb_top;
   real phase_age_ns = -1.0;
   int  phase_skew_symbols = 1;
   real phase_far_gain = 32.0;
+  int  phase_noise_seed = 0;                            // 0 keeps the noise running on
 
   // The sample age seen by both AFEs at a converter clock rise, against the age asked for.
   task automatic check_sample_age(input real age_ns, input int skew_symbols, input string label);
@@ -1094,6 +1095,10 @@ module tb_top;
     afe_b.far_gain = phase_far_gain;
     afe_a.tail_start = 5.0 * phase_far_gain / 32.0;
     afe_b.tail_start = 5.0 * phase_far_gain / 32.0;
+    if (phase_noise_seed != 0) begin
+      afe_a.reseed(phase_noise_seed);
+      afe_b.reseed(phase_noise_seed + 100);
+    end
     clipped = '{afe_a.clipped, afe_b.clipped};
     clipped_deep = '{afe_a.clipped_deep, afe_b.clipped_deep};
     partner.die_master = 1'b1;
@@ -3659,6 +3664,7 @@ module tb_top;
     void'($value$plusargs("age_ns=%f", phase_age_ns));
     void'($value$plusargs("skew_symbols=%d", phase_skew_symbols));
     void'($value$plusargs("far_gain=%f", phase_far_gain));
+    void'($value$plusargs("noise_seed=%d", phase_noise_seed));
     if ($value$plusargs("timers=%h", master_timers))
       slave_timers = master_timers;
     verbose = $test$plusargs("verbose");
