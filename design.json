@@ -86,11 +86,7 @@
       "+test=lock_resets",
       "+test=long_timers",
       "+test=impulse",
-      "+test=retrain",
-      "+test=master_phase +age_ns=3.0 +skew_symbols=2 +far_gain=32",
-      "+test=master_phase +age_ns=4.6 +skew_symbols=1 +far_gain=32",
-      "+test=master_phase +age_ns=4.6 +skew_symbols=1 +far_gain=24",
-      "+test=master_phase +age_ns=9.5 +skew_symbols=1 +far_gain=24"
+      "+test=retrain"
     ],
     "timescale": "1ns/1ps"
   },

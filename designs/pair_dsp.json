@@ -80,11 +80,7 @@
       "+test=fecho +fecho_delay=16",
       "+test=fecho +fecho_delay=255",
       "+test=snapshot",
-      "+test=taps",
-      "+test=master_phase +age_ns=3.0 +skew_symbols=2 +far_gain=32",
-      "+test=master_phase +age_ns=4.6 +skew_symbols=1 +far_gain=32",
-      "+test=master_phase +age_ns=4.6 +skew_symbols=1 +far_gain=24",
-      "+test=master_phase +age_ns=9.5 +skew_symbols=1 +far_gain=24"
+      "+test=taps"
     ],
     "timescale": "1ns/1ps"
   },

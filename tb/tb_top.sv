@@ -832,6 +832,7 @@ module tb_top;
 
     frames_both_ways(3, 20, 80);
     wait_frames_done(200.0, "after master training");
+    master_phase_cases();
   endtask
 
   // TRAINING AS SLAVE
@@ -1009,6 +1010,11 @@ module tb_top;
                                                2, 1, 2, 1, 2};
   localparam real PHASE_GAINS [PHASE_CASES] = '{24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0,
                                                32.0, 32.0, 32.0, 32.0, 32.0};
+
+  localparam int  MASTER_PHASE_CASES = 4;
+  localparam real MASTER_PHASE_AGES [MASTER_PHASE_CASES] = '{3.0, 4.6, 4.6, 9.5};
+  localparam int  MASTER_PHASE_SKEWS [MASTER_PHASE_CASES] = '{2, 1, 1, 1};
+  localparam real MASTER_PHASE_GAINS [MASTER_PHASE_CASES] = '{32.0, 32.0, 24.0, 24.0};
 
   real phase_age_ns = -1.0;
   int  phase_skew_symbols = 1;
@@ -1203,6 +1209,16 @@ module tb_top;
       return;
     end
     master_phase(phase_age_ns, phase_skew_symbols, 0, passed);
+  endtask
+
+  // Four cases of the sweep, each a training from the straps, run by train_master. A causal FFE
+  // with its cursor on tap 0 fails every one of them.
+  task automatic master_phase_cases();
+    bit passed;
+    for (int i = 0; i < MASTER_PHASE_CASES; i++) begin
+      phase_far_gain = MASTER_PHASE_GAINS[i];
+      master_phase(MASTER_PHASE_AGES[i], MASTER_PHASE_SKEWS[i], i + 1, passed);
+    end
   endtask
 
   task automatic test_master_phase_sweep();
