@@ -39,6 +39,24 @@ proc new_clock_buffer {master name input x y} {
   return $output
 }
 
+# The net at the top of the buffer chain above a clock buffer: a gate's output or the root.
+proc clock_tree_root {buffer} {
+  set inst $buffer
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      return [$net getName]
+    }
+    set inst $driver
+  }
+}
+
 # Every load of the net moves behind a new buffer at (x, y).
 proc insert_clock_driver {net master name x y} {
   set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
@@ -284,8 +302,14 @@ proc clock_tree_synthesis {args} {
   # LONG CLOCK LEAVES
   # The tree builder hung the SPI slave's counter flops in the east column on a leaf buffer
   # 1.3 mm away in the west channel (510 ps clock slew), and the MISO flop in the west on an
-  # east leaf. A tree buffer whose loads all lie far off moves to them, and registers far from
-  # a buffer that keeps others nearer get a buffer of their own beside them.
+  # east leaf. A tree buffer whose loads all lie far off moves to them. A register far from a
+  # buffer that keeps others nearer moves to the nearest leaf of the same tree where one lies
+  # near it, and only the rest get a buffer of their own beside them, which takes the leaf's
+  # input so that its loads keep the depth of their tree. A buffer hung behind the leaf made its
+  # loads one stage later than their tree, which balancing cannot undo. In one layout that put
+  # a register across the partition boundary 0.6 ns after the partition's port registers, with
+  # a leaf of its own tree 22 um away, and a DAC register 0.56 ns after the mean of the port
+  # registers.
   set far 300000
   for {set pass 0} {$pass < 8} {incr pass} {
     set moved 0
@@ -307,18 +331,47 @@ proc clock_tree_synthesis {args} {
     puts "clock leaves: pass $pass moved $moved tree buffers to their loads"
     if {!$moved} break
   }
+  set leaves [dict create]
+  foreach buffer [$block getInsts] {
+    if {![string match clkbuf_* [$buffer getName]]} continue
+    set net [[$buffer findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set registers [lmap term [$net getITerms] {expr {[[$term getMTerm] getName] eq "CLK" ? $term : [continue]}}]
+    if {[llength $registers]} {
+      dict lappend leaves [clock_tree_root $buffer] $buffer
+    }
+  }
   set local 0
+  set rehung 0
   foreach buffer [$block getInsts] {
     if {![string match clkbuf_* [$buffer getName]]} continue
     set net [[$buffer findITerm X] getNet]
     if {$net eq "NULL"} continue
     lassign [$buffer getLocation] here_x here_y
+    set root_net [clock_tree_root $buffer]
+    set siblings [expr {[dict exists $leaves $root_net] ? [dict get $leaves $root_net] : {}}]
     set distant {}
     foreach term [$net getITerms] {
       if {![$term isInputSignal] || [[$term getMTerm] getName] ni {CLK GATE GATE_N}} continue
       if {[string match sg13g2_*lgcp* [[[$term getInst] getMaster] getName]]} continue
       lassign [[$term getInst] getLocation] x y
-      if {abs($x - $here_x) + abs($y - $here_y) > $far} {
+      if {abs($x - $here_x) + abs($y - $here_y) <= $far} continue
+      set nearest ""
+      set best [expr {$far / 2}]
+      foreach leaf $siblings {
+        if {$leaf eq $buffer} continue
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $leaf
+        }
+      }
+      if {$nearest ne ""} {
+        $term disconnect
+        $term connect [[$nearest findITerm X] getNet]
+        incr rehung
+      } else {
         lappend distant [list $x $y $term]
       }
     }
@@ -328,14 +381,14 @@ proc clock_tree_synthesis {args} {
       set distant [lmap load $distant {expr {$load in $group ? [continue] : $load}}]
       set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-      set branch [new_clock_buffer sg13g2_buf_8 clklocal_[incr local] $net $x $y]
+      set branch [new_clock_buffer sg13g2_buf_8 clklocal_[incr local] [[$buffer findITerm A] getNet] $x $y]
       foreach load $group {
         [lindex $load 2] disconnect
         [lindex $load 2] connect $branch
       }
     }
   }
-  puts "clock leaves: $local local buffers for distant loads"
+  puts "clock leaves: $rehung distant loads moved to a nearer leaf of their tree, $local local buffers for the rest"
 
   # ROOT AND PARTITION DRIVERS
   # The pad's input cell drove the root's long wires itself (1.15 ns slew at slow), and each

@@ -81,10 +81,12 @@ if {$::env(GRT_REPAIR)} {
   puts "timing repair: $bypassed chained rebuffer cells bypassed"
 
   # A bypassed chain leaves its whole wire on the first driver (an SRAM output read 67 fF
-  # against 64), so the electrical limits are repaired again before sizing. The partition is
-  # then routed afresh.
+  # against 64), so the electrical limits are repaired again before sizing. The history RAM's
+  # outputs leave its south edge, where the keep-out holds their buffers up to 200 um away, and
+  # the detailed route added up to 36% to the estimate there (69.5 fF after a repair at a 20%
+  # margin), so this repair keeps a margin of 40%. The partition is then routed afresh.
   estimate_parasitics -global_routing
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 20 -cap_margin 40
   repair_timing -setup -setup_margin 0.5 -repair_tns 100 -skip_buffering
   detailed_placement
   global_route -congestion_report_file $::env(OUT_DIR)/8_grt_congestion_repair.rpt
