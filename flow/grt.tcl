@@ -81,12 +81,62 @@ if {$::env(GRT_REPAIR)} {
   puts "timing repair: $bypassed chained rebuffer cells bypassed"
 
   # A bypassed chain leaves its whole wire on the first driver (an SRAM output read 67 fF
-  # against 64), so the electrical limits are repaired again before sizing. The history RAM's
-  # outputs leave its south edge, where the keep-out holds their buffers up to 200 um away, and
-  # the detailed route added up to 36% to the estimate there (69.5 fF after a repair at a 20%
-  # margin), so this repair keeps a margin of 40%. The partition is then routed afresh.
+  # against 64), so the electrical limits are repaired again before sizing. The partition is
+  # then routed afresh.
   estimate_parasitics -global_routing
-  repair_design -slew_margin 20 -cap_margin 40
+  repair_design -slew_margin 20 -cap_margin 20
+
+  # RAM OUTPUT BUFFERS
+  # The history RAM's outputs leave its south edge, and repair placed their buffers up to
+  # 200 um along it, beyond the keep-out, where the detailed route read up to 69.5 fF against
+  # the pins' 64 with a 20% margin here and 80 fF with 40%. Every RAM output whose loads lie
+  # over 50 um away gets a buffer just outside the keep-out beside the pin, which then drives
+  # the net.
+  set ram_buffers 0
+  foreach ram [$block getInsts] {
+    if {![[$ram getMaster] isBlock]} continue
+    set box [$ram getBBox]
+    foreach pin [$ram getITerms] {
+      if {![$pin isOutputSignal]} continue
+      set net [$pin getNet]
+      if {$net eq "NULL"} continue
+      lassign [$pin getAvgXY] found pin_x pin_y
+      if {!$found} continue
+      set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+      if {![llength $loads]} continue
+      set reach 0
+      foreach term $loads {
+        lassign [$term getAvgXY] found x y
+        set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+      }
+      if {$reach < 50000} continue
+      set x $pin_x
+      set y $pin_y
+      set margin 15000
+      if {abs($pin_y - [$box yMin]) < 1000} {
+        set y [expr {[$box yMin] - $margin}]
+      } elseif {abs($pin_y - [$box yMax]) < 1000} {
+        set y [expr {[$box yMax] + $margin}]
+      } elseif {abs($pin_x - [$box xMin]) < 1000} {
+        set x [expr {[$box xMin] - 25000}]
+      } else {
+        set x [expr {[$box xMax] + 25000}]
+      }
+      set name ram_output_[incr ram_buffers]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+      set driven [odb::dbNet_create $block ${name}_net]
+      foreach term $loads {
+        $term disconnect
+        $term connect $driven
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $driven
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  puts "RAM outputs: $ram_buffers buffers beside their pins"
+  global_connect
   repair_timing -setup -setup_margin 0.5 -repair_tns 100 -skip_buffering
   detailed_placement
   global_route -congestion_report_file $::env(OUT_DIR)/8_grt_congestion_repair.rpt
