@@ -555,8 +555,8 @@ what covers it.
      - Every pair that the loop does not follow keeps its main cursor on FFE
        tap 3 or 4 in training and the link, so taps 0 to 2 cancel
        pre-cursors, and starts with ``b_1`` at three quarters of the cursor.
-     - ``make master-phase`` (17 cases); bench ``test=master_phase`` cases in
-       sign-off's bench list
+     - ``make master-phase`` (17 cases, two fail); bench ``test=train_master``
+       runs four of them
    * - MP-2
      - With the cursor on tap 3 a pair decides three symbols later. A slave
        with one such pair would need the deskew to cover three more symbols.

@@ -86,56 +86,65 @@ if {$::env(GRT_REPAIR)} {
   estimate_parasitics -global_routing
   repair_design -slew_margin 20 -cap_margin 20
 
-  # RAM OUTPUT BUFFERS
-  # The history RAM's outputs leave its south edge, and repair placed their buffers up to
-  # 200 um along it, beyond the keep-out, where the detailed route read up to 69.5 fF against
-  # the pins' 64 with a 20% margin here and 80 fF with 40%. Every RAM output whose loads lie
-  # over 50 um away gets a buffer just outside the keep-out beside the pin, which then drives
-  # the net.
+  # RAM PIN BUFFERS
+  # The history RAM's pins lie on its south edge, and repair placed their buffers up to 200 um
+  # along it, beyond the keep-out. There the detailed route read up to 69.5 fF on outputs
+  # against the pins' 64 with a 20% margin here and 80 fF with 40%, and with output buffers
+  # alone two inputs read 0.66 ns of slew against 0.595. Every RAM pin whose other end lies
+  # over 50 um away gets a buffer just outside the keep-out beside it: an output's buffer then
+  # drives the net, and an input's buffer is the pin's only driver.
   set ram_buffers 0
   foreach ram [$block getInsts] {
     if {![[$ram getMaster] isBlock]} continue
     set box [$ram getBBox]
     foreach pin [$ram getITerms] {
-      if {![$pin isOutputSignal]} continue
+      set output [$pin isOutputSignal]
+      if {!$output && ![$pin isInputSignal]} continue
       set net [$pin getNet]
-      if {$net eq "NULL"} continue
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
       lassign [$pin getAvgXY] found pin_x pin_y
       if {!$found} continue
-      set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-      if {![llength $loads]} continue
+      set others [lmap term [$net getITerms] {
+        expr {($output ? [$term isInputSignal] : [$term isOutputSignal]) ? $term : [continue]}}]
+      if {![llength $others] || [llength [$net getBTerms]]} continue
       set reach 0
-      foreach term $loads {
+      foreach term $others {
         lassign [$term getAvgXY] found x y
         set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
       }
       if {$reach < 50000} continue
       set x $pin_x
       set y $pin_y
-      set margin 15000
       if {abs($pin_y - [$box yMin]) < 1000} {
-        set y [expr {[$box yMin] - $margin}]
+        set y [expr {[$box yMin] - 15000}]
       } elseif {abs($pin_y - [$box yMax]) < 1000} {
-        set y [expr {[$box yMax] + $margin}]
+        set y [expr {[$box yMax] + 15000}]
       } elseif {abs($pin_x - [$box xMin]) < 1000} {
         set x [expr {[$box xMin] - 25000}]
       } else {
         set x [expr {[$box xMax] + 25000}]
       }
-      set name ram_output_[incr ram_buffers]
+      set name ram_pin_[incr ram_buffers]
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-      set driven [odb::dbNet_create $block ${name}_net]
-      foreach term $loads {
-        $term disconnect
-        $term connect $driven
+      set beside [odb::dbNet_create $block ${name}_net]
+      if {$output} {
+        foreach term $others {
+          $term disconnect
+          $term connect $beside
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $beside
+      } else {
+        $pin disconnect
+        $pin connect $beside
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $beside
       }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $driven
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
     }
   }
-  puts "RAM outputs: $ram_buffers buffers beside their pins"
+  puts "RAM pins: $ram_buffers buffers beside their pins"
   global_connect
   repair_timing -setup -setup_margin 0.5 -repair_tns 100 -skip_buffering
   detailed_placement
