@@ -598,7 +598,7 @@ check-cases: synth pair_dsp-stitch chip-stitch chip-place level-spefs handoff-pa
 
 # The master's receive phase swept over a whole symbol, both pairs at one phase. The design
 # fails two of its cases (README, Still open), so the sweep runs on its own, and four of its
-# cases that pass are in sign-off's bench list. With NOISE_SEEDS set, the sweep runs again once
+# cases that pass end the bench's train_master run. With NOISE_SEEDS set, the sweep runs again once
 # per seed, every case reseeding the channel's noise with it.
 NOISE_SEEDS ?=
 

@@ -524,7 +524,7 @@ patches now carry, and what covers it.
      - Specification (Lock gate, Retrain bound): the error's time constant of
        32 symbols and the 316 symbols that the bound leaves for it.
      - none at the reset ``SKIP``; the retrain run at 0x080 locks within
-       2,682 cycles on its slowest route
+       6,807 cycles on its slowest route (2,682 before the pre-cursor taps)
 
 Cases of the pre-cursor taps
 ----------------------------

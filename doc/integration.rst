@@ -135,14 +135,14 @@ runs at up to 20 MHz, asynchronous to ``sysclk_i``.
      - Delay, slow
      - Delay, fast
    * - ``conv_clk_o``
-     - 9.70
-     - 4.11
+     - 9.71
+     - 4.10
    * - ``mii_rx_clk_o``
-     - 7.91
-     - 3.38
+     - 7.84
+     - 3.33
    * - ``mii_tx_clk_o``
-     - 8.01
-     - 3.41
+     - 7.86
+     - 3.34
 
 .. end forwarded-clocks
 
@@ -175,30 +175,30 @@ lets the change begin before the rise.
    * - ``adc_a_i[7:0]``, ``adc_b_i[7:0]``
      - rise of ``conv_clk_o``
      - 18.0
-     - 18.32
+     - 18.26
      - 26.10
      - 0.0
-     - -17.97
-     - -12.19
-     - -12.19 to 18.32
+     - -17.81
+     - -12.12
+     - -12.12 to 18.26
    * - ``mii_tx_en_i``, ``mii_tx_er_i``, ``mii_txd_i[3:0]``
      - rise of ``mii_tx_clk_o``
      - 18.0
-     - 20.01
-     - 26.84
+     - 20.19
+     - 26.91
      - 0.0
-     - -16.90
-     - -11.72
-     - -11.72 to 20.01
+     - -16.78
+     - -11.68
+     - -11.68 to 20.19
    * - ``spi_cs_n_i``, ``spi_mosi_i``
      - rise of ``spi_sck_i``
      - 20.0
-     - 46.34
-     - 48.34
+     - 46.03
+     - 48.23
      - 0.0
-     - -1.46
-     - -0.61
-     - -0.61 to 46.34
+     - -1.88
+     - -0.77
+     - -0.77 to 46.03
 
 .. end board-inputs
 
@@ -222,39 +222,39 @@ board samples it until "held after" ns past that rise.
    * - ``dac_a_o[2:0]``, ``dac_b_o[2:0]``
      - rise of ``conv_clk_o``
      - 16.0
-     - 29.91
-     - 30.98
+     - 29.85
+     - 31.10
      - 0.0
-     - 6.40
-     - 7.00
-     - -29.91 to 6.40
+     - 6.81
+     - 7.20
+     - -29.85 to 6.81
    * - ``vcxo_steer_o``
      - rise of ``conv_clk_o``
      - 20.0
-     - 32.57
-     - 32.12
+     - 32.76
+     - 32.19
      - 0.0
-     - 5.16
-     - 6.52
-     - -32.12 to 5.16
+     - 4.80
+     - 6.41
+     - -32.19 to 4.80
    * - ``mii_col_o``, ``mii_crs_o``, ``mii_rx_dv_o``, ``mii_rx_er_o``, ``mii_rxd_o[3:0]``
      - rise of ``mii_rx_clk_o``
      - 20.0
-     - 22.85
-     - 23.38
+     - 22.93
+     - 23.36
      - 10.0
-     - 14.71
-     - 15.20
-     - -22.85 to 14.71
+     - 14.82
+     - 15.25
+     - -22.93 to 14.82
    * - ``spi_miso_o``
      - rise of ``spi_sck_i``
      - 25.0
-     - 40.96
-     - 45.98
+     - 41.04
+     - 46.04
      - 0.0
-     - 7.58
-     - 3.01
-     - -40.96 to 3.01
+     - 7.51
+     - 2.96
+     - -41.04 to 2.96
 
 .. end board-outputs
 
@@ -305,16 +305,16 @@ build are these (from each level's ``scan_chains.json``):
 ============== ============== ================ ===== ==============
 Chain          Scan in        Scan out         Flops Lockup latches
 ============== ============== ================ ===== ==============
-``u_pair_a`` 0 ``adc_a_i[0]`` ``dac_a_o[0]``   824   20
-``u_pair_a`` 1 ``adc_a_i[1]`` ``dac_a_o[1]``   823   0
-``u_pair_a`` 2 ``adc_a_i[2]`` ``dac_a_o[2]``   823   13
-``u_pair_a`` 3 ``adc_a_i[3]`` ``mii_rxd_o[0]`` 823   17
-``u_pair_b`` 0 ``adc_b_i[0]`` ``dac_b_o[0]``   824   20
-``u_pair_b`` 1 ``adc_b_i[1]`` ``dac_b_o[1]``   823   0
-``u_pair_b`` 2 ``adc_b_i[2]`` ``dac_b_o[2]``   823   13
-``u_pair_b`` 3 ``adc_b_i[3]`` ``mii_rxd_o[1]`` 823   17
-chip 0         ``adc_a_i[4]`` ``mii_rxd_o[2]`` 483   19
-chip 1         ``adc_b_i[4]`` ``mii_rxd_o[3]`` 483   20
+``u_pair_a`` 0 ``adc_a_i[0]`` ``dac_a_o[0]``   825   16
+``u_pair_a`` 1 ``adc_a_i[1]`` ``dac_a_o[1]``   824   23
+``u_pair_a`` 2 ``adc_a_i[2]`` ``dac_a_o[2]``   824   10
+``u_pair_a`` 3 ``adc_a_i[3]`` ``mii_rxd_o[0]`` 824   1
+``u_pair_b`` 0 ``adc_b_i[0]`` ``dac_b_o[0]``   825   16
+``u_pair_b`` 1 ``adc_b_i[1]`` ``dac_b_o[1]``   824   23
+``u_pair_b`` 2 ``adc_b_i[2]`` ``dac_b_o[2]``   824   10
+``u_pair_b`` 3 ``adc_b_i[3]`` ``mii_rxd_o[1]`` 824   1
+chip 0         ``adc_a_i[4]`` ``mii_rxd_o[2]`` 492   20
+chip 1         ``adc_b_i[4]`` ``mii_rxd_o[3]`` 492   19
 ============== ============== ================ ===== ==============
 
 .. end scan-chains
@@ -339,12 +339,12 @@ pin, in the same form as the board timing above.
    * - ``adc_a_i[4:0]``, ``adc_b_i[4:0]``
      - rise of ``sysclk_i``
      - 18.0
-     - 36.45
-     - 38.44
+     - 36.39
+     - 38.39
      - 0.0
-     - -0.57
-     - -0.15
-     - -0.15 to 36.45
+     - -0.53
+     - -0.20
+     - -0.20 to 36.39
 
 .. end scan-inputs
 
@@ -365,21 +365,21 @@ pin, in the same form as the board timing above.
    * - ``dac_a_o[2:0]``, ``dac_b_o[2:0]``
      - rise of ``sysclk_i``
      - 16.0
-     - 29.76
-     - 35.59
+     - 29.83
+     - 35.65
      - 0.0
-     - 7.79
-     - 3.05
-     - -29.76 to 3.05
+     - 7.97
+     - 3.10
+     - -29.83 to 3.10
    * - ``mii_rxd_o[3:0]``
      - rise of ``sysclk_i``
      - 20.0
-     - 29.17
-     - 35.26
+     - 28.23
+     - 34.96
      - 0.0
-     - 7.92
-     - 3.09
-     - -29.17 to 3.09
+     - 7.63
+     - 2.97
+     - -28.23 to 2.97
 
 .. end scan-outputs
 

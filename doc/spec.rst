@@ -464,8 +464,14 @@ symbols in a row with the larger of ``MSE_A`` and ``MSE_B`` below ``LOCK``,
 and clears it after 256 symbols in a row at or above it. In the
 model an equalizer that has not adapted already gives a mean-square error of 30
 to 70 at the lock point on the testbench's channel, so no threshold separates
-it from a trained one there, and lock before training is expected. A sample
-4 ns into the pre-cursor edge gives about 1,000.
+it from a trained one there, and lock before training is expected for the
+followed pair. A sample 4 ns into the pre-cursor edge gives about 1,000. The
+other pair of a slave starts from its pre-cursor reset taps and the preset
+``b_1`` (Adaptation), which are not trained for its channel, so a slave can
+lock later, in equalizer training. In the bench's retrain run the slowest
+route locks 6,807 cycles (1,361 symbols) after the pull-in starts, against
+2,682 before the pre-cursor taps, within the retrain bound. Which pair's
+error held the lock back there was not traced.
 
 Start-up
 ~~~~~~~~

@@ -768,3 +768,79 @@ area without fill.
      - 
      - 
      - 
+   * - master_phase (pre-cursor taps)
+     - bd51ed2
+     - chip bench
+     - make master-phase NOISE_SEEDS="1 2 3 4" in the working checkout: 15
+       of 17 cases pass at the bench's own noise, 59 of 68 over four seeds
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - release_1_5 (first run)
+     - bd51ed2, 1f083eb
+     - both
+     - make signoff: pair_dsp electrical fails (history RAM A_DOUT at 69.5
+       fF against 64); chip clocks fail (port skew 0.557 ns) and
+       port-register skew across the boundary 0.598 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - CI trial (fresh clone, .ci/run, empty HOME)
+     - 1f083eb
+     - all
+     - make ci: PASS in 13 min 2 s, beside the first run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - release_1_5 (second run)
+     - 201c853
+     - pair_dsp
+     - make signoff, stopped after pair_dsp failed electrical (history RAM
+       A_DIN slew 0.661 ns against 0.595)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - release_1_5 (third run)
+     - bcfb4e4
+     - pair_dsp
+     - make signoff: SIGNOFF PASS (28 checks)
+     - +0.299
+     - 0
+     - +0.031
+     - 0
+     - 0 (kit deck)
+     - 432,901 (sign-off cell area)
+   * - release_1_5 (third run)
+     - bcfb4e4
+     - chip
+     - same run: SIGNOFF PASS (29 checks); every project check passed
+     - +0.165
+     - 0
+     - +0.091
+     - 0
+     - 0 (kit deck, density in)
+     - 135,327 (sign-off cell area)
+   * - release_1_5 (release bars)
+     - bcfb4e4
+     - both
+     - make release: pair_dsp SIGNOFF FAIL (mutants by the chip bench alone
+       24 of 30, bar 85%; 14 of 20 in control); chip SIGNOFF FAIL on levels
+       only (29 checks pass, mutants 28 of 30 and 16 of 20)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -250,6 +250,8 @@ correlation start in ``spi``, the main-tap check in ``retrain``), the full
 reset-tap check accepts idle and wake only, and idle, wake and manual mode
 keep tap 0, which left every other run unchanged. At bd51ed2 all fourteen
 pass. Four cases of the sweep that pass at the bench's own noise (3.0 and 4.6
-ns at full height, 4.6 and 9.5 ns at three quarters) are in sign-off's bench
-lists, and each failed on the sources of cc6a69b (wrong frames, or no
-link-up with ``MSE_A`` of 323 to 575).
+ns at full height, 4.6 and 9.5 ns at three quarters) end the ``train_master``
+run (1f083eb), since sign-off allows twelve bench runs and the chip's list
+already holds twelve. Each fails on release 1.4's RTL (that of c3e4228), run
+with the bench of 1f083eb in a Verilator build: wrong frames at 3.0 ns, no
+link-up with ``MSE_A`` of 415 to 474 in the other three.

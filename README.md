@@ -11,48 +11,160 @@ timing recovery. Each partition holds three SRAMs.
 
 ![Routed chip](runs/partinico_phy_routed.png)
 
-The routed chip of release 1.4 (run record Release 1.4), drawn by `make
+The routed chip of release 1.5 (run record Release 1.5), drawn by `make
 pictures-routed` without its fill cells: pad ring with bond pads, pair A to the
 north and pair B mirrored to the south, each with its three RAMs (orange), the
 chip's own cells in the east column and the central channel, the converter
 interface alone in the west channel, and the spare cells for later metal-only
 changes (green).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 24994a1, whose sources and flow are those of c49cb1c
-with `make release` running the levels in turn. Its sources are those of release 1.3 (the late
-change, the skip flag and the lock gate as ordinary RTL, five design faults
-mended, the timing loop's bound met by every symbol, every functional flop in
-a scan chain), with two changes: the chip bench's `taps` run checks every NEXT
-product from a history captured inside a MAC frame and reads every FFE tap
-after a restart whose cause a later tap gave (8d30d45), and the chip's timing
-ECO repairs setup by sizing alone (c49cb1c). Both levels were laid anew. A
-fresh clone of 2a4a00d (the sources and flow of c49cb1c, with run records)
-with an empty build folder ran `make signoff` unattended, and `make release`
-ran there after 24994a1 (the release target runs the levels in turn) was
-pulled in; the figures below come from that run. An earlier build of
-8d30d45 on the same machine had failed the chip's setup by 0.0055 ns, which
-led to c49cb1c, and passed both with c49cb1c pulled in (run record Release
-1.4). The two builds gave different `pair_dsp` layouts from the same files.
-Later commits change documents and run records, and add the chip bench's
-`master_phase` run, which the design fails and sign-off's bench list leaves
-out (Still open).
+Release 1.5 gives every pair that the timing loop does not follow pre-cursor
+taps, so that a master links at cable lengths that put its samples early on
+the rise of the received pulse (bd51ed2; specification, Adaptation). Both
+levels were laid anew, because the partition gained an input. The sign-off
+run is that of bcfb4e4 in a clone of bd51ed2 whose build folder started
+empty, into which the bench change 1f083eb and the flow fixes 05bb4aa, 201c853
+and bcfb4e4 were pulled between runs, each run redoing the stages whose inputs
+had changed (run record Release 1.5). `make release` ran in the same folder
+afterwards. This release does not replace release 1.4 as the signed-off
+release at the release bars. Later commits change documents and run records only.
 
 | Level | `make signoff` (`--record`) | Release bars (`make release`) | Open | Commit, run |
 |---|---|---|---|---|
-| `pair_dsp` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks; mutants by the chip bench alone 26 of 30 (86.7%, bar 85%) and 14 of 20 in control logic (70%, bar 70%) | little margin on the control bar and on hold (Still open) | 2a4a00d, release_1_4 (fresh clone) |
-| `partinico_phy` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks; `levels` reads `pair_dsp`'s release verdict, PASS; mutants 29 of 30 and 17 of 20 | | 2a4a00d, release_1_4 (fresh clone) |
+| `pair_dsp` | SIGNOFF PASS, 28 checks | SIGNOFF FAIL, 28 checks pass; mutants by the chip bench alone 24 of 30 (80%, bar 85%) and 14 of 20 in control logic (70%, bar 70%) | release mutant bar (Still open) | bcfb4e4, release_1_5 |
+| `partinico_phy` | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 29 checks pass; `levels` fails on `pair_dsp`'s release verdict; mutants 28 of 30 and 16 of 20 | `levels` at the release | bcfb4e4, release_1_5 |
 
-**Both levels are signed off by `make signoff` (SIGNOFF PASS, 29 and 30
-checks) and pass the release bars (`make release`, SIGNOFF PASS, 30 and 31
-checks).** Every project check passed on both final netlists in the same
-run, and the hand-off views of both levels were written and checked.
-`signoff/pending` was empty for those runs. It now holds one row of the
-project's own, for the master-phase sweep (Still open), which sign-off does
-not run.
+**Both levels are signed off by `make signoff` (SIGNOFF PASS, 28 and 29 checks), and every project check passed on both final netlists in the same run. The release bars are not met:** the chip bench alone catches 24 of `pair_dsp`'s 30 drawn mutants against the bar of 85%, and the chip's `levels` check reads that verdict (Still open). The rows stand in `signoff/pending`. The hand-off views of both levels were written and checked.
+The sign-off runs were made in a folder from which the locked limits cannot
+be compared, so their `lock` check is N/A; a lock-only run of both
+configurations in the working checkout passed (2 of 2 items each). Besides
+the two release rows, `signoff/pending` holds one row of the project's own,
+for the master-phase sweep (Still open), which sign-off does not run. The
+release run was made before the two release rows were written.
 
-### What releases 1.3 and 1.4 mend
+### What release 1.5 mends
+
+| Fault | Mend | Test (bench run) | Before the mend | After |
+|---|---|---|---|---|
+| 7. A master never linked at sample ages of about 4.6 to 12 ns and gave wrong frames at 3 ns, because sign training followed the previous symbol and the causal FFE left the own symbol as a pre-cursor | Both pairs of a master, and the pair that a slave's loop does not follow, keep the FFE cursor on tap 3 or 4 in training and the link, with `b_1` preset to 12 L; a master's equalizer training adapts every filter; a slave's followed pair is delayed three symbols ahead of the deskew (`rtl/ffe.sv`, `rtl/dfe.sv`, `rtl/pair_dsp.sv`, `rtl/sequencer.sv`, `rtl/decision_stage.sv`, `rtl/partinico_phy.sv`, reference model) | `train_master` ends with four master-phase cases (3.0 and 4.6 ns at full height, 4.6 and 9.5 ns at three quarters); `make master-phase` sweeps 17 | the four cases fail on release 1.4's RTL with this bench (wrong frames at 3.0 ns; no link-up, `MSE_A` 415 to 474, in the other three); the sweep failed 14 of 17 at 044b753 | the four pass; the sweep fails 2 of 17 (Still open) |
+
+The chip bench's other runs keep their checks, with three brought to the new
+rule: snapshot 0's main tap in `train_master`, the read at the correlation
+start in `spi` and the main-tap check in `retrain` (run record Master receive
+phase, Pre-cursor taps).
+
+### Release 1.5's flow changes
+
+- Chip CTS (05bb4aa, `flow/cts_chip.tcl`). A clock load far from its leaf moves
+  to a near leaf of its own tree, and only the rest get a local buffer, which
+  takes the leaf's input. Hung behind the leaf, such a buffer had put
+  `next_a[0]` 0.598 ns after the partition's port registers and `dac_a[2]`
+  0.557 ns after the mean of the chip's port registers in the first run.
+- Partition route repair (201c853, bcfb4e4, `flow/grt.tcl`). Every RAM pin
+  whose other end lies over 50 um away gets a buffer just outside the RAM's
+  keep-out. The history RAM's outputs had read 69.5 fF against 64 and, with
+  output buffers alone, two of its inputs 0.66 ns of slew against 0.595.
+
+### Still open
+
+- The master-phase sweep still fails 2 of its 17 cases (`make master-phase`,
+  bd51ed2, run record Master receive phase). At 7.0 ns and three quarters of
+  the height pair A reads up to 158 against the sweep's bound of 100, with good
+  frames: the echo and NEXT taps that the master seeds in solo on the FFE's
+  reset taps do not follow the trained FFE (gain about 1.4, a second main tap)
+  within the issue's 0x3226 timers (81 to 109 at 0x4448), and pair A has the
+  larger echo. At 8.5 ns and full height the converter clips 31 and 38
+  samples, one of them by more than 16 counts, and frames are wrong; two
+  cursors of PAM5 and 11 counts of echo pass its range there, so no receiver
+  setting decides it. Over four noise seeds (`NOISE_SEEDS="1 2 3 4"`) the
+  sweep passes 59 of 68 cases: 7.0 ns at three quarters fails in every seed,
+  8.5 ns at full height in every seed, and 4.6 ns at three quarters in one
+  (`MSE_A` 210, wrong frames). Runs of single cases with the seed set fail
+  more at 5.5 to 8.5 ns, among them no link-up at 7.0 ns full height in one
+  of four seeds, where pair A's decisions after the switch from signs to PAM5
+  settled in a pattern that was not the partner's scrambler sequence at an
+  error of 32. Where the own pulse is the cursor and the previous symbol's
+  top is larger (about 5 to 10 ns), `b_1` settles above the level spacing, so
+  a wrong decision feeds back more than a level. The sweep is therefore not in
+  sign-off's bench list; four of its cases that pass are in `train_master`.
+  The issue's full height at every phase cannot be met on this bench's
+  channel at 8.5 to 14 ns.
+- Mutant survivors of this release's sign-off draws (`make signoff`, which the
+  RTL change redrew). Chip, 2 of 30 and 4 of 20: the correlator's request
+  (`hist_correlator.sv:166`), the slave's swap on leaving the link
+  (`sequencer.sv:534`), a snapshot slot match (`snapshot.sv:206`), the
+  register file's toggle compare (`regfile.sv:170`), the loop's sample edge
+  (`timing_recovery.sv:63`) and the new decision delay's load
+  (`decision_stage.sv:42`). That last one delays a slave's followed pair A by
+  three cycles instead of three symbols, which the deskew absorbs while the
+  cable's skew is small; a slave run with pair B two symbols late and the loop
+  on pair A would tell it apart, and none is in the bench yet. `pair_dsp`, 4
+  of 30 and 4 of 20: the FFE's bank gate held open (`ffe.sv:293`; read from
+  the code, not run: it changes only clock gating, since a bank rewritten
+  without adapt or a write keeps its value), a stuck scan select in a reset
+  synchronizer (`reset_sync.sv:23`), an inverted clock at a NEXT clock gate
+  (`clk_gate.sv:9`), an unreset symbol phase (`pair_dsp.sv:190`), the
+  snapshot acknowledge (`snapshot.sv:476`), the correlator's seed shift and
+  read flag (`hist_correlator.sv:208`, `:124`) and the FFE's floor load
+  (`ffe.sv:188`). At the release bars only the chip bench counts for `pair_dsp`, and it misses two more: the NEXT step term (`pam5_filter.sv:175`, caught by the vector bench) and the echo taking every update symbol as -2 (`pam5_filter.sv:123`). That leaves 24 of 30 against the bar of 85%; the control bar is met with no mutant to spare (14 of 20; the correlator's done reset, `hist_correlator.sv:152`, and the slicer's error load, `slicer.sv:181`, also survive there). An echo run that adapts from zero taps with the far end silent and checks that taps 1 and 2 take opposite signs would catch the second; none is written yet.
+- The flow does not repeat exactly across builds: release 1.4's two builds of
+  `pair_dsp` from the same files gave setup +0.305 and +0.132 ns, with
+  detailed placements that differ in the orientation of one flop from one
+  global placement, and the cause inside the placement step was not looked
+  into. Release 1.5 was built once, in one folder across three runs, and not
+  again from an empty folder.
+- The master's equalizer training now adapts every filter, and every pair
+  that the loop does not follow trains from a preset `b_1`. The slave's other
+  pair was run only by the bench's slave runs (`train_slave`, `retrain`,
+  `lock_resets` and the others), with no sweep of a slave's fractional skew
+  against the new rule; the retrain bound's slowest route rose from 2,682 to
+  6,807 cycles, within 15,360, for a reason that was not traced.
+- The model cross-check does not cover an aligning round inside a snapshot
+  save, restore or correlation, where the model drops it and the RTL probably
+  writes the reset taps; nor a coefficient request on the first symbol after
+  a change of `cfg_precursor`, where the RTL and the model differ by one
+  round (the stimulus keeps requests two symbols away).
+- Test patterns are not delivered (integration notes, What stays open).
+- LG-1: a retrain in manual mode with the lock still set keeps the software
+  rule of the interface note (design review, Review of the lock gate).
+- LC-9 has no test, and LG-5 and LG-11 are stated in the specification and not
+  run by the bench. No bench run retrains with errors within the threshold
+  after the lock and checks that `STATUS` bit 13 stays clear.
+- Fault 2 is tested at two skews, one seed each, on the bench's pulse; the
+  windows of the 21 ns linear pulse were not run. A slave now swaps its pair on
+  every loss of its link, also where both pairs would train; at a skew at which
+  neither pair trains it alternates between them on each return to idle, which
+  no run covers.
+- The loop count starts at the newest sample of a symbol's phase error. The
+  detector also takes the previous symbol's error, whose sample is one symbol
+  (5 cycles) older and so reaches the steer register 17 cycles after its
+  capture; the specification's Pipeline and loop latency section states this.
+
+## Earlier releases
+
+Each earlier release is rebuilt and signed off by `make signoff` and `make
+release` in a checkout of its commit. Release 1.0 to 1.2 kept the chip's
+base layout of release 1.0 and added each change on top of it, from patches in
+`eco/` and the change stages of the Makefile of their time; those stages run
+at 88c307c. Their scripts (`flow/eco.py`, `flow/eco_route.tcl`,
+`flow/skip_flag.py`, `flow/skip_flag_route.tcl`, `flow/lock_gate.py` and their
+support scripts), the patches in `eco/` and their sign-off configurations
+(`signoff/partinico_phy_eco.toml`, `signoff/partinico_phy_skip_flag.toml`,
+`signoff/partinico_phy_lock_gate.toml`) stay in the tree, outside the build and
+CI of this release. Releases 1.3 and 1.4 laid the sources of their time anew;
+release 1.5 replaces them.
+
+| Release | Commit | Levels signed off | Run record |
+|---|---|---|---|
+| 1.0 | e4b9803 | `pair_dsp`, chip, late change (ECO) | Sign-off at closure |
+| 1.1 | 693ea9c | the three of 1.0 and the metal-only skip flag | Release 1.1 |
+| 1.2 | 88c307c | the four of 1.1 and the metal-only lock gate | Release 1.2 |
+| 1.3 | d9ecef3 | `pair_dsp` and the chip laid anew, SIGNOFF PASS under `make signoff`; the release bars failed on `pair_dsp`'s mutant draw by the chip bench alone (25 of 30, 13 of 20) and on the chip's `levels` check that reads it | Release 1.3 |
+| 1.4 | 24994a1 | `pair_dsp` and the chip laid anew from release 1.3's sources with two bench checks and the chip's timing ECO by sizing alone; SIGNOFF PASS under `make signoff` and `make release` | Release 1.4 |
+
+### What releases 1.3 and 1.4 mended
 
 Release 1.3 mended the faults below in the sources, and each fault has a test
 in the project's own bench that fails on the sources before its mend and
@@ -109,113 +221,35 @@ restored and met in this layout:
   first, because the chip's `levels` check reads the partition's release
   verdict, which a run side by side might not yet have written.
 
-### Still open
-
-- A master cannot link at cable lengths that put its samples early on the
-  rise of the received pulse. A master samples both pairs at the phase that
-  its clock and the round trip give; where the previous symbol's pulse is
-  still on its top there, training follows the previous symbol and leaves the
-  pair's own pulse as a pre-cursor that no tap cancels. The same cause reaches
-  the pair that a slave's loop does not follow. `make master-phase` sweeps the
-  sample age over a whole symbol with both pairs at one phase and fails 14 of
-  17 cases: no link-up from 4.6 to 12 ns, wrong frames at 3 ns (044b753, run
-  record Master receive phase). The sweep runs beside sign-off and not in its
-  bench list. At full height the converter clips at ages of about 10 to 14 ns
-  with PAM5 both ways, so the sweep takes those ages at three quarters of the
-  height. There pair A reads 51 to 224 at ages of 16 to 38 ns where pair B
-  reads about 32, with wrong frames at 16 ns; without the channel's echo it
-  reads 34, so pair A's echo canceller leaves the residue, for a cause not
-  yet found.
-- `pair_dsp` meets the release's control-logic mutant bar with no mutant to
-  spare (14 of 20, bar 70%). Survivors of the chip bench: a stuck scan select
-  in a reset synchronizer (`reset_sync.sv:23`), an inverted clock at a NEXT
-  clock gate (`clk_gate.sv:9`), a NEXT step term (`pam5_filter.sv:175`), an
-  unreset symbol phase (`pair_dsp.sv:186`); in control logic the correlator's
-  done reset, seed shift and read flag (`hist_correlator.sv:152`, `:208`,
-  `:124`), the snapshot acknowledge (`snapshot.sv:476`), the FFE's floor load
-  (`ffe.sv:179`) and the slicer's error load (`slicer.sv:181`). The
-  partition's vector bench catches the step term, the done reset and the
-  error load, which counts under `make signoff` and not at the release bars.
-  Read from the code and not run: the read flag mutant cannot be told apart
-  with the kit's RAM model, which holds its output when not read; the done
-  reset and the error load change only the partition's ports, which the chip
-  bench may not reach (sign-off's `design` check fails a bench that reaches
-  inside the design).
-- `pair_dsp` hold is met by +0.009 ns at the fast corner, little margin.
-  The flow does not repeat exactly: this release's two builds of `pair_dsp`
-  from the same files gave setup +0.305 and +0.132 ns (release 1.3's +0.305
-  and +0.280), and their detailed placements differ in the orientation of one
-  flop, from one global placement. The cause inside the placement step was
-  not looked into. The chip's port-register skew across the boundary was
-  0.455 ns against 0.5 ns in the fresh clone (0.396 ns in the first build).
-- Test patterns are not delivered (integration notes, What stays open).
-- LG-1: a retrain in manual mode with the lock still set keeps the software
-  rule of the interface note (design review, Review of the lock gate).
-- LC-9 has no test, and LG-5 and LG-11 are stated in the specification and not
-  run by the bench. No bench run retrains with errors within the threshold
-  after the lock and checks that `STATUS` bit 13 stays clear.
-- Fault 2 is tested at two skews, one seed each, on the bench's pulse; the
-  windows of the 21 ns linear pulse were not run. A slave now swaps its pair on
-  every loss of its link, also where both pairs would train; at a skew at which
-  neither pair trains it alternates between them on each return to idle, which
-  no run covers.
-- The loop count starts at the newest sample of a symbol's phase error. The
-  detector also takes the previous symbol's error, whose sample is one symbol
-  (5 cycles) older and so reaches the steer register 17 cycles after its
-  capture; the specification's Pipeline and loop latency section states this.
-- The mutants that survive in the chip's sign-off draw (1 of 30, 3 of 20) are
-  listed in the run record Release 1.3; the draw is the same.
-
-## Earlier releases
-
-Each earlier release is rebuilt and signed off by `make signoff` and `make
-release` in a checkout of its commit. Release 1.0 to 1.2 kept the chip's
-base layout of release 1.0 and added each change on top of it, from patches in
-`eco/` and the change stages of the Makefile of their time; those stages run
-at 88c307c. Their scripts (`flow/eco.py`, `flow/eco_route.tcl`,
-`flow/skip_flag.py`, `flow/skip_flag_route.tcl`, `flow/lock_gate.py` and their
-support scripts), the patches in `eco/` and their sign-off configurations
-(`signoff/partinico_phy_eco.toml`, `signoff/partinico_phy_skip_flag.toml`,
-`signoff/partinico_phy_lock_gate.toml`) stay in the tree, outside the build and
-CI of this release. Release 1.3 was the first layout of the present sources;
-release 1.4 replaces it.
-
-| Release | Commit | Levels signed off | Run record |
-|---|---|---|---|
-| 1.0 | e4b9803 | `pair_dsp`, chip, late change (ECO) | Sign-off at closure |
-| 1.1 | 693ea9c | the three of 1.0 and the metal-only skip flag | Release 1.1 |
-| 1.2 | 88c307c | the four of 1.1 and the metal-only lock gate | Release 1.2 |
-| 1.3 | d9ecef3 | `pair_dsp` and the chip laid anew, SIGNOFF PASS under `make signoff`; the release bars failed on `pair_dsp`'s mutant draw by the chip bench alone (25 of 30, 13 of 20) and on the chip's `levels` check that reads it | Release 1.3 |
-
 ## Targets and results
 
-Figures come from the release 1.4 run in a fresh clone of 2a4a00d (the sources
-and flow of c49cb1c; run record Release 1.4, Fresh clone) unless a row names
-another run.
+Figures come from the release 1.5 runs of bcfb4e4 (run record Release 1.5)
+unless a row names another run.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.305 ns; chip +0.111 ns | 2a4a00d, release_1_4 | met |
-| Hold at slow and fast | no violation | `pair_dsp` +0.009 ns; chip +0.056 ns | 2a4a00d, release_1_4 | met |
-| Flat timing, both levels with SPEF | met | setup +0.111 ns, hold +0.056 ns, no negative slack in four sessions | 2a4a00d, `make check-flat-timing`, release_1_4 | met |
-| Port-register skew across the boundary | 0.5 ns | 0.455 ns at slow | 2a4a00d, `make check-port-skew`, release_1_4 | met |
-| Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes (slew 75 and 79 ps, port skew 0.256 and 0.344 ns in func at slow) | 2a4a00d, release_1_4 | met |
-| Electrical | kit and SDC limits | both levels pass | 2a4a00d, release_1_4 | met |
-| Size | 44,251 counted cells planned at RTL freeze with `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 20,426 in `pair_dsp` plus 4,810 in the chip, 45,662, with the three changes and release 1.3's mends in the sources; within the locked sizes (40,000 and 10,000) | 2a4a00d, release_1_4 | met |
-| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met at RTL freeze; 53.7% flat placed in this layout; `pair_dsp` 60.4% with RAMs, 54.1% logic (`make check-floorplan`, 2a4a00d, release_1_4) |
-| Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | 2a4a00d, release_1_4 | met |
-| MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | 2a4a00d, release_1_4 | met |
-| Retrain with `SKIP` left at its locked value | from a sampling point 2 to 6 ns into the pre-cursor edge, lock within 3,072 symbols (15,360 cycles) of the pull-in's start, every route | 2,682 cycles on the slowest of four routes (`FIGURE retrain_lock_cycles`, sign-off goal) | 2a4a00d, release_1_4 | met |
-| Impulse noise with `SKIP` at 0x080 | the slave holds timing lock | 50,000 of 50,000 cycles (`FIGURE lock_held_cycles`) | 2a4a00d, release_1_4 | met |
-| Timing loop | at most 16 cycles from the ADC sample register to the steer pad | 12 cycles for every symbol, counted from the newest sample of its phase error, on the synthesized and final netlists; the bench's step answer 12 cycles (`FIGURE loop_step_cycles`) | 2a4a00d, `make check-loop`, release_1_4 | met |
-| DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | 2a4a00d, `make check-dfe`, release_1_4 | met |
-| Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.037% in `pair_dsp`, 0.196% at the chip | 2a4a00d, release_1_4 | met |
-| Idle power | at most 15% of full load | 4.3% (standard cells, typical corner) | 2a4a00d, `make check-idle-power`, release_1_4 | met |
-| Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp` on the RTL; gatesim 24 of 24 and 22 of 22 on the final netlists | 2a4a00d, release_1_4 | met |
-| Coverage | 90% of lines and branches | chip 99.1% and 97.6%; `pair_dsp` 99.3% and 98.9% | 2a4a00d, release_1_4 | met |
-| Mutants | 85% caught, 70% in control logic | chip draw 29 of 30 and 17 of 20; `pair_dsp` draw 27 of 30 and 16 of 20 with the partition's vector bench, 26 of 30 and 14 of 20 by the chip bench alone, which binds at the release bars | 2a4a00d (`make signoff`) and 24994a1 (`make release`), release_1_4 | met; `pair_dsp`'s control bar at the release with no mutant to spare |
-| DRC and LVS | clean | both levels clean, the chip's metal density included | 2a4a00d, release_1_4 | met |
-| Scan | full scan through the functional pads | every functional flop of both levels in one of the ten chains (966 at the chip, spare flops aside), all chains shift 0011 intact and are held by the reset pin, on the stitched and final netlists | 2a4a00d, `make check-scan`, release_1_4 | met |
+| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.299 ns; chip +0.165 ns | bcfb4e4, release_1_5 | met |
+| Hold at slow and fast | no violation | `pair_dsp` +0.031 ns; chip +0.091 ns | bcfb4e4, release_1_5 | met |
+| Flat timing, both levels with SPEF | met | setup +0.165 ns, hold +0.066 ns, no negative slack in four sessions | bcfb4e4, release_1_5, `make check-flat-timing` | met |
+| Port-register skew across the boundary | 0.5 ns | 0.340 ns at slow | bcfb4e4, release_1_5, `make check-port-skew` | met (0.598 ns in the first run, before 05bb4aa) |
+| Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes (slew 125 and 74 ps, port skew 0.234 and 0.343 ns in func at slow for `pair_dsp` and the chip) | bcfb4e4, release_1_5 | met |
+| Electrical | kit and SDC limits | both levels pass | bcfb4e4, release_1_5 | met |
+| Size | 44,251 counted cells planned at RTL freeze with `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 20,777 in `pair_dsp` plus 4,850 in the chip, 46,404, with the three changes, release 1.3's mends and the pre-cursor taps in the sources; within the locked sizes (40,000 and 10,000) | bcfb4e4, release_1_5 | met |
+| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met at RTL freeze; 54.2% flat placed in this layout; `pair_dsp` 61.0% with RAMs, 54.8% logic (`make check-floorplan`, bcfb4e4, release_1_5) |
+| Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | bcfb4e4, release_1_5 | met |
+| MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | bcfb4e4, release_1_5 | met |
+| Retrain with `SKIP` left at its locked value | from a sampling point 2 to 6 ns into the pre-cursor edge, lock within 3,072 symbols (15,360 cycles) of the pull-in's start, every route | 6,807 cycles on the slowest of four routes (`FIGURE retrain_lock_cycles`, sign-off goal); 2,682 in release 1.4 | bcfb4e4, release_1_5 | met |
+| Impulse noise with `SKIP` at 0x080 | the slave holds timing lock | 50,000 of 50,000 cycles (`FIGURE lock_held_cycles`) | bcfb4e4, release_1_5 | met |
+| Timing loop | at most 16 cycles from the ADC sample register to the steer pad | 12 cycles for every symbol, counted from the newest sample of its phase error, on the synthesized and final netlists; the bench's step answer 12 cycles (`FIGURE loop_step_cycles`) | bcfb4e4, release_1_5, `make check-loop` | met |
+| DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | bcfb4e4, release_1_5, `make check-dfe` | met |
+| Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.030% in `pair_dsp`, 0.199% at the chip | bcfb4e4, release_1_5 | met |
+| Idle power | at most 15% of full load | 4.3% (standard cells, typical corner) | bcfb4e4, release_1_5, `make check-idle-power` | met |
+| Link at every receive phase of a master | link-up and error-free frames at every phase (the requirements' long reach, every cable length legal) | `make master-phase`: 15 of 17 cases; fails 7.0 ns at three quarters of the height (`MSE_A` up to 158 against the sweep's 100, good frames) and 8.5 ns at full height (converter clipping, wrong frames) | bd51ed2, master_phase | open (Still open) |
+| Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp` on the RTL; gatesim 24 of 24 and 22 of 22 on the final netlists | bcfb4e4, release_1_5 | met |
+| Coverage | 90% of lines and branches | chip 99.2% and 97.8%; `pair_dsp` 99.3% and 98.7% | bcfb4e4, release_1_5 | met |
+| Mutants | 85% caught, 70% in control logic | `make signoff`: chip draw 28 of 30 and 16 of 20; `pair_dsp` draw 26 of 30 and 16 of 20 with the partition's vector bench; at the release bars (`make release`) the chip draw 28 of 30 and 16 of 20, `pair_dsp` by the chip bench alone 24 of 30 and 14 of 20 | bcfb4e4, release_1_5 | met under `make signoff`; not met at the release bars (`pair_dsp` 80% against 85%, Still open) |
+| DRC and LVS | clean | both levels clean, the chip's metal density included | bcfb4e4, release_1_5 | met |
+| Scan | full scan through the functional pads | every functional flop of both levels in one of the ten chains (984 at the chip, spare flops aside), all chains shift 0011 intact and are held by the reset pin, on the stitched and final netlists | bcfb4e4, release_1_5, `make check-scan` | met |
 
 The requirements estimated about 31,000 cells before the first synthesis. No
 accepted echo length comes near that, so the specification plans the cells
@@ -249,7 +283,7 @@ installs it.
 | `make checks` | loop latency, DFE loop, four-state reset check, scan shift, flat timing, port-register skew and idle power on the netlists of both levels |
 | `make check-cases` | each project check on a bad input, which it must fail, and the bench's pin reset rule on its bad inputs (`make check-bench-cases`) |
 | `make check-pair-model` | `pair_dsp` against the reference model, symbol by symbol |
-| `make master-phase` | the chip bench's sweep of a master's receive phase over a whole symbol (fails on this design, Still open) |
+| `make master-phase` | the chip bench's sweep of a master's receive phase over a whole symbol (fails 2 of 17 cases on this design, Still open); `NOISE_SEEDS="1 2 3 4"` runs it again once per noise seed |
 | `make pictures`, `make pictures-routed` | layout pictures of both placed or routed levels |
 
 Stages save a database each under `build/<level>/` and rerun when the content
