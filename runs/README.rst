@@ -844,3 +844,13 @@ area without fill.
      - 
      - 
      - 
+   * - CI trial (fresh clone, .ci/run, empty HOME)
+     - 6a8d870
+     - all
+     - make ci: PASS in 14 min 25 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

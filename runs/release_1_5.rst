@@ -158,3 +158,9 @@ own bars pass: 28 of 30 and 16 of 20.
 
 The two release misses stand in ``signoff/pending`` since this run. The
 release was not run again with them there.
+
+CI
+--
+
+``.ci/run`` in fresh clones with an empty ``HOME`` passed at 1f083eb (13 min
+2 s, beside the first run) and at 6a8d870, the records commit (14 min 25 s).
