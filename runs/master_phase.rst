@@ -210,7 +210,7 @@ Three causes remain:
   on the reset taps must follow that within the training timers. In a debug
   copy of the bench pair A read 94 without the channel's echo and 92 without
   its NEXT, against 153 with both (seed 2). With the equalizer and NEXT
-  timers at 4 units each (``TIMERS`` 0x4448, not the issue's 0x3226) it read
+  timers at 4 units each (``TIMERS`` 0x4448, not the sweep's 0x3226) it read
   81 to 109 over three seeds. Pair A is the worse pair because its echo is
   the larger (5, -3, 2 and 1 counts at lags 1, 2, 3 and 5, against 4, -3 and
   1 on pair B).

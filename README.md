@@ -74,7 +74,7 @@ phase, Pre-cursor taps).
   the height pair A reads up to 158 against the sweep's bound of 100, with good
   frames: the echo and NEXT taps that the master seeds in solo on the FFE's
   reset taps do not follow the trained FFE (gain about 1.4, a second main tap)
-  within the issue's 0x3226 timers (81 to 109 at 0x4448), and pair A has the
+  within the sweep's 0x3226 timers (81 to 109 at 0x4448), and pair A has the
   larger echo. At 8.5 ns and full height the converter clips 31 and 38
   samples, one of them by more than 16 counts, and frames are wrong; two
   cursors of PAM5 and 11 counts of echo pass its range there, so no receiver
@@ -89,7 +89,7 @@ phase, Pre-cursor taps).
   top is larger (about 5 to 10 ns), `b_1` settles above the level spacing, so
   a wrong decision feeds back more than a level. The sweep is therefore not in
   sign-off's bench list; four of its cases that pass are in `train_master`.
-  The issue's full height at every phase cannot be met on this bench's
+  Full height at every phase cannot be met on this bench's
   channel at 8.5 to 14 ns.
 - Mutant survivors of this release's sign-off draws (`make signoff`, which the
   RTL change redrew). Chip, 2 of 30 and 4 of 20: the correlator's request
