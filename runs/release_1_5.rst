@@ -159,6 +159,44 @@ own bars pass: 28 of 30 and 16 of 20.
 The two release misses stand in ``signoff/pending`` since this run. The
 release was not run again with them there.
 
+Report excerpts of the third run
+--------------------------------
+
+Worst ``sysclk`` paths of each level's ``slack`` check under ``--record``
+(func mode; setup at slow_1p08V_125C, hold at fast_1p32V_m40C), from the
+reports in the run's sign-off folder:
+
+.. code-block:: text
+
+   pair_dsp setup  u_fecho.u_filter.fetched_level[12]$_DFF_PN0_ -> u_fecho.u_filter.coefficient[247]$_DFF_PN0_   0.2995 slack (MET)
+   pair_dsp hold   hist_capture (input port clocked by sysclk) -> hist_capture_q$_DFF_PN0_                         0.0308 slack (MET)
+   chip setup      u_timing_recovery.error_now[11]$_DFFE_PN0P_ -> u_timing_recovery.phase_sum[18]$_DFFE_PN0P_      0.1649 slack (MET)
+   chip hold       u_decision_stage.late_a[6]$_DFFE_PN0P_ -> dec_a[0]$_DFFE_PN0P_                                  0.0906 slack (MET)
+
+   pair_dsp global route  Total 528689 resource, 193833 demand, 36.66%, overflow 0 / 0 / 0
+   chip global route      Total 1251524 resource, 92617 demand, 7.40%, overflow 0 / 0 / 0
+   port_skew_ns 0.340 (u_pair_b, skew_slow)
+   flat_setup_wns_ns 0.165    flat_hold_wns_ns 0.066
+
+The chip's worst hold path ends at the new decision delay's output register.
+
+Trials beside the runs
+----------------------
+
+- Before bd51ed2, the RTL of the pre-cursor trial was laid by ``make gds`` in
+  a scratch copy. Its ``pair_dsp`` floorplan stopped with "ports without a
+  place: cfg_precursor", which led to the new port's place in
+  ``flow/floorplan_pair_dsp.py`` (part of bd51ed2); after that it reached GDS
+  with flow-report setup +0.234 ns and hold +0.027 ns on ``pair_dsp``. Its
+  chip figures were not judged by sign-off.
+- A copy of the first run's ``pair_dsp`` build from CTS on, with the route
+  repair's capacitance margin at 40%, left ``A_DOUT[3]`` at 80 fF against 64;
+  the same copy with output buffers only (201c853) had no capacitance
+  violator and flow-report setup +0.337 ns, hold +0.019 ns. The slew misses on
+  the inputs showed only in the second run's sign-off.
+- A copy of the first run's placed chip ran the chip's CTS with each form of
+  the leaf change; the figures are in Fixes above.
+
 CI
 --
 
