@@ -48,7 +48,7 @@ release run was made before the two release rows were written.
 
 | Fault | Mend | Test (bench run) | Before the mend | After |
 |---|---|---|---|---|
-| 7. A master never linked at sample ages of about 4.6 to 12 ns and gave wrong frames at 3 ns, because sign training followed the previous symbol and the causal FFE left the own symbol as a pre-cursor | Both pairs of a master, and the pair that a slave's loop does not follow, keep the FFE cursor on tap 3 or 4 in training and the link, with `b_1` preset to 12 L; a master's equalizer training adapts every filter; a slave's followed pair is delayed three symbols ahead of the deskew (`rtl/ffe.sv`, `rtl/dfe.sv`, `rtl/pair_dsp.sv`, `rtl/sequencer.sv`, `rtl/decision_stage.sv`, `rtl/partinico_phy.sv`, reference model) | `train_master` ends with four master-phase cases (3.0 and 4.6 ns at full height, 4.6 and 9.5 ns at three quarters); `make master-phase` sweeps 17 | the four cases fail on release 1.4's RTL with this bench (wrong frames at 3.0 ns; no link-up, `MSE_A` 415 to 474, in the other three); the sweep failed 14 of 17 at 044b753 | the four pass; the sweep fails 2 of 17 (Still open) |
+| 7. A master never linked at sample ages of about 4.6 to 12 ns and gave wrong frames at 3 ns, because sign training followed the previous symbol and the causal FFE left the own symbol as a pre-cursor | Both pairs of a master, and the pair that a slave's loop does not follow, keep the FFE cursor on tap 3 or 4 in training and the link, with `b_1` preset to 12 L; a master's equalizer training adapts every filter; a slave's followed pair is delayed three symbols ahead of the deskew (`rtl/ffe.sv`, `rtl/dfe.sv`, `rtl/pair_dsp.sv`, `rtl/sequencer.sv`, `rtl/decision_stage.sv`, `rtl/partinico_phy.sv`, reference model) | `train_master` ends with four master-phase cases (3.0 and 4.6 ns at full height, 4.6 and 9.5 ns at three quarters); `make master-phase` sweeps 17 | the four cases fail on release 1.4's RTL with this bench (wrong frames at 3.0 ns; no link-up, `MSE_A` 415 to 474, in the other three; c3e4228's RTL with the bench of 1f083eb, run record Master receive phase); the sweep failed 14 of 17 at 044b753 | the four pass (bcfb4e4, release_1_5); the sweep fails 2 of 17 (bd51ed2, master_phase; Still open) |
 
 The chip bench's other runs keep their checks, with three brought to the new
 rule: snapshot 0's main tap in `train_master`, the read at the correlation
