@@ -494,11 +494,11 @@ A pair with ``cfg_precursor`` set trains from its preset ``b_1`` (Adaptation),
 so its DFE exponent is raised by 5 in the training states, and ``b_1`` reaches
 the first post-cursor before the FFE takes up the difference. Its FFE moves
 far from the reset taps on which the master's echo was seeded in solo, with
-the cursor's gain and a second main tap, and the cancellers must follow it.
-The master's equalizer training therefore adapts every filter, with the
-far-echo and NEXT exponents raised by 2 as in NEXT training, and both states
-raise the echo exponent by 2. Raises of 3 and 4 in NEXT training left the
-master phase sweep with more failing ages (run record Master receive phase).
+the cursor's gain and a second main tap, and the echo canceller must follow
+it. The master's equalizer training therefore also adapts the echo, and both
+it and NEXT training raise the echo exponent by 2. NEXT and the far echo adapt
+from NEXT training on, in either role, so the order of the requirements holds:
+echo, then FFE and DFE, then NEXT.
 
 The role is ``strap_master_i`` unless ``CTRL`` bit 3 overrides it. Timers are in units of 256 symbols (``TIMERS``).
 
@@ -514,7 +514,7 @@ solo          master     capture for 2 units with decisions at 0, correlate, the
                          echo with decisions at 0 for the solo time
 acquire       slave      timing loop alone for the acquire time                         nothing
 equalizer     both       FFE and DFE adapt (slave keeps the timing loop), in a master   master only
-                         every filter
+                         echo too
 echo          slave      capture for 2 units, correlate, then adapt echo on decisions   idle
                          for the solo time; after a retrain from snapshot 0, adapt only
 NEXT          both       all filters adapt for the NEXT time                            idle

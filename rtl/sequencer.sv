@@ -462,8 +462,9 @@ module sequencer
   // far-echo and NEXT steps by 2 because their taps start from 0. A pair with its cursor on
   // tap 3 or 4 raises its DFE step by 5, so that b_1 moves from its preset to the first
   // post-cursor before the FFE takes up the difference. The FFE of such a pair moves from its
-  // reset taps in training and the cancellers must follow, so a master's equalizer training
-  // adapts every filter with the steps of NEXT training, which raises the echo step by 2.
+  // reset taps in training and the echo canceller must follow, so a master's equalizer training
+  // also adapts the echo, with its step raised by 2 as in NEXT training. NEXT and the far echo
+  // adapt from NEXT training on, in every role.
   function automatic logic [2:0] raise(input logic [2:0] exponent, input logic [2:0] amount);
     logic [3:0] sum;
     sum   = {1'b0, exponent} + {1'b0, amount};
@@ -479,7 +480,7 @@ module sequencer
   assign raise_feedback  = in_training ? 3'd5 : 3'd0;
   assign raise_echo      = (state == ECHO) ? 3'd4 :
                            ((state == EQUALIZER && master) || state == NEXT) ? 3'd2 : 3'd0;
-  assign raise_crosstalk = ((state == EQUALIZER && master) || state == NEXT) ? 3'd2 : 3'd0;
+  assign raise_crosstalk = (state == NEXT) ? 3'd2 : 3'd0;
 
   assign cfg_mu_ffe   = raise(mu_ffe, raise_equalizer);
   assign cfg_mu_dfe   = raise(mu_dfe, raise_equalizer);
@@ -506,7 +507,7 @@ module sequencer
         hist_capture = (step == STEP_CAPTURE);
       end
       EQUALIZER: begin
-        cfg_adapt    = master ? ENABLE_ALL : ENABLE_EQUALIZER;
+        cfg_adapt    = master ? (ENABLE_EQUALIZER | ENABLE_ECHO) : ENABLE_EQUALIZER;
       end
       NEXT, LINK: begin
         cfg_adapt    = ENABLE_ALL;
