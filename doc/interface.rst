@@ -245,16 +245,17 @@ word at ``snap_addr`` of the snapshot RAM.
 
 A history word holds one symbol:
 
-========= ===================================
+========= ==========================================================================
 Bits      Field
-========= ===================================
-7 to 0    ADC sample ``x[n]``
+========= ==========================================================================
+7 to 0    ADC sample ``x[n]``, or ``x[n-3]`` in a pair with ``cfg_precursor`` set
+          (partinico-phy specification, Echo seeding)
 10 to 8   own transmit symbol ``t_own[n]``
 13 to 11  other pair's symbol ``t_other[n]``
 25 to 14  slicer error, saturated to 12 bits
 28 to 26  decision ``d[n]``
 31 to 29  0
-========= ===================================
+========= ==========================================================================
 
 A history read at address ``a`` returns the word written ``256 - a`` symbols
 before the next one to be written, so 255 is the newest word and 0 the oldest.

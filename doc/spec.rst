@@ -160,10 +160,11 @@ so that taps 0 to 2 cancel the pre-cursors and the pair decides symbol
 ``cfg_precursor`` in neither pair.
 
 A symbol of 2 levels must fit the converter's range of 127 counts, so the main
-cursor ``h0`` is at most 63 counts, and the cursor reaches ``L`` at
-``f = 16 L / h0``, which is never below ``L / 4``. The update from symbol ``m``
-is therefore replaced by the reset taps when the taps after the update from
-``m - 1`` have moved, with ``L``, ``cfg_precursor`` and the FFE's adapt bit as
+cursor ``h0`` is at most 63 counts. The AFE keeps the whole received signal,
+every cursor of the far end's symbols, echo and crosstalk included, within that
+range. The cursor reaches ``L`` at ``f = 16 L / h0``, which is never below
+``L / 4``, so the update from symbol ``m`` is replaced by the reset taps when
+the taps after the update from ``m - 1`` have moved, with ``L``, ``cfg_precursor`` and the FFE's adapt bit as
 seen with the error of symbol ``m``:
 
 ================= ====================================================================================== =====================
@@ -468,10 +469,7 @@ it from a trained one there, and lock before training is expected for the
 followed pair. A sample 4 ns into the pre-cursor edge gives about 1,000. The
 other pair of a slave starts from its pre-cursor reset taps and the preset
 ``b_1`` (Adaptation), which are not trained for its channel, so a slave can
-lock later, in equalizer training. In the bench's retrain run the slowest
-route locks 6,807 cycles (1,361 symbols) after the pull-in starts, against
-2,682 before the pre-cursor taps, within the retrain bound. Which pair's
-error held the lock back there was not traced.
+lock later, in equalizer training.
 
 Start-up
 ~~~~~~~~
@@ -510,6 +508,7 @@ idle          both       after the hold, energy detect and a burst every ``BURST
 wake          slave      answers each burst heard 2 W symbols after energy detect stops bursts only
                          hearing it (W = ``ENERGY`` bits 15 to 8, set alike on both
                          dies); continuous energy for 4 burst lengths leads to acquire
+                         (``BURST`` is set alike on both dies, as W)
 solo          master     capture for 2 units with decisions at 0, correlate, then adapt idle
                          echo with decisions at 0 for the solo time
 acquire       slave      timing loop alone for the acquire time                         nothing

@@ -242,6 +242,9 @@ and DFE raised by 4 instead of 5                         2
 and every filter in the master's equalizer (bd51ed2)     2
 ======================================================== ======
 
+NEXT training's echo raise stays at 2, because raises of 3 and 4 left the
+sweep with more failing ages.
+
 On the sources of the variants with the setting held in every state, ten of
 the chip bench's other fourteen runs failed, because their checks hold the
 old rule or load taps with the cursor on tap 0 in manual mode. Three checks now follow the

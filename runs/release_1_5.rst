@@ -101,9 +101,12 @@ mutants, all and control         27/30, 16/20 29/30, 17/20 26/30, 16/20 28/30, 1
 bench, gatesim items             14/14, 22/22 16/16, 24/24 14/14, 22/22 16/16, 24/24
 ================================ ============ ============ ============ ============
 
-The retrain run's slowest route now locks 6,807 cycles
-after the pull-in (2,682 in release 1.4), below the goal of 15,360; the
-specification's Timing recovery section gives the likely reason, not traced.
+The retrain run's slowest route now locks 6,807 cycles (1,361 symbols)
+after the pull-in starts (2,682 in release 1.4), below the goal of 15,360. The
+likely reason is that the slave's other pair starts from its pre-cursor reset
+taps and the preset ``b_1``, which are not trained for its channel, so the
+slave can lock later, in equalizer training. Which pair's error held the lock
+back was not traced.
 
 The project's checks in the same run passed on the final netlists: loop
 latency 12 cycles, DFE loop 5 cycles, no output pad unknown after reset,
