@@ -761,9 +761,63 @@ module tb_top;
     frames_figures();
   endtask
 
+  // NEXT TAPS IN EQUALIZER TRAINING
+  // Reads the 16 NEXT taps of both pairs and compares them with the values given. A refused
+  // read returns 0, so STATUS bit 10 is cleared first and must still be clear at the end, and
+  // the state must read equalizer training before and after the 64 frames (about 95 us).
+  task automatic check_next_taps(input int expected [2][16], input string label);
+    int    status;
+    int    value;
+    int    wrong;
+    string shown;
+
+    reg_write(REG_STATUS, STATUS_REFUSED);
+    read_status(status);
+    if ((status & 15) != STATE_EQUALIZER || (status & (STATUS_BUSY_A | STATUS_BUSY_B)) != 0) begin
+      fail($sformatf("%s: NEXT taps not read, STATUS %h before the reads", label, status));
+      return;
+    end
+    for (int pair = 0; pair < 2; pair++) begin
+      wrong = 0;
+      shown = "";
+      for (int k = 0; k < 16; k++) begin
+        coef_read(pair, INDEX_NEXT + k, value);
+        shown = {shown, $sformatf(" %0d", value)};
+        if (value != expected[pair][k])
+          wrong = wrong + 1;
+      end
+      note($sformatf("%s: pair %0d NEXT taps%s", label, pair, shown));
+      if (wrong != 0) begin
+        shown = "";
+        for (int k = 0; k < 16; k++)
+          shown = {shown, $sformatf(" %0d", expected[pair][k])};
+        fail($sformatf("%s: %0d of pair %0d's NEXT taps differ in equalizer training, expected%s", label, wrong,
+                       pair, shown));
+      end
+    end
+    read_status(status);
+    if ((status & 15) != STATE_EQUALIZER || (status & STATUS_REFUSED) != 0)
+      fail($sformatf("%s: STATUS %h after the NEXT tap reads, which needed equalizer training throughout", label,
+                     status));
+  endtask
+
+  // NEXT taps of snapshot 0, words 8 to 15 of the slot
+  task automatic snapshot_next_taps(output int taps [2][16]);
+    logic [31:0] word;
+    for (int pair = 0; pair < 2; pair++)
+      for (int w = 0; w < 8; w++) begin
+        mem_read(pair, 0, 8 + w, word);
+        taps[pair][2 * w] = int'($signed(word[15:0]));
+        taps[pair][2 * w + 1] = int'($signed(word[31:16]));
+      end
+  endtask
+
   // TRAINING AS MASTER
   // Strap start, partner as the slave with its own bursts. Solo is one unit over the slave's
-  // acquire and equalizer times.
+  // acquire and equalizer times. The equalizer time of 12 units leaves room for 32 coefficient
+  // reads over SPI in equalizer training, about 3 us each.
+  localparam int TRAIN_MASTER_TIMERS = 16'h1c1e;
+
   task automatic test_train_master();
     int expected [$];
     logic [31:0] word;
@@ -772,9 +826,12 @@ module tb_top;
     int next_value;
     int main_tap;
     int equalizer;
+    int timers;
+    int next_taps [2][16];
     real echo_start;
 
-    watchdog_us = 900.0;
+    watchdog_us = 1600.0;
+    timers = TRAIN_MASTER_TIMERS;
     strap_train = 1'b1;
     strap_master = 1'b1;
     role_master = 1'b1;
@@ -783,20 +840,25 @@ module tb_top;
     partner.follow_die = 1'b1;
     partner.send_bursts = 1'b1;
     partner.drop_on_loss = 1'b1;
-    partner_timers(master_timers, 16'h0804, 16'h4008);
+    partner_timers(timers, 16'h0804, 16'h4008);
     pin_reset();
     reg_write(REG_STEP, training_step);
-    reg_write(REG_TIMERS, master_timers);
+    reg_write(REG_TIMERS, timers);
     reg_write(REG_BURST, 16'h0804);
     reg_expect(REG_STATUS, STATUS_MASTER, STATUS_MASTER | STATUS_LINK, "master strap");
     wait_status(15, STATE_IDLE, 20.0, "idle after the strap start");
     partner.set_state(partner.P_IDLE);
 
+    // NEXT taps held at their reset value of 0
+    wait_status(15, STATE_EQUALIZER, 700.0, "master solo");
+    next_taps = '{default: '{default: 0}};
+    check_next_taps(next_taps, "master equalizer training");
+
     wait_status(STATUS_LINK, STATUS_LINK, 700.0, "master training");
     expected = '{STATE_IDLE, STATE_SOLO, STATE_EQUALIZER, STATE_NEXT, STATE_LINK};
     check_state_order(expected, "master training");
-    check_state_length(STATE_EQUALIZER, 256 * ((master_timers >> 8) & 15), "master training");
-    check_state_length(STATE_NEXT, 256 * ((master_timers >> 12) & 15), "master training");
+    check_state_length(STATE_EQUALIZER, 256 * ((timers >> 8) & 15), "master training");
+    check_state_length(STATE_NEXT, 256 * ((timers >> 12) & 15), "master training");
 
     // The slave transmits before the master trains its equalizer
     equalizer = -1;
@@ -832,6 +894,25 @@ module tb_top;
 
     frames_both_ways(3, 20, 80);
     wait_frames_done(200.0, "after master training");
+
+    // Retrain from snapshot 0 on a short cable pull. The master has no timing loop, so the
+    // scrambler lock is what it loses. The partner stays in its link.
+    snapshot_next_taps(next_taps);
+    partner.drop_on_loss = 1'b0;
+    reg_write(REG_CTRL, CTRL_RETRAIN);
+    clear_states();
+    plug(1'b0);
+    wait_status(15, STATE_EQUALIZER, 50.0, "master retrain on the cable pull");
+    plug(1'b1);
+    wait_status(STATUS_BUSY_A | STATUS_BUSY_B | 15, STATE_EQUALIZER, 50.0, "restore of snapshot 0");
+    check_next_taps(next_taps, "master retrain from snapshot 0");
+    wait_status(STATUS_LINK | 15, STATUS_LINK | STATE_LINK, 400.0, "link after the master retrain");
+    expected = '{STATE_LINK, STATE_EQUALIZER, STATE_NEXT, STATE_LINK};
+    check_state_order(expected, "master retrain from snapshot 0");
+    reg_write(REG_CTRL, 0);
+    frames_both_ways(2, 30, 80);
+    wait_frames_done(200.0, "after the master retrain");
+
     master_phase_cases();
   endtask
 
