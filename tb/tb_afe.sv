@@ -22,6 +22,7 @@ module tb_afe
   real fall_end_ns   = 62.0;
   real tail_start    = 5.0;
   real tail_ns       = 40.0;
+  bit  linear_pulse  = 1'b0;   // pulse L in place of the raised-cosine pulse R
   bit  far_on        = 1'b1;
   int  echo_taps [9];
   int  next_taps [9];
@@ -93,7 +94,27 @@ module tb_afe
   endtask
 
   // FAR-END PULSE
+  // Pulse L, at the far_gain of 31.95 counts, rises by 1.5 counts per ns from 0.7 to 22 ns.
+  localparam real LINEAR_START_NS = 0.7;
+  localparam real LINEAR_TOP_NS   = 22.0;
+  localparam real LINEAR_FALL_NS  = 60.0;
+  localparam real LINEAR_DECAY_NS = 20.0;
+
+  function automatic real pulse_l(input real t);
+    if (t < LINEAR_START_NS)
+      return 0.0;
+    if (t < LINEAR_TOP_NS)
+      return far_gain * (t - LINEAR_START_NS) / (LINEAR_TOP_NS - LINEAR_START_NS);
+    if (t < LINEAR_FALL_NS)
+      return far_gain;
+    if (t > LINEAR_FALL_NS + 8.0 * LINEAR_DECAY_NS)
+      return 0.0;
+    return far_gain * $exp(-(t - LINEAR_FALL_NS) / LINEAR_DECAY_NS);
+  endfunction
+
   function automatic real pulse(input real t);
+    if (linear_pulse)
+      return pulse_l(t);
     if (t < 0.0)
       return 0.0;
     if (t < rise_ns)
@@ -124,6 +145,25 @@ module tb_afe
         age = since;
     end
     return age;
+  endfunction
+
+  // Largest magnitude that a sample can take at this age of the newest pulse: symbols of 2
+  // levels on every cursor and on every echo, far-echo and NEXT tap, each with the sign of its
+  // tap, and the noise at the generator's bound of 2 x 1.732 rms. Impulses are left out.
+  function automatic real worst_sample(input real age_ns);
+    real total;
+    total = 2.0 * 1.732 * noise_rms;
+    for (int k = 0; k < FAR_DEPTH; k++)
+      total = total + 2.0 * pulse(age_ns + 40.0 * real'(k));
+    for (int j = 1; j < 9; j++)
+      total = total + 2.0 * real'(magnitude(echo_taps[j]) + magnitude(next_taps[j]));
+    for (int k = 0; k < 4; k++)
+      total = total + 2.0 * real'(magnitude(fecho_taps[k]));
+    return total;
+  endfunction
+
+  function automatic int magnitude(input int value);
+    return (value < 0) ? -value : value;
   endfunction
 
   task automatic push_far(input int symbol, input real launch_time);

@@ -65,6 +65,8 @@ module tb_mac
   bit          rx_in_frame = 1'b0;
   int          frames_received = 0;
   int          frames_bad = 0;
+  int          nibbles_wrong = 0;   // over every checked frame, beyond the first in each
+  int          nibbles_rx_er = 0;
   longint      sysclk_edges = 0;
   longint      last_nibble_edge = 0;
   int          min_spacing = 1000;
@@ -242,6 +244,14 @@ module tb_mac
       rx_cut_er_max = 0;
       checked = checked - cut_er_nibbles;
     end
+
+    for (int i = 0; i < checked && i < nibbles; i++)
+      if (i != error_index) begin
+        if (rx_nibbles[i] !== frame_nibble(seed, i))
+          nibbles_wrong = nibbles_wrong + 1;
+        if (rx_error_flags[i])
+          nibbles_rx_er = nibbles_rx_er + 1;
+      end
 
     for (int i = 0; i < checked && i < nibbles; i++) begin
       if (i == error_index) begin

@@ -1069,7 +1069,8 @@ module tb_top;
   // The partner follows the die, so it launches a symbol at a converter clock rise, and the
   // AFE samples at the rises 40 ns apart. A sample k periods after a launch sees that pulse at
   // 40 k - far_delay_ns, so the age of the newest pulse is -far_delay_ns modulo 40 and a delay
-  // of 80 - age sets the age. Pair B is a whole number of symbols later.
+  // of 80 - age sets the age. Pair B is a whole number of symbols later or earlier, and the
+  // earlier pair keeps the delay of 80 - age.
   //
   // Both MSEs must stay below PHASE_MSE_BOUND in the link, frames included. The unit is a
   // quarter of a count squared, so 100 is an error of 5 counts rms against 16 counts to the
@@ -1079,11 +1080,17 @@ module tb_top;
   localparam int  PHASE_TIMERS = 16'h3226;
   localparam int  PHASE_MSE_BOUND = 100;
   localparam int  PHASE_LINK_SYMBOLS = 6000;   // one training, too short for a second one
-  //
-  // At full height two cursors of PAM5 data and the echo pass the converter's range by more
-  // than half a level at ages of about 10 to 14 ns, which no equalizer can decide. The sweep
-  // therefore covers the whole symbol at three quarters of the height, which fits at every
-  // age, and the ages of the rise at full height.
+  localparam int  PHASE_FRAME_BYTES [6] = '{2, 300, 64, 240, 128, 180};
+  localparam real PHASE_RANGE = 127.0;         // counts that the converter gives unclipped
+  localparam real PULSE_L_HEIGHT = 31.95;
+  localparam real PULSE_R_HEIGHT = 32.0;
+
+  // CASES
+  // Pulse R at full height with two cursors of PAM5 data and the echo passes the converter's
+  // range by more than half a level at ages of about 10 to 14 ns, which no equalizer can
+  // decide. Its cases therefore cover the whole symbol at three quarters of the height and the
+  // ages of the rise at full height, and they keep the bench's channel with its range only
+  // reported. Every other case is refused when a sample can pass PHASE_RANGE.
   localparam int  PHASE_CASES = 17;
   localparam real PHASE_AGES [PHASE_CASES] = '{0.5, 3.0, 4.6, 5.5, 7.0, 8.5, 9.5, 12.0, 16.0, 20.0, 30.0, 38.0,
                                                3.0, 4.6, 5.5, 7.0, 8.5};
@@ -1092,16 +1099,141 @@ module tb_top;
   localparam real PHASE_GAINS [PHASE_CASES] = '{24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0, 24.0,
                                                32.0, 32.0, 32.0, 32.0, 32.0};
 
+  // Pulse L at 21.7 counts, 0.68 of its height, fits at every age with the bench's channel:
+  // pair A's samples reach 126 counts at 20 ns, where the previous symbol has only begun to
+  // decay.
+  localparam int  LINEAR_CASES = 36;
+  localparam real LINEAR_FIRST_NS = 0.5;
+  localparam real LINEAR_SPACING_NS = 1.1;
+  localparam real LINEAR_GAIN = 21.7;
+  localparam int  LINEAR_SKEWS [7] = '{1, -2, 2, -1, 3, -3, 0};
+
   localparam int  MASTER_PHASE_CASES = 4;
   localparam real MASTER_PHASE_AGES [MASTER_PHASE_CASES] = '{3.0, 4.6, 4.6, 9.5};
   localparam int  MASTER_PHASE_SKEWS [MASTER_PHASE_CASES] = '{2, 1, 1, 1};
   localparam real MASTER_PHASE_GAINS [MASTER_PHASE_CASES] = '{32.0, 32.0, 24.0, 24.0};
 
-  real phase_age_ns = -1.0;
-  int  phase_skew_symbols = 1;
-  real phase_far_gain = 32.0;
-  int  phase_noise_seed = 0;                            // 0 keeps the noise running on
+  // Taps are lists of counts, echo and NEXT from lag 1 of echo_taps and next_taps, far echo
+  // from its first tap. An empty list keeps the bench's channel.
+  localparam int TAPS_ECHO_A  = 0;
+  localparam int TAPS_ECHO_B  = 1;
+  localparam int TAPS_NEXT_A  = 2;
+  localparam int TAPS_NEXT_B  = 3;
+  localparam int TAPS_FECHO_A = 4;
+  localparam int TAPS_FECHO_B = 5;
 
+  typedef struct {
+    real   age_ns;
+    int    skew_symbols;   // pair B late, or early when negative
+    real   far_gain;
+    bit    linear_pulse;
+    real   noise_rms;
+    string taps [6];
+  } phase_case;
+
+  real   phase_age_ns = -1.0;
+  int    phase_skew_symbols = 1;
+  real   phase_far_gain = 32.0;
+  bit    phase_gain_given = 1'b0;
+  string phase_pulse = "R";
+  real   phase_noise_rms = 0.7;
+  string phase_taps [6] = '{default: ""};
+  int    phase_noise_seed = 0;                          // 0 keeps the noise running on
+
+  function automatic string tap_list_name(input int list);
+    case (list)
+      TAPS_ECHO_A:  return "echo_a";
+      TAPS_ECHO_B:  return "echo_b";
+      TAPS_NEXT_A:  return "next_a";
+      TAPS_NEXT_B:  return "next_b";
+      TAPS_FECHO_A: return "fecho_a";
+      default:      return "fecho_b";
+    endcase
+  endfunction
+
+  function automatic phase_case bench_case(input real age_ns, input int skew_symbols, input real far_gain,
+                                           input bit linear_pulse);
+    phase_case c;
+    c.age_ns = age_ns;
+    c.skew_symbols = skew_symbols;
+    c.far_gain = far_gain;
+    c.linear_pulse = linear_pulse;
+    c.noise_rms = 0.7;
+    foreach (c.taps[i])
+      c.taps[i] = "";
+    return c;
+  endfunction
+
+  // A failing case of a directed simulation, whose channel has echo and NEXT of the given lags
+  // and no far echo. Its samples come within a count of the range before noise, so the noise is
+  // cut to 0.1 count rms.
+  function automatic phase_case directed_case(input real age_ns, input bit linear_pulse, input real height,
+                                              input int skew_symbols, input string echo_a, input string echo_b,
+                                              input string next_a, input string next_b);
+    phase_case c;
+    c = bench_case(age_ns, skew_symbols, height * (linear_pulse ? PULSE_L_HEIGHT : PULSE_R_HEIGHT), linear_pulse);
+    c.noise_rms = 0.1;
+    c.taps = '{echo_a, echo_b, next_a, next_b, "0,0,0,0", "0,0,0,0"};
+    return c;
+  endfunction
+
+  function automatic bit bench_channel(input phase_case c);
+    bit plain;
+    plain = !c.linear_pulse && c.noise_rms == 0.7;
+    foreach (c.taps[i])
+      if (c.taps[i] != "")
+        plain = 1'b0;
+    return plain;
+  endfunction
+
+  // Comma-separated counts into taps[first] onwards
+  task automatic parse_taps(input string text, input int first, input int size, output int taps [9], output bit good);
+    int    position;
+    int    count;
+    int    value;
+    string piece;
+    taps = '{default: 0};
+    good = 1'b1;
+    position = 0;
+    count = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text.getc(i) == 8'h2c) begin
+        piece = text.substr(position, i - 1);
+        if (count >= size || $sscanf(piece, "%d", value) != 1)
+          good = 1'b0;
+        else
+          taps[first + count] = value;
+        count = count + 1;
+        position = i + 1;
+      end
+  endtask
+
+  task automatic phase_channel(input phase_case c, input string label, output bit good);
+    int taps [9];
+    bit parsed;
+    good = 1'b1;
+    for (int list = 0; list < 6; list++)
+      if (c.taps[list] != "") begin
+        if (list >= TAPS_FECHO_A)
+          parse_taps(c.taps[list], 0, 4, taps, parsed);
+        else
+          parse_taps(c.taps[list], 1, 8, taps, parsed);
+        if (!parsed) begin
+          fail($sformatf("%s: %s taps '%s' are not a list of up to %0d counts", label, tap_list_name(list),
+                         c.taps[list], (list >= TAPS_FECHO_A) ? 4 : 8));
+          good = 1'b0;
+        end
+        for (int k = 0; k < 9; k++)
+          case (list)
+            TAPS_ECHO_A: afe_a.echo_taps[k] = taps[k];
+            TAPS_ECHO_B: afe_b.echo_taps[k] = taps[k];
+            TAPS_NEXT_A: afe_a.next_taps[k] = taps[k];
+            TAPS_NEXT_B: afe_b.next_taps[k] = taps[k];
+            TAPS_FECHO_A: if (k < 4) afe_a.fecho_taps[k] = taps[k];
+            default: if (k < 4) afe_b.fecho_taps[k] = taps[k];
+          endcase
+      end
+  endtask
   // The sample age seen by both AFEs at a converter clock rise, against the age asked for.
   task automatic check_sample_age(input real age_ns, input int skew_symbols, input string label);
     real age_a;
@@ -1113,7 +1245,8 @@ module tb_top;
                    label, afe_a.far_delay_ns, afe_b.far_delay_ns, age_a, age_b, afe_a.pulse(age_a), afe_a.pulse(age_a + 40.0)));
     if (age_a < age_ns - 0.001 || age_a > age_ns + 0.001 || age_b < age_ns - 0.001 || age_b > age_ns + 0.001)
       fail($sformatf("%s: sample ages %0.3f and %0.3f ns, expected %0.3f", label, age_a, age_b, age_ns));
-    if (afe_b.far_delay_ns - afe_a.far_delay_ns != 40.0 * real'(skew_symbols))
+    if (afe_b.far_delay_ns - afe_a.far_delay_ns < 40.0 * real'(skew_symbols) - 0.001 ||
+        afe_b.far_delay_ns - afe_a.far_delay_ns > 40.0 * real'(skew_symbols) + 0.001)
       fail($sformatf("%s: pair B %0.1f ns behind pair A, expected %0d symbols", label,
                      afe_b.far_delay_ns - afe_a.far_delay_ns, skew_symbols));
   endtask
@@ -1144,7 +1277,7 @@ module tb_top;
     flush_expectations();
   endtask
 
-  task automatic master_phase(input real age_ns, input int skew_symbols, input int case_index, output bit passed);
+  task automatic master_phase(input phase_case c, input int case_index, output bit passed);
     int    expected [$];
     int    status;
     int    deskew;
@@ -1156,17 +1289,29 @@ module tb_top;
     int    errors_frames;
     int    frames_bad_before;
     int    frames_before;
+    int    wrong_before;
+    int    rx_er_before;
+    int    wrong;
+    int    rx_er;
     int    clipped [2];
     int    clipped_deep [2];
+    real   reach [2];
     bit    linked;
+    bit    good;
     string frames;
     string label;
+    string side;
+    string shape;
     string link_word;
     string result;
     real   start;
     real   frames_start;
+    real   early_delay;
 
-    label = $sformatf("master at sample age %0.1f ns, pair B %0d symbols late, pulse %0.0f counts", age_ns, skew_symbols, phase_far_gain);
+    side = (c.skew_symbols < 0) ? "early" : "late";
+    shape = c.linear_pulse ? "L" : "R";
+    label = $sformatf("master at sample age %0.1f ns, pair B %0d symbols %s, pulse %s at %0.2f counts", c.age_ns,
+                      (c.skew_symbols < 0) ? -c.skew_symbols : c.skew_symbols, side, shape, c.far_gain);
     errors_before = errors;
     watchdog_us = $realtime / 1000.0 + real'(PHASE_LINK_SYMBOLS) * 0.04 + 400.0;
 
@@ -1176,15 +1321,37 @@ module tb_top;
     strap_master = 1'b1;
     role_master = 1'b1;
     set_channel(0.0);
-    afe_a.far_delay_ns = 80.0 - age_ns;
-    afe_b.far_delay_ns = 80.0 - age_ns + 40.0 * real'(skew_symbols);
-    afe_a.far_gain = phase_far_gain;
-    afe_b.far_gain = phase_far_gain;
-    afe_a.tail_start = 5.0 * phase_far_gain / 32.0;
-    afe_b.tail_start = 5.0 * phase_far_gain / 32.0;
+    phase_channel(c, label, good);
+    early_delay = 80.0 - c.age_ns;
+    afe_a.far_delay_ns = early_delay + ((c.skew_symbols < 0) ? -40.0 * real'(c.skew_symbols) : 0.0);
+    afe_b.far_delay_ns = afe_a.far_delay_ns + 40.0 * real'(c.skew_symbols);
+    afe_a.linear_pulse = c.linear_pulse;
+    afe_b.linear_pulse = c.linear_pulse;
+    afe_a.far_gain = c.far_gain;
+    afe_b.far_gain = c.far_gain;
+    afe_a.tail_start = 5.0 * c.far_gain / 32.0;
+    afe_b.tail_start = 5.0 * c.far_gain / 32.0;
+    afe_a.noise_rms = c.noise_rms;
+    afe_b.noise_rms = c.noise_rms;
     if (phase_noise_seed != 0) begin
       afe_a.reseed(phase_noise_seed);
       afe_b.reseed(phase_noise_seed + 100);
+    end
+
+    // Converter range
+    reach[0] = afe_a.worst_sample(c.age_ns);
+    reach[1] = afe_b.worst_sample(c.age_ns);
+    note($sformatf("%s: samples of pairs A and B can reach %0.1f and %0.1f counts", label, reach[0], reach[1]));
+    if (!bench_channel(c) && (reach[0] > PHASE_RANGE || reach[1] > PHASE_RANGE)) begin
+      fail($sformatf("%s: case refused, samples of pairs A and B can reach %0.1f and %0.1f counts, beyond the converter's %0.0f",
+                     label, reach[0], reach[1], PHASE_RANGE));
+      good = 1'b0;
+    end
+    if (!good) begin
+      passed = 1'b0;
+      note($sformatf("master phase: pulse %s %0.2f age %0.1f ns skew %0d: refused, reach %0.1f %0.1f", shape,
+                     c.far_gain, c.age_ns, c.skew_symbols, reach[0], reach[1]));
+      return;
     end
     clipped = '{afe_a.clipped, afe_b.clipped};
     clipped_deep = '{afe_a.clipped_deep, afe_b.clipped_deep};
@@ -1226,10 +1393,12 @@ module tb_top;
     end
     expected = '{STATE_IDLE, STATE_SOLO, STATE_EQUALIZER, STATE_NEXT, STATE_LINK};
     check_state_order(expected, label);
-    check_sample_age(age_ns, skew_symbols, label);
+    check_sample_age(c.age_ns, c.skew_symbols, label);
 
     // Link figures
     frames = "not run";
+    wrong = 0;
+    rx_er = 0;
     if (linked) begin
       reg_read(REG_DESKEW, deskew);
       note($sformatf("%s: link-up %0.0f symbols after the partner started, DESKEW %h", label, ($realtime - start) / 40.0, deskew));
@@ -1242,8 +1411,13 @@ module tb_top;
       errors_frames = errors;
       frames_bad_before = mac.frames_bad + partner.frames_bad;
       frames_before = mac.frames_received + partner.frames_received;
+      wrong_before = mac.nibbles_wrong;
+      rx_er_before = mac.nibbles_rx_er;
       frames_start = $realtime;
-      frames_both_ways(4, 200 + 10 * case_index, 200);
+      for (int i = 0; i < 6; i++) begin
+        mac.queue_frame(PHASE_FRAME_BYTES[i], 200 + 10 * case_index + i, -1);
+        partner.queue_frame(PHASE_FRAME_BYTES[5 - i], 300 + 10 * case_index + i, -1);
+      end
       while (frames_pending() && $realtime - frames_start < 200000.0) begin
         reg_read(REG_MSE_A, mse_a);
         reg_read(REG_MSE_B, mse_b);
@@ -1254,8 +1428,10 @@ module tb_top;
       end
       wait_frames_done(200.0, label);
       reg_expect(REG_STATUS, STATUS_LINK | STATE_LINK, STATUS_LINK | 15, $sformatf("%s: link after the frames", label));
-      if (mac.frames_bad + partner.frames_bad == frames_bad_before && mac.frames_received + partner.frames_received == frames_before + 8
-          && errors == errors_frames)
+      wrong = mac.nibbles_wrong - wrong_before;
+      rx_er = mac.nibbles_rx_er - rx_er_before;
+      if (mac.frames_bad + partner.frames_bad == frames_bad_before && mac.frames_received + partner.frames_received == frames_before + 12
+          && errors == errors_frames && wrong == 0 && rx_er == 0)
         frames = "good";
       else
         frames = "bad";
@@ -1264,9 +1440,8 @@ module tb_top;
                        label, mse_a_max, mse_b_max, PHASE_MSE_BOUND));
     end
 
-    // Two cursors near full height with PAM5 both ways and the echo can pass the converter's
-    // range by more than half a level. No equalizer decides such a sample, so the count is
-    // reported beside the result.
+    // Where the case passes the converter's range a clipped sample cannot be decided, so the
+    // count is reported beside the result.
     clipped = '{afe_a.clipped - clipped[0], afe_b.clipped - clipped[1]};
     clipped_deep = '{afe_a.clipped_deep - clipped_deep[0], afe_b.clipped_deep - clipped_deep[1]};
     note($sformatf("%s: ADC clipping %0d and %0d samples, %0d and %0d of them by more than %0d counts",
@@ -1279,42 +1454,71 @@ module tb_top;
     link_word = "down";
     if (linked)
       link_word = "up";
-    note($sformatf("master phase: age %0.1f ns skew %0d: link %s, MSE_A %0d MSE_B %0d, frames %s, %s",
-                   age_ns, skew_symbols, link_word, mse_a_max, mse_b_max, frames, result));
+    note($sformatf("master phase: pulse %s %0.2f age %0.1f ns skew %0d: link %s, MSE_A %0d MSE_B %0d, frames %s, wrong nibbles %0d, RX_ER %0d, clipped %0d %0d, reach %0.1f %0.1f, %s",
+                   shape, c.far_gain, c.age_ns, c.skew_symbols, link_word, mse_a_max, mse_b_max, frames, wrong, rx_er,
+                   clipped[0], clipped[1], reach[0], reach[1], result));
   endtask
 
   task automatic test_master_phase();
+    phase_case c;
     bit passed;
     if (phase_age_ns < 0.0 || phase_age_ns >= 40.0) begin
       fail("master_phase needs +age_ns from 0 to 40");
       return;
     end
-    master_phase(phase_age_ns, phase_skew_symbols, 0, passed);
+    if (phase_skew_symbols < -3 || phase_skew_symbols > 3) begin
+      fail("master_phase needs +skew_symbols from -3 to 3");
+      return;
+    end
+    if (phase_pulse != "R" && phase_pulse != "L") begin
+      fail($sformatf("master_phase needs +pulse=R or +pulse=L, not %s", phase_pulse));
+      return;
+    end
+    if (phase_pulse == "L" && !phase_gain_given)
+      phase_far_gain = PULSE_L_HEIGHT;
+    c = bench_case(phase_age_ns, phase_skew_symbols, phase_far_gain, phase_pulse == "L");
+    c.noise_rms = phase_noise_rms;
+    c.taps = phase_taps;
+    master_phase(c, 0, passed);
   endtask
 
   // Four cases of the sweep, each a training from the straps, run by train_master. A causal FFE
   // with its cursor on tap 0 fails every one of them.
   task automatic master_phase_cases();
     bit passed;
-    for (int i = 0; i < MASTER_PHASE_CASES; i++) begin
-      phase_far_gain = MASTER_PHASE_GAINS[i];
-      master_phase(MASTER_PHASE_AGES[i], MASTER_PHASE_SKEWS[i], i + 1, passed);
-    end
+    for (int i = 0; i < MASTER_PHASE_CASES; i++)
+      master_phase(bench_case(MASTER_PHASE_AGES[i], MASTER_PHASE_SKEWS[i], MASTER_PHASE_GAINS[i], 1'b0), i + 1, passed);
   endtask
 
   task automatic test_master_phase_sweep();
+    phase_case cases [$];
     bit passed;
     int failed;
+
+    // Pulse R on the bench's channel
+    for (int i = 0; i < PHASE_CASES; i++)
+      cases.push_back(bench_case(PHASE_AGES[i], PHASE_SKEWS[i], PHASE_GAINS[i], 1'b0));
+
+    // Pulse L over the whole symbol
+    for (int i = 0; i < LINEAR_CASES; i++)
+      cases.push_back(bench_case(LINEAR_FIRST_NS + LINEAR_SPACING_NS * real'(i), LINEAR_SKEWS[i % 7], LINEAR_GAIN, 1'b1));
+
+    // Failing cases of a directed simulation, echo from lag 1 and NEXT from lag 1
+    cases.push_back(directed_case(10.5, 1'b1, 0.75, 2, "0,-2,0,0", "-7,3,1,0", "-3,-1", "2,-1"));
+    cases.push_back(directed_case(12.4, 1'b1, 0.74, -2, "-8,4,2,-2", "0,-5,2,0", "3,2", "-1,0"));
+    cases.push_back(directed_case(13.3, 1'b1, 0.78, -1, "-8,3,-1,-2", "-8,-1,-3,-2", "3,-1", "-1,0"));
+    cases.push_back(directed_case(13.7, 1'b1, 0.70, 2, "-8,2,-2,2", "8,5,-3,-2", "3,1", "2,2"));
+    cases.push_back(directed_case(9.7, 1'b0, 0.71, -2, "3,2,-1,2", "-6,3,2,2", "-2,1", "-3,1"));
+    cases.push_back(directed_case(5.9, 1'b0, 0.98, 2, "-5,-3,1,-1", "-2,0,-2,-1", "-2,0", "3,1"));
+
     failed = 0;
-    for (int i = 0; i < PHASE_CASES; i++) begin
-      phase_far_gain = PHASE_GAINS[i];
-      master_phase(PHASE_AGES[i], PHASE_SKEWS[i], i + 1, passed);
+    foreach (cases[i]) begin
+      master_phase(cases[i], i + 1, passed);
       if (!passed)
         failed = failed + 1;
     end
-    note($sformatf("master phase sweep: %0d of %0d cases failed", failed, PHASE_CASES));
+    note($sformatf("master phase sweep: %0d of %0d cases failed", failed, cases.size()));
   endtask
-
   // ENERGY-DETECT IDLE, PULL AND REPLUG
   // The partner is idle itself and sends no burst, so only the die's bursts can wake it.
   task automatic plug(input bit connected);
@@ -3760,7 +3964,11 @@ module tb_top;
     void'($value$plusargs("impulse_length=%d", impulse_length));
     void'($value$plusargs("age_ns=%f", phase_age_ns));
     void'($value$plusargs("skew_symbols=%d", phase_skew_symbols));
-    void'($value$plusargs("far_gain=%f", phase_far_gain));
+    phase_gain_given = $value$plusargs("far_gain=%f", phase_far_gain);
+    void'($value$plusargs("pulse=%s", phase_pulse));
+    void'($value$plusargs("noise_rms=%f", phase_noise_rms));
+    for (int list = 0; list < 6; list++)
+      void'($value$plusargs({tap_list_name(list), "=%s"}, phase_taps[list]));
     void'($value$plusargs("noise_seed=%d", phase_noise_seed));
     if ($value$plusargs("timers=%h", master_timers))
       slave_timers = master_timers;
