@@ -596,10 +596,11 @@ check-cases: synth pair_dsp-stitch chip-stitch chip-place level-spefs handoff-pa
 	$(call expect_reason,handoff_view_missing,FAIL partinico_phy.lef: missing)
 	$(call expect_reason,handoff_view_missing,FAIL partinico_phy_fast.spef: empty)
 
-# The master's receive phase swept over a whole symbol, both pairs at one phase. The design
-# fails two of its cases (README, Still open), so the sweep runs on its own, and four of its
-# cases that pass end the bench's train_master run. With NOISE_SEEDS set, the sweep runs again once
-# per seed, every case reseeding the channel's noise with it.
+# The master's receive phase swept over a whole symbol, both pairs at one phase, with pulse R,
+# pulse L and the directed cases. The design fails some of its cases (README, Still open), so
+# the sweep runs on its own, and four of its cases that pass end the bench's train_master run.
+# With NOISE_SEEDS set, the sweep runs again once per seed, up to NUM_THREADS seeds at a time,
+# every case reseeding the channel's noise with it.
 NOISE_SEEDS ?=
 
 .PHONY: master-phase
@@ -609,9 +610,10 @@ master-phase:
 	  +test=master_phase_sweep > $(CHECKS_DIR)/master_phase.log 2>&1; echo $$? > $(CHECKS_DIR)/master_phase.status
 	@grep -h 'master phase' $(CHECKS_DIR)/master_phase/run.log || true
 	@tail -1 $(CHECKS_DIR)/master_phase.log
+	@echo $(NOISE_SEEDS) | tr ' ' '\n' | xargs -r -P $(NUM_THREADS) -I SEED sh -c \
+	  '$(CHECKS_DIR)/master_phase/obj/Vtb_top +test=master_phase_sweep +noise_seed=SEED \
+	    > $(CHECKS_DIR)/master_phase_seed_SEED.log 2>&1' || true
 	@for seed in $(NOISE_SEEDS); do \
-	  $(CHECKS_DIR)/master_phase/obj/Vtb_top +test=master_phase_sweep +noise_seed=$$seed \
-	    > $(CHECKS_DIR)/master_phase_seed_$$seed.log 2>&1; \
 	  grep -q '^BENCH PASS' $(CHECKS_DIR)/master_phase_seed_$$seed.log || echo 1 > $(CHECKS_DIR)/master_phase.status; \
 	  grep -h 'master phase' $(CHECKS_DIR)/master_phase_seed_$$seed.log | sed "s/^/seed $$seed: /"; \
 	done
