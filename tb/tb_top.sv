@@ -1297,6 +1297,7 @@ module tb_top;
     int    clipped_deep [2];
     real   reach [2];
     bit    linked;
+    bit    kept;
     bit    good;
     string frames;
     string label;
@@ -1399,6 +1400,7 @@ module tb_top;
     frames = "not run";
     wrong = 0;
     rx_er = 0;
+    kept = 1'b0;
     if (linked) begin
       reg_read(REG_DESKEW, deskew);
       note($sformatf("%s: link-up %0.0f symbols after the partner started, DESKEW %h", label, ($realtime - start) / 40.0, deskew));
@@ -1427,7 +1429,10 @@ module tb_top;
           mse_b_max = mse_b;
       end
       wait_frames_done(200.0, label);
-      reg_expect(REG_STATUS, STATUS_LINK | STATE_LINK, STATUS_LINK | 15, $sformatf("%s: link after the frames", label));
+      read_status(status);
+      kept = (status & (STATUS_LINK | 15)) == (STATUS_LINK | STATE_LINK);
+      if (!kept)
+        fail($sformatf("%s: link lost by the end of the frames, STATUS %h", label, status));
       wrong = mac.nibbles_wrong - wrong_before;
       rx_er = mac.nibbles_rx_er - rx_er_before;
       if (mac.frames_bad + partner.frames_bad == frames_bad_before && mac.frames_received + partner.frames_received == frames_before + 12
@@ -1452,8 +1457,10 @@ module tb_top;
     if (passed)
       result = "pass";
     link_word = "down";
-    if (linked)
+    if (linked && kept)
       link_word = "up";
+    else if (linked)
+      link_word = "lost";
     note($sformatf("master phase: pulse %s %0.2f age %0.1f ns skew %0d: link %s, MSE_A %0d MSE_B %0d, frames %s, wrong nibbles %0d, RX_ER %0d, clipped %0d %0d, reach %0.1f %0.1f, %s",
                    shape, c.far_gain, c.age_ns, c.skew_symbols, link_word, mse_a_max, mse_b_max, frames, wrong, rx_er,
                    clipped[0], clipped[1], reach[0], reach[1], result));
