@@ -255,3 +255,113 @@ run (1f083eb), since sign-off allows twelve bench runs and the chip's list
 already holds twelve. Each fails on release 1.4's RTL (that of c3e4228), run
 with the bench of 1f083eb in a Verilator build: wrong frames at 3.0 ns, no
 link-up with ``MSE_A`` of 415 to 474 in the other three.
+
+NEXT taps in the master's training
+----------------------------------
+
+Commit 2e16e09 leaves NEXT and the far echo out of a master's equalizer
+training. The ``train_master`` run now checks this twice. In its first
+training all 16 NEXT taps of both pairs must read 0 while ``STATUS`` shows
+equalizer training, and after a short cable pull with ``CTRL`` bit 2 set, the
+taps must read snapshot 0's values throughout the retrain's equalizer
+training. The 64 SPI frames of one check take about 95 us, so the run trains
+with ``TIMERS`` = 0x1c1e (equalizer 12 units, solo 14). A refused read returns
+0, so each check also needs ``STATUS`` bit 10 clear at its end.
+
+On the sequencer of 51113d9, with the rest of the RTL and the bench as they
+are, both checks fail:
+
+.. code-block:: text
+
+   BENCH FAIL 233253.0 ns: master equalizer training: 15 of pair 0's NEXT taps differ in equalizer training, expected 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0
+   BENCH FAIL 279653.0 ns: master equalizer training: 14 of pair 1's NEXT taps differ in equalizer training, expected 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0
+   BENCH FAIL 501184.0 ns: master retrain from snapshot 0: 16 of pair 0's NEXT taps differ in equalizer training, expected 89 41 81 -23 487 -143 -49 -25 17 105 17 -15 -7 -33 -47 -79
+   BENCH FAIL 547584.0 ns: master retrain from snapshot 0: 15 of pair 1's NEXT taps differ in equalizer training, expected -113 1 33 87 -439 -55 201 -25 -7 -41 -65 -25 -25 -33 -1 -33
+
+At 2e16e09 the run passes. It takes 2.8 s of wall time against 2.1 s before,
+and the chip's twelve bench runs take 20 s one after another.
+
+Pulse L and the directed cases
+------------------------------
+
+The bench's AFE now also gives pulse L, which at its full height of 31.95
+counts is 0 until 0.7 ns, rises by 1.5 counts per ns to the top at 22 ns, is
+flat to 60 ns and then decays with a time constant of 20 ns. A case takes the
+pulse (``+pulse=L``), pair B up to 3 symbols early or late (``+skew_symbols``
+from -3 to 3), lists of echo, NEXT and far-echo taps in counts
+(``+echo_a=0,-2,0,0``, ``+next_b=2,-1``, ``+fecho_a=0,0,0,0``) and the noise
+(``+noise_rms``). An echo or NEXT list starts at lag 1 of the AFE's taps,
+the symbol launched last, which is coefficient 1 of the die's canceller. The
+lags 0 to 3 of the directed simulation are taken as these lags 1 to 4. Each
+case now passes six frames of 2 to 300 bytes each way, with no wrong nibble,
+no ``RX_ER`` and the link still up afterwards, and ``MSE_A`` and ``MSE_B``
+below 100 in the link.
+
+A case is in the design's range when its worst sample stays within 127
+counts, that is 2 levels on every cursor of the far-end pulse and on every
+echo, far-echo and NEXT tap, each with the sign of its tap, plus the noise at
+its bound of 3.46 times its rms. The bench refuses a case beyond that with a
+``BENCH FAIL`` line. The pulse R cases on the bench's own channel are only
+reported, because they include the rise ages at full height, which reach up
+to 160 counts and are known to clip. The L ages run at 21.7 counts, where pair A reaches 126 counts at
+20 ns with the bench's channel.
+
+Five of the six directed cases do not fit the bench's channel. With its far
+echo and noise they reach 134 or 135 counts, and 128 or 129 without the far
+echo. The directed cases therefore run with the far echo off and 0.1 count of
+noise, which leaves their worst samples at 110 to 126.8 counts.
+
+``make master-phase NOISE_SEEDS="1 2 3 4"`` at 62dc947 (the RTL of 2e16e09)
+ran 59 cases in each of five sweeps. The first sweep failed 18 cases and the
+seeded ones 19, 18, 17 and 17, which is 89 of 295. Every case that failed at
+least once is listed below. The cells give the highest ``MSE_A`` and
+``MSE_B`` in the link, "fail" above 100 with good frames, "bad W/E" wrong
+frames with W wrong nibbles and E ``RX_ER`` nibbles, "lost" the same with the
+link gone by the end of the frames, "down" no link-up, and "clip" the clipped
+samples of both pairs. The reach is the worst sample of pairs A and B in
+counts.
+
+======= ======== ======= =========== ========================== =========================== ========================== ==================== ===========================
+Pulse   Age (ns) Pair B  Reach A B   Noise as is                Seed 1                      Seed 2                     Seed 3               Seed 4
+======= ======== ======= =========== ========================== =========================== ========================== ==================== ===========================
+R 24.00 7.0      1 late  121.0 115.0 113 75 fail                118 73 fail                 116 70 fail                87 68                158 65 bad 4/1
+R 32.00 7.0      1 late  149.2 143.2 90 71 clip 4/1             97 71 clip 3/1              94 60 clip 5/1             103 62 fail clip 3/1 94 84 clip 6/3
+R 32.00 8.5      2 late  160.1 154.1 104 71 bad 13/3 clip 41/27 214 155 bad 15/6 clip 36/24 114 36 bad 18/3 clip 34/23 282 69 down          110 110 bad 24/4 clip 32/25
+L 21.70 4.9      3 late  102.8 96.8  99 41                      62 35                       71 40                      108 36 fail          88 33
+L 21.70 6.0      3 early 104.3 98.3  286 89 bad 55/11           194 106 fail                157 58 bad 11/4            188 65 bad 3/0       107 116 fail
+L 21.70 7.1      0       105.8 99.8  195 223 bad 28/5           205 109 bad 14/4            188 159 bad 13/1           322 164 bad 66/19    196 214 bad 42/6
+L 21.70 8.2      1 late  107.4 101.4 403 85 down                435 142 lost 652/237        364 137 bad 168/53         319 310 bad 403/133  407 326 bad 559/197
+L 21.70 9.3      2 early 108.9 102.9 2932 2734 lost 80/26       390 378 lost 445/172        281 190 bad 57/16          349 713 bad 524/107  2342 2866 lost 163/53
+L 21.70 10.4     2 late  110.6 104.6 585 123 down               430 112 down                725 139 down               531 434 bad 165/46   201 183 down
+L 21.70 11.5     1 early 112.2 106.2 170 154 fail               160 152 fail                162 160 bad 4/0            258 95 down          138 451 bad 41/11
+L 21.70 12.6     3 late  113.9 107.9 154 138 fail               178 154 bad 21/7            183 199 bad 26/6           173 331 bad 20/8     135 122 fail
+L 21.70 13.7     3 early 115.6 109.6 128 159 bad 4/2            167 134 fail                167 137 fail               323 133 bad 29/9     133 167 bad 5/0
+L 21.70 14.8     0       117.4 111.4 144 73 fail                109 358 bad 7/3             127 115 bad 5/1            406 129 bad 5/4      121 124 fail
+L 21.70 15.9     1 late  119.1 113.1 105 78 fail                112 82 fail                 109 96 fail                155 100 fail         115 63 fail
+L 21.70 17.0     2 early 120.9 114.9 112 97 fail                114 67 fail                 109 157 bad 20/5           82 82                111 69 fail
+L 21.70 18.1     2 late  122.7 116.7 94 54                      101 38 fail                 89 46                      80 55                92 74
+L 23.96 10.5     2 late  94.4 110.4  153 141 fail               128 336 bad 4/3             273 110 bad 48/13          97 228 fail          102 142 fail
+L 23.64 12.4     2 early 126.4 100.4 720 66 bad 380/52          465 75 bad 22/9             504 68 bad 76/30           244 71 bad 70/26     186 74 bad 12/3
+L 24.92 13.3     1 early 126.6 120.6 125 86 fail                102 110 fail                149 77 fail                147 109 bad 18/1     155 84 fail
+L 22.36 13.7     2 late  118.0 126.0 230 181 bad 12/4           210 230 bad 28/7            123 231 bad 13/3           186 161 fail         3813 4046 lost 19/8
+R 31.36 5.9      2 late  126.1 120.1 132 79 fail                66 248 down                 105 107 fail               83 92                68 65
+======= ======== ======= =========== ========================== =========================== ========================== ==================== ===========================
+
+The pulse L sweep fails at every age from 6.0 to 15.9 ns in all five sweeps
+and at 17.0 ns in four. From 7.1 to 10.4 ns every run gave wrong frames or
+no link-up, and at 8.2 and 9.3 ns the link was lost during the frames in four
+runs, with ``MSE_A`` of 2,300 and 2,900 in two of them. Outside the band the L cases
+read 31 to 108, and only 4.9 and 18.1 ns failed once each, just above the
+bound. The band lies on the rise of pulse L, which lasts 21 ns against 12 ns
+for pulse R. Why the equalizer fails there was not traced. The four directed
+L cases fail in every sweep, the directed R case at 9.7 ns passes in every
+sweep (31 to 41), and the one at 5.9 ns fails in three. Pulse R at 8.5 ns and
+full height still clips, as before, and no pulse L case clipped.
+
+Each sweep takes 28 to 36 s of wall time, and the seeded sweeps run up to
+``NUM_THREADS`` at a time, so the whole target took 4 min with its build.
+
+The directed cases ran at less noise and without the far echo, so they are
+not exactly the cases of the directed simulation. Pair B early and a skew of
+3 symbols were not run on pulse R. The far-echo taps are not checked in the
+master's equalizer training, although 2e16e09 leaves them out as well.
