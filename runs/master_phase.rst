@@ -368,3 +368,55 @@ The directed cases ran at less noise and without the far echo, so they are
 not exactly the cases of the directed simulation. Pair B early and a skew of
 3 symbols were not run on pulse R. The far-echo taps are not checked in the
 master's equalizer training, although 2e16e09 leaves them out as well.
+
+The band of pulse L
+-------------------
+
+``scripts/band_study.py`` (added with this section) rates an equalizer of one
+pair by its decision margin: half the level spacing, less twice the gain
+error, over the rms of noise and residual interference, for the best decision
+delay. It uses pulse L at 0.75 of its height, 1 count of noise, the master's
+512 and 768 symbols of sign training with the partition's step rule and
+main-tap rule, then 2,000 symbols of PAM5, and no echo, NEXT, converter
+filter or timing loop. A margin of 6 gives about one symbol error in 10^9,
+and 4 about one in 3 x 10^4, so a margin near 4 gives wrong nibbles within a
+few frames. Output of ``--ages 9 10 11 12 13``, and of the same with
+``--from-optimum``, which starts the link from the least-squares taps:
+
+======== ============================ ================================ ==============================
+Age (ns) Least squares, delay 3 and 4 Trained, entry > end (seeds 1, 2) From the optimum, end (1, 2)
+======== ============================ ================================ ==============================
+9        6.7, 9.0                     5.2 > 3.8, 5.0 > 4.3             4.5, 5.2
+10       6.4, 8.1                     3.5 > 3.9, 4.1 > 4.0             5.5, 5.4
+11       6.4, 7.4                     3.6 > 3.9, 4.3 > 4.2             6.0, 6.0
+12       6.7, 7.3                     3.6 > 4.3, 3.7 > 4.1             5.4, 6.3
+13       7.1, 7.4                     4.2 > 5.4, 4.3 > 5.1             6.4, 6.4
+======== ============================ ================================ ==============================
+
+The structure can decide the band without errors, but training does not get
+there, and the link's steps move even the optimum away from it. The
+least-squares solution at 10 ns has its main tap near 528 (the pair's own
+pulse is 11 counts there) and ``b_1`` near 1.7 levels. Training from the reset
+taps (256) and the preset ``b_1`` (0.75 levels) reaches about 375 and 1.15
+levels at link entry, with FFE tap 2 at about 0.5 of the main tap and tap 4
+negative, so that the FFE carries part of the previous symbol's interference
+that the DFE should cancel. The margin climbs through the whole of training
+and reaches about 4 at its end. In the link the FFE's step (the sample
+rounded by 6 bits) is large against the DFE's (1 unit of 8,192 a level), and
+the taps drift along that shared direction instead of towards the optimum.
+
+The following were run on the model over both pulses, full and three-quarter
+height and ages of 0.5 to 36 ns, and none lifted the 9 to 12 ns band of
+pulse L above a margin of about 4.5 at link entry or after 2,000 link symbols:
+FFE and DFE raises of 4 and 5, 3 and 6, 3 and 7, and 2 and 5 in equalizer
+training; lower steps in NEXT training (FFE 2, DFE 3 or 4); link steps of
+(0, 2), (1, 2), (1, 3) and (2, 2); a ``b_1`` preset of 0, 6 L and 20 L; a
+``b_1`` limited to one level; reset taps with the main tap at 384 or 512;
+FFE taps 5 to 7, or 4 to 7, held at 0; the sample rounded to nearest in the
+step; and training timers of 1,024 + 1,024 and 2,048 + 1,024 symbols. Lower
+steps in NEXT training raised the margins on pulse R but left pulse L at 3
+to 11 ns without link-up, and a preset of 20 L broke most ages below 13 ns.
+No mend of the training was found, and none was made in the RTL. A mend
+probably needs a different update, for example finer coefficient bits in the
+FFE's and DFE's steps or an error magnitude in place of its sign, and was not
+tried.

@@ -1,0 +1,56 @@
+After release 1.5
+=================
+
+Two changes follow release 1.5, and no release was made of them.
+
+- 2e16e09: a master's equalizer training adapts the FFE, the DFE and the echo
+  only. NEXT and the far echo adapt from NEXT training on in either role, as
+  the requirements' training order asks. Release 1.5 adapted every filter
+  there, and a master's NEXT taps read non-zero in equalizer training (14 of
+  14 reads in a directed run, pair B tap 0 at 40).
+- The chip bench's ``train_master`` run reads all NEXT taps of both pairs in
+  the master's equalizer training (they must read 0) and in the equalizer
+  training of a master retrain from snapshot 0 (they must keep snapshot 0's
+  values). Both checks fail on the sequencer of 51113d9 and pass on 2e16e09
+  (run record Master receive phase). The master-phase sweep gained pulse L,
+  pair B early and six directed cases.
+
+The partition's RTL did not change. Both levels were laid anew from 2e16e09
+in an empty build folder (``make gds pair_dsp-abstract``, four threads, about
+40 minutes), and ``make signoff`` ran on that layout with the bench of
+2e16e09, before the bench change above was merged (``SIGNOFF_DIR`` set to a
+folder of its own):
+
+================ ===================================== =====================================
+Item             ``pair_dsp``                          ``partinico_phy``
+================ ===================================== =====================================
+verdict          SIGNOFF FAIL: 28 checks pass,         SIGNOFF OPEN: 29 checks pass,
+                 ``mutants`` fails only on its stale   ``levels`` open on the stale pending
+                 pending row ("nothing fails under     row of the release bars
+                 the pending row")
+setup, hold      +0.299, +0.031 ns (as release 1.5)    +0.152, +0.043 ns
+mutants          26 of 30, 15 of 20 (with the vector   both items pass
+                 bench); 24 of 30 and 13 of 20 by the
+                 chip bench alone
+project checks   every one passed: flat timing, boundary skew within 0.5 ns, loop latency,
+                 DFE loop 5 cycles, scan chains, idle power 4.4%
+================ ===================================== =====================================
+
+The two release rows were removed from ``signoff/pending`` afterwards,
+because the non-release run now passes the items under them. The release
+bars were not run; by the early run's own notes the chip bench alone catches
+24 of ``pair_dsp``'s 30 drawn mutants (bar 85%) and 13 of 20 in control logic
+(bar 70%), so they are not met. ``make signoff`` was not run again with the
+merged bench; a ``design,bench`` run of both configurations was started on it.
+
+Report lines of the early run:
+
+.. code-block:: text
+
+   pair_dsp       setup_slack_func_slow_1p08V_125C_ns 0.299  hold_slack_func_fast_1p32V_m40C_ns 0.031
+   partinico_phy  setup_slack_func_slow_1p08V_125C_ns 0.152  hold_slack_func_fast_1p32V_m40C_ns 0.043
+   PASS skew across the partition boundary within 0.5 ns
+   PASS flat timing of both levels, 4 sessions, no negative slack
+   PASS idle standard-cell power 4.4% of the workload's, limit 15.0%
+   mutants: all: 80.0% by the design's own bench alone, which is what binds at a release
+   mutants: control: 65.0% by the design's own bench alone, which is what binds at a release

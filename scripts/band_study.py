@@ -1,0 +1,214 @@
+#!/usr/bin/env python3
+import argparse
+from multiprocessing import Pool
+
+import numpy as np
+
+# A symbol-rate model of one pair with its FFE cursor on tap 3, as in precursor_study.py, that
+# rates an equalizer by its decision margin: half the level spacing, less twice the gain error,
+# over the rms of noise and residual interference, for the best decision delay. It has no
+# echo, NEXT, converter filter or timing loop.
+
+SYMBOL_NS = 40.0
+LEVEL = 512
+TAPS = 8
+
+
+def pulse_raised_cosine(t):
+    t = np.asarray(t, float)
+    out = np.zeros_like(t)
+    rise = (t >= 0) & (t < 12)
+    out[rise] = 32 * (1 - np.cos(np.pi * t[rise] / 12)) / 2
+    out[(t >= 12) & (t < 50)] = 32
+    fall = (t >= 50) & (t < 62)
+    out[fall] = 32 - 27 * (1 - np.cos(np.pi * (t[fall] - 50) / 12)) / 2
+    tail = (t >= 62) & (t < 382)
+    out[tail] = 5 * np.exp(-(t[tail] - 62) / 40)
+    return out
+
+
+def pulse_linear(t):
+    t = np.asarray(t, float)
+    out = np.zeros_like(t)
+    rise = (t >= 0.7) & (t < 22)
+    out[rise] = 1.5 * (t[rise] - 0.7)
+    out[(t >= 22) & (t < 60)] = 31.95
+    tail = t >= 60
+    out[tail] = 31.95 * np.exp(-(t[tail] - 60) / 20)
+    return out
+
+
+PULSES = {"R": pulse_raised_cosine, "L": pulse_linear}
+
+
+def response(pulse, height, age_ns):
+    return height * PULSES[pulse](age_ns + SYMBOL_NS * np.arange(12))
+
+
+def slice_pam5(y):
+    inner, outer = LEVEL >> 1, LEVEL + (LEVEL >> 1)
+    if y >= outer:
+        return 2
+    if y >= inner:
+        return 1
+    if y > -inner:
+        return 0
+    if y > -outer:
+        return -1
+    return -2
+
+
+def moved(taps):
+    top = max(taps[3], taps[4])
+    if taps[3] + taps[4] < (LEVEL >> 2):
+        return True
+    return any(abs(taps[k]) >= top for k in range(TAPS) if k not in (3, 4))
+
+
+def margin(h, ffe, dfe, sigma):
+    combined = np.convolve(np.asarray(ffe, float), h) / 16.0
+    best = -np.inf
+    for delay in range(6):
+        gain = combined[delay]
+        if gain <= 0:
+            continue
+        residual = combined.copy()
+        residual[delay] = 0
+        for j in range(1, 9):
+            residual[delay + j] -= dfe[j] / 16.0
+        noise = sigma * np.linalg.norm(ffe) / 16.0
+        spread = np.sqrt(2.0 * np.sum(residual ** 2) + noise ** 2)
+        best = max(best, (LEVEL / 2 - 2 * abs(gain - LEVEL)) / spread)
+    return best
+
+
+# LEAST SQUARES
+# The best FFE for a decision delay with every post-cursor inside the DFE's reach cancelled,
+# for PAM5 symbols of variance 2, in taps of 1/256 and DFE taps of 1/16 of the output's unit.
+def least_squares(h, delay, sigma):
+    width = TAPS + len(h)
+    channel = np.zeros((TAPS, width))
+    for k in range(TAPS):
+        channel[k, k:k + len(h)] = h
+    kept = [m for m in range(width) if not delay + 1 <= m <= delay + 8]
+    reduced = channel[:, kept]
+    target = np.zeros(len(kept))
+    target[kept.index(delay)] = 1
+    correlation = 2.0 * reduced @ reduced.T + sigma ** 2 * np.eye(TAPS)
+    weights = np.linalg.solve(correlation, 2.0 * reduced @ target)
+    gain = weights @ channel[:, delay]
+    ffe = np.round(weights / gain * LEVEL * 16).astype(int)
+    dfe = np.zeros(9, int)
+    dfe[1:] = np.round(weights @ channel[:, delay + 1:delay + 9] / gain * LEVEL * 16).astype(int)
+    return ffe, dfe
+
+
+# TRAINING
+# Sign training on idle symbols for the master's equalizer and NEXT times, then PAM5 in the
+# link, with the partition's step rule (sample rounded toward zero by 7 - mu bits, DFE step
+# 2^mu) and the main-tap rule.
+def train(pulse, height, age_ns, seed, steps, sigma, start=None):
+    rng = np.random.default_rng(seed)
+    h = response(pulse, height, age_ns)
+    equalizer, crosstalk, link = steps["symbols"]
+    trained = equalizer + crosstalk
+    total = trained + link + 20
+    symbols = np.zeros(total, int)
+    symbols[:trained + 10] = rng.choice([-1, 1], trained + 10)
+    symbols[trained + 10:] = rng.integers(-2, 3, total - trained - 10)
+    noise = sigma * 1.732 * (rng.random((4, total)).sum(axis=0) - 2)
+    samples = np.clip(np.round(np.convolve(symbols, h)[:total] + noise), -128, 127).astype(int)
+
+    reset_taps = np.zeros(TAPS, int)
+    reset_taps[3] = 256
+    ffe = reset_taps.copy()
+    dfe = np.zeros(9, int)
+    dfe[1] = steps["preset"]
+    if start is not None:
+        ffe, dfe = start[0].copy(), start[1].copy()
+    decisions = np.zeros(total, int)
+    pending = None
+    entry = None
+    for n in range(8, total):
+        if n < equalizer + 8:
+            mu_ffe, mu_dfe = steps["equalizer"]
+        elif n < trained + 8:
+            mu_ffe, mu_dfe = steps["next"]
+        else:
+            mu_ffe, mu_dfe = steps["link"]
+        training = n < trained + 8
+        window = samples[n - np.arange(TAPS)]
+        history = decisions[n - np.arange(1, 9)]
+        y = (int(np.dot(ffe, window)) - int(np.dot(dfe[1:], history))) >> 4
+        y = max(-32768, min(32767, y))
+        decision = (-1 if y < 0 else 1) if training else slice_pam5(y)
+        decisions[n] = decision
+        error = y - decision * LEVEL
+        if n == trained + 8:
+            entry = margin(h, ffe, dfe, sigma)
+
+        if pending is not None:
+            sign, old_window, old_history = pending
+            if moved(ffe):
+                ffe = reset_taps.copy()
+            else:
+                step = np.sign(old_window) * (np.abs(old_window) >> (7 - mu_ffe))
+                ffe = np.clip(ffe - sign * step, -2048, 2047)
+            dfe[1:] = np.clip(dfe[1:] + sign * old_history * (1 << mu_dfe), -32768, 32767)
+        pending = (-1 if error < 0 else 1, window.copy(), history.copy())
+
+    return entry, margin(h, ffe, dfe, sigma)
+
+
+def pair_of_exponents(text):
+    ffe, dfe = text.split(",")
+    return int(ffe), int(dfe)
+
+
+def case(job):
+    pulse, height, age, seed, steps, sigma, optimum = job
+    start = None
+    if optimum:
+        start = least_squares(response(pulse, height, age), 3, sigma)
+        steps = dict(steps, symbols=(0, 0, steps["symbols"][2]))
+    return job[:4], train(pulse, height, age, seed, steps, sigma, start)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Decision margins of a pair with its FFE cursor on tap 3: "
+                                                 "least squares, and training at link entry and after the link time.")
+    parser.add_argument("--pulse", default="L", choices=sorted(PULSES))
+    parser.add_argument("--height", type=float, default=0.75)
+    parser.add_argument("--ages", type=float, nargs="+", default=[2, 4, 6, 8, 9, 10, 11, 12, 13, 14, 16, 20, 30])
+    parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2])
+    parser.add_argument("--sigma", type=float, default=1.0, help="noise, rms counts")
+    parser.add_argument("--equalizer", type=pair_of_exponents, default=(3, 5), help="FFE,DFE exponents")
+    parser.add_argument("--next", type=pair_of_exponents, default=(3, 5))
+    parser.add_argument("--link", type=pair_of_exponents, default=(1, 0))
+    parser.add_argument("--symbols", type=int, nargs=3, default=[512, 768, 2000],
+                        help="equalizer, NEXT and link symbols")
+    parser.add_argument("--preset", type=int, default=6144)
+    parser.add_argument("--from-optimum", action="store_true",
+                        help="start the link from the least-squares taps, with no training")
+    parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args()
+
+    steps = {"equalizer": args.equalizer, "next": args.next, "link": args.link,
+             "symbols": tuple(args.symbols), "preset": args.preset}
+    jobs = [(args.pulse, args.height, age, seed, steps, args.sigma, args.from_optimum)
+            for age in args.ages for seed in args.seeds]
+    with Pool(args.jobs) as pool:
+        results = dict(pool.map(case, jobs))
+
+    print(f"pulse {args.pulse} at {args.height}, noise {args.sigma}, steps {steps}")
+    print("age ns  least squares (delay 3, 4)  " + "  ".join(f"seed {s}: entry > end" for s in args.seeds))
+    for age in args.ages:
+        h = response(args.pulse, args.height, age)
+        best = [margin(h, *least_squares(h, delay, args.sigma), args.sigma) for delay in (3, 4)]
+        cells = [results[(args.pulse, args.height, age, seed)] for seed in args.seeds]
+        print(f"{age:>6.1f}  {best[0]:>6.1f} {best[1]:>6.1f}              " +
+              "  ".join(f"{entry:>5.1f} > {end:<5.1f}      " for entry, end in cells))
+
+
+if __name__ == "__main__":
+    main()
