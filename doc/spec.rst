@@ -393,7 +393,8 @@ for idle (Start-up), and ``STATUS`` bit 14 shows the pair in use. The bench's
 slave training run covers a pulse at three quarters of its height with pair B
 33 ns late and the loop on pair A, and with pair B 6 ns late and the loop on
 pair B. Its master phase sweep starts a master from its straps with both pairs
-at one sample age, from 0.5 to 38 ns after the start of the pulse.
+at one sample age, from 0.5 to 39 ns after the start of the pulse, on the
+bench's pulse and on one with a 21 ns linear edge.
 
 The pre-cursor left at the lock point is noise to the slicer. With PAM5 it
 adds ``2 * (L/32)^2 / 64``, which is 8 to the mean-square error at the reset

@@ -18,6 +18,39 @@ chip's own cells in the east column and the central channel, the converter
 interface alone in the west channel, and the spare cells for later metal-only
 changes (green).
 
+## After release 1.5
+
+Release 1.5 is the last release. Two changes follow it, with no release of
+their own (run record After release 1.5):
+
+- A master's equalizer training adapts the FFE, the DFE and the echo only, and
+  NEXT and the far echo adapt from NEXT training on, in the requirements'
+  training order (2e16e09; specification, Start-up). The chip bench's
+  `train_master` run checks that a master's NEXT taps read 0 in equalizer
+  training and keep snapshot 0's values in the equalizer training of a retrain
+  from snapshot 0; both checks fail on release 1.5's sequencer.
+- The master-phase sweep adds pulse L (a 21 ns linear edge), pair B early and
+  six directed cases, 59 cases in all (run record Master receive phase).
+
+Both levels were laid anew from 2e16e09 in an empty build folder, and `make
+signoff` on that layout, with the bench of 2e16e09, passed every check of
+both levels and every project check except the two items under the release
+rows then in `signoff/pending`, which the run no longer needed (setup +0.299
+and +0.152 ns, hold +0.031 and +0.043 ns). Those rows were removed. `make
+signoff` was not run again with the extended bench, and `make release` was
+not run. **These changes are not signed off as a release.**
+
+Open after these changes:
+
+- A master still gives wrong frames or no link-up on pulse L at sample ages
+  of 6 to 16 ns (`make master-phase NOISE_SEEDS="1 2 3 4"` fails 89 of 295
+  cases at 2e16e09). The trained equalizer's decision margin there stays near
+  4 against a least-squares optimum of 6.4 to 9, and no change of training
+  steps, presets, reset taps or timers tried on the model lifted it (run
+  record Master receive phase). No mend was made.
+- The release bars: the chip bench alone catches 24 of `pair_dsp`'s 30 drawn
+  mutants (bar 85%) and 13 of 20 in control logic (bar 70%).
+
 ## Release 1.5
 
 Release 1.5 gives every pair that the timing loop does not follow pre-cursor
@@ -29,7 +62,7 @@ empty, into which the bench change 1f083eb and the flow fixes 05bb4aa, 201c853
 and bcfb4e4 were pulled between runs, each run redoing the stages whose inputs
 had changed (run record Release 1.5). `make release` ran in the same folder
 afterwards. This release does not replace release 1.4 as the signed-off
-release at the release bars. Later commits change documents and run records only.
+release at the release bars.
 
 | Level | `make signoff` (`--record`) | Release bars (`make release`) | Open | Commit, run |
 |---|---|---|---|---|
@@ -244,7 +277,7 @@ unless a row names another run.
 | DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | bcfb4e4, release_1_5, `make check-dfe` | met |
 | Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.030% in `pair_dsp`, 0.199% at the chip | bcfb4e4, release_1_5 | met |
 | Idle power | at most 15% of full load | 4.3% (standard cells, typical corner) | bcfb4e4, release_1_5, `make check-idle-power` | met |
-| Link at every receive phase of a master | link-up and error-free frames at every phase (the requirements' long reach, every cable length legal) | `make master-phase`: 15 of 17 cases; fails 7.0 ns at three quarters of the height (`MSE_A` up to 158 against the sweep's 100, good frames) and 8.5 ns at full height (converter clipping, wrong frames) | bd51ed2, master_phase | open (Still open) |
+| Link at every receive phase of a master | link-up and error-free frames at every phase (the requirements' long reach, every cable length legal) | `make master-phase NOISE_SEEDS="1 2 3 4"`: 206 of 295 cases pass; every pulse L age from 6.0 to 15.9 ns fails (wrong frames or no link-up from 7.1 to 10.4 ns), pulse R fails at 7.0 ns and at 8.5 ns full height (clipping) | 2e16e09, master_phase | open (After release 1.5) |
 | Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp` on the RTL; gatesim 24 of 24 and 22 of 22 on the final netlists | bcfb4e4, release_1_5 | met |
 | Coverage | 90% of lines and branches | chip 99.2% and 97.8%; `pair_dsp` 99.3% and 98.7% | bcfb4e4, release_1_5 | met |
 | Mutants | 85% caught, 70% in control logic | `make signoff`: chip draw 28 of 30 and 16 of 20; `pair_dsp` draw 26 of 30 and 16 of 20 with the partition's vector bench; at the release bars (`make release`) the chip draw 28 of 30 and 16 of 20, `pair_dsp` by the chip bench alone 24 of 30 and 14 of 20 | bcfb4e4, release_1_5 | met under `make signoff`; not met at the release bars (`pair_dsp` 80% against 85%, Still open) |
@@ -283,7 +316,7 @@ installs it.
 | `make checks` | loop latency, DFE loop, four-state reset check, scan shift, flat timing, port-register skew and idle power on the netlists of both levels |
 | `make check-cases` | each project check on a bad input, which it must fail, and the bench's pin reset rule on its bad inputs (`make check-bench-cases`) |
 | `make check-pair-model` | `pair_dsp` against the reference model, symbol by symbol |
-| `make master-phase` | the chip bench's sweep of a master's receive phase over a whole symbol (fails 2 of 17 cases on this design, Still open); `NOISE_SEEDS="1 2 3 4"` runs it again once per noise seed |
+| `make master-phase` | the chip bench's sweep of a master's receive phase over a whole symbol, pulses R and L (59 cases; fails on this design, After release 1.5); `NOISE_SEEDS="1 2 3 4"` runs it again once per noise seed |
 | `make pictures`, `make pictures-routed` | layout pictures of both placed or routed levels |
 
 Stages save a database each under `build/<level>/` and rerun when the content
