@@ -854,3 +854,36 @@ area without fill.
      - 
      - 
      - 
+   * - after_release_1_5
+     - 2e16e09
+     - pair_dsp
+     - make signoff (bench of 2e16e09): 28 checks pass; mutants fails only
+       on the stale release row of signoff/pending (26 of 30, 15 of 20)
+     - +0.299
+     - 0
+     - +0.031
+     - 
+     - 0 (kit deck)
+     - 
+   * - after_release_1_5
+     - 2e16e09
+     - chip
+     - same run: 29 checks pass, levels open on the stale release row;
+       every project check passed
+     - +0.152
+     - 0
+     - +0.043
+     - 
+     - 0 (kit deck, density in)
+     - 
+   * - master_phase (pulse L)
+     - 2e16e09
+     - chip bench
+     - make master-phase NOISE_SEEDS="1 2 3 4": 89 of 295 cases fail,
+       every pulse L age from 6.0 to 15.9 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
