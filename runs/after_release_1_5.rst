@@ -41,7 +41,9 @@ because the non-release run now passes the items under them. The release
 bars were not run; by the early run's own notes the chip bench alone catches
 24 of ``pair_dsp``'s 30 drawn mutants (bar 85%) and 13 of 20 in control logic
 (bar 70%), so they are not met. ``make signoff`` was not run again with the
-merged bench; a ``design,bench`` run of both configurations was started on it.
+merged bench. ``signoff run --only design,bench`` of both configurations on
+the merged bench (7a6c343's sources) passed: 14 of 14 design items and every
+bench run of both lists (``bench_retrain_lock_cycles`` 6,807).
 
 Report lines of the early run:
 
