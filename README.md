@@ -148,8 +148,9 @@ phase, Pre-cursor taps).
   global placement, and the cause inside the placement step was not looked
   into. Release 1.5 was built once, in one folder across three runs, and not
   again from an empty folder.
-- The master's equalizer training now adapts every filter, and every pair
-  that the loop does not follow trains from a preset `b_1`. The slave's other
+- In release 1.5 the master's equalizer training adapted every filter (after
+  it, FFE, DFE and echo only, 2e16e09), and every pair that the loop does not
+  follow trains from a preset `b_1`. The slave's other
   pair was run only by the bench's slave runs (`train_slave`, `retrain`,
   `lock_resets` and the others), with no sweep of a slave's fractional skew
   against the new rule; the retrain bound's slowest route rose from 2,682 to
