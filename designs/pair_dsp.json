@@ -80,7 +80,8 @@
       "+test=fecho +fecho_delay=16",
       "+test=fecho +fecho_delay=255",
       "+test=snapshot",
-      "+test=taps"
+      "+test=taps",
+      "+test=lms"
     ],
     "timescale": "1ns/1ps"
   },

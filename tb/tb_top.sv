@@ -2191,6 +2191,135 @@ module tb_top;
     reg_write(REG_ADAPT, 0);
   endtask
 
+  // LMS UPDATES FROM THE HISTORY
+  // Every coefficient of pair A must move by exactly the updates of the specification, summed
+  // over the symbols whose errors were formed with the adapt bits set. Capture starts before
+  // the adapt bits are written and stops after they are cleared, and the adapted symbols are
+  // found as the one window of the captured words that explains every tap.
+  localparam int LMS_COEFFICIENTS = INDEX_ECHO + phy_pkg::ECHO_TAPS;
+  localparam int LMS_WORDS = 176;
+  localparam int LMS_SHOWN = 8;
+
+  function automatic int rtz(input int value, input int shift);
+    return (value < 0) ? -((-value) >>> shift) : (value >>> shift);
+  endfunction
+
+  task automatic read_taps_a(output int values [LMS_COEFFICIENTS]);
+    for (int i = 0; i < LMS_COEFFICIENTS; i++)
+      coef_read(0, i, values[i]);
+  endtask
+
+  task automatic lms_from_history(input int step, input int symbols, input string label);
+    int          start_value [LMS_COEFFICIENTS];
+    int          end_value [LMS_COEFFICIENTS];
+    int          sample [LMS_WORDS];
+    int          own [LMS_WORDS];
+    int          other [LMS_WORDS];
+    int          sign [LMS_WORDS];
+    int          decision [LMS_WORDS];
+    int          total [LMS_COEFFICIENTS][LMS_WORDS + 1];
+    logic [31:0] word;
+    int          delay;
+    int          lead;
+    int          update;
+    int          matched;
+    int          best_matched;
+    int          best_first;
+    int          best_last;
+    int          shown;
+
+    // Taps, adaptation inside the capture, taps again
+    reg_write(REG_STEP, step);
+    read_taps_a(start_value);
+    reg_write(REG_ADAPT, 1 << 7);
+    wait_symbols(16);
+    reg_write(REG_ADAPT, (1 << 7) | 5'b11111);
+    mac.queue_frame(64, 170, 30);
+    wait_symbols(symbols);
+    reg_write(REG_ADAPT, 1 << 7);
+    wait_symbols(4);
+    reg_write(REG_ADAPT, 0);
+    read_taps_a(end_value);
+    for (int n = 0; n < LMS_WORDS; n++) begin
+      mem_read(0, 1, 256 - LMS_WORDS + n, word);
+      sample[n] = int'($signed(word[7:0]));
+      own[n] = int'($signed(word[10:8]));
+      other[n] = int'($signed(word[13:11]));
+      sign[n] = word[25] ? -1 : 1;
+      decision[n] = int'($signed(word[28:26]));
+    end
+
+    // Running sums of each tap's updates
+    delay = (fecho_delay < 16) ? 16 : fecho_delay;
+    lead = delay + 15;
+    if (lead < phy_pkg::ECHO_TAPS - 1)
+      lead = phy_pkg::ECHO_TAPS - 1;
+    for (int i = 0; i < LMS_COEFFICIENTS; i++) begin
+      total[i][0] = 0;
+      for (int n = 0; n < LMS_WORDS; n++) begin
+        update = 0;
+        if (n >= lead) begin
+          if (i < INDEX_DFE)
+            update = -sign[n] * rtz(sample[n - i], 7 - (step & 7));
+          else if (i < INDEX_NEXT)
+            update = sign[n] * decision[n - (i - INDEX_DFE + 1)] * (1 << ((step >> 3) & 7));
+          else if (i < INDEX_FECHO)
+            update = sign[n] * other[n - (i - INDEX_NEXT)] * (1 << ((step >> 12) & 7));
+          else if (i < INDEX_ECHO)
+            update = sign[n] * own[n - delay - (i - INDEX_FECHO)] * (1 << ((step >> 9) & 7));
+          else
+            update = sign[n] * own[n - (i - INDEX_ECHO)] * (1 << ((step >> 6) & 7));
+        end
+        total[i][n + 1] = total[i][n] + update;
+      end
+    end
+
+    // Window that explains the most taps
+    best_matched = -1;
+    best_first = lead;
+    best_last = lead;
+    for (int first = lead; first < LMS_WORDS; first++)
+      for (int last = first + symbols - 1; last < LMS_WORDS; last++) begin
+        matched = 0;
+        for (int i = 0; i < LMS_COEFFICIENTS; i++)
+          if (total[i][last + 1] - total[i][first] == end_value[i] - start_value[i])
+            matched++;
+        if (matched > best_matched) begin
+          best_matched = matched;
+          best_first = first;
+          best_last = last;
+        end
+      end
+    note($sformatf("%s: %0d of %0d coefficients follow the updates of history words %0d to %0d", label,
+                   best_matched, LMS_COEFFICIENTS, 256 - LMS_WORDS + best_first, 256 - LMS_WORDS + best_last));
+    if (best_matched == LMS_COEFFICIENTS)
+      return;
+    shown = 0;
+    for (int i = 0; i < LMS_COEFFICIENTS; i++) begin
+      update = total[i][best_last + 1] - total[i][best_first];
+      if (update != end_value[i] - start_value[i] && shown < LMS_SHOWN) begin
+        fail($sformatf("%s: pair A coefficient %0d moved from %0d to %0d, the updates of history words %0d to %0d give %0d",
+                       label, i, start_value[i], end_value[i], 256 - LMS_WORDS + best_first, 256 - LMS_WORDS + best_last,
+                       start_value[i] + update));
+        shown++;
+      end
+    end
+  endtask
+
+  task automatic test_lms();
+    watchdog_us = 2500.0;
+    fecho_delay = 16;
+    pin_reset();
+    set_channel(0.0);
+    manual_link(0);
+
+    // Idle carries only +-1. The frame from the MAC starts inside the adapted symbols, so the
+    // lanes also see +-2 in its data and 0 in its start code and in the nibble sent as an error.
+    lms_from_history((2 << 12) | (1 << 9) | (3 << 6) | (2 << 3) | 4, 60, "LMS in a frame");
+    wait_frames_done(100.0, "LMS in a frame");
+    reg_write(REG_STEP, step_setting);
+  endtask
+
   // SNAPSHOTS, HISTORY AND COEFFICIENT LOAD
   task automatic snapshot_op(input int pair, input int operation, input int slot, input string label);
     reg_write(REG_SNAP_CTRL, (pair << 8) | (slot << 2) | operation);
@@ -3718,6 +3847,8 @@ module tb_top;
       test_long_timers();
     else if (test_name == "taps")
       test_taps();
+    else if (test_name == "lms")
+      test_lms();
     else if (test_name == "impulse")
       test_impulse();
     else if (test_name == "retrain")
