@@ -81,7 +81,7 @@
       "+test=fecho +fecho_delay=255",
       "+test=snapshot",
       "+test=taps",
-      "+test=lms"
+      "+test=adaptation"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2306,7 +2306,79 @@ module tb_top;
     end
   endtask
 
-  task automatic test_lms();
+  // CORRELATION LENGTH
+  // The correlator reads the 256 history words one per symbol, so STATUS bit 11 reads busy for
+  // at least 256 symbols. Each probe is a master start from the pin reset, as in the
+  // coefficient read against the correlation start, with one STATUS read fetched at P + offset.
+  // Halving finds the first and the last busy fetch.
+  localparam int CORR_WORD_CYCLES = 256 * 5;
+  localparam int CORR_END_FIRST = CORR_FIRST_FETCH + 1000;
+  localparam int CORR_END_LAST = CORR_LAST_FETCH + 1500;
+
+  task automatic busy_at(input int offset, output bit busy);
+    int  status;
+    real start;
+
+    pin_reset();
+    dac_run_symbols = 0;
+    while (dac_run_symbols < 64)
+      @(posedge conv_clk);
+    start = dac_run_start + clock.period_ns * real'(offset - 4) + 2.0 - spi_edge_ns(8);
+    if ($realtime > start)
+      fail($sformatf("STATUS read planned at P + %0d started late", offset));
+    else
+      #(start - $realtime);
+    reg_read(REG_STATUS, status);
+    busy = (status & STATUS_BUSY_A) != 0;
+  endtask
+
+  // First offset after low whose read differs from the read at low
+  task automatic busy_change(input int low, input int high, input bit initial_busy, input string label,
+                             output int change);
+    bit busy;
+    int middle;
+
+    busy_at(low, busy);
+    if (busy != initial_busy)
+      fail($sformatf("correlation length: STATUS bit 11 at P + %0d reads %0d before the %s", low, busy, label));
+    busy_at(high, busy);
+    if (busy == initial_busy)
+      fail($sformatf("correlation length: STATUS bit 11 at P + %0d reads %0d after the %s", high, busy, label));
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      busy_at(middle, busy);
+      if (busy == initial_busy)
+        low = middle;
+      else
+        high = middle;
+    end
+    change = high;
+  endtask
+
+  task automatic check_correlation_length();
+    int first;
+    int after_last;
+
+    if (clock.vcxo_on || clock.offset_ppm != 0.0) begin
+      fail("correlation length needs a fixed sysclk period");
+      return;
+    end
+    watchdog_us = $realtime / 1000.0 + 1200.0;
+    strap_master = 1'b1;
+    strap_train = 1'b1;
+    set_channel(0.0);
+    partner_link(1'b1);
+    busy_change(CORR_FIRST_FETCH, CORR_LAST_FETCH, 1'b0, "correlation start", first);
+    busy_change(CORR_END_FIRST, CORR_END_LAST, 1'b1, "correlation end", after_last);
+    note($sformatf("correlation length: STATUS bit 11 busy from P + %0d to P + %0d, %0d cycles", first,
+                   after_last - 1, after_last - first));
+    if (after_last - first < CORR_WORD_CYCLES)
+      fail($sformatf("correlation length: STATUS bit 11 busy for %0d cycles, 256 history words take at least %0d",
+                     after_last - first, CORR_WORD_CYCLES));
+    strap_train = 1'b0;
+  endtask
+
+  task automatic test_adaptation();
     watchdog_us = 2500.0;
     fecho_delay = 16;
     pin_reset();
@@ -2318,6 +2390,7 @@ module tb_top;
     lms_from_history((2 << 12) | (1 << 9) | (3 << 6) | (2 << 3) | 4, 60, "LMS in a frame");
     wait_frames_done(100.0, "LMS in a frame");
     reg_write(REG_STEP, step_setting);
+    check_correlation_length();
   endtask
 
   // SNAPSHOTS, HISTORY AND COEFFICIENT LOAD
@@ -3847,8 +3920,8 @@ module tb_top;
       test_long_timers();
     else if (test_name == "taps")
       test_taps();
-    else if (test_name == "lms")
-      test_lms();
+    else if (test_name == "adaptation")
+      test_adaptation();
     else if (test_name == "impulse")
       test_impulse();
     else if (test_name == "retrain")
