@@ -56,3 +56,32 @@ Report lines of the early run:
    PASS idle standard-cell power 4.4% of the workload's, limit 15.0%
    mutants: all: 80.0% by the design's own bench alone, which is what binds at a release
    mutants: control: 65.0% by the design's own bench alone, which is what binds at a release
+
+Mutants by the chip bench alone
+-------------------------------
+
+The bench run ``adaptation`` (``pair_dsp``'s list, now 12 runs) reads every
+coefficient of pair A before and after a stretch of adaptation with a frame
+from the MAC inside it, and checks that each moved by exactly the sign-error
+LMS updates of the captured history words. It also checks that the
+correlation keeps ``STATUS`` bit 11 busy for at least 256 symbols (1,290
+cycles measured, 1,280 needed). ``signoff run signoff/pair_dsp.toml --only
+mutants`` on the bench of 7586ac8 (2e16e09's RTL, before the merge with the
+``train_master`` and master-phase changes) counted, by the chip bench alone,
+26 of 30 (86.7%, bar 85%) and 14 of 20 in control logic (70%, bar 70%). Its
+new catches, from the run's own logs:
+
+.. code-block:: text
+
+   22  LMS in a frame: pair A coefficient 16 moved from 0 to 24, the updates of history words 130 to 220 give -40
+   29  LMS in a frame: pair A coefficient 51 moved from 512 to 608, the updates of history words 130 to 220 give 592
+   102 correlation length: STATUS bit 11 busy for 1250 cycles, 256 history words take at least 1280
+
+Survivors 3 (the FFE bank gate held open), 13 (an inverted clock at a NEXT
+bank's gate) and 24 (the partition's phase flops without reset) were read
+from the code and judged to change no output, but they were not proved. 8
+(the reset synchronizer's test mode stuck at 1) ends the datapath reset two
+cycles early, which the specification gives no exact latency to test
+against. Control survivors 100, 101, 108 and 109 are unchanged. On the merged
+bench (the merge commit after 31531ee) the design and bench checks of both
+levels passed (15 and 16 items); its mutants and the release bars were not run.

@@ -48,8 +48,14 @@ Open after these changes:
   4 against a least-squares optimum of 6.4 to 9, and no change of training
   steps, presets, reset taps or timers tried on the model lifted it (run
   record Master receive phase). No mend was made.
-- The release bars: the chip bench alone catches 24 of `pair_dsp`'s 30 drawn
-  mutants (bar 85%) and 13 of 20 in control logic (bar 70%).
+- The release bars were not run. A new bench run of `pair_dsp`'s list,
+  `adaptation`, checks every LMS update of pair A against the captured
+  history and the correlation's length. With it, a mutants-only run of
+  `pair_dsp` counted 26 of 30 and 14 of 20 caught by the chip bench alone, at
+  the bars of 85% and 70% with no margin in control logic (run record After
+  release 1.5). That run used the bench before the merge with the `train_master`
+  and master-phase changes; the merged bench passed its design and bench
+  checks on both levels, but its mutants were not run.
 
 ## Release 1.5
 
