@@ -264,14 +264,16 @@ restored and met in this layout:
 ## Targets and results
 
 Figures come from the release 1.5 runs of bcfb4e4 (run record Release 1.5)
-unless a row names another run.
+unless a row names another run. The layout of 2e16e09 (run record After
+release 1.5, `make signoff` with the bench of 2e16e09) gives the second
+figures where a row shows two.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.299 ns; chip +0.165 ns | bcfb4e4, release_1_5 | met |
-| Hold at slow and fast | no violation | `pair_dsp` +0.031 ns; chip +0.091 ns | bcfb4e4, release_1_5 | met |
-| Flat timing, both levels with SPEF | met | setup +0.165 ns, hold +0.066 ns, no negative slack in four sessions | bcfb4e4, release_1_5, `make check-flat-timing` | met |
-| Port-register skew across the boundary | 0.5 ns | 0.340 ns at slow | bcfb4e4, release_1_5, `make check-port-skew` | met (0.598 ns in the first run, before 05bb4aa) |
+| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.299 ns; chip +0.165 ns; at 2e16e09 `pair_dsp` +0.299 ns, chip +0.152 ns | bcfb4e4, release_1_5; 2e16e09, after_release_1_5 | met |
+| Hold at slow and fast | no violation | `pair_dsp` +0.031 ns; chip +0.091 ns; at 2e16e09 `pair_dsp` +0.031 ns, chip +0.043 ns | bcfb4e4, release_1_5; 2e16e09, after_release_1_5 | met |
+| Flat timing, both levels with SPEF | met | setup +0.165 ns, hold +0.066 ns, no negative slack in four sessions; at 2e16e09 no negative slack in four sessions (figures not copied) | bcfb4e4, release_1_5, `make check-flat-timing`; 2e16e09, after_release_1_5 | met |
+| Port-register skew across the boundary | 0.5 ns | 0.340 ns at slow; within 0.5 ns at 2e16e09 (0.282 ns on the paths listed first) | bcfb4e4, release_1_5, `make check-port-skew`; 2e16e09, after_release_1_5 | met (0.598 ns in the first run, before 05bb4aa) |
 | Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes (slew 125 and 74 ps, port skew 0.234 and 0.343 ns in func at slow for `pair_dsp` and the chip) | bcfb4e4, release_1_5 | met |
 | Electrical | kit and SDC limits | both levels pass | bcfb4e4, release_1_5 | met |
 | Size | 44,251 counted cells planned at RTL freeze with `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 20,777 in `pair_dsp` plus 4,850 in the chip, 46,404, with the three changes, release 1.3's mends and the pre-cursor taps in the sources; within the locked sizes (40,000 and 10,000) | bcfb4e4, release_1_5 | met |
@@ -283,11 +285,11 @@ unless a row names another run.
 | Timing loop | at most 16 cycles from the ADC sample register to the steer pad | 12 cycles for every symbol, counted from the newest sample of its phase error, on the synthesized and final netlists; the bench's step answer 12 cycles (`FIGURE loop_step_cycles`) | bcfb4e4, release_1_5, `make check-loop` | met |
 | DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | bcfb4e4, release_1_5, `make check-dfe` | met |
 | Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.030% in `pair_dsp`, 0.199% at the chip | bcfb4e4, release_1_5 | met |
-| Idle power | at most 15% of full load | 4.3% (standard cells, typical corner) | bcfb4e4, release_1_5, `make check-idle-power` | met |
+| Idle power | at most 15% of full load | 4.3% (standard cells, typical corner); 4.4% at 2e16e09 | bcfb4e4, release_1_5, `make check-idle-power`; 2e16e09, after_release_1_5 | met |
 | Link at every receive phase of a master | link-up and error-free frames at every phase (the requirements' long reach, every cable length legal) | `make master-phase NOISE_SEEDS="1 2 3 4"`: 206 of 295 cases pass; every pulse L age from 6.0 to 15.9 ns fails (wrong frames or no link-up from 7.1 to 10.4 ns), pulse R fails at 7.0 ns and at 8.5 ns full height (clipping) | 2e16e09, master_phase | open (After release 1.5) |
 | Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp` on the RTL; gatesim 24 of 24 and 22 of 22 on the final netlists | bcfb4e4, release_1_5 | met |
 | Coverage | 90% of lines and branches | chip 99.2% and 97.8%; `pair_dsp` 99.3% and 98.7% | bcfb4e4, release_1_5 | met |
-| Mutants | 85% caught, 70% in control logic | `make signoff`: chip draw 28 of 30 and 16 of 20; `pair_dsp` draw 26 of 30 and 16 of 20 with the partition's vector bench; at the release bars (`make release`) the chip draw 28 of 30 and 16 of 20, `pair_dsp` by the chip bench alone 24 of 30 and 14 of 20 | bcfb4e4, release_1_5 | met under `make signoff`; not met at the release bars (`pair_dsp` 80% against 85%, Still open) |
+| Mutants | 85% caught, 70% in control logic | `make signoff`: chip draw 28 of 30 and 16 of 20; `pair_dsp` draw 26 of 30 and 16 of 20 with the partition's vector bench; at the release bars (`make release`) the chip draw 28 of 30 and 16 of 20, `pair_dsp` by the chip bench alone 24 of 30 and 14 of 20 | bcfb4e4, release_1_5; a mutants-only run on 7586ac8's bench (run `adaptation` added): `pair_dsp` by the chip bench alone 26 of 30 and 14 of 20, after_release_1_5 | met under `make signoff`; at the release bars not met in release 1.5, met by the mutants-only run on 7586ac8 with no margin in control logic, and not run on the merged bench or by `make release` (After release 1.5) |
 | DRC and LVS | clean | both levels clean, the chip's metal density included | bcfb4e4, release_1_5 | met |
 | Scan | full scan through the functional pads | every functional flop of both levels in one of the ten chains (984 at the chip, spare flops aside), all chains shift 0011 intact and are held by the reset pin, on the stitched and final netlists | bcfb4e4, release_1_5, `make check-scan` | met |
 
