@@ -887,3 +887,35 @@ area without fill.
      - 
      - 
      - 
+   * - after_release_1_5 (mutants)
+     - 7586ac8
+     - pair_dsp
+     - signoff run --only mutants: 26 of 30 and 14 of 20 by the chip bench
+       alone; FAIL only on the stale release row of signoff/pending
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - after_release_1_5 (merged bench)
+     - 2f4d80e
+     - both
+     - signoff run --only design,bench: PASS (15 and 16 bench items)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - CI trial (fresh clone, .ci/run, empty HOME)
+     - 31531ee
+     - all
+     - flow through placement, chip design, bench, coverage and mutants
+       passed, no FAIL line; exit status not captured (about 17 min)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -11,7 +11,8 @@ timing recovery. Each partition holds three SRAMs.
 
 ![Routed chip](runs/partinico_phy_routed.png)
 
-The routed chip of release 1.5 (run record Release 1.5), drawn by `make
+The routed chip of 2e16e09's build (run record After release 1.5; the same
+floorplan as release 1.5), drawn by `make
 pictures-routed` without its fill cells: pad ring with bond pads, pair A to the
 north and pair B mirrored to the south, each with its three RAMs (orange), the
 chip's own cells in the east column and the central channel, the converter
