@@ -416,7 +416,102 @@ FFE taps 5 to 7, or 4 to 7, held at 0; the sample rounded to nearest in the
 step; and training timers of 1,024 + 1,024 and 2,048 + 1,024 symbols. Lower
 steps in NEXT training raised the margins on pulse R but left pulse L at 3
 to 11 ns without link-up, and a preset of 20 L broke most ages below 13 ns.
-No mend of the training was found, and none was made in the RTL. A mend
-probably needs a different update, for example finer coefficient bits in the
-FFE's and DFE's steps or an error magnitude in place of its sign, and was not
-tried.
+No mend of the training was found, and none was made in the RTL. The next
+section tries an update without the error's sign and without rounding, and
+finds the limit in the rate of training.
+
+The rate of training in the band
+--------------------------------
+
+New options of ``scripts/band_study.py`` (``--genie``, ``--conditioning``,
+``--hold``, ``--hold-equalizer`` and ``--main-tap``, added with this section) look at
+why training stops short of the least-squares taps. All runs are of the model
+alone, at the sources of the commit that adds this section, pulse L at 0.75 of
+its height and 1 count of noise unless named otherwise; no bench or RTL run is
+in this section.
+
+``--genie 40000`` runs LMS on the error's value (not its sign), in floating
+point, with the correct decisions fed back, on PAM5 symbols from the reset
+taps and the ``b_1`` preset, for 40,000 symbols, 30 times the master's
+training. Neither the sign, nor rounding, nor decision errors limit it:
+
+======== ============= =================== ===================
+Age (ns) Least squares LMS, rate 2 x 10^-3 LMS, rate 5 x 10^-4
+======== ============= =================== ===================
+8        7.5           6.7                 7.1
+10       6.4           4.9                 4.9
+12       6.7           4.9                 3.8
+14       7.6           6.2                 4.3
+20       10.8          6.9                 9.6
+30       12.0          11.1                10.9
+======== ============= =================== ===================
+
+Even this update stays near a margin of 4 to 5 in the band after 40,000
+symbols, so finer coefficient bits or the error's magnitude would not mend
+it on their own. (A copy of the model with 4 and 6 more FFE coefficient bits,
+lower steps in NEXT training and the link and 6,000 link symbols, not
+committed, ended at 5.2 to 5.4 at 10 ns and 4.1 to 4.3 at 12 ns.)
+
+``--conditioning`` gives the spread of the modes of training: the largest over
+the smallest eigenvalue of the correlation of the equalizer's inputs (the
+samples in the FFE taps and the decisions in the DFE), each weighted by its
+training step. The slowest mode takes that many times the fastest one's time
+to settle. Beside it are the least-squares margins with FFE taps 0 to 3 only
+(decision delay 3) and with taps 0 to 4 (delay 4), and the slowest mode of
+taps 0 to 3 per unit of tap 3 (taps 0 to 2; ``b_1`` in coefficient units):
+
+======== ================ ========= ==================== ================= ================= ========================
+Age (ns) Spread, taps 0-7 Taps 0-3  Least squares, 0-7   Taps 0-3, delay 3 Taps 0-4, delay 4 Slowest mode, 0-2; b_1
+======== ================ ========= ==================== ================= ================= ========================
+4        11,907           5,804     11.3                 11.3              11.3              0.00 0.03 -0.16; 22.8
+6        13,112           5,546     9.9                  9.9               11.0              -0.02 0.07 -0.27; 22.3
+8        14,485           4,466     7.5                  7.5               9.9               -0.04 0.14 -0.37; 21.9
+10       16,111           2,251     6.4                  6.4               8.1               -0.08 0.22 -0.48; 21.6
+12       18,103           853       6.7                  6.7               7.3               -0.13 0.31 -0.58; 21.4
+14       20,460           347       7.6                  7.6               7.7               -0.18 0.40 -0.67; 21.5
+16       23,198           167       8.6                  8.6               8.7               -0.22 0.48 -0.74; 21.8
+20       29,958           59        10.8                 10.8              10.7              -0.29 0.60 -0.84; 23.1
+30       16,513           8         12.0                 12.0              12.0              -0.40 0.77 -0.98; 19.3
+======== ================ ========= ==================== ================= ================= ========================
+
+On pulse R at 0.75 (``--pulse R``) the spread with taps 0 to 3 is 4,883 at
+4 ns, 1,302 at 6 ns, 151 at 8 ns and 2 from 20 ns on.
+
+Two modes are slow. FFE taps 4 to 7 see only symbols that the DFE already
+cancels, so they differ from the DFE only by the noise, and the least-squares
+taps hold them at 0: taps 0 to 3 give the same margin as all eight. The second
+mode remains with taps 0 to 3, at every age before about 16 ns on pulse L and
+8 ns on pulse R. At 10 and 12 ns it raises tap 3, lowers tap 2 by 0.48 to 0.58
+of that and raises ``b_1`` by about 21 units per unit of tap 3 (``h1`` is 24
+counts): it moves the cursor's energy between the pair's own sample early on
+the rise (``h0``, tap 3) and the same symbol's sample on the flat top one
+period later (``h1``, tap 2), and the output changes little along it.
+Training starts from tap 3 at 256 and ``b_1`` at 0.75 levels; in the band the
+least-squares taps lie far along that mode (tap 3 at 528 to 574 and ``b_1`` at
+1.6 to 1.7 levels at 10 to 12 ns), and 1,280 symbols of training at steps
+that stay stable do not cross the distance. At 4 to 8 ns, where the mode is
+slower still, the same training ends at 3.9 to 9.9 after 2,000 link symbols
+(seeds 1 to 3; 3.9 at 6 ns and 4.9 to 5.6 at 8 ns in two of them), so the start
+lies nearer the optimum there in some runs; the distance along the mode was
+not computed.
+
+Holding taps at 0 removes the first mode but not the second, and the
+alignment then moves:
+
+* ``--hold 4 5 6 7``: 3.5 to 4.6 at 9 to 12 ns after 2,000 link symbols, as
+  before.
+* ``--hold 4 5 6 7 --hold-equalizer 0 1 2`` (pre-cursor taps held in the
+  equalizer time as well): 6.0 to 8.1 at 13 to 16 ns, but 1.7 to 2.9 at 8 to
+  11 ns and 2.5 in one seed at 12 ns.
+* ``--main-tap 4 --hold 5 6 7`` (the reset main tap on tap 4, decision delay
+  4, which has the better least-squares margins): 5.2 to 6.7 at 11 to 14 ns,
+  4.0 to 5.4 at 10 ns, but 2.8 to 3.7 at 8 and 9 ns.
+* ``--preset 0 --hold 5 6 7``: 2.2 to 3.8 at 12 to 20 ns.
+
+Each of the three seeds was run at ages 6, 8 to 14, 16, 20 and 30 ns. No
+variant holds a margin of 6 over the whole symbol. A mend needs training that
+starts near the band's optimum or crosses the slow mode in 1,280 symbols, for
+example a start taken from an estimate of ``h0`` and ``h1``, or training on
+the known idle sequence once the descrambler has locked, and is a change of
+the design's training beyond the steps, presets and masks that the sequencer
+sets. None was made.

@@ -85,19 +85,22 @@ def margin(h, ffe, dfe, sigma):
 # LEAST SQUARES
 # The best FFE for a decision delay with every post-cursor inside the DFE's reach cancelled,
 # for PAM5 symbols of variance 2, in taps of 1/256 and DFE taps of 1/16 of the output's unit.
-def least_squares(h, delay, sigma):
+def least_squares(h, delay, sigma, free=tuple(range(TAPS))):
+    free = list(free)
     width = TAPS + len(h)
     channel = np.zeros((TAPS, width))
     for k in range(TAPS):
         channel[k, k:k + len(h)] = h
+    channel = channel[free]
     kept = [m for m in range(width) if not delay + 1 <= m <= delay + 8]
     reduced = channel[:, kept]
     target = np.zeros(len(kept))
     target[kept.index(delay)] = 1
-    correlation = 2.0 * reduced @ reduced.T + sigma ** 2 * np.eye(TAPS)
+    correlation = 2.0 * reduced @ reduced.T + sigma ** 2 * np.eye(len(free))
     weights = np.linalg.solve(correlation, 2.0 * reduced @ target)
     gain = weights @ channel[:, delay]
-    ffe = np.round(weights / gain * LEVEL * 16).astype(int)
+    ffe = np.zeros(TAPS, int)
+    ffe[free] = np.round(weights / gain * LEVEL * 16).astype(int)
     dfe = np.zeros(9, int)
     dfe[1:] = np.round(weights @ channel[:, delay + 1:delay + 9] / gain * LEVEL * 16).astype(int)
     return ffe, dfe
@@ -120,7 +123,7 @@ def train(pulse, height, age_ns, seed, steps, sigma, start=None):
     samples = np.clip(np.round(np.convolve(symbols, h)[:total] + noise), -128, 127).astype(int)
 
     reset_taps = np.zeros(TAPS, int)
-    reset_taps[3] = 256
+    reset_taps[steps.get("main", 3)] = 256
     ffe = reset_taps.copy()
     dfe = np.zeros(9, int)
     dfe[1] = steps["preset"]
@@ -154,10 +157,55 @@ def train(pulse, height, age_ns, seed, steps, sigma, start=None):
             else:
                 step = np.sign(old_window) * (np.abs(old_window) >> (7 - mu_ffe))
                 ffe = np.clip(ffe - sign * step, -2048, 2047)
+                held = list(steps.get("hold", ()))
+                if n < equalizer + 8:
+                    held += list(steps.get("hold_equalizer", ()))
+                ffe[held] = 0
             dfe[1:] = np.clip(dfe[1:] + sign * old_history * (1 << mu_dfe), -32768, 32767)
         pending = (-1 if error < 0 else 1, window.copy(), history.copy())
 
     return entry, margin(h, ffe, dfe, sigma)
+
+
+# CONDITIONING
+# The correlation of the equalizer's inputs (the samples into the FFE taps, the decisions
+# into the DFE) for PAM5 symbols and correct decisions, each input weighted by its training
+# step (FFE sample rounded by 7 - 3 bits, DFE step 2^5), so that its eigenvalues are the rates of
+# the modes of LMS training. The spread (largest over smallest) counts symbols per e-fold of
+# the slowest mode, in units of the fastest mode's time.
+def conditioning(pulse, height, age_ns, taps, sigma, symbols=20000, seed=1):
+    rng = np.random.default_rng(seed)
+    h = response(pulse, height, age_ns)
+    data = rng.integers(-2, 3, symbols)
+    samples = np.convolve(data, h)[:symbols] + sigma * rng.standard_normal(symbols)
+    rows = np.array([np.concatenate([samples[n - np.asarray(taps)] / 16.0, -data[n - 3 - np.arange(1, 9)] / 16.0])
+                     for n in range(20, symbols)])
+    weights = np.sqrt(np.concatenate([np.ones(len(taps)), np.full(8, 2.0 ** 5 * 16)]))
+    values, vectors = np.linalg.eigh(weights[:, None] * (rows.T @ rows / len(rows)) * weights[None, :])
+    slowest = weights * vectors[:, 0]
+    slowest = slowest / slowest[list(taps).index(3)]
+    return values[-1] / values[0], slowest
+
+
+# LMS with the error's value in place of its sign, in floating point, with correct decisions,
+# from the reset taps and the b_1 preset, on PAM5 symbols: no sign, rounding or decision error
+# limits it, only the rate of its modes.
+def genie_lms(pulse, height, age_ns, sigma, symbols, rate, preset, seed=1):
+    rng = np.random.default_rng(seed)
+    h = response(pulse, height, age_ns)
+    data = rng.integers(-2, 3, symbols)
+    samples = np.round(np.convolve(data, h)[:symbols] + sigma * rng.standard_normal(symbols))
+    ffe = np.zeros(TAPS)
+    ffe[3] = 256
+    dfe = np.zeros(8)
+    dfe[0] = preset
+    for n in range(20, symbols):
+        window = samples[n - np.arange(TAPS)]
+        history = data[n - 3 - np.arange(1, 9)]
+        error = (ffe @ window - dfe @ history) / 16 - LEVEL * data[n - 3]
+        ffe -= rate * error / 32 * window * 16
+        dfe += rate * error / 32 * history * 128
+    return margin(h, ffe, np.concatenate([[0], dfe]), sigma)
 
 
 def pair_of_exponents(text):
@@ -190,11 +238,46 @@ def main():
     parser.add_argument("--preset", type=int, default=6144)
     parser.add_argument("--from-optimum", action="store_true",
                         help="start the link from the least-squares taps, with no training")
+    parser.add_argument("--main-tap", type=int, default=3, choices=(3, 4), help="main tap of the reset taps")
+    parser.add_argument("--hold", type=int, nargs="*", default=[], help="FFE taps held at 0 throughout")
+    parser.add_argument("--hold-equalizer", type=int, nargs="*", default=[],
+                        help="FFE taps held at 0 in the equalizer time only")
+    parser.add_argument("--conditioning", action="store_true",
+                        help="print the spread of the training modes and restricted least squares instead")
+    parser.add_argument("--genie", type=int, default=0, metavar="SYMBOLS",
+                        help="print the margin of LMS on the error's value with correct decisions "
+                             "after this many symbols instead")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
+    if args.conditioning:
+        print(f"pulse {args.pulse} at {args.height}, noise {args.sigma}")
+        print("age ns  spread taps 0-7  taps 0-3   least squares: taps 0-7 delay 3, 0-3 delay 3, 0-4 delay 4"
+              "   slowest mode of taps 0-3 per unit of tap 3: taps 0-2, b_1 b_2")
+        for age in args.ages:
+            h = response(args.pulse, args.height, age)
+            spreads = [conditioning(args.pulse, args.height, age, taps, args.sigma)
+                       for taps in (range(TAPS), range(4))]
+            best = [margin(h, *least_squares(h, delay, args.sigma, free), args.sigma)
+                    for delay, free in ((3, range(TAPS)), (3, range(4)), (4, range(5)))]
+            mode = spreads[1][1]
+            print(f"{age:>6.1f}  {spreads[0][0]:>15.0f} {spreads[1][0]:>9.0f}   " +
+                  "  ".join(f"{m:>5.1f}" for m in best) + "      " +
+                  " ".join(f"{v:>5.2f}" for v in mode[:3]) + "  " + " ".join(f"{v:>6.1f}" for v in mode[4:6]))
+        return
+    if args.genie:
+        print(f"pulse {args.pulse} at {args.height}, noise {args.sigma}, {args.genie} symbols")
+        for age in args.ages:
+            rates = [genie_lms(args.pulse, args.height, age, args.sigma, args.genie, rate, args.preset)
+                     for rate in (2e-3, 5e-4)]
+            h = response(args.pulse, args.height, age)
+            best = margin(h, *least_squares(h, 3, args.sigma), args.sigma)
+            print(f"{age:>6.1f}  least squares {best:>5.1f}  LMS rate 2e-3 {rates[0]:>5.1f}  5e-4 {rates[1]:>5.1f}")
+        return
+
     steps = {"equalizer": args.equalizer, "next": args.next, "link": args.link,
-             "symbols": tuple(args.symbols), "preset": args.preset}
+             "symbols": tuple(args.symbols), "preset": args.preset, "main": args.main_tap,
+             "hold": tuple(args.hold), "hold_equalizer": tuple(args.hold_equalizer)}
     jobs = [(args.pulse, args.height, age, seed, steps, args.sigma, args.from_optimum)
             for age in args.ages for seed in args.seeds]
     with Pool(args.jobs) as pool:
