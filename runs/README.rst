@@ -919,3 +919,38 @@ area without fill.
      - 
      - 
      - 
+   * - release_1_6
+     - ab16bcb
+     - pair_dsp
+     - make signoff on 2e16e09's layout: SIGNOFF PASS, 29 checks; make
+       release: SIGNOFF PASS, 30 checks, mutants by the chip bench alone
+       26 of 30 and 14 of 20
+     - +0.299
+     - 0
+     - +0.031
+     - 
+     - 0 (kit deck)
+     - 
+   * - release_1_6
+     - ab16bcb
+     - chip
+     - make signoff: SIGNOFF PASS, 30 checks, every project check passed;
+       make release: SIGNOFF PASS, 31 checks
+     - +0.152
+     - 0
+     - +0.043
+     - 
+     - 0 (kit deck, density in)
+     - 
+   * - master_phase (rate of training)
+     - 59d183f
+     - model
+     - band_study.py --genie, --conditioning and held taps: LMS on the
+       error's value with correct decisions also stops near 4 to 5 in the
+       band; no mend found
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

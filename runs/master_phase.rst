@@ -383,15 +383,15 @@ and 4 about one in 3 x 10^4, so a margin near 4 gives wrong nibbles within a
 few frames. Output of ``--ages 9 10 11 12 13``, and of the same with
 ``--from-optimum``, which starts the link from the least-squares taps:
 
-======== ============================ ================================ ==============================
-Age (ns) Least squares, delay 3 and 4 Trained, entry > end (seeds 1, 2) From the optimum, end (1, 2)
-======== ============================ ================================ ==============================
-9        6.7, 9.0                     5.2 > 3.8, 5.0 > 4.3             4.5, 5.2
-10       6.4, 8.1                     3.5 > 3.9, 4.1 > 4.0             5.5, 5.4
-11       6.4, 7.4                     3.6 > 3.9, 4.3 > 4.2             6.0, 6.0
-12       6.7, 7.3                     3.6 > 4.3, 3.7 > 4.1             5.4, 6.3
-13       7.1, 7.4                     4.2 > 5.4, 4.3 > 5.1             6.4, 6.4
-======== ============================ ================================ ==============================
+======== ============================ ================================== ==============================
+Age (ns) Least squares, delay 3 and 4 Trained, entry > end (seeds 1, 2)   From the optimum, end (1, 2)
+======== ============================ ================================== ==============================
+9        6.7, 9.0                     5.2 > 3.8, 5.0 > 4.3               4.5, 5.2
+10       6.4, 8.1                     3.5 > 3.9, 4.1 > 4.0               5.5, 5.4
+11       6.4, 7.4                     3.6 > 3.9, 4.3 > 4.2               6.0, 6.0
+12       6.7, 7.3                     3.6 > 4.3, 3.7 > 4.1               5.4, 6.3
+13       7.1, 7.4                     4.2 > 5.4, 4.3 > 5.1               6.4, 6.4
+======== ============================ ================================== ==============================
 
 The structure can decide the band without errors, but training does not get
 there, and the link's steps move even the optimum away from it. The
