@@ -11,52 +11,129 @@ timing recovery. Each partition holds three SRAMs.
 
 ![Routed chip](runs/partinico_phy_routed.png)
 
-The routed chip of 2e16e09's build (run record After release 1.5; the same
-floorplan as release 1.5), drawn by `make
+The routed chip of release 1.6 (the layout of 2e16e09, run record After
+release 1.5; the same floorplan as release 1.5), drawn by `make
 pictures-routed` without its fill cells: pad ring with bond pads, pair A to the
 north and pair B mirrored to the south, each with its three RAMs (orange), the
 chip's own cells in the east column and the central channel, the converter
 interface alone in the west channel, and the spare cells for later metal-only
 changes (green).
 
-## After release 1.5
+## Release 1.6
 
-Release 1.5 is the last release. Two changes follow it, with no release of
-their own (run record After release 1.5):
+Release 1.6 signs off the layout of 2e16e09 with the bench of ab16bcb (run
+record Release 1.6). It changes one thing in the design since release 1.5: a
+master's equalizer training adapts the FFE, the DFE and the echo only, and
+NEXT and the far echo adapt from NEXT training on, in the requirements'
+training order (2e16e09; specification, Start-up). The bench gained the
+checks of that order in `train_master`, a `pair_dsp` run `adaptation` that
+checks every LMS update of pair A against the captured history with a frame
+in the window and the correlation's length, and a master-phase sweep with
+pulse L, pair B early and six directed cases (59 cases).
 
-- A master's equalizer training adapts the FFE, the DFE and the echo only, and
-  NEXT and the far echo adapt from NEXT training on, in the requirements'
-  training order (2e16e09; specification, Start-up). The chip bench's
-  `train_master` run checks that a master's NEXT taps read 0 in equalizer
-  training and keep snapshot 0's values in the equalizer training of a retrain
-  from snapshot 0; both checks fail on release 1.5's sequencer.
-- The master-phase sweep adds pulse L (a 21 ns linear edge), pair B early and
-  six directed cases, 59 cases in all (run record Master receive phase).
+Both levels were laid anew from 2e16e09 in an empty build folder (run record
+After release 1.5). `make signoff` and then `make release` ran at ab16bcb in
+that folder; no file of the RTL, flow, constraints or sign-off configuration
+had changed since 2e16e09, and every layout stage of both levels was found up
+to date.
 
-Both levels were laid anew from 2e16e09 in an empty build folder, and `make
-signoff` on that layout, with the bench of 2e16e09, passed every check of
-both levels and every project check except the two items under the release
-rows then in `signoff/pending`, which the run no longer needed (setup +0.299
-and +0.152 ns, hold +0.031 and +0.043 ns). Those rows were removed. `make
-signoff` was not run again with the extended bench, and `make release` was
-not run. **These changes are not signed off as a release.**
+| Level | `make signoff` (`--record`) | Release bars (`make release`) | Commit, run |
+|---|---|---|---|
+| `pair_dsp` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks; mutants by the chip bench alone 26 of 30 (86.7%, bar 85%) and 14 of 20 in control logic (70%, bar 70%) | ab16bcb, release_1_6 |
+| `partinico_phy` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks; mutants 28 of 30 and 16 of 20; `levels` reads `pair_dsp`'s release verdict as PASS | ab16bcb, release_1_6 |
 
-Open after these changes:
+**Both levels are signed off by `make signoff` and meet the release bars
+under `make release` (SIGNOFF PASS on every run).** This is the first
+release since 1.4 that meets the release bars; `pair_dsp`'s control-logic
+bar is met with no mutant to spare (Still open).
+Every project check passed on both final netlists in the `make signoff` run
+(loop latency 12 cycles, DFE loop 5 cycles, all ten scan chains, four-state
+reset, flat timing, port-register skew 0.282 ns, idle power 4.4%), and the
+hand-off views of both levels were written and checked. Both sign-off runs
+compared the locked limits.
 
-- A master still gives wrong frames or no link-up on pulse L at sample ages
-  of 6 to 16 ns (`make master-phase NOISE_SEEDS="1 2 3 4"` fails 89 of 295
-  cases at 2e16e09). The trained equalizer's decision margin there stays near
-  4 against a least-squares optimum of 6.4 to 9, and no change of training
-  steps, presets, reset taps or timers tried on the model lifted it (run
-  record Master receive phase). No mend was made.
-- The release bars were not run. A new bench run of `pair_dsp`'s list,
-  `adaptation`, checks every LMS update of pair A against the captured
-  history and the correlation's length. With it, a mutants-only run of
-  `pair_dsp` counted 26 of 30 and 14 of 20 caught by the chip bench alone, at
-  the bars of 85% and 70% with no margin in control logic (run record After
-  release 1.5). That run used the bench before the merge with the `train_master`
-  and master-phase changes; the merged bench passed its design and bench
-  checks on both levels, but its mutants were not run.
+**Not mended in this release:** a master still gives wrong frames or no
+link-up at some receive phases on a pulse with a long edge (Still open, first
+item). Its cause was traced on the model to the rate of training, and no
+change of the design was found that mends it.
+
+### What release 1.6 mends
+
+| Fault | Mend | Test (bench run) | Before the mend | After |
+|---|---|---|---|---|
+| 8. A master's equalizer training adapted NEXT and the far echo, ahead of the requirements' training order; a master retrain from snapshot 0 moved the NEXT taps away from the snapshot there | The sequencer's equalizer state adapts the FFE, the DFE and the echo in either role; NEXT and the far echo adapt from NEXT training on (`rtl/sequencer.sv`; specification, Start-up) | `train_master` reads all NEXT taps of both pairs in a master's equalizer training, which must read 0, and in the equalizer training of a master retrain from snapshot 0 (CTRL bit 2), which must keep snapshot 0's values | 51113d9's sequencer: 15 and 14 taps differ, 16 and 15 in the retrain (run record Master receive phase) | pass (ab16bcb, release_1_6; bench 16 of 16) |
+
+## Still open
+
+- A master still gives wrong frames or no link-up on pulse L (a 21 ns linear
+  edge) at sample ages of 6 to 16 ns: `make master-phase NOISE_SEEDS="1 2 3
+  4"` fails 89 of 295 cases at 2e16e09, the four directed pulse L cases fail
+  in every sweep, pulse R fails at 7.0 ns and at 8.5 ns full height, where the
+  converter clips (run record Master receive phase). The trained equalizer's
+  decision margin in the 9 to 13 ns band stays near 4 against a
+  least-squares optimum of 6.4 to 9. On the model (`scripts/band_study.py`),
+  LMS on the error's value with correct decisions also stops near 4 to 5
+  after 40,000 symbols, so neither the sign of the error nor the coefficient
+  bits limit it: training has a slow mode there, which moves the cursor
+  between the pair's own early sample and the same symbol's sample on the
+  flat top one period later, and starts far along it from the band's
+  optimum. Steps, presets, reset taps, timers and taps held at 0 were tried
+  on the model; each lifts part of the band and breaks another. A mend needs
+  training that starts near that optimum or crosses the slow mode within the
+  training time, which is a change of the design's training, and none was
+  made. The sweep is not in sign-off's bench list.
+- The release bars are met with no margin in `pair_dsp`'s control logic: by
+  the chip bench alone 26 of 30 (86.7%, bar 85%) and 14 of 20 (70.0%, bar
+  70%). Survivors by the chip bench alone: the FFE bank gate held open
+  (`ffe.sv:293`), a stuck scan select in a reset synchronizer
+  (`reset_sync.sv:23`, which ends the datapath reset two cycles early, a
+  latency that the documents do not state), an inverted clock at a NEXT clock
+  gate (`clk_gate.sv:9`) and an unreset symbol phase (`pair_dsp.sv:190`); in
+  control logic the snapshot acknowledge (`snapshot.sv:476`), the
+  correlator's seed shift and read flag (`hist_correlator.sv:208`, `:124`)
+  and the FFE's floor load (`ffe.sv:188`). The first, third and fourth were
+  judged from the code to change no output, without a proof. The chip's draw
+  leaves 2 of 30 and 4 of 20: the correlator's request
+  (`hist_correlator.sv:166`), the slave's swap on leaving the link
+  (`sequencer.sv:535`), a snapshot slot match (`snapshot.sv:206`), the
+  register file's toggle compare (`regfile.sv:170`), the loop's sample edge
+  (`timing_recovery.sv:63`) and the decision delay's load
+  (`decision_stage.sv:42`). That last one delays a slave's followed pair A by
+  three cycles instead of three symbols, which the deskew absorbs while the
+  cable's skew is small; a slave run with pair B two symbols late and the
+  loop on pair A would tell it apart, and none is in the bench yet.
+- The flow does not repeat exactly across builds: release 1.4's two builds of
+  `pair_dsp` from the same files gave setup +0.305 and +0.132 ns, with
+  detailed placements that differ in the orientation of one flop from one
+  global placement, and the cause inside the placement step was not looked
+  into. Release 1.5 was built once, in one folder across three runs, and
+  release 1.6's layout once from an empty folder at 2e16e09.
+- Every pair that the loop does not follow trains from a preset `b_1`
+  (release 1.5). The slave's other pair was run only by the bench's slave
+  runs (`train_slave`, `retrain`, `lock_resets` and the others), with no
+  sweep of a slave's fractional skew
+  against the new rule; the retrain bound's slowest route rose from 2,682 to
+  6,807 cycles, within 15,360, for a reason that was not traced.
+- The model cross-check does not cover an aligning round inside a snapshot
+  save, restore or correlation, where the model drops it and the RTL probably
+  writes the reset taps; nor a coefficient request on the first symbol after
+  a change of `cfg_precursor`, where the RTL and the model differ by one
+  round (the stimulus keeps requests two symbols away).
+- Test patterns are not delivered (integration notes, What stays open).
+- LG-1: a retrain in manual mode with the lock still set keeps the software
+  rule of the interface note (design review, Review of the lock gate).
+- LC-9 has no test, and LG-5 and LG-11 are stated in the specification and not
+  run by the bench. No bench run retrains with errors within the threshold
+  after the lock and checks that `STATUS` bit 13 stays clear.
+- Fault 2 is tested at two skews, one seed each, on the bench's pulse; the
+  windows of the 21 ns linear pulse were not run. A slave now swaps its pair on
+  every loss of its link, also where both pairs would train; at a skew at which
+  neither pair trains it alternates between them on each return to idle, which
+  no run covers.
+- The loop count starts at the newest sample of a symbol's phase error. The
+  detector also takes the previous symbol's error, whose sample is one symbol
+  (5 cycles) older and so reaches the steer register 17 cycles after its
+  capture; the specification's Pipeline and loop latency section states this.
 
 ## Release 1.5
 
@@ -73,16 +150,13 @@ release at the release bars.
 
 | Level | `make signoff` (`--record`) | Release bars (`make release`) | Open | Commit, run |
 |---|---|---|---|---|
-| `pair_dsp` | SIGNOFF PASS, 28 checks | SIGNOFF FAIL, 28 checks pass; mutants by the chip bench alone 24 of 30 (80%, bar 85%) and 14 of 20 in control logic (70%, bar 70%) | release mutant bar (Still open) | bcfb4e4, release_1_5 |
+| `pair_dsp` | SIGNOFF PASS, 28 checks | SIGNOFF FAIL, 28 checks pass; mutants by the chip bench alone 24 of 30 (80%, bar 85%) and 14 of 20 in control logic (70%, bar 70%) | release mutant bar (met in release 1.6) | bcfb4e4, release_1_5 |
 | `partinico_phy` | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 29 checks pass; `levels` fails on `pair_dsp`'s release verdict; mutants 28 of 30 and 16 of 20 | `levels` at the release | bcfb4e4, release_1_5 |
 
-**Both levels are signed off by `make signoff` (SIGNOFF PASS, 28 and 29 checks), and every project check passed on both final netlists in the same run. The release bars are not met:** the chip bench alone catches 24 of `pair_dsp`'s 30 drawn mutants against the bar of 85%, and the chip's `levels` check reads that verdict (Still open). The rows stand in `signoff/pending`. The hand-off views of both levels were written and checked.
+**Both levels are signed off by `make signoff` (SIGNOFF PASS, 28 and 29 checks), and every project check passed on both final netlists in the same run. The release bars are not met:** the chip bench alone catches 24 of `pair_dsp`'s 30 drawn mutants against the bar of 85%, and the chip's `levels` check reads that verdict. The hand-off views of both levels were written and checked.
 The sign-off runs were made in a folder from which the locked limits cannot
 be compared, so their `lock` check is N/A; a lock-only run of both
-configurations in the working checkout passed (2 of 2 items each). Besides
-the two release rows, `signoff/pending` holds one row of the project's own,
-for the master-phase sweep (Still open), which sign-off does not run. The
-release run was made before the two release rows were written.
+configurations in the working checkout passed (2 of 2 items each).
 
 ### What release 1.5 mends
 
@@ -107,82 +181,6 @@ phase, Pre-cursor taps).
   keep-out. The history RAM's outputs had read 69.5 fF against 64 and, with
   output buffers alone, two of its inputs 0.66 ns of slew against 0.595.
 
-### Still open
-
-- The master-phase sweep still fails 2 of its 17 cases (`make master-phase`,
-  bd51ed2, run record Master receive phase). At 7.0 ns and three quarters of
-  the height pair A reads up to 158 against the sweep's bound of 100, with good
-  frames: the echo and NEXT taps that the master seeds in solo on the FFE's
-  reset taps do not follow the trained FFE (gain about 1.4, a second main tap)
-  within the sweep's 0x3226 timers (81 to 109 at 0x4448), and pair A has the
-  larger echo. At 8.5 ns and full height the converter clips 31 and 38
-  samples, one of them by more than 16 counts, and frames are wrong; two
-  cursors of PAM5 and 11 counts of echo pass its range there, so no receiver
-  setting decides it. Over four noise seeds (`NOISE_SEEDS="1 2 3 4"`) the
-  sweep passes 59 of 68 cases: 7.0 ns at three quarters fails in every seed,
-  8.5 ns at full height in every seed, and 4.6 ns at three quarters in one
-  (`MSE_A` 210, wrong frames). Runs of single cases with the seed set fail
-  more at 5.5 to 8.5 ns, among them no link-up at 7.0 ns full height in one
-  of four seeds, where pair A's decisions after the switch from signs to PAM5
-  settled in a pattern that was not the partner's scrambler sequence at an
-  error of 32. Where the own pulse is the cursor and the previous symbol's
-  top is larger (about 5 to 10 ns), `b_1` settles above the level spacing, so
-  a wrong decision feeds back more than a level. The sweep is therefore not in
-  sign-off's bench list; four of its cases that pass are in `train_master`.
-  Full height at every phase cannot be met on this bench's
-  channel at 8.5 to 14 ns.
-- Mutant survivors of this release's sign-off draws (`make signoff`, which the
-  RTL change redrew). Chip, 2 of 30 and 4 of 20: the correlator's request
-  (`hist_correlator.sv:166`), the slave's swap on leaving the link
-  (`sequencer.sv:534`), a snapshot slot match (`snapshot.sv:206`), the
-  register file's toggle compare (`regfile.sv:170`), the loop's sample edge
-  (`timing_recovery.sv:63`) and the new decision delay's load
-  (`decision_stage.sv:42`). That last one delays a slave's followed pair A by
-  three cycles instead of three symbols, which the deskew absorbs while the
-  cable's skew is small; a slave run with pair B two symbols late and the loop
-  on pair A would tell it apart, and none is in the bench yet. `pair_dsp`, 4
-  of 30 and 4 of 20: the FFE's bank gate held open (`ffe.sv:293`; read from
-  the code, not run: it changes only clock gating, since a bank rewritten
-  without adapt or a write keeps its value), a stuck scan select in a reset
-  synchronizer (`reset_sync.sv:23`), an inverted clock at a NEXT clock gate
-  (`clk_gate.sv:9`), an unreset symbol phase (`pair_dsp.sv:190`), the
-  snapshot acknowledge (`snapshot.sv:476`), the correlator's seed shift and
-  read flag (`hist_correlator.sv:208`, `:124`) and the FFE's floor load
-  (`ffe.sv:188`). At the release bars only the chip bench counts for `pair_dsp`, and it misses two more: the NEXT step term (`pam5_filter.sv:175`, caught by the vector bench) and the echo taking every update symbol as -2 (`pam5_filter.sv:123`). That leaves 24 of 30 against the bar of 85%; the control bar is met with no mutant to spare (14 of 20; the correlator's done reset, `hist_correlator.sv:152`, and the slicer's error load, `slicer.sv:181`, also survive there). An echo run that adapts from zero taps with the far end silent and checks that taps 1 and 2 take opposite signs would catch the second; none is written yet.
-- The flow does not repeat exactly across builds: release 1.4's two builds of
-  `pair_dsp` from the same files gave setup +0.305 and +0.132 ns, with
-  detailed placements that differ in the orientation of one flop from one
-  global placement, and the cause inside the placement step was not looked
-  into. Release 1.5 was built once, in one folder across three runs, and not
-  again from an empty folder.
-- In release 1.5 the master's equalizer training adapted every filter (after
-  it, FFE, DFE and echo only, 2e16e09), and every pair that the loop does not
-  follow trains from a preset `b_1`. The slave's other
-  pair was run only by the bench's slave runs (`train_slave`, `retrain`,
-  `lock_resets` and the others), with no sweep of a slave's fractional skew
-  against the new rule; the retrain bound's slowest route rose from 2,682 to
-  6,807 cycles, within 15,360, for a reason that was not traced.
-- The model cross-check does not cover an aligning round inside a snapshot
-  save, restore or correlation, where the model drops it and the RTL probably
-  writes the reset taps; nor a coefficient request on the first symbol after
-  a change of `cfg_precursor`, where the RTL and the model differ by one
-  round (the stimulus keeps requests two symbols away).
-- Test patterns are not delivered (integration notes, What stays open).
-- LG-1: a retrain in manual mode with the lock still set keeps the software
-  rule of the interface note (design review, Review of the lock gate).
-- LC-9 has no test, and LG-5 and LG-11 are stated in the specification and not
-  run by the bench. No bench run retrains with errors within the threshold
-  after the lock and checks that `STATUS` bit 13 stays clear.
-- Fault 2 is tested at two skews, one seed each, on the bench's pulse; the
-  windows of the 21 ns linear pulse were not run. A slave now swaps its pair on
-  every loss of its link, also where both pairs would train; at a skew at which
-  neither pair trains it alternates between them on each return to idle, which
-  no run covers.
-- The loop count starts at the newest sample of a symbol's phase error. The
-  detector also takes the previous symbol's error, whose sample is one symbol
-  (5 cycles) older and so reaches the steer register 17 cycles after its
-  capture; the specification's Pipeline and loop latency section states this.
-
 ## Earlier releases
 
 Each earlier release is rebuilt and signed off by `make signoff` and `make
@@ -194,8 +192,8 @@ at 88c307c. Their scripts (`flow/eco.py`, `flow/eco_route.tcl`,
 support scripts), the patches in `eco/` and their sign-off configurations
 (`signoff/partinico_phy_eco.toml`, `signoff/partinico_phy_skip_flag.toml`,
 `signoff/partinico_phy_lock_gate.toml`) stay in the tree, outside the build and
-CI of this release. Releases 1.3 and 1.4 laid the sources of their time anew;
-release 1.5 replaces them.
+CI of this release. Releases 1.3 to 1.5 laid the sources of their time anew;
+release 1.6 replaces them.
 
 | Release | Commit | Levels signed off | Run record |
 |---|---|---|---|
@@ -204,6 +202,7 @@ release 1.5 replaces them.
 | 1.2 | 88c307c | the four of 1.1 and the metal-only lock gate | Release 1.2 |
 | 1.3 | d9ecef3 | `pair_dsp` and the chip laid anew, SIGNOFF PASS under `make signoff`; the release bars failed on `pair_dsp`'s mutant draw by the chip bench alone (25 of 30, 13 of 20) and on the chip's `levels` check that reads it | Release 1.3 |
 | 1.4 | 24994a1 | `pair_dsp` and the chip laid anew from release 1.3's sources with two bench checks and the chip's timing ECO by sizing alone; SIGNOFF PASS under `make signoff` and `make release` | Release 1.4 |
+| 1.5 | bcfb4e4 | `pair_dsp` and the chip laid anew with pre-cursor taps; SIGNOFF PASS under `make signoff`; the release bars failed on `pair_dsp`'s mutant draw by the chip bench alone (24 of 30) and on the chip's `levels` check that reads it | Release 1.5 |
 
 ### What releases 1.3 and 1.4 mended
 
@@ -264,35 +263,33 @@ restored and met in this layout:
 
 ## Targets and results
 
-Figures come from the release 1.5 runs of bcfb4e4 (run record Release 1.5)
-unless a row names another run. The layout of 2e16e09 (run record After
-release 1.5, `make signoff` with the bench of 2e16e09) gives the second
-figures where a row shows two.
+Figures come from the release 1.6 runs at ab16bcb on the layout of 2e16e09
+(run record Release 1.6) unless a row names another run.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.299 ns; chip +0.165 ns; at 2e16e09 `pair_dsp` +0.299 ns, chip +0.152 ns | bcfb4e4, release_1_5; 2e16e09, after_release_1_5 | met |
-| Hold at slow and fast | no violation | `pair_dsp` +0.031 ns; chip +0.091 ns; at 2e16e09 `pair_dsp` +0.031 ns, chip +0.043 ns | bcfb4e4, release_1_5; 2e16e09, after_release_1_5 | met |
-| Flat timing, both levels with SPEF | met | setup +0.165 ns, hold +0.066 ns, no negative slack in four sessions; at 2e16e09 no negative slack in four sessions (figures not copied) | bcfb4e4, release_1_5, `make check-flat-timing`; 2e16e09, after_release_1_5 | met |
-| Port-register skew across the boundary | 0.5 ns | 0.340 ns at slow; within 0.5 ns at 2e16e09 (0.282 ns on the paths listed first) | bcfb4e4, release_1_5, `make check-port-skew`; 2e16e09, after_release_1_5 | met (0.598 ns in the first run, before 05bb4aa) |
-| Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes (slew 125 and 74 ps, port skew 0.234 and 0.343 ns in func at slow for `pair_dsp` and the chip) | bcfb4e4, release_1_5 | met |
-| Electrical | kit and SDC limits | both levels pass | bcfb4e4, release_1_5 | met |
-| Size | 44,251 counted cells planned at RTL freeze with `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 20,777 in `pair_dsp` plus 4,850 in the chip, 46,404, with the three changes, release 1.3's mends and the pre-cursor taps in the sources; within the locked sizes (40,000 and 10,000) | bcfb4e4, release_1_5 | met |
-| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met at RTL freeze; 54.2% flat placed in this layout; `pair_dsp` 61.0% with RAMs, 54.8% logic (`make check-floorplan`, bcfb4e4, release_1_5) |
-| Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | bcfb4e4, release_1_5 | met |
-| MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | bcfb4e4, release_1_5 | met |
-| Retrain with `SKIP` left at its locked value | from a sampling point 2 to 6 ns into the pre-cursor edge, lock within 3,072 symbols (15,360 cycles) of the pull-in's start, every route | 6,807 cycles on the slowest of four routes (`FIGURE retrain_lock_cycles`, sign-off goal); 2,682 in release 1.4 | bcfb4e4, release_1_5 | met |
-| Impulse noise with `SKIP` at 0x080 | the slave holds timing lock | 50,000 of 50,000 cycles (`FIGURE lock_held_cycles`) | bcfb4e4, release_1_5 | met |
-| Timing loop | at most 16 cycles from the ADC sample register to the steer pad | 12 cycles for every symbol, counted from the newest sample of its phase error, on the synthesized and final netlists; the bench's step answer 12 cycles (`FIGURE loop_step_cycles`) | bcfb4e4, release_1_5, `make check-loop` | met |
-| DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | bcfb4e4, release_1_5, `make check-dfe` | met |
-| Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.030% in `pair_dsp`, 0.199% at the chip | bcfb4e4, release_1_5 | met |
-| Idle power | at most 15% of full load | 4.3% (standard cells, typical corner); 4.4% at 2e16e09 | bcfb4e4, release_1_5, `make check-idle-power`; 2e16e09, after_release_1_5 | met |
-| Link at every receive phase of a master | link-up and error-free frames at every phase (the requirements' long reach, every cable length legal) | `make master-phase NOISE_SEEDS="1 2 3 4"`: 206 of 295 cases pass; every pulse L age from 6.0 to 15.9 ns fails (wrong frames or no link-up from 7.1 to 10.4 ns), pulse R fails at 7.0 ns and at 8.5 ns full height (clipping) | 2e16e09, master_phase | open (After release 1.5) |
-| Bench | every run passes | 16 of 16 items at the chip and 14 of 14 at `pair_dsp` on the RTL; gatesim 24 of 24 and 22 of 22 on the final netlists | bcfb4e4, release_1_5 | met |
-| Coverage | 90% of lines and branches | chip 99.2% and 97.8%; `pair_dsp` 99.3% and 98.7% | bcfb4e4, release_1_5 | met |
-| Mutants | 85% caught, 70% in control logic | `make signoff`: chip draw 28 of 30 and 16 of 20; `pair_dsp` draw 26 of 30 and 16 of 20 with the partition's vector bench; at the release bars (`make release`) the chip draw 28 of 30 and 16 of 20, `pair_dsp` by the chip bench alone 24 of 30 and 14 of 20 | bcfb4e4, release_1_5; a mutants-only run on 7586ac8's bench (run `adaptation` added): `pair_dsp` by the chip bench alone 26 of 30 and 14 of 20, after_release_1_5 | met under `make signoff`; at the release bars not met in release 1.5, met by the mutants-only run on 7586ac8 with no margin in control logic, and not run on the merged bench or by `make release` (After release 1.5) |
-| DRC and LVS | clean | both levels clean, the chip's metal density included | bcfb4e4, release_1_5 | met |
-| Scan | full scan through the functional pads | every functional flop of both levels in one of the ten chains (984 at the chip, spare flops aside), all chains shift 0011 intact and are held by the reset pin, on the stitched and final netlists | bcfb4e4, release_1_5, `make check-scan` | met |
+| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.299 ns; chip +0.152 ns | ab16bcb, release_1_6 | met |
+| Hold at slow and fast | no violation | `pair_dsp` +0.031 ns; chip +0.043 ns | ab16bcb, release_1_6 | met |
+| Flat timing, both levels with SPEF | met | setup +0.152 ns, hold +0.043 ns, no negative slack in four sessions | ab16bcb, release_1_6, `make check-flat-timing` | met |
+| Port-register skew across the boundary | 0.5 ns | 0.282 ns at slow (pair A) | ab16bcb, release_1_6, `make check-port-skew` | met |
+| Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes (slew 125 and 80 ps, port skew 0.200 and 0.283 ns in func at slow for `pair_dsp` and the chip) | ab16bcb, release_1_6 | met |
+| Electrical | kit and SDC limits | both levels pass | ab16bcb, release_1_6 | met |
+| Size | 44,251 counted cells planned at RTL freeze with `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 20,777 in `pair_dsp` plus 4,893 in the chip, 46,447, with the three changes, release 1.3's mends, the pre-cursor taps and the training order in the sources; within the locked sizes (40,000 and 10,000) | ab16bcb, release_1_6 | met |
+| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met at RTL freeze; 54.2% flat placed in this layout; `pair_dsp` 61.0% with RAMs, 54.8% logic (`make check-floorplan`, ab16bcb, release_1_6) |
+| Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | ab16bcb, release_1_6 | met |
+| MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | ab16bcb, release_1_6 | met |
+| Retrain with `SKIP` left at its locked value | from a sampling point 2 to 6 ns into the pre-cursor edge, lock within 3,072 symbols (15,360 cycles) of the pull-in's start, every route | 6,807 cycles on the slowest of four routes (`FIGURE retrain_lock_cycles`, sign-off goal); 2,682 in release 1.4 | ab16bcb, release_1_6 | met |
+| Impulse noise with `SKIP` at 0x080 | the slave holds timing lock | 50,000 of 50,000 cycles (`FIGURE lock_held_cycles`) | ab16bcb, release_1_6 | met |
+| Timing loop | at most 16 cycles from the ADC sample register to the steer pad | 12 cycles for every symbol, counted from the newest sample of its phase error, on the synthesized and final netlists; the bench's step answer 12 cycles (`FIGURE loop_step_cycles`) | ab16bcb, release_1_6, `make check-loop` | met |
+| DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | ab16bcb, release_1_6, `make check-dfe` | met |
+| Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.030% in `pair_dsp`, 0.199% at the chip | ab16bcb, release_1_6 | met |
+| Idle power | at most 15% of full load | 4.4% (standard cells, typical corner) | ab16bcb, release_1_6, `make check-idle-power` | met |
+| Link at every receive phase of a master | link-up and error-free frames at every phase (the requirements' long reach, every cable length legal) | `make master-phase NOISE_SEEDS="1 2 3 4"`: 206 of 295 cases pass; every pulse L age from 6.0 to 15.9 ns fails (wrong frames or no link-up from 7.1 to 10.4 ns), pulse R fails at 7.0 ns and at 8.5 ns full height (clipping) | 2e16e09, master_phase | open (Still open) |
+| Bench | every run passes | 16 of 16 items at the chip and 15 of 15 at `pair_dsp` on the RTL; gatesim 24 of 24 at both levels on the final netlists | ab16bcb, release_1_6 | met |
+| Coverage | 90% of lines and branches | chip 99.2% and 97.8%; `pair_dsp` 99.3% and 98.7% | ab16bcb, release_1_6 | met |
+| Mutants | 85% caught, 70% in control logic | `make signoff`: chip draw 28 of 30 and 16 of 20; `pair_dsp` draw 26 of 30 and 16 of 20 with the partition's vector bench; at the release bars (`make release`) the chip draw 28 of 30 and 16 of 20, `pair_dsp` by the chip bench alone 26 of 30 and 14 of 20 | ab16bcb, release_1_6 | met, with no margin in `pair_dsp`'s control logic at the release bars (Still open) |
+| DRC and LVS | clean | both levels clean, the chip's metal density included | ab16bcb, release_1_6 | met |
+| Scan | full scan through the functional pads | every functional flop of both levels in one of the ten chains (984 at the chip, spare flops aside), all chains shift 0011 intact and are held by the reset pin, on the stitched and final netlists | ab16bcb, release_1_6, `make check-scan` | met |
 
 The requirements estimated about 31,000 cells before the first synthesis. No
 accepted echo length comes near that, so the specification plans the cells
@@ -326,7 +323,7 @@ installs it.
 | `make checks` | loop latency, DFE loop, four-state reset check, scan shift, flat timing, port-register skew and idle power on the netlists of both levels |
 | `make check-cases` | each project check on a bad input, which it must fail, and the bench's pin reset rule on its bad inputs (`make check-bench-cases`) |
 | `make check-pair-model` | `pair_dsp` against the reference model, symbol by symbol |
-| `make master-phase` | the chip bench's sweep of a master's receive phase over a whole symbol, pulses R and L (59 cases; fails on this design, After release 1.5); `NOISE_SEEDS="1 2 3 4"` runs it again once per noise seed |
+| `make master-phase` | the chip bench's sweep of a master's receive phase over a whole symbol, pulses R and L (59 cases; fails on this design, Still open); `NOISE_SEEDS="1 2 3 4"` runs it again once per noise seed |
 | `make pictures`, `make pictures-routed` | layout pictures of both placed or routed levels |
 
 Stages save a database each under `build/<level>/` and rerun when the content
