@@ -345,7 +345,7 @@ early: pair_dsp-gpl chip-gpl
 # The model tests and the bench run beside the flow, each on its own cores.
 .PHONY: ci ci-model ci-function ci-layout
 ci:
-	$(MAKE) -k -j3 --no-print-directory ci-model ci-function ci-layout
+	$(MAKE) -k -j3 --no-print-directory ci-model ci-function ci-layout check-deck-cases
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
@@ -536,7 +536,8 @@ define expect_reason
 	@echo "PASS $(1): the log names '$(2)'"
 endef
 
-check-cases: synth pair_dsp-stitch chip-stitch chip-place level-spefs handoff-partinico_phy check-bench-cases
+check-cases: synth pair_dsp-stitch chip-stitch chip-place level-spefs handoff-partinico_phy check-bench-cases \
+	check-deck-cases check-deck-ring-case
 	mkdir -p $(CASES_DIR)
 	$(RUN_PY) tests/cases/spare_flop_in_use.py $(CHIP_DIR)/6_place.odb $(CASES_DIR)/spare_flop_in_use.odb
 	$(call expect_fail,$(RUN_PY) scripts/check_floorplan.py --partition $(PAIR_DIR)/6_place.odb \
@@ -595,6 +596,29 @@ check-cases: synth pair_dsp-stitch chip-stitch chip-place level-spefs handoff-pa
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES),handoff_view_missing)
 	$(call expect_reason,handoff_view_missing,FAIL partinico_phy.lef: missing)
 	$(call expect_reason,handoff_view_missing,FAIL partinico_phy_fast.spef: empty)
+
+# The project's own deck (decks.own in the chip's sign-off configuration) must flag its cases:
+# line pairs on either side of the rule's figures, which need only KLayout, and the chip's own
+# core rings moved back to 4 um apart, which need the chip's GDS.
+DECK_TM2 := signoff/decks/topmetal2_wide.drc
+
+.PHONY: check-deck-cases check-deck-ring-case
+check-deck-cases:
+	mkdir -p $(CASES_DIR)
+	$(KLAYOUT_PYTHON) tests/cases/topmetal2_wide_lines.py $(CASES_DIR)/topmetal2_wide_lines.gds
+	$(call expect_fail,$(PYTHON) scripts/run_deck.py $(DECK_TM2) $(CASES_DIR)/topmetal2_wide_lines.gds \
+	  --top cases --work $(CASES_DIR)/topmetal2_wide_lines,topmetal2_wide_lines)
+	$(call expect_reason,topmetal2_wide_lines,FAIL TM2.bR: 2 markers)
+	$(call expect_reason,topmetal2_wide_lines,marker TM2.bR at (50.00, 10.00))
+	$(call expect_reason,topmetal2_wide_lines,marker TM2.bR at (230.00, 10.50))
+
+check-deck-ring-case: chip-gds
+	mkdir -p $(CASES_DIR)
+	$(KLAYOUT_PYTHON) tests/cases/ring_spacing_4um.py $(CHIP_DIR)/6_final.gds $(CASES_DIR)/ring_spacing_4um.gds \
+	  partinico_phy
+	$(call expect_fail,$(PYTHON) scripts/run_deck.py $(DECK_TM2) $(CASES_DIR)/ring_spacing_4um.gds \
+	  --top partinico_phy --work $(CASES_DIR)/ring_spacing_4um,ring_spacing_4um)
+	$(call expect_reason,ring_spacing_4um,FAIL TM2.bR: 2 markers)
 
 # The master's receive phase swept over a whole symbol, both pairs at one phase, with pulse R,
 # pulse L and the directed cases. The design fails some of its cases (README, Still open), so

@@ -7,6 +7,10 @@ synth = "build/pair_dsp/1_synth.v"
 odb = "build/pair_dsp/6_final.odb"
 gds = "build/pair_dsp/6_final.gds"
 
+# The kit's recommended rule TM2.bR, which the kit's main and extra rules leave out
+[decks]
+own = ["signoff/decks/topmetal2_wide.drc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

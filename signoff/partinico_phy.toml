@@ -7,6 +7,10 @@ synth = "build/partinico_phy/1_synth.v"
 odb = "build/partinico_phy/6_final.odb"
 gds = "build/partinico_phy/6_final.gds"
 
+# The kit's recommended rule TM2.bR, which the kit's main and extra rules leave out
+[decks]
+own = ["signoff/decks/topmetal2_wide.drc"]
+
 # The specification's retrain bound (Lock gate, Retrain bound): 3,072 symbols of 5 cycles from the
 # loop's enable to lock, on the slowest of the four retrain routes
 [[goal]]
