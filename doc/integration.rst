@@ -108,7 +108,10 @@ and ``IOVSS`` at 3.3 V. Each edge has two core supply pads of each polarity and
 one I/O supply pad of each, so the die has eight ``VDD``, eight ``VSS``, four
 ``IOVDD`` and four ``IOVSS`` pads. The pad ring joins each supply around the die
 by abutment. The core ring lies on TopMetal1 and TopMetal2 inside the pad
-ring.
+ring: two rings 8 um wide and 5 um apart, the inner one 6 um from the core.
+The 5 um is the kit's recommended TopMetal2 space beside a line wider than
+5 um over a run of more than 50 um (rule TM2.bR), which the chip's sign-off
+checks with a deck of the project's own.
 
 At the sign-off run of commit 03868cd (Sign-off at closure) the static drop on
 the core rails is 0.197% from the pads, within the 1.5% that the specification

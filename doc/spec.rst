@@ -673,7 +673,7 @@ Sizes follow from the placed cell area at RTL freeze, with ``ECHO_TAPS`` at 24:
 * The chip core holds two partitions of 535,300 um2 of cells and RAMs and
   103,200 um2 of chip cells, 1,173,700 um2 in all. At 53% that is a core of
   1,491 by 1,486 um, centred in the die. The die stays at 2.25 mm, so the core
-  leaves about 60 um to the pad ring, which holds the core ring (44 um from the
+  leaves about 60 um to the pad ring, which holds the core ring (27 um from the
   core edge) and the pad escapes.
 
 * The partitions stack on the west of the core, pair A to the north and pair B

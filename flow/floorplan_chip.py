@@ -31,7 +31,7 @@ pad_offset = 140.0
 # take 103,200 um2, so 1,173,700 um2 in all. A core of whole sites and rows of 1,490.88 by
 # 1,485.54 um (2,214,800 um2) holds that at 53%. Beside the partitions of 1,312.32 by 695.52 um
 # it leaves a west channel of 40 um, a central channel of 94.5 um and an east column of 138 um.
-# Centred, it leaves about 60 um to the pad ring for the 44 um core ring and the pad escapes.
+# Centred, it leaves about 60 um to the pad ring for the 27 um core ring and the pad escapes.
 core_width, core_height = 1490.88, 1485.54
 core_rows = round(core_height / row_height)
 core_x = round(round((die - core_width) / 2 / site_width) * site_width, 3)
