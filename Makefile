@@ -619,6 +619,8 @@ check-deck-ring-case: chip-gds
 	$(call expect_fail,$(PYTHON) scripts/run_deck.py $(DECK_TM2) $(CASES_DIR)/ring_spacing_4um.gds \
 	  --top partinico_phy --work $(CASES_DIR)/ring_spacing_4um,ring_spacing_4um)
 	$(call expect_reason,ring_spacing_4um,FAIL TM2.bR: 2 markers)
+	$(call expect_reason,ring_spacing_4um,marker TM2.bR at (1125.12, 365.78))
+	$(call expect_reason,ring_spacing_4um,marker TM2.bR at (1125.12, 1883.32))
 
 # The master's receive phase swept over a whole symbol, both pairs at one phase, with pulse R,
 # pulse L and the directed cases. The design fails some of its cases (README, Still open), so

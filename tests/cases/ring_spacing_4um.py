@@ -21,15 +21,16 @@ def main():
     layer = layout.find_layer(*TOPMETAL2)
     unit = layout.dbu
     middle = top.bbox().center().y
+    # The stream writes the rings as paths in the top cell; any shape of that outline will do.
     rings = [shape for shape in top.shapes(layer).each()
-             if shape.is_box() and shape.box.width() * unit > 1000 and abs(shape.box.height() * unit - 8.0) < 1e-6]
-    south = sorted((shape for shape in rings if shape.box.center().y < middle), key=lambda shape: shape.box.bottom)
-    north = sorted((shape for shape in rings if shape.box.center().y > middle), key=lambda shape: shape.box.bottom)
+             if shape.bbox().width() * unit > 1000 and abs(shape.bbox().height() * unit - 8.0) < 1e-6]
+    south = sorted((shape for shape in rings if shape.bbox().center().y < middle), key=lambda shape: shape.bbox().bottom)
+    north = sorted((shape for shape in rings if shape.bbox().center().y > middle), key=lambda shape: shape.bbox().bottom)
     if len(south) != 2 or len(north) != 2:
         sys.exit(f"ring_spacing_4um: found {len(south)} south and {len(north)} north ring segments, not 2 and 2")
     step = round(1.0 / unit)
-    south[0].box = south[0].box.moved(0, step)
-    north[1].box = north[1].box.moved(0, -step)
+    south[0].transform(db.Trans(0, step))
+    north[1].transform(db.Trans(0, -step))
     layout.write(target)
 
 
