@@ -2,10 +2,11 @@
 # where a TopMetal2 line is wider than 5.0 um, any other TopMetal2 keeps 5.0 um from it along a
 # parallel run of more than 50.0 um. Inductor areas (IND) are left out, as the rule states.
 #
-# Sign-off runs this deck beside the kit's main and extra rules (decks.own), since those leave
-# the kit's recommended rules out. Of the kit's four recommended rules, this is the one that a
-# routed die can break here: the others limit npn emitters and MIM area, of which the die has
-# none, and bond pad exits, which sign-off's drc check already notes.
+# The kit's deck, which sign-off runs with its recommended rules, checks TM2.bR with KLayout's
+# default shielding, under which a wide line's own edge hides the pair where both lines are wide:
+# it flags an 8 um line beside a 2 um line 4.99 um away, but not two 8 um lines 4 um apart, such
+# as the chip's core rings would be at 4 um. Sign-off therefore runs this deck as well
+# (decks.own), which checks the rule transparently.
 #
 # Sign-off gives $input, $top_cell and $report. tests/cases/topmetal2_wide_lines.py and
 # tests/cases/ring_spacing_4um.py are the cases that it must flag (make check-deck-cases).

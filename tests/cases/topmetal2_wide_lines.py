@@ -8,6 +8,7 @@ deck must report exactly two TM2.bR markers, one at x = 50 um and one at x = 250
   x = 600: two 5 um lines, 3 um apart over 100 um           keeps it (no line wider than 5 um)
   x = 800: two 8 um lines, 4 um apart over 50 um            keeps it (run not more than 50 um)
   x = 1000: as at x = 0, under an inductor area (IND)        keeps it
+The kit's own TM2.bR finds only the pair at x = 200 here (signoff/decks/topmetal2_wide.drc says why).
 """
 import sys
 
