@@ -81,6 +81,72 @@ foreach band $bands {
 }
 global_route -start_incremental
 
+# SLEW
+# A weak gate that placement leaves far from its load can exceed its cell's slew limit on the
+# routed wire, which neither timing repair below looks at. Each driver of a pin over its limit
+# at either corner is sized up within its function, one drive step a round, for up to three
+# rounds, on the same wires. The output pads' own pins face the board and are judged on their
+# delay tables (the chip's sign-off configuration, timing.macro_pin), so they stay out.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { error "eco_timing: slew: no pin $name" }
+    if {[string match sg13g2_IOPad* [get_property [$pin instance] ref_name]]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# The next larger drive of the same cell (sg13g2_nor4_1 to sg13g2_nor4_2), or none.
+proc stronger_cell {master} {
+  global dont_use_cells
+  if {![regexp {^(.*)_(\d+)$} $master -> base drive]} { return "" }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${base}_*] {
+    set name [get_name $cell]
+    if {![regexp {_(\d+)$} $name -> other] || $name ne "${base}_$other"} continue
+    if {$other <= $drive || [lsearch -glob $dont_use_cells $name] >= 0} continue
+    if {$best eq "" || $other < $best_drive} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
+proc repair_slew {} {
+  set sized 0
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers [dict create]
+    foreach pin [slew_violators] {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          dict set drivers [get_full_name [$driver instance]] [$driver instance]
+        }
+      }
+    }
+    if {![dict size $drivers]} break
+    dict for {name inst} $drivers {
+      set master [get_property $inst ref_name]
+      set stronger [stronger_cell $master]
+      if {$stronger eq ""} {
+        puts "eco_timing: slew: no stronger cell than $master for $name"
+        continue
+      }
+      puts "eco_timing: slew: $name $master -> $stronger"
+      replace_cell $inst [lindex [get_lib_cells */$stronger] 0]
+      incr sized
+    }
+  }
+  puts "eco_timing: slew: $sized cells sized, [llength [slew_violators]] pins over their limit outside the pads"
+}
+repair_slew
+
 # REPAIR
 # Output ports stay out, as in the route repair, since with both corners loaded the forwarded
 # clocks' paths read falsely short; sign-off times them one corner at a time. Setup is repaired
