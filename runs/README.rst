@@ -954,3 +954,49 @@ area without fill.
      - 
      - 
      - 
+   * - release_1_7
+     - ad1aab7
+     - both
+     - make gds pair_dsp-abstract from an empty folder, core rings 5 um
+       apart; pair_dsp's figures as in release 1.6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - release_1_7
+     - ad1fcf3
+     - pair_dsp
+     - make signoff: SIGNOFF PASS, 29 checks (own/topmetal2_wide, no
+       marker); make release: SIGNOFF PASS, 30 checks, mutants by the chip
+       bench alone 26 of 30 and 14 of 20
+     - +0.299
+     - 0
+     - +0.031
+     - 
+     - 0 (kit deck and own deck)
+     - 432,900
+   * - release_1_7
+     - ad1fcf3
+     - chip
+     - make signoff, first run: SIGNOFF FAIL on electrical alone (one
+       nor4_1 at 2.90 ns slew, limit 2.51 ns); own/topmetal2_wide no marker
+     - 
+     - 
+     - 
+     - 
+     - 0 (kit deck and own deck, density in)
+     - 
+   * - release_1_7
+     - 327c2cb
+     - chip
+     - timing ECO sizes the gate up; make signoff (the partition's run
+       kept): SIGNOFF PASS, 30 checks, every project check passed;
+       make release: SIGNOFF PASS, 31 checks; CI trial passed
+     - +0.141
+     - 0
+     - +0.052
+     - 
+     - 0 (kit deck and own deck, density in)
+     - 138,471

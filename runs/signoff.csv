@@ -20,20 +20,20 @@ partinico_phy,bench_retrain_lock_cycles,6807
 partinico_phy,bench_skip_flag_reads,315
 partinico_phy,bench_steer_swing,1307
 partinico_phy,bench_symbol_cycles,5
-partinico_phy,cell_area_um2,138435
+partinico_phy,cell_area_um2,138471
 partinico_phy,core_area_um2,2.21476e+06
 partinico_phy,die_area_um2,5.0625e+06
 partinico_phy,excepted_endpoints,328
 partinico_phy,exceptions,23
-partinico_phy,hold_slack_ns,0.042758
+partinico_phy,hold_slack_ns,0.051864
 partinico_phy,max_delays_ns,8
 partinico_phy,multicycles,16
 partinico_phy,period_ns,8
-partinico_phy,power_mw,62.185
-partinico_phy,setup_slack_ns,0.152022
+partinico_phy,power_mw,62.1721
+partinico_phy,setup_slack_ns,0.141436
 partinico_phy,synth_cells,5298
 partinico_phy,timed_endpoints,5548
-partinico_phy,wire_length_um,723633
+partinico_phy,wire_length_um,721401
 partinico_phy-eco,bench_lock_held_cycles,50000
 partinico_phy-eco,bench_mii_mbps,100
 partinico_phy-eco,bench_steer_swing,2048

@@ -11,57 +11,61 @@ timing recovery. Each partition holds three SRAMs.
 
 ![Routed chip](runs/partinico_phy_routed.png)
 
-The routed chip of release 1.6 (the layout of 2e16e09, run record After
-release 1.5; the same floorplan as release 1.5), drawn by `make
-pictures-routed` without its fill cells: pad ring with bond pads, pair A to the
-north and pair B mirrored to the south, each with its three RAMs (orange), the
-chip's own cells in the east column and the central channel, the converter
-interface alone in the west channel, and the spare cells for later metal-only
-changes (green).
+The routed chip of release 1.7 (the layout of 327c2cb, run record Release
+1.7; the floorplan of release 1.5 with the core rings 5 um apart), drawn by
+`make pictures-routed` without its fill cells: pad ring with bond pads, pair A
+to the north and pair B mirrored to the south, each with its three RAMs
+(orange), the chip's own cells in the east column and the central channel, the
+converter interface alone in the west channel, and the spare cells for later
+metal-only changes (green).
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 signs off the layout of 2e16e09 with the bench of ab16bcb (run
-record Release 1.6). It changes one thing in the design since release 1.5: a
-master's equalizer training adapts the FFE, the DFE and the echo only, and
-NEXT and the far echo adapt from NEXT training on, in the requirements'
-training order (2e16e09; specification, Start-up). The bench gained the
-checks of that order in `train_master`, a `pair_dsp` run `adaptation` that
-checks every LMS update of pair A against the captured history with a frame
-in the window and the correlation's length, and a master-phase sweep with
-pulse L, pair B early and six directed cases (59 cases).
+Release 1.7 mends one layout fault of the chip, found on release 1.6's
+layout: the two core rings, 8 um wide on TopMetal2, lay 4 um apart along the
+whole south and north sides, which breaks the kit's recommended rule TM2.bR
+(5 um beside a TopMetal2 line wider than 5 um over a parallel run of more than
+50 um) in two places, at (1125.12, 365.78) and (1125.12, 1883.32) um. The
+rings are now 5 um apart. No file of the RTL, the bench or the constraints
+changed (run record Release 1.7).
 
-Both levels were laid anew from 2e16e09 in an empty build folder (run record
-After release 1.5). `make signoff` and then `make release` ran at ab16bcb in
-that folder; no file of the RTL, flow, constraints or sign-off configuration
-had changed since 2e16e09, and every layout stage of both levels was found up
-to date.
+Sign-off's `drc` check runs the kit's deck with its recommended rules, but
+the kit's TM2.bR hides a pair of lines that are both wide, so it cannot show
+this fault; on the rings moved back to 4 um it reports no TM2.bR. A deck of
+the project's own, `signoff/decks/topmetal2_wide.drc`, checks the rule
+without that blind spot, and sign-off runs it on both levels (`decks.own`,
+item `own/topmetal2_wide`). It fails on its two bad inputs (`make
+check-deck-cases`, `make check-deck-ring-case`), the second being this chip
+with the rings moved back, where it marks the two places above.
+
+Both levels were laid anew in an empty build folder. `pair_dsp` came out with
+release 1.6's figures. The chip's first sign-off failed its electrical check
+on one slew (a `sg13g2_nor4_1` driving 272 um of wire, 2.90 ns against
+2.51 ns); the chip's timing ECO now sizes up such drivers on the routed wires
+(327c2cb), and sized that one gate.
 
 | Level | `make signoff` (`--record`) | Release bars (`make release`) | Commit, run |
 |---|---|---|---|
-| `pair_dsp` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks; mutants by the chip bench alone 26 of 30 (86.7%, bar 85%) and 14 of 20 in control logic (70%, bar 70%) | ab16bcb, release_1_6 |
-| `partinico_phy` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks; mutants 28 of 30 and 16 of 20; `levels` reads `pair_dsp`'s release verdict as PASS | ab16bcb, release_1_6 |
+| `pair_dsp` | SIGNOFF PASS, 29 checks, `own/topmetal2_wide` with no marker | SIGNOFF PASS, 30 checks; mutants by the chip bench alone 26 of 30 (86.7%, bar 85%) and 14 of 20 in control logic (70%, bar 70%) | ad1fcf3, release_1_7 |
+| `partinico_phy` | SIGNOFF PASS, 30 checks, `own/topmetal2_wide` with no marker | SIGNOFF PASS, 31 checks; mutants 28 of 30 and 16 of 20; `levels` reads `pair_dsp`'s release verdict as PASS | 327c2cb, release_1_7 |
 
 **Both levels are signed off by `make signoff` and meet the release bars
-under `make release` (SIGNOFF PASS on every run).** This is the first
-release since 1.4 that meets the release bars; `pair_dsp`'s control-logic
-bar is met with no mutant to spare (Still open).
-Every project check passed on both final netlists in the `make signoff` run
-(loop latency 12 cycles, DFE loop 5 cycles, all ten scan chains, four-state
-reset, flat timing, port-register skew 0.282 ns, idle power 4.4%), and the
-hand-off views of both levels were written and checked. Both sign-off runs
-compared the locked limits.
+under `make release` (SIGNOFF PASS on every run).** `pair_dsp`'s runs are of
+ad1fcf3 and the chip's of 327c2cb; `pair_dsp`'s layout and sign-off inputs
+are the same at both (run record Release 1.7 gives each run). Both sign-off
+runs compared the locked limits.
+Every project check passed on both final netlists in the same make (loop
+latency 12 cycles, DFE loop 5 cycles, all ten scan chains, four-state reset,
+flat timing +0.127/+0.052 ns, port-register skew 0.311 ns, idle power 4.4%),
+and the hand-off views of both levels were written and checked. The kit's own
+deck, run by its `run_drc.py` on the topmetal2 table with its recommended
+rules, finds nothing on the chip's final GDS (327c2cb).
 
-**Not mended in this release:** a master still gives wrong frames or no
-link-up at some receive phases on a pulse with a long edge (Still open, first
-item). Its cause was traced on the model to the rate of training, and no
-change of the design was found that mends it.
+### What release 1.7 mends
 
-### What release 1.6 mends
-
-| Fault | Mend | Test (bench run) | Before the mend | After |
+| Fault | Mend | Test | Before the mend | After |
 |---|---|---|---|---|
-| 8. A master's equalizer training adapted NEXT and the far echo, ahead of the requirements' training order; a master retrain from snapshot 0 moved the NEXT taps away from the snapshot there | The sequencer's equalizer state adapts the FFE, the DFE and the echo in either role; NEXT and the far echo adapt from NEXT training on (`rtl/sequencer.sv`; specification, Start-up) | `train_master` reads all NEXT taps of both pairs in a master's equalizer training, which must read 0, and in the equalizer training of a master retrain from snapshot 0 (CTRL bit 2), which must keep snapshot 0's values | 51113d9's sequencer: 15 and 14 taps differ, 16 and 15 in the retrain (run record Master receive phase) | pass (ab16bcb, release_1_6; bench 16 of 16) |
+| 9. The chip's core rings, 8 um wide on TopMetal2, lay 4 um apart along the south and north sides (TM2.bR asks 5 um) | The rings are drawn 5 um apart (`flow/pdn_chip.tcl`, ad1aab7); the ring takes 27 um from the core edge | `own/topmetal2_wide` in both levels' `drc` check; `make check-deck-ring-case` puts the 4 um back on the chip's GDS | the deck gives two TM2.bR markers, at (1125.12, 365.78) and (1125.12, 1883.32), on this chip with the rings moved back to 4 um (`ring_spacing_4um`); the kit's deck gives none | no marker (327c2cb, release_1_7) |
 
 ## Still open
 
@@ -107,7 +111,10 @@ change of the design was found that mends it.
   detailed placements that differ in the orientation of one flop from one
   global placement, and the cause inside the placement step was not looked
   into. Release 1.5 was built once, in one folder across three runs, and
-  release 1.6's layout once from an empty folder at 2e16e09.
+  release 1.6's layout once from an empty folder at 2e16e09. Release 1.7's
+  `pair_dsp`, built from release 1.6's inputs in an empty folder on another
+  machine, gave release 1.6's sign-off figures exactly; the chip was changed
+  and not compared.
 - Every pair that the loop does not follow trains from a preset `b_1`
   (release 1.5). The slave's other pair was run only by the bench's slave
   runs (`train_slave`, `retrain`, `lock_resets` and the others), with no
@@ -135,7 +142,78 @@ change of the design was found that mends it.
   (5 cycles) older and so reaches the steer register 17 cycles after its
   capture; the specification's Pipeline and loop latency section states this.
 
-## Release 1.5
+## Earlier releases
+
+Each earlier release is rebuilt and signed off by `make signoff` and `make
+release` in a checkout of its commit. Release 1.0 to 1.2 kept the chip's
+base layout of release 1.0 and added each change on top of it, from patches in
+`eco/` and the change stages of the Makefile of their time; those stages run
+at 88c307c. Their scripts (`flow/eco.py`, `flow/eco_route.tcl`,
+`flow/skip_flag.py`, `flow/skip_flag_route.tcl`, `flow/lock_gate.py` and their
+support scripts), the patches in `eco/` and their sign-off configurations
+(`signoff/partinico_phy_eco.toml`, `signoff/partinico_phy_skip_flag.toml`,
+`signoff/partinico_phy_lock_gate.toml`) stay in the tree, outside the build and
+CI of this release. Releases 1.3 to 1.6 laid the sources of their time anew;
+release 1.7 replaces them.
+Every release from 1.0 to 1.6 draws the chip's core rings 4 um apart, which
+breaks the kit's recommended rule TM2.bR in two places; sign-off's deck does
+not show it (Release 1.7).
+
+| Release | Commit | Levels signed off | Run record |
+|---|---|---|---|
+| 1.0 | e4b9803 | `pair_dsp`, chip, late change (ECO) | Sign-off at closure |
+| 1.1 | 693ea9c | the three of 1.0 and the metal-only skip flag | Release 1.1 |
+| 1.2 | 88c307c | the four of 1.1 and the metal-only lock gate | Release 1.2 |
+| 1.3 | d9ecef3 | `pair_dsp` and the chip laid anew, SIGNOFF PASS under `make signoff`; the release bars failed on `pair_dsp`'s mutant draw by the chip bench alone (25 of 30, 13 of 20) and on the chip's `levels` check that reads it | Release 1.3 |
+| 1.4 | 24994a1 | `pair_dsp` and the chip laid anew from release 1.3's sources with two bench checks and the chip's timing ECO by sizing alone; SIGNOFF PASS under `make signoff` and `make release` | Release 1.4 |
+| 1.5 | bcfb4e4 | `pair_dsp` and the chip laid anew with pre-cursor taps; SIGNOFF PASS under `make signoff`; the release bars failed on `pair_dsp`'s mutant draw by the chip bench alone (24 of 30) and on the chip's `levels` check that reads it | Release 1.5 |
+| 1.6 | f9d2412 | `pair_dsp` and the chip laid anew with the requirements' training order (2e16e09); SIGNOFF PASS under `make signoff` and `make release`; the chip's core rings broke TM2.bR, which sign-off's deck did not show (mended in 1.7) | Release 1.6 |
+
+### Release 1.6
+
+Release 1.6 signs off the layout of 2e16e09 with the bench of ab16bcb (run
+record Release 1.6). It changes one thing in the design since release 1.5: a
+master's equalizer training adapts the FFE, the DFE and the echo only, and
+NEXT and the far echo adapt from NEXT training on, in the requirements'
+training order (2e16e09; specification, Start-up). The bench gained the
+checks of that order in `train_master`, a `pair_dsp` run `adaptation` that
+checks every LMS update of pair A against the captured history with a frame
+in the window and the correlation's length, and a master-phase sweep with
+pulse L, pair B early and six directed cases (59 cases).
+
+Both levels were laid anew from 2e16e09 in an empty build folder (run record
+After release 1.5). `make signoff` and then `make release` ran at ab16bcb in
+that folder; no file of the RTL, flow, constraints or sign-off configuration
+had changed since 2e16e09, and every layout stage of both levels was found up
+to date.
+
+| Level | `make signoff` (`--record`) | Release bars (`make release`) | Commit, run |
+|---|---|---|---|
+| `pair_dsp` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks; mutants by the chip bench alone 26 of 30 (86.7%, bar 85%) and 14 of 20 in control logic (70%, bar 70%) | ab16bcb, release_1_6 |
+| `partinico_phy` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks; mutants 28 of 30 and 16 of 20; `levels` reads `pair_dsp`'s release verdict as PASS | ab16bcb, release_1_6 |
+
+**Both levels are signed off by `make signoff` and meet the release bars
+under `make release` (SIGNOFF PASS on every run).** This is the first
+release since 1.4 that meets the release bars; `pair_dsp`'s control-logic
+bar is met with no mutant to spare (Still open).
+Every project check passed on both final netlists in the `make signoff` run
+(loop latency 12 cycles, DFE loop 5 cycles, all ten scan chains, four-state
+reset, flat timing, port-register skew 0.282 ns, idle power 4.4%), and the
+hand-off views of both levels were written and checked. Both sign-off runs
+compared the locked limits.
+
+**Not mended in this release:** a master still gives wrong frames or no
+link-up at some receive phases on a pulse with a long edge (Still open, first
+item). Its cause was traced on the model to the rate of training, and no
+change of the design was found that mends it.
+
+#### What release 1.6 mended
+
+| Fault | Mend | Test (bench run) | Before the mend | After |
+|---|---|---|---|---|
+| 8. A master's equalizer training adapted NEXT and the far echo, ahead of the requirements' training order; a master retrain from snapshot 0 moved the NEXT taps away from the snapshot there | The sequencer's equalizer state adapts the FFE, the DFE and the echo in either role; NEXT and the far echo adapt from NEXT training on (`rtl/sequencer.sv`; specification, Start-up) | `train_master` reads all NEXT taps of both pairs in a master's equalizer training, which must read 0, and in the equalizer training of a master retrain from snapshot 0 (CTRL bit 2), which must keep snapshot 0's values | 51113d9's sequencer: 15 and 14 taps differ, 16 and 15 in the retrain (run record Master receive phase) | pass (ab16bcb, release_1_6; bench 16 of 16) |
+
+### Release 1.5
 
 Release 1.5 gives every pair that the timing loop does not follow pre-cursor
 taps, so that a master links at cable lengths that put its samples early on
@@ -158,7 +236,7 @@ The sign-off runs were made in a folder from which the locked limits cannot
 be compared, so their `lock` check is N/A; a lock-only run of both
 configurations in the working checkout passed (2 of 2 items each).
 
-### What release 1.5 mends
+#### What release 1.5 mended
 
 | Fault | Mend | Test (bench run) | Before the mend | After |
 |---|---|---|---|---|
@@ -169,7 +247,7 @@ rule: snapshot 0's main tap in `train_master`, the read at the correlation
 start in `spi` and the main-tap check in `retrain` (run record Master receive
 phase, Pre-cursor taps).
 
-### Release 1.5's flow changes
+#### Release 1.5's flow changes
 
 - Chip CTS (05bb4aa, `flow/cts_chip.tcl`). A clock load far from its leaf moves
   to a near leaf of its own tree, and only the rest get a local buffer, which
@@ -180,29 +258,6 @@ phase, Pre-cursor taps).
   whose other end lies over 50 um away gets a buffer just outside the RAM's
   keep-out. The history RAM's outputs had read 69.5 fF against 64 and, with
   output buffers alone, two of its inputs 0.66 ns of slew against 0.595.
-
-## Earlier releases
-
-Each earlier release is rebuilt and signed off by `make signoff` and `make
-release` in a checkout of its commit. Release 1.0 to 1.2 kept the chip's
-base layout of release 1.0 and added each change on top of it, from patches in
-`eco/` and the change stages of the Makefile of their time; those stages run
-at 88c307c. Their scripts (`flow/eco.py`, `flow/eco_route.tcl`,
-`flow/skip_flag.py`, `flow/skip_flag_route.tcl`, `flow/lock_gate.py` and their
-support scripts), the patches in `eco/` and their sign-off configurations
-(`signoff/partinico_phy_eco.toml`, `signoff/partinico_phy_skip_flag.toml`,
-`signoff/partinico_phy_lock_gate.toml`) stay in the tree, outside the build and
-CI of this release. Releases 1.3 to 1.5 laid the sources of their time anew;
-release 1.6 replaces them.
-
-| Release | Commit | Levels signed off | Run record |
-|---|---|---|---|
-| 1.0 | e4b9803 | `pair_dsp`, chip, late change (ECO) | Sign-off at closure |
-| 1.1 | 693ea9c | the three of 1.0 and the metal-only skip flag | Release 1.1 |
-| 1.2 | 88c307c | the four of 1.1 and the metal-only lock gate | Release 1.2 |
-| 1.3 | d9ecef3 | `pair_dsp` and the chip laid anew, SIGNOFF PASS under `make signoff`; the release bars failed on `pair_dsp`'s mutant draw by the chip bench alone (25 of 30, 13 of 20) and on the chip's `levels` check that reads it | Release 1.3 |
-| 1.4 | 24994a1 | `pair_dsp` and the chip laid anew from release 1.3's sources with two bench checks and the chip's timing ECO by sizing alone; SIGNOFF PASS under `make signoff` and `make release` | Release 1.4 |
-| 1.5 | bcfb4e4 | `pair_dsp` and the chip laid anew with pre-cursor taps; SIGNOFF PASS under `make signoff`; the release bars failed on `pair_dsp`'s mutant draw by the chip bench alone (24 of 30) and on the chip's `levels` check that reads it | Release 1.5 |
 
 ### What releases 1.3 and 1.4 mended
 
@@ -263,33 +318,35 @@ restored and met in this layout:
 
 ## Targets and results
 
-Figures come from the release 1.6 runs at ab16bcb on the layout of 2e16e09
-(run record Release 1.6) unless a row names another run.
+Figures come from the release 1.7 runs on the layout of 327c2cb (run record
+Release 1.7): `pair_dsp`'s sign-off at ad1fcf3, the chip's sign-off and the
+project's checks at 327c2cb (both written `ad1fcf3/327c2cb` below), unless a
+row names another run.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.299 ns; chip +0.152 ns | ab16bcb, release_1_6 | met |
-| Hold at slow and fast | no violation | `pair_dsp` +0.031 ns; chip +0.043 ns | ab16bcb, release_1_6 | met |
-| Flat timing, both levels with SPEF | met | setup +0.152 ns, hold +0.043 ns, no negative slack in four sessions | ab16bcb, release_1_6, `make check-flat-timing` | met |
-| Port-register skew across the boundary | 0.5 ns | 0.282 ns at slow (pair A) | ab16bcb, release_1_6, `make check-port-skew` | met |
-| Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes (slew 125 and 80 ps, port skew 0.200 and 0.283 ns in func at slow for `pair_dsp` and the chip) | ab16bcb, release_1_6 | met |
-| Electrical | kit and SDC limits | both levels pass | ab16bcb, release_1_6 | met |
-| Size | 44,251 counted cells planned at RTL freeze with `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 20,777 in `pair_dsp` plus 4,893 in the chip, 46,447, with the three changes, release 1.3's mends, the pre-cursor taps and the training order in the sources; within the locked sizes (40,000 and 10,000) | ab16bcb, release_1_6 | met |
-| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met at RTL freeze; 54.2% flat placed in this layout; `pair_dsp` 61.0% with RAMs, 54.8% logic (`make check-floorplan`, ab16bcb, release_1_6) |
-| Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | ab16bcb, release_1_6 | met |
-| MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | ab16bcb, release_1_6 | met |
-| Retrain with `SKIP` left at its locked value | from a sampling point 2 to 6 ns into the pre-cursor edge, lock within 3,072 symbols (15,360 cycles) of the pull-in's start, every route | 6,807 cycles on the slowest of four routes (`FIGURE retrain_lock_cycles`, sign-off goal); 2,682 in release 1.4 | ab16bcb, release_1_6 | met |
-| Impulse noise with `SKIP` at 0x080 | the slave holds timing lock | 50,000 of 50,000 cycles (`FIGURE lock_held_cycles`) | ab16bcb, release_1_6 | met |
-| Timing loop | at most 16 cycles from the ADC sample register to the steer pad | 12 cycles for every symbol, counted from the newest sample of its phase error, on the synthesized and final netlists; the bench's step answer 12 cycles (`FIGURE loop_step_cycles`) | ab16bcb, release_1_6, `make check-loop` | met |
-| DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | ab16bcb, release_1_6, `make check-dfe` | met |
-| Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.030% in `pair_dsp`, 0.199% at the chip | ab16bcb, release_1_6 | met |
-| Idle power | at most 15% of full load | 4.4% (standard cells, typical corner) | ab16bcb, release_1_6, `make check-idle-power` | met |
+| Setup at slow, 5% OCV, 240 ps | 8.0 ns met | `pair_dsp` +0.299 ns; chip +0.141 ns | ad1fcf3/327c2cb, release_1_7 | met |
+| Hold at slow and fast | no violation | `pair_dsp` +0.031 ns; chip +0.052 ns | ad1fcf3/327c2cb, release_1_7 | met |
+| Flat timing, both levels with SPEF | met | setup +0.127 ns, hold +0.052 ns, no negative slack in four sessions | 327c2cb, release_1_7, `make check-flat-timing` | met |
+| Port-register skew across the boundary | 0.5 ns | 0.311 ns at slow (pair A) | 327c2cb, release_1_7, `make check-port-skew` | met |
+| Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes (slew 125 and 78 ps, port skew 0.200 and 0.266 ns in func at slow for `pair_dsp` and the chip) | ad1fcf3/327c2cb, release_1_7 | met |
+| Electrical | kit and SDC limits | both levels pass; the chip once its timing ECO sized up one gate over its slew limit | ad1fcf3/327c2cb, release_1_7 | met |
+| Size | 44,251 counted cells planned at RTL freeze with `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 20,777 in `pair_dsp` plus 4,893 in the chip, 46,447, with the three changes, release 1.3's mends, the pre-cursor taps and the training order in the sources; within the locked sizes (40,000 and 10,000) | ad1fcf3/327c2cb, release_1_7 | met |
+| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met at RTL freeze; 54.2% flat placed in this layout; `pair_dsp` 61.0% with RAMs, 54.8% logic (`make check-floorplan`, 327c2cb, release_1_7) |
+| Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | ad1fcf3/327c2cb, release_1_7 | met |
+| MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | ad1fcf3/327c2cb, release_1_7 | met |
+| Retrain with `SKIP` left at its locked value | from a sampling point 2 to 6 ns into the pre-cursor edge, lock within 3,072 symbols (15,360 cycles) of the pull-in's start, every route | 6,807 cycles on the slowest of four routes (`FIGURE retrain_lock_cycles`, sign-off goal); 2,682 in release 1.4 | ad1fcf3/327c2cb, release_1_7 | met |
+| Impulse noise with `SKIP` at 0x080 | the slave holds timing lock | 50,000 of 50,000 cycles (`FIGURE lock_held_cycles`) | ad1fcf3/327c2cb, release_1_7 | met |
+| Timing loop | at most 16 cycles from the ADC sample register to the steer pad | 12 cycles for every symbol, counted from the newest sample of its phase error, on the synthesized and final netlists; the bench's step answer 12 cycles (`FIGURE loop_step_cycles`) | 327c2cb, release_1_7, `make check-loop` | met |
+| DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | 327c2cb, release_1_7, `make check-dfe` | met |
+| Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.030% in `pair_dsp`, 0.199% at the chip | ad1fcf3/327c2cb, release_1_7 | met |
+| Idle power | at most 15% of full load | 4.4% (standard cells, typical corner) | 327c2cb, release_1_7, `make check-idle-power` | met |
 | Link at every receive phase of a master | link-up and error-free frames at every phase (the requirements' long reach, every cable length legal) | `make master-phase NOISE_SEEDS="1 2 3 4"`: 206 of 295 cases pass; every pulse L age from 6.0 to 15.9 ns fails (wrong frames or no link-up from 7.1 to 10.4 ns), pulse R fails at 7.0 ns and at 8.5 ns full height (clipping) | 2e16e09, master_phase | open (Still open) |
-| Bench | every run passes | 16 of 16 items at the chip and 15 of 15 at `pair_dsp` on the RTL; gatesim 24 of 24 at both levels on the final netlists | ab16bcb, release_1_6 | met |
-| Coverage | 90% of lines and branches | chip 99.2% and 97.8%; `pair_dsp` 99.3% and 98.7% | ab16bcb, release_1_6 | met |
-| Mutants | 85% caught, 70% in control logic | `make signoff`: chip draw 28 of 30 and 16 of 20; `pair_dsp` draw 26 of 30 and 16 of 20 with the partition's vector bench; at the release bars (`make release`) the chip draw 28 of 30 and 16 of 20, `pair_dsp` by the chip bench alone 26 of 30 and 14 of 20 | ab16bcb, release_1_6 | met, with no margin in `pair_dsp`'s control logic at the release bars (Still open) |
-| DRC and LVS | clean | both levels clean, the chip's metal density included | ab16bcb, release_1_6 | met |
-| Scan | full scan through the functional pads | every functional flop of both levels in one of the ten chains (984 at the chip, spare flops aside), all chains shift 0011 intact and are held by the reset pin, on the stitched and final netlists | ab16bcb, release_1_6, `make check-scan` | met |
+| Bench | every run passes | 16 of 16 items at the chip and 15 of 15 at `pair_dsp` on the RTL; gatesim 24 of 24 at both levels on the final netlists | ad1fcf3/327c2cb, release_1_7 | met |
+| Coverage | 90% of lines and branches | chip 99.2% and 97.8%; `pair_dsp` 99.3% and 98.7% | ad1fcf3/327c2cb, release_1_7 | met |
+| Mutants | 85% caught, 70% in control logic | `make signoff`: chip draw 28 of 30 and 16 of 20; `pair_dsp` draw 26 of 30 and 16 of 20 with the partition's vector bench; at the release bars (`make release`) the chip draw 28 of 30 and 16 of 20, `pair_dsp` by the chip bench alone 26 of 30 and 14 of 20 | ad1fcf3/327c2cb, release_1_7 | met, with no margin in `pair_dsp`'s control logic at the release bars (Still open) |
+| DRC and LVS | clean | both levels clean, the chip's metal density included, and no TM2.bR marker from the project's own deck (`own/topmetal2_wide`), which the kit's deck cannot show on two wide lines | ad1fcf3/327c2cb, release_1_7 | met (release 1.6 and earlier broke TM2.bR; Release 1.7) |
+| Scan | full scan through the functional pads | every functional flop of both levels in one of the ten chains (984 at the chip, spare flops aside), all chains shift 0011 intact and are held by the reset pin, on the stitched and final netlists | 327c2cb, release_1_7, `make check-scan` | met |
 
 The requirements estimated about 31,000 cells before the first synthesis. No
 accepted echo length comes near that, so the specification plans the cells
@@ -302,7 +359,10 @@ locked planned sizes (40,000 cells for `pair_dsp`, 10,000 for the chip's own).
 The project needs these tools where the machine installs them: the sign-off
 command `signoff` (the project's sign-off: only SIGNOFF PASS is signed off),
 OpenROAD, Yosys with read_slang built in, Verilator, Icarus Verilog 13, KLayout
-and Python 3 with NumPy. The IHP SG13G2 kit with its SRAM and I/O libraries is
+and Python 3 with NumPy. KLayout also runs the project's own deck for the
+kit's recommended rule TM2.bR, which sign-off runs beside the kit's deck
+(`signoff/decks/topmetal2_wide.drc`), since the kit's own TM2.bR does not
+flag two wide lines side by side. The IHP SG13G2 kit with its SRAM and I/O libraries is
 read from `$PDK_ROOT`, and the flow's platform files from
 `$FLOW_HOME/platforms/ihp-sg13g2`. pytest comes from PyPI, and `.ci/run`
 installs it.
@@ -311,17 +371,18 @@ installs it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench, coverage and mutants through `signoff --only lock,design,bench,coverage,mutants`, `pair_dsp` through placement with the flow's guards and the floorplan check, and `signoff run --early` on the placed partition and the synthesized chip |
+| `make ci` | the test command: model tests, the bench, coverage and mutants through `signoff --only lock,design,bench,coverage,mutants`, `pair_dsp` through placement with the flow's guards and the floorplan check, `signoff run --early` on the placed partition and the synthesized chip, and `make check-deck-cases` |
 | `make synth` | synthesis of both levels |
 | `make pair_dsp-grt` | `pair_dsp` through global route |
 | `make chip-place` | the chip through placement, with its spare cells for later metal-only changes |
-| `make gds` | both levels to GDS; the chip's last stage before its GDS is a timing ECO on its routed database (`make chip-timing-eco`) |
+| `make gds` | both levels to GDS; the chip's last stage before its GDS is a timing ECO on its routed database (`make chip-timing-eco`: drivers over their slew limit and setup by sizing, hold by buffers) |
 | `make signoff` | both levels to GDS, `signoff run --record` on `pair_dsp` and then on the chip as soon as its GDS exists, the project's own checks on the final netlists, pictures and the hand-off views, as one parallel make (`SIGNOFF_PARALLEL`, default 4 jobs) |
 | `make release` | `signoff run --release` on each level in turn, `pair_dsp` first since the chip's `levels` check reads its verdict, each in a folder of its own |
 | `make handoff` | the hand-off views of `pair_dsp` and the chip (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) in `build/handoff/<level>/` |
 | `make integration-tables` | the pad list, scan chains, spare cells and board timing of the integration notes, from the levels' databases and a sign-off run (`SIGNOFF_TIMING`) |
 | `make checks` | loop latency, DFE loop, four-state reset check, scan shift, flat timing, port-register skew and idle power on the netlists of both levels |
-| `make check-cases` | each project check on a bad input, which it must fail, and the bench's pin reset rule on its bad inputs (`make check-bench-cases`) |
+| `make check-cases` | each project check on a bad input, which it must fail, the bench's pin reset rule on its bad inputs (`make check-bench-cases`) and the project's TopMetal2 deck on its bad inputs |
+| `make check-deck-cases`, `make check-deck-ring-case` | the project's TopMetal2 deck on line pairs on either side of TM2.bR's figures, and on the chip's GDS with its core rings moved back to 4 um apart; each must give its markers |
 | `make check-pair-model` | `pair_dsp` against the reference model, symbol by symbol |
 | `make master-phase` | the chip bench's sweep of a master's receive phase over a whole symbol, pulses R and L (59 cases; fails on this design, Still open); `NOISE_SEEDS="1 2 3 4"` runs it again once per noise seed |
 | `make pictures`, `make pictures-routed` | layout pictures of both placed or routed levels |
@@ -340,7 +401,7 @@ repeats exactly.
 | `constraints/` | SDC of each level in the modes `func` and `shift` |
 | `flow/` | OpenROAD Tcl stages and Python on OpenDB, with the change stages of releases 1.0 to 1.2, which this release does not run |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, locked limits and the pending list, with the configurations of the three changes of releases 1.0 to 1.2 |
+| `signoff/` | sign-off configurations, locked limits and the pending list, with the configurations of the three changes of releases 1.0 to 1.2; `decks/` holds the project's own KLayout deck that sign-off runs |
 | `eco/` | the patches of the late change, the skip flag (`eco/skip_flag/`) and the lock gate (`eco/lock_gate/`) as releases 1.0 to 1.2 applied them; the sources of this release already hold them |
 | `doc/` | specification, interface note, integration notes and design review |
 | `runs/` | run records, the table of runs and layout pictures |
