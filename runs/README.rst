@@ -1000,3 +1000,14 @@ area without fill.
      - 
      - 0 (kit deck and own deck, density in)
      - 138,471
+   * - release_1_7
+     - 327c2cb
+     - chip
+     - signoff --only electrical,timing on the ECO's GDS: electrical 19 of
+       19, timing passed (SIGNOFF PARTIAL); started the full sign-off
+     - +0.141
+     - 
+     - +0.052
+     - 
+     - 
+     - 

@@ -108,6 +108,11 @@ reran the chip from that stage (18:46 to 18:58 UTC):
    eco_timing: slew: _4256_ sg13g2_nor4_1 -> sg13g2_nor4_2
    eco_timing: slew: 1 cells sized, 0 pins over their limit outside the pads
 
+Before the full run, ``signoff run signoff/partinico_phy.toml --only
+electrical,timing`` on that GDS (19:00 UTC, its own folder) passed
+``electrical`` 19 of 19 and every timing check (SIGNOFF PARTIAL, 8 passed),
+which decided the start of the chip's sign-off below.
+
 ``make signoff``
 ----------------
 
@@ -198,6 +203,14 @@ CI trial: a fresh clone of 327c2cb with an empty ``HOME``, ``.ci/run``, 20 min
 10 s, exit status 0 (model tests 201 passed; bench 16 of 16, coverage and
 mutants 2 of 2 in ``ci-function``; the floorplan check; both early runs
 SIGNOFF PARTIAL as intended; ``check-deck-cases`` passed).
+
+Pictures
+--------
+
+``make pictures-routed`` ran inside the chip's sign-off make and ``make
+pictures`` after it, on this build. ``runs/partinico_phy_routed.png`` and
+``runs/partinico_phy_place.png`` are this build's; ``pair_dsp``'s routed and
+placed pictures came out byte for byte as committed before.
 
 Not changed
 -----------
