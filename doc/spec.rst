@@ -224,15 +224,16 @@ Stage Register                 Loads at the end of phase
 12    steer output             0
 ===== ======================== ==================================
 
-The steer register must launch at 8 ns, so it is stage 12, within the loop
-bound of 16 cycles. Every symbol takes this path. Its phase error enters the
-running sum and the kept phase error at stage 6, the loop filter terms take
-both in the next cycle, and ``u`` loads one cycle after that, with no block or
-hold on the way (Timing recovery). The phase error also holds the error of the
-previous symbol, which comes from the sample one symbol older. The count
-follows the newest sample, whose decision forms the phase error. The sequencer
-state and the loop enable also reach the loop filter registers. They only
-switch the loop on and off and are not part of the path.
+The steer register must launch at 8 ns, so it is stage 12. Every symbol takes
+this path. Its phase error enters the running sum and the kept phase error at
+stage 6, the loop filter terms take both in the next cycle, and ``u`` loads one
+cycle after that, with no block or hold on the way (Timing recovery). The phase
+error also holds the error of the previous symbol, which comes from the sample
+one symbol older. Counted from the newest sample, whose decision forms the
+phase error, the path takes 12 cycles, within the loop bound of 16. The older
+sample reaches the steer register 17 cycles after its capture, one cycle beyond
+that bound. The sequencer state and the loop enable also reach the loop filter
+registers. They only switch the loop on and off and are not part of the path.
 
 The first DFE tap uses the decision of the previous symbol, which is added in
 the next final sum four cycles after it is registered. The other DFE taps are

@@ -137,10 +137,12 @@ rules, finds nothing on the chip's final GDS (327c2cb).
   every loss of its link, also where both pairs would train; at a skew at which
   neither pair trains it alternates between them on each return to idle, which
   no run covers.
-- The loop count starts at the newest sample of a symbol's phase error. The
-  detector also takes the previous symbol's error, whose sample is one symbol
-  (5 cycles) older and so reaches the steer register 17 cycles after its
-  capture; the specification's Pipeline and loop latency section states this.
+- The timing loop misses the requirements' 16 cycles by the older of its two
+  error samples. The phase detector takes the previous symbol's error as well
+  as the newest one, and that sample is one symbol (5 cycles) older, so it
+  reaches the steer register 17 cycles after its capture. `make check-loop`
+  counts the 12 cycles from the newest sample only (pending
+  `loop-older-error`).
 
 ## Earlier releases
 
@@ -278,14 +280,15 @@ again.
 | 5. After a noise burst and a retrain from snapshot 0 the FFE's main tap could leave tap 0, and the loop settled off its lock point | An FFE round that finds tap 0 below L/4 or a later tap as large as tap 0 writes the reset taps instead of its update, wherever the FFE adapts (`rtl/ffe.sv`, reference model) | `retrain`: both FFEs loaded with the main tap off tap 0 during equalizer training of a retrain from snapshot 0 | taps stay moved; sampling point 2.24 ns off the lock point | main tap at tap 0 on both pairs; sampling point within 0.09 ns |
 | 6. The output pads' waiver reason gave delay tables of 10 to 30 pF | The reason gives the tables' 1 to 15 pF at every corner, which covers the 10 pF board load (`signoff/partinico_phy.toml`) | the kit's Liberty of `sg13g2_IOPadOut16mA` read at slow, typical and fast | | |
 
-Two targets that earlier releases reported as met had been eased; both are
-restored and met in this layout:
+Two targets that earlier releases reported as met had been eased, and both
+were restored:
 
 - Timing loop. The loop filter takes every symbol's phase error: a running
   sum with a time constant of 16 symbols feeds the proportional term and each
   phase error feeds the integrator (specification, Timing recovery). Every
   symbol's phase error reaches the steer register 12 cycles after its newest
-  sample's capture. `scripts/check_loop.py` counts every symbol, and fails at
+  sample's capture, and 17 after the capture of the previous symbol's error,
+  which the detector also takes (Still open). `scripts/check_loop.py` counts every symbol, and fails at
   87 cycles on the block-sum filter of release 1.2 (`make check-cases`, case
   `loop_block_sum`). The bench's `lock_resets` run steps the converter input and
   measures the steer pad's answer at 12 cycles (`FIGURE loop_step_cycles`; 52
@@ -337,7 +340,7 @@ row names another run.
 | MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | ad1fcf3/327c2cb, release_1_7 | met |
 | Retrain with `SKIP` left at its locked value | from a sampling point 2 to 6 ns into the pre-cursor edge, lock within 3,072 symbols (15,360 cycles) of the pull-in's start, every route | 6,807 cycles on the slowest of four routes (`FIGURE retrain_lock_cycles`, sign-off goal); 2,682 in release 1.4 | ad1fcf3/327c2cb, release_1_7 | met |
 | Impulse noise with `SKIP` at 0x080 | the slave holds timing lock | 50,000 of 50,000 cycles (`FIGURE lock_held_cycles`) | ad1fcf3/327c2cb, release_1_7 | met |
-| Timing loop | at most 16 cycles from the ADC sample register to the steer pad | 12 cycles for every symbol, counted from the newest sample of its phase error, on the synthesized and final netlists; the bench's step answer 12 cycles (`FIGURE loop_step_cycles`) | 327c2cb, release_1_7, `make check-loop` | met |
+| Timing loop | at most 16 cycles from the ADC sample register to the steer pad | 12 cycles from the newest sample of a symbol's phase error, on the synthesized and final netlists, and the bench's step answer 12 cycles (`FIGURE loop_step_cycles`); 17 cycles from the sample of the previous symbol's error, which the phase detector also takes | 327c2cb, release_1_7, `make check-loop`; the 17 from the pipeline table (specification, Pipeline and loop latency) | missed by the older error's sample (pending `loop-older-error`; Still open) |
 | DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | 327c2cb, release_1_7, `make check-dfe` | met |
 | Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.030% in `pair_dsp`, 0.199% at the chip | ad1fcf3/327c2cb, release_1_7 | met |
 | Idle power | at most 15% of full load | 4.4% (standard cells, typical corner) | 327c2cb, release_1_7, `make check-idle-power` | met |
