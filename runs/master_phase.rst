@@ -515,3 +515,58 @@ example a start taken from an estimate of ``h0`` and ``h1``, or training on
 the known idle sequence once the descrambler has locked, and is a change of
 the design's training beyond the steps, presets and masks that the sequencer
 sets. None was made.
+
+Starts and the band's ceiling
+-----------------------------
+
+Two options of ``scripts/band_study.py`` were added for this section:
+``--main-value`` sets the main tap of the reset taps, so that training starts
+there and the main-tap rule returns there, and ``--residue`` adds a canceller
+residue in output units to every margin. All runs are of the model alone,
+1 count of noise, seeds 1 to 4, ages 0.5 to 39 ns; no RTL or bench run is in
+this section.
+
+A start further along the slow mode lifts the band but does not close it.
+With the main tap at 512 and ``b_1`` at 24 L (``--main-value 512 --preset
+12288``), the worst margin after 2,000 link symbols over the four seeds, by
+pulse and height:
+
+======== ======================== ======================================
+Pulse    Reset taps, preset 12 L  Main tap 512, preset 24 L
+======== ======================== ======================================
+L, 0.70  1.6 (8 ns), 3.2 to 4.2   4.4 (10 ns), 4.4 to 5.3 at 8 to 12 ns
+         at 9 to 12 ns
+L, 0.75  3.6 (7 ns), 3.8 to 4.1   4.0 (7 ns), 4.7 to 5.6 at 8 to 12 ns
+         at 9 to 12 ns
+L, 0.85  4.2 (11 ns)              4.5 (6 ns), 5.2 to 5.4 at 8 to 11 ns
+L, 1.00  4.6 (10 ns)              4.7 (10 ns)
+R, 0.70  -0.5 (4 ns)              0.1 (2 ns)
+R, 0.75  0.1 (4 ns)               5.2 (4 ns)
+R, 1.00  5.2 (6 ns)               6.1 (8 ns)
+======== ======================== ======================================
+
+A margin below 1 is a pair that trained to the wrong alignment. The start
+that suits the band depends on the height of the pulse, which the cable
+sets, and either start leaves single cases in that state, so a fixed start is
+no mend. A copy of the model (not committed) in which every FFE tap, or the
+pre-cursor taps alone, leaked towards 0 in training lifted 12 to 14 ns and
+broke the ages below 11 ns at every leak rate tried.
+
+The band also has a lower ceiling than the other ages once the cancellers'
+residue is counted. A good link in the bench reads a mean-square error of
+about 31, an error of about 44 output units rms, of which 1 count of noise
+through a unit FFE gives 16, so about 41.5 units are residue that does not
+scale with the FFE's gain. With ``--residue 41.5`` the least-squares margin
+(delay 3) on pulse L at 0.75 is 5.2 to 5.5 at 2 to 6 ns and 20 to 30 ns, and
+4.4 to 4.8 at 8 to 14 ns; on pulse R at 0.75 it is 4.5 at 6 ns and 5.1 to 5.5
+elsewhere. In the band even the optimum decides with about one error in
+10^5 to 10^6 symbols at this residue. A pair sampled early on the rise must
+therefore either train closer to that optimum than training reaches anywhere
+today, or sample elsewhere. For a master, a receive phase that it sets would
+do the second: a shift of the converter clock by whole cycles moves the sample
+by 8 ns, and the failing band (6 to 17 ns on pulse L, 0 to 7 ns on pulse R) is
+narrow enough that at least three of the five phases lie outside it. The phase
+would have to be chosen before the master seeds its echo in solo, when the
+partner is still silent, and the converter clock serves both pairs, so it
+does not reach the pair that a slave's loop does not follow. Neither was
+built.

@@ -12,6 +12,7 @@ import numpy as np
 SYMBOL_NS = 40.0
 LEVEL = 512
 TAPS = 8
+RESIDUE = 0.0  # canceller residue in output units, added to every margin
 
 
 def pulse_raised_cosine(t):
@@ -77,7 +78,7 @@ def margin(h, ffe, dfe, sigma):
         for j in range(1, 9):
             residual[delay + j] -= dfe[j] / 16.0
         noise = sigma * np.linalg.norm(ffe) / 16.0
-        spread = np.sqrt(2.0 * np.sum(residual ** 2) + noise ** 2)
+        spread = np.sqrt(2.0 * np.sum(residual ** 2) + noise ** 2 + RESIDUE ** 2)
         best = max(best, (LEVEL / 2 - 2 * abs(gain - LEVEL)) / spread)
     return best
 
@@ -123,7 +124,7 @@ def train(pulse, height, age_ns, seed, steps, sigma, start=None):
     samples = np.clip(np.round(np.convolve(symbols, h)[:total] + noise), -128, 127).astype(int)
 
     reset_taps = np.zeros(TAPS, int)
-    reset_taps[steps.get("main", 3)] = 256
+    reset_taps[steps.get("main", 3)] = steps.get("main_value", 256)
     ffe = reset_taps.copy()
     dfe = np.zeros(9, int)
     dfe[1] = steps["preset"]
@@ -208,6 +209,11 @@ def genie_lms(pulse, height, age_ns, sigma, symbols, rate, preset, seed=1):
     return margin(h, ffe, np.concatenate([[0], dfe]), sigma)
 
 
+def set_residue(value):
+    global RESIDUE
+    RESIDUE = value
+
+
 def pair_of_exponents(text):
     ffe, dfe = text.split(",")
     return int(ffe), int(dfe)
@@ -239,6 +245,9 @@ def main():
     parser.add_argument("--from-optimum", action="store_true",
                         help="start the link from the least-squares taps, with no training")
     parser.add_argument("--main-tap", type=int, default=3, choices=(3, 4), help="main tap of the reset taps")
+    parser.add_argument("--main-value", type=int, default=256, help="main tap's value in the reset taps")
+    parser.add_argument("--residue", type=float, default=0.0,
+                        help="canceller residue in output units (1/16 count), added to every margin")
     parser.add_argument("--hold", type=int, nargs="*", default=[], help="FFE taps held at 0 throughout")
     parser.add_argument("--hold-equalizer", type=int, nargs="*", default=[],
                         help="FFE taps held at 0 in the equalizer time only")
@@ -249,6 +258,7 @@ def main():
                              "after this many symbols instead")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
+    set_residue(args.residue)
 
     if args.conditioning:
         print(f"pulse {args.pulse} at {args.height}, noise {args.sigma}")
@@ -277,10 +287,11 @@ def main():
 
     steps = {"equalizer": args.equalizer, "next": args.next, "link": args.link,
              "symbols": tuple(args.symbols), "preset": args.preset, "main": args.main_tap,
+             "main_value": args.main_value,
              "hold": tuple(args.hold), "hold_equalizer": tuple(args.hold_equalizer)}
     jobs = [(args.pulse, args.height, age, seed, steps, args.sigma, args.from_optimum)
             for age in args.ages for seed in args.seeds]
-    with Pool(args.jobs) as pool:
+    with Pool(args.jobs, initializer=set_residue, initargs=(args.residue,)) as pool:
         results = dict(pool.map(case, jobs))
 
     print(f"pulse {args.pulse} at {args.height}, noise {args.sigma}, steps {steps}")

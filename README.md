@@ -85,7 +85,11 @@ rules, finds nothing on the chip's final GDS (327c2cb).
   on the model; each lifts part of the band and breaks another. A mend needs
   training that starts near that optimum or crosses the slow mode within the
   training time, which is a change of the design's training, and none was
-  made. The sweep is not in sign-off's bench list.
+  made. A fixed start further along the mode lifts the band to a margin of
+  about 4.4 to 5.6 on the model and no higher, and with the cancellers'
+  residue of a good bench link counted even the band's optimum is 4.4 to 4.8
+  against 5.2 to 5.5 elsewhere (run record Master receive phase, Starts and
+  the band's ceiling). The sweep is not in sign-off's bench list.
 - The release bars are met with no margin in `pair_dsp`'s control logic: by
   the chip bench alone 26 of 30 (86.7%, bar 85%) and 14 of 20 (70.0%, bar
   70%). Survivors by the chip bench alone: the FFE bank gate held open
