@@ -570,3 +570,30 @@ would have to be chosen before the master seeds its echo in solo, when the
 partner is still silent, and the converter clock serves both pairs, so it
 does not reach the pair that a slave's loop does not follow. Neither was
 built.
+
+A bench trial of that start (not committed): a copy of 78352ac's sources with
+the pre-cursor reset taps' main tap at 512 (``rtl/ffe.sv``) and the ``b_1``
+preset at 24 L (``rtl/pair_dsp.sv``), and ``make master-phase NOISE_SEEDS="1
+2 3"``, failed 7, 7, 9 and 8 of the 59 cases in its four sweeps (31 of 236),
+against 89 of 295 in five sweeps at 2e16e09. The failures by case, out of four
+sweeps:
+
+=============================== ====== ===============================================
+Case                            Failed How
+=============================== ====== ===============================================
+L 21.70, 6.0 ns, 3 early        1      ``MSE_A`` 130, frames good
+L 21.70, 7.1 ns                 4      wrong frames in three, ``MSE`` 125 to 225
+L 21.70, 8.2 ns, 1 late         4      wrong frames in two, no link-up in one
+L 21.70, 9.3 ns, 2 early        4      wrong frames in all, ``MSE_B`` 524 to 2,078
+L 21.70, 10.4 ns, 2 late        4      wrong frames in one, ``MSE`` 107 to 1,398
+L 21.70, 11.5 ns, 1 early       3      ``MSE`` 105 to 128, frames good
+L 21.70, 12.6 ns, 3 late        1      ``MSE_B`` 100, frames good
+L 23.64, 12.4 ns, 2 early       4      wrong frames in one, ``MSE_A`` 116 to 237
+R 24.00, 38.0 ns, 2 late        1      no link-up, ``MSE_A`` 539
+R 32.00, 4.6 ns, 1 late         1      ``MSE_B`` 105, frames good
+R 32.00, 8.5 ns, 2 late         4      wrong frames, converter clipping
+=============================== ====== ===============================================
+
+The start halves the failures but leaves the band from 7 to 12 ns failing in
+every sweep, and the pulse R case at 38 ns, which passed before, trained to
+the wrong alignment once. It agrees with the model, and it is not a mend.
