@@ -597,3 +597,14 @@ R 32.00, 8.5 ns, 2 late         4      wrong frames, converter clipping
 The start halves the failures but leaves the band from 7 to 12 ns failing in
 every sweep, and the pulse R case at 38 ns, which passed before, trained to
 the wrong alignment once. It agrees with the model, and it is not a mend.
+
+A start taken from an estimate was tried on a copy of the model (not
+committed): the pulse estimated by correlating the samples with the sign
+decisions of the last 256 symbols of equalizer training, the least-squares
+taps of that estimate loaded at the start of NEXT training, and NEXT training
+at its present steps or lower. The estimate's error of about 1.5 counts a tap
+put the loaded taps at a margin of 1 to 2, and the band ended at 1.9 to 4.1
+on pulse L at 0.75, worse than today. The error falls only with the square
+root of the symbols correlated, so a quarter of it needs 4,096 symbols, more
+than the whole training at 0x3226. How small an error the start needs was
+not found.
