@@ -552,31 +552,12 @@ no mend. A copy of the model (not committed) in which every FFE tap, or the
 pre-cursor taps alone, leaked towards 0 in training lifted 12 to 14 ns and
 broke the ages below 11 ns at every leak rate tried.
 
-The band also has a lower ceiling than the other ages once the cancellers'
-residue is counted. A good link in the bench reads a mean-square error of
-about 31, an error of about 44 output units rms, of which 1 count of noise
-through a unit FFE gives 16, so about 41.5 units are residue that does not
-scale with the FFE's gain. With ``--residue 41.5`` the least-squares margin
-(delay 3) on pulse L at 0.75 is 5.2 to 5.5 at 2 to 6 ns and 20 to 30 ns, and
-4.4 to 4.8 at 8 to 14 ns; on pulse R at 0.75 it is 4.5 at 6 ns and 5.1 to 5.5
-elsewhere. In the band even the optimum decides with about one error in
-10^5 to 10^6 symbols at this residue. A pair sampled early on the rise must
-therefore either train closer to that optimum than training reaches anywhere
-today, or sample elsewhere. For a master, a receive phase that it sets would
-do the second: a shift of the converter clock by whole cycles moves the sample
-by 8 ns, and the failing band (6 to 17 ns on pulse L, 0 to 7 ns on pulse R) is
-narrow enough that at least three of the five phases lie outside it. The phase
-would have to be chosen before the master seeds its echo in solo, when the
-partner is still silent, and the converter clock serves both pairs, so it
-does not reach the pair that a slave's loop does not follow. Neither was
-built.
-
-A bench trial of that start (not committed): a copy of 78352ac's sources with
-the pre-cursor reset taps' main tap at 512 (``rtl/ffe.sv``) and the ``b_1``
-preset at 24 L (``rtl/pair_dsp.sv``), and ``make master-phase NOISE_SEEDS="1
-2 3"``, failed 7, 7, 9 and 8 of the 59 cases in its four sweeps (31 of 236),
-against 89 of 295 in five sweeps at 2e16e09. The failures by case, out of four
-sweeps:
+A bench trial of the start at 512 and 24 L (not committed): a copy of
+78352ac's sources with the pre-cursor reset taps' main tap at 512
+(``rtl/ffe.sv``) and the ``b_1`` preset at 24 L (``rtl/pair_dsp.sv``), and
+``make master-phase NOISE_SEEDS="1 2 3"``, failed 7, 7, 9 and 8 of the 59
+cases in its four sweeps (31 of 236), against 89 of 295 in five sweeps at
+2e16e09. The failures by case, out of four sweeps:
 
 =============================== ====== ===============================================
 Case                            Failed How
@@ -608,3 +589,19 @@ on pulse L at 0.75, worse than today. The error falls only with the square
 root of the symbols correlated, so a quarter of it needs 4,096 symbols, more
 than the whole training at 0x3226. How small an error the start needs was
 not found.
+
+The band also has a lower ceiling than the other ages once the cancellers'
+residue is counted. A good link in the bench reads a mean-square error of
+about 31, an error of about 44 output units rms, of which 1 count of noise
+through a unit FFE gives 16, so about 41.5 units are residue that does not
+scale with the FFE's gain. With ``--residue 41.5`` the least-squares margin
+(delay 3) on pulse L at 0.75 is 5.2 to 5.5 at 2 to 6 ns and 20 to 30 ns, and
+4.4 to 4.8 at 8 to 14 ns; on pulse R at 0.75 it is 4.5 at 6 ns and 5.1 to 5.5
+elsewhere. In the band even the optimum decides with about one error in
+10^5 to 10^6 symbols at this residue. A pair sampled early on the rise must
+therefore train closer to that optimum than training reaches anywhere today.
+A receive phase that the master sets cannot take it elsewhere on this
+interface. One converter clock times both the ADC and the DAC, so a shift of
+that clock by whole cycles moves the master's transmit symbols with its
+samples, the slave's loop follows the transmit symbols, and the round trip
+brings the partner's pulse back at the same age.

@@ -89,7 +89,9 @@ rules, finds nothing on the chip's final GDS (327c2cb).
   about 4.4 to 5.6 on the model and no higher, and with the cancellers'
   residue of a good bench link counted even the band's optimum is 4.4 to 4.8
   against 5.2 to 5.5 elsewhere (run record Master receive phase, Starts and
-  the band's ceiling). The sweep is not in sign-off's bench list.
+  the band's ceiling). A receive phase that the master sets cannot move the
+  sample, because one converter clock times both its ADC and its DAC. The
+  sweep is not in sign-off's bench list.
 - The release bars are met with no margin in `pair_dsp`'s control logic: by
   the chip bench alone 26 of 30 (86.7%, bar 85%) and 14 of 20 (70.0%, bar
   70%). Survivors by the chip bench alone: the FFE bank gate held open
