@@ -645,6 +645,27 @@ master-phase:
 	done
 	@exit $$(cat $(CHECKS_DIR)/master_phase.status)
 
+# Six directed cases of the master's receive phase, each a training from the straps, with echo
+# and NEXT from lag 0 and 1 count rms of noise. The target passes only when the bench passes and
+# all six result lines and the summary report a pass, so a build failure, a crash, a watchdog
+# or a lost line fails it. The old run log is removed first, since a failed build leaves it.
+MASTER_DIRECTED := $(CHECKS_DIR)/master_phase_directed
+
+.PHONY: master-phase-directed
+master-phase-directed:
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(MASTER_DIRECTED)/run.log
+	-$(PYTHON) scripts/bench_case.py --no-case --work $(MASTER_DIRECTED) --threads $(NUM_THREADS) \
+	  +test=master_phase_directed > $(MASTER_DIRECTED).log 2>&1; echo $$? > $(MASTER_DIRECTED).status
+	@grep -sh 'master phase' $(MASTER_DIRECTED)/run.log || true
+	@tail -1 $(MASTER_DIRECTED).log
+	@passes=$$(grep -sc '^[0-9.]* ns: master phase: .*, pass$$' $(MASTER_DIRECTED)/run.log); \
+	if [ "$$passes" != 6 ] || ! grep -sq '^[0-9.]* ns: master phase directed: 0 of 6 cases failed$$' $(MASTER_DIRECTED)/run.log; then \
+	  echo "master-phase-directed: $${passes:-0} of 6 cases passed"; \
+	  [ "$$(cat $(MASTER_DIRECTED).status)" != 0 ] || echo 1 > $(MASTER_DIRECTED).status; \
+	fi
+	@exit $$(cat $(MASTER_DIRECTED).status)
+
 # The bench's rule on the pin reset release must stop a run that breaks it. This case needs
 # only the RTL and Verilator.
 check-bench-cases:

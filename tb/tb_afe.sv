@@ -14,7 +14,9 @@ module tb_afe
   localparam real PI = 3.14159265358979;
 
   // CHANNEL SETTINGS
-  // Echo and NEXT taps are in ADC counts per symbol level, indexed by symbols of delay.
+  // Echo and NEXT taps are in ADC counts per symbol level, indexed by symbols of delay. Tap k
+  // takes the symbol that the die launched k periods before the one in which it captures the
+  // sample, the lag of c_echo_k and c_next_k.
   real far_gain      = 32.0;   // main cursor in ADC counts per level
   real far_delay_ns  = 58.0;   // flight time plus pair skew
   real rise_ns       = 12.0;
@@ -53,6 +55,9 @@ module tb_afe
   real         impulse_level = 0.0;
   int          clipped = 0;
   int          clipped_deep = 0;   // beyond the range by more than deep_clip
+  int          lag_zero_own = 0;
+  int          lag_zero_slips = 0; // lag-0 symbols other than the one taken at the next rise
+  bit          lag_zero_pending = 1'b0;
 
   initial begin
     adc = 8'h00;
@@ -155,7 +160,7 @@ module tb_afe
     total = 2.0 * 1.732 * noise_rms;
     for (int k = 0; k < FAR_DEPTH; k++)
       total = total + 2.0 * pulse(age_ns + 40.0 * real'(k));
-    for (int j = 1; j < 9; j++)
+    for (int j = 0; j < 9; j++)
       total = total + 2.0 * real'(magnitude(echo_taps[j]) + magnitude(next_taps[j]));
     for (int k = 0; k < 4; k++)
       total = total + 2.0 * real'(magnitude(fecho_taps[k]));
@@ -188,19 +193,46 @@ module tb_afe
   always @(far_strobe)
     push_far(symbol_value(far_in), $realtime);
 
+  // Rounds, clips and records the sample with index n
+  function automatic logic [7:0] finish_sample(input real value, input int index);
+    int rounded;
+    logic [7:0] sample;
+    rounded = $rtoi(value + ((value < 0.0) ? -0.5 : 0.5));
+    if (rounded > 127 || rounded < -128)
+      clipped = clipped + 1;
+    if (rounded > 127 + deep_clip || rounded < -128 - deep_clip)
+      clipped_deep = clipped_deep + 1;
+    if (rounded > 127)
+      rounded = 127;
+    if (rounded < -128)
+      rounded = -128;
+    sample = fixed_on ? 8'(fixed_code) : 8'(rounded);
+    sample_history[index % HISTORY] = sample;
+    return sample;
+  endfunction
+
   // SAMPLE
   // At the rising edge of the converter clock with index n the AFE takes the symbol that the die
   // launched in period n - 1 and samples x[n], which the die captures in period n.
+  //
+  // Echo and NEXT at lag 0 take the symbols that the die launches at 8 ns in period n, after
+  // the rise, so a sample with either tap set is finished when it is driven. The symbol used
+  // must be the one that the AFE takes at the next rise, which counts a slip when it is not. The
+  // pin reset clears the DAC and forces a rise at any time, so slips are judged between resets.
   always @(posedge conv_clk) begin
     real value;
     real now;
-    int  rounded;
+    int  index;
+    bit  lag_zero;
     logic [7:0] sample;
-    logic [7:0] wrong;
+    logic [7:0] flip;
 
     now = $realtime;
     own_history[(symbol_index + HISTORY - 1) % HISTORY] = symbol_value(dac_own);
     other_history[(symbol_index + HISTORY - 1) % HISTORY] = symbol_value(dac_other);
+    if (lag_zero_pending && symbol_value(dac_own) != lag_zero_own)
+      lag_zero_slips = lag_zero_slips + 1;
+    lag_zero_pending = 1'b0;
 
     value = 0.0;
     if (far_on)
@@ -218,26 +250,25 @@ module tb_afe
       impulse_left = impulse_left - 1;
     end
 
-    rounded = $rtoi(value + ((value < 0.0) ? -0.5 : 0.5));
-    if (rounded > 127 || rounded < -128)
-      clipped = clipped + 1;
-    if (rounded > 127 + deep_clip || rounded < -128 - deep_clip)
-      clipped_deep = clipped_deep + 1;
-    if (rounded > 127)
-      rounded = 127;
-    if (rounded < -128)
-      rounded = -128;
-    sample = fixed_on ? 8'(fixed_code) : 8'(rounded);
-    sample_history[symbol_index % HISTORY] = sample;
-    wrong = sample ^ {1'b1, 7'(next_random() >> 25)};
+    index = symbol_index;
+    lag_zero = echo_taps[0] != 0 || next_taps[0] != 0;
+    if (!lag_zero)
+      sample = finish_sample(value, index);
+    flip = {1'b1, 7'(next_random() >> 25)};
     symbol_index = symbol_index + 1;
 
     fork
       begin
         #(valid_from_ns);
+        if (lag_zero) begin
+          lag_zero_own = symbol_value(dac_own);
+          lag_zero_pending = 1'b1;
+          value = value + real'(echo_taps[0] * lag_zero_own + next_taps[0] * symbol_value(dac_other));
+          sample = finish_sample(value, index);
+        end
         adc = sample;
         #(valid_to_ns - valid_from_ns);
-        adc = wrong;
+        adc = sample ^ flip;
       end
     join_none
   end

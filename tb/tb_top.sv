@@ -502,7 +502,7 @@ module tb_top;
       phase = main_phase(afe_a.far_delay_ns);
       for (int j = 1; j <= 8; j++)
         values[INDEX_DFE + j - 1] = round_units(afe_a.far_tap(phase, j));
-      for (int k = 1; k < 9; k++) begin
+      for (int k = 0; k < 9; k++) begin
         values[INDEX_ECHO + k] = 256 * afe_a.echo_taps[k];
         values[INDEX_NEXT + k] = 256 * afe_a.next_taps[k];
       end
@@ -514,7 +514,7 @@ module tb_top;
       phase = main_phase(afe_b.far_delay_ns);
       for (int j = 1; j <= 8; j++)
         values[INDEX_DFE + j - 1] = round_units(afe_b.far_tap(phase, j));
-      for (int k = 1; k < 9; k++) begin
+      for (int k = 0; k < 9; k++) begin
         values[INDEX_ECHO + k] = 256 * afe_b.echo_taps[k];
         values[INDEX_NEXT + k] = 256 * afe_b.next_taps[k];
       end
@@ -1090,7 +1090,8 @@ module tb_top;
   // range by more than half a level at ages of about 10 to 14 ns, which no equalizer can
   // decide. Its cases therefore cover the whole symbol at three quarters of the height and the
   // ages of the rise at full height, and they keep the bench's channel with its range only
-  // reported. Every other case is refused when a sample can pass PHASE_RANGE.
+  // reported. Every other case is refused when a sample can pass PHASE_RANGE, with the noise
+  // left out for a case that sets range_before_noise.
   localparam int  PHASE_CASES = 17;
   localparam real PHASE_AGES [PHASE_CASES] = '{0.5, 3.0, 4.6, 5.5, 7.0, 8.5, 9.5, 12.0, 16.0, 20.0, 30.0, 38.0,
                                                3.0, 4.6, 5.5, 7.0, 8.5};
@@ -1113,8 +1114,8 @@ module tb_top;
   localparam int  MASTER_PHASE_SKEWS [MASTER_PHASE_CASES] = '{2, 1, 1, 1};
   localparam real MASTER_PHASE_GAINS [MASTER_PHASE_CASES] = '{32.0, 32.0, 24.0, 24.0};
 
-  // Taps are lists of counts, echo and NEXT from lag 1 of echo_taps and next_taps, far echo
-  // from its first tap. An empty list keeps the bench's channel.
+  // Taps are lists of counts, echo and NEXT from the case's first lag of echo_taps and
+  // next_taps, far echo from its first tap. An empty list keeps the bench's channel.
   localparam int TAPS_ECHO_A  = 0;
   localparam int TAPS_ECHO_B  = 1;
   localparam int TAPS_NEXT_A  = 2;
@@ -1129,6 +1130,8 @@ module tb_top;
     bit    linear_pulse;
     real   noise_rms;
     string taps [6];
+    int    first_lag;            // lag of the first count of an echo or NEXT list
+    bit    range_before_noise;   // the refusal leaves out the noise's bound
   } phase_case;
 
   real   phase_age_ns = -1.0;
@@ -1161,6 +1164,8 @@ module tb_top;
     c.noise_rms = 0.7;
     foreach (c.taps[i])
       c.taps[i] = "";
+    c.first_lag = 1;
+    c.range_before_noise = 1'b0;
     return c;
   endfunction
 
@@ -1217,10 +1222,10 @@ module tb_top;
         if (list >= TAPS_FECHO_A)
           parse_taps(c.taps[list], 0, 4, taps, parsed);
         else
-          parse_taps(c.taps[list], 1, 8, taps, parsed);
+          parse_taps(c.taps[list], c.first_lag, 9 - c.first_lag, taps, parsed);
         if (!parsed) begin
           fail($sformatf("%s: %s taps '%s' are not a list of up to %0d counts", label, tap_list_name(list),
-                         c.taps[list], (list >= TAPS_FECHO_A) ? 4 : 8));
+                         c.taps[list], (list >= TAPS_FECHO_A) ? 4 : 9 - c.first_lag));
           good = 1'b0;
         end
         for (int k = 0; k < 9; k++)
@@ -1233,7 +1238,18 @@ module tb_top;
             default: if (k < 4) afe_b.fecho_taps[k] = taps[k];
           endcase
       end
+    note($sformatf("%s: echo lags 0 to 8 of pair A %s and B %s, NEXT %s and %s", label, tap_text(afe_a.echo_taps),
+                   tap_text(afe_b.echo_taps), tap_text(afe_a.next_taps), tap_text(afe_b.next_taps)));
   endtask
+
+  function automatic string tap_text(input int taps [9]);
+    string text;
+    text = $sformatf("%0d", taps[0]);
+    for (int k = 1; k < 9; k++)
+      text = $sformatf("%s,%0d", text, taps[k]);
+    return text;
+  endfunction
+
   // The sample age seen by both AFEs at a converter clock rise, against the age asked for.
   task automatic check_sample_age(input real age_ns, input int skew_symbols, input string label);
     real age_a;
@@ -1241,8 +1257,9 @@ module tb_top;
     @(posedge conv_clk);
     age_a = afe_a.pulse_age();
     age_b = afe_b.pulse_age();
-    note($sformatf("%s: far delay %0.1f and %0.1f ns, sample age %0.3f and %0.3f ns, pulse %0.1f now and %0.1f one symbol back",
-                   label, afe_a.far_delay_ns, afe_b.far_delay_ns, age_a, age_b, afe_a.pulse(age_a), afe_a.pulse(age_a + 40.0)));
+    note($sformatf("%s: far delay %0.1f and %0.1f ns, pair B %0.2f symbols behind, sample age %0.3f and %0.3f ns, pulse %0.1f now and %0.1f one symbol back",
+                   label, afe_a.far_delay_ns, afe_b.far_delay_ns, (afe_b.far_delay_ns - afe_a.far_delay_ns) / 40.0,
+                   age_a, age_b, afe_a.pulse(age_a), afe_a.pulse(age_a + 40.0)));
     if (age_a < age_ns - 0.001 || age_a > age_ns + 0.001 || age_b < age_ns - 0.001 || age_b > age_ns + 0.001)
       fail($sformatf("%s: sample ages %0.3f and %0.3f ns, expected %0.3f", label, age_a, age_b, age_ns));
     if (afe_b.far_delay_ns - afe_a.far_delay_ns < 40.0 * real'(skew_symbols) - 0.001 ||
@@ -1295,7 +1312,9 @@ module tb_top;
     int    rx_er;
     int    clipped [2];
     int    clipped_deep [2];
+    int    slips [2];
     real   reach [2];
+    real   noise_bound;
     bit    linked;
     bit    kept;
     bit    good;
@@ -1342,10 +1361,14 @@ module tb_top;
     // Converter range
     reach[0] = afe_a.worst_sample(c.age_ns);
     reach[1] = afe_b.worst_sample(c.age_ns);
-    note($sformatf("%s: samples of pairs A and B can reach %0.1f and %0.1f counts", label, reach[0], reach[1]));
-    if (!bench_channel(c) && (reach[0] > PHASE_RANGE || reach[1] > PHASE_RANGE)) begin
+    noise_bound = 2.0 * 1.732 * c.noise_rms;
+    note($sformatf("%s: samples of pairs A and B can reach %0.1f and %0.1f counts, %0.1f and %0.1f before noise", label,
+                   reach[0], reach[1], reach[0] - noise_bound, reach[1] - noise_bound));
+    if (!c.range_before_noise)
+      noise_bound = 0.0;
+    if (!bench_channel(c) && (reach[0] - noise_bound > PHASE_RANGE || reach[1] - noise_bound > PHASE_RANGE)) begin
       fail($sformatf("%s: case refused, samples of pairs A and B can reach %0.1f and %0.1f counts, beyond the converter's %0.0f",
-                     label, reach[0], reach[1], PHASE_RANGE));
+                     label, reach[0] - noise_bound, reach[1] - noise_bound, PHASE_RANGE));
       good = 1'b0;
     end
     if (!good) begin
@@ -1365,6 +1388,7 @@ module tb_top;
     // Training from the strap
     pin_reset();
     clear_states();
+    slips = '{afe_a.lag_zero_slips, afe_b.lag_zero_slips};
     reg_write(REG_TIMERS, PHASE_TIMERS);
     wait_status(15, STATE_IDLE, 20.0, label);
     partner.set_state(partner.P_IDLE);
@@ -1451,6 +1475,10 @@ module tb_top;
     clipped_deep = '{afe_a.clipped_deep - clipped_deep[0], afe_b.clipped_deep - clipped_deep[1]};
     note($sformatf("%s: ADC clipping %0d and %0d samples, %0d and %0d of them by more than %0d counts",
                    label, clipped[0], clipped[1], clipped_deep[0], clipped_deep[1], afe_a.deep_clip));
+    slips = '{afe_a.lag_zero_slips - slips[0], afe_b.lag_zero_slips - slips[1]};
+    if (slips[0] != 0 || slips[1] != 0)
+      fail($sformatf("%s: %0d and %0d samples took lag 0 from a symbol other than the one launched in their period",
+                     label, slips[0], slips[1]));
 
     passed = errors == errors_before;
     result = "fail";
@@ -1526,6 +1554,127 @@ module tb_top;
     end
     note($sformatf("master phase sweep: %0d of %0d cases failed", failed, cases.size()));
   endtask
+
+  // DIRECTED CASES FROM LAG 0
+  // Echo at lags 0 to 3 and NEXT at lags 0 and 1, far echo off and 1 count rms of noise. The
+  // channels reach up to 126.2 counts before noise, and the noise's bound of 3.5 counts would
+  // take three of them past the range, so these cases are judged before noise and the clipping
+  // of the run is reported instead.
+  function automatic phase_case lag_zero_case(input real age_ns, input bit linear_pulse, input real height,
+                                              input int skew_symbols, input string echo_a, input string echo_b,
+                                              input string next_a, input string next_b);
+    phase_case c;
+    c = directed_case(age_ns, linear_pulse, height, skew_symbols, echo_a, echo_b, next_a, next_b);
+    c.noise_rms = 1.0;
+    c.first_lag = 0;
+    c.range_before_noise = 1'b1;
+    return c;
+  endfunction
+
+  // LAGS SEEN BY THE DIE
+  // A trained canceller holds the channel's echo or NEXT filtered by the pair's FFE, so its taps
+  // are read back and compared with that product at the case's lags and one lag later. The
+  // closer fit shows the lag at which the die took the stimulus. A master's FFE keeps its main
+  // cursor on tap 3 or 4, which spreads the product over taps 3 to 11. The 32 reads of a pair
+  // take about 100 us, and they prove nothing outside the link, where the taps are reset.
+  localparam int FIT_TAPS = 12;
+
+  task automatic lag_fit(input int pair, input string label);
+    int    ffe [FIT_TAPS];
+    int    echo [FIT_TAPS];
+    int    next [FIT_TAPS];
+    int    own [9];
+    int    other [9];
+    int    status;
+    int    lag;
+    real   echo_expected;
+    real   next_expected;
+    real   misfit [2][2];
+
+    for (int k = 0; k < 9; k++) begin
+      own[k] = (pair == 0) ? afe_a.echo_taps[k] : afe_b.echo_taps[k];
+      other[k] = (pair == 0) ? afe_a.next_taps[k] : afe_b.next_taps[k];
+    end
+    reg_write(REG_STATUS, STATUS_REFUSED);
+    read_status(status);
+    if ((status & (STATUS_LINK | 15)) != (STATUS_LINK | STATE_LINK)) begin
+      note($sformatf("%s: pair %s taps not read, STATUS %h", label, (pair == 0) ? "A" : "B", status));
+      return;
+    end
+    for (int k = 0; k < 8; k++)
+      coef_read(pair, INDEX_FFE + k, ffe[k]);
+    for (int m = 0; m < FIT_TAPS; m++) begin
+      coef_read(pair, INDEX_ECHO + m, echo[m]);
+      coef_read(pair, INDEX_NEXT + m, next[m]);
+    end
+    read_status(status);
+    if ((status & (STATUS_LINK | 15)) != (STATUS_LINK | STATE_LINK) || (status & STATUS_REFUSED) != 0) begin
+      note($sformatf("%s: pair %s taps not fitted, STATUS %h after the reads", label, (pair == 0) ? "A" : "B", status));
+      return;
+    end
+
+    misfit = '{default: '{default: 0.0}};
+    for (int shift = 0; shift < 2; shift++)
+      for (int m = 0; m < FIT_TAPS; m++) begin
+        echo_expected = 0.0;
+        next_expected = 0.0;
+        for (int k = 0; k < 8; k++) begin
+          lag = m - k - shift;
+          if (lag >= 0 && lag < 9) begin
+            echo_expected = echo_expected + real'(ffe[k] * own[lag]);
+            next_expected = next_expected + real'(ffe[k] * other[lag]);
+          end
+        end
+        misfit[0][shift] = misfit[0][shift] + (real'(echo[m]) - echo_expected) ** 2;
+        misfit[1][shift] = misfit[1][shift] + (real'(next[m]) - next_expected) ** 2;
+      end
+    foreach (misfit[i, j])
+      misfit[i][j] = $sqrt(misfit[i][j] / real'(FIT_TAPS)) / 256.0;
+    note($sformatf("%s: pair %s FFE %s, echo %s, NEXT %s", label, (pair == 0) ? "A" : "B", list_text(ffe, 8),
+                   list_text(echo, FIT_TAPS), list_text(next, FIT_TAPS)));
+    note($sformatf("%s: pair %s taps against the FFE times the case's channel, rms misfit in counts: echo %0.2f at the case's lags and %0.2f one lag later, NEXT %0.2f and %0.2f",
+                   label, (pair == 0) ? "A" : "B", misfit[0][0], misfit[0][1], misfit[1][0], misfit[1][1]));
+  endtask
+
+  function automatic string list_text(input int values [FIT_TAPS], input int count);
+    string text;
+    text = $sformatf("%0d", values[0]);
+    for (int i = 1; i < count; i++)
+      text = $sformatf("%s,%0d", text, values[i]);
+    return text;
+  endfunction
+
+  task automatic test_master_phase_directed();
+    phase_case cases [$];
+    bit    passed;
+    string failed;
+    string label;
+    int    count;
+
+    cases.push_back(lag_zero_case(10.5, 1'b1, 0.75, 2, "0,-2,0,0", "-7,3,1,0", "-3,-1", "2,-1"));
+    cases.push_back(lag_zero_case(13.3, 1'b1, 0.78, -1, "-8,3,-1,-2", "-8,-1,-3,-2", "3,-1", "-1,0"));
+    cases.push_back(lag_zero_case(13.7, 1'b1, 0.70, 2, "-8,2,-2,2", "8,5,-3,-2", "3,1", "2,2"));
+    cases.push_back(lag_zero_case(16.6, 1'b1, 0.75, 1, "3,-4,2,1", "0,1,2,0", "-2,-2", "3,-1"));
+    cases.push_back(lag_zero_case(12.4, 1'b1, 0.74, -2, "-8,4,2,-2", "0,-5,2,0", "3,2", "-1,0"));
+    cases.push_back(lag_zero_case(1.5, 1'b0, 0.75, -3, "-2,-2,-2,-2", "8,5,2,0", "-2,-2", "0,1"));
+
+    count = 0;
+    failed = "";
+    foreach (cases[i]) begin
+      master_phase(cases[i], i + 1, passed);
+      label = $sformatf("directed case %0d", i + 1);
+      watchdog_us = $realtime / 1000.0 + 400.0;
+      lag_fit(0, label);
+      lag_fit(1, label);
+      if (!passed) begin
+        count = count + 1;
+        failed = $sformatf("%s %0d", failed, i + 1);
+      end
+    end
+    note($sformatf("master phase directed: %0d of %0d cases failed%s", count, cases.size(),
+                   (count == 0) ? "" : {", cases", failed}));
+  endtask
+
   // ENERGY-DETECT IDLE, PULL AND REPLUG
   // The partner is idle itself and sends no burst, so only the die's bursts can wake it.
   task automatic plug(input bit connected);
@@ -4228,6 +4377,8 @@ module tb_top;
       test_master_phase();
     else if (test_name == "master_phase_sweep")
       test_master_phase_sweep();
+    else if (test_name == "master_phase_directed")
+      test_master_phase_directed();
     else if (test_name == "lock_resets") begin
       test_pcs_lock();
       test_resets();
