@@ -1011,3 +1011,26 @@ area without fill.
      - 
      - 
      - 
+   * - master_phase (start trial)
+     - 78352ac, sources changed by hand
+     - chip bench
+     - make master-phase NOISE_SEEDS="1 2 3" with the reset taps' main tap at
+       512 and the b_1 preset at 24 L (not committed): 31 of 236 cases fail,
+       7 to 12 ns on pulse L in every sweep; no mend
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - master_phase (directed cases)
+     - 88057a4
+     - chip bench
+     - make master-phase-directed: 4 of 6 cases fail on release 1.7's RTL
+       (pulse L at 10.5, 13.3, 13.7 and 12.4 ns)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

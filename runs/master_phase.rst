@@ -605,3 +605,39 @@ interface. One converter clock times both the ADC and the DAC, so a shift of
 that clock by whole cycles moves the master's transmit symbols with its
 samples, the slave's loop follows the transmit symbols, and the round trip
 brings the partner's pulse back at the same age.
+
+Directed cases
+--------------
+
+``make master-phase-directed`` (88057a4, release 1.7's RTL) runs six trainings
+of a master from its straps at ``TIMERS`` 0x3226, each at one sample age with
+1 count of noise, echo at lags 0 to 3 and NEXT at lags 0 and 1, and six
+frames each way once linked. The lag is that of the cancellers' taps
+``c_echo_k`` and ``c_next_k``: lag 0 is the symbol that the die launches in the
+sample's own period, which the bench's converter takes at the next clock, so
+a real converter would give that echo at lag 1. After each linked case the
+bench reads the taps back and finds them within 0.24 counts rms of the FFE
+times the case's channel at these lags, against at least 1.07 one lag later.
+The channels reach 126.2 counts before noise, so the range is judged before
+noise, and no sample clipped.
+
+.. code-block:: text
+
+   master phase: pulse L 23.96 age 10.5 ns skew 2: link up, MSE_A 158 MSE_B 149, frames good, wrong nibbles 0, RX_ER 0, clipped 0 0, reach 97.5 113.5, fail
+   master phase: pulse L 24.92 age 13.3 ns skew -1: link up, MSE_A 145 MSE_B 94, frames bad, wrong nibbles 4, RX_ER 0, clipped 0 0, reach 129.7 123.7, fail
+   master phase: pulse L 22.36 age 13.7 ns skew 2: link up, MSE_A 623 MSE_B 169, frames bad, wrong nibbles 42, RX_ER 14, clipped 0 0, reach 121.1 129.1, fail
+   master phase: pulse L 23.96 age 16.6 ns skew 1: link up, MSE_A 91 MSE_B 65, frames good, wrong nibbles 0, RX_ER 0, clipped 0 0, reach 124.1 110.1, pass
+   master phase: pulse L 23.64 age 12.4 ns skew -2: link lost, MSE_A 4252 MSE_B 3682, frames bad, wrong nibbles 0, RX_ER 0, clipped 0 0, reach 129.5 103.5, fail
+   master phase: pulse R 24.00 age 1.5 ns skew -3: link up, MSE_A 33 MSE_B 33, frames good, wrong nibbles 0, RX_ER 0, clipped 0 0, reach 84.6 92.6, pass
+   master phase directed: 4 of 6 cases failed, cases 1 2 3 5
+
+Every case linked in its first training. With the bench's noise reseeded
+(``+noise_seed=1`` to ``16``, the built bench run by hand), cases 1, 2, 3 and 5
+failed on every seed, case 6 passed on every seed, and case 4 failed on three
+seeds on its mean-square error alone (101 to 122). Cases 4 and 6 therefore do
+not reproduce the wrong nibbles and the missing link-up that were reported
+for them, whose noise and data this bench does not have. Run with echo and
+NEXT one lag later instead (the sweep's directed cases), case 1 gave 23 wrong
+nibbles, cases 4 and 6 passed, and cases 2, 3 and 5 were refused on the range
+with the noise's bound. The target needs about 3.5 minutes, nearly all of it
+to build the bench.

@@ -74,24 +74,32 @@ rules, finds nothing on the chip's final GDS (327c2cb).
   4"` fails 89 of 295 cases at 2e16e09, the four directed pulse L cases fail
   in every sweep, pulse R fails at 7.0 ns and at 8.5 ns full height, where the
   converter clips (run record Master receive phase). The trained equalizer's
-  decision margin in the 9 to 13 ns band stays near 4 against a
-  least-squares optimum of 6.4 to 9. On the model (`scripts/band_study.py`),
-  LMS on the error's value with correct decisions also stops near 4 to 5
-  after 40,000 symbols, so neither the sign of the error nor the coefficient
-  bits limit it: training has a slow mode there, which moves the cursor
-  between the pair's own early sample and the same symbol's sample on the
-  flat top one period later, and starts far along it from the band's
-  optimum. Steps, presets, reset taps, timers and taps held at 0 were tried
-  on the model; each lifts part of the band and breaks another. A mend needs
-  training that starts near that optimum or crosses the slow mode within the
-  training time, which is a change of the design's training, and none was
-  made. A fixed start further along the mode lifts the band to a margin of
-  about 4.4 to 5.6 on the model and no higher, and with the cancellers'
-  residue of a good bench link counted even the band's optimum is 4.4 to 4.8
-  against 5.2 to 5.5 elsewhere (run record Master receive phase, Starts and
-  the band's ceiling). A receive phase that the master sets cannot move the
-  sample, because one converter clock times both its ADC and its DAC. The
-  sweep is not in sign-off's bench list.
+  decision margin in the 9 to 13 ns band stays near 4 against a least-squares
+  optimum of 6.4 to 9. On the model (`scripts/band_study.py`), LMS on the
+  error's value with correct decisions also stops near 4 to 5 after 40,000
+  symbols, so neither the sign of the error nor the coefficient bits limit it:
+  training has a slow mode there, which moves the cursor between the pair's
+  own early sample and the same symbol's sample on the flat top one period
+  later, and starts far along it from the band's optimum. Steps, presets,
+  reset taps, timers and taps held at 0 were tried on the model; each lifts
+  part of the band and breaks another. A mend needs training that starts near
+  that optimum or crosses the slow mode within the training time, which is a
+  change of the design's training, and none was made. A fixed start further
+  along the mode lifts pulse L's worst margin on the model only to 4.0 to 4.7,
+  and in a bench trial it halved the sweep's failures but left 7 to 12 ns
+  failing. With the cancellers' residue of a good bench link counted, even the
+  band's optimum is 4.4 to 4.8 against 5.2 to 5.5 elsewhere (run record Master
+  receive phase, Starts and the band's ceiling). A receive phase that the
+  master sets cannot move the sample, because one converter clock times both
+  its ADC and its DAC. `make master-phase-directed` runs six directed cases,
+  with echo and NEXT from lag 0, where the lag is that of the cancellers' own
+  taps (the bench's converter takes the symbol launched in a sample's own
+  period at the next clock, so its echo at lag 0 is one that a converter would
+  give at lag 1). Four fail on release 1.7's RTL (run at 88057a4): pulse L at
+  10.5 ns (`MSE_A` 158, frames good), 13.3 ns and 13.7 ns (wrong nibbles) and
+  12.4 ns (link lost); pulse L at 16.6 ns and pulse R at 1.5 ns pass (run
+  record Master receive phase, Directed cases). Neither target is in
+  sign-off's bench list.
 - The release bars are met with no margin in `pair_dsp`'s control logic: by
   the chip bench alone 26 of 30 (86.7%, bar 85%) and 14 of 20 (70.0%, bar
   70%). Survivors by the chip bench alone: the FFE bank gate held open
@@ -394,6 +402,7 @@ installs it.
 | `make check-deck-cases`, `make check-deck-ring-case` | the project's TopMetal2 deck on line pairs on either side of TM2.bR's figures, and on the chip's GDS with its core rings moved back to 4 um apart; each must give its markers |
 | `make check-pair-model` | `pair_dsp` against the reference model, symbol by symbol |
 | `make master-phase` | the chip bench's sweep of a master's receive phase over a whole symbol, pulses R and L (59 cases; fails on this design, Still open); `NOISE_SEEDS="1 2 3 4"` runs it again once per noise seed |
+| `make master-phase-directed` | six directed trainings of a master at one receive phase each, with echo at lags 0 to 3, NEXT at lags 0 and 1 and 1 count of noise (fails on this design, Still open) |
 | `make pictures`, `make pictures-routed` | layout pictures of both placed or routed levels |
 
 Stages save a database each under `build/<level>/` and rerun when the content
