@@ -588,7 +588,10 @@ put the loaded taps at a margin of 1 to 2, and the band ended at 1.9 to 4.1
 on pulse L at 0.75, worse than today. The error falls only with the square
 root of the symbols correlated, so a quarter of it needs 4,096 symbols, more
 than the whole training at 0x3226. How small an error the start needs was
-not found.
+not found. Another copy (not committed) took tap 3's update from its sample less
+``b_1``'s share of the previous decision, and moved ``b_1`` with tap 3, which
+separates the pair of inputs that the slow mode couples most; the band ended
+at 3.1 to 3.8 at 9 to 12 ns on pulse L at 0.75, no better than today.
 
 The band also has a lower ceiling than the other ages once the cancellers'
 residue is counted. A good link in the bench reads a mean-square error of
