@@ -1034,3 +1034,15 @@ area without fill.
      - 
      - 
      - 
+   * - master_phase (CI function trial)
+     - 88057a4
+     - chip bench
+     - make ci-function with the bench's lag-0 echo and NEXT: lock, design,
+       bench (16 runs), coverage and mutants PASS, the same survivors as
+       release 1.7; SIGNOFF PARTIAL as the target intends
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
