@@ -358,7 +358,7 @@ row names another run.
 | DFE feedback | within one symbol | 5 cycles over 5 register hops, one symbol being 5 | 327c2cb, release_1_7, `make check-dfe` | met |
 | Static IR drop | 1.5% in the partition, 1.5% pads to partition | 0.030% in `pair_dsp`, 0.199% at the chip | ad1fcf3/327c2cb, release_1_7 | met |
 | Idle power | at most 15% of full load | 4.4% (standard cells, typical corner) | 327c2cb, release_1_7, `make check-idle-power` | met |
-| Link at every receive phase of a master | link-up and error-free frames at every phase (the requirements' long reach, every cable length legal) | `make master-phase NOISE_SEEDS="1 2 3 4"`: 206 of 295 cases pass; every pulse L age from 6.0 to 15.9 ns fails (wrong frames or no link-up from 7.1 to 10.4 ns), pulse R fails at 7.0 ns and at 8.5 ns full height (clipping) | 2e16e09, master_phase | open (Still open) |
+| Link at every receive phase of a master | link-up and error-free frames at every phase (the requirements' long reach, every cable length legal) | `make master-phase NOISE_SEEDS="1 2 3 4"`: 206 of 295 cases pass; every pulse L age from 6.0 to 15.9 ns fails (wrong frames or no link-up from 7.1 to 10.4 ns), pulse R fails at 7.0 ns and at 8.5 ns full height (clipping); `make master-phase-directed`: 4 of 6 directed cases fail (pulse L at 10.5, 12.4, 13.3 and 13.7 ns) | 2e16e09, master_phase; 88057a4, master_phase (directed cases) | open (Still open) |
 | Bench | every run passes | 16 of 16 items at the chip and 15 of 15 at `pair_dsp` on the RTL; gatesim 24 of 24 at both levels on the final netlists | ad1fcf3/327c2cb, release_1_7 | met |
 | Coverage | 90% of lines and branches | chip 99.2% and 97.8%; `pair_dsp` 99.3% and 98.7% | ad1fcf3/327c2cb, release_1_7 | met |
 | Mutants | 85% caught, 70% in control logic | `make signoff`: chip draw 28 of 30 and 16 of 20; `pair_dsp` draw 26 of 30 and 16 of 20 with the partition's vector bench; at the release bars (`make release`) the chip draw 28 of 30 and 16 of 20, `pair_dsp` by the chip bench alone 26 of 30 and 14 of 20 | ad1fcf3/327c2cb, release_1_7 | met, with no margin in `pair_dsp`'s control logic at the release bars (Still open) |
