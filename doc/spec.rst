@@ -142,16 +142,6 @@ All filters adapt by sign-error LMS. With ``g[m] = -1`` when ``e[m] < 0`` and
    c_fecho_k+= g[m] * t_own[m-D-k]  * 2^mu_fecho        then sat16
    c_next_k += g[m] * t_other[m-k]  * 2^mu_next         then sat16
 
-A pair with ``cfg_precursor`` set, as seen with the error of symbol ``m``,
-rounds the FFE's step to nearest instead: ``f_k -= g[m] * sign(x[m-k]) *
-((|x[m-k]| + 2^(6 - mu_ffe)) >> (7 - mu_ffe))`` while ``mu_ffe`` is below 7,
-and holds ``f_5`` to ``f_7`` at 0 in each update of its FFE (a port write in
-that round wins). Rounding toward zero drops every sample below
-``2^(7 - mu_ffe)`` counts from the updates, which pulls the pre-cursor taps
-towards 0 where their least-squares values are not. Taps 5 to 7 see only
-symbols that the DFE already cancels, so their least-squares values are 0
-and training only moves them along with the DFE.
-
 Coefficients update with one symbol of delay (delayed LMS): symbol ``n`` uses
 every update from symbols up to ``n - 2``, and the update from symbol ``n - 1``
 first applies to symbol ``n + 1``. After the datapath reset ``f_0`` is 256
@@ -181,7 +171,7 @@ seen with the error of symbol ``m``:
 ``cfg_precursor`` Taps have moved when                                                                   Reset taps
 ================= ====================================================================================== =====================
 0                 ``f_0 < (L >> 2)``, or ``|f_k| >= f_0`` for a ``k`` from 1 to 7                        ``f_0`` 256, others 0
-1                 ``f_3 + f_4 < (L >> 2)``, or ``|f_k| >= max(f_3, f_4)`` for a ``k`` other than 3 and 4 ``f_3`` 512, others 0
+1                 ``f_3 + f_4 < (L >> 2)``, or ``|f_k| >= max(f_3, f_4)`` for a ``k`` other than 3 and 4 ``f_3`` 256, others 0
 ================= ====================================================================================== =====================
 
 Without this, sign-error LMS at the raised training step on a noisy line can
@@ -192,16 +182,14 @@ round wins over the reset.
 A datapath reset or a change of ``cfg_precursor`` makes the next whole round
 check the taps even while the FFE does not adapt, and write the reset taps
 there if they have moved. In that round a pair with ``cfg_precursor`` set also
-writes ``b_1 = sat16(24 L)``, unless a port write to the DFE falls in the cycle
-of ``b_1``. Its reset taps have twice unity gain, and ``24 L`` is three
-quarters of the cursor that a sample of one level gives through them. Sign
-training that starts from ``b_1`` at 0 on a sample early on the rise follows
-the previous symbol, whose pulse is larger there, and trains the FFE and DFE to
-leave the own symbol as an uncancelled pre-cursor. With ``b_1`` preset,
-deciding the own symbol is the alignment in which the feedback cancels the
-previous one. The preset is below the cursor, so that at samples late on the
-pulse, where ``b_1`` belongs near 0, the decision still follows the own symbol
-until the DFE has learned it.
+writes ``b_1 = sat16(12 L)``, three quarters of the cursor, unless a port write
+to the DFE falls in the cycle of ``b_1``. Sign training that starts from
+``b_1`` at 0 on a sample early on the rise follows the previous symbol, whose
+pulse is larger there, and trains the FFE and DFE to leave the own symbol as
+an uncancelled pre-cursor. With ``b_1`` preset, deciding the own symbol is the
+alignment in which the feedback cancels the previous one. The preset is below
+the cursor, so that at samples late on the pulse, where ``b_1`` belongs near 0,
+the decision still follows the own symbol until the DFE has learned it.
 
 Each lane updates its taps over two cycles. In the slot before a tap's update
 slot the lane reads the tap's coefficient and update symbol into registers and
@@ -504,10 +492,7 @@ and a tap of 2 counts takes 512 symbols at the least step.
 
 A pair with ``cfg_precursor`` set trains from its preset ``b_1`` (Adaptation),
 so its DFE exponent is raised by 5 in the training states, and ``b_1`` reaches
-the first post-cursor before the FFE takes up the difference. In NEXT training
-such a pair raises its FFE exponent by 1 and its DFE exponent by 4 only, so
-that it enters the link nearer the least-squares taps that its equalizer
-training has approached. Its FFE moves
+the first post-cursor before the FFE takes up the difference. Its FFE moves
 far from the reset taps on which the master's echo was seeded in solo, with
 the cursor's gain and a second main tap, and the echo canceller must follow
 it. The master's equalizer training therefore also adapts the echo, and both
@@ -797,21 +782,18 @@ forms the lock gate (Lock gate).
   valid decision, as the error register does.
 
 The reset value of ``T`` is 0x800. No saturated error has a magnitude above
-2048, so at reset no symbol is skipped and the loop takes every phase error. We
-keep it off at reset because the pull-in from a sampling point on the
-pre-cursor edge sees a mean-square error of about 1,000 (an error of about 250
-units), and the lock can rise before the errors have fallen (Lock gate), so a
-threshold that catches impulses would then drop the symbols that carry most of
-the phase information. Software can write ``T`` at any time, and it may stay in
-place through a retrain outside manual mode (Lock gate). We use a quarter of
-the level spacing (``L >> 2``, 128 at the reset ``L``). A trained link's error
-in the testbench has an rms of 27 to 36 units with 1 count of noise, and none
-of about 2,300 link symbols of each pair reached 128 (run record Master receive
-phase, The link's error). ``MSE_A`` and ``MSE_B`` read 31 there: ``m >> 5`` is
-0 below 32 and ``q >> 5`` is 0 while ``|e|`` is below 46, so once the register
-has risen to 31 it does not fall below it, whatever the error. In the testbench
-``L >> 2`` and ``L >> 1`` both hold the lock through bursts that break it at
-the reset value (Late change bench record).
+2048, so at reset no symbol is skipped and the loop takes every phase error.
+We keep it off at reset because the pull-in from a sampling point on the
+pre-cursor edge sees a mean-square error of about 1,000 (an error of about
+250 units), and the lock can rise before the errors have fallen (Lock gate),
+so a threshold that catches impulses would then drop the symbols that carry
+most of the phase information. Software can write ``T`` at any time, and it
+may stay in place through a retrain outside manual mode (Lock gate). We use a
+quarter of the level spacing (``L >> 2``, 128 at the reset ``L``). A trained
+link's error has an rms of about 45 units (a mean-square error of 31), so
+that threshold drops about 1% of the phase errors of clean symbols. In the
+testbench ``L >> 2`` and ``L >> 1`` both hold the lock through bursts that
+break it at the reset value (Late change bench record).
 
 Loss of lock and the history freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

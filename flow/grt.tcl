@@ -29,24 +29,60 @@ global_route -congestion_report_file $::env(OUT_DIR)/8_grt_congestion.rpt -verbo
 # TIMING REPAIR ON THE ROUTE
 # The partition's setup read up to 2 ns worse on the global route than after the tree,
 # mostly on weak drivers of long wires, so it is repaired once more on the routed
-# estimate, by sizing and pin swaps, and the changed nets are routed again. With buffering
-# this repair strung up to 38 rebuffer cells in series on side paths, because it reads the
-# nets that it adds as almost free until they are routed, and the flow bypassed them in the
-# database (remove_buffers stops with signal 11 in the global router here). On the netlist
-# of 5e318cb the repair_design after that bypass stopped with ORD-2018 (a pin that is not an
-# ITerm or BTerm), with the emptied nets kept or removed and on either parasitic estimate,
-# so this repair no longer buffers; sizing alone reached a worst slack of +0.105 ns on the
-# estimate there, against +0.179 ns with buffering before the stop.
+# estimate, and the changed nets are routed again.
 if {$::env(GRT_REPAIR)} {
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.5 -repair_tns 100 -skip_buffering
+  repair_timing -setup -setup_margin 0.5 -repair_tns 100
   detailed_placement
   global_route -end_incremental
-  set block [ord::get_db_block]
 
-  # The electrical limits are repaired again before the RAM pins' buffers and sizing. The
-  # partition is then routed afresh.
+  # CHAINED REBUFFERS
+  # This repair strings up to 38 rebuffer cells in series on side paths, because it reads the
+  # nets that it adds as almost free until they are routed. Every rebuffer that drives or is
+  # driven by another is bypassed, and sizing alone repairs again. remove_buffers stops with
+  # signal 11 in the global router here, so the loads move to the chain's input in the
+  # database, and the emptied nets go once the incremental route has ended.
+  set chained {}
+  foreach cell [get_cells -quiet rebuffer*] {
+    set input [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $input -filter "direction == output"]]
+    if {[llength $driver] == 1 && [string match rebuffer* [get_full_name $driver]]} {
+      lappend chained [get_full_name $cell] [get_full_name $driver]
+    }
+  }
+  set chained [lsort -unique $chained]
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set bypassed 0
+  foreach name $chained {
+    set buffer [$block findInst $name]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    if {[llength [$output getBTerms]]} continue
+    foreach term [$output getITerms] {
+      if {[$term getInst] ne $buffer} {
+        $term disconnect
+        $term connect $input
+      }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm X] disconnect
+    odb::dbInst_destroy $buffer
+    incr bypassed
+  }
+  detailed_placement
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "timing repair: $bypassed chained rebuffer cells bypassed"
+
+  # A bypassed chain leaves its whole wire on the first driver (an SRAM output read 67 fF
+  # against 64), so the electrical limits are repaired again before sizing. The partition is
+  # then routed afresh.
   estimate_parasitics -global_routing
   repair_design -slew_margin 20 -cap_margin 20
 

@@ -30,9 +30,6 @@ ADAPT_NEXT = 1 << 4
 
 FFE_UNITY = 256
 CURSOR_TAPS = (3, 4)                    # cursor taps of a pair with pre-cursor taps
-CURSOR_RESET = 512                      # reset value of tap 3 in a pair with pre-cursor taps
-PRESET_LEVELS = 24                      # b_1 preset of such a pair, in units of L
-HELD_TAPS = (5, 6, 7)                   # FFE taps such a pair holds at 0 while it adapts
 
 
 @dataclass
@@ -135,8 +132,6 @@ class PairModel:
         self.pending = None
         self.restart = False
         self.restart_all = False
-        self.hold_all = False
-        self.hold_precursor = False
         self.align_round = False
         self.written = set()
 
@@ -224,15 +219,9 @@ class PairModel:
         deltas = [0] * self.coefficient_count
 
         if adapt & ADAPT_FFE:
-            # A pair with pre-cursor taps rounds the sample's magnitude to nearest, half up.
             shift = 7 - settings.mu_ffe
             for k, sample in enumerate(self.samples):
-                if settings.precursor and shift:
-                    magnitude = round_half_up(abs(sample), shift)
-                    step = -magnitude if sample < 0 else magnitude
-                else:
-                    step = round_to_zero(sample, shift)
-                deltas[INDEX_FFE + k] = -sign * step
+                deltas[INDEX_FFE + k] = -sign * round_to_zero(sample, shift)
 
         lanes = (
             (ADAPT_DFE, INDEX_DFE, self.decisions, settings.mu_dfe),
@@ -274,16 +263,11 @@ class PairModel:
         self.align = False
         self.restart_all = self.restart and bool(
             settings.adapt & ADAPT_FFE or self.align_round)
-        # taken with the adapt bits, as the floor is
-        self.hold_all = bool(settings.adapt & ADAPT_FFE)
-        self.hold_precursor = settings.precursor
 
     def _drop_pending(self):
         self.pending = None
         self.restart = False
         self.restart_all = False
-        self.hold_all = False
-        self.hold_precursor = False
         self.align_round = False
         self.written = set()
 
@@ -303,16 +287,9 @@ class PairModel:
         # reset taps
         if self.restart_all:
             unity = CURSOR_TAPS[0] if settings.precursor else 0
-            value = CURSOR_RESET if settings.precursor else FFE_UNITY
             for k in range(FFE_TAPS):
                 if INDEX_FFE + k not in self.written:
-                    coefficients[INDEX_FFE + k] = value if k == unity else 0
-
-        # held taps
-        if self.hold_all and self.hold_precursor:
-            for k in HELD_TAPS:
-                if INDEX_FFE + k not in self.written:
-                    coefficients[INDEX_FFE + k] = 0
+                    coefficients[INDEX_FFE + k] = FFE_UNITY if k == unity else 0
 
         # b_1 preset
         # It shares the DFE's write data with the port, so a port write to b_1 or b_2 in
@@ -320,7 +297,7 @@ class PairModel:
         aligning = self.restart and self.align_round
         if aligning and settings.precursor and not self.written & {
                 INDEX_DFE, INDEX_DFE + 1}:
-            coefficients[INDEX_DFE] = saturate(PRESET_LEVELS * settings.slicer_scale, 16)
+            coefficients[INDEX_DFE] = saturate(12 * settings.slicer_scale, 16)
 
         self.align = self.align or changed
         self._drop_pending()

@@ -48,8 +48,6 @@ module ffe
   logic signed [SAMPLE_W-1:0]    lane_sample [LANES];
   logic signed [PRODUCT_W-1:0]   term [LANES];
   logic [2:0]                    rtz_shift;
-  logic [SAMPLE_W:0]             half_step;             // 1 << (rtz_shift - 1)
-  logic                          precursor_round;       // the setting, taken with the adapt bits
   logic                          bank_open;
   logic [4:0]                    bank_clk;
   logic [4:0]                    slot;
@@ -105,15 +103,10 @@ module ffe
   // COEFFICIENT FETCH
   // Each lane fetches its bank and sample one slot ahead of the update, as in the PAM5
   // filters, with the step for a non-negative error, the sample rounded toward zero by
-  // 7 - mu bits. A pair with its cursor on tap 3 or 4 rounds the magnitude to nearest
-  // instead: rounding toward zero drops every sample below 2^(7 - mu) from the updates, which
-  // leaves the pre-cursor taps biased towards 0, where their least-squares values are not. The
-  // setting is taken with the adapt bits, so that one round uses one rule. The history moves on
-  // at the end of slot 0, so the bank of slot 1 takes its
+  // 7 - mu bits. The history moves on at the end of slot 0, so the bank of slot 1 takes its
   // samples one place further along.
   assign fetch = {slot[3], slot[2], slot[1], slot[0], slot[4]};
   assign rtz_shift = 3'd7 - step_shift;
-  assign half_step = (SAMPLE_W+1)'(1) << (3'd6 - step_shift);
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -138,7 +131,7 @@ module ffe
       end else begin
         magnitude[lane] = (SAMPLE_W+1)'(fetch_sample[lane]);
       end
-      rounded[lane] = (magnitude[lane] + ((precursor_round && rtz_shift != 3'd0) ? half_step : '0)) >> rtz_shift;
+      rounded[lane] = magnitude[lane] >> rtz_shift;
     end
   end
 
@@ -191,10 +184,8 @@ module ffe
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       floor <= '0;
-      precursor_round <= 1'b0;
     end else if (phase[2]) begin
       floor <= level[11:2];
-      precursor_round <= precursor;
     end
   end
 
@@ -254,8 +245,6 @@ module ffe
     end
   end
 
-  // Reset taps: f_0 at 256, or with the cursor on tap 3 or 4 f_3 at 512, twice unity, which
-  // starts training nearer the gain that a sample early on the rise of its own pulse needs.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       restart_word[lane] = '0;
@@ -264,22 +253,7 @@ module ffe
       end else if (!precursor && lane == 0 && fetched_bank[4]) begin
         restart_word[lane] = FFE_COEF_W'(256);
       end else if (precursor && lane == 1 && fetched_bank[3]) begin
-        restart_word[lane] = FFE_COEF_W'(512);
-      end
-    end
-  end
-
-  // HELD TAPS
-  // A pair with its cursor on tap 3 or 4 holds taps 5 to 7 at 0 while it adapts.
-  logic [LANES-1:0] held;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      held[lane] = 1'b0;
-      for (int bank = 0; bank < 5; bank++) begin
-        if (tap_of(bank, lane) >= 5 && tap_of(bank, lane) < FFE_TAPS && fetched_bank[bank]) begin
-          held[lane] = precursor_round & adapt & !write_lane[lane];
-        end
+        restart_word[lane] = FFE_COEF_W'(256);
       end
     end
   end
@@ -295,7 +269,7 @@ module ffe
       .step        (fetched_step[lane]),
       .subtract    (error_negative),
       .enable      (adapt),
-      .write       (write_lane[lane] | (restart & (adapt | align_round)) | held[lane]),
+      .write       (write_lane[lane] | (restart & (adapt | align_round))),
       .write_data  (restart_word[lane]),
       .updated     (updated[lane])
     );

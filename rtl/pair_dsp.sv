@@ -343,17 +343,17 @@ module pair_dsp
   );
 
   // DECISION FEEDBACK
-  // A pair with its cursor on tap 3 or 4 starts with b_1 at 24 L (sat16), three quarters of
-  // the cursor of its reset taps, whose tap 3 is 512, written in the round of the FFE's first
-  // reset taps. Its sample can lie early on the rise of its own pulse, where the previous
-  // symbol's pulse is larger, and sign training from b_1 at 0 follows the previous symbol. The
-  // preset makes the own symbol the decision that cancels the previous one.
+  // A pair with its cursor on tap 3 or 4 starts with b_1 at three quarters of the cursor
+  // (12 L, sat16), written in the round of the FFE's first reset taps. Its sample can lie
+  // early on the rise of its own pulse, where the previous symbol's pulse is larger, and sign
+  // training from b_1 at 0 follows the previous symbol. The preset makes the own symbol the
+  // decision that cancels the previous one.
   logic signed [DFE_SUM_W-1:0] dfe_sum;
-  logic [16:0]                 level_times_24;
+  logic [15:0]                 level_times_12;
   logic signed [COEF_W-1:0]    dfe_preset;
 
-  assign level_times_24 = {1'b0, slicer_scale_q, 4'b0000} + {2'b00, slicer_scale_q, 3'b000};
-  assign dfe_preset = (level_times_24[16:15] != 2'b00) ? COEF_W'(32767) : COEF_W'(level_times_24);
+  assign level_times_12 = {1'b0, slicer_scale_q, 3'b000} + {2'b00, slicer_scale_q, 2'b00};
+  assign dfe_preset = level_times_12[15] ? COEF_W'(32767) : COEF_W'(level_times_12);
 
   dfe u_dfe (
     .clk            (clk),

@@ -321,12 +321,12 @@ def test_precursor_reset_taps_and_preset_after_reset():
 
     # the adapt bits are clear, and the aligning round lands like an update
     seen += [pair.step(0, 0, 0, settings).y for _ in range(4)]
-    assert seen == [256, 0, 0, 512, 0]
-    assert ffe_taps(pair) == [0, 0, 0, 512, 0, 0, 0, 0]
-    assert pair.read_coefficient(INDEX_DFE) == 24 * 448
+    assert seen == [256, 0, 0, 256, 0]
+    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 0, 0, 0]
+    assert pair.read_coefficient(INDEX_DFE) == 12 * 448
 
 
-@pytest.mark.parametrize("scale, preset", [(1365, 32760), (1366, 32767), (4095, 32767)])
+@pytest.mark.parametrize("scale, preset", [(2730, 32760), (2731, 32767), (4095, 32767)])
 def test_precursor_preset_saturates(scale, preset):
     pair = PairModel(32)
     quiet(pair, 2, PairSettings(precursor=True, slicer_scale=scale))
@@ -342,7 +342,7 @@ def test_precursor_floor_on_cursor_sum(cursor, restarted):
     pair.step(0, 0, 0, PairSettings(adapt=ADAPT_FFE, precursor=True))
     quiet(pair, 1, PRECURSOR)
     kept = [0, 0, 0, *cursor, 0, 0, 0]
-    assert ffe_taps(pair) == ([0, 0, 0, 512, 0, 0, 0, 0] if restarted else kept)
+    assert ffe_taps(pair) == ([0, 0, 0, 256, 0, 0, 0, 0] if restarted else kept)
 
 
 @pytest.mark.parametrize("index, value, restarted", [
@@ -356,51 +356,8 @@ def test_precursor_other_taps_against_larger_cursor(index, value, restarted):
     pair.step(0, 0, 0, PairSettings(adapt=ADAPT_FFE, precursor=True))
     quiet(pair, 1, PRECURSOR)
     kept = [0, 0, 0, 150, 200, 0, 0, 0]
-    kept[index] = 0 if index in (5, 6, 7) else value      # the adapting round holds taps 5 to 7
-    assert ffe_taps(pair) == ([0, 0, 0, 512, 0, 0, 0, 0] if restarted else kept)
-
-
-def test_precursor_holds_taps_5_to_7_while_the_ffe_adapts():
-    pair = aligned_pair()
-    for index, value in ((5, 60), (6, -70), (7, 80)):
-        pair.write_coefficient(index, value)
-
-    # a round that adapts another filter leaves them
-    quiet(pair, 3, PairSettings(adapt=ADAPT_DFE, precursor=True))
-    assert ffe_taps(pair) == [0, 0, 0, 512, 0, 60, -70, 80]
-
-    # a round that adapts the FFE writes them to 0, and a port write in that round wins
-    pair.step(0, 0, 0, PairSettings(adapt=ADAPT_FFE, precursor=True))
-    pair.write_coefficient(6, -70)
-    pair.step(0, 0, 0, PairSettings(adapt=ADAPT_FFE, precursor=True))
-    assert ffe_taps(pair) == [0, 0, 0, 512, 0, 0, -70, 0]
-    quiet(pair, 1, PairSettings(adapt=ADAPT_FFE, precursor=True))
-    assert ffe_taps(pair) == [0, 0, 0, 512, 0, 0, 0, 0]
-
-    # a pair with its cursor on tap 0 adapts them
-    pair = PairModel(32)
-    pair.write_coefficient(6, 40)
-    settings = PairSettings(adapt=ADAPT_FFE, mu_ffe=3, dec_zero=True)
-    pair.step(100, 0, 0, settings)
-    quiet(pair, 8, settings)
-    assert ffe_taps(pair)[6] != 40
-
-
-@pytest.mark.parametrize("sample, mu, precursor, step", [
-    (-7, 3, True, 0), (-8, 3, True, -1), (8, 3, True, 1), (23, 3, True, 1), (24, 3, True, 2),
-    (15, 3, False, 0), (16, 3, False, 1), (-127, 1, True, -2), (-96, 1, True, -2), (-95, 1, True, -1),
-    (-128, 7, True, -128), (3, 6, True, 2), (2, 6, True, 1), (1, 6, True, 1),
-])
-def test_precursor_rounds_the_ffe_step_to_nearest(sample, mu, precursor, step):
-    # with the error at 0 (non-negative) every tap moves by minus its step
-    pair = PairModel(32)
-    settings = PairSettings(adapt=ADAPT_FFE, mu_ffe=mu, precursor=precursor, dec_zero=True)
-    quiet(pair, 2, replace(settings, adapt=0))
-    before = ffe_taps(pair)
-    pair.step(sample, 0, 0, settings)
-    quiet(pair, 1, replace(settings, adapt=0))
-    after = ffe_taps(pair)
-    assert after[0] - before[0] == -step
+    kept[index] = value
+    assert ffe_taps(pair) == ([0, 0, 0, 256, 0, 0, 0, 0] if restarted else kept)
 
 
 def test_precursor_rule_needs_ffe_adapt_once_aligned():
@@ -415,7 +372,7 @@ def test_setting_off_writes_tap_0_without_adapt():
     pair = aligned_pair()
     pair.write_coefficient(INDEX_DFE, 40)
     quiet(pair, 1)
-    assert ffe_taps(pair)[3] == 512
+    assert ffe_taps(pair)[3] == 256
     quiet(pair, 1)
     assert ffe_taps(pair) == [256, 0, 0, 0, 0, 0, 0, 0]
     assert pair.read_coefficient(INDEX_DFE) == 40
@@ -429,10 +386,10 @@ def test_preset_replaces_the_b1_update_of_its_round():
     pair.step(0, 0, 0, on)
     assert ffe_taps(pair)[0] == 256
     pair.step(0, 0, 0, on)
-    assert ffe_taps(pair) == [0, 0, 0, 512, 0, 0, 0, 0]
-    assert pair.read_coefficient(INDEX_DFE) == 24 * 512
+    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 0, 0, 0]
+    assert pair.read_coefficient(INDEX_DFE) == 12 * 512
     pair.step(0, 0, 0, on)
-    assert abs(pair.read_coefficient(INDEX_DFE) - 24 * 512) == 1
+    assert abs(pair.read_coefficient(INDEX_DFE) - 12 * 512) == 1
 
 
 @pytest.mark.parametrize("before, after", [(PairSettings(), PRECURSOR),
@@ -452,12 +409,11 @@ def test_new_setting_with_moved_taps_writes_all_eight(before, after):
     assert ffe_taps(pair) == moved
     pair.step(0, 0, 0, after)
     unity = 3 if after.precursor else 0
-    value = 512 if after.precursor else 256
-    assert ffe_taps(pair) == [value if k == unity else 0 for k in range(8)]
-    assert pair.read_coefficient(INDEX_DFE) == (24 * 512 if after.precursor else 40)
+    assert ffe_taps(pair) == [256 if k == unity else 0 for k in range(8)]
+    assert pair.read_coefficient(INDEX_DFE) == (12 * 512 if after.precursor else 40)
 
 
-@pytest.mark.parametrize("index, first", [(INDEX_DFE, 77), (INDEX_DFE + 1, 0), (INDEX_DFE + 2, 24 * 512)])
+@pytest.mark.parametrize("index, first", [(INDEX_DFE, 77), (INDEX_DFE + 1, 0), (INDEX_DFE + 2, 12 * 512)])
 def test_port_write_in_the_aligning_round(index, first):
     pair = PairModel(32)
     pair.step(0, 0, 0, PRECURSOR)
@@ -480,7 +436,7 @@ def test_port_write_after_the_aligning_round_stays(first):
     pair.write_coefficient(6, 300)
     pair.step(0, 0, 0, settings)
     unity = 3 if first.precursor else 0
-    aligned = [(512 if first.precursor else 256) if k == unity else 0 for k in range(8)]
+    aligned = [256 if k == unity else 0 for k in range(8)]
     assert ffe_taps(pair) == [*aligned[:6], 300, 0]
     quiet(pair, 4, settings)
     assert ffe_taps(pair) == [*aligned[:6], 300, 0]
@@ -500,21 +456,21 @@ def test_port_write_after_reset_round_stays():
     pair.step(0, 0, 0, PRECURSOR)
     pair.write_coefficient(5, 300)
     quiet(pair, 5, PRECURSOR)
-    assert ffe_taps(pair) == [0, 0, 0, 512, 0, 300, 0, 0]
+    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 300, 0, 0]
 
 
 def test_floor_above_the_reset_cursor_aligns_once():
     pair = PairModel(32)
-    high = PairSettings(precursor=True, slicer_scale=2052, dec_zero=True)
+    high = PairSettings(precursor=True, slicer_scale=2048, dec_zero=True)
     quiet(pair, 2, high)
-    assert ffe_taps(pair) == [0, 0, 0, 512, 0, 0, 0, 0]
-    assert pair.read_coefficient(INDEX_DFE) == 32767
+    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 0, 0, 0]
+    assert pair.read_coefficient(INDEX_DFE) == 12 * 2048
 
     # the reset taps count as moved, but only the round after the setting writes them
     pair.write_coefficient(INDEX_DFE, 5)
     pair.write_coefficient(0, 40)
     quiet(pair, 4, high)
-    assert ffe_taps(pair) == [40, 0, 0, 512, 0, 0, 0, 0]
+    assert ffe_taps(pair) == [40, 0, 0, 256, 0, 0, 0, 0]
     assert pair.read_coefficient(INDEX_DFE) == 5
 
     # a new setting writes them once more, without the preset
