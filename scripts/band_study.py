@@ -120,7 +120,8 @@ def train(pulse, height, age_ns, seed, steps, sigma, start=None):
     symbols = np.zeros(total, int)
     symbols[:trained + 10] = rng.choice([-1, 1], trained + 10)
     symbols[trained + 10:] = rng.integers(-2, 3, total - trained - 10)
-    noise = sigma * 1.732 * (rng.random((4, total)).sum(axis=0) - 2)
+    spread = np.hypot(sigma, steps.get("extra_noise", 0.0))
+    noise = spread * 1.732 * (rng.random((4, total)).sum(axis=0) - 2)
     samples = np.clip(np.round(np.convolve(symbols, h)[:total] + noise), -128, 127).astype(int)
 
     reset_taps = np.zeros(TAPS, int)
@@ -156,7 +157,11 @@ def train(pulse, height, age_ns, seed, steps, sigma, start=None):
             if moved(ffe):
                 ffe = reset_taps.copy()
             else:
-                step = np.sign(old_window) * (np.abs(old_window) >> (7 - mu_ffe))
+                shift = 7 - mu_ffe
+                if steps.get("nearest") and shift and training:
+                    step = np.sign(old_window) * ((np.abs(old_window) + (1 << (shift - 1))) >> shift)
+                else:
+                    step = np.sign(old_window) * (np.abs(old_window) >> shift)
                 ffe = np.clip(ffe - sign * step, -2048, 2047)
                 held = list(steps.get("hold", ()))
                 if n < equalizer + 8:
@@ -249,6 +254,12 @@ def main():
     parser.add_argument("--residue", type=float, default=0.0,
                         help="canceller residue in output units (1/16 count), added to every margin")
     parser.add_argument("--hold", type=int, nargs="*", default=[], help="FFE taps held at 0 throughout")
+    parser.add_argument("--nearest", action="store_true",
+                        help="round the FFE step's sample magnitude to nearest instead of toward zero "
+                             "while training on sign decisions")
+    parser.add_argument("--extra-noise", type=float, default=0.0,
+                        help="more noise in the samples, rms counts, that the margins leave out "
+                             "(a stand-in for the cancellers' residue while they train)")
     parser.add_argument("--hold-equalizer", type=int, nargs="*", default=[],
                         help="FFE taps held at 0 in the equalizer time only")
     parser.add_argument("--conditioning", action="store_true",
@@ -287,7 +298,7 @@ def main():
 
     steps = {"equalizer": args.equalizer, "next": args.next, "link": args.link,
              "symbols": tuple(args.symbols), "preset": args.preset, "main": args.main_tap,
-             "main_value": args.main_value,
+             "main_value": args.main_value, "nearest": args.nearest, "extra_noise": args.extra_noise,
              "hold": tuple(args.hold), "hold_equalizer": tuple(args.hold_equalizer)}
     jobs = [(args.pulse, args.height, age, seed, steps, args.sigma, args.from_optimum)
             for age in args.ages for seed in args.seeds]
