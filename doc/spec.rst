@@ -782,18 +782,21 @@ forms the lock gate (Lock gate).
   valid decision, as the error register does.
 
 The reset value of ``T`` is 0x800. No saturated error has a magnitude above
-2048, so at reset no symbol is skipped and the loop takes every phase error.
-We keep it off at reset because the pull-in from a sampling point on the
-pre-cursor edge sees a mean-square error of about 1,000 (an error of about
-250 units), and the lock can rise before the errors have fallen (Lock gate),
-so a threshold that catches impulses would then drop the symbols that carry
-most of the phase information. Software can write ``T`` at any time, and it
-may stay in place through a retrain outside manual mode (Lock gate). We use a
-quarter of the level spacing (``L >> 2``, 128 at the reset ``L``). A trained
-link's error has an rms of about 45 units (a mean-square error of 31), so
-that threshold drops about 1% of the phase errors of clean symbols. In the
-testbench ``L >> 2`` and ``L >> 1`` both hold the lock through bursts that
-break it at the reset value (Late change bench record).
+2048, so at reset no symbol is skipped and the loop takes every phase error. We
+keep it off at reset because the pull-in from a sampling point on the
+pre-cursor edge sees a mean-square error of about 1,000 (an error of about 250
+units), and the lock can rise before the errors have fallen (Lock gate), so a
+threshold that catches impulses would then drop the symbols that carry most of
+the phase information. Software can write ``T`` at any time, and it may stay in
+place through a retrain outside manual mode (Lock gate). We use a quarter of
+the level spacing (``L >> 2``, 128 at the reset ``L``). A trained link's error
+in the testbench has an rms of 27 to 36 units with 1 count of noise, and none
+of about 2,300 link symbols of each pair reached 128 (run record Master receive
+phase, The link's error). ``MSE_A`` and ``MSE_B`` read 31 there: ``m >> 5`` is
+0 below 32 and ``q >> 5`` is 0 while ``|e|`` is below 46, so once the register
+has risen to 31 it does not fall below it, whatever the error. In the testbench
+``L >> 2`` and ``L >> 1`` both hold the lock through bursts that break it at
+the reset value (Late change bench record).
 
 Loss of lock and the history freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
