@@ -1046,3 +1046,53 @@ area without fill.
      - 
      - 
      - 
+   * - master_phase (link error dump)
+     - 6162d39
+     - chip bench
+     - single master-phase runs with scripts/link_error_dump.sv: link error
+       rms 27 to 36 units with 1 count of noise while MSE reads 31; the
+       register cannot fall below 31
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - master_phase (training rules trial)
+     - 5e318cb
+     - chip bench
+     - make master-phase NOISE_SEEDS="1 2 3 4": 10 of 295 fail (5 out of
+       range); make master-phase-directed: 6 of 6 pass; signoff run --only
+       lock,design,bench: train_slave, idle_wake, spi fail; reverted in
+       8a7135f
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - master_phase (training rules variants)
+     - 5e318cb, sources changed by hand
+     - chip bench
+     - sweeps of 295: 15, 26, 23, 42, 263, 32, 19 and 90 failures; with the
+       old start the chip bench passes but 5 of 6 directed cases fail; no
+       mend (run record Master receive phase)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - pair_dsp (training rules trial)
+     - 5e318cb
+     - pair_dsp
+     - make gds: 8_grt stopped with ORD-2018 in repair_design after the
+       bypass of chained rebuffers; the stage finished with the route repair
+       unbuffered (4a944fd, +0.105 ns on the route estimate); reverted with
+       the trial, no layout kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

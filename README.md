@@ -70,36 +70,35 @@ rules, finds nothing on the chip's final GDS (327c2cb).
 ## Still open
 
 - A master still gives wrong frames or no link-up on pulse L (a 21 ns linear
-  edge) at sample ages of 6 to 16 ns: `make master-phase NOISE_SEEDS="1 2 3
-  4"` fails 89 of 295 cases at 2e16e09, the four directed pulse L cases fail
-  in every sweep, pulse R fails at 7.0 ns and at 8.5 ns full height, where the
-  converter clips (run record Master receive phase). The trained equalizer's
-  decision margin in the 9 to 13 ns band stays near 4 against a least-squares
-  optimum of 6.4 to 9. On the model (`scripts/band_study.py`), LMS on the
-  error's value with correct decisions also stops near 4 to 5 after 40,000
-  symbols, so neither the sign of the error nor the coefficient bits limit it:
-  training has a slow mode there, which moves the cursor between the pair's
-  own early sample and the same symbol's sample on the flat top one period
-  later, and starts far along it from the band's optimum. Steps, presets,
-  reset taps, timers and taps held at 0 were tried on the model; each lifts
-  part of the band and breaks another. A mend needs training that starts near
-  that optimum or crosses the slow mode within the training time, which is a
-  change of the design's training, and none was made. A fixed start further
-  along the mode lifts pulse L's worst margin on the model only to 4.0 to 4.7,
-  and in a bench trial it halved the sweep's failures but left 7 to 12 ns
-  failing. With the cancellers' residue of a good bench link counted, even the
-  band's optimum is 4.4 to 4.8 against 5.2 to 5.5 elsewhere (run record Master
-  receive phase, Starts and the band's ceiling). A receive phase that the
-  master sets cannot move the sample, because one converter clock times both
-  its ADC and its DAC. `make master-phase-directed` runs six directed cases,
-  with echo and NEXT from lag 0, where the lag is that of the cancellers' own
-  taps (the bench's converter takes the symbol launched in a sample's own
-  period at the next clock, so its echo at lag 0 is one that a converter would
-  give at lag 1). Four fail on release 1.7's RTL (run at 88057a4): pulse L at
-  10.5 ns (`MSE_A` 158, frames good), 13.3 ns and 13.7 ns (wrong nibbles) and
-  12.4 ns (link lost); pulse L at 16.6 ns and pulse R at 1.5 ns pass (run
-  record Master receive phase, Directed cases). Neither target is in
-  sign-off's bench list.
+  edge) at sample ages of 6 to 16 ns:
+  `make master-phase NOISE_SEEDS="1 2 3 4"` fails 89 of 295 cases at 2e16e09,
+  the four directed pulse L cases fail in every sweep, pulse R fails at 7.0 ns
+  and at 8.5 ns full height, where the converter clips (run record Master
+  receive phase). `make master-phase-directed` runs six directed cases, with
+  echo and NEXT from lag 0, where the lag is that of the cancellers' own taps
+  (the bench's converter takes the symbol launched in a sample's own period at
+  the next clock, so its echo at lag 0 is one that a converter would give at
+  lag 1). Four fail on release 1.7's RTL (run at 88057a4): pulse L at 10.5 ns
+  (`MSE_A` 158, frames good), 13.3 ns and 13.7 ns (wrong nibbles) and 12.4 ns
+  (link lost); pulse L at 16.6 ns and pulse R at 1.5 ns pass (run record
+  Master receive phase, Directed cases). Neither target is in sign-off's bench
+  list. The trained equalizer's decision margin in the band stays near 4,
+  while its least-squares taps give 6.1 or more there even with the
+  cancellers' residue of a good link (about 20 units), so the band can be
+  decided; training has a slow mode there and starts far along it. A trial of
+  four rules for the pairs with pre-cursor taps (FFE step rounded to nearest,
+  taps 5 to 7 held at 0, a start from tap 3 at 512 and `b_1` at 24 L, lower
+  steps in NEXT training; 5e318cb) cut the sweep to 10 of 295 failures, five
+  of them out of the converter's range, and passed all six directed cases, but
+  two of the chip bench's own runs then failed: `train_slave` (a slave's other
+  pair, cured by rounding toward zero in the link) and `idle_wake` (a master
+  at full height after a replug, cured only by the old start, with which the
+  directed cases fail again). It is reverted (8a7135f), and no mend was made.
+  A mend needs a start chosen by the received signal's height and more margin
+  at 7 to 9 ns on pulse L at 0.68 of its height (run record Master receive
+  phase, Rounding, held taps, start and NEXT steps; What a mend needs now). A
+  receive phase that the master sets cannot move the sample, because one
+  converter clock times both its ADC and its DAC.
 - The release bars are met with no margin in `pair_dsp`'s control logic: by
   the chip bench alone 26 of 30 (86.7%, bar 85%) and 14 of 20 (70.0%, bar
   70%). Survivors by the chip bench alone: the FFE bank gate held open
