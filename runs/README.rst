@@ -1074,9 +1074,9 @@ area without fill.
    * - master_phase (training rules variants)
      - 5e318cb, sources changed by hand
      - chip bench
-     - sweeps of 295: 15, 26, 23, 42, 263, 32, 19 and 90 failures; with the
-       old start the chip bench passes but 5 of 6 directed cases fail; no
-       mend (run record Master receive phase)
+     - sweeps of 295: 15, 26, 23, 42, 263, 10, 12, 32, 19 and 90 failures;
+       with the old start the chip bench passes but 5 of 6 directed cases
+       fail; no mend (run record Master receive phase)
      - 
      - 
      - 
