@@ -101,7 +101,8 @@ rules, finds nothing on the chip's final GDS (327c2cb).
   converter clock times both its ADC and its DAC. On the model, release 1.7
   also trains to the wrong alignment at many ages with a pulse at 0.6 of its
   height, where the `b_1` preset lies above the cursor; the bench has no case
-  there (run record Master receive phase, What a mend needs now).
+  there (pending `low-height`; run record Master receive phase, What a mend
+  needs now).
 - The release bars are met with no margin in `pair_dsp`'s control logic: by
   the chip bench alone 26 of 30 (86.7%, bar 85%) and 14 of 20 (70.0%, bar
   70%). Survivors by the chip bench alone: the FFE bank gate held open
