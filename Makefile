@@ -666,6 +666,26 @@ master-phase-directed:
 	fi
 	@exit $$(cat $(MASTER_DIRECTED).status)
 
+# Thirteen trainings of a master with the pulse at 0.6 of its height, echo and NEXT from lag 0
+# and 1 count rms of noise. Like master-phase-directed, it passes only when the bench, all 13
+# result lines and the summary pass.
+MASTER_LOW := $(CHECKS_DIR)/master_phase_low
+
+.PHONY: master-phase-low
+master-phase-low:
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(MASTER_LOW)/run.log
+	-$(PYTHON) scripts/bench_case.py --no-case --work $(MASTER_LOW) --threads $(NUM_THREADS) \
+	  +test=master_phase_low > $(MASTER_LOW).log 2>&1; echo $$? > $(MASTER_LOW).status
+	@grep -sh 'master phase' $(MASTER_LOW)/run.log || true
+	@tail -1 $(MASTER_LOW).log
+	@passes=$$(grep -sc '^[0-9.]* ns: master phase: .*, pass$$' $(MASTER_LOW)/run.log); \
+	if [ "$$passes" != 13 ] || ! grep -sq '^[0-9.]* ns: master phase low: 0 of 13 cases failed$$' $(MASTER_LOW)/run.log; then \
+	  echo "master-phase-low: $${passes:-0} of 13 cases passed"; \
+	  [ "$$(cat $(MASTER_LOW).status)" != 0 ] || echo 1 > $(MASTER_LOW).status; \
+	fi
+	@exit $$(cat $(MASTER_LOW).status)
+
 # The bench's rule on the pin reset release must stop a run that breaks it. This case needs
 # only the RTL and Verilator.
 check-bench-cases:

@@ -1675,6 +1675,45 @@ module tb_top;
                    (count == 0) ? "" : {", cases", failed}));
   endtask
 
+  // LOW PULSE HEIGHT
+  // Channels from lag 0 with the pulse at 0.6 of its height, where the b_1 preset of 12 L lies
+  // above the cursor at unity gain.
+  task automatic test_master_phase_low();
+    phase_case cases [$];
+    bit    passed;
+    string failed;
+    int    count;
+
+    // Pulse R
+    cases.push_back(lag_zero_case(20.7, 1'b0, 0.60, 2, "6,-5,-2,2", "-4,3,0,2", "-3,0", "1,2"));
+    cases.push_back(lag_zero_case(23.8, 1'b0, 0.60, 0, "8,1,0,2", "-3,2,-2,0", "-1,1", "1,0"));
+    cases.push_back(lag_zero_case(24.6, 1'b0, 0.60, 0, "4,0,-2,0", "6,-5,1,0", "2,0", "-1,-2"));
+    cases.push_back(lag_zero_case(28.2, 1'b0, 0.60, -2, "4,-1,3,-2", "6,-2,0,-1", "0,2", "-1,2"));
+    cases.push_back(lag_zero_case(35.0, 1'b0, 0.60, -1, "-6,-3,3,2", "-3,-2,-2,-1", "1,-1", "-3,-1"));
+    cases.push_back(lag_zero_case(37.9, 1'b0, 0.60, 0, "-1,-1,2,2", "-4,-2,0,1", "-2,-2", "0,-2"));
+    cases.push_back(lag_zero_case(1.0, 1'b0, 0.60, -2, "3,5,2,2", "-7,0,1,-1", "-2,-1", "-1,2"));
+    cases.push_back(lag_zero_case(1.2, 1'b0, 0.60, 1, "2,3,3,2", "-6,-3,3,0", "-1,-2", "0,2"));
+    cases.push_back(lag_zero_case(3.4, 1'b0, 0.60, 2, "-6,-5,1,0", "-4,5,-1,1", "3,2", "3,-1"));
+
+    // Pulse L
+    cases.push_back(lag_zero_case(7.7, 1'b1, 0.60, 0, "-3,-4,3,-1", "2,0,-1,-1", "1,-2", "-3,0"));
+    cases.push_back(lag_zero_case(9.7, 1'b1, 0.60, 0, "-1,-3,-3,0", "5,-2,2,2", "0,-1", "-2,-1"));
+    cases.push_back(lag_zero_case(10.7, 1'b1, 0.60, 2, "8,1,1,1", "5,3,3,1", "1,0", "-1,0"));
+    cases.push_back(lag_zero_case(12.1, 1'b1, 0.60, -3, "-4,2,1,0", "2,4,-1,-1", "0,-1", "3,0"));
+
+    count = 0;
+    failed = "";
+    foreach (cases[i]) begin
+      master_phase(cases[i], i + 1, passed);
+      if (!passed) begin
+        count = count + 1;
+        failed = $sformatf("%s %0d", failed, i + 1);
+      end
+    end
+    note($sformatf("master phase low: %0d of %0d cases failed%s", count, cases.size(),
+                   (count == 0) ? "" : {", cases", failed}));
+  endtask
+
   // ENERGY-DETECT IDLE, PULL AND REPLUG
   // The partner is idle itself and sends no burst, so only the die's bursts can wake it.
   task automatic plug(input bit connected);
@@ -4379,6 +4418,8 @@ module tb_top;
       test_master_phase_sweep();
     else if (test_name == "master_phase_directed")
       test_master_phase_directed();
+    else if (test_name == "master_phase_low")
+      test_master_phase_low();
     else if (test_name == "lock_resets") begin
       test_pcs_lock();
       test_resets();
