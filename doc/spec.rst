@@ -142,6 +142,18 @@ All filters adapt by sign-error LMS. With ``g[m] = -1`` when ``e[m] < 0`` and
    c_fecho_k+= g[m] * t_own[m-D-k]  * 2^mu_fecho        then sat16
    c_next_k += g[m] * t_other[m-k]  * 2^mu_next         then sat16
 
+A pair with ``cfg_precursor`` set, as seen with the error of symbol ``m``,
+holds ``f_5`` to ``f_7`` at 0 in each update of its FFE (a port write in that
+round wins). With ``cfg_dec_idle`` also set, in training, it rounds the FFE's
+step to nearest: ``f_k -= g[m] * sign(x[m-k]) * ((|x[m-k]| + 2^(6 - mu_ffe))
+>> (7 - mu_ffe))`` while ``mu_ffe`` is below 7. Rounding toward zero drops every sample below
+``2^(7 - mu_ffe)`` counts from the updates, which pulls the pre-cursor taps
+towards 0 where their least-squares values are not. The link keeps rounding
+toward zero. With rounding to nearest there too, the bench's receive-phase
+sweep lost frames in more cases (run record Master receive phase). Taps 5 to 7 see only
+symbols that the DFE already cancels, so their least-squares values are 0
+and training only moves them along with the DFE.
+
 Coefficients update with one symbol of delay (delayed LMS): symbol ``n`` uses
 every update from symbols up to ``n - 2``, and the update from symbol ``n - 1``
 first applies to symbol ``n + 1``. After the datapath reset ``f_0`` is 256
@@ -171,7 +183,7 @@ seen with the error of symbol ``m``:
 ``cfg_precursor`` Taps have moved when                                                                   Reset taps
 ================= ====================================================================================== =====================
 0                 ``f_0 < (L >> 2)``, or ``|f_k| >= f_0`` for a ``k`` from 1 to 7                        ``f_0`` 256, others 0
-1                 ``f_3 + f_4 < (L >> 2)``, or ``|f_k| >= max(f_3, f_4)`` for a ``k`` other than 3 and 4 ``f_3`` 256, others 0
+1                 ``f_3 + f_4 < (L >> 2)``, or ``|f_k| >= max(f_3, f_4)`` for a ``k`` other than 3 and 4 ``f_3`` ``64 Q``, others 0
 ================= ====================================================================================== =====================
 
 Without this, sign-error LMS at the raised training step on a noisy line can
@@ -180,16 +192,11 @@ then settles several nanoseconds late. A port write to an FFE tap in that
 round wins over the reset.
 
 A datapath reset or a change of ``cfg_precursor`` makes the next whole round
-check the taps even while the FFE does not adapt, and write the reset taps
-there if they have moved. In that round a pair with ``cfg_precursor`` set also
-writes ``b_1 = sat16(12 L)``, three quarters of the cursor, unless a port write
-to the DFE falls in the cycle of ``b_1``. Sign training that starts from
-``b_1`` at 0 on a sample early on the rise follows the previous symbol, whose
-pulse is larger there, and trains the FFE and DFE to leave the own symbol as
-an uncancelled pre-cursor. With ``b_1`` preset, deciding the own symbol is the
-alignment in which the feedback cancels the previous one. The preset is below
-the cursor, so that at samples late on the pulse, where ``b_1`` belongs near 0,
-the decision still follows the own symbol until the DFE has learned it.
+(the aligning round) check the taps even while the FFE does not adapt, and
+write the reset taps there if they have moved. ``Q`` is 4 after the datapath
+reset. In that round a pair with ``cfg_precursor`` set also writes
+``b_1 = sat16(12 L)``, unless a port write to the DFE falls in the cycle of
+``b_1``.
 
 Each lane updates its taps over two cycles. In the slot before a tap's update
 slot the lane reads the tap's coefficient and update symbol into registers and
@@ -198,6 +205,55 @@ or subtracts it when the error is negative, and saturates. No bank is written in
 the slot before its own, so the update reads the same coefficient as it would
 in its own slot, and the order above is unchanged. The update symbols of slot 0
 are read before the histories move on, so they are taken one place along.
+
+Measured start
+^^^^^^^^^^^^^^
+
+Sign training that starts from ``b_1`` at 0 on a sample early on the rise
+follows the previous symbol, whose pulse is larger there, and trains the FFE
+and DFE to leave the own symbol as an uncancelled pre-cursor. With ``b_1``
+preset near the previous symbol's sample, deciding the own symbol is the
+alignment in which the feedback cancels the previous one. No fixed preset suits
+every received height, which the cable sets. Where ``b_1`` belongs near 0,
+late on the pulse, a preset above the cursor makes the decision follow the
+previous symbol from the start. A pair with ``cfg_precursor`` set therefore
+starts training from a measurement of its samples ``x``, taken from its
+aligning round in windows of 64 rounds:
+
+.. code-block:: text
+
+   A = sum of |x[n-1]|
+   B = sum of s(x[n-1]) * x[n] - x[n-1] * s(x[n])        s(v) = -1 for v < 0, else 1
+
+On the far end's idle symbols, with ``a`` the pulse's sample of the own symbol
+and ``b`` the next period's, ``A / 64`` is close to the larger of the two, and
+``B / 64`` is close to ``b`` where ``a`` is the larger and to ``-a`` where
+``b`` is. With ``H = A >> 5`` and ``R = B >> 5`` in half counts (``R`` rounded
+towards minus infinity) the window gives an early sample ``E``, a later
+sample ``V`` and a start gain ``Q`` in quarters of unity:
+
+============== ============= ===============
+Sums           ``E``         ``V``
+============== ============= ===============
+``B < 0``      ``-R``        ``H``
+``B >= 0``     ``H``         ``max(R, 0)``
+============== ============= ===============
+
+``Q`` is 4, plus 1 for each of ``E <= 56``, ``E <= 46``, ``E <= 39`` and
+``E <= 34``, which brings an early sample of 16 to 32 counts near 32 counts
+through ``f_3 = 64 Q``. With ``B >= 0`` the later sample counts at most
+``E - (E >> 2)``, three quarters of the early one, so that ``b_1`` stays below
+the cursor. The start's ``b_1`` is ``min(32 Q V, 32767)``, the later sample
+through that gain.
+
+The first round that adapts the FFE with a whole window behind it ends the
+measurement, and the round after it writes the start of the last whole window
+as an aligning round: the reset taps with ``f_3 = 64 Q``, and ``b_1``. The
+reset taps always take the ``Q`` of the last whole window. Rounds that adapt the FFE before a window is whole
+hold the FFE and the DFE until it is. A master measures in solo, where the
+slave's idle symbols arrive before equalizer training (Start-up), and the
+slave measures its other pair in acquire. A restore from a snapshot is no
+aligning round and keeps its taps.
 
 Pipeline and loop latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -492,7 +548,10 @@ and a tap of 2 counts takes 512 symbols at the least step.
 
 A pair with ``cfg_precursor`` set trains from its preset ``b_1`` (Adaptation),
 so its DFE exponent is raised by 5 in the training states, and ``b_1`` reaches
-the first post-cursor before the FFE takes up the difference. Its FFE moves
+the first post-cursor before the FFE takes up the difference. In NEXT training
+such a pair raises its FFE exponent by 1 and its DFE exponent by 4 only, so
+that it enters the link nearer the least-squares taps that its equalizer
+training has approached. Its FFE moves
 far from the reset taps on which the master's echo was seeded in solo, with
 the cursor's gain and a second main tap, and the echo canceller must follow
 it. The master's equalizer training therefore also adapts the echo, and both

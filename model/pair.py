@@ -30,6 +30,8 @@ ADAPT_NEXT = 1 << 4
 
 FFE_UNITY = 256
 CURSOR_TAPS = (3, 4)                    # cursor taps of a pair with pre-cursor taps
+HELD_TAPS = (5, 6, 7)                   # FFE taps such a pair holds at 0 while it adapts
+MEASURE_ROUNDS = 64                     # rounds of the height measurement
 
 
 @dataclass
@@ -69,6 +71,10 @@ class SymbolResult:
 def _check_range(name, value, low, high):
     if not low <= value <= high:
         raise ValueError(f"{name} {value} outside {low} to {high}")
+
+
+def early_cap(early):
+    return early - (early >> 2)
 
 
 def far_echo_delay(setting):
@@ -132,8 +138,23 @@ class PairModel:
         self.pending = None
         self.restart = False
         self.restart_all = False
+        self.hold_all = False
+        self.hold_precursor = False
         self.align_round = False
         self.written = set()
+
+        # height measurement and measured start
+        self.measure = False
+        self.measuring = False
+        self.measure_count = 0
+        self.magnitude_sum = 0
+        self.order_sum = 0
+        self.start_pending = False
+        self.start_round = False
+        self.quarters = 4
+        self.window_ready = False
+        self.window_valid = False
+        self.later_kept = 0
 
         # the partition input register of cfg_precursor resets to 0
         self.align = True
@@ -199,9 +220,11 @@ class PairModel:
             self.history_pointer = (self.history_pointer + 1) % RAM_WORDS
 
         # delayed LMS
-        self._apply_pending(settings)
+        aligning = self._apply_pending(settings)
+        start_pending = self._measure(aligning, settings)
         self.pending = self._updates(error, settings)
         self._check_main_tap(settings)
+        self.start_pending = start_pending
 
         self.decisions = [decision] + self.decisions[:-1]
         return SymbolResult(decision, error, error12, self.mse, y)
@@ -213,15 +236,24 @@ class PairModel:
 
     def _updates(self, error, settings):
         adapt = settings.adapt
+        if self.measuring:
+            adapt &= ~(ADAPT_FFE | ADAPT_DFE)
         if adapt == 0:
             return None
         sign = -1 if error < 0 else 1
         deltas = [0] * self.coefficient_count
 
         if adapt & ADAPT_FFE:
+            # A pair with pre-cursor taps rounds the sample's magnitude to nearest, half up,
+            # while it trains.
             shift = 7 - settings.mu_ffe
             for k, sample in enumerate(self.samples):
-                deltas[INDEX_FFE + k] = -sign * round_to_zero(sample, shift)
+                if settings.precursor and settings.dec_idle and shift:
+                    magnitude = round_half_up(abs(sample), shift)
+                    step = -magnitude if sample < 0 else magnitude
+                else:
+                    step = round_to_zero(sample, shift)
+                deltas[INDEX_FFE + k] = -sign * step
 
         lanes = (
             (ADAPT_DFE, INDEX_DFE, self.decisions, settings.mu_dfe),
@@ -257,18 +289,83 @@ class PairModel:
     # and clears it. That round alone writes the reset taps while the FFE does not adapt, if
     # it finds them moved.
     def _check_main_tap(self, settings):
+        updating = bool(settings.adapt & ADAPT_FFE) and not self.measuring
         self.restart = self._main_tap_moved(settings.slicer_scale,
-                                            settings.precursor)
-        self.align_round = self.align
+                                            settings.precursor) or self.start_pending
+        self.align_round = self.align or self.start_pending
         self.align = False
-        self.restart_all = self.restart and bool(
-            settings.adapt & ADAPT_FFE or self.align_round)
+        self.start_round = self.start_pending
+        self.restart_all = self.restart and (updating or self.align_round)
+        # taken with the adapt bits, as the floor is
+        self.hold_all = updating
+        self.hold_precursor = settings.precursor
+
+    # HEIGHT MEASUREMENT
+    # From the aligning round of a pair with pre-cursor taps, windows of 64 rounds sum |x[n-1]|
+    # and sgn(x[n-1]) x[n] - x[n-1] sgn(x[n]), with sgn(0) = 1. The first round that adapts the
+    # FFE with a whole window behind it ends the measurement, and the round after writes the
+    # start of that window. Rounds that adapt before a window is whole hold the FFE and the DFE.
+    # Returns whether the start is pending.
+    def _measure(self, aligning, settings):
+        measure_now = self.measure or (aligning and settings.precursor and not self.start_round)
+        adapting = bool(settings.adapt & ADAPT_FFE)
+        ready = self.window_ready
+        valid = self.window_valid
+        self.measuring = False
+        self.window_ready = False
+        if ready:
+            self.quarters, self.later_kept = self._window_start()
+            self.window_valid = True
+        if not (measure_now and settings.precursor):
+            self.measure = False
+            self.window_valid = False
+            return False
+        if self.measure and adapting and valid:
+            self.measure = False
+            return True
+        fresh = not self.measure or self.measure_count == 0
+        previous, current = self.samples[1], self.samples[0]
+        term = ((-current if previous < 0 else current)
+                - (-previous if current < 0 else previous))
+        if fresh:
+            self.magnitude_sum, self.order_sum, count = abs(previous), term, 1
+        else:
+            self.magnitude_sum += abs(previous)
+            self.order_sum += term
+            count = self.measure_count + 1
+        self.window_ready = not fresh and count == MEASURE_ROUNDS
+        self.measure_count = count % MEASURE_ROUNDS
+        self.measuring = adapting
+        if not self.measure:
+            self.window_valid = False
+        self.measure = True
+        return False
+
+    # The early and later samples of the own pulse, in half counts: below 0 the order sum
+    # estimates the early one and the mean magnitude the later one, otherwise the reverse, and
+    # then the later one counts at most three quarters of the early one. Returns the start
+    # gain in quarters and the later sample kept for b_1.
+    def _window_start(self):
+        height = self.magnitude_sum >> 5
+        order = self.order_sum >> 5
+        if self.order_sum < 0:
+            early, later = -order, height
+        else:
+            early, later = height, min(max(order, 0), early_cap(height))
+        quarters = 4 + sum(early <= limit for limit in (56, 46, 39, 34))
+        return quarters, later
+
+    def _start_preset(self):
+        return min(32 * self.quarters * self.later_kept, 32767)
 
     def _drop_pending(self):
         self.pending = None
         self.restart = False
         self.restart_all = False
+        self.hold_all = False
+        self.hold_precursor = False
         self.align_round = False
+        self.start_round = False
         self.written = set()
 
     # The partition takes the settings of the next symbol while the round of the pending
@@ -287,9 +384,16 @@ class PairModel:
         # reset taps
         if self.restart_all:
             unity = CURSOR_TAPS[0] if settings.precursor else 0
+            value = 64 * self.quarters if settings.precursor else FFE_UNITY
             for k in range(FFE_TAPS):
                 if INDEX_FFE + k not in self.written:
-                    coefficients[INDEX_FFE + k] = FFE_UNITY if k == unity else 0
+                    coefficients[INDEX_FFE + k] = value if k == unity else 0
+
+        # held taps
+        if self.hold_all and self.hold_precursor:
+            for k in HELD_TAPS:
+                if INDEX_FFE + k not in self.written:
+                    coefficients[INDEX_FFE + k] = 0
 
         # b_1 preset
         # It shares the DFE's write data with the port, so a port write to b_1 or b_2 in
@@ -297,10 +401,15 @@ class PairModel:
         aligning = self.restart and self.align_round
         if aligning and settings.precursor and not self.written & {
                 INDEX_DFE, INDEX_DFE + 1}:
-            coefficients[INDEX_DFE] = saturate(12 * settings.slicer_scale, 16)
+            if self.start_round:
+                coefficients[INDEX_DFE] = self._start_preset()
+            else:
+                coefficients[INDEX_DFE] = saturate(12 * settings.slicer_scale, 16)
 
+        start_round = self.start_round
         self.align = self.align or changed
         self._drop_pending()
+        return aligning and not start_round
 
     # COEFFICIENT PORT
     def read_coefficient(self, index):

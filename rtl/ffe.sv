@@ -14,6 +14,7 @@ module ffe
   input  logic                             error_negative,
   input  logic [2:0]                       step_shift,
   input  logic                             adapt,
+  input  logic                             training,        // decisions on idle symbols
   input  logic [11:0]                      level,           // slicer level spacing L
   input  logic                             precursor,       // cursor on tap 3 or 4, partition input register
   input  logic [LANES-1:0]                 write_lane,
@@ -23,7 +24,10 @@ module ffe
   output logic signed [SUM_WIDTH-1:0]      sum,
   output logic signed [FFE_COEF_W+SAMPLE_W-1:0] newest_product,
   output logic signed [SAMPLE_W-1:0]       cursor_sample,   // x[n-3] at the end of phase 3
-  output logic                             aligning         // round of the first reset taps of a setting
+  output logic                             aligning,        // round of the first reset taps of a setting
+  output logic                             measuring,       // FFE and DFE held for the height measurement
+  output logic                             start_round,     // aligning round of the measured start
+  output logic signed [15:0]               start_preset     // b_1 of the measured start
 );
 
   localparam int PRODUCT_W = FFE_COEF_W + SAMPLE_W;
@@ -48,6 +52,10 @@ module ffe
   logic signed [SAMPLE_W-1:0]    lane_sample [LANES];
   logic signed [PRODUCT_W-1:0]   term [LANES];
   logic [2:0]                    rtz_shift;
+  logic [SAMPLE_W:0]             half_step;             // 1 << (rtz_shift - 1)
+  logic                          precursor_round;       // training with the cursor on tap 3 or 4, taken with the adapt bits
+  logic                          precursor_hold;        // the setting, taken with the adapt bits
+  logic                          updating;
   logic                          bank_open;
   logic [4:0]                    bank_clk;
   logic [4:0]                    slot;
@@ -103,10 +111,13 @@ module ffe
   // COEFFICIENT FETCH
   // Each lane fetches its bank and sample one slot ahead of the update, as in the PAM5
   // filters, with the step for a non-negative error, the sample rounded toward zero by
-  // 7 - mu bits. The history moves on at the end of slot 0, so the bank of slot 1 takes its
-  // samples one place further along.
+  // 7 - mu bits. A pair with its cursor on tap 3 or 4 rounds the magnitude to nearest while it
+  // trains, because rounding toward zero drops every sample below 2^(7 - mu) from the updates
+  // and leaves the pre-cursor taps biased towards 0. The history moves on at the end of slot 0,
+  // so the bank of slot 1 takes its samples one place further along.
   assign fetch = {slot[3], slot[2], slot[1], slot[0], slot[4]};
   assign rtz_shift = 3'd7 - step_shift;
+  assign half_step = (SAMPLE_W+1)'(1) << (3'd6 - step_shift);
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -131,7 +142,7 @@ module ffe
       end else begin
         magnitude[lane] = (SAMPLE_W+1)'(fetch_sample[lane]);
       end
-      rounded[lane] = magnitude[lane] >> rtz_shift;
+      rounded[lane] = (magnitude[lane] + ((precursor_round && rtz_shift != 3'd0) ? half_step : '0)) >> rtz_shift;
     end
   end
 
@@ -184,8 +195,12 @@ module ffe
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       floor <= '0;
+      precursor_round <= 1'b0;
+      precursor_hold <= 1'b0;
     end else if (phase[2]) begin
       floor <= level[11:2];
+      precursor_round <= precursor & training;
+      precursor_hold <= precursor;
     end
   end
 
@@ -235,16 +250,135 @@ module ffe
     end
   end
 
+  logic start_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart <= 1'b0;
       align_round <= 1'b0;
+      start_round <= 1'b0;
     end else if (slot[0]) begin
-      restart <= moved;
-      align_round <= align;
+      restart <= moved | start_pending;
+      align_round <= align | start_pending;
+      start_round <= start_pending;
     end
   end
 
+  // HEIGHT MEASUREMENT
+  // A pair with its cursor on tap 3 or 4 starts training from a measurement of the received
+  // signal instead of fixed taps, because a preset b_1 above the cursor makes the decision
+  // follow the previous symbol. From its aligning round it sums |x[n-1]| and
+  // s(x[n-1]) x[n] - x[n-1] s(x[n]) in windows of 64 rounds, which see the far end's idle
+  // symbols before the FFE adapts. The second sum falls below 0 where the own pulse's next
+  // sample is the larger. The first round that adapts writes the start of the last whole
+  // window, and without one the FFE and DFE hold until a window is whole.
+  logic              measure;
+  logic              measure_now;
+  logic              measure_fresh;
+  logic              window_ready;
+  logic              window_valid;
+  logic [5:0]        measure_count;
+  logic [12:0]       magnitude_sum;
+  logic signed [15:0] order_sum;
+  logic [SAMPLE_W-1:0] previous_magnitude;
+  logic signed [SAMPLE_W:0] order_pair;
+  logic              order_negative;
+  logic [3:0]        quarters;                          // start gain of tap 3 in quarters of unity
+  logic [8:0]        later_kept;                        // later sample of the last whole window
+  logic [3:0]        start_quarters;
+  logic [8:0]        start_later;
+
+  // With equal signs the term is +-(x[n] - x[n-1]), with opposite signs +-(x[n] + x[n-1]),
+  // negative where x[n-1] is.
+  assign measure_now = measure | (aligning & precursor & !start_round);
+  assign measure_fresh = !measure || measure_count == 6'd0;
+  assign previous_magnitude = history[0][SAMPLE_W-1] ? SAMPLE_W'(-history[0]) : history[0];
+  assign order_pair = (history[0][SAMPLE_W-1] == sample[SAMPLE_W-1]) ?
+                      (SAMPLE_W+1)'(sample) - (SAMPLE_W+1)'(history[0]) :
+                      (SAMPLE_W+1)'(sample) + (SAMPLE_W+1)'(history[0]);
+  assign order_negative = history[0][SAMPLE_W-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measure <= 1'b0;
+      measuring <= 1'b0;
+      start_pending <= 1'b0;
+      window_ready <= 1'b0;
+      window_valid <= 1'b0;
+      quarters <= 4'd4;
+      later_kept <= '0;
+      measure_count <= '0;
+      magnitude_sum <= '0;
+      order_sum <= '0;
+    end else if (slot[0]) begin
+      start_pending <= 1'b0;
+      measuring <= 1'b0;
+      window_ready <= 1'b0;
+      if (window_ready) begin
+        quarters <= start_quarters;
+        later_kept <= start_later;
+        window_valid <= 1'b1;
+      end
+      if (!(measure_now & precursor)) begin
+        measure <= 1'b0;
+        window_valid <= 1'b0;
+      end else if (measure && adapt && window_valid) begin
+        measure <= 1'b0;
+        start_pending <= 1'b1;
+      end else begin
+        measure <= 1'b1;
+        measuring <= adapt;
+        measure_count <= measure_fresh ? 6'd1 : measure_count + 6'd1;
+        magnitude_sum <= (measure_fresh ? '0 : magnitude_sum) + 13'(previous_magnitude);
+        if (order_negative) begin
+          order_sum <= (measure_fresh ? '0 : order_sum) - 16'(order_pair);
+        end else begin
+          order_sum <= (measure_fresh ? '0 : order_sum) + 16'(order_pair);
+        end
+        window_ready <= !measure_fresh && measure_count == 6'd63;
+        if (!measure) begin
+          window_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // MEASURED START
+  // The early and later samples of the own pulse, in half counts, give tap 3 the gain in
+  // quarters, 1 to 2, that brings the early sample to 32 counts, and b_1 the later sample
+  // through that gain. Unless the later sample is the larger, it counts at most three quarters
+  // of the early one, so that b_1 stays below the cursor.
+  logic [7:0]        height;                            // mean |x| in half counts
+  logic signed [10:0] order;
+  logic              band;
+  logic [8:0]        early;
+  logic [8:0]        later;
+  logic [8:0]        early_cap;
+  logic [12:0]       later_times_quarters;
+
+  assign height = magnitude_sum[12:5];
+  assign order = order_sum[15:5];
+  assign band = order_sum[15];
+  assign early = band ? 9'(-order) : {1'b0, height};
+  assign later = band ? {1'b0, height} : (order[10] ? '0 : order[8:0]);
+  assign early_cap = early - {2'b00, early[8:2]};
+  assign start_later = (!band && early_cap < later) ? early_cap : later;
+  assign start_quarters = 4'd4 + 4'(early <= 9'd56) + 4'(early <= 9'd46) + 4'(early <= 9'd39) + 4'(early <= 9'd34);
+
+  // 32 Q V as 128 V plus 32 (Q - 4) V, with Q - 4 from 0 to 4
+  always_comb begin
+    case (quarters[2:0])
+      3'd5:    later_times_quarters = 13'({later_kept, 2'b00}) + 13'(later_kept);
+      3'd6:    later_times_quarters = 13'({later_kept, 2'b00}) + 13'({later_kept, 1'b0});
+      3'd7:    later_times_quarters = 13'({later_kept, 3'b000}) - 13'(later_kept);
+      3'd0:    later_times_quarters = 13'({later_kept, 3'b000});
+      default: later_times_quarters = 13'({later_kept, 2'b00});
+    endcase
+  end
+
+  assign start_preset = (later_times_quarters > 13'd1023) ? 16'sd32767 : 16'({later_times_quarters[9:0], 5'b00000});
+
+  // Reset taps: f_0 at 256, or with the cursor on tap 3 or 4 f_3 at the measured start gain.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       restart_word[lane] = '0;
@@ -253,7 +387,24 @@ module ffe
       end else if (!precursor && lane == 0 && fetched_bank[4]) begin
         restart_word[lane] = FFE_COEF_W'(256);
       end else if (precursor && lane == 1 && fetched_bank[3]) begin
-        restart_word[lane] = FFE_COEF_W'(256);
+        restart_word[lane] = FFE_COEF_W'({quarters, 6'b000000});
+      end
+    end
+  end
+
+  // HELD TAPS
+  // A pair with its cursor on tap 3 or 4 holds taps 5 to 7 at 0 while it adapts.
+  logic [LANES-1:0] held;
+
+  assign updating = adapt & !measuring;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      held[lane] = 1'b0;
+      for (int bank = 0; bank < 5; bank++) begin
+        if (tap_of(bank, lane) >= 5 && tap_of(bank, lane) < FFE_TAPS && fetched_bank[bank]) begin
+          held[lane] = precursor_hold & updating & !write_lane[lane];
+        end
       end
     end
   end
@@ -268,8 +419,8 @@ module ffe
       .coefficient (fetched[lane]),
       .step        (fetched_step[lane]),
       .subtract    (error_negative),
-      .enable      (adapt),
-      .write       (write_lane[lane] | (restart & (adapt | align_round))),
+      .enable      (updating),
+      .write       (write_lane[lane] | (restart & (updating | align_round)) | held[lane]),
       .write_data  (restart_word[lane]),
       .updated     (updated[lane])
     );
@@ -290,7 +441,7 @@ module ffe
   // while the reset is held. A partition that leaves the pin reset with its root gate closed
   // sees no falling reset edge in a two-state simulation, and the banks then take their reset
   // values from the clock edges before release.
-  assign bank_open = adapt | align_round | (|write_lane);
+  assign bank_open = updating | align_round | (|write_lane);
 
   for (genvar bank = 0; bank < 5; bank++) begin : g_bank
     if (tap_of(bank, 0) < FFE_TAPS) begin : g_used

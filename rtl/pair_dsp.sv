@@ -242,6 +242,9 @@ module pair_dsp
   logic signed [PRODUCT_W-1:0] newest_product;
   logic signed [SAMPLE_W-1:0]  cursor_sample;
   logic                        ffe_aligning;
+  logic                        ffe_measuring;
+  logic                        start_round;
+  logic signed [COEF_W-1:0]    start_preset;
 
   ffe u_ffe (
     .clk            (clk),
@@ -252,6 +255,7 @@ module pair_dsp
     .error_negative (error_negative[ADAPT_FFE]),
     .step_shift     (mu_ffe_q),
     .adapt          (adapt[ADAPT_FFE]),
+    .training       (dec_idle_q),
     .level          (slicer_scale_q),
     .precursor      (precursor_q),
     .write_lane     (write_filter[ADAPT_FFE] ? access_lane[FFE_LANES-1:0] : '0),
@@ -261,7 +265,10 @@ module pair_dsp
     .sum            (ffe_sum),
     .newest_product (newest_product),
     .cursor_sample  (cursor_sample),
-    .aligning       (ffe_aligning)
+    .aligning       (ffe_aligning),
+    .measuring      (ffe_measuring),
+    .start_round    (start_round),
+    .start_preset   (start_preset)
   );
 
   // ECHO CANCELLER
@@ -344,16 +351,18 @@ module pair_dsp
 
   // DECISION FEEDBACK
   // A pair with its cursor on tap 3 or 4 starts with b_1 at three quarters of the cursor
-  // (12 L, sat16), written in the round of the FFE's first reset taps. Its sample can lie
-  // early on the rise of its own pulse, where the previous symbol's pulse is larger, and sign
-  // training from b_1 at 0 follows the previous symbol. The preset makes the own symbol the
-  // decision that cancels the previous one.
+  // (12 L, sat16), written in the round of the FFE's first reset taps, and then at the FFE's
+  // measured start. Its sample can lie early on the rise of its own pulse, where the previous
+  // symbol's pulse is larger, and sign training from b_1 at 0 follows the previous symbol. The
+  // preset makes the own symbol the decision that cancels the previous one. The DFE holds
+  // while the FFE measures the height.
   logic signed [DFE_SUM_W-1:0] dfe_sum;
   logic [15:0]                 level_times_12;
   logic signed [COEF_W-1:0]    dfe_preset;
 
   assign level_times_12 = {1'b0, slicer_scale_q, 3'b000} + {2'b00, slicer_scale_q, 2'b00};
-  assign dfe_preset = level_times_12[15] ? COEF_W'(32767) : COEF_W'(level_times_12);
+  assign dfe_preset = start_round ? start_preset :
+                      level_times_12[15] ? COEF_W'(32767) : COEF_W'(level_times_12);
 
   dfe u_dfe (
     .clk            (clk),
@@ -363,7 +372,7 @@ module pair_dsp
     .decision       (decision),
     .error_negative (error_negative[ADAPT_DFE]),
     .step_shift     (mu_dfe_q),
-    .adapt          (adapt[ADAPT_DFE]),
+    .adapt          (adapt[ADAPT_DFE] & !ffe_measuring),
     .write_lane     (write_filter[ADAPT_DFE] ? access_lane[DFE_LANES-1:0] : '0),
     .write_data     (access_data),
     .preset         (ffe_aligning & precursor_q),

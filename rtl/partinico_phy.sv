@@ -432,7 +432,10 @@ module partinico_phy (
   // SEQUENCER
   logic [2:0]      cfg_mu_ffe;
   logic [2:0]      cfg_mu_dfe;
+  logic [2:0]      cfg_mu_ffe_precursor;
   logic [2:0]      cfg_mu_dfe_precursor;
+  logic [2:0]      cfg_mu_ffe_a;
+  logic [2:0]      cfg_mu_ffe_b;
   logic [1:0]      cfg_precursor;
   logic [2:0]      cfg_mu_dfe_a;
   logic [2:0]      cfg_mu_dfe_b;
@@ -497,6 +500,7 @@ module partinico_phy (
     .partition_restart  (partition_restart),
     .cfg_mu_ffe         (cfg_mu_ffe),
     .cfg_mu_dfe         (cfg_mu_dfe),
+    .cfg_mu_ffe_precursor (cfg_mu_ffe_precursor),
     .cfg_mu_dfe_precursor (cfg_mu_dfe_precursor),
     .cfg_precursor      (cfg_precursor),
     .cfg_mu_echo        (cfg_mu_echo),
@@ -554,6 +558,8 @@ module partinico_phy (
   );
 
   // PAIR PARTITIONS
+  assign cfg_mu_ffe_a = cfg_precursor[0] ? cfg_mu_ffe_precursor : cfg_mu_ffe;
+  assign cfg_mu_ffe_b = cfg_precursor[1] ? cfg_mu_ffe_precursor : cfg_mu_ffe;
   assign cfg_mu_dfe_a = cfg_precursor[0] ? cfg_mu_dfe_precursor : cfg_mu_dfe;
   assign cfg_mu_dfe_b = cfg_precursor[1] ? cfg_mu_dfe_precursor : cfg_mu_dfe;
 
@@ -571,7 +577,7 @@ module partinico_phy (
     .rx_sample        (adc_a),
     .tx_own           (next_a),
     .tx_other         (next_b),
-    .cfg_mu_ffe       (cfg_mu_ffe),
+    .cfg_mu_ffe       (cfg_mu_ffe_a),
     .cfg_mu_dfe       (cfg_mu_dfe_a),
     .cfg_mu_echo      (cfg_mu_echo),
     .cfg_mu_fecho     (cfg_mu_fecho),
@@ -616,7 +622,7 @@ module partinico_phy (
     .rx_sample        (adc_b),
     .tx_own           (next_b),
     .tx_other         (next_a),
-    .cfg_mu_ffe       (cfg_mu_ffe),
+    .cfg_mu_ffe       (cfg_mu_ffe_b),
     .cfg_mu_dfe       (cfg_mu_dfe_b),
     .cfg_mu_echo      (cfg_mu_echo),
     .cfg_mu_fecho     (cfg_mu_fecho),

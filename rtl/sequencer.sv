@@ -51,7 +51,8 @@ module sequencer
   // PARTITION SETTINGS AND HISTORY
   output logic [2:0]       cfg_mu_ffe,
   output logic [2:0]       cfg_mu_dfe,
-  output logic [2:0]       cfg_mu_dfe_precursor,   // pairs with the cursor on tap 3 or 4
+  output logic [2:0]       cfg_mu_ffe_precursor,   // pairs with the cursor on tap 3 or 4
+  output logic [2:0]       cfg_mu_dfe_precursor,
   output logic [1:0]       cfg_precursor,          // index 0 pair A, 1 pair B
   output logic [2:0]       cfg_mu_echo,
   output logic [2:0]       cfg_mu_fecho,
@@ -461,7 +462,9 @@ module sequencer
   // error that the far end's signal leaves on the seeded taps, and NEXT training raises the
   // far-echo and NEXT steps by 2 because their taps start from 0. A pair with its cursor on
   // tap 3 or 4 raises its DFE step by 5, so that b_1 moves from its preset to the first
-  // post-cursor before the FFE takes up the difference. The FFE of such a pair moves from its
+  // post-cursor before the FFE takes up the difference. In NEXT training such a pair raises its
+  // FFE step by 1 and its DFE step by 4 only, so that it enters the link nearer its
+  // least-squares taps, which the equalizer's training has approached. The FFE of such a pair moves from its
   // reset taps in training and the echo canceller must follow, so a master's equalizer training
   // also adapts the echo, with its step raised by 2 as in NEXT training. NEXT and the far echo
   // adapt from NEXT training on, in every role.
@@ -473,17 +476,20 @@ module sequencer
 
   logic [2:0] raise_equalizer;
   logic [2:0] raise_feedback;
+  logic [2:0] raise_cursor;
   logic [2:0] raise_echo;
   logic [2:0] raise_crosstalk;
 
   assign raise_equalizer = in_training ? 3'd2 : 3'd0;
-  assign raise_feedback  = in_training ? 3'd5 : 3'd0;
+  assign raise_feedback  = (state == NEXT) ? 3'd4 : in_training ? 3'd5 : 3'd0;
+  assign raise_cursor    = (state == NEXT) ? 3'd1 : raise_equalizer;
   assign raise_echo      = (state == ECHO) ? 3'd4 :
                            ((state == EQUALIZER && master) || state == NEXT) ? 3'd2 : 3'd0;
   assign raise_crosstalk = (state == NEXT) ? 3'd2 : 3'd0;
 
   assign cfg_mu_ffe   = raise(mu_ffe, raise_equalizer);
   assign cfg_mu_dfe   = raise(mu_dfe, raise_equalizer);
+  assign cfg_mu_ffe_precursor = raise(mu_ffe, raise_cursor);
   assign cfg_mu_dfe_precursor = raise(mu_dfe, raise_feedback);
   assign cfg_mu_echo  = raise(mu_echo, raise_echo);
   assign cfg_mu_fecho = raise(mu_fecho, raise_crosstalk);

@@ -13,6 +13,7 @@ SYMBOL_NS = 40.0
 LEVEL = 512
 TAPS = 8
 RESIDUE = 0.0  # canceller residue in output units, added to every margin
+MAX_QUARTERS = 8
 
 
 def pulse_raised_cosine(t):
@@ -134,7 +135,49 @@ def train(pulse, height, age_ns, seed, steps, sigma, start=None):
     decisions = np.zeros(total, int)
     pending = None
     entry = None
-    for n in range(8, total):
+    window_len = steps.get("measure", 0)
+    first = 8
+    if window_len:
+        # HEIGHT: the mean magnitude of the samples over the first window of the equalizer time,
+        # with no adaptation, sets the start: the FFE's main tap to 256 K / M (K = agc, 0 keeps
+        # it) and b_1 to the preset times M / 32 (or the preset if not scaled).
+        height_m = np.abs(samples[8:8 + window_len]).sum() / window_len
+        height_m = max(height_m, 1.0)
+        gain = steps["agc"] / height_m if steps.get("agc") else 1.0
+        gain = min(gain, steps.get("agc_max", 4.0))
+        reset_taps = np.zeros(TAPS, int)
+        reset_taps[steps.get("main", 3)] = int(round(steps.get("main_value", 256) * gain))
+        ffe = reset_taps.copy()
+        if steps.get("preset_scale"):
+            dfe[1] = int(round(steps["preset"] * gain * height_m / 32.0))
+        if steps.get("exact"):
+            ffe, dfe[1] = measured_start(samples[8:9 + window_len])
+            if steps.get("main", 3) == 4:
+                ffe = np.roll(ffe, 1)
+            reset_taps = ffe.copy()
+        elif steps.get("estimate"):
+            # ORDER: sgn(x[n]) x[n+1] - x[n] sgn(x[n+1]) is below 0 where the sample after the
+            # own early sample is the larger (the band), and then estimates the early sample.
+            w = samples[8:9 + window_len].astype(float)
+            order = (np.sign(w[:-1]) * w[1:] - w[:-1] * np.sign(w[1:])).mean()
+            band = order < steps.get("band_below", 0.0)
+            early, later = (max(-order, 1.0), height_m) if band else (height_m, max(order, 0.0))
+            kg, gmax, kb = steps["estimate"]
+            gain = min(max(kg / early, 1.0), gmax)
+            reset_taps = np.zeros(TAPS, int)
+            reset_taps[3] = int(round(256 * gain))
+            ffe = reset_taps.copy()
+            cursor = gain * early
+            dfe[1] = int(round(256 * min(gain * later * kb, 0.75 * cursor) if not band else 256 * gain * later * kb))
+            if band and steps.get("band_late"):
+                # the own symbol's later sample as the cursor: decision one symbol later, b_1 at 0
+                gain = min(max(kg / height_m, 1.0), gmax)
+                reset_taps = np.zeros(TAPS, int)
+                reset_taps[3] = int(round(256 * gain))
+                ffe = reset_taps.copy()
+                dfe[1] = 0
+        first = 8 + window_len
+    for n in range(first, total):
         if n < equalizer + 8:
             mu_ffe, mu_dfe = steps["equalizer"]
         elif n < trained + 8:
@@ -158,7 +201,7 @@ def train(pulse, height, age_ns, seed, steps, sigma, start=None):
                 ffe = reset_taps.copy()
             else:
                 shift = 7 - mu_ffe
-                if steps.get("nearest") and shift and training:
+                if steps.get("nearest") and shift and (training or steps.get("nearest_link")):
                     step = np.sign(old_window) * ((np.abs(old_window) + (1 << (shift - 1))) >> shift)
                 else:
                     step = np.sign(old_window) * (np.abs(old_window) >> shift)
@@ -171,6 +214,35 @@ def train(pulse, height, age_ns, seed, steps, sigma, start=None):
         pending = (-1 if error < 0 else 1, window.copy(), history.copy())
 
     return entry, margin(h, ffe, dfe, sigma)
+
+
+# MEASURED START
+# The partition's start for a pair with its cursor on tap 3, in its integer arithmetic, from the
+# first 65 samples of equalizer training: A, the sum of 64 magnitudes, and B, the sum of 64
+# terms sgn(x[n]) x[n+1] - x[n] sgn(x[n+1]) (sgn(0) = +1), which is below 0 where the sample
+# after the own early sample is the larger. The early and later samples, in half counts, set the
+# gain in quarters, 1 to 2, that brings the early sample to 32 counts, and b_1 at the later
+# sample through that gain, at most three quarters of the cursor unless B is below 0.
+def measured_start(x):
+    x = np.asarray(x, int)
+    sgn = np.where(x < 0, -1, 1)
+    a = int(np.abs(x[:64]).sum())
+    b = int((sgn[:64] * x[1:65] - x[:64] * sgn[1:65]).sum())
+    m2 = a >> 5
+    s2 = b >> 5
+    band = b < 0
+    early2 = -s2 if band else m2
+    later2 = m2 if band else max(s2, 0)
+    quarters = 4
+    for k in range(5, MAX_QUARTERS + 1):
+        if early2 <= int(256 / (k - 0.5)):
+            quarters = k
+    ffe = np.zeros(TAPS, int)
+    ffe[3] = 64 * quarters
+    preset = 32 * quarters * later2
+    if not band:
+        preset = min(preset, 24 * quarters * early2)
+    return ffe, min(preset, 32767)
 
 
 # CONDITIONING
@@ -214,9 +286,10 @@ def genie_lms(pulse, height, age_ns, sigma, symbols, rate, preset, seed=1):
     return margin(h, ffe, np.concatenate([[0], dfe]), sigma)
 
 
-def set_residue(value):
-    global RESIDUE
+def set_residue(value, quarters=8):
+    global RESIDUE, MAX_QUARTERS
     RESIDUE = value
+    MAX_QUARTERS = quarters
 
 
 def pair_of_exponents(text):
@@ -267,9 +340,23 @@ def main():
     parser.add_argument("--genie", type=int, default=0, metavar="SYMBOLS",
                         help="print the margin of LMS on the error's value with correct decisions "
                              "after this many symbols instead")
+    parser.add_argument("--measure", type=int, default=0, metavar="SYMBOLS",
+                        help="measure the mean sample magnitude M over this many symbols first, "
+                             "then start from it (--agc, --preset-scale)")
+    parser.add_argument("--agc", type=float, default=0.0, help="start the main tap at main-value times K / M")
+    parser.add_argument("--agc-max", type=float, default=4.0, help="largest start gain")
+    parser.add_argument("--preset-scale", action="store_true", help="b_1 preset times gain times M / 32")
+    parser.add_argument("--estimate", type=float, nargs=3, default=None, metavar=("K", "GMAX", "KB"),
+                        help="start from estimates of the early and later samples: main tap 256 K / early "
+                             "(1 to GMAX), b_1 KB times the later sample through that gain")
+    parser.add_argument("--band-below", type=float, default=0.0)
+    parser.add_argument("--nearest-link", action="store_true", help="round to nearest in the link too")
+    parser.add_argument("--exact", action="store_true", help="the partition's measured start (with --measure 64)")
+    parser.add_argument("--max-quarters", type=int, default=8, help="largest start gain of the measured start, in quarters")
+    parser.add_argument("--band-late", action="store_true")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
-    set_residue(args.residue)
+    set_residue(args.residue, args.max_quarters)
 
     if args.conditioning:
         print(f"pulse {args.pulse} at {args.height}, noise {args.sigma}")
@@ -299,10 +386,11 @@ def main():
     steps = {"equalizer": args.equalizer, "next": args.next, "link": args.link,
              "symbols": tuple(args.symbols), "preset": args.preset, "main": args.main_tap,
              "main_value": args.main_value, "nearest": args.nearest, "extra_noise": args.extra_noise,
-             "hold": tuple(args.hold), "hold_equalizer": tuple(args.hold_equalizer)}
+             "hold": tuple(args.hold), "hold_equalizer": tuple(args.hold_equalizer),
+             "measure": args.measure, "estimate": args.estimate, "band_below": args.band_below, "band_late": args.band_late, "exact": args.exact, "nearest_link": args.nearest_link, "agc": args.agc, "agc_max": args.agc_max, "preset_scale": args.preset_scale}
     jobs = [(args.pulse, args.height, age, seed, steps, args.sigma, args.from_optimum)
             for age in args.ages for seed in args.seeds]
-    with Pool(args.jobs, initializer=set_residue, initargs=(args.residue,)) as pool:
+    with Pool(args.jobs, initializer=set_residue, initargs=(args.residue, args.max_quarters)) as pool:
         results = dict(pool.map(case, jobs))
 
     print(f"pulse {args.pulse} at {args.height}, noise {args.sigma}, steps {steps}")

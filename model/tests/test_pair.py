@@ -312,31 +312,31 @@ def aligned_pair():
     return pair
 
 
-def test_precursor_reset_taps_and_preset_after_reset():
+def start_from(pattern):
+    # The aligning round starts a window of 64 pairs of samples: the last value of the pattern
+    # and then the pattern 16 times. The next round takes the window's start, the first round
+    # that adapts the FFE ends the measurement, and the round after that writes the start.
+    pattern = list(pattern)
     pair = PairModel(32)
-    settings = PairSettings(precursor=True, slicer_scale=448, dec_zero=True)
-    seen = [pair.step(16, 0, 0, settings).y]
-    assert ffe_taps(pair) == [256, 0, 0, 0, 0, 0, 0, 0]
-    assert pair.read_coefficient(INDEX_DFE) == 0
-
-    # the adapt bits are clear, and the aligning round lands like an update
-    seen += [pair.step(0, 0, 0, settings).y for _ in range(4)]
-    assert seen == [256, 0, 0, 256, 0]
-    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 0, 0, 0]
-    assert pair.read_coefficient(INDEX_DFE) == 12 * 448
+    idle = PairSettings(precursor=True, dec_zero=True)
+    for sample in pattern[-1:] + pattern * 16 + pattern[:1]:
+        pair.step(sample, 0, 0, idle)
+    pair.step(pattern[1 % len(pattern)], 0, 0, replace(idle, adapt=ADAPT_FFE))
+    quiet(pair, 2, idle)
+    return pair
 
 
-@pytest.mark.parametrize("scale, preset", [(2730, 32760), (2731, 32767), (4095, 32767)])
-def test_precursor_preset_saturates(scale, preset):
-    pair = PairModel(32)
-    quiet(pair, 2, PairSettings(precursor=True, slicer_scale=scale))
-    assert pair.read_coefficient(INDEX_DFE) == preset
+def measured_pair(sample=32):
+    # a flat 32 counts starts tap 3 at unity and b_1 at 0; the samples then leave the history
+    pair = start_from((sample,) * 4)
+    quiet(pair, 8, PRECURSOR)
+    return pair
 
 
 @pytest.mark.parametrize("cursor, restarted", [((64, 64), False), ((64, 63), True),
                                                ((127, 1), False), ((-1, 128), True)])
 def test_precursor_floor_on_cursor_sum(cursor, restarted):
-    pair = aligned_pair()
+    pair = measured_pair()
     pair.write_coefficient(3, cursor[0])
     pair.write_coefficient(4, cursor[1])
     pair.step(0, 0, 0, PairSettings(adapt=ADAPT_FFE, precursor=True))
@@ -349,15 +349,142 @@ def test_precursor_floor_on_cursor_sum(cursor, restarted):
     (0, -200, True), (0, 199, False), (2, 200, True), (5, -199, False), (7, 200, True),
 ])
 def test_precursor_other_taps_against_larger_cursor(index, value, restarted):
-    pair = aligned_pair()
+    pair = measured_pair()
     pair.write_coefficient(3, 150)
     pair.write_coefficient(4, 200)
     pair.write_coefficient(index, value)
     pair.step(0, 0, 0, PairSettings(adapt=ADAPT_FFE, precursor=True))
     quiet(pair, 1, PRECURSOR)
     kept = [0, 0, 0, 150, 200, 0, 0, 0]
-    kept[index] = value
+    kept[index] = 0 if index in (5, 6, 7) else value      # the adapting round holds taps 5 to 7
     assert ffe_taps(pair) == ([0, 0, 0, 256, 0, 0, 0, 0] if restarted else kept)
+
+
+def test_precursor_holds_taps_5_to_7_while_the_ffe_adapts():
+    pair = measured_pair()
+    for index, value in ((5, 60), (6, -70), (7, 80)):
+        pair.write_coefficient(index, value)
+
+    # a round that adapts another filter leaves them
+    quiet(pair, 3, PairSettings(adapt=ADAPT_DFE, precursor=True))
+    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 60, -70, 80]
+
+    # a round that adapts the FFE writes them to 0, and a port write in that round wins
+    pair.step(0, 0, 0, PairSettings(adapt=ADAPT_FFE, precursor=True))
+    pair.write_coefficient(6, -70)
+    pair.step(0, 0, 0, PairSettings(adapt=ADAPT_FFE, precursor=True))
+    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 0, -70, 0]
+    quiet(pair, 1, PairSettings(adapt=ADAPT_FFE, precursor=True))
+    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 0, 0, 0]
+
+    # a pair with its cursor on tap 0 adapts them
+    pair = PairModel(32)
+    pair.write_coefficient(6, 40)
+    settings = PairSettings(adapt=ADAPT_FFE, mu_ffe=3, dec_zero=True)
+    pair.step(100, 0, 0, settings)
+    quiet(pair, 8, settings)
+    assert ffe_taps(pair)[6] != 40
+
+
+@pytest.mark.parametrize("sample, mu, precursor, idle, step", [
+    (-7, 3, True, True, 0), (-8, 3, True, True, -1), (8, 3, True, True, 1), (23, 3, True, True, 1),
+    (24, 3, True, True, 2), (15, 3, False, True, 0), (16, 3, False, True, 1), (-127, 1, True, True, -2),
+    (-96, 1, True, True, -2), (-95, 1, True, True, -1), (-128, 7, True, True, -128), (3, 6, True, True, 2),
+    (2, 6, True, True, 1), (1, 6, True, True, 1), (8, 3, True, False, 0), (24, 3, True, False, 1),
+    (-127, 1, True, False, -1),
+])
+def test_precursor_rounds_the_ffe_step_to_nearest_in_training(sample, mu, precursor, idle, step):
+    # with the error at 0 (non-negative) every tap moves by minus its step
+    pair = measured_pair() if precursor else PairModel(32)
+    settings = PairSettings(adapt=ADAPT_FFE, mu_ffe=mu, precursor=precursor, dec_zero=True, dec_idle=idle)
+    quiet(pair, 2, replace(settings, adapt=0))
+    before = ffe_taps(pair)
+    pair.step(sample, 0, 0, settings)
+    quiet(pair, 1, replace(settings, adapt=0))
+    after = ffe_taps(pair)
+    assert after[0] - before[0] == -step
+
+
+# MEASURED START
+def test_measurement_holds_the_ffe_and_dfe_until_a_window_is_whole():
+    # the FFE adapts from the first round after the aligning round, before any whole window
+    pair = PairModel(32)
+    settings = PairSettings(adapt=ADAPT_FFE | ADAPT_DFE | ADAPT_ECHO, precursor=True, mu_dfe=3)
+    pair.write_coefficient(INDEX_DFE + 3, 100)
+    own = [random.Random(5).choice((-1, 1)) for _ in range(70)]
+    for n in range(66):
+        pair.step(32, own[n], 0, settings)
+    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 0, 0, 0]
+    assert pair.read_coefficient(INDEX_DFE) == 12 * 512
+    assert pair.read_coefficient(INDEX_DFE + 3) == 100
+    assert any(pair.read_coefficient(INDEX_ECHO + k) for k in range(4))
+
+    # the next round ends the measurement and adapts, and the one after writes the start
+    pair.step(32, 1, 0, settings)
+    pair.step(32, 1, 0, settings)
+    assert ffe_taps(pair) != [0, 0, 0, 256, 0, 0, 0, 0]
+    pair.step(32, 1, 0, settings)
+    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 0, 0, 0]
+    assert pair.read_coefficient(INDEX_DFE) == 0
+    pair.step(32, 1, 0, settings)
+    assert ffe_taps(pair) != [0, 0, 0, 256, 0, 0, 0, 0]
+
+
+@pytest.mark.parametrize("pattern, tap3, preset", [
+    # a flat 20 counts: the later sample is 0
+    ((20, 20, 20, 20), 384, 0),
+    # an early sample of 10 under a later one of 20: sums 1,280 and -1,280
+    ((30, 10, -30, -10), 384, 32 * 6 * 40),
+    # the reverse order: later sample 10, capped at three quarters of the cursor
+    ((10, 30, -10, -30), 384, min(32 * 6 * 40, 24 * 6 * 40)),
+    # a cursor of 32 counts and a later sample of 4 on symbols ++--: the order sum gives 8
+    ((28, 36, -28, -36), 256, 32 * 4 * 16),
+    # small and large heights saturate the gain at 2 and 1
+    ((5, 5, 5, 5), 512, 0),
+    ((100, 100, 100, 100), 256, 0),
+])
+def test_measured_start(pattern, tap3, preset):
+    pair = start_from(pattern)
+    assert ffe_taps(pair) == [0, 0, 0, tap3, 0, 0, 0, 0]
+    assert pair.read_coefficient(INDEX_DFE) == preset
+
+
+def test_measurement_takes_the_last_whole_window():
+    # a window of 5 counts and then one of 100 before the FFE adapts: the later one counts
+    pair = PairModel(32)
+    idle = PairSettings(precursor=True, dec_zero=True)
+    for sample in [5] * 65 + [100] * 64 + [100]:
+        pair.step(sample, 0, 0, idle)
+    pair.step(100, 0, 0, replace(idle, adapt=ADAPT_FFE))
+    quiet(pair, 2, idle)
+    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 0, 0, 0]
+
+
+def test_rounds_that_adapt_only_the_dfe_neither_hold_nor_end_it():
+    pair = PairModel(32)
+    dfe_only = PairSettings(adapt=ADAPT_DFE, precursor=True)
+    for sample in [20] * 70:
+        pair.step(sample, 0, 0, dfe_only)
+    assert pair.read_coefficient(INDEX_DFE) != 12 * 512
+    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 0, 0, 0]
+    pair.step(20, 0, 0, replace(dfe_only, adapt=ADAPT_FFE, dec_zero=True))
+    quiet(pair, 2, PRECURSOR)
+    assert ffe_taps(pair) == [0, 0, 0, 384, 0, 0, 0, 0]
+
+
+def test_measurement_once_per_aligning_round():
+    # a pair with its cursor on tap 0 never measures, and a measured pair restarts at its start
+    pair = PairModel(32)
+    settings = PairSettings(adapt=ADAPT_FFE, dec_zero=True)
+    for sample in [20] * 70:
+        pair.step(sample, 0, 0, settings)
+    assert ffe_taps(pair)[0] != 256
+
+    pair = measured_pair(sample=20)
+    assert ffe_taps(pair) == [0, 0, 0, 384, 0, 0, 0, 0]
+    pair.write_coefficient(6, 500)
+    quiet(pair, 2, PairSettings(adapt=ADAPT_FFE, precursor=True, dec_zero=True))
+    assert ffe_taps(pair) == [0, 0, 0, 384, 0, 0, 0, 0]
 
 
 def test_precursor_rule_needs_ffe_adapt_once_aligned():
@@ -388,8 +515,11 @@ def test_preset_replaces_the_b1_update_of_its_round():
     pair.step(0, 0, 0, on)
     assert ffe_taps(pair) == [0, 0, 0, 256, 0, 0, 0, 0]
     assert pair.read_coefficient(INDEX_DFE) == 12 * 512
-    pair.step(0, 0, 0, on)
-    assert abs(pair.read_coefficient(INDEX_DFE) - 12 * 512) == 1
+
+    # the height measurement then holds the DFE as well as the FFE
+    quiet(pair, 4, on)
+    assert ffe_taps(pair) == [0, 0, 0, 256, 0, 0, 0, 0]
+    assert pair.read_coefficient(INDEX_DFE) == 12 * 512
 
 
 @pytest.mark.parametrize("before, after", [(PairSettings(), PRECURSOR),
