@@ -1518,11 +1518,25 @@ module tb_top;
   endtask
 
   // Four cases of the sweep, each a training from the straps, run by train_master. A causal FFE
-  // with its cursor on tap 0 fails every one of them.
+  // with its cursor on tap 0 fails every one of them. The directed and low-height cases that
+  // follow fail with a fixed start of the FFE and b_1.
+  localparam int SIGNOFF_DIRECTED_CASES = 4;
+  localparam int SIGNOFF_DIRECTED [SIGNOFF_DIRECTED_CASES] = '{1, 2, 4, 6};
+  localparam int SIGNOFF_LOW_CASES = 9;
+  localparam int SIGNOFF_LOW [SIGNOFF_LOW_CASES] = '{1, 2, 3, 4, 5, 6, 7, 8, 10};
+
   task automatic master_phase_cases();
+    phase_case cases [$];
+    phase_case low [$];
     bit passed;
     for (int i = 0; i < MASTER_PHASE_CASES; i++)
       master_phase(bench_case(MASTER_PHASE_AGES[i], MASTER_PHASE_SKEWS[i], MASTER_PHASE_GAINS[i], 1'b0), i + 1, passed);
+    directed_cases(cases);
+    low_cases(low);
+    foreach (SIGNOFF_DIRECTED[i])
+      master_phase(cases[SIGNOFF_DIRECTED[i] - 1], MASTER_PHASE_CASES + i + 1, passed);
+    foreach (SIGNOFF_LOW[i])
+      master_phase(low[SIGNOFF_LOW[i] - 1], MASTER_PHASE_CASES + SIGNOFF_DIRECTED_CASES + i + 1, passed);
   endtask
 
   task automatic test_master_phase_sweep();
@@ -1644,6 +1658,15 @@ module tb_top;
     return text;
   endfunction
 
+  function automatic void directed_cases(ref phase_case cases [$]);
+    cases.push_back(lag_zero_case(10.5, 1'b1, 0.75, 2, "0,-2,0,0", "-7,3,1,0", "-3,-1", "2,-1"));
+    cases.push_back(lag_zero_case(13.3, 1'b1, 0.78, -1, "-8,3,-1,-2", "-8,-1,-3,-2", "3,-1", "-1,0"));
+    cases.push_back(lag_zero_case(13.7, 1'b1, 0.70, 2, "-8,2,-2,2", "8,5,-3,-2", "3,1", "2,2"));
+    cases.push_back(lag_zero_case(16.6, 1'b1, 0.75, 1, "3,-4,2,1", "0,1,2,0", "-2,-2", "3,-1"));
+    cases.push_back(lag_zero_case(12.4, 1'b1, 0.74, -2, "-8,4,2,-2", "0,-5,2,0", "3,2", "-1,0"));
+    cases.push_back(lag_zero_case(1.5, 1'b0, 0.75, -3, "-2,-2,-2,-2", "8,5,2,0", "-2,-2", "0,1"));
+  endfunction
+
   task automatic test_master_phase_directed();
     phase_case cases [$];
     bit    passed;
@@ -1651,13 +1674,7 @@ module tb_top;
     string label;
     int    count;
 
-    cases.push_back(lag_zero_case(10.5, 1'b1, 0.75, 2, "0,-2,0,0", "-7,3,1,0", "-3,-1", "2,-1"));
-    cases.push_back(lag_zero_case(13.3, 1'b1, 0.78, -1, "-8,3,-1,-2", "-8,-1,-3,-2", "3,-1", "-1,0"));
-    cases.push_back(lag_zero_case(13.7, 1'b1, 0.70, 2, "-8,2,-2,2", "8,5,-3,-2", "3,1", "2,2"));
-    cases.push_back(lag_zero_case(16.6, 1'b1, 0.75, 1, "3,-4,2,1", "0,1,2,0", "-2,-2", "3,-1"));
-    cases.push_back(lag_zero_case(12.4, 1'b1, 0.74, -2, "-8,4,2,-2", "0,-5,2,0", "3,2", "-1,0"));
-    cases.push_back(lag_zero_case(1.5, 1'b0, 0.75, -3, "-2,-2,-2,-2", "8,5,2,0", "-2,-2", "0,1"));
-
+    directed_cases(cases);
     count = 0;
     failed = "";
     foreach (cases[i]) begin
@@ -1678,12 +1695,7 @@ module tb_top;
   // LOW PULSE HEIGHT
   // Channels from lag 0 with the pulse at 0.6 of its height, where the b_1 preset of 12 L lies
   // above the cursor at unity gain.
-  task automatic test_master_phase_low();
-    phase_case cases [$];
-    bit    passed;
-    string failed;
-    int    count;
-
+  function automatic void low_cases(ref phase_case cases [$]);
     // Pulse R
     cases.push_back(lag_zero_case(20.7, 1'b0, 0.60, 2, "6,-5,-2,2", "-4,3,0,2", "-3,0", "1,2"));
     cases.push_back(lag_zero_case(23.8, 1'b0, 0.60, 0, "8,1,0,2", "-3,2,-2,0", "-1,1", "1,0"));
@@ -1700,7 +1712,15 @@ module tb_top;
     cases.push_back(lag_zero_case(9.7, 1'b1, 0.60, 0, "-1,-3,-3,0", "5,-2,2,2", "0,-1", "-2,-1"));
     cases.push_back(lag_zero_case(10.7, 1'b1, 0.60, 2, "8,1,1,1", "5,3,3,1", "1,0", "-1,0"));
     cases.push_back(lag_zero_case(12.1, 1'b1, 0.60, -3, "-4,2,1,0", "2,4,-1,-1", "0,-1", "3,0"));
+  endfunction
 
+  task automatic test_master_phase_low();
+    phase_case cases [$];
+    bit    passed;
+    string failed;
+    int    count;
+
+    low_cases(cases);
     count = 0;
     failed = "";
     foreach (cases[i]) begin
