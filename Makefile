@@ -44,7 +44,7 @@ CHIP := env LEVEL=partinico_phy OUT_DIR=$(CHIP_DIR) SDC=$(CHIP_SDC) PLACE_DENSIT
 	SCAN_ENABLE_PORT=scan_en_i SCAN_CHAINS=2 SCAN_HEADS=chip_scan_in SCAN_TAILS=u_chip_scan_tie PARTITION_DIR=$(PAIR_DIR)
 
 .PHONY: synth pair_dsp-synth chip-synth pair_dsp-floorplan pair_dsp-scan pair_dsp-pdn pair_dsp-gpl \
-	pair_dsp-stitch pair_dsp-place pair_dsp-cts pair_dsp-grt pair_dsp-route pair_dsp-final pair_dsp-gds \
+	pair_dsp-stitch pair_dsp-place pair_dsp-cts pair_dsp-grt pair_dsp-route pair_dsp-timing-eco pair_dsp-final pair_dsp-gds \
 	pair_dsp-abstract chip-floorplan chip-scan chip-pdn chip-gpl chip-stitch chip-spares chip-place chip-cts chip-grt \
 	chip-route chip-repair chip-timing-eco chip-final chip-gds gds ci-flow check-floorplan check-pair-model pictures early signoff
 
@@ -113,11 +113,18 @@ pair_dsp-route: pair_dsp-grt
 	  --inputs $(PAIR_DIR)/8_grt.stamp flow/route.tcl $(PAIR_SDC) $(OPENROAD_COMMON) \
 	  $(STAGE_ENV) -- $(PAIR) $(RUN_TCL) flow/route.tcl
 
-pair_dsp-final: pair_dsp-route
+# The misses that the detailed route leaves are repaired on its own wires, as in the chip.
+pair_dsp-timing-eco: pair_dsp-route
+	$(STAGE) --stamp $(PAIR_DIR)/9_timing_eco.stamp --outputs $(PAIR_DIR)/9_timing_eco.odb \
+	  --inputs $(PAIR_DIR)/9_route.stamp flow/extract_routed.tcl flow/eco_timing.tcl $(PAIR_SDC) $(OPENROAD_COMMON) \
+	  $(STAGE_ENV) -- sh -c '$(PAIR) ROUTED=9_route SPEF_PREFIX=$(PAIR_DIR)/9_timing_eco_in $(RUN_TCL) flow/extract_routed.tcl && \
+	    $(PAIR) ROUTED=9_route $(RUN_TCL) flow/eco_timing.tcl'
+
+pair_dsp-final: pair_dsp-timing-eco
 	$(STAGE) --stamp $(PAIR_DIR)/6_final.stamp \
 	  --outputs $(PAIR_DIR)/6_final.odb $(PAIR_DIR)/6_final.def $(PAIR_DIR)/6_final.v \
-	  --inputs $(PAIR_DIR)/9_route.stamp flow/final.tcl $(PAIR_SDC) $(OPENROAD_COMMON) \
-	  $(STAGE_ENV) -- $(PAIR) $(RUN_TCL) flow/final.tcl
+	  --inputs $(PAIR_DIR)/9_timing_eco.stamp flow/final.tcl $(PAIR_SDC) $(OPENROAD_COMMON) \
+	  $(STAGE_ENV) -- $(PAIR) ROUTED=9_timing_eco $(RUN_TCL) flow/final.tcl
 
 pair_dsp-gds: pair_dsp-final
 	$(STAGE) --stamp $(PAIR_DIR)/6_gds.stamp --outputs $(PAIR_DIR)/6_final.gds \

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-read_db $::env(OUT_DIR)/9_repair.odb
+read_db $::env(OUT_DIR)/[expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "9_repair"}].odb
 read_libraries
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -7,11 +7,12 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# TIMING ECO ON THE ROUTED CHIP
+# TIMING ECO ON THE ROUTED DATABASE
 # The route repair routes the chip afresh after its repair, and that route alone moves slacks by
 # up to 0.2 ns: in the first layouts of release 1.3 the sequencer's pair_swapped flop went from
 # +0.155 ns at the repair to -0.057 ns at sign-off, and a hold path into the PCS transmitter from
-# +0.054 to -0.080 ns. This stage repairs what the final wires show, on those wires: cells are
+# +0.054 to -0.080 ns. The partition's detailed route moves its slacks as much from the global
+# route's estimate. This stage repairs what the final wires show, on those wires: cells are
 # sized and hold buffers added, only new and resized cells move, and only their nets are routed
 # again, beside every other wire.
 
@@ -42,41 +43,44 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL ROUTE STATE
-# The chip's own layer adjustments (flow/grt.tcl), and no tracks over the pads beyond their
-# core-side pins, so that the nets routed again stay inside the ring, as the late change's
-# incremental route needed.
-set_global_routing_layer_adjustment Metal2 0.4
+# The level's own layer adjustments (flow/grt.tcl), and in the chip no tracks over the pads
+# beyond their core-side pins, so that the nets routed again stay inside the ring, as the late
+# change's incremental route needed.
+set chip [expr {$::env(LEVEL) eq "partinico_phy"}]
+set_global_routing_layer_adjustment Metal2 [expr {$chip ? 0.4 : 0.65}]
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set west {}
-set east {}
-set south {}
-set north {}
-foreach inst [$block getInsts] {
-  if {![string match PAD* [[$inst getMaster] getType]]} continue
-  set box [$inst getBBox]
-  if {[$box xMax] < [$core xMin]} { lappend west [$box xMax] }
-  if {[$box xMin] > [$core xMax]} { lappend east [$box xMin] }
-  if {[$box yMax] < [$core yMin]} { lappend south [$box yMax] }
-  if {[$box yMin] > [$core yMax]} { lappend north [$box yMin] }
-}
-if {![llength $west] || ![llength $east] || ![llength $south] || ![llength $north]} {
-  error "eco_timing: no pad cells found on every side of the core"
-}
-set depth [expr {20 * $dbu}]
-set bands [list \
-  [list [$die xMin] [$die yMin] [expr {[tcl::mathfunc::min {*}$west] - $depth}] [$die yMax]] \
-  [list [expr {[tcl::mathfunc::max {*}$east] + $depth}] [$die yMin] [$die xMax] [$die yMax]] \
-  [list [$die xMin] [$die yMin] [$die xMax] [expr {[tcl::mathfunc::min {*}$south] - $depth}]] \
-  [list [$die xMin] [expr {[tcl::mathfunc::max {*}$north] + $depth}] [$die xMax] [$die yMax]]]
-foreach band $bands {
-  set area [lmap value $band {format %.3f [expr {double($value) / $dbu}]}]
-  foreach layer {Metal2 Metal3 Metal4 Metal5} {
-    set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+if {$chip} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set west {}
+  set east {}
+  set south {}
+  set north {}
+  foreach inst [$block getInsts] {
+    if {![string match PAD* [[$inst getMaster] getType]]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] < [$core xMin]} { lappend west [$box xMax] }
+    if {[$box xMin] > [$core xMax]} { lappend east [$box xMin] }
+    if {[$box yMax] < [$core yMin]} { lappend south [$box yMax] }
+    if {[$box yMin] > [$core yMax]} { lappend north [$box yMin] }
+  }
+  if {![llength $west] || ![llength $east] || ![llength $south] || ![llength $north]} {
+    error "eco_timing: no pad cells found on every side of the core"
+  }
+  set depth [expr {20 * $dbu}]
+  set bands [list \
+    [list [$die xMin] [$die yMin] [expr {[tcl::mathfunc::min {*}$west] - $depth}] [$die yMax]] \
+    [list [expr {[tcl::mathfunc::max {*}$east] + $depth}] [$die yMin] [$die xMax] [$die yMax]] \
+    [list [$die xMin] [$die yMin] [$die xMax] [expr {[tcl::mathfunc::min {*}$south] - $depth}]] \
+    [list [$die xMin] [expr {[tcl::mathfunc::max {*}$north] + $depth}] [$die xMax] [$die yMax]]]
+  foreach band $bands {
+    set area [lmap value $band {format %.3f [expr {double($value) / $dbu}]}]
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+      set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+    }
   }
 }
 global_route -start_incremental
