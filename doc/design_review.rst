@@ -554,9 +554,9 @@ what covers it.
      - high
      - Every pair that the loop does not follow keeps its main cursor on FFE
        tap 3 or 4 in training and the link, so taps 0 to 2 cancel
-       pre-cursors, and starts with ``b_1`` at three quarters of the cursor.
-     - ``make master-phase`` (17 cases, two fail); bench ``test=train_master``
-       runs four of them
+       pre-cursors, and starts from its measured start (MP-7).
+     - ``make master-phase`` (59 cases; open, Still open); bench
+       ``test=train_master`` runs four of them and four directed cases
    * - MP-2
      - With the cursor on tap 3 a pair decides three symbols later. A slave
        with one such pair would need the deskew to cover three more symbols.
@@ -596,3 +596,40 @@ what covers it.
      - medium
      - none in the design; the converter's range is the AFE's
      - ``make master-phase`` case at 8.5 ns and full height (open)
+   * - MP-7
+     - A fixed ``b_1`` preset of 12 L and ``f_3`` of 256 put the preset above
+       the cursor wherever the received cursor is below 24 counts. At 0.6 of
+       the pulse's height on pulse R's flat top the decision follows the
+       previous symbol from the start and the master never links.
+     - high
+     - The measured start: ``f_3 = 64 Q`` and ``b_1`` from the mean magnitude
+       and the order sum of the pair's own samples, with ``b_1`` at most three
+       quarters of the early sample unless the later one is larger.
+     - ``make master-phase-low`` (13 cases, four fail, open); bench
+       ``test=train_master`` runs the nine that pass
+   * - MP-8
+     - The master's aligning round comes at the start of solo, before the
+       slave transmits, so a window taken then measures the echo residue
+       alone.
+     - high
+     - Windows repeat until training, and the start takes the last whole
+       one. The solo time covers the slave's acquire and equalizer times
+       (Start-up), so the slave's idle symbols fill at least the last unit
+       of solo.
+     - the master-phase cases of bench ``test=train_master`` and ``make
+       master-phase-low`` (``TIMERS`` 0x3226); bench ``test=train_slave`` for
+       the slave's other pair in acquire
+   * - MP-9
+     - Software or manual mode can adapt the FFE in the round after the
+       aligning round, with no whole window behind it.
+     - medium
+     - The FFE and DFE hold until a window is whole, and the start follows.
+     - model tests; pair model cross-check (478 held rounds, 8 starts)
+   * - MP-10
+     - A retrain from snapshot 0 restores trained taps, which a new
+       measurement would overwrite.
+     - medium
+     - A restore is no aligning round, and only an aligning round starts a
+       measurement.
+     - bench ``test=train_master`` (master retrain from snapshot 0),
+       ``test=retrain``
