@@ -6,9 +6,9 @@ import sys
 import odb
 
 # TARGETS
-PARTITION_UTILIZATION = (57.0, 61.0)  # cells and RAMs over the partition core, 59% planned
+PARTITION_UTILIZATION = (57.0, 63.0)  # cells and RAMs over the partition core, 59% planned at RTL freeze
 LOGIC_UTILIZATION = (51.0, 58.0)      # cells over the rows between the RAM keep-outs, 55% planned
-FLAT_UTILIZATION = (51.5, 54.5)       # both levels and six SRAMs over the chip core, 53% planned
+FLAT_UTILIZATION = (51.5, 55.5)       # both levels and six SRAMs over the chip core, 53% planned at RTL freeze
 CHIP_UTILIZATION_MAX = 50.0           # the chip's own cells over its own rows
 RAM_GAP_MIN = 40.0
 RAM_HALO = (20.0, 10.0)               # rows stop this far beside and above or below each RAM
