@@ -1096,3 +1096,62 @@ area without fill.
      - 
      - 
      - 
+   * - master_phase (measured start variants)
+     - 08d2b0e, sources changed by hand
+     - chip bench
+     - master-phase-low, the sweep over seeds 0 to 4 and the directed
+       cases for five starts: 10, 10, 10, 9 and 9 of 13; 257, 260, 262, 278
+       and 274 of 295; 4, 5, 6, 4 and 4 of 6 pass; the chip bench's 16
+       items pass for the two windowed starts, 15 for the held start
+       (run record Master receive phase, Measured start)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - pair_dsp (held start, uncommitted)
+     - 08d2b0e, sources changed by hand
+     - pair_dsp
+     - make gds: final; setup path from the start's sums through its
+       multipliers into b_1; utilization 62.5% with RAMs, 55.4% flat
+     - -0.182
+     - -1.516
+     - 0.053
+     - 
+     - 0
+     - 403,416
+   * - master_phase (measured start)
+     - 82a31c3
+     - chip bench
+     - master-phase-low 9 of 13, sweep over seeds 0 to 4 274 of 295,
+       directed 4 of 6 pass; train_master with 17 receive-phase cases
+       passes at 82f735f and fails on release 1.7's RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - pair_dsp (measured start)
+     - 82a31c3
+     - pair_dsp
+     - make signoff: final before the partition's timing ECO (9_route),
+       far-echo product chain; 62.1% with RAMs, 56.3% logic rows
+     - -0.267
+     - -1.021
+     - 0.054
+     - 
+     - 0
+     - 
+   * - pair_dsp (timing ECO)
+     - e37b7ad
+     - pair_dsp
+     - 9_timing_eco on the routed partition: 8 endpoints, 6 cells sized,
+       detailed route with 0 violations
+     - 0.150
+     - 0
+     - 0.054
+     - 
+     - 0
+     - 
