@@ -4364,6 +4364,8 @@ module tb_top;
   // The pin reset starts released and is asserted 1 ns later, with chip select low until 2 ns
   // (SCK low). With random start values a two-state simulator sees no falling edge on a reset
   // that starts low, and the SPI frame counter, which has no clock during reset, keeps its value.
+  // A random RX_DV can open a frame in the MAC's receiver before that reset, and the forwarded
+  // receive clock then stops until the reset ends, so the receiver drops any frame it holds.
   initial begin
     rst_n = 1'b1;
     strap_master = 1'b1;
@@ -4392,6 +4394,7 @@ module tb_top;
     verbose = $test$plusargs("verbose");
     #(1.0);
     rst_n = 1'b0;
+    mac.rx_in_frame = 1'b0;
     #(49.0);
 
     if (test_name == "workload")
