@@ -1,39 +1,39 @@
 name,figure,value
 pair_dsp,bench_mii_mbps,100
 pair_dsp,bench_symbol_cycles,5
-pair_dsp,cell_area_um2,432901
+pair_dsp,cell_area_um2,446934
 pair_dsp,core_area_um2,896219
 pair_dsp,die_area_um2,912745
 pair_dsp,excepted_endpoints,0
 pair_dsp,exceptions,4
-pair_dsp,hold_slack_ns,0.030789
+pair_dsp,hold_slack_ns,0.021675
 pair_dsp,period_ns,8
-pair_dsp,power_mw,21.1203
-pair_dsp,setup_slack_ns,0.299492
-pair_dsp,synth_cells,22532
-pair_dsp,timed_endpoints,20372
-pair_dsp,wire_length_um,1.46191e+06
+pair_dsp,power_mw,21.4517
+pair_dsp,setup_slack_ns,0.150148
+pair_dsp,synth_cells,23324
+pair_dsp,timed_endpoints,20710
+pair_dsp,wire_length_um,1.49673e+06
 partinico_phy,bench_lock_held_cycles,50000
 partinico_phy,bench_loop_step_cycles,12
 partinico_phy,bench_mii_mbps,100
-partinico_phy,bench_retrain_lock_cycles,6807
+partinico_phy,bench_retrain_lock_cycles,6601
 partinico_phy,bench_skip_flag_reads,315
 partinico_phy,bench_steer_swing,1307
 partinico_phy,bench_symbol_cycles,5
-partinico_phy,cell_area_um2,138471
+partinico_phy,cell_area_um2,138263
 partinico_phy,core_area_um2,2.21476e+06
 partinico_phy,die_area_um2,5.0625e+06
-partinico_phy,excepted_endpoints,328
+partinico_phy,excepted_endpoints,332
 partinico_phy,exceptions,23
-partinico_phy,hold_slack_ns,0.051864
+partinico_phy,hold_slack_ns,0.052841
 partinico_phy,max_delays_ns,8
 partinico_phy,multicycles,16
 partinico_phy,period_ns,8
-partinico_phy,power_mw,62.1721
-partinico_phy,setup_slack_ns,0.141436
-partinico_phy,synth_cells,5298
+partinico_phy,power_mw,62.8383
+partinico_phy,setup_slack_ns,0.188892
+partinico_phy,synth_cells,5310
 partinico_phy,timed_endpoints,5548
-partinico_phy,wire_length_um,721401
+partinico_phy,wire_length_um,716301
 partinico_phy-eco,bench_lock_held_cycles,50000
 partinico_phy-eco,bench_mii_mbps,100
 partinico_phy-eco,bench_steer_swing,2048
