@@ -525,9 +525,9 @@ model an equalizer that has not adapted already gives a mean-square error of 30
 to 70 at the lock point on the testbench's channel, so no threshold separates
 it from a trained one there, and lock before training is expected for the
 followed pair. A sample 4 ns into the pre-cursor edge gives about 1,000. The
-other pair of a slave starts from its pre-cursor reset taps and the preset
-``b_1`` (Adaptation), which are not trained for its channel, so a slave can
-lock later, in equalizer training.
+other pair of a slave starts from its measured start (Adaptation, Measured
+start), which is not trained for its channel, so a slave can lock later, in
+equalizer training.
 
 Start-up
 ~~~~~~~~
@@ -546,7 +546,7 @@ end's signal leaves about 2 counts of error on each seeded tap. The NEXT state
 raises the far-echo and NEXT exponents by 2, because their taps start from 0
 and a tap of 2 counts takes 512 symbols at the least step.
 
-A pair with ``cfg_precursor`` set trains from its preset ``b_1`` (Adaptation),
+A pair with ``cfg_precursor`` set trains from its measured ``b_1`` (Adaptation),
 so its DFE exponent is raised by 5 in the training states, and ``b_1`` reaches
 the first post-cursor before the FFE takes up the difference. In NEXT training
 such a pair raises its FFE exponent by 1 and its DFE exponent by 4 only, so
