@@ -1155,3 +1155,47 @@ area without fill.
      - 
      - 0
      - 
+   * - release_1_8 (first make signoff)
+     - e37b7ad
+     - both
+     - make signoff: pair_dsp SIGNOFF PASS (29 checks); the chip failed
+       gatesim 12 of 24, every final run from seed 2 at 304 ns (the bench
+       judged RX_DV before the pin reset)
+     - 0.150
+     - 0
+     - 0.022
+     - 
+     - 0
+     - 446,934
+   * - release_1_8 (make signoff)
+     - b28f7ff
+     - both
+     - make signoff: SIGNOFF PASS on pair_dsp (29 checks) and the chip (30
+       checks), every project check passed; chip figures in the second row
+     - 0.150
+     - 0
+     - 0.022
+     - 
+     - 0
+     - 446,934
+   * - release_1_8 (make signoff, chip)
+     - b28f7ff
+     - partinico_phy
+     - as above
+     - 0.189
+     - 0
+     - 0.053
+     - 
+     - 0
+     - 138,263
+   * - release_1_8 (make release)
+     - b28f7ff
+     - both
+     - make release: SIGNOFF PASS on pair_dsp (30 checks) and the chip (31
+       checks); mutants by the chip bench 27 of 30 and 15 of 20 on both
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
