@@ -435,7 +435,7 @@ installs it.
 | `make synth` | synthesis of both levels |
 | `make pair_dsp-grt` | `pair_dsp` through global route |
 | `make chip-place` | the chip through placement, with its spare cells for later metal-only changes |
-| `make gds` | both levels to GDS; the chip's last stage before its GDS is a timing ECO on its routed database (`make chip-timing-eco`: drivers over their slew limit and setup by sizing, hold by buffers) |
+| `make gds` | both levels to GDS; each level's last stage before its final database is a timing ECO on its routed database (`make pair_dsp-timing-eco`, `make chip-timing-eco`: drivers over their slew limit and setup by sizing, hold by buffers) |
 | `make signoff` | both levels to GDS, `signoff run --record` on `pair_dsp` and then on the chip as soon as its GDS exists, the project's own checks on the final netlists, pictures and the hand-off views, as one parallel make (`SIGNOFF_PARALLEL`, default 4 jobs) |
 | `make release` | `signoff run --release` on each level in turn, `pair_dsp` first since the chip's `levels` check reads its verdict, each in a folder of its own |
 | `make handoff` | the hand-off views of `pair_dsp` and the chip (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode) in `build/handoff/<level>/` |
