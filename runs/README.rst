@@ -1199,3 +1199,16 @@ area without fill.
      - 
      - 
      - 
+   * - CI trial
+     - 6173315
+     - both
+     - .ci/run in a fresh clone with an empty HOME and no lock folder beside
+       it: model tests 225 pass, the chip's bench 16 of 16, coverage and
+       mutants pass, the placed partition's floorplan check and both early
+       runs PARTIAL as wanted, exit status 0 in about 25 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
