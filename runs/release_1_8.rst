@@ -144,3 +144,8 @@ acquire time of 0. Neither test was written.
 A first run of ``pair_dsp``'s release, started after the first ``make
 signoff`` had passed the partition, was stopped once the chip's gatesim had
 failed.
+
+The layout pictures in ``runs/`` are this build's: the routed ones from
+``make pictures-routed`` in the ``make signoff`` at b28f7ff, the placed ones
+from ``make pictures`` on the same databases afterwards, each copied from
+``build/``.

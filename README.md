@@ -392,7 +392,7 @@ Release 1.8): `make signoff` at b28f7ff, both levels and the project's checks
 | Clocks: slew, port skew | 150 ps, 0.5 ns | both levels pass in both modes (slew 134 and 76 ps, port skew 0.196 and 0.325 ns in func at slow for `pair_dsp` and the chip) | b28f7ff, release_1_8 | met |
 | Electrical | kit and SDC limits | both levels pass | b28f7ff, release_1_8 | met |
 | Size | 44,251 counted cells planned at RTL freeze with `ECHO_TAPS` = 24, replacing the estimate of about 31,000 made before the first synthesis | 2 x 21,509 in `pair_dsp` plus 4,895 in the chip, 47,913, with the three changes, release 1.3's mends, the pre-cursor taps, the training order and the measured start in the sources; within the locked sizes (40,000 and 10,000) | b28f7ff, release_1_8 | met |
-| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met at RTL freeze; 55.2% flat placed in this layout; `pair_dsp` 62.1% with RAMs, 56.3% logic, within the check's bounds raised for the measured start (Still open) |
+| Utilization at RTL freeze | 53% flat | 53.0% flat placed; `pair_dsp` 59.7% with RAMs, 53.2% logic | 03868cd, `make check-floorplan`, signoff_closure | met at RTL freeze; 55.2% flat placed in this layout; `pair_dsp` 62.1% with RAMs, 56.3% logic (`make check-floorplan`, b28f7ff, release_1_8), within the check's bounds raised for the measured start (pending `floorplan-bounds`; Still open) |
 | Symbol rate | one decision per pair every 5 cycles | `FIGURE symbol_cycles 5` | b28f7ff, release_1_8 | met |
 | MII rate | 100 Mb/s each way | `FIGURE mii_mbps 100` | b28f7ff, release_1_8 | met |
 | Retrain with `SKIP` left at its locked value | from a sampling point 2 to 6 ns into the pre-cursor edge, lock within 3,072 symbols (15,360 cycles) of the pull-in's start, every route | 6,601 cycles on the slowest of four routes (`FIGURE retrain_lock_cycles`, sign-off goal); 6,807 in release 1.7, 2,682 in release 1.4 | b28f7ff, release_1_8 | met |
